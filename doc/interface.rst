@@ -1,0 +1,113 @@
+.. ===========================================================================
+.. interface.rst : ports and transfers of dfe_top and dfe_partition
+.. ===========================================================================
+
+=====================================
+Tieke-DFE interface
+=====================================
+
+1 Top-level ports
+=================
+
+``dfe_top`` has the ports below. The edge is the die edge of the pin.
+
+=================  ====  =====  =========  ======  ============================================
+Port               Dir   Width  Clock      Edge    Use
+=================  ====  =====  =========  ======  ============================================
+``clk_link``       in    1                 west    link clock, 96 MHz
+``in_valid``       in    1      clk_link   west    input word offered
+``in_ready``       out   1      clk_link   west    input word accepted
+``in_data``        in    52     clk_link   west    input word (specification, section 3.1)
+``out_valid``      out   1      clk_core   east    result offered
+``out_ready``      in    1      clk_core   east    result taken
+``out_data``       out   32     clk_core   east    first path length [31:16], second [15:0]
+``clk_core``       in    1                 south   core clock, 118 MHz
+``rst_core_n``     in    1      async      south   core-domain reset, active low
+``rst_link_n``     in    1      async      south   link-domain reset, active low
+``scan_en``        in    1                 south   scan shift enable
+``scan_mode``      in    1                 south   scan test mode
+``scan_in``        in    20                south   chains 0-3 top, 4m+4 to 4m+7 partition m
+``scan_out``       out   20                south   as ``scan_in``
+=================  ====  =====  =========  ======  ============================================
+
+A transfer takes place at a rising edge of the port's clock at which both
+valid and ready are high. ``in_valid`` and ``in_data`` must not change while
+``in_valid`` is high and ``in_ready`` is low, and the same holds for
+``out_valid`` and ``out_data``. ``out_ready`` may change at any edge. In the
+RTL, ``scan_out`` is tied low and the chains are stitched during layout.
+
+2 Partition ports
+=================
+
+``dfe_partition`` has all signal pins on its west edge in its own orientation.
+Every input is captured, and every output launched, by a register next to its
+pin.
+
+=================  ====  =====  ==================================================
+Port               Dir   Width  Use
+=================  ====  =====  ==================================================
+``clk_core``       in    1      core clock
+``rst_core_n``     in    1      the top's synchronized core reset, active low
+``bus_valid``      in    1      beat offered
+``bus_ready``      out   1      beat accepted
+``bus_kind``       in    3      beat kind (section 3)
+``bus_data``       in    52     beat data (section 3)
+``result_valid``   out   1      result offered
+``result_ready``   in    1      result taken
+``result_data``    out   67     result (section 4)
+``scan_en``        in    1      scan shift enable
+``scan_mode``      in    1      scan test mode
+``scan_in``        in    4      scan chains
+``scan_out``       out   4      scan chains
+=================  ====  =====  ==================================================
+
+``bus_ready`` is high in a cycle only if the partition accepts any beat that
+is offered in that cycle, and it depends on partition registers alone.
+``result_valid`` and ``result_data`` hold until the result is taken.
+
+3 Partition bus beats
+=====================
+
+The bus carries the beat kinds below.
+
+====  ==================  ======================================================
+Kind  Beat                Data
+====  ==================  ======================================================
+0     pair                the input word of the pair
+1     neighbour present   the input word of the right neighbour
+2     neighbour absent    ignored
+3     table write         [51:48] table, [43:32] address, [31:0] value
+4     view marker         ignored
+5     scatter estimate    [19] layer (0 top), [18:16] tile, [15:0] estimate
+6-7   reserved            the beat is accepted and ignored
+====  ==================  ======================================================
+
+A pair beat is always followed by exactly one neighbour beat (kind 1 or 2)
+before any other beat. The partition accepts a new pair beat at most once
+every 7 cycles and holds ``bus_ready`` low to enforce it. Table writes,
+markers and estimates arrive only while no pair is in flight.
+
+For a table write, table 0 is the channel table with address
+``2 * entry + half`` (half 0 top, half 1 bottom). The partition holds
+half 0 and writes the whole entry when half 1 arrives. Table 1 is the
+calibration table with address ``32 * i + j``, and table 2 the coefficient
+registers with the addresses of the specification, section 7.3.
+
+4 Partition result
+==================
+
+A result word has the fields below.
+
+=========  ======  ==========================================================
+Bits       Width   Field
+=========  ======  ==========================================================
+[66:64]    3       tile within the partition
+[63:48]    16      top-layer intensity report ``it``
+[47:32]    16      bottom-layer intensity report ``ib``
+[31:16]    16      first path length ``P1``
+[15:0]     16      second path length ``P2``
+=========  ======  ==========================================================
+
+Results leave the partition in the order of their pair beats. From the pair
+beat to ``result_valid``, with ``result_ready`` high, a partition takes at most
+30 cycles, which leaves the top 12 of the 42-cycle bound.

@@ -1,0 +1,507 @@
+.. ===========================================================================
+.. specification.rst : Tieke-DFE design specification
+.. ===========================================================================
+
+=====================================
+Tieke-DFE design specification
+=====================================
+
+1 Design
+========
+
+Tieke-DFE is the dual-layer decomposition front end of one spectral CT
+acquisition processor. It receives pixel pairs (one top-layer and one
+bottom-layer sample of the same detector channel) for four detector modules of
+512 channels, corrects them, and converts the two layer attenuations into two
+basis path lengths by bicubic interpolation in a calibration table. The block
+is built in IHP SG13G2 as a top level, ``dfe_top``, and four copies of one
+hardened partition, ``dfe_partition``. Partition m (instance ``u_partition``\ m)
+serves detector module m.
+
+A module has 8 rows of 64 columns. The four modules lie side by side along the
+columns, so one processor covers 8 rows by 256 columns. A scatter tile is
+2 rows by 32 columns, which gives a grid of 8 tile columns by 4 tile rows
+(32 tiles, 8 in each module).
+
+The figures that set the design are given in the following table.
+
+=====================================  =========================================
+Figure                                 Value
+=====================================  =========================================
+Core clock                             118 MHz (8.474 ns)
+Link clock                             96 MHz (10.416 ns), asynchronous
+Pair interval of a partition           7 core cycles (``MULTIPLIERS`` = 6)
+Block throughput                       4 pairs in 7 cycles, 67.4 M pairs/s
+Needed rate                            2,048 channels at 30 kHz, 61.4 M pairs/s
+View length at 30 kHz                  3,933 core cycles
+Scatter update window                  at most 300 core cycles
+Latency bound                          42 core cycles (section 9)
+Planned size                           18,000 cells a partition, 10,000 top
+=====================================  =========================================
+
+2 Data flow
+===========
+
+Words arrive from the detector-link receiver on the link clock and enter a
+16-word asynchronous FIFO. On the core side the stream decoder separates pairs
+from control words. The pair dealer sends each pair, together with the samples
+of its right-hand neighbour, to the partition of its module. Each partition
+corrects the pair, takes the logarithms, looks up the calibration table and
+returns one result. Two mergers put the results back into input order, and the
+output stage sends the path lengths to the framer. The intensity that each
+result reports is summed per scatter tile, and at each view marker the scatter
+estimator turns the sums into the estimates that the partitions subtract
+during the next view.
+
+3 Streams
+=========
+
+3.1 Input word
+--------------
+
+The input stream carries one 52-bit word per transfer (``in_valid`` and
+``in_ready`` both high at a rising edge of ``clk_link``). Its fields are listed
+below.
+
+=========  ======  ==============================================================
+Bits       Width   Field
+=========  ======  ==============================================================
+[51:32]    20      top-layer sample, unsigned
+[31:12]    20      bottom-layer sample, unsigned
+[11]       1       control flag (0 pair, 1 control word)
+[10:9]     2       module (pair)
+[8:6]      3       row (pair)
+[5:0]      6       column (pair)
+=========  ======  ==============================================================
+
+A word with the control flag set is a control word. Its type is coded in
+bits [10:8], and bits [51:12] carry its 40-bit payload.
+
+=====  ==================  =====================================================
+Code   Type                Payload
+=====  ==================  =====================================================
+0      view marker         ignored
+1      packet header       section 6.1
+2      packet payload      [31:0] data, [39:32] ignored
+3      packet CRC          [15:0] CRC, [39:16] ignored
+4-7    reserved            a reserved word is dropped, and ends an open packet
+=====  ==================  =====================================================
+
+3.2 Legal stream
+----------------
+
+A legal stream starts each view with a view marker and then carries the
+view's 2,048 pairs. Modules are interleaved pair by pair (0, 1, 2, 3), and
+each module's pairs come in row-major order, so the right-hand neighbour of a
+pair is the fourth word after it. Configuration packets may stand anywhere
+between pairs. The design accepts any other order of words and processes it
+by the rules below, but the latency, throughput and estimate figures are stated
+for legal streams.
+
+3.3 Output word
+---------------
+
+The output stream carries one 32-bit word per result on ``clk_core``.
+Bits [31:16] hold the first basis path length and bits [15:0] the second, both
+unsigned. Results leave in exactly the order in which their pairs arrived. A
+pair whose result is lost because of a reset is never output (section 10).
+
+4 Pair dealing and the neighbour window
+=======================================
+
+The dealer looks at the oldest word in the FIFO (W0) and, where it exists,
+the word four places behind it (W4).
+
+* A pair in column 63 is released at once, with its neighbour absent.
+* Any other pair waits until W4 is present, then is released. Its neighbour is
+  present when W4 is a pair of the same module and row whose column is one
+  higher; otherwise it is absent.
+* A released pair is removed from the FIFO. W4 stays in the FIFO.
+* A pair is also held while its partition is not ready, and while a packet
+  write or a view update (sections 6 and 8) is in progress.
+
+The dealer sends a released pair to partition m = tag[10:9] as two bus beats:
+the pair beat and then the neighbour beat, which carries W4 when the neighbour
+is present. The read of W0 from the FIFO is the pair's *release*, from which
+its latency is counted. No pair is ever held inside a partition, so a pair's
+latency after its release does not depend on the input rate.
+
+The partition keeps its previous pair as the left-hand neighbour. It is used
+when that pair had the same row and a column one lower, and no table write,
+view marker or reset has reached the partition since. Otherwise the left
+neighbour is absent.
+
+5 Partition arithmetic
+======================
+
+All values are integers. ``>>`` is an arithmetic shift right (rounding toward
+minus infinity) and ``clamp(v, lo, hi)`` limits v to the closed range. Sample
+values are 20-bit unsigned, so ``SMAX`` = 1,048,575.
+
+5.1 Channel index and tile
+--------------------------
+
+The channel index within the module is ``ch = 64 * row + column`` (0 to 511).
+The tile index within the partition is ``tile = 2 * (row >> 1) + (column >> 5)``
+(0 to 7). In the processor's tile grid, that tile lies in tile row
+``row >> 1`` and tile column ``2 * m + (column >> 5)``.
+
+5.2 Offset and gain
+-------------------
+
+Each channel has an offset ``off`` (16-bit unsigned, in sample units) and a
+gain ``g`` (16-bit unsigned, Q2.14) for each layer, read from the channel
+table (section 7.1). For a sample x of that layer:
+
+``c = clamp(((x - off) * g + 8192) >> 14, 0, SMAX)``
+
+The pair and its present right neighbour are corrected alike, each with the
+table entry of its own channel. The right neighbour's channel is ``ch + 1``.
+The kept left neighbour carries the corrected values of its own pass.
+
+5.3 Crosstalk
+-------------
+
+Each layer has three signed 16-bit coefficients in Q2.14: ``kl``, ``kc`` and
+``kr`` (section 7.3). With ``cl``, ``c`` and ``cr`` the corrected samples of
+the left neighbour, the pair and the right neighbour:
+
+``y = clamp((kl * cl + kc * c + kr * cr + 8192) >> 14, 0, SMAX)``
+
+An absent neighbour is replaced by the pair's own corrected sample ``c``
+(edge rule).
+
+5.4 Cross-layer leakage
+-----------------------
+
+Two unsigned 16-bit coefficients in Q0.16, ``lt`` (bottom into top) and
+``lb`` (top into bottom), remove the leakage between the layers. Both are
+computed from the crosstalk outputs ``yt`` and ``yb``:
+
+| ``zt = clamp(yt - ((lt * yb + 32768) >> 16), 0, SMAX)``
+| ``zb = clamp(yb - ((lb * yt + 32768) >> 16), 0, SMAX)``
+
+5.5 Intensity report and scatter subtraction
+--------------------------------------------
+
+The pair reports the intensities ``it = zt >> 4`` and ``ib = zb >> 4``
+(16 bits each) for the scatter sums. The partition holds an estimate ``E`` for
+each of its 8 tiles and both layers (16-bit unsigned, in units of 16 sample
+values), written at each view marker (section 8). Scatter is then subtracted:
+
+``st = max(zt - 16 * Et[tile], 1)`` and ``sb = max(zb - 16 * Eb[tile], 1)``
+
+5.6 Log attenuation
+-------------------
+
+Each layer's attenuation is ``a = 20 - log2(s)`` in unsigned Q5.12, computed
+exactly as follows for 1 <= s <= SMAX.
+
+1. ``n`` is the position of the leading one of s (0 to 19).
+2. ``f = (s << (19 - n)) & 0x7FFFF`` is the 19-bit fraction below it.
+3. ``k = f >> 14`` (0 to 31) and ``r = (f >> 6) & 0xFF``.
+4. ``T[i] = floor(4096 * log2(1 + i / 32) + 0.5)`` for i = 0 to 32
+   (T[0] = 0, T[32] = 4096).
+5. ``L = 4096 * n + T[k] + (((T[k + 1] - T[k]) * r) >> 8)``.
+6. ``a = 81920 - L`` (17 bits, 1 to 81,920).
+
+The top layer gives ``at`` and the bottom layer ``ab``.
+
+5.7 Grid position and weights
+-----------------------------
+
+The calibration table has 64 nodes along its first axis (index i, driven by
+the top layer) and 32 along its second (index j, driven by the bottom layer).
+The positions are Q.12 fixed point in node units, with unsigned 16-bit scales
+in Q4.12 (``sx``, ``sy``) and signed 20-bit offsets in Q8.12 (``ox``, ``oy``):
+
+| ``px = clamp(((at * sx) >> 12) + ox, 0, 63 * 4096 - 1)``
+| ``py = clamp(((ab * sy) >> 12) + oy, 0, 31 * 4096 - 1)``
+
+The lower node and the fraction of each axis are ``i0 = px >> 12``,
+``tx = px & 4095``, ``j0 = py >> 12`` and ``ty = py & 4095``.
+
+For a fraction t, the four cubic-convolution weights (Catmull-Rom, a = -1/2)
+are computed in Q.12 as:
+
+| ``t2 = (t * t) >> 12`` and ``t3 = (t2 * t) >> 12``
+| ``wa = (-t3 + 2 * t2 - t) >> 1``
+| ``wb = (3 * t3 - 5 * t2 + 8192) >> 1``
+| ``wc = (-3 * t3 + 4 * t2 + t) >> 1``
+| ``wd = (t3 - t2) >> 1``
+
+They belong to the nodes ``i0 - 1``, ``i0``, ``i0 + 1`` and ``i0 + 2``. The
+window of four nodes starts at ``i0 - 1``, clamped to 0 to 60 (0 to 28 on the
+short axis), and a weight whose node falls outside the table is folded into
+the edge node. The point therefore stays in its own interval, and the window
+slot weights ``W[0..3]`` are:
+
+=============================  ===========  =================================
+Case                           Start        W[0], W[1], W[2], W[3]
+=============================  ===========  =================================
+i0 = 0                         0            wa + wb, wc, wd, 0
+i0 = 62 (j0 = 30 on short)     60 (28)      0, wa, wb, wc + wd
+otherwise                      i0 - 1       wa, wb, wc, wd
+=============================  ===========  =================================
+
+5.8 Interpolation
+-----------------
+
+Node (i, j) holds two 16-bit unsigned path lengths, ``N1`` in bits [31:16]
+and ``N2`` in bits [15:0] of its word. With the window starts ``xs`` and
+``ys`` and the slot weights ``Wx`` and ``Wy``, for each path length k:
+
+| ``R_k[a] = (sum over b of Wy[b] * N_k(xs + a, ys + b) + 2048) >> 12`` for a = 0 to 3
+| ``P_k = clamp((sum over a of Wx[a] * R_k[a] + 2048) >> 12, 0, 65535)``
+
+This takes 32 products for the row sums and 8 for the column sums. The result
+word is ``{P1, P2}``.
+
+6 Configuration packets
+=======================
+
+6.1 Packet format
+-----------------
+
+A packet is a header, 1 to 16 payload words and a CRC word. The header's
+payload fields are listed below.
+
+=========  ======  ============================================================
+Bits       Width   Field
+=========  ======  ============================================================
+[39:36]    4       partition mask (bit m selects partition m)
+[35:32]    4       table (0 channel, 1 calibration, 2 coefficients, 3 kernel)
+[31:16]    16      start address
+[15:5]     11      ignored
+[4:0]      5       payload count, 1 to 16
+=========  ======  ============================================================
+
+The CRC is CRC-16/CCITT (polynomial 0x1021, seed 0xFFFF, no reflection, no
+final inversion) over the 40-bit payloads of the header and of every payload
+word, in that order, each taken most significant bit first. The standard check
+value for the ASCII string "123456789" is 0x29B1.
+
+6.2 Acceptance
+--------------
+
+The decoder buffers the whole packet. It writes a packet only when the CRC
+word arrives after exactly the header's count of payload words, the count is
+1 to 16, the CRC matches, the table code is 0 to 3, and a channel-table packet
+has an even count. Any other packet is discarded whole and writes nothing.
+
+* A payload word beyond the count discards the packet.
+* A header inside a packet discards the open packet and starts a new one.
+* A pair, a view marker or a reserved word inside a packet discards the packet
+  and is then processed itself.
+* Payload and CRC words outside a packet are dropped.
+
+6.3 Ordering against pairs
+--------------------------
+
+Before it writes a good packet, the dealer stops releasing pairs and waits
+until no pair is in flight, meaning that every released pair has reached the
+output register. It then writes the packet and resumes. Every pair released
+after the packet therefore sees the new values, and no pair released before it
+does. A pair just before a packet is released with its neighbour absent when a
+packet word stands in its W4 position.
+
+6.4 Tables
+----------
+
+Writes to tables 0 to 2 reach every partition whose mask bit is set. The
+kernel (table 3) is held at the top, and the mask is ignored for it. Payload
+word k of a packet writes address ``start + k`` of tables 1 to 3. Addresses
+wrap within the table, and a coefficient or kernel address with no register
+is ignored.
+
+=====  ============  ===========  =================================================
+Code   Table         Addresses    Data of each payload word
+=====  ============  ===========  =================================================
+0      channel       0-511        two words an entry (section 7.1)
+1      calibration   0-2047       node ``32 * i + j``, ``{N1, N2}`` in [31:0]
+2      coefficients  0-11         section 7.3
+3      kernel        0-9          ``h[0..4]`` then ``v[0..4]``, [15:0]
+=====  ============  ===========  =================================================
+
+For the channel table the start address is an entry, and payload words 2k and
+2k + 1 write entry ``start + k``: the first gives the top layer's
+``{off, g}`` in [31:0] and the second the bottom layer's.
+
+7 Tables and registers
+======================
+
+7.1 Channel table
+-----------------
+
+Each partition holds a 512x64 SRAM, one entry a channel. Entry bits [63:48]
+and [47:32] are the top layer's offset and gain, bits [31:16] and [15:0] the
+bottom layer's. The table is read twice for each pair, for its own channel and
+for its right neighbour's.
+
+7.2 Calibration table
+---------------------
+
+Each partition holds the 64 x 32 node table in four 512x32 banks. Node (i, j)
+lies in bank ``2 * (i & 1) + (j & 1)`` at address ``16 * (i >> 1) + (j >> 1)``,
+so each bank supplies four of the sixteen nodes of a window. In each of four
+cycles every bank is read once, which delivers one 2x2 block of the window.
+
+7.3 Coefficient registers
+-------------------------
+
+Each partition has twelve coefficient registers, which a core reset returns to
+the values below.
+
+=======  ==========  ========  ========  =======================================
+Address  Name        Format    Reset     Use
+=======  ==========  ========  ========  =======================================
+0        ``kl_t``    s16 Q2.14 0         top crosstalk, left tap
+1        ``kc_t``    s16 Q2.14 16384     top crosstalk, centre tap
+2        ``kr_t``    s16 Q2.14 0         top crosstalk, right tap
+3        ``kl_b``    s16 Q2.14 0         bottom crosstalk, left tap
+4        ``kc_b``    s16 Q2.14 16384     bottom crosstalk, centre tap
+5        ``kr_b``    s16 Q2.14 0         bottom crosstalk, right tap
+6        ``lt``      u16 Q0.16 0         leakage of bottom into top
+7        ``lb``      u16 Q0.16 0         leakage of top into bottom
+8        ``sx``      u16 Q4.12 4096      first-axis scale
+9        ``ox``      s20 Q8.12 0         first-axis offset, data [19:0]
+10       ``sy``      u16 Q4.12 4096      second-axis scale
+11       ``oy``      s20 Q8.12 0         second-axis offset, data [19:0]
+=======  ==========  ========  ========  =======================================
+
+7.4 Scatter kernel
+------------------
+
+The top holds the separable kernel ``h[0..4]`` (along tile columns) and
+``v[0..4]`` (along tile rows), unsigned 16-bit Q0.16, centre taps ``h[2]``
+and ``v[2]``. Packets write a shadow copy. The shadow copy becomes active at
+the end of each view update (section 8), after the estimates of the ending
+view have been written with the old taps, so that one view's estimates always
+use one kernel. A core reset sets both copies to zero.
+
+8 View markers and scatter estimates
+====================================
+
+The estimator keeps, for each of the 32 tiles and each layer, a 24-bit
+saturating sum ``S`` of the intensity reports of the view's results, and a
+flag that says whether the sums cover a whole view. At a view marker the
+dealer sends the marker to every partition and holds all later words. When no
+pair is in flight the estimator computes, for each layer,
+
+| ``H[r][c] = (sum for k = 0..4 of h[k] * S[r][c + k - 2]) >> 16``
+| ``V[r][c] = (sum for k = 0..4 of v[k] * H[r + k - 2][c]) >> 16``
+| ``E[r][c] = min(V[r][c] >> 6, 65535)``
+
+with S and H taken as zero outside the grid of 4 tile rows by 8 tile columns.
+When the flag is clear, every estimate is zero. The 64 estimates are written
+to the partitions (tile columns 2m and 2m + 1 to partition m), the shadow
+kernel becomes active, the sums are cleared, the flag is set, and the dealer
+resumes. This update window, from the marker's read from the FIFO to the next
+release, is at most 300 core cycles for a legal stream with ``out_ready``
+high. Every pair of a view therefore uses the estimates of the view before it,
+and the first view after a reset uses zero estimates.
+
+9 Latency and throughput
+========================
+
+The latency of a pair is counted in core cycles from its release (the cycle in
+which the dealer reads it from the FIFO) to the first cycle in which its
+result is in the output register with ``out_valid`` high. With ``out_ready``
+high and no earlier result waiting at the output, it is at most 42 cycles,
+whatever the input rate. The framer relies on this bound to align view stamps.
+
+At the ports, a pair's release follows the input transfer of its releasing
+word (W4, or the pair itself in column 63) by at most 4 core cycles when the
+FIFO is otherwise empty, so the latency measured from that input transfer is
+at most 46 core cycles at a low input rate.
+
+Each partition accepts one pair every 7 core cycles. With the link delivering
+a legal stream at its full rate and ``out_ready`` high, the block sustains
+4 pairs in 7 core cycles within a view (67.4 M pairs/s at 118 MHz), which
+covers 2,048 channels at 30 kHz. A view then takes 3,584 cycles of pairs plus
+at most 300 of update, 3,884 in all, within the 3,933 of a 30 kHz view.
+
+10 Clocks, resets and modes
+===========================
+
+10.1 Clocks
+-----------
+
+``clk_core`` (118 MHz) clocks everything but the link side of the input FIFO.
+``clk_link`` (96 MHz) clocks the input port and the FIFO's write side. The two
+are asynchronous. In shift mode both run at 25 MHz.
+
+10.2 Resets
+-----------
+
+Each domain has an active-low reset pin, ``rst_core_n`` and ``rst_link_n``.
+Both are taken through synchronizers, so every register is reset and released
+on an edge of its own clock. Both clocks must run while a reset pin is low,
+and a pin must stay low for at least 8 cycles of each clock.
+
+========================  =====================================================
+Event                     Result
+========================  =====================================================
+``rst_link_n`` alone      The FIFO is emptied and the link domain reset. The
+                          core domain keeps running: pairs already released
+                          finish and are output, and tables, registers and
+                          estimates are kept. The decoder drops any partial
+                          packet, and the running view's sums are marked
+                          invalid.
+``rst_core_n`` alone      The FIFO is emptied and the core domain reset,
+                          partitions included. Results of pairs in flight are
+                          lost. Coefficient and kernel registers and the
+                          estimates return to their reset values. SRAM
+                          contents are kept.
+========================  =====================================================
+
+The FIFO has a combined reset. A request from either pin is synchronized into
+both domains. The link side first forces ``in_ready`` low and the core side
+stops reading, each through a register. Only when each side knows that the
+other has stopped are the pointers of both sides cleared, and each side leaves
+the FIFO reset only after both pins are high again and the other side has
+cleared. ``in_ready`` is low from the second ``clk_link`` edge after either pin
+falls until the FIFO reset ends, and the first word offered while ``in_ready``
+is high again is accepted and processed.
+
+Before the core reset reaches the partitions' other registers, every SRAM
+enable is switched off by a register one cycle earlier, so that no SRAM input
+changes inside its hold window while the reset is asserted. SRAM contents
+therefore survive a reset. ``out_valid`` and every partition's ``bus_ready``
+are low while the core domain is in reset.
+
+10.3 Modes
+----------
+
+=========  ===========  =============  ==========================================
+Mode       ``scan_en``  ``scan_mode``  Use
+=========  ===========  =============  ==========================================
+func       0            0              normal operation
+shift      1            1              scan shift at 25 MHz on both clocks
+=========  ===========  =============  ==========================================
+
+``scan_mode`` forces the synchronized resets inactive and lets the reset pins
+control the registers directly, so that shifting never passes through a
+synchronizer. Clock gates take ``scan_en`` as their test enable. Each
+partition has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top
+has four, three in the core domain and one in the link domain, and its ports
+``scan_in[19:0]`` and ``scan_out[19:0]`` carry chains 0 to 3 of the top and
+chains 4m + 4 to 4m + 7 of partition m.
+
+11 Implementation parameters
+============================
+
+The partition parameter ``MULTIPLIERS`` sets the interpolator's array (6, 7 or
+8 multipliers), and the pair interval is 40 divided by it, rounded up (7, 6 or
+5 cycles). It is set to the value whose synthesized partition comes nearest
+the planned 18,000 cells. Other internal sizes are listed below.
+
+===============================  ==============================================
+Item                             Size
+===============================  ==============================================
+Link FIFO                        16 words of 52 bits, flip-flops, Gray pointers
+Packet buffer                    header and 16 payload words
+Partition input queue            two pairs (four beats)
+Partition result queue           eight results, with credit so that no result
+                                 is dropped and no pipeline stage stalls
+===============================  ==============================================

@@ -1,0 +1,149 @@
+.. ===========================================================================
+.. design_review.rst : findings against the plan and their fixes
+.. ===========================================================================
+
+=====================================
+Tieke-DFE design review
+=====================================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work by reviewers who had not
+written it and who had only the requirements and the plan. They worked concrete
+cases through it by reading and arithmetic, and ran nothing. A second reading
+of the plan later added three cases on resets and on the scatter kernel
+(R10 to R12). Every finding below was checked against the plan, and the plan
+and this specification were changed where a fix is listed. The last column
+names the test case (in the testbench's case list) or the layout run that
+covers the finding, and says where that coverage is still missing.
+
+2 Findings
+==========
+
+The findings are listed in the following table. Severity is critical for a
+hang or a wrong result in normal operation, high for a wrong result in a
+reachable corner or a budget that fails, and medium for a wrong figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A pair held in its partition until its right neighbour arrived reached
+       the output about 49 cycles after its own FIFO read, against 42, and
+       the last pair of each module waited for the next view.
+     - critical
+     - The pair waits in the input FIFO for the word four places behind it,
+       and the neighbour's samples follow as a second bus beat. No pair is
+       held in a partition. Latency counts from the pair's own FIFO read.
+     - Case ``latency`` (port bound at a low rate, last pairs of a view);
+       the own latency script at full rate.
+   * - R2
+     - A good packet after held column-63 pairs deadlocked the block, or its
+       writes reached pairs from before it.
+     - critical
+     - With R1 no pair is held, so the drain before a packet write ends. A
+       pair whose neighbour position holds a packet takes the edge rule, and a
+       word inside a packet discards the packet and is then processed.
+     - Case ``config`` (loads between views and in mid-row under traffic).
+   * - R3
+     - The horizontal channel carried 142 to 164 signals against a budget of
+       110 tracks (166 tracks of 0.48 um in 40 um, two thirds used).
+     - high
+     - One shared, registered crossing bus for partitions 1 and 3 (59), a
+       three-beat collector stream (25), the estimate path (16) and sequence
+       entries (3), 103 in all. Scan, reset and clock avoid the channel.
+     - The top's global-route congestion over the channel and the floorplan
+       check's count of nets crossing it (not yet run).
+   * - R4
+     - At x = 0.3 the clamped window start moved the point into the wrong
+       interval, giving the value at 1.3. Likewise at 62.5 and on the short
+       axis.
+     - high
+     - The window start is clamped to 0 to 60 (0 to 28), and an outside tap
+       is folded into the edge node, so the point keeps its interval and every
+       slot keeps its bank parity.
+     - Case ``edges`` (x = 0, 0.3, 62.5 and just below 63, and the same on
+       the short axis).
+   * - R5
+     - A core reset alone let ``in_ready`` accept words for two link cycles,
+       and a link reset alone moved the Gray write pointer in one step, so a
+       stale entry could be dealt twice.
+     - high
+     - A combined FIFO reset, asserted in both domains by a request from
+       either pin, with ``in_ready`` low from the second link edge. R11 then
+       made every step of it synchronous.
+     - Case ``resets`` (each reset alone in mid-traffic, a transfer in the
+       first cycle after each).
+   * - R6
+     - A reset in mid-view left partial sums for the next estimates, and a
+       link reset in mid-packet left the decoder expecting payload.
+     - medium
+     - Either reset drops a partial packet and marks the running view's sums
+       invalid, so the next marker writes zero estimates.
+     - Case ``resets`` (reset in mid-view and in mid-packet).
+   * - R7
+     - Sign-off's utilisation figure counts the macros and reads about 72%
+       for a partition at the specified 52%.
+     - medium
+     - The specification defines utilization without the macros, and the
+       project's floorplan check reports it.
+     - Floorplan check in CI.
+   * - R8
+     - A 340 um west column beside two banks needed about 1,253 um of width
+       with halos, against the 1,170 um estimate.
+     - medium
+     - The partition width follows from its bank row, about 1,200 um, and the
+       die from W = 300 + 2.5 P.
+     - First partition placement with legal macros and halos.
+   * - R9
+     - Three banned single-drive AND-OR-invert cells on one carry path lose
+       about 0.3 ns under the kit update, against a 0.15 ns reserve.
+     - high
+     - The frozen design keeps 0.2 ns of setup slack on every path and
+       0.3 ns on SRAM-output paths, and the kit update is tried on the first
+       routed partition to set the final reserve.
+     - Trial kit-update run on the first routed partition (not yet run).
+   * - R10
+     - An asynchronously asserted core reset cleared SRAM address and enable
+       registers inside the SRAMs' hold window (up to 1.0 ns), which could
+       open two word lines or write a wrong address. Timing analysis did not
+       see it.
+     - high
+     - The core reset is asserted and released on a ``clk_core`` edge. The
+       registers that drive SRAM inputs have no asynchronous reset, and the
+       enable and write registers are cleared synchronously, so every SRAM
+       input change is a timed path.
+     - Case ``resets`` (core reset in mid-traffic, tables unchanged after
+       it); hold at the SRAM pins in sign-off timing.
+   * - R11
+     - The combined FIFO reset cleared pointers and status at any point of
+       the running domain's cycle, so the dealer could log a sequence entry
+       without sending its pair, and ``in_ready`` fell outside the
+       receiver's timing.
+     - high
+     - Each reset request is synchronized into both domains. ``in_ready`` and
+       the FIFO reads stop through registers first, both sides clear only
+       when each knows the other has stopped, and each leaves the FIFO reset
+       only when the other has cleared.
+     - Case ``resets``; the crossing check in sign-off.
+   * - R12
+     - A kernel write arriving while the estimator ran its passes at the end
+       of a view gave estimates that mixed the old and new taps.
+     - medium
+     - Packets write shadow taps, which become active only at the end of a
+       view update, after the old view's estimates are written.
+     - Case ``config`` (kernel write in mid-view and just before a marker).
+   * - R13
+     - The SRAM data inputs need about 0.91 ns of hold at the slow corner,
+       not 0.85 ns.
+     - low
+     - The plan gives 0.85 to 1.0 ns, and hold repair into the SRAMs is sized
+       from the first clock tree.
+     - First clock-tree run of the partition (not yet run).

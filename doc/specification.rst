@@ -311,8 +311,10 @@ packet word stands in its W4 position.
 Writes to tables 0 to 2 reach every partition whose mask bit is set. The
 kernel (table 3) is held at the top, and the mask is ignored for it. Payload
 word k of a packet writes address ``start + k`` of tables 1 to 3. Addresses
-wrap within the table, and a coefficient or kernel address with no register
-is ignored.
+wrap within the table: modulo 2,048 for the calibration table and modulo 16
+for the coefficients and the kernel, where an address with no register
+(12 to 15, or 10 to 15) is ignored. The 16-bit registers take data [15:0],
+and ``ox`` and ``oy`` take [19:0].
 
 =====  ============  ===========  =================================================
 Code   Table         Addresses    Data of each payload word
@@ -384,7 +386,7 @@ use one kernel. A core reset sets both copies to zero.
 
 The estimator keeps, for each of the 32 tiles and each layer, a 24-bit
 saturating sum ``S`` of the intensity reports of the view's results, and a
-flag that says whether the sums cover a whole view. At a view marker the
+valid flag, which each view marker sets and either reset clears. At a view marker the
 dealer sends the marker to every partition and holds all later words. When no
 pair is in flight the estimator computes, for each layer,
 
@@ -444,10 +446,11 @@ Event                     Result
 ========================  =====================================================
 ``rst_link_n`` alone      The FIFO is emptied and the link domain reset. The
                           core domain keeps running: pairs already released
-                          finish and are output, and tables, registers and
-                          estimates are kept. The decoder drops any partial
-                          packet, and the running view's sums are marked
-                          invalid.
+                          finish and are output, and tables, registers,
+                          estimates and the partitions' kept left neighbours
+                          are kept. The decoder drops any partial packet, and
+                          the running view's sums are marked invalid. The
+                          stream restarts with a view marker.
 ``rst_core_n`` alone      The FIFO is emptied and the core domain reset,
                           partitions included. Results of pairs in flight are
                           lost. Coefficient and kernel registers and the

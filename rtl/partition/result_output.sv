@@ -1,0 +1,181 @@
+// ============================================================================
+// result_output.sv : result queue and partition result port
+// ============================================================================
+
+module result_output (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        scan_en,
+  input  logic        attenuation_valid,
+  input  logic [2:0]  attenuation_tile,
+  input  logic [15:0] attenuation_intensity_top,
+  input  logic [15:0] attenuation_intensity_bottom,
+  input  logic        interpolation_valid,
+  input  logic [15:0] interpolation_first,
+  input  logic [15:0] interpolation_second,
+  input  logic        result_ready,
+  output logic        result_valid,
+  output logic [66:0] result_data,
+  output logic        result_taken
+);
+
+  localparam int DEPTH = 8;
+
+  // ==========================================================================
+  // Queue pointers
+  // ==========================================================================
+  // An entry is reserved with the tile and intensities when the pair reaches
+  // the back end, completed in order with its path lengths, and moved to the
+  // port from the head. The pointers carry one wrap bit.
+  logic [3:0] reserve_pointer;
+  logic [3:0] complete_pointer;
+  logic [3:0] head_pointer;
+  logic       port_free;
+  logic       entry_waiting;
+  logic       port_load;
+
+  assign port_free     = !result_valid || result_ready;
+  assign entry_waiting = complete_pointer != head_pointer;
+  assign port_load     = port_free && (entry_waiting || interpolation_valid);
+
+  logic clock_reserve;
+  logic clock_complete;
+  logic clock_head;
+
+  dfe_clock_gate u_gate_reserve (
+    .clk         (clk_core),
+    .enable      (attenuation_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clock_reserve)
+  );
+
+  always_ff @(posedge clock_reserve or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reserve_pointer <= '0;
+    end else begin
+      reserve_pointer <= reserve_pointer + 4'd1;
+    end
+  end
+
+  dfe_clock_gate u_gate_complete (
+    .clk         (clk_core),
+    .enable      (interpolation_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clock_complete)
+  );
+
+  always_ff @(posedge clock_complete or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      complete_pointer <= '0;
+    end else begin
+      complete_pointer <= complete_pointer + 4'd1;
+    end
+  end
+
+  dfe_clock_gate u_gate_head (
+    .clk         (clk_core),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (clock_head)
+  );
+
+  always_ff @(posedge clock_head or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      head_pointer <= '0;
+    end else begin
+      head_pointer <= head_pointer + 4'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Queue entries
+  // ==========================================================================
+  logic [DEPTH-1:0][34:0] entry_sideband;
+  logic [DEPTH-1:0][31:0] entry_result;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        clock_sideband;
+    logic        clock_result;
+    logic [34:0] sideband;
+    logic [31:0] result;
+
+    dfe_clock_gate u_gate_sideband (
+      .clk         (clk_core),
+      .enable      (attenuation_valid && reserve_pointer[2:0] == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (clock_sideband)
+    );
+
+    always_ff @(posedge clock_sideband) begin
+      sideband <= {attenuation_tile, attenuation_intensity_top, attenuation_intensity_bottom};
+    end
+
+    assign entry_sideband[entry] = sideband;
+
+    dfe_clock_gate u_gate_result (
+      .clk         (clk_core),
+      .enable      (interpolation_valid && complete_pointer[2:0] == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (clock_result)
+    );
+
+    always_ff @(posedge clock_result) begin
+      result <= {interpolation_first, interpolation_second};
+    end
+
+    assign entry_result[entry] = result;
+  end
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+  // With no completed entry waiting, a result that completes now goes to the
+  // port in the same cycle.
+  logic        clock_port;
+  logic [66:0] port_next;
+
+  always_comb begin
+    if (entry_waiting) begin
+      port_next = {entry_sideband[head_pointer[2:0]], entry_result[head_pointer[2:0]]};
+    end else begin
+      port_next = {entry_sideband[head_pointer[2:0]], interpolation_first, interpolation_second};
+    end
+  end
+
+  dfe_clock_gate u_gate_port (
+    .clk         (clk_core),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (clock_port)
+  );
+
+  always_ff @(posedge clock_port or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      result_data <= '0;
+    end else begin
+      result_data <= port_next;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      result_valid <= 1'b0;
+      result_taken <= 1'b0;
+    end else begin
+      result_valid <= port_load || !port_free;
+      result_taken <= result_valid && result_ready;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // The result credits keep at most eight pairs between the back end and the
+  // port, so a reservation always finds a free entry.
+  assert property (@(posedge clk_core)
+    attenuation_valid |-> (4'(reserve_pointer - head_pointer) < 4'(DEPTH)));
+
+  assert property (@(posedge clk_core)
+    interpolation_valid |-> (complete_pointer != reserve_pointer));
+
+endmodule

@@ -1,0 +1,413 @@
+// ============================================================================
+// east_merger.sv : release-order merge and east end of the crossing bus
+// ============================================================================
+
+module east_merger (
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+  input  logic             scan_en,
+
+  input  logic             cross_valid1,
+  input  logic             cross_valid3,
+  input  logic [2:0]       cross_kind,
+  input  logic [51:0]      cross_data,
+  output logic             cross_ready1,
+  output logic             cross_ready3,
+  output logic [15:0]      estimate_data,
+
+  input  logic             stream_valid,
+  input  logic [22:0]      stream_data,
+  output logic             stream_credit,
+
+  input  logic [2:0]       sequence_code,
+
+  // Partitions 1 and 3, in that order
+  output logic [1:0]       bus_valid,
+  input  logic [1:0]       bus_ready,
+  output logic [1:0][2:0]  bus_kind,
+  output logic [1:0][51:0] bus_data,
+  input  logic [1:0]       result_valid,
+  output logic [1:0]       result_ready,
+  input  logic [1:0][66:0] result_data,
+
+  output logic             report_valid,
+  output logic [1:0]       report_partition,
+  output logic [2:0]       report_tile,
+  output logic [15:0]      report_top,
+  output logic [15:0]      report_bottom,
+  output logic             view_end,
+  output logic             invalidate,
+  input  logic             view_ready,
+  output logic             kernel_write,
+  output logic [3:0]       kernel_address,
+  output logic [15:0]      kernel_value,
+  input  logic             west_estimate_valid,
+  input  logic [15:0]      west_estimate_value,
+  input  logic [1:0]       east_estimate_valid,
+  input  logic [19:0]      east_estimate_data,
+  output logic [1:0]       east_estimate_ready,
+  output logic             estimates_delivered,
+  input  logic             update_done,
+
+  output logic             push_valid,
+  output logic [31:0]      push_data,
+  input  logic             push_ready
+);
+
+  localparam logic [2:0] KIND_ESTIMATE = 3'd5;
+  localparam logic [2:0] KIND_KERNEL   = 3'd7;
+
+  localparam logic [2:0] SEQUENCE_WEST       = 3'd1;
+  localparam logic [2:0] SEQUENCE_PARTITION1 = 3'd2;
+  localparam logic [2:0] SEQUENCE_PARTITION3 = 3'd3;
+  localparam logic [2:0] SEQUENCE_DRAIN      = 3'd4;
+  localparam logic [2:0] SEQUENCE_VIEW       = 3'd5;
+  localparam logic [2:0] SEQUENCE_INVALIDATE = 3'd6;
+
+  localparam int SEQUENCE_DEPTH = 64;
+
+  // ==========================================================================
+  // Crossing bus split
+  // ==========================================================================
+
+  // Beats from the west enter the queue of each partition whose valid is
+  // set. Kind 7 is a kernel write for the estimator and enters no queue.
+  logic       cross_beat;
+  logic       cross_kernel;
+  logic [1:0] cross_push;
+  logic [1:0] estimate_push;
+  logic [1:0] credit_pop;
+
+  assign cross_beat    = cross_valid1 | cross_valid3;
+  assign cross_kernel  = cross_beat & (cross_kind == KIND_KERNEL);
+  assign cross_push[0] = cross_valid1 & ~cross_kernel;
+  assign cross_push[1] = cross_valid3 & ~cross_kernel;
+
+  assign kernel_write   = cross_kernel;
+  assign kernel_address = cross_data[35:32];
+  assign kernel_value   = cross_data[15:0];
+
+  // ==========================================================================
+  // East queues
+  // ==========================================================================
+
+  // Two beats a partition, the head driving the partition pins. Estimates
+  // from the estimator are marked local and return no credit to the west.
+  logic [1:0] head_valid;
+  logic [1:0] head_local;
+  logic [1:0] tail_valid;
+  logic [1:0] tail_local;
+
+  for (genvar queue = 0; queue < 2; queue++) begin : g_east_queue
+    logic        push;
+    logic        pop;
+    logic [2:0]  push_kind;
+    logic [51:0] push_data_word;
+    logic        head_from_tail;
+    logic        head_from_push;
+    logic        tail_from_push;
+    logic [2:0]  head_kind;
+    logic [51:0] head_data;
+    logic [2:0]  tail_kind;
+    logic [51:0] tail_data;
+    logic        head_clk;
+    logic        tail_clk;
+
+    assign east_estimate_ready[queue] = ~tail_valid[queue] & ~cross_push[queue];
+    assign estimate_push[queue]       = east_estimate_valid[queue] & east_estimate_ready[queue];
+
+    assign push           = cross_push[queue] | estimate_push[queue];
+    assign push_kind      = cross_push[queue] ? cross_kind : KIND_ESTIMATE;
+    assign push_data_word = cross_push[queue] ? cross_data : {32'd0, east_estimate_data};
+    assign pop            = head_valid[queue] & bus_ready[queue];
+    assign head_from_tail = pop & tail_valid[queue];
+    assign head_from_push = push & (~head_valid[queue] | pop) & ~tail_valid[queue];
+    assign tail_from_push = push & head_valid[queue] & (~pop | tail_valid[queue]);
+    assign credit_pop[queue] = pop & ~head_local[queue];
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        head_valid[queue] <= 1'b0;
+        head_local[queue] <= 1'b0;
+        tail_valid[queue] <= 1'b0;
+        tail_local[queue] <= 1'b0;
+      end else begin
+        head_valid[queue] <= head_from_push | head_from_tail | (head_valid[queue] & ~pop);
+        tail_valid[queue] <= tail_from_push | (tail_valid[queue] & ~pop);
+        if (head_from_tail) begin
+          head_local[queue] <= tail_local[queue];
+        end else if (head_from_push) begin
+          head_local[queue] <= ~cross_push[queue];
+        end
+        if (tail_from_push) begin
+          tail_local[queue] <= ~cross_push[queue];
+        end
+      end
+    end
+
+    dfe_clock_gate u_head_gate (
+      .clk         (clk_core),
+      .enable      (head_from_push | head_from_tail),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (head_from_tail) begin
+        head_kind <= tail_kind;
+        head_data <= tail_data;
+      end else begin
+        head_kind <= push_kind;
+        head_data <= push_data_word;
+      end
+    end
+
+    assign bus_kind[queue] = head_kind;
+    assign bus_data[queue] = head_data;
+
+    dfe_clock_gate u_tail_gate (
+      .clk         (clk_core),
+      .enable      (tail_from_push),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail_kind <= push_kind;
+      tail_data <= push_data_word;
+    end
+
+    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+      push |-> !(head_valid[queue] && tail_valid[queue] && !pop));
+  end
+
+  assign bus_valid           = head_valid;
+  assign estimates_delivered = ~|(head_valid & head_local) & ~|(tail_valid & tail_local);
+
+  // ==========================================================================
+  // West stream capture
+  // ==========================================================================
+
+  // Two result entries, filled beat by beat. The collector holds a credit
+  // for each and gets it back on stream_credit when the entry is merged.
+  logic [1:0]       west_complete;
+  logic [1:0][67:0] west_entry;
+  logic [1:0]       west_beat;
+  logic             west_write;
+  logic             west_read;
+  logic             west_merge;
+  logic             west_ready;
+  logic [67:0]      west_word;
+
+  // The last beat carries 22 bits and a pad bit.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_west_entry
+    for (genvar field = 0; field < 3; field++) begin : g_field
+      localparam int WIDTH = (field == 2) ? 22 : 23;
+
+      logic             field_clk;
+      logic [WIDTH-1:0] value;
+
+      dfe_clock_gate u_gate (
+        .clk         (clk_core),
+        .enable      (stream_valid & (west_write == 1'(entry)) & (west_beat == 2'(field))),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk)
+      );
+
+      always_ff @(posedge field_clk) begin
+        value <= stream_data[WIDTH-1:0];
+      end
+
+      assign west_entry[entry][23*field +: WIDTH] = value;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      west_beat     <= 2'd0;
+      west_write    <= 1'b0;
+      west_read     <= 1'b0;
+      west_complete <= 2'b00;
+      stream_credit <= 1'b0;
+    end else begin
+      stream_credit <= west_merge;
+      if (stream_valid) begin
+        west_beat <= (west_beat == 2'd2) ? 2'd0 : west_beat + 2'd1;
+      end
+      if (stream_valid & (west_beat == 2'd2)) begin
+        west_write <= ~west_write;
+      end
+      if (west_merge) begin
+        west_read <= ~west_read;
+      end
+      for (int entry = 0; entry < 2; entry++) begin
+        if (stream_valid & (west_beat == 2'd2) & (west_write == 1'(entry))) begin
+          west_complete[entry] <= 1'b1;
+        end else if (west_merge & (west_read == 1'(entry))) begin
+          west_complete[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign west_ready = west_complete[west_read];
+  assign west_word  = west_entry[west_read];
+
+  // ==========================================================================
+  // Release order
+  // ==========================================================================
+
+  logic [2:0]  sequence_capture;
+  logic [SEQUENCE_DEPTH-1:0][2:0] order;
+  logic [6:0]  write_pointer;
+  logic [6:0]  read_pointer;
+  logic        order_valid;
+  logic [2:0]  order_head;
+  logic        order_pop;
+  logic        order_write;
+
+  assign order_write = (sequence_capture != 3'd0);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sequence_capture <= 3'd0;
+      write_pointer    <= 7'd0;
+      read_pointer     <= 7'd0;
+    end else begin
+      sequence_capture <= sequence_code;
+      write_pointer    <= write_pointer + 7'(order_write);
+      read_pointer     <= read_pointer + 7'(order_pop);
+    end
+  end
+
+  for (genvar entry = 0; entry < SEQUENCE_DEPTH; entry++) begin : g_order
+    logic       entry_clk;
+    logic [2:0] code;
+
+    dfe_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (order_write & (write_pointer[5:0] == 6'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      code <= sequence_capture;
+    end
+
+    assign order[entry] = code;
+  end
+
+  assign order_valid = (write_pointer != read_pointer);
+  assign order_head  = order[read_pointer[5:0]];
+
+  // ==========================================================================
+  // Merge
+  // ==========================================================================
+
+  logic [1:0]  partition_merge;
+  logic        drain_acknowledge;
+  logic        merge;
+  logic [66:0] merged;
+
+  assign west_merge         = order_valid & (order_head == SEQUENCE_WEST) & west_ready & push_ready;
+  assign result_ready[0]    = order_valid & (order_head == SEQUENCE_PARTITION1) & push_ready;
+  assign result_ready[1]    = order_valid & (order_head == SEQUENCE_PARTITION3) & push_ready;
+  assign partition_merge    = result_valid & result_ready;
+  assign drain_acknowledge  = order_valid & (order_head == SEQUENCE_DRAIN);
+  assign view_end           = order_valid & (order_head == SEQUENCE_VIEW) & view_ready;
+  assign invalidate         = order_valid & (order_head == SEQUENCE_INVALIDATE);
+  assign merge              = west_merge | (|partition_merge);
+  assign order_pop          = merge | drain_acknowledge | view_end | invalidate;
+
+  always_comb begin
+    if (partition_merge[0]) begin
+      merged = result_data[0];
+    end else if (partition_merge[1]) begin
+      merged = result_data[1];
+    end else begin
+      merged = west_word[66:0];
+    end
+  end
+
+  always_comb begin
+    if (partition_merge[0]) begin
+      report_partition = 2'd1;
+    end else if (partition_merge[1]) begin
+      report_partition = 2'd3;
+    end else begin
+      report_partition = {west_word[67], 1'b0};
+    end
+  end
+
+  assign push_valid    = merge;
+  assign push_data     = merged[31:0];
+  assign report_valid  = merge;
+  assign report_tile   = merged[66:64];
+  assign report_top    = merged[63:48];
+  assign report_bottom = merged[47:32];
+
+  // ==========================================================================
+  // Return lines to the dealer
+  // ==========================================================================
+
+  // Events take the lines at once, and credits wait in a count. Only one
+  // credit is returned a cycle, because 11 is the event code.
+  logic       east_event;
+  logic [1:0] pending1;
+  logic [1:0] pending3;
+  logic       available1;
+  logic       available3;
+  logic       send1;
+  logic       send3;
+  logic       estimate_clk;
+
+  assign east_event = drain_acknowledge | west_estimate_valid | update_done;
+  assign available1 = (pending1 != 2'd0) | credit_pop[0];
+  assign available3 = (pending3 != 2'd0) | credit_pop[1];
+  assign send1      = ~east_event & available1;
+  assign send3      = ~east_event & ~available1 & available3;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pending1     <= 2'd0;
+      pending3     <= 2'd0;
+      cross_ready1 <= 1'b0;
+      cross_ready3 <= 1'b0;
+    end else begin
+      pending1     <= pending1 + 2'(credit_pop[0]) - 2'(send1);
+      pending3     <= pending3 + 2'(credit_pop[1]) - 2'(send3);
+      cross_ready1 <= east_event | send1;
+      cross_ready3 <= east_event | send3;
+    end
+  end
+
+  dfe_clock_gate u_estimate_gate (
+    .clk         (clk_core),
+    .enable      (west_estimate_valid),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      estimate_data <= 16'd0;
+    end else begin
+      estimate_data <= west_estimate_value;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    order_write |-> (7'(write_pointer - read_pointer) < 7'(SEQUENCE_DEPTH)));
+
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    $onehot0({drain_acknowledge, west_estimate_valid, update_done}));
+
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    (stream_valid && west_beat == 2'd0) |-> !west_complete[west_write]);
+
+endmodule

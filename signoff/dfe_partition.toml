@@ -21,6 +21,28 @@ name = "shift"
 sdc  = ["constraints/dfe_partition_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top reaches every partition pin from a register in its west strip or
+# east column, so each side of a port gets about half of the core period.
+[[timing.port]]
+name     = ["scan_in", "scan_en", "scan_mode", "rst_core_n"]
+modes    = ["shift"]
+input_ns = [0.0, 14.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 14.0]
+
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]

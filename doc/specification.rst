@@ -439,7 +439,9 @@ are asynchronous. In shift mode both run at 25 MHz.
 Each domain has an active-low reset pin, ``rst_core_n`` and ``rst_link_n``.
 Both are taken through synchronizers, so every register is reset and released
 on an edge of its own clock. Both clocks must run while a reset pin is low,
-and a pin must stay low for at least 8 cycles of each clock.
+and a pin must stay low for at least 8 cycles of each clock. At power-up both
+pins must be low together, because only that state initializes the FIFO's
+reset handshake.
 
 ========================  =====================================================
 Event                     Result

@@ -1,0 +1,178 @@
+# ============================================================================
+# macro_placement.tcl : SRAM rows, keep-outs and unit regions
+# ============================================================================
+# The channel table lies on the south edge against the east side. Banks 2
+# and 3 form a middle row and banks 0 and 1 the north row, both against the
+# east side. Every SRAM pin edge faces the logic that it serves: the channel
+# table and the middle row face north, the north row faces south, so the
+# interpolator between the rows sees all four banks' pins.
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set row_height 3.78
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs by query
+# ----------------------------------------------------------------------------
+set banks {}
+set channel_table {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  switch -glob -- [$master getName] {
+    RM_IHPSG13_1P_512x32_* {
+      if {![regexp {g_bank\\?\[(\d)} [$inst getName] -> bank]} {
+        error "calibration bank [$inst getName] has no bank index"
+      }
+      dict set banks $bank $inst
+    }
+    RM_IHPSG13_1P_512x64_* {
+      lappend channel_table $inst
+    }
+  }
+}
+if {[dict size $banks] != 4 || [llength $channel_table] != 1} {
+  error "expected four calibration banks and one channel table, found [dict size $banks] and [llength $channel_table]"
+}
+set channel_table [lindex $channel_table 0]
+
+set bank_width  [microns [[[dict get $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[dict get $banks 0] getMaster] getHeight]]
+set table_width  [microns [[$channel_table getMaster] getWidth]]
+set table_height [microns [[$channel_table getMaster] getHeight]]
+
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+# East of the west column, the middle row parts the rest of the core between
+# the front end below it and the back end above it, in the ratio of their
+# synthesized cell areas with scan flops: 255,000 um2 for the channel table,
+# gain, crosstalk, leakage, scatter, logarithm and grid units against
+# 181,000 um2 for the calibration table and interpolator, so the front end
+# takes 58.5%.
+set front_share 0.585
+set halo        40.0
+set region_x0   [expr {$core_x1 - 2 * $bank_width - $halo}]
+set region_w    [expr {$core_x1 - $region_x0}]
+set table_area  [expr {$table_width * $table_height}]
+set region_area [expr {$region_w * ($core_y1 - $core_y0 - 2 * $bank_height) - $table_area}]
+set front_top   [expr {($front_share * $region_area + $table_area) / $region_w}]
+
+set bank_x(west) [expr {$core_x1 - 2 * $bank_width}]
+set bank_x(east) [expr {$core_x1 - $bank_width}]
+set middle_y     [expr {$core_y0 + $row_height * round($front_top / $row_height)}]
+set north_y      [expr {$core_y1 - $bank_height}]
+
+# bank: column, row bottom, orientation
+set bank_places [list \
+  0 [list west $north_y  R0] \
+  1 [list east $north_y  R0] \
+  2 [list west $middle_y MX] \
+  3 [list east $middle_y MX]]
+
+foreach {bank place} $bank_places {
+  lassign $place column y orientation
+  place_macro -macro_name [[dict get $banks $bank] getName] \
+    -location [list $bank_x($column) $y] -orientation $orientation -exact
+}
+place_macro -macro_name [$channel_table getName] \
+  -location [list [expr {$core_x1 - $table_width}] $core_y0] -orientation MX -exact
+
+foreach inst [concat [dict values $banks] $channel_table] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "%-44s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+proc placement_blockage {x0 y0 x1 y1 soft} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  if {$soft} {
+    $blockage setSoft
+  }
+  return $blockage
+}
+
+# The 40 um halo between the west column and the bank rows is left to the
+# legalizer only, so that the column's wires can turn into both gaps.
+foreach y [list $middle_y $north_y] {
+  placement_blockage [expr {$bank_x(west) - $halo}] $y $bank_x(west) [expr {$y + $bank_height}] 1
+}
+
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+# The SRAM rows block Metal1 to Metal4 and Metal5 runs across them only, so
+# a wire between the two sides of the middle row goes round its west end.
+# Global placement keeps the front end, with the grid locator that takes its
+# results, below the middle row and the back end above it. The input and
+# result units stay in the west column with the pins, and carry the
+# connections between the two sides.
+set middle_top [expr {$middle_y + $bank_height}]
+
+# The grid locator takes its place at the west end of the middle row, where
+# the logarithms and coefficients reach it from the south and its window and
+# weights leave round the row's end for the interpolator.
+set grid_width  400.0
+set grid_height 250.0
+set grid_x1 [expr {$region_x0 + $grid_width}]
+set grid_y0 [expr {$middle_y - $grid_height}]
+
+set regions [dict create \
+  front_end [list [list $region_x0 $core_y0 $core_x1 $grid_y0] \
+                  [list $grid_x1 $grid_y0 $core_x1 $middle_y]] \
+  grid      [list [list $region_x0 $grid_y0 $grid_x1 $middle_y]] \
+  back_end  [list [list $region_x0 $middle_top $core_x1 $north_y]]]
+
+set unit_regions {
+  u_channel_table        front_end
+  u_gain_correction      front_end
+  u_crosstalk_filter     front_end
+  u_leakage_correction   front_end
+  u_scatter_subtraction  front_end
+  u_log_top              front_end
+  u_log_bottom           front_end
+  u_grid_locator         grid
+  u_calibration_table    back_end
+  u_bicubic_interpolator back_end
+}
+
+dict for {name boxes} $regions {
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set region_of($name) $region
+  set members($name) 0
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set unit [lindex [split [$inst getName] .] 0]
+  if {[dict exists $unit_regions $unit]} {
+    set name [dict get $unit_regions $unit]
+    $region_of($name) addInst $inst
+    incr members($name)
+  }
+}
+foreach name [dict keys $regions] {
+  puts "Region $name: $members($name) cells in [dict get $regions $name]"
+}

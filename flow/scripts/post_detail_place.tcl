@@ -1,0 +1,13 @@
+# ============================================================================
+# post_detail_place.tcl : setup repair of the placed design
+# ============================================================================
+# The wires between the two sides of the middle row and to the port
+# registers are long, and placement only buffered them for slew and load.
+# They are buffered and sized for timing here, ahead of the clock tree.
+
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+optimize_mirroring
+utl::info FLW 12 "Placement violations [check_placement -verbose]."
+estimate_parasitics -placement

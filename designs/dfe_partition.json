@@ -58,6 +58,7 @@
       "+test=latency",
       "+test=config",
       "+test=resets",
+      "+test=resets +seed=2",
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=edges"

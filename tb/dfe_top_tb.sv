@@ -135,6 +135,7 @@ module dfe_top_tb;
   int  current_segment;
   bit  segment_started [SEGMENT_DEPTH];
   bit  segment_closed  [SEGMENT_DEPTH];
+  int  segment_received [SEGMENT_DEPTH];
 
   // Candidate positions (segment, results taken in it) after the last word
   int  state_segment  [$];
@@ -199,6 +200,11 @@ module dfe_top_tb;
       $display("latency checked on %0d results, bound %0d core cycles", latency_checked, LATENCY_BOUND);
     end
     $display("FIGURE cycles %0d", core_edge);
+    if (segment_count > 1) begin
+      for (int s = 0; s < segment_count; s++) begin
+        $display("segment %0d: at least %0d of %0d results received", s, segment_received[s], segment_size[s]);
+      end
+    end
     $display("received %0d results, %0d expected in %0d segments, %0d with ambiguous segment attribution",
              received_total, result_count, segment_count, ambiguous_words);
     if (errors == 0) begin
@@ -540,6 +546,7 @@ module dfe_top_tb;
     end
     else if (next_segment.size() == 1) begin
       check_result(segment_first[next_segment[0]] + next_position[0] - 1, load_edge);
+      segment_received[next_segment[0]] = next_position[0];
     end
     else begin
       ambiguous_words++;
@@ -970,6 +977,7 @@ module dfe_top_tb;
     for (int s = 0; s < SEGMENT_DEPTH; s++) begin
       segment_started[s] = 0;
       segment_closed[s] = 0;
+      segment_received[s] = 0;
     end
     state_segment.delete();
     state_position.delete();

@@ -110,4 +110,4 @@ Bits       Width   Field
 
 Results leave the partition in the order of their pair beats. From the pair
 beat to ``result_valid``, with ``result_ready`` high, a partition takes at most
-30 cycles, which leaves the top 12 of the 42-cycle bound.
+32 cycles, which leaves the top 10 of the 42-cycle bound.

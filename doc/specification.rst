@@ -506,7 +506,7 @@ Item                             Size
 ===============================  ==============================================
 Link FIFO                        16 words of 52 bits, flip-flops, Gray pointers
 Packet buffer                    header and 16 payload words
-Partition input queue            two pairs (four beats)
+Partition input capture          one pair (two beats)
 Partition result queue           eight results, with credit so that no result
                                  is dropped and no pipeline stage stalls
 ===============================  ==============================================

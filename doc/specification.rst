@@ -510,3 +510,129 @@ Partition input capture          one pair (two beats)
 Partition result queue           eight results, with credit so that no result
                                  is dropped and no pipeline stage stalls
 ===============================  ==============================================
+
+12 Floorplan
+============
+
+12.1 Partition
+--------------
+
+The partition's outline follows from its area and from the die's 1.6:1
+shape. Its synthesized standard-cell area at ``MULTIPLIERS`` = 6 is about
+463,000 um2, and placement with scan, port buffers and repair brings it to
+about 543,000 um2. The die width is W = 200 + 2 P + 40 + 0.2 W for a west strip
+of 200 um, two partitions of width P, one 40 um channel and an east column of
+0.2 W, so W = 300 + 2.5 P. With the die 1.6 times as wide as it is high, and
+the core less the five macro footprints (468,981 um2) sized for 52%
+utilization after the clock tree and hold repair, the partition is
+1,400.16 um wide and 1,149.12 um high (2,917 sites by 304 rows).
+
+The partition's placement is given below in its own orientation (R0). Every
+SRAM has its pins on one long edge, and the pin edges face the logic that
+reads them.
+
+=====================  ====================================  ===========  ==========
+Object                 Place                                 Orientation  Pins face
+=====================  ====================================  ===========  ==========
+Channel table          south edge, against the east side     MX           north
+Banks 2 and 3          middle row, against the east side     MX           north
+Banks 0 and 1          north edge, against the east side     R0           south
+Front end              between the channel table and banks
+                       2 and 3
+Interpolator           between the two bank rows
+West column            x below 523 um: port registers,
+                       crosstalk, leakage, scatter,
+                       logarithms and grid locator
+Signal pins            west edge, southern 40%
+=====================  ====================================  ===========  ==========
+
+12.2 Top
+--------
+
+The four partitions form a 2x2 cluster with 40 um channels. Each is turned so
+that its pin edge faces outwards and towards the horizontal channel.
+
+=================  ============  ===========  ===========================
+Instance           Place         Orientation  Pin edge
+=================  ============  ===========  ===========================
+``u_partition0``   north-west    R0           west, south part
+``u_partition1``   north-east    MY           east, south part
+``u_partition2``   south-west    MX           west, north part
+``u_partition3``   south-east    R180         east, north part
+=================  ============  ===========  ===========================
+
+The west strip holds the link FIFO, decoder, dealer and west collector beside
+the input pins. The east column, 20% of the die width, holds the east merger,
+scatter estimator and output stage below the keep-out, which is the column's
+top 25% of the die height. The keep-out carries placement and signal-routing
+blockages on every layer, and only supply straps cross it. A strip of 60 um
+along the south edge takes the reset, scan and core clock entries. The die
+height is therefore 2 x 1,149.12 + 40 + 60 um plus the core margins, and its
+width is 1.6 times that, the excess over 300 + 2.5 P going to the east column.
+
+The horizontal channel is the only west-east route between the partition
+rows. Its Metal3 and Metal5 tracks lie 0.48 um apart, which gives 166 tracks
+in 40 um, and two thirds of them (110) are budgeted for signals. The crossing
+traffic is listed below.
+
+==============================================  =======
+Traffic                                         Signals
+==============================================  =======
+Crossing bus of partitions 1 and 3              59
+West collector stream, three beats a result     25
+Sequence codes for the east merger              3
+Estimate path to the dealer                     16
+Total                                           103
+==============================================  =======
+
+13 Power
+========
+
+Partitions carry power on Metal5 and TopMetal1. Their grid has Metal1 rails,
+Metal5 straps across the logic and over the SRAMs (crossing the SRAMs' Metal4
+supply pins), and vertical TopMetal1 straps of 2.2 um at a 75.6 um pitch,
+which are the partition's supply pins. The top has Metal1 rails in its own
+regions, TopMetal1 straps outside the partitions and TopMetal2 straps over the
+whole die, which join the partitions' TopMetal1 pins and are the block's
+supply pins. The 3% static drop per rail is shared as 2.0% inside a partition
+and 1.0% in the top grid, because the two drops add.
+
+14 Clock tree and scan
+======================
+
+``clk_core`` enters at the south edge. The top's tree balances the four
+partition clock pins, with the insertion delay that each partition's timing
+view gives, against the top's own registers. Inside the partition the SRAM
+clock pins hang on the register tree, so that the SRAM read path and input
+hold are set by the same tree as the registers. ``clk_link`` feeds only the
+west strip. Leaf clusters have at most 8 sinks, the kit's fanout limit.
+
+Scan uses the kit's scan flip-flops, swapped in after the floorplan and
+stitched by placement after global placement. No chain ends on the first stage
+of a synchronizer, and ``scan_en`` is buffered as a tree.
+
+15 Timing budgets and margins
+=============================
+
+15.1 Port budgets
+-----------------
+
+Every partition input is captured, and every output launched, by a register
+next to its pin. The top reaches every partition pin from a register in its
+west strip or east column, through at most about 1 mm of buffered wire (clock
+to output 0.5 ns, wire and repeaters 1.0 ns, 5% derate), so it needs about
+1.6 ns of the 4.2 ns given to it. Each side of a partition port is budgeted
+4.2 ns, which leaves the partition 8.474 - 4.2 - 0.25 = 4.02 ns for its port
+buffer and the wire to its port register. In shift mode the scan ports are
+budgeted 14 ns of the 40 ns period on each side.
+
+15.2 Kit update reserve
+-----------------------
+
+The late kit update bans the delay cells and the single-drive AND-OR-invert
+and OR-AND-invert cells, and raises Metal1 to Metal5 capacitance by 12%. The
+three banned cells with no other drive strength each become two cells, 0.08
+to 0.12 ns slower at the slow corner. To leave room for this, the frozen design
+keeps 0.2 ns of setup slack on every path and 0.3 ns on SRAM-output paths at
+the slow corner, and hold repair avoids delay cells wherever buffers serve. The
+reserve is confirmed by applying the update to the first routed partition.

@@ -5,3 +5,9 @@ p03-middle-row-crossing,2026-12-22,place,-1.495,,,,,535297
 p04-unit-regions,2026-12-22,place,-0.126,,,18,,
 p05-port-registers,2026-12-22,place,-0.523,-7.263,-0.695,15,,
 p06-setup-repair,2026-12-22,place,0.861,0.000,-0.716,12,,544302
+t01-first-top-placement,2026-12-22,place,-15.434,-6402.469,0.366,,,
+t02-unit-names,2026-12-22,place,-1.832,-145.910,0.372,,,
+t03-crossing-exceptions,2026-12-22,place,-15.441,-378.025,0.414,,,
+t04-region-buffers,2026-12-22,place,0.579,0.000,0.346,4125,,
+t05-reaspected-partition,2026-12-22,place,1.368,0.000,0.213,1206,,549464
+t06-channel-straps,2026-12-22,place,1.067,0.000,0.241,1527,,547570

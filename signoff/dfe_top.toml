@@ -21,6 +21,37 @@ name = "shift"
 sdc  = ["constraints/dfe_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# The specification budgets the streams in func and the scan ports in shift.
+# The other mode of each keeps the same 4.2 ns, and the reset pins act on the
+# registers directly in shift, as tester inputs.
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name     = ["in_valid", "in_data", "out_ready"]
+modes    = ["shift"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name      = ["in_ready", "out_valid", "out_data"]
+modes     = ["shift"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name     = ["rst_core_n", "rst_link_n"]
+modes    = ["shift"]
+input_ns = [0.0, 12.0]
+
+# ----------------------------------------------------------------------------
 # Memories and the hardened partition
 # ----------------------------------------------------------------------------
 [[macro]]

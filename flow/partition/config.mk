@@ -43,17 +43,20 @@ export LIB_FILES      = $(TYP_LIB_FILES)
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Width: west column 290 + halo 40 + two banks 2 x 416.64 = 1163.28 um, on the
-#        0.48 um site grid 1163.52 um.
-# Height: 463,000 um2 of cells synthesized, 519,000 with scan flops, about
-#         597,000 once routed (tree and repair 15%); at 52% that needs
-#         1,148,000 um2 beside the SRAMs' 468,989, so 1,617,000 um2 of core,
-#         or 1391.04 um (368 rows).
+# The die is a 1.6:1 rectangle of width W = 200 (west strip) + 2 P + 40
+# (channel) + 0.2 W (east column), so W = 300 + 2.5 P, and height
+# 2 H + 40 (channel) + about 40 of margins, for a partition of P x H. At the
+# measured cell area this gives P = 1,400 um and H = 1,147 um, here on the
+# site and row grid: 2,917 sites by 304 rows, 1400.16 x 1149.12 um.
+# Width: west column 519.20 + halo 40 + two banks 2 x 416.64, with the
+#        margins below.
+# Height: 302 rows of core; 1,589,600 um2 of core less 469,000 um2 of SRAMs
+#         leaves 1,120,600 um2 for about 600,000 um2 of routed cells (54%).
 # Margin: one row above and below and eight sites at the sides keep the
 #         rails, whose edges overhang the core by half their width, inside
 #         the die.
-export DIE_AREA  = 0 0 1171.20 1398.60
-export CORE_AREA = 3.84 3.78 1167.36 1394.82
+export DIE_AREA  = 0 0 1400.16 1149.12
+export CORE_AREA = 3.84 3.78 1396.32 1145.34
 
 export MAKE_TRACKS         = $(SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL       = $(SCRIPTS)/fastroute.tcl
@@ -76,3 +79,33 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/post_global_place.tcl
 # need room outside the unit regions; the repairs after it buffer instead.
 export GPL_KEEP_OVERFLOW     = 0
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/post_detail_place.tcl
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+# One tree carries the registers and the SRAM clock pins, which each get a
+# leaf of their own at the registers' latency, so that the read path and the
+# SRAM input hold are set by the tree. The tree's skew is bounded, since the
+# builder otherwise spends it on the data paths and clocks the SRAMs early.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SCRIPTS)/post_cts.tcl
+
+# The constraints are read again on the built tree, where the flow has
+# already dropped SDC_FILE.
+export PARTITION_SDC          = $(SDC_FILE)
+
+# The SRAM inputs need about 0.95 ns of hold at the slow corner. Hold is
+# repaired with buffers alone, because the kit update bans every delay cell.
+# The setup margin is the reserve for the kit update's slower cells and
+# wires, with the SRAM-output paths' 0.3 ns taken for all.
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.3
+export DONT_USE_CELLS         = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+# Fill cells alone, since the decap cells break the kit's rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -51,21 +51,50 @@ set table_width  [microns [[$channel_table getMaster] getWidth]]
 set table_height [microns [[$channel_table getMaster] getHeight]]
 
 # ----------------------------------------------------------------------------
+# Units east of the west column
+# ----------------------------------------------------------------------------
+# The front region below the middle row takes the channel table's unit and
+# the offset and gain that read it; the back region between the bank rows
+# takes the calibration table's unit and the interpolator. Every other unit
+# (input, crosstalk, leakage, scatter, logarithms, grid locator and result
+# queue) stays in the west column, beside the coefficient registers and the
+# pins, and feeds the back region round the middle row's west end.
+set unit_regions {
+  u_channel_table        front_end
+  u_gain_correction      front_end
+  u_calibration_table    back_end
+  u_bicubic_interpolator back_end
+}
+
+proc unit_of {inst} {
+  lindex [split [$inst getName] .] 0
+}
+
+set unit_area [dict create front_end 0.0 back_end 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set unit [unit_of $inst]
+  if {[$master isBlock] || ![dict exists $unit_regions $unit]} continue
+  set region [dict get $unit_regions $unit]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  dict set unit_area $region [expr {[dict get $unit_area $region] + $area}]
+}
+
+# ----------------------------------------------------------------------------
 # Rows
 # ----------------------------------------------------------------------------
-# East of the west column, the middle row parts the rest of the core between
-# the front end below it and the back end above it, in the ratio of their
-# synthesized cell areas with scan flops: 255,000 um2 for the channel table,
-# gain, crosstalk, leakage, scatter, logarithm and grid units against
-# 181,000 um2 for the calibration table and interpolator, so the front end
-# takes 58.5%.
-set front_share 0.585
+# East of the west column, the middle row parts the rest of the core so that
+# the front and back regions hold their cells at the same density, from the
+# cell areas of their units with scan flops.
+set front_share [expr {[dict get $unit_area front_end] / ([dict get $unit_area front_end] + [dict get $unit_area back_end])}]
 set halo        40.0
 set region_x0   [expr {$core_x1 - 2 * $bank_width - $halo}]
 set region_w    [expr {$core_x1 - $region_x0}]
 set table_area  [expr {$table_width * $table_height}]
 set region_area [expr {$region_w * ($core_y1 - $core_y0 - 2 * $bank_height) - $table_area}]
 set front_top   [expr {($front_share * $region_area + $table_area) / $region_w}]
+puts [format "Front region %.0f um2 of cells, back region %.0f um2, front share %.3f" \
+  [dict get $unit_area front_end] [dict get $unit_area back_end] $front_share]
 
 set bank_x(west) [expr {$core_x1 - 2 * $bank_width}]
 set bank_x(east) [expr {$core_x1 - $bank_width}]
@@ -120,38 +149,13 @@ foreach y [list $middle_y $north_y] {
 # ----------------------------------------------------------------------------
 # The SRAM rows block Metal1 to Metal4 and Metal5 runs across them only, so
 # a wire between the two sides of the middle row goes round its west end.
-# Global placement keeps the front end, with the grid locator that takes its
-# results, below the middle row and the back end above it. The input and
-# result units stay in the west column with the pins, and carry the
-# connections between the two sides.
+# Global placement keeps the front units below the middle row and the back
+# units above it. The west column is left to the other units.
 set middle_top [expr {$middle_y + $bank_height}]
 
-# The grid locator takes its place at the west end of the middle row, where
-# the logarithms and coefficients reach it from the south and its window and
-# weights leave round the row's end for the interpolator.
-set grid_width  400.0
-set grid_height 250.0
-set grid_x1 [expr {$region_x0 + $grid_width}]
-set grid_y0 [expr {$middle_y - $grid_height}]
-
 set regions [dict create \
-  front_end [list [list $region_x0 $core_y0 $core_x1 $grid_y0] \
-                  [list $grid_x1 $grid_y0 $core_x1 $middle_y]] \
-  grid      [list [list $region_x0 $grid_y0 $grid_x1 $middle_y]] \
+  front_end [list [list $region_x0 $core_y0 $core_x1 $middle_y]] \
   back_end  [list [list $region_x0 $middle_top $core_x1 $north_y]]]
-
-set unit_regions {
-  u_channel_table        front_end
-  u_gain_correction      front_end
-  u_crosstalk_filter     front_end
-  u_leakage_correction   front_end
-  u_scatter_subtraction  front_end
-  u_log_top              front_end
-  u_log_bottom           front_end
-  u_grid_locator         grid
-  u_calibration_table    back_end
-  u_bicubic_interpolator back_end
-}
 
 dict for {name boxes} $regions {
   set region [odb::dbRegion_create $block $name]
@@ -166,7 +170,7 @@ dict for {name boxes} $regions {
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  set unit [lindex [split [$inst getName] .] 0]
+  set unit [unit_of $inst]
   if {[dict exists $unit_regions $unit]} {
     set name [dict get $unit_regions $unit]
     $region_of($name) addInst $inst

@@ -13,10 +13,7 @@ set die_x     [expr {[$die xMin] / double($dbu)}]
 set die_y     [expr {[$die yMin] / double($dbu)}]
 set die_top   [expr {[$die yMax] / double($dbu)}]
 
-# Pins sit on every eighth Metal3 track, with four spare tracks between groups.
 set track     0.42
-set pin_pitch [expr {8 * $track}]
-set group_gap [expr {4 * $track}]
 set pin_zone  [expr {$die_y + 0.4 * ($die_top - $die_y)}]
 
 set pin_groups {
@@ -39,6 +36,22 @@ proc ports_by_index {pattern} {
   }}} $names
 }
 
+# Pins sit on every eighth Metal3 track where the zone allows, else on the
+# widest pitch that fits, with four spare tracks between groups and ten
+# pitches clear of the corner.
+set pin_count 0
+foreach group $pin_groups {
+  foreach pattern $group {
+    incr pin_count [llength [get_ports $pattern]]
+  }
+}
+set group_gap [expr {4 * $track}]
+set gaps      [expr {[llength $pin_groups] * $group_gap}]
+for {set tracks 8} {$tracks > 2} {incr tracks -1} {
+  set pin_pitch [expr {$tracks * $track}]
+  if {$die_y + ($pin_count + 10) * $pin_pitch + $gaps <= $pin_zone} break
+}
+
 set y [expr {$die_y + 10 * $pin_pitch}]
 foreach group $pin_groups {
   foreach pattern $group {
@@ -53,4 +66,5 @@ foreach group $pin_groups {
 if {$y > $pin_zone} {
   error "partition pins reach y = $y um, beyond the southern 40% of the west edge ($pin_zone um)"
 }
-puts "Partition pins placed on the west edge up to y = [format %.2f $y] um of $pin_zone um"
+puts [format "Partition pins: %d on the west edge, %.2f um apart, up to y = %.2f um of %.2f um" \
+  $pin_count $pin_pitch $y $pin_zone]

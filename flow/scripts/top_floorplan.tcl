@@ -7,7 +7,6 @@
 # strip and the east column below the keep-out hold the top's units.
 
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDefUnits])}]

@@ -26,7 +26,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # One pair of TopMetal2 straps is centred in the horizontal channel and one
 # pair of TopMetal1 straps in the vertical channel, so that the channel rows
-# are fed along their whole length.
+# are fed along their whole length. An offset places the first strap's
+# centre.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
@@ -47,12 +48,12 @@ set channel_y [expr {([lindex $edges_y 3] + [lindex $edges_y 4]) / 2.0}]
 set tm1_width 6.0
 set tm1_space 4.0
 set tm1_pitch 60.0
-set tm1_offset [expr {fmod($channel_x - $core_x0 - $tm1_width - $tm1_space / 2.0, $tm1_pitch)}]
+set tm1_offset [expr {fmod($channel_x - $core_x0 - ($tm1_width + $tm1_space) / 2.0, $tm1_pitch)}]
 
 set tm2_width 10.0
 set tm2_space 5.0
 set tm2_pitch 60.0
-set tm2_offset [expr {fmod($channel_y - $core_y0 - $tm2_width - $tm2_space / 2.0, $tm2_pitch)}]
+set tm2_offset [expr {fmod($channel_y - $core_y0 - ($tm2_width + $tm2_space) / 2.0, $tm2_pitch)}]
 
 # ----------------------------------------------------------------------------
 # Core grid

@@ -13,7 +13,6 @@ proc microns {value} {
 }
 
 set die [$block getDieArea]
-set die_width  [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 
 # ----------------------------------------------------------------------------
@@ -32,8 +31,8 @@ foreach inst [$block getInsts] {
   set y0 [microns [$box yMin]]
   set y1 [microns [$box yMax]]
   lappend channel_x [microns [$box xMin]] [microns [$box xMax]]
-  set row_mid [expr {($y0 + $y1) / 2.0}]
-  if {$row_mid > $die_height / 2.0} {
+  set row_middle [expr {($y0 + $y1) / 2.0}]
+  if {$row_middle > $die_height / 2.0} {
     set north_y0 [expr {min($north_y0, $y0)}]
   } else {
     set south_y1 [expr {max($south_y1, $y1)}]

@@ -5,7 +5,7 @@
 # exceptions that name those flops. Reading the constraints again binds them
 # to the scan flops before the floorplan's constraints are written.
 
-source $::env(TOP_SCRIPTS)/scan_swap.tcl
+source [file join [file dirname [info script]] scan_swap.tcl]
 
 read_sdc $::env(TOP_SDC_FILE)
 

@@ -5,8 +5,6 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCRIPTS     := $(PROJECT_DIR)/flow/scripts
 
-export TOP_SCRIPTS = $(SCRIPTS)
-
 export DESIGN_NAME = dfe_top
 export PLATFORM    = ihp-sg13g2
 export WORK_HOME   = $(PROJECT_DIR)/build/top
@@ -63,22 +61,30 @@ DIE_SIZE       := $(shell echo $(PARTITION_SIZE) | awk '{ \
 
 export DIE_AREA  = 0 0 $(DIE_SIZE)
 export CORE_AREA = $(shell echo $(DIE_SIZE) | awk '{ m = $(CORE_MARGIN_UM); printf "%.2f %.2f %.2f %.2f", m, m, $$1 - m, $$2 - m }')
-export MAKE_TRACKS   = $(SCRIPTS)/make_tracks.tcl
-export FASTROUTE_TCL = $(SCRIPTS)/top_fastroute.tcl
 
+export MAKE_TRACKS          = $(SCRIPTS)/make_tracks.tcl
 export POST_FLOORPLAN_TCL   = $(SCRIPTS)/top_scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(SCRIPTS)/top_floorplan.tcl
 export TAPCELL_TCL          = $(SCRIPTS)/top_tapcell.tcl
 export PDN_TCL              = $(SCRIPTS)/top_pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/top_pins.tcl
 
-# Signals route on Metal2 to TopMetal1 outside the partitions; TopMetal2
-# carries the top's supply only.
+# Signals route on Metal2 to TopMetal1 outside the partitions, with Metal1
+# left to the cells; TopMetal2 carries the top's supply only.
+export FASTROUTE_TCL     = $(SCRIPTS)/top_fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # ============================================================================
 # Placement
 # ============================================================================
+# Global placement is timing-driven but keeps no buffers of its own, since
+# the unit regions would push them out. The port buffers are added ahead of
+# it and join their units' regions; after it the regions are released.
 export PLACE_DENSITY         = 0.55
-export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_scan_stitch.tcl
+export GPL_TIMING_DRIVEN     = 1
+export GPL_KEEP_OVERFLOW     = 0
+export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = $(SCRIPTS)/top_port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/top_place_repair.tcl

@@ -114,9 +114,11 @@ set_max_delay 8.474 -ignore_clock_latency -from $read_gray -to $read_gray_sync
 set_false_path -hold -from $read_gray -to $read_gray_sync
 
 # FIFO words, read by the core. A word is written at the same link edge as
-# the pointer step that exposes it, and the core reads it no earlier than two
-# core edges after that step reaches the synchronizer, so one core period is
-# a safe bound.
+# the pointer step that exposes it. The step reaches the synchronizer's first
+# stage at a core edge C(k-1) at the earliest, and the core's head and fourth
+# word registers (u_link_fifo head_word, fourth_word) load the word at C(k)
+# at the earliest, more than one core period after the write, so one core
+# period is a safe bound.
 set fifo_words [get_cells "u_link_fifo${inside}g_entry*.word*"]
 set_max_delay 8.474 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]

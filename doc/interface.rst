@@ -63,7 +63,12 @@ Port               Dir   Width  Use
 
 ``bus_ready`` is high in a cycle only if the partition accepts any beat that
 is offered in that cycle, and it depends on partition registers alone.
-``result_valid`` and ``result_data`` hold until the result is taken.
+A transfer on the result port happens at an edge where ``result_valid`` and
+``result_ready`` are both high. ``result_ready`` is captured by a register next
+to its pin, so the partition offers a result in at most every other cycle: a
+result that is not taken is offered again two cycles later with the same
+``result_data``, and ``result_valid`` may fall without a transfer.
+``result_data`` changes only after a transfer or while no result is offered.
 
 3 Partition bus beats
 =====================

@@ -186,20 +186,20 @@ module bicubic_interpolator #(
   // ==========================================================================
   // Pair phases
   // ==========================================================================
-  logic [LAST_ISSUE+1:FIRST_ISSUE]   phase_register;
-  logic [LAST_ISSUE+1:FIRST_ISSUE-1] pair_phase;
+  logic [LAST_ISSUE+2:FIRST_ISSUE]   phase_register;
+  logic [LAST_ISSUE+2:FIRST_ISSUE-1] pair_phase;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       phase_register <= '0;
     end else begin
-      phase_register <= pair_phase[LAST_ISSUE:FIRST_ISSUE-1];
+      phase_register <= pair_phase[LAST_ISSUE+1:FIRST_ISSUE-1];
     end
   end
 
   assign pair_phase = {phase_register, weight_valid};
 
-  assign interpolation_valid = pair_phase[LAST_ISSUE+1];
+  assign interpolation_valid = pair_phase[LAST_ISSUE+2];
 
   // ==========================================================================
   // Late weight copies
@@ -449,17 +449,41 @@ module bicubic_interpolator #(
     return quotient[15:0];
   endfunction
 
-  assign interpolation_first  = path_length(adder_total[adder_of(ROW_SUMS)][29:12]);
-  assign interpolation_second = path_length(adder_total[adder_of(ROW_SUMS + 1)][29:12]);
+  // The final sums are registered here and clamped behind the register, so
+  // that only a register-to-register move reaches the result port on the far
+  // side of the partition.
+  logic        clock_final;
+  logic [17:0] final_first;
+  logic [17:0] final_second;
+
+  dfe_clock_gate u_gate_final (
+    .clk         (clk_core),
+    .enable      (pair_phase[LAST_ISSUE+1]),
+    .test_enable (scan_en),
+    .gated_clk   (clock_final)
+  );
+
+  always_ff @(posedge clock_final) begin
+    final_first  <= adder_total[adder_of(ROW_SUMS)][29:12];
+    final_second <= adder_total[adder_of(ROW_SUMS + 1)][29:12];
+  end
+
+  assign interpolation_first  = path_length(final_first);
+  assign interpolation_second = path_length(final_second);
 
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // The checks stay off until the reset has been applied, because the
+  // registers are unknown before it in a four-state simulation.
+  // verilator lint_off SYNCASYNCNET
   for (genvar adder = 0; adder < UPPER_SUMS; adder++) begin : g_adder_check
-    assert property (@(posedge clk_core) !(sum_update[adder] && sum_update[adder + UPPER_SUMS]));
+    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+      !(sum_update[adder] && sum_update[adder + UPPER_SUMS]));
   end
 
-  assert property (@(posedge clk_core)
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
     weight_valid |-> !(|pair_phase[FIRST_ISSUE+INTERVAL-2:FIRST_ISSUE]));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

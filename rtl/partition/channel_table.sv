@@ -128,11 +128,13 @@ module channel_table (
   // ==========================================================================
 
   // Table writes arrive only while no pair is in flight.
+  // verilator lint_off SYNCASYNCNET
   property write_not_during_read;
-    @(posedge clk_core)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
       write_valid |-> !access_read;
   endproperty
 
   assert property (write_not_during_read);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

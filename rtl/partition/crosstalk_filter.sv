@@ -8,6 +8,7 @@ module crosstalk_filter (
   input  logic        scan_en,
 
   input  logic        pair_valid,
+  input  logic        coefficient_update,
   input  logic        left_present,
   input  logic        neighbour_present,
 
@@ -21,9 +22,18 @@ module crosstalk_filter (
   input  logic [19:0] corrected_top,
   input  logic [19:0] corrected_bottom,
 
+  input  logic        leakage_select,
+  input  logic [15:0] leakage_coefficient_top,
+  input  logic [15:0] leakage_coefficient_bottom,
+
   output logic        filtered_valid,
   output logic [19:0] filtered_top,
-  output logic [19:0] filtered_bottom
+  output logic [19:0] filtered_bottom,
+
+  output logic [37:0] leakage_sum_top,
+  output logic [37:0] leakage_carry_top,
+  output logic [37:0] leakage_sum_bottom,
+  output logic [37:0] leakage_carry_bottom
 );
 
   localparam logic signed [25:0] SAMPLE_MAX = 26'sd1048575;
@@ -33,8 +43,8 @@ module crosstalk_filter (
   // ==========================================================================
 
   // One multiplier for each layer takes the three taps in turn: left, centre
-  // and right. The corrected pair arrives in stage 5 and its neighbour in
-  // stage 6, counted from the launch.
+  // and right, and then the leakage product. The corrected pair arrives in
+  // stage 5 and its neighbour in stage 6, counted from the launch.
   logic [6:0] stage;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -84,12 +94,47 @@ module crosstalk_filter (
   end
 
   // ==========================================================================
+  // Coefficient copies
+  // ==========================================================================
+
+  // The coefficient registers lie in the west column, so the operand
+  // registers load from local copies. The coefficients change only while no
+  // pair is in flight, and the copies follow them one cycle after each write.
+  // An absent left neighbour is replaced by the pair itself, which adds its
+  // tap to the centre tap, so that sum is copied as well.
+  logic signed [15:0] left_top_copy;
+  logic signed [15:0] centre_top_copy;
+  logic signed [16:0] centre_left_top_copy;
+  logic signed [15:0] right_top_copy;
+  logic signed [15:0] left_bottom_copy;
+  logic signed [15:0] centre_bottom_copy;
+  logic signed [16:0] centre_left_bottom_copy;
+  logic signed [15:0] right_bottom_copy;
+  logic               copy_clk;
+
+  dfe_clock_gate u_copy_gate (
+    .clk         (clk_core),
+    .enable      (coefficient_update),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    left_top_copy           <= left_top;
+    centre_top_copy         <= centre_top;
+    centre_left_top_copy    <= $signed(centre_top) + $signed(left_top);
+    right_top_copy          <= right_top;
+    left_bottom_copy        <= left_bottom;
+    centre_bottom_copy      <= centre_bottom;
+    centre_left_bottom_copy <= $signed(centre_bottom) + $signed(left_bottom);
+    right_bottom_copy       <= right_bottom;
+  end
+
+  // ==========================================================================
   // Operands
   // ==========================================================================
 
-  // An absent left neighbour is replaced by the pair itself, so its tap is
-  // added to the centre tap. An absent right neighbour is replaced by the
-  // pair value kept above.
+  // An absent right neighbour is replaced by the pair value kept above.
   logic signed [16:0] coefficient_top;
   logic signed [16:0] coefficient_bottom;
   logic        [19:0] operand_top;
@@ -98,8 +143,8 @@ module crosstalk_filter (
   logic signed [16:0] centre_sum_bottom;
   logic               operand_clk;
 
-  assign centre_sum_top    = left_present ? 17'($signed(centre_top)) : $signed(centre_top) + $signed(left_top);
-  assign centre_sum_bottom = left_present ? 17'($signed(centre_bottom)) : $signed(centre_bottom) + $signed(left_bottom);
+  assign centre_sum_top    = left_present ? 17'(centre_top_copy) : centre_left_top_copy;
+  assign centre_sum_bottom = left_present ? 17'(centre_bottom_copy) : centre_left_bottom_copy;
 
   dfe_clock_gate u_operand_gate (
     .clk         (clk_core),
@@ -110,8 +155,8 @@ module crosstalk_filter (
 
   always_ff @(posedge operand_clk) begin
     if (load_left) begin
-      coefficient_top    <= left_present ? 17'($signed(left_top)) : 17'sd0;
-      coefficient_bottom <= left_present ? 17'($signed(left_bottom)) : 17'sd0;
+      coefficient_top    <= left_present ? 17'(left_top_copy) : 17'sd0;
+      coefficient_bottom <= left_present ? 17'(left_bottom_copy) : 17'sd0;
       operand_top        <= kept_top;
       operand_bottom     <= kept_bottom;
     end else if (load_centre) begin
@@ -120,8 +165,8 @@ module crosstalk_filter (
       operand_top        <= corrected_top;
       operand_bottom     <= corrected_bottom;
     end else begin
-      coefficient_top    <= 17'($signed(right_top));
-      coefficient_bottom <= 17'($signed(right_bottom));
+      coefficient_top    <= 17'(right_top_copy);
+      coefficient_bottom <= 17'(right_bottom_copy);
       operand_top        <= neighbour_present ? corrected_top : kept_top;
       operand_bottom     <= neighbour_present ? corrected_bottom : kept_bottom;
     end
@@ -131,36 +176,93 @@ module crosstalk_filter (
   // Products and sum
   // ==========================================================================
 
-  // Each product is kept as two partial products, one for each half of the
-  // sample, and the adders of the next stage take both.
-  logic signed [26:0] product_low_top;
-  logic signed [26:0] product_high_top;
-  logic signed [26:0] product_low_bottom;
-  logic signed [26:0] product_high_bottom;
-  logic               product_clk;
+  // Each product leaves as a sum row and a carry row, without a carry chain,
+  // and the adders of the next stage take both. The rows are added modulo
+  // 2^39, the width of the sum, which holds every sum exactly. The top bit
+  // of the coefficient weighs -2^16, so its row is complemented and the
+  // constant row corrects for that. Once the filtered samples are held, the
+  // multipliers are free again and form the leakage products of the other
+  // layer's filtered sample, which leave to the scatter subtraction.
+  localparam int TAP_WIDTH = 39;
+
+  function automatic logic [1:0][TAP_WIDTH-1:0] carry_save_product(
+    input logic [16:0] coefficient,
+    input logic [19:0] operand
+  );
+    logic [TAP_WIDTH-1:0] row [18];
+    logic [TAP_WIDTH-1:0] first;
+    logic [TAP_WIDTH-1:0] second;
+    logic [TAP_WIDTH-1:0] third;
+    logic [19:0]          negative;
+    int                   count;
+    int                   next;
+
+    for (int index = 0; index < 16; index++) begin
+      row[index] = coefficient[index] ? TAP_WIDTH'(operand) << index : '0;
+    end
+    negative = ~({20{coefficient[16]}} & operand);
+    row[16]  = TAP_WIDTH'(negative) << 16;
+    row[17]  = -(TAP_WIDTH'(20'hFFFFF) << 16);
+
+    // Three rows at a time become a sum row and a carry row.
+    count = 18;
+    while (count > 2) begin
+      next = 0;
+      for (int index = 0; index + 2 < count; index += 3) begin
+        first         = row[index];
+        second        = row[index + 1];
+        third         = row[index + 2];
+        row[next]     = first ^ second ^ third;
+        row[next + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+        next          = next + 2;
+      end
+      for (int index = count - count % 3; index < count; index++) begin
+        row[next] = row[index];
+        next      = next + 1;
+      end
+      count = next;
+    end
+    return {row[1], row[0]};
+  endfunction
+
+  logic [16:0]          multiplicand_top;
+  logic [19:0]          multiplier_top;
+  logic [16:0]          multiplicand_bottom;
+  logic [19:0]          multiplier_bottom;
+  logic [TAP_WIDTH-1:0] product_sum_top;
+  logic [TAP_WIDTH-1:0] product_carry_top;
+  logic [TAP_WIDTH-1:0] product_sum_bottom;
+  logic [TAP_WIDTH-1:0] product_carry_bottom;
+  logic                 product_clk;
+
+  assign multiplicand_top    = leakage_select ? {1'b0, leakage_coefficient_top} : coefficient_top;
+  assign multiplier_top      = leakage_select ? filtered_bottom : operand_top;
+  assign multiplicand_bottom = leakage_select ? {1'b0, leakage_coefficient_bottom} : coefficient_bottom;
+  assign multiplier_bottom   = leakage_select ? filtered_top : operand_bottom;
 
   dfe_clock_gate u_product_gate (
     .clk         (clk_core),
-    .enable      (load_centre | load_right | multiply_right),
+    .enable      (load_centre | load_right | multiply_right | leakage_select),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product_low_top     <= coefficient_top * $signed({1'b0, operand_top[9:0]});
-    product_high_top    <= coefficient_top * $signed({1'b0, operand_top[19:10]});
-    product_low_bottom  <= coefficient_bottom * $signed({1'b0, operand_bottom[9:0]});
-    product_high_bottom <= coefficient_bottom * $signed({1'b0, operand_bottom[19:10]});
+    {product_carry_top, product_sum_top}       <= carry_save_product(multiplicand_top, multiplier_top);
+    {product_carry_bottom, product_sum_bottom} <= carry_save_product(multiplicand_bottom, multiplier_bottom);
   end
 
-  logic signed [38:0] tap_top;
-  logic signed [38:0] tap_bottom;
+  // The next pair's first tap is written at the end of the cycle after the
+  // leakage products at the earliest, five cycles after this pair's, so the
+  // products hold while the scatter subtraction takes them.
+  assign leakage_sum_top      = product_sum_top[37:0];
+  assign leakage_carry_top    = product_carry_top[37:0];
+  assign leakage_sum_bottom   = product_sum_bottom[37:0];
+  assign leakage_carry_bottom = product_carry_bottom[37:0];
+
   logic signed [38:0] partial_top;
   logic signed [38:0] partial_bottom;
   logic               partial_clk;
-
-  assign tap_top    = 39'(product_low_top) + (39'(product_high_top) <<< 10);
-  assign tap_bottom = 39'(product_low_bottom) + (39'(product_high_bottom) <<< 10);
 
   // The rounding constant enters with the first tap.
   dfe_clock_gate u_partial_gate (
@@ -172,11 +274,11 @@ module crosstalk_filter (
 
   always_ff @(posedge partial_clk) begin
     if (load_right) begin
-      partial_top    <= tap_top + 39'sd8192;
-      partial_bottom <= tap_bottom + 39'sd8192;
+      partial_top    <= product_sum_top + product_carry_top + 39'sd8192;
+      partial_bottom <= product_sum_bottom + product_carry_bottom + 39'sd8192;
     end else begin
-      partial_top    <= partial_top + tap_top;
-      partial_bottom <= partial_bottom + tap_bottom;
+      partial_top    <= partial_top + product_sum_top + product_carry_top;
+      partial_bottom <= partial_bottom + product_sum_bottom + product_carry_bottom;
     end
   end
 
@@ -190,8 +292,8 @@ module crosstalk_filter (
   logic signed [25:0] shifted_bottom;
   logic               filtered_clk;
 
-  assign sum_top        = partial_top + tap_top;
-  assign sum_bottom     = partial_bottom + tap_bottom;
+  assign sum_top        = partial_top + product_sum_top + product_carry_top;
+  assign sum_bottom     = partial_bottom + product_sum_bottom + product_carry_bottom;
   assign shifted_top    = 26'(sum_top >>> 14);
   assign shifted_bottom = 26'(sum_bottom >>> 14);
 
@@ -206,5 +308,33 @@ module crosstalk_filter (
     filtered_top    <= (shifted_top < 0) ? 20'd0 : (shifted_top > SAMPLE_MAX) ? 20'hFFFFF : shifted_top[19:0];
     filtered_bottom <= (shifted_bottom < 0) ? 20'd0 : (shifted_bottom > SAMPLE_MAX) ? 20'hFFFFF : shifted_bottom[19:0];
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The copies are current whenever a pair loads its operands.
+  // verilator lint_off SYNCASYNCNET
+  property copies_current;
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+      (load_left | load_centre | load_right) |-> (left_top_copy == left_top
+                                                   && centre_top_copy == centre_top
+                                                   && right_top_copy == right_top
+                                                   && left_bottom_copy == left_bottom
+                                                   && centre_bottom_copy == centre_bottom
+                                                   && right_bottom_copy == right_bottom);
+  endproperty
+
+  assert property (copies_current);
+
+  // The next pair's taps come at least five cycles after this pair's, so they
+  // never meet the leakage products on the multipliers.
+  property leakage_alone;
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+      leakage_select |-> !(load_centre | load_right | multiply_right);
+  endproperty
+
+  assert property (leakage_alone);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

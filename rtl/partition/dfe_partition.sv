@@ -66,6 +66,7 @@ module dfe_partition #(
   logic [19:0] offset_x;
   logic [15:0] scale_y;
   logic [19:0] offset_y;
+  logic        coefficient_update;
 
   logic        estimate_write_valid;
   logic        estimate_layer;
@@ -112,6 +113,7 @@ module dfe_partition #(
     .offset_x                  (offset_x),
     .scale_y                   (scale_y),
     .offset_y                  (offset_y),
+    .coefficient_update        (coefficient_update),
     .estimate_write_valid      (estimate_write_valid),
     .estimate_layer            (estimate_layer),
     .estimate_tile             (estimate_tile),
@@ -163,47 +165,55 @@ module dfe_partition #(
   logic        filtered_valid;
   logic [19:0] filtered_top;
   logic [19:0] filtered_bottom;
+  logic        leakage_select;
+  logic [15:0] leakage_coefficient_top;
+  logic [15:0] leakage_coefficient_bottom;
+  logic        leakage_valid;
+  logic [37:0] leakage_sum_top;
+  logic [37:0] leakage_carry_top;
+  logic [37:0] leakage_sum_bottom;
+  logic [37:0] leakage_carry_bottom;
 
   crosstalk_filter u_crosstalk_filter (
-    .clk_core          (clk_core),
-    .rst_core_n        (rst_core_n),
-    .scan_en           (scan_en),
-    .pair_valid        (pair_valid),
-    .left_present      (left_present),
-    .neighbour_present (neighbour_present),
-    .left_top          (crosstalk_left_top),
-    .centre_top        (crosstalk_centre_top),
-    .right_top         (crosstalk_right_top),
-    .left_bottom       (crosstalk_left_bottom),
-    .centre_bottom     (crosstalk_centre_bottom),
-    .right_bottom      (crosstalk_right_bottom),
-    .corrected_top     (corrected_top),
-    .corrected_bottom  (corrected_bottom),
-    .filtered_valid    (filtered_valid),
-    .filtered_top      (filtered_top),
-    .filtered_bottom   (filtered_bottom)
+    .clk_core                   (clk_core),
+    .rst_core_n                 (rst_core_n),
+    .scan_en                    (scan_en),
+    .pair_valid                 (pair_valid),
+    .coefficient_update         (coefficient_update),
+    .left_present               (left_present),
+    .neighbour_present          (neighbour_present),
+    .left_top                   (crosstalk_left_top),
+    .centre_top                 (crosstalk_centre_top),
+    .right_top                  (crosstalk_right_top),
+    .left_bottom                (crosstalk_left_bottom),
+    .centre_bottom              (crosstalk_centre_bottom),
+    .right_bottom               (crosstalk_right_bottom),
+    .corrected_top              (corrected_top),
+    .corrected_bottom           (corrected_bottom),
+    .leakage_select             (leakage_select),
+    .leakage_coefficient_top    (leakage_coefficient_top),
+    .leakage_coefficient_bottom (leakage_coefficient_bottom),
+    .filtered_valid             (filtered_valid),
+    .filtered_top               (filtered_top),
+    .filtered_bottom            (filtered_bottom),
+    .leakage_sum_top            (leakage_sum_top),
+    .leakage_carry_top          (leakage_carry_top),
+    .leakage_sum_bottom         (leakage_sum_bottom),
+    .leakage_carry_bottom       (leakage_carry_bottom)
   );
 
-  logic        leakage_valid;
-  logic [25:0] leakage_low_top;
-  logic [25:0] leakage_high_top;
-  logic [25:0] leakage_low_bottom;
-  logic [25:0] leakage_high_bottom;
-
   leakage_correction u_leakage_correction (
-    .clk_core            (clk_core),
-    .rst_core_n          (rst_core_n),
-    .scan_en             (scan_en),
-    .filtered_valid      (filtered_valid),
-    .filtered_top        (filtered_top),
-    .filtered_bottom     (filtered_bottom),
-    .leakage_into_top    (leakage_into_top),
-    .leakage_into_bottom (leakage_into_bottom),
-    .leakage_valid       (leakage_valid),
-    .leakage_low_top     (leakage_low_top),
-    .leakage_high_top    (leakage_high_top),
-    .leakage_low_bottom  (leakage_low_bottom),
-    .leakage_high_bottom (leakage_high_bottom)
+    .clk_core                   (clk_core),
+    .rst_core_n                 (rst_core_n),
+    .scan_en                    (scan_en),
+    .filtered_valid             (filtered_valid),
+    .coefficient_update         (coefficient_update),
+    .leakage_into_top           (leakage_into_top),
+    .leakage_into_bottom        (leakage_into_bottom),
+    .leakage_select             (leakage_select),
+    .leakage_coefficient_top    (leakage_coefficient_top),
+    .leakage_coefficient_bottom (leakage_coefficient_bottom),
+    .leakage_valid              (leakage_valid)
   );
 
   logic        scattered_valid;
@@ -226,10 +236,10 @@ module dfe_partition #(
     .leakage_valid        (leakage_valid),
     .filtered_top         (filtered_top),
     .filtered_bottom      (filtered_bottom),
-    .leakage_low_top      (leakage_low_top),
-    .leakage_high_top     (leakage_high_top),
-    .leakage_low_bottom   (leakage_low_bottom),
-    .leakage_high_bottom  (leakage_high_bottom),
+    .leakage_sum_top      (leakage_sum_top),
+    .leakage_carry_top    (leakage_carry_top),
+    .leakage_sum_bottom   (leakage_sum_bottom),
+    .leakage_carry_bottom (leakage_carry_bottom),
     .scattered_valid      (scattered_valid),
     .scattered_top        (scattered_top),
     .scattered_bottom     (scattered_bottom),
@@ -292,6 +302,7 @@ module dfe_partition #(
     .offset_x           (offset_x),
     .scale_y            (scale_y),
     .offset_y           (offset_y),
+    .coefficient_update (coefficient_update),
     .window_valid       (window_valid),
     .window_start_x     (window_start_x),
     .window_start_y     (window_start_y),

@@ -18,7 +18,7 @@ module gain_correction (
   output logic [19:0] corrected_bottom
 );
 
-  localparam logic signed [23:0] SAMPLE_MAX = 24'sd1048575;
+  localparam logic [22:0] SAMPLE_MAX = 23'd1048575;
 
   // ==========================================================================
   // Stage flags
@@ -75,13 +75,55 @@ module gain_correction (
   // Gain
   // ==========================================================================
 
-  // The product is kept as two partial products, one for each byte of the
-  // gain, so that the multiplier and the final adder fall in separate stages.
-  logic signed [28:0] partial_low_top;
-  logic signed [28:0] partial_high_top;
-  logic signed [28:0] partial_low_bottom;
-  logic signed [28:0] partial_high_bottom;
-  logic               partial_clk;
+  // A negative difference always corrects to 0, so only its sign is kept and
+  // the product is formed from the 20 bits below it. The product leaves as a
+  // sum row and a carry row, without a carry chain, and the adder of the next
+  // stage joins the two.
+  localparam int PRODUCT_WIDTH = 37;
+
+  function automatic logic [1:0][PRODUCT_WIDTH-1:0] carry_save_product(
+    input logic [19:0] sample,
+    input logic [15:0] gain
+  );
+    logic [PRODUCT_WIDTH-1:0] row [16];
+    logic [PRODUCT_WIDTH-1:0] first;
+    logic [PRODUCT_WIDTH-1:0] second;
+    logic [PRODUCT_WIDTH-1:0] third;
+    int                       count;
+    int                       next;
+
+    for (int index = 0; index < 16; index++) begin
+      row[index] = gain[index] ? PRODUCT_WIDTH'(sample) << index : '0;
+    end
+
+    // Three rows at a time become a sum row and a carry row.
+    count = 16;
+    while (count > 2) begin
+      next = 0;
+      for (int index = 0; index + 2 < count; index += 3) begin
+        first         = row[index];
+        second        = row[index + 1];
+        third         = row[index + 2];
+        row[next]     = first ^ second ^ third;
+        row[next + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+        next          = next + 2;
+      end
+      for (int index = count - count % 3; index < count; index++) begin
+        row[next] = row[index];
+        next      = next + 1;
+      end
+      count = next;
+    end
+    return {row[1], row[0]};
+  endfunction
+
+  logic                     negative_top;
+  logic                     negative_bottom;
+  logic [PRODUCT_WIDTH-1:0] product_sum_top;
+  logic [PRODUCT_WIDTH-1:0] product_carry_top;
+  logic [PRODUCT_WIDTH-1:0] product_sum_bottom;
+  logic [PRODUCT_WIDTH-1:0] product_carry_bottom;
+  logic                     partial_clk;
 
   dfe_clock_gate u_partial_gate (
     .clk         (clk_core),
@@ -91,27 +133,29 @@ module gain_correction (
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_low_top     <= difference_top * $signed({1'b0, gain_top[7:0]});
-    partial_high_top    <= difference_top * $signed({1'b0, gain_top[15:8]});
-    partial_low_bottom  <= difference_bottom * $signed({1'b0, gain_bottom[7:0]});
-    partial_high_bottom <= difference_bottom * $signed({1'b0, gain_bottom[15:8]});
+    negative_top                               <= difference_top[20];
+    negative_bottom                            <= difference_bottom[20];
+    {product_carry_top, product_sum_top}       <= carry_save_product(difference_top[19:0], gain_top);
+    {product_carry_bottom, product_sum_bottom} <= carry_save_product(difference_bottom[19:0], gain_bottom);
   end
 
   // ==========================================================================
   // Rounding and clamp
   // ==========================================================================
 
-  logic signed [37:0] product_top;
-  logic signed [37:0] product_bottom;
-  logic signed [23:0] rounded_top;
-  logic signed [23:0] rounded_bottom;
+  logic [PRODUCT_WIDTH-1:0] product_top;
+  logic [PRODUCT_WIDTH-1:0] product_bottom;
+  logic [22:0]              rounded_top;
+  logic [22:0]              rounded_bottom;
+  logic [13:0]              unused_top;
+  logic [13:0]              unused_bottom;
 
-  assign product_top    = 38'(partial_low_top) + (38'(partial_high_top) <<< 8) + 38'sd8192;
-  assign product_bottom = 38'(partial_low_bottom) + (38'(partial_high_bottom) <<< 8) + 38'sd8192;
-  assign rounded_top    = 24'(product_top >>> 14);
-  assign rounded_bottom = 24'(product_bottom >>> 14);
+  assign product_top                    = product_sum_top + product_carry_top + PRODUCT_WIDTH'(8192);
+  assign product_bottom                 = product_sum_bottom + product_carry_bottom + PRODUCT_WIDTH'(8192);
+  assign {rounded_top, unused_top}       = product_top;
+  assign {rounded_bottom, unused_bottom} = product_bottom;
 
-  assign corrected_top    = (rounded_top < 0) ? 20'd0 : (rounded_top > SAMPLE_MAX) ? 20'hFFFFF : rounded_top[19:0];
-  assign corrected_bottom = (rounded_bottom < 0) ? 20'd0 : (rounded_bottom > SAMPLE_MAX) ? 20'hFFFFF : rounded_bottom[19:0];
+  assign corrected_top    = negative_top ? 20'd0 : (rounded_top > SAMPLE_MAX) ? 20'hFFFFF : rounded_top[19:0];
+  assign corrected_bottom = negative_bottom ? 20'd0 : (rounded_bottom > SAMPLE_MAX) ? 20'hFFFFF : rounded_bottom[19:0];
 
 endmodule

@@ -13,6 +13,7 @@ module grid_locator (
   input  logic [19:0]      offset_x,
   input  logic [15:0]      scale_y,
   input  logic [19:0]      offset_y,
+  input  logic             coefficient_update,
   output logic             window_valid,
   output logic [5:0]       window_start_x,
   output logic [4:0]       window_start_y,
@@ -108,6 +109,33 @@ module grid_locator (
   assign weight_valid = stage_valid[5];
 
   // ==========================================================================
+  // Coefficient copies
+  // ==========================================================================
+  // The coefficient registers lie in the west column, far from here, so the
+  // multipliers and the clamps take local copies. The coefficients change
+  // only while no pair is in flight, and the copies follow them one cycle
+  // after each write, long before the next pair arrives.
+  logic        clock_copy;
+  logic [15:0] scale_x_copy;
+  logic [19:0] offset_x_copy;
+  logic [15:0] scale_y_copy;
+  logic [19:0] offset_y_copy;
+
+  dfe_clock_gate u_gate_copy (
+    .clk         (clk_core),
+    .enable      (coefficient_update),
+    .test_enable (scan_en),
+    .gated_clk   (clock_copy)
+  );
+
+  always_ff @(posedge clock_copy) begin
+    scale_x_copy  <= scale_x;
+    offset_x_copy <= offset_x;
+    scale_y_copy  <= scale_y;
+    offset_y_copy <= offset_y;
+  end
+
+  // ==========================================================================
   // Stage 1: scale
   // ==========================================================================
   logic        clock_scale;
@@ -125,8 +153,8 @@ module grid_locator (
     .gated_clk   (clock_scale)
   );
 
-  assign {scaled_x, unused_scaled_x} = attenuation_top * scale_x;
-  assign {scaled_y, unused_scaled_y} = attenuation_bottom * scale_y;
+  assign {scaled_x, unused_scaled_x} = attenuation_top * scale_x_copy;
+  assign {scaled_y, unused_scaled_y} = attenuation_bottom * scale_y_copy;
 
   always_ff @(posedge clock_scale) begin
     product_x <= scaled_x;
@@ -148,10 +176,10 @@ module grid_locator (
   logic [5:0]         start_x;
   logic [4:0]         start_y;
 
-  assign sum_x       = $signed({1'b0, product_x}) + $signed({{2{offset_x[19]}}, offset_x});
-  assign sum_y       = $signed({1'b0, product_y}) + $signed({{2{offset_y[19]}}, offset_y});
-  assign start_sum_x = $signed({1'b0, product_x}) + $signed({{2{offset_x[19]}}, offset_x}) - 22'sd4096;
-  assign start_sum_y = $signed({1'b0, product_y}) + $signed({{2{offset_y[19]}}, offset_y}) - 22'sd4096;
+  assign sum_x       = $signed({1'b0, product_x}) + $signed({{2{offset_x_copy[19]}}, offset_x_copy});
+  assign sum_y       = $signed({1'b0, product_y}) + $signed({{2{offset_y_copy[19]}}, offset_y_copy});
+  assign start_sum_x = $signed({1'b0, product_x}) + $signed({{2{offset_x_copy[19]}}, offset_x_copy}) - 22'sd4096;
+  assign start_sum_y = $signed({1'b0, product_y}) + $signed({{2{offset_y_copy[19]}}, offset_y_copy}) - 22'sd4096;
 
   always_comb begin
     if (sum_x < 0) begin
@@ -306,5 +334,15 @@ module grid_locator (
     weight_x     <= slot;
     weight_odd_x <= window_start_x[0];
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // The copies are current whenever a pair uses them.
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    (attenuation_valid || stage_valid[1]) |-> (scale_x_copy == scale_x && offset_x_copy == offset_x
+                                               && scale_y_copy == scale_y && offset_y_copy == offset_y));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// leakage_correction.sv : cross-layer leakage products
+// leakage_correction.sv : cross-layer leakage coefficients and product cycle
 // ============================================================================
 
 module leakage_correction (
@@ -8,41 +8,46 @@ module leakage_correction (
   input  logic        scan_en,
 
   input  logic        filtered_valid,
-  input  logic [19:0] filtered_top,
-  input  logic [19:0] filtered_bottom,
+  input  logic        coefficient_update,
   input  logic [15:0] leakage_into_top,
   input  logic [15:0] leakage_into_bottom,
 
-  output logic        leakage_valid,
-  output logic [25:0] leakage_low_top,
-  output logic [25:0] leakage_high_top,
-  output logic [25:0] leakage_low_bottom,
-  output logic [25:0] leakage_high_bottom
+  output logic        leakage_select,
+  output logic [15:0] leakage_coefficient_top,
+  output logic [15:0] leakage_coefficient_bottom,
+  output logic        leakage_valid
 );
+
+  // ==========================================================================
+  // Coefficient copies
+  // ==========================================================================
+
+  // The coefficient registers lie in the west column, so the multipliers take
+  // local copies. The coefficients change only while no pair is in flight,
+  // and the copies follow them one cycle after each write.
+  logic copy_clk;
+
+  dfe_clock_gate u_copy_gate (
+    .clk         (clk_core),
+    .enable      (coefficient_update),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    leakage_coefficient_top    <= leakage_into_top;
+    leakage_coefficient_bottom <= leakage_into_bottom;
+  end
 
   // ==========================================================================
   // Leakage products
   // ==========================================================================
 
   // Each layer loses a share of the other layer's filtered sample. The
-  // product leaves as two partial products, one for each half of the
-  // sample. Their sum, the rounding and the clamped subtraction are formed
-  // in the scatter subtraction stage, in one adder with its own subtraction.
-  logic product_clk;
-
-  dfe_clock_gate u_product_gate (
-    .clk         (clk_core),
-    .enable      (filtered_valid),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    leakage_low_top     <= leakage_into_top * filtered_bottom[9:0];
-    leakage_high_top    <= leakage_into_top * filtered_bottom[19:10];
-    leakage_low_bottom  <= leakage_into_bottom * filtered_top[9:0];
-    leakage_high_bottom <= leakage_into_bottom * filtered_top[19:10];
-  end
+  // crosstalk multipliers are idle in the cycle in which the filtered samples
+  // are first held, so they form the two leakage products then, and the
+  // products reach the scatter subtraction in the cycle after.
+  assign leakage_select = filtered_valid;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -51,5 +56,20 @@ module leakage_correction (
       leakage_valid <= filtered_valid;
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The copies are current whenever a pair uses them.
+  // verilator lint_off SYNCASYNCNET
+  property copies_current;
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+      filtered_valid |-> (leakage_coefficient_top == leakage_into_top
+                          && leakage_coefficient_bottom == leakage_into_bottom);
+  endproperty
+
+  assert property (copies_current);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

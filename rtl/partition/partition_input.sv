@@ -43,6 +43,7 @@ module partition_input #(
   output logic [19:0] offset_x,
   output logic [15:0] scale_y,
   output logic [19:0] offset_y,
+  output logic        coefficient_update,
 
   output logic        estimate_write_valid,
   output logic        estimate_layer,
@@ -73,6 +74,11 @@ module partition_input #(
   // Bus capture
   // ==========================================================================
 
+  // Each bus pin goes straight into a register. The kind and data registers
+  // load whenever bus_ready is high, and a beat counts only if it was offered
+  // while bus_ready was high.
+  logic        capture_offered;
+  logic        capture_ready;
   logic        capture_valid;
   logic [2:0]  capture_kind;
   logic [51:0] capture_data;
@@ -80,18 +86,22 @@ module partition_input #(
 
   dfe_clock_gate u_capture_gate (
     .clk         (clk_core),
-    .enable      (bus_valid & bus_ready),
+    .enable      (bus_ready),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      capture_valid <= 1'b0;
+      capture_offered <= 1'b0;
+      capture_ready   <= 1'b0;
     end else begin
-      capture_valid <= bus_valid & bus_ready;
+      capture_offered <= bus_valid;
+      capture_ready   <= bus_ready;
     end
   end
+
+  assign capture_valid = capture_offered & capture_ready;
 
   always_ff @(posedge capture_clk) begin
     capture_kind <= bus_kind;
@@ -380,6 +390,17 @@ module partition_input #(
     assign coefficient[index] = 20'(value);
   end
 
+  // The units that use the coefficients keep copies of their own beside their
+  // multipliers. The copies load in the cycle after a coefficient write, and
+  // throughout a reset and in the cycle after it.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      coefficient_update <= 1'b1;
+    end else begin
+      coefficient_update <= capture_write & (write_table == TABLE_COEFFICIENT);
+    end
+  end
+
   assign crosstalk_left_top      = coefficient[0][15:0];
   assign crosstalk_centre_top    = coefficient[1][15:0];
   assign crosstalk_right_top     = coefficient[2][15:0];
@@ -404,9 +425,12 @@ module partition_input #(
     assert (PAIR_INTERVAL >= 5 && PAIR_INTERVAL <= 7);
   end
 
+  // The checks stay off until the reset has been applied, because the
+  // registers are unknown before it in a four-state simulation.
+  // verilator lint_off SYNCASYNCNET
   for (genvar delay = 1; delay < PAIR_INTERVAL; delay++) begin : g_spacing
     property confirmed_pairs_spaced;
-      @(posedge clk_core)
+      @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
         confirm |-> !$past(confirm, delay);
     endproperty
 
@@ -414,10 +438,11 @@ module partition_input #(
   end
 
   property credit_in_range;
-    @(posedge clk_core)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
       credits <= RESULT_CREDITS;
   endproperty
 
   assert property (credit_in_range);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

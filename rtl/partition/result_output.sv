@@ -22,6 +22,21 @@ module result_output (
   localparam int DEPTH = 8;
 
   // ==========================================================================
+  // Port handshake
+  // ==========================================================================
+  // result_ready is captured by a register beside its pin, so a transfer is
+  // seen one cycle after it took place. The port therefore offers its result
+  // in every other cycle only, and it never offers in the cycle in which a
+  // transfer may still be unseen. A result that is not taken is offered again
+  // two cycles later, unchanged.
+  logic ready_captured;
+  logic offered;
+  logic port_full;
+  logic port_taken;
+
+  assign port_taken = offered && ready_captured;
+
+  // ==========================================================================
   // Queue pointers
   // ==========================================================================
   // An entry is reserved with the tile and intensities when the pair reaches
@@ -33,10 +48,12 @@ module result_output (
   logic       port_free;
   logic       entry_waiting;
   logic       port_load;
+  logic       port_full_next;
 
-  assign port_free     = !result_valid || result_ready;
-  assign entry_waiting = complete_pointer != head_pointer;
-  assign port_load     = port_free && (entry_waiting || interpolation_valid);
+  assign port_free      = !port_full || port_taken;
+  assign entry_waiting  = complete_pointer != head_pointer;
+  assign port_load      = port_free && (entry_waiting || interpolation_valid);
+  assign port_full_next = port_load || (port_full && !port_taken);
 
   logic clock_reserve;
   logic clock_complete;
@@ -159,23 +176,42 @@ module result_output (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      result_valid <= 1'b0;
-      result_taken <= 1'b0;
+      ready_captured <= 1'b0;
+      offered        <= 1'b0;
+      port_full      <= 1'b0;
+      result_valid   <= 1'b0;
     end else begin
-      result_valid <= port_load || !port_free;
-      result_taken <= result_valid && result_ready;
+      ready_captured <= result_ready;
+      offered        <= result_valid;
+      port_full      <= port_full_next;
+      result_valid   <= port_full_next && !result_valid;
     end
   end
+
+  // One credit returns in the cycle after each transfer.
+  assign result_taken = port_taken;
 
   // ==========================================================================
   // Checks
   // ==========================================================================
   // The result credits keep at most eight pairs between the back end and the
-  // port, so a reservation always finds a free entry.
-  assert property (@(posedge clk_core)
+  // port, so a reservation always finds a free entry. The checks stay off
+  // until the reset has been applied, because the registers are unknown
+  // before it in a four-state simulation.
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
     attenuation_valid |-> (4'(reserve_pointer - head_pointer) < 4'(DEPTH)));
 
-  assert property (@(posedge clk_core)
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
     interpolation_valid |-> (complete_pointer != reserve_pointer));
+
+  // An offer is never followed by another in the next cycle, and the port
+  // holds its result until the transfer has been seen.
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    result_valid |=> !result_valid);
+
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    (port_full && !port_taken) |=> $stable(result_data));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -18,10 +18,10 @@ module scatter_subtraction (
   input  logic        leakage_valid,
   input  logic [19:0] filtered_top,
   input  logic [19:0] filtered_bottom,
-  input  logic [25:0] leakage_low_top,
-  input  logic [25:0] leakage_high_top,
-  input  logic [25:0] leakage_low_bottom,
-  input  logic [25:0] leakage_high_bottom,
+  input  logic [37:0] leakage_sum_top,
+  input  logic [37:0] leakage_carry_top,
+  input  logic [37:0] leakage_sum_bottom,
+  input  logic [37:0] leakage_carry_bottom,
 
   output logic        scattered_valid,
   output logic [19:0] scattered_top,
@@ -115,7 +115,7 @@ module scatter_subtraction (
   // ==========================================================================
 
   // y - ((p + 32768) >> 16) equals ((y << 16) + 32767 - p) >> 16 for the
-  // leakage product p, so the partial products of p go into the same adder
+  // leakage product p, so the sum and carry rows of p go into the same adder
   // as the subtraction. With z = max(y - leakage, 0), max(z - 16 E, 1) equals
   // max(y - leakage - 16 E, 1), so the estimate goes into it as well.
   logic [2:0]         tile;
@@ -127,10 +127,10 @@ module scatter_subtraction (
 
   assign tile = waiting_tile[read_slot];
 
-  assign leaked_top       = $signed({2'b0, filtered_top, 16'h7FFF}) - $signed({12'd0, leakage_low_top}) - $signed({2'd0, leakage_high_top, 10'd0});
-  assign leaked_bottom    = $signed({2'b0, filtered_bottom, 16'h7FFF}) - $signed({12'd0, leakage_low_bottom}) - $signed({2'd0, leakage_high_bottom, 10'd0});
-  assign remainder_top    = $signed({2'b0, filtered_top, 16'h7FFF}) - $signed({12'd0, leakage_low_top}) - $signed({2'd0, leakage_high_top, 10'd0}) - $signed({2'b0, estimate_top[tile], 20'd0});
-  assign remainder_bottom = $signed({2'b0, filtered_bottom, 16'h7FFF}) - $signed({12'd0, leakage_low_bottom}) - $signed({2'd0, leakage_high_bottom, 10'd0}) - $signed({2'b0, estimate_bottom[tile], 20'd0});
+  assign leaked_top       = $signed({2'b0, filtered_top, 16'h7FFF} - leakage_sum_top - leakage_carry_top);
+  assign leaked_bottom    = $signed({2'b0, filtered_bottom, 16'h7FFF} - leakage_sum_bottom - leakage_carry_bottom);
+  assign remainder_top    = $signed({2'b0, filtered_top, 16'h7FFF} - leakage_sum_top - leakage_carry_top - {2'b0, estimate_top[tile], 20'd0});
+  assign remainder_bottom = $signed({2'b0, filtered_bottom, 16'h7FFF} - leakage_sum_bottom - leakage_carry_bottom - {2'b0, estimate_bottom[tile], 20'd0});
 
   dfe_clock_gate u_result_gate (
     .clk         (clk_core),

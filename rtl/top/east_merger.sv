@@ -67,40 +67,69 @@ module east_merger (
   localparam int SEQUENCE_DEPTH = 64;
 
   // ==========================================================================
-  // Crossing bus split
+  // Crossing bus capture
   // ==========================================================================
 
-  // Beats from the west enter the queue of each partition whose valid is
-  // set. Kind 7 is a kernel write for the estimator and enters no queue.
-  logic       cross_beat;
-  logic       cross_kernel;
-  logic [1:0] cross_push;
-  logic [1:0] estimate_push;
-  logic [1:0] credit_pop;
+  // The bus arrives across the die, so it is registered here before any
+  // decode. Kind 7 is a kernel write for the estimator and enters no queue.
+  logic        capture_valid1;
+  logic        capture_valid3;
+  logic [2:0]  capture_kind;
+  logic [51:0] capture_data;
+  logic        capture_kernel;
+  logic [1:0]  capture_beat;
+  logic        capture_clk;
 
-  assign cross_beat    = cross_valid1 | cross_valid3;
-  assign cross_kernel  = cross_beat & (cross_kind == KIND_KERNEL);
-  assign cross_push[0] = cross_valid1 & ~cross_kernel;
-  assign cross_push[1] = cross_valid3 & ~cross_kernel;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      capture_valid1 <= 1'b0;
+      capture_valid3 <= 1'b0;
+    end else begin
+      capture_valid1 <= cross_valid1;
+      capture_valid3 <= cross_valid3;
+    end
+  end
 
-  assign kernel_write   = cross_kernel;
-  assign kernel_address = cross_data[35:32];
-  assign kernel_value   = cross_data[15:0];
+  dfe_clock_gate u_capture_gate (
+    .clk         (clk_core),
+    .enable      (cross_valid1 | cross_valid3),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_kind <= cross_kind;
+    capture_data <= cross_data;
+  end
+
+  assign capture_kernel  = (capture_kind == KIND_KERNEL);
+  assign capture_beat[0] = capture_valid1 & ~capture_kernel;
+  assign capture_beat[1] = capture_valid3 & ~capture_kernel;
+
+  assign kernel_write   = (capture_valid1 | capture_valid3) & capture_kernel;
+  assign kernel_address = capture_data[35:32];
+  assign kernel_value   = capture_data[15:0];
 
   // ==========================================================================
   // East queues
   // ==========================================================================
 
-  // Two beats a partition, the head driving the partition pins. Estimates
-  // from the estimator are marked local and return no credit to the west.
+  // Two beats a partition behind the capture register. With its queue empty
+  // a captured beat drives the partition pins at once, so the capture
+  // register adds no cycle. Estimates from the estimator are marked local
+  // and return no credit to the west.
   logic [1:0] head_valid;
   logic [1:0] head_local;
   logic [1:0] tail_valid;
   logic [1:0] tail_local;
+  logic [1:0] estimate_push;
+  logic [1:0] credit_pop;
 
   for (genvar queue = 0; queue < 2; queue++) begin : g_east_queue
+    logic        direct;
+    logic        head_pop;
+    logic        capture_push;
     logic        push;
-    logic        pop;
     logic [2:0]  push_kind;
     logic [51:0] push_data_word;
     logic        head_from_tail;
@@ -113,17 +142,20 @@ module east_merger (
     logic        head_clk;
     logic        tail_clk;
 
-    assign east_estimate_ready[queue] = ~tail_valid[queue] & ~cross_push[queue];
+    assign direct       = capture_beat[queue] & ~head_valid[queue];
+    assign head_pop     = head_valid[queue] & bus_ready[queue];
+    assign capture_push = capture_beat[queue] & ~(direct & bus_ready[queue]);
+
+    assign east_estimate_ready[queue] = ~tail_valid[queue] & ~capture_beat[queue];
     assign estimate_push[queue]       = east_estimate_valid[queue] & east_estimate_ready[queue];
 
-    assign push           = cross_push[queue] | estimate_push[queue];
-    assign push_kind      = cross_push[queue] ? cross_kind : KIND_ESTIMATE;
-    assign push_data_word = cross_push[queue] ? cross_data : {32'd0, east_estimate_data};
-    assign pop            = head_valid[queue] & bus_ready[queue];
-    assign head_from_tail = pop & tail_valid[queue];
-    assign head_from_push = push & (~head_valid[queue] | pop) & ~tail_valid[queue];
-    assign tail_from_push = push & head_valid[queue] & (~pop | tail_valid[queue]);
-    assign credit_pop[queue] = pop & ~head_local[queue];
+    assign push           = capture_push | estimate_push[queue];
+    assign push_kind      = capture_push ? capture_kind : KIND_ESTIMATE;
+    assign push_data_word = capture_push ? capture_data : {32'd0, east_estimate_data};
+    assign head_from_tail = head_pop & tail_valid[queue];
+    assign head_from_push = push & (~head_valid[queue] | head_pop) & ~tail_valid[queue];
+    assign tail_from_push = push & head_valid[queue] & (~head_pop | tail_valid[queue]);
+    assign credit_pop[queue] = (head_pop & ~head_local[queue]) | (direct & bus_ready[queue]);
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
@@ -132,15 +164,15 @@ module east_merger (
         tail_valid[queue] <= 1'b0;
         tail_local[queue] <= 1'b0;
       end else begin
-        head_valid[queue] <= head_from_push | head_from_tail | (head_valid[queue] & ~pop);
-        tail_valid[queue] <= tail_from_push | (tail_valid[queue] & ~pop);
+        head_valid[queue] <= head_from_push | head_from_tail | (head_valid[queue] & ~head_pop);
+        tail_valid[queue] <= tail_from_push | (tail_valid[queue] & ~head_pop);
         if (head_from_tail) begin
           head_local[queue] <= tail_local[queue];
         end else if (head_from_push) begin
-          head_local[queue] <= ~cross_push[queue];
+          head_local[queue] <= ~capture_push;
         end
         if (tail_from_push) begin
-          tail_local[queue] <= ~cross_push[queue];
+          tail_local[queue] <= ~capture_push;
         end
       end
     end
@@ -162,8 +194,9 @@ module east_merger (
       end
     end
 
-    assign bus_kind[queue] = head_kind;
-    assign bus_data[queue] = head_data;
+    assign bus_valid[queue] = head_valid[queue] | capture_beat[queue];
+    assign bus_kind[queue]  = head_valid[queue] ? head_kind : capture_kind;
+    assign bus_data[queue]  = head_valid[queue] ? head_data : capture_data;
 
     dfe_clock_gate u_tail_gate (
       .clk         (clk_core),
@@ -178,10 +211,9 @@ module east_merger (
     end
 
     assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
-      push |-> !(head_valid[queue] && tail_valid[queue] && !pop));
+      push |-> !(head_valid[queue] && tail_valid[queue] && !head_pop));
   end
 
-  assign bus_valid           = head_valid;
   assign estimates_delivered = ~|(head_valid & head_local) & ~|(tail_valid & tail_local);
 
   // ==========================================================================

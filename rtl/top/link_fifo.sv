@@ -129,9 +129,6 @@ module link_fifo (
   logic [4:0] read_gray;
   logic [4:0] read_next;
   logic [4:0] write_gray_seen;
-  logic [4:0] write_seen;
-  logic [4:0] count;
-  logic [3:0] fourth_index;
   logic       read_pointer_clk;
 
   dfe_sync #(.WIDTH(5)) u_write_pointer_sync (
@@ -141,9 +138,7 @@ module link_fifo (
     .data_out (write_gray_seen)
   );
 
-  assign write_seen      = from_gray(write_gray_seen);
   assign core_write_zero = (write_gray_seen == 5'd0);
-  assign count           = write_seen - read_pointer;
   assign read_next       = read_pointer + 5'd1;
 
   dfe_clock_gate u_read_pointer_gate (
@@ -153,24 +148,90 @@ module link_fifo (
     .gated_clk   (read_pointer_clk)
   );
 
+  // Gray codes of the next four places follow the pointer, for the
+  // presence compares below.
+  logic [4:1][4:0] ahead_gray;
+
   always_ff @(posedge read_pointer_clk) begin
     if (core_clear) begin
       read_pointer <= 5'd0;
       read_gray    <= 5'd0;
+      for (int place = 1; place < 5; place++) begin
+        ahead_gray[place] <= to_gray(5'(place));
+      end
     end else begin
       read_pointer <= read_next;
       read_gray    <= to_gray(read_next);
+      for (int place = 1; place < 5; place++) begin
+        ahead_gray[place] <= to_gray(read_next + 5'(place));
+      end
     end
   end
 
-  // Head word and the word four places behind it. The words cross to the
-  // core domain without synchronizers, because an entry is read only after
-  // its write pointer has passed the pointer synchronizer.
-  assign fourth_index   = read_pointer[3:0] + 4'd4;
-  assign head_present   = ~core_stop & (count != 5'd0);
-  assign fourth_present = ~core_stop & (count > 5'd4);
-  assign head_word      = memory[read_pointer[3:0]];
-  assign fourth_word    = memory[fourth_index];
+  // Words present, compared in Gray code so that the synchronized pointer
+  // needs no conversion. Place k holds a word unless the write pointer
+  // stands k places or fewer ahead of the read pointer.
+  logic [4:0] ahead;
+
+  assign ahead[0] = (write_gray_seen == read_gray);
+
+  for (genvar place = 1; place < 5; place++) begin : g_ahead
+    assign ahead[place] = (write_gray_seen == ahead_gray[place]);
+  end
+
+  assign head_present   = ~core_stop & ~ahead[0];
+  assign fourth_present = ~core_stop & ~|ahead;
+
+  // Look-ahead copies of the head word and of the word four places behind
+  // it, so that the decoder and the dealer start from registers. The words
+  // cross to the core domain without synchronizers. A copy reloads at every
+  // pop and while its word is absent, and it counts only once the word is
+  // present. A word that turns present at a core edge was written more than
+  // a core period before that edge, so the copy taken at that edge has
+  // settled within the words' one-period bound.
+  logic [DEPTH-1:0][51:0] shifted;
+  logic [3:0]             fourth_index;
+  logic [51:0]            head_next;
+  logic [51:0]            fourth_next;
+  logic                   head_load;
+  logic                   fourth_load;
+  logic                   head_clk;
+  logic                   fourth_clk;
+
+  // At a pop the copies take the next place. Each entry's view is shifted
+  // ahead of the pointer mux, so that the pop never reaches its select.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_shifted
+    assign shifted[entry] = read_pop ? memory[(entry + 1) % DEPTH] : memory[entry];
+  end
+
+  assign fourth_index = read_pointer[3:0] + 4'd4;
+  assign head_next    = shifted[read_pointer[3:0]];
+  assign fourth_next  = shifted[fourth_index];
+
+  assign head_load   = read_pop | ahead[0];
+  assign fourth_load = read_pop | (|ahead);
+
+  dfe_clock_gate u_head_gate (
+    .clk         (clk_core),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_word <= head_next;
+  end
+
+  dfe_clock_gate u_fourth_gate (
+    .clk         (clk_core),
+    .enable      (fourth_load),
+    .test_enable (scan_en),
+    .gated_clk   (fourth_clk)
+  );
+
+  always_ff @(posedge fourth_clk) begin
+    fourth_word <= fourth_next;
+  end
 
   // ==========================================================================
   // Checks
@@ -178,6 +239,16 @@ module link_fifo (
 
   assert property (@(posedge clk_core) read_pop |-> head_present);
 
+  logic [4:0] write_seen;
+  logic [4:0] count;
+
+  assign write_seen = from_gray(write_gray_seen);
+  assign count      = write_seen - read_pointer;
+
   assert property (@(posedge clk_core) !core_stop |-> (count <= 5'(DEPTH)));
+
+  assert property (@(posedge clk_core) !core_stop |-> (head_present == (count != 5'd0)));
+
+  assert property (@(posedge clk_core) !core_stop |-> (fourth_present == (count > 5'd4)));
 
 endmodule

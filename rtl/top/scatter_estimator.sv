@@ -127,26 +127,62 @@ module scatter_estimator (
   // ==========================================================================
 
   // One read port, shared by the accumulation (first) and the row passes.
-  // An entry whose valid bit is clear reads as zero.
+  // An entry whose valid bit is clear reads as zero. A report reads its sum
+  // in the cycle after the report register and writes it back one cycle
+  // later. A report that follows one to the same tile takes the new sum from
+  // the adder, and a row pass waits while the tile it reads is being written.
   logic [TILES-1:0][47:0] sums;
   logic [TILES-1:0] sums_written;
+  logic [TILES-1:0] sums_present;
   logic [4:0]       read_index;
   logic [47:0]      read_word;
   logic [23:0]      read_top;
   logic [23:0]      read_bottom;
+  logic             add_valid;
+  logic [4:0]       add_index;
+  logic [47:0]      add_sum;
+  logic [15:0]      add_top;
+  logic [15:0]      add_bottom;
   logic [24:0]      added_top;
   logic [24:0]      added_bottom;
   logic [47:0]      accumulated;
   logic [4:0]       pass_index;
+  logic             pass_conflict;
   logic             finalize;
+  logic             add_clk;
   logic             sums_clk;
 
-  assign read_index   = report_held ? report_index : pass_index;
-  assign read_word    = sums_written[read_index] ? sums[read_index] : 48'd0;
-  assign read_top     = read_word[47:24];
-  assign read_bottom  = read_word[23:0];
-  assign added_top    = {1'b0, read_top} + {9'd0, report_top_held};
-  assign added_bottom = {1'b0, read_bottom} + {9'd0, report_bottom_held};
+  assign read_index  = report_held ? report_index : pass_index;
+  assign read_word   = sums_written[read_index] ? sums[read_index] : 48'd0;
+  assign read_top    = read_word[47:24];
+  assign read_bottom = read_word[23:0];
+
+  // Read stage
+  dfe_clock_gate u_add_gate (
+    .clk         (clk_core),
+    .enable      (report_held),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    add_index  <= report_index;
+    add_sum    <= (add_valid & (add_index == report_index)) ? accumulated : read_word;
+    add_top    <= report_top_held;
+    add_bottom <= report_bottom_held;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= report_held;
+    end
+  end
+
+  // Add, saturate and write stage
+  assign added_top    = {1'b0, add_sum[47:24]} + {9'd0, add_top};
+  assign added_bottom = {1'b0, add_sum[23:0]} + {9'd0, add_bottom};
   assign accumulated  = {added_top[24] ? 24'hFFFFFF : added_top[23:0],
                          added_bottom[24] ? 24'hFFFFFF : added_bottom[23:0]};
 
@@ -156,7 +192,7 @@ module scatter_estimator (
 
     dfe_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (report_held & (report_index == 5'(tile))),
+      .enable      (add_valid & (add_index == 5'(tile))),
       .test_enable (scan_en),
       .gated_clk   (sum_clk)
     );
@@ -170,7 +206,7 @@ module scatter_estimator (
 
   dfe_clock_gate u_sums_gate (
     .clk         (clk_core),
-    .enable      (report_held | finalize),
+    .enable      (add_valid | finalize),
     .test_enable (scan_en),
     .gated_clk   (sums_clk)
   );
@@ -181,7 +217,15 @@ module scatter_estimator (
     end else if (finalize) begin
       sums_written <= '0;
     end else begin
-      sums_written[report_index] <= 1'b1;
+      sums_written[add_index] <= 1'b1;
+    end
+  end
+
+  // Entries written or being written
+  always_comb begin
+    sums_present = sums_written;
+    if (add_valid) begin
+      sums_present[add_index] = 1'b1;
     end
   end
 
@@ -207,7 +251,7 @@ module scatter_estimator (
   logic       invalidate_pending;
 
   for (genvar row = 0; row < 3; row++) begin : g_row
-    assign row_has_data[row]  = |sums_written[8*row +: 8];
+    assign row_has_data[row]  = |sums_present[8*row +: 8];
     assign row_candidate[row] = row_has_data[row]
                               & ~row_done[row]
                               & (((mode == MODE_IDLE) & (row_seen > 2'(row)))
@@ -287,8 +331,10 @@ module scatter_estimator (
             sums_valid <= 1'b0;
           end
         end
+        // The sweep reads the sums without a bypass, so it waits for the
+        // last report's write.
         MODE_FINISH: begin
-          if (~pass_active & ~pass_start & ~report_held) begin
+          if (~pass_active & ~pass_start & ~report_held & ~add_valid) begin
             mode <= MODE_COLUMNS;
           end
         end
@@ -338,9 +384,10 @@ module scatter_estimator (
   logic       row_pass_last;
   logic [2:0] row_pass_source;
 
-  assign row_pass_issue  = pass_active & ~row_pass_issued & ~report_held;
+  assign row_pass_issue  = pass_active & ~row_pass_issued & ~report_held & ~pass_conflict;
   assign row_pass_last   = (row_pass_tap == last_tap(row_pass_column));
   assign row_pass_source = row_pass_column + row_pass_tap - 3'd2;
+  assign pass_conflict   = add_valid & (add_index == {pass_row, row_pass_source});
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -403,7 +450,7 @@ module scatter_estimator (
   end
 
   // A row 3 without sums has H = 0, so its taps are skipped.
-  assign row3_present        = |sums_written[31:24];
+  assign row3_present        = |sums_present[31:24];
   assign sweep_issue         = (mode == MODE_COLUMNS) & ~sweep_issued & ~(sweep_vertical & sweep_first & holder_blocked);
   assign sweep_rotate        = sweep_issue & sweep_vertical & sweep_last & (sweep_row == 2'd3);
   assign sweep_source_column = sweep_column + sweep_tap - 3'd2;
@@ -523,7 +570,10 @@ module scatter_estimator (
   // ==========================================================================
 
   // Lane 0 is the top layer, lane 1 the bottom. Issue, then one stage for the
-  // multiply on registered operands, then one for the accumulation.
+  // multiply on registered operands, then one for the accumulation. The
+  // multiply stage keeps the products of the low and high bytes of the tap
+  // apart, and the accumulation adds both, so that neither stage holds a
+  // whole 27x16 product and its final carry chain.
   logic             issue;
   logic             issue_sums;
   logic [1:0][26:0] issue_a;
@@ -548,7 +598,8 @@ module scatter_estimator (
   logic             stage2_pass_end;
   logic [2:0]       stage2_column;
   logic [1:0]       stage2_row;
-  logic [1:0][42:0] stage2_product;
+  logic [1:0][34:0] stage2_low;
+  logic [1:0][34:0] stage2_high;
   logic [1:0][45:0] accumulator;
   logic [1:0][45:0] sum;
   logic             stage3_pass_end;
@@ -626,12 +677,16 @@ module scatter_estimator (
     stage2_pass_end   <= stage1_pass_end;
     stage2_column     <= stage1_column;
     stage2_row        <= stage1_row;
-    stage2_product[0] <= stage1_a[0] * stage1_b;
-    stage2_product[1] <= stage1_a[1] * stage1_b;
+    stage2_low[0]     <= stage1_a[0] * stage1_b[7:0];
+    stage2_low[1]     <= stage1_a[1] * stage1_b[7:0];
+    stage2_high[0]    <= stage1_a[0] * stage1_b[15:8];
+    stage2_high[1]    <= stage1_a[1] * stage1_b[15:8];
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign sum[lane]              = (stage2_first ? 46'd0 : accumulator[lane]) + {3'd0, stage2_product[lane]};
+    assign sum[lane]              = (stage2_first ? 46'd0 : accumulator[lane])
+                                  + {11'd0, stage2_low[lane]}
+                                  + {3'd0, stage2_high[lane], 8'd0};
     assign horizontal_value[lane] = sum[lane][42:16];
   end
 
@@ -737,5 +792,8 @@ module scatter_estimator (
 
   assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
     !(row_pass_issue && sweep_issue));
+
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    (row_pass_issue || sweep_issue) |-> !(add_valid && add_index == pass_index));
 
 endmodule

@@ -34,7 +34,7 @@ module stream_decoder (
   localparam int BUFFER_DEPTH = 16;
 
   // CRC-16/CCITT over a 40-bit payload, most significant bit first
-  function automatic logic [15:0] crc_update(input logic [15:0] crc, input logic [39:0] data);
+  function automatic logic [15:0] crc_serial(input logic [15:0] crc, input logic [39:0] data);
     logic [15:0] value;
     logic        feedback;
     value = crc;
@@ -42,7 +42,22 @@ module stream_decoder (
       feedback = value[15] ^ data[bit_index];
       value    = {value[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
     end
-    crc_update = value;
+    crc_serial = value;
+  endfunction
+
+  // Taps of one next-state bit over {state, data}, from the serial form
+  // applied to each single set bit. The update is linear, so each bit of the
+  // parallel form is one XOR over its taps.
+  function automatic logic [55:0] crc_taps(input logic [3:0] next_bit);
+    logic [15:0] value;
+    for (int tap = 0; tap < 56; tap++) begin
+      if (tap < 40) begin
+        value = crc_serial(16'd0, 40'd1 << tap);
+      end else begin
+        value = crc_serial(16'd1 << (tap - 40), 40'd0);
+      end
+      crc_taps[tap] = value[next_bit];
+    end
   endfunction
 
   // ==========================================================================
@@ -140,16 +155,25 @@ module stream_decoder (
     .gated_clk   (progress_clk)
   );
 
+  // A header starts the CRC from its seed.
+  logic [15:0] crc_seed;
+  logic [15:0] crc_next;
+
+  assign crc_seed = take_header ? 16'hFFFF : crc;
+
+  for (genvar next_bit = 0; next_bit < 16; next_bit++) begin : g_crc
+    localparam logic [55:0] TAPS = crc_taps(4'(next_bit));
+
+    assign crc_next[next_bit] = ^({crc_seed, payload} & TAPS);
+  end
+
   always_ff @(posedge progress_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       received <= 5'd0;
       crc      <= 16'hFFFF;
-    end else if (take_header) begin
-      received <= 5'd0;
-      crc      <= crc_update(16'hFFFF, payload);
     end else begin
-      received <= received + 5'd1;
-      crc      <= crc_update(crc, payload);
+      received <= take_header ? 5'd0 : received + 5'd1;
+      crc      <= crc_next;
     end
   end
 

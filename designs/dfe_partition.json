@@ -61,7 +61,8 @@
       "+test=resets +seed=2",
       "+test=backpressure",
       "+test=backpressure +seed=2",
-      "+test=edges"
+      "+test=edges",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,14 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
+def sample_range(value):
+    return clamp(value, 0, SAMPLE_MAX)
+
+
+def length_range(value):
+    return clamp(value, 0, 65535)
+
+
 def signed(value, width):
     value &= (1 << width) - 1
     if value >> (width - 1):
@@ -55,23 +63,30 @@ def packet_crc(payloads):
 # Corrections
 # ----------------------------------------------------------------------------
 
-def gain_correct(sample, offset, gain):
-    return clamp(((sample - offset) * gain + 8192) >> 14, 0, SAMPLE_MAX)
+# Each step takes the limit that it applies as an argument, so that a test
+# generator can move one limit and see which results depend on it.
+
+def gain_correct(sample, offset, gain, bound=sample_range):
+    return bound(((sample - offset) * gain + 8192) >> 14)
 
 
-def crosstalk(left, centre, right, tap_left, tap_centre, tap_right):
+def crosstalk(left, centre, right, tap_left, tap_centre, tap_right, bound=sample_range):
     total = tap_left * left + tap_centre * centre + tap_right * right
-    return clamp((total + 8192) >> 14, 0, SAMPLE_MAX)
+    return bound((total + 8192) >> 14)
 
 
-def leakage(top, bottom, leak_top, leak_bottom):
-    corrected_top = clamp(top - ((leak_top * bottom + 32768) >> 16), 0, SAMPLE_MAX)
-    corrected_bottom = clamp(bottom - ((leak_bottom * top + 32768) >> 16), 0, SAMPLE_MAX)
+def leakage(top, bottom, leak_top, leak_bottom, bounds=(sample_range, sample_range)):
+    corrected_top = bounds[0](top - ((leak_top * bottom + 32768) >> 16))
+    corrected_bottom = bounds[1](bottom - ((leak_bottom * top + 32768) >> 16))
     return corrected_top, corrected_bottom
 
 
-def subtract_scatter(value, estimate):
-    return max(value - 16 * estimate, 1)
+def scatter_floor(value):
+    return max(value, 1)
+
+
+def subtract_scatter(value, estimate, bound=scatter_floor):
+    return bound(value - 16 * estimate)
 
 
 # ----------------------------------------------------------------------------
@@ -94,8 +109,10 @@ def log_attenuation(value):
 # Grid position and weights
 # ----------------------------------------------------------------------------
 
-def grid_position(attenuation, scale, offset, position_max):
-    return clamp(((attenuation * scale) >> 12) + offset, 0, position_max)
+def grid_position(attenuation, scale, offset, position_max, bound=None):
+    if bound is None:
+        return clamp(((attenuation * scale) >> 12) + offset, 0, position_max)
+    return bound(((attenuation * scale) >> 12) + offset)
 
 
 def cubic_weights(fraction):
@@ -122,7 +139,7 @@ def window(position, nodes):
 # Interpolation
 # ----------------------------------------------------------------------------
 
-def interpolate(node, start_x, weights_x, start_y, weights_y):
+def interpolate(node, start_x, weights_x, start_y, weights_y, bounds=(length_range, length_range)):
     """node(i, j) returns the pair (N1, N2) of calibration node (i, j)."""
     lengths = []
     for part in range(2):
@@ -133,7 +150,7 @@ def interpolate(node, start_x, weights_x, start_y, weights_y):
                 total += weights_y[b] * node(start_x + a, start_y + b)[part]
             rows.append((total + 2048) >> 12)
         total = sum(weights_x[a] * rows[a] for a in range(4))
-        lengths.append(clamp((total + 2048) >> 12, 0, 65535))
+        lengths.append(bounds[part]((total + 2048) >> 12))
     return lengths[0], lengths[1]
 
 

@@ -87,6 +87,7 @@ class Partition:
         self.index = index
         self.channel = [None] * 512
         self.calibration = [None] * 2048
+        self.bounds = None
         self.reset()
 
     def reset(self):
@@ -117,55 +118,88 @@ class Partition:
             raise UninitializedRead("partition %d node (%d, %d)" % (self.index, i, j))
         return value
 
-    def evaluate(self, pair, neighbour, left):
+    def evaluate(self, pair, neighbour, left, bounds=None):
         """Result of one pair. neighbour is the right neighbour's word or None,
-        left the kept (row, column, top, bottom) or None."""
+        left the kept (row, column, top, bottom) or None. bounds maps (step,
+        layer) to a function that replaces the limit of that step, for steps
+        gain, crosstalk, leakage, intensity, scatter, position and length
+        (layer 0 is the top layer, the first axis or P1)."""
         fields = pair_fields(pair)
         row = fields["row"]
         column = fields["column"]
         channel = 64 * row + column
+        unclamped = {}
+
+        def bound(step, layer, default, name=None):
+            replacement = (bounds or {}).get((step, layer), default)
+
+            def apply(value):
+                unclamped[(name or step, layer)] = value
+                return replacement(value)
+            return apply
 
         # offset and gain
         offset_top, gain_top, offset_bottom, gain_bottom = self.channel_entry(channel)
-        top = arithmetic.gain_correct(fields["top"], offset_top, gain_top)
-        bottom = arithmetic.gain_correct(fields["bottom"], offset_bottom, gain_bottom)
+        top = arithmetic.gain_correct(fields["top"], offset_top, gain_top,
+                                      bound("gain", 0, arithmetic.sample_range))
+        bottom = arithmetic.gain_correct(fields["bottom"], offset_bottom, gain_bottom,
+                                         bound("gain", 1, arithmetic.sample_range))
         right_top, right_bottom = top, bottom
         if neighbour is not None:
             near = pair_fields(neighbour)
             offset_top, gain_top, offset_bottom, gain_bottom = self.channel_entry(channel + 1)
-            right_top = arithmetic.gain_correct(near["top"], offset_top, gain_top)
-            right_bottom = arithmetic.gain_correct(near["bottom"], offset_bottom, gain_bottom)
+            right_top = arithmetic.gain_correct(near["top"], offset_top, gain_top,
+                                                bound("gain", 0, arithmetic.sample_range, "right gain"))
+            right_bottom = arithmetic.gain_correct(near["bottom"], offset_bottom, gain_bottom,
+                                                   bound("gain", 1, arithmetic.sample_range, "right gain"))
         left_used = left is not None and left[0] == row and left[1] == column - 1
         left_top, left_bottom = (left[2], left[3]) if left_used else (top, bottom)
 
         # crosstalk and leakage
         crossed_top = arithmetic.crosstalk(left_top, top, right_top, self.coefficient("kl_t"),
-                                   self.coefficient("kc_t"), self.coefficient("kr_t"))
+                                           self.coefficient("kc_t"), self.coefficient("kr_t"),
+                                           bound("crosstalk", 0, arithmetic.sample_range))
         crossed_bottom = arithmetic.crosstalk(left_bottom, bottom, right_bottom, self.coefficient("kl_b"),
-                                      self.coefficient("kc_b"), self.coefficient("kr_b"))
+                                              self.coefficient("kc_b"), self.coefficient("kr_b"),
+                                              bound("crosstalk", 1, arithmetic.sample_range))
         clean_top, clean_bottom = arithmetic.leakage(crossed_top, crossed_bottom,
-                                             self.coefficient("lt"), self.coefficient("lb"))
+                                                     self.coefficient("lt"), self.coefficient("lb"),
+                                                     (bound("leakage", 0, arithmetic.sample_range),
+                                                      bound("leakage", 1, arithmetic.sample_range)))
 
         # scatter
         tile = 2 * (row >> 1) + (column >> 5)
-        scatter_top = arithmetic.subtract_scatter(clean_top, self.estimates[0][tile])
-        scatter_bottom = arithmetic.subtract_scatter(clean_bottom, self.estimates[1][tile])
+        scatter_top = arithmetic.subtract_scatter(clean_top, self.estimates[0][tile],
+                                                  bound("scatter", 0, arithmetic.scatter_floor))
+        scatter_bottom = arithmetic.subtract_scatter(clean_bottom, self.estimates[1][tile],
+                                                     bound("scatter", 1, arithmetic.scatter_floor))
 
         # logarithms and grid
         attenuation_top = arithmetic.log_attenuation(scatter_top)
         attenuation_bottom = arithmetic.log_attenuation(scatter_bottom)
         position_x = arithmetic.grid_position(attenuation_top, self.coefficient("sx"),
-                                      self.coefficient("ox"), arithmetic.POSITION_MAX_X)
+                                              self.coefficient("ox"), arithmetic.POSITION_MAX_X,
+                                              bound("position", 0, lambda value: arithmetic.clamp(
+                                                  value, 0, arithmetic.POSITION_MAX_X)))
         position_y = arithmetic.grid_position(attenuation_bottom, self.coefficient("sy"),
-                                      self.coefficient("oy"), arithmetic.POSITION_MAX_Y)
+                                              self.coefficient("oy"), arithmetic.POSITION_MAX_Y,
+                                              bound("position", 1, lambda value: arithmetic.clamp(
+                                                  value, 0, arithmetic.POSITION_MAX_Y)))
         start_x, weights_x = arithmetic.window(position_x, 64)
         start_y, weights_y = arithmetic.window(position_y, 32)
-        first, second = arithmetic.interpolate(self.node, start_x, weights_x, start_y, weights_y)
+        first, second = arithmetic.interpolate(self.node, start_x, weights_x, start_y, weights_y,
+                                               (bound("length", 0, arithmetic.length_range),
+                                                bound("length", 1, arithmetic.length_range)))
+
+        # The report takes its own limit, because the design need not clamp the
+        # value that it subtracts the scatter from: the floor of 1 hides it there.
+        report_top = bound("intensity", 0, arithmetic.sample_range)(unclamped[("leakage", 0)]) >> 4
+        report_bottom = bound("intensity", 1, arithmetic.sample_range)(unclamped[("leakage", 1)]) >> 4
 
         return {
-            "data": (first << 16) | second,
+            "data": ((first & 0xFFFF) << 16) | (second & 0xFFFF),
             "tile": tile,
-            "intensity": (clean_top >> 4, clean_bottom >> 4),
+            "intensity": (report_top & 0xFFFF, report_bottom & 0xFFFF),
             "corrected": (top, bottom),
             "neighbours": (left_used, neighbour is not None),
             "crossed": (crossed_top, crossed_bottom),
@@ -175,10 +209,11 @@ class Partition:
             "position": (position_x, position_y),
             "start": (start_x, start_y),
             "weights": (weights_x, weights_y),
+            "unclamped": unclamped,
         }
 
     def process(self, pair, neighbour):
-        result = self.evaluate(pair, neighbour, self.left)
+        result = self.evaluate(pair, neighbour, self.left, self.bounds)
         fields = pair_fields(pair)
         self.left = (fields["row"], fields["column"]) + result["corrected"]
         return result
@@ -401,13 +436,17 @@ class Run:
         self.pending_at_end = []
 
 
-def run_stimulus(operations):
+def run_stimulus(operations, bounds=None):
     """Expected results of a list of operations (see model.vectors).
 
     Raises TimingDependent where a reset would make the state after it depend
-    on how far the design had got, and ValueError where a wait cannot end."""
+    on how far the design had got, and ValueError where a wait cannot end.
+    bounds maps a partition index to the limits it evaluates with (see
+    Partition.evaluate)."""
     run = Run()
     block = run.block
+    for index, limits in (bounds or {}).items():
+        block.partitions[index].bounds = limits
     segment_start = 0
     checked = 0
     synced = -1

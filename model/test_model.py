@@ -177,6 +177,29 @@ class PairTest(unittest.TestCase):
         self.assertEqual(result["clean"], (61625, 261358))
         self.assertEqual(partition.left, (5, 10, 65536, 262144))
 
+    def test_values_before_limits(self):
+        block = flat_block()
+        partition = block.partitions[0]
+        partition.channel[0] = (1000, 32768, 0, 16384)
+        # 2 * (600000 - 1000) = 1198000 before the gain limit
+        result = partition.evaluate(frontend.pair_word(0, 0, 0, 600000, 5), None, None)
+        self.assertEqual(result["unclamped"][("gain", 0)], 1198000)
+        self.assertEqual(result["corrected"], (arithmetic.SAMPLE_MAX, 5))
+        self.assertEqual(result["unclamped"][("scatter", 1)], 5)
+        self.assertEqual(result["intensity"], (65535, 0))
+
+    def test_moved_limit(self):
+        block = flat_block()
+        partition = block.partitions[0]
+        pair = frontend.pair_word(0, 0, 0, 3000, 1)
+        nominal = partition.evaluate(pair, None, None)
+        self.assertEqual(nominal["scatter"], (3000, 1))
+        moved = partition.evaluate(pair, None, None, {("scatter", 1): lambda value: max(value, 2)})
+        self.assertEqual(moved["scatter"], (3000, 2))
+        self.assertNotEqual(moved["data"], nominal["data"])
+        partition.bounds = {("gain", 0): lambda value: min(max(value, 0), 2999)}
+        self.assertEqual(partition.process(pair, None)["corrected"], (2999, 1))
+
     def test_signed_offset_register(self):
         partition = frontend.Partition(0)
         partition.write_coefficient(9, 0xABCFFFFF)

@@ -29,6 +29,30 @@ module dfe_top_tb;
   // in_ready must be low after this many clk_link edges of either reset pin
   localparam int  LINK_RESET_EDGES = 2;
 
+  // Once the FIFO reset has ended, in_ready may fall only when the 16-word
+  // FIFO can be full, that is after 16 transfers since the reset.
+  localparam int  FIFO_DEPTH       = 16;
+
+  // A pair is released at most 88 core cycles after the transfer of its
+  // releasing word while out_ready is high and no marker or packet is being
+  // handled. At that transfer the FIFO holds at most 16 words, the releasing
+  // word last and the pair at most four places before it, so at most 12
+  // pairs are released up to and including it. In the worst case all go to
+  // one partition, which takes a pair every 7 cycles (84 cycles), and the
+  // releasing word needs 4 cycles to reach the dealer (specification,
+  // section 9). Two cycles cover the count of edges between the clocks.
+  // A released pair is output after rst_link_n alone (specification,
+  // section 10.2), so every result within this bound of the reset must come.
+  localparam int  RELEASE_BOUND    = 90;
+
+  // The bound holds only if no control word is among the 16 words up to the
+  // releasing one, no marker or packet CRC word was transferred in the 400
+  // core cycles before it (a 300-cycle update or a packet drain and write
+  // after its own release), and out_ready was high from 400 cycles before
+  // the transfer to the end of the bound, so that a backlog has drained.
+  localparam int  CONTROL_QUIET    = 400;
+  localparam int  STALL_QUIET      = 400;
+
   // The specification gives no edge count for out_valid, so the two
   // synchronizer stages, the SRAM-enable stage and one register are allowed.
   localparam int  CORE_RESET_EDGES = 4;
@@ -115,6 +139,8 @@ module dfe_top_tb;
   int          send_count;
   int          send_entry     [STIMULUS_DEPTH];
   int          send_edge      [STIMULUS_DEPTH];
+  bit          send_control   [STIMULUS_DEPTH];
+  bit          send_slow      [STIMULUS_DEPTH];
 
   // ==========================================================================
   // Run state
@@ -136,6 +162,10 @@ module dfe_top_tb;
   bit  segment_started [SEGMENT_DEPTH];
   bit  segment_closed  [SEGMENT_DEPTH];
   int  segment_received [SEGMENT_DEPTH];
+  int  segment_first_send [SEGMENT_DEPTH];
+  int  segment_required [SEGMENT_DEPTH];
+  int  required_release [SEGMENT_DEPTH];
+  int  required_lead    [SEGMENT_DEPTH];
 
   // Candidate positions (segment, results taken in it) after the last word
   int  state_segment  [$];
@@ -165,6 +195,12 @@ module dfe_top_tb;
 
   int  core_reset_edges;
   int  link_reset_edges;
+  bit  fifo_open;
+  int  reset_transfers;
+
+  // Runs of core edges with out_ready low, first and last edge
+  int  stall_first [$];
+  int  stall_last  [$];
 
   // ==========================================================================
   // Reporting
@@ -354,6 +390,8 @@ module dfe_top_tb;
         OP_SEND: begin
           send_entry[send_count] = i;
           send_edge[send_count] = -1;
+          send_control[send_count] = entry[11];
+          send_slow[send_count] = entry[11] && (entry[10:8] == 3'd0 || entry[10:8] == 3'd3);
           send_count++;
         end
         OP_LINK_RESET, OP_CORE_RESET: begin
@@ -416,6 +454,74 @@ module dfe_top_tb;
     return segment_started[segment] && !segment_closed[segment];
   endfunction
 
+  // A word of a later segment ends every segment before it, which must by
+  // then hold the results that a link reset may not lose.
+  function automatic bit prefix_kept(int segment, int position, int later);
+    if (position < segment_required[segment]) begin
+      return 0;
+    end
+    for (int skipped = segment + 1; skipped < later; skipped++) begin
+      if (segment_required[skipped] > 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit stalled_between(int first, int last);
+    foreach (stall_first[k]) begin
+      if (stall_first[k] <= last && stall_last[k] >= first) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // True when the release of the pair that SEND index releases is bounded
+  function automatic bit release_bounded(int segment, int index);
+    int oldest;
+    oldest = index - FIFO_DEPTH + 1;
+    if (oldest < segment_first_send[segment]) begin
+      oldest = segment_first_send[segment];
+    end
+    for (int j = oldest; j <= index; j++) begin
+      if (send_control[j]) begin
+        return 0;
+      end
+    end
+    for (int j = segment_first_send[segment]; j < index; j++) begin
+      if (send_slow[j] && send_edge[j] + CONTROL_QUIET > send_edge[index]) begin
+        return 0;
+      end
+    end
+    return !stalled_between(send_edge[index] - STALL_QUIET, send_edge[index] + RELEASE_BOUND);
+  endfunction
+
+  // Results of the interrupted segment that a link reset falling now may not lose
+  function automatic void require_released(int segment, int fall_edge);
+    int index;
+    segment_required[segment] = 0;
+    for (int i = 0; i < segment_size[segment]; i++) begin
+      index = result_release[segment_first[segment] + i];
+      if (send_edge[index] >= 0 && fall_edge - send_edge[index] >= RELEASE_BOUND
+          && release_bounded(segment, index)) begin
+        segment_required[segment] = i + 1;
+        required_release[segment] = index;
+        required_lead[segment] = fall_edge - send_edge[index];
+      end
+    end
+    $display("link reset at core cycle %0d: segment %0d must keep at least %0d of its %0d results",
+             fall_edge, segment, segment_required[segment], segment_size[segment]);
+  endfunction
+
+  function automatic void report_lost(int segment, int position);
+    int last;
+    last = segment_first[segment] + segment_required[segment] - 1;
+    fail($sformatf("segment %0d ended after %0d results, but results up to %0d (expected entry %0d, 0x%08h, released by SEND %0d, transferred %0d core cycles before rst_link_n fell) were released and must arrive",
+                   segment, position, segment_required[segment] - 1, result_entry[last], result_word[last],
+                   required_release[segment], required_lead[segment]));
+  endfunction
+
   function automatic int current_received();
     int count;
     count = 0;
@@ -474,8 +580,10 @@ module dfe_top_tb;
     int  skip;
     int  key;
     string alternative;
+    int  refused;
 
     received_total++;
+    refused = -1;
     foreach (state_segment[k]) begin
       segment = state_segment[k];
       position = state_position[k];
@@ -489,7 +597,11 @@ module dfe_top_tb;
         end
       end
       for (int later = segment + 1; later <= current_segment; later++) begin
-        if (segment_live(later) && segment_size[later] > 0 && result_word[segment_first[later]] == word) begin
+        if (segment_live(later) && segment_size[later] > 0 && result_word[segment_first[later]] == word
+            && !prefix_kept(segment, position, later)) begin
+          refused = k;
+        end
+        else if (segment_live(later) && segment_size[later] > 0 && result_word[segment_first[later]] == word) begin
           key = (later << 20) | 1;
           if (!seen.exists(key)) begin
             seen[key] = 1;
@@ -500,7 +612,22 @@ module dfe_top_tb;
       end
     end
 
-    if (next_segment.size() == 0) begin
+    if (next_segment.size() == 0 && refused >= 0) begin
+      report_lost(state_segment[refused], state_position[refused]);
+
+      // Resume in the later segment after its first result
+      for (int later = state_segment[refused] + 1; later <= current_segment; later++) begin
+        if (segment_live(later) && segment_size[later] > 0 && result_word[segment_first[later]] == word) begin
+          next_segment.push_back(later);
+          next_position.push_back(1);
+          break;
+        end
+      end
+      state_segment = next_segment;
+      state_position = next_position;
+      return;
+    end
+    else if (next_segment.size() == 0) begin
       best = 0;
       foreach (state_segment[k]) begin
         if (state_segment[k] > state_segment[best]
@@ -629,6 +756,15 @@ module dfe_top_tb;
       end
     end
     hold_pending = monitor_on && rst_core_n === 1'b1 && out_valid === 1'b1 && out_ready !== 1'b1;
+    if (out_ready !== 1'b1) begin
+      if (stall_last.size() > 0 && stall_last[$] == core_edge - 1) begin
+        stall_last[$] = core_edge;
+      end
+      else begin
+        stall_first.push_back(core_edge);
+        stall_last.push_back(core_edge);
+      end
+    end
     held_data = out_data;
 
     if (rst_core_n === 1'b1) begin
@@ -684,6 +820,26 @@ module dfe_top_tb;
       assert (!$isunknown(in_ready))
         else fail("in_ready is unknown");
     end
+
+    // The FIFO reset ends when in_ready first rises with both pins high
+    if (rst_link_n === 1'b1 && rst_core_n === 1'b1) begin
+      if (fifo_open && monitor_on) begin
+        assert (in_ready === 1'b1 || reset_transfers >= FIFO_DEPTH)
+          else fail($sformatf("in_ready fell after %0d transfers since the last reset, the FIFO holds %0d words",
+                              reset_transfers, FIFO_DEPTH));
+      end
+      if (in_ready === 1'b1) begin
+        fifo_open = 1;
+      end
+      if (in_valid === 1'b1 && in_ready === 1'b1) begin
+        reset_transfers++;
+      end
+    end
+    else begin
+      fifo_open = 0;
+      reset_transfers = 0;
+    end
+
     if (rst_link_n === 1'b1 && rst_core_n === 1'b1) begin
       link_reset_edges = 0;
     end
@@ -721,6 +877,7 @@ module dfe_top_tb;
     current_segment++;
     segment_started[current_segment] = 0;
     segment_closed[current_segment] = 0;
+    segment_first_send[current_segment] = sends_done;
   endtask
 
   task automatic send_word(logic [63:0] entry, logic [63:0] next_entry);
@@ -768,6 +925,7 @@ module dfe_top_tb;
     align_link();
     in_valid = 1'b0;
     rst_link_n = 1'b0;
+    require_released(current_segment - 1, core_edge);
     timed_wait = 1;
     repeat (cycles) next_link_slot();
     rst_link_n = 1'b1;
@@ -785,9 +943,11 @@ module dfe_top_tb;
     rst_core_n = 1'b1;
     timed_wait = 0;
 
-    // A core reset loses every result still in flight
+    // A core reset loses every result still in flight, also those that an
+    // earlier link reset had to keep
     for (int s = 0; s < current_segment; s++) begin
       segment_closed[s] = 1;
+      segment_required[s] = 0;
     end
   endtask
 
@@ -907,6 +1067,7 @@ module dfe_top_tb;
   endfunction
 
   task automatic run_test();
+    int best;
     load_case();
     if (case_failed) begin
       $finish;
@@ -938,6 +1099,17 @@ module dfe_top_tb;
     // Remaining results, then a quiet spell in which nothing may arrive
     while (!final_segment_complete()) begin
       @(posedge clk_core);
+    end
+    if (segment_size[segment_count - 1] == 0) begin
+      best = -1;
+      foreach (state_segment[k]) begin
+        if (state_position[k] >= segment_required[state_segment[k]]) begin
+          best = k;
+        end
+      end
+      if (best < 0) begin
+        report_lost(state_segment[0], state_position[0]);
+      end
     end
     if (segment_size[segment_count - 1] > 0) begin
       state_segment.delete();
@@ -978,6 +1150,10 @@ module dfe_top_tb;
       segment_started[s] = 0;
       segment_closed[s] = 0;
       segment_received[s] = 0;
+      segment_first_send[s] = 0;
+      segment_required[s] = 0;
+      required_release[s] = 0;
+      required_lead[s] = 0;
     end
     state_segment.delete();
     state_position.delete();
@@ -1002,6 +1178,10 @@ module dfe_top_tb;
     ready_hold = 0;
     core_reset_edges = 0;
     link_reset_edges = 0;
+    fifo_open = 0;
+    reset_transfers = 0;
+    stall_first.delete();
+    stall_last.delete();
 
     run_test();
   end

@@ -210,7 +210,7 @@ def cells(rows, columns):
     return [(row, column) for row in rows for column in columns]
 
 
-def load_tables(stimulus, detector, coefficients=None, kernel=KERNEL):
+def load_tables(stimulus, detector, coefficients=None, kernel=KERNEL, calibration=None):
     stimulus.comment("channel table, all partitions")
     for start in range(0, 512, 8):
         values = []
@@ -219,7 +219,7 @@ def load_tables(stimulus, detector, coefficients=None, kernel=KERNEL):
         stimulus.packet(0xF, frontend.CHANNEL_TABLE, start, values)
     stimulus.comment("calibration table, all partitions")
     for start in range(0, 2048, 16):
-        stimulus.packet(0xF, frontend.CALIBRATION_TABLE, start, detector.calibration[start:start + 16])
+        stimulus.packet(0xF, frontend.CALIBRATION_TABLE, start, (calibration or detector.calibration)[start:start + 16])
     stimulus.comment("coefficients of each partition and scatter kernel")
     for module, values in enumerate(coefficients or detector.coefficients):
         stimulus.packet(1 << module, frontend.COEFFICIENT_TABLE, 0, values)
@@ -363,7 +363,12 @@ def case_config(detector):
     stimulus.pairs(frame, cells([1], range(6, 11)))
     stimulus.comment("count 2 with 3 payload words")
     stimulus.packet(0xF, frontend.COEFFICIENT_TABLE, 6, [0, 0, 0], count=2)
-    stimulus.pairs(frame, cells([1], range(11, 16)))
+    stimulus.pairs(frame, cells([1], range(11, 13)))
+    stimulus.comment("count 2 with 3 payload words, CRC over the header and the first 2")
+    header = frontend.header_payload(0xF, frontend.COEFFICIENT_TABLE, 1, 2)
+    stimulus.packet(0xF, frontend.COEFFICIENT_TABLE, 1, [0x2000, 0x2000, 0x2000], count=2,
+                    check=arithmetic.packet_crc([header, 0x2000, 0x2000]))
+    stimulus.pairs(frame, cells([1], range(13, 16)))
     stimulus.comment("pair inside a packet")
     words = frontend.packet_words(0xF, frontend.COEFFICIENT_TABLE, 0, [0] * 6)
     inside = frontend.pair_word(0, 1, 16, *frame[0][1][16])
@@ -422,6 +427,58 @@ def case_config(detector):
     return stimulus, "table loads between views and in mid-row, malformed packets, kernel updates", expect
 
 
+# Eight cells in every tile, in row-major order
+COVER_CELLS = cells(range(8), (3, 10, 17, 24, 35, 42, 49, 56))
+
+
+def estimate_probes(stimulus, detector, state, alternative, every_layer=True):
+    """One pair in each tile of every partition whose result differs between
+    the estimates of state, which the pair must use, and alternative ones, in
+    each layer where the two differ. every_layer asks for both layers of every
+    tile to differ."""
+    words = []
+    for tile in range(8):
+        row = 2 * (tile >> 1) + (tile & 1)
+        column = 32 * (tile & 1) + 5 + tile
+        entry = detector.channel[64 * row + column]
+        for module in range(4):
+            partition = state.partitions[module]
+            nominal = [layer[tile] for layer in partition.estimates]
+            other = [layer[tile] for layer in alternative[module]]
+            layers = [layer for layer in range(2) if other[layer] != nominal[layer]]
+            if every_layer and len(layers) < 2:
+                raise RuntimeError("partition %d tile %d: estimates %s and %s do not differ in both layers"
+                                   % (module, tile, nominal, other))
+            if not layers:
+                continue
+            for margin in (1500, 3000, 6000, 12000, 24000, 48000):
+                samples = [next(iter(raw_samples(entry[2 * layer], entry[2 * layer + 1],
+                                                 16 * max(nominal[layer], other[layer]) + margin)), None)
+                           for layer in range(2)]
+                if None in samples:
+                    continue
+                pair = frontend.pair_word(module, row, column, *samples)
+                data = partition.evaluate(pair, None, None)["data"]
+                seen = True
+                for layer in layers:
+                    partition.estimates[layer][tile] = other[layer]
+                    seen = seen and partition.evaluate(pair, None, None)["data"] != data
+                    partition.estimates[layer][tile] = nominal[layer]
+                if seen:
+                    words.append(pair)
+                    break
+            else:
+                raise RuntimeError("no pair of partition %d shows the estimates of tile %d" % (module, tile))
+    stimulus.send(words)
+
+
+def view_estimates(block, kernel):
+    """Estimates that a marker would write to each partition with the given kernel."""
+    grids = [arithmetic.scatter_estimates(block.sums[layer], kernel[0:5], kernel[5:10]) for layer in range(2)]
+    return [[[grids[layer][tile >> 1][2 * module + (tile & 1)] for tile in range(8)] for layer in range(2)]
+            for module in range(4)]
+
+
 def case_resets(detector):
     scene = Scene(detector, "resets")
     stimulus = Stimulus()
@@ -457,39 +514,71 @@ def case_resets(detector):
     stimulus.comment("rest of the interrupted packet, to be dropped")
     stimulus.send(broken[6:])
     stimulus.pairs(frame, cells([5], range(64)))
-    stimulus.comment("view 4 has zero estimates, core reset in mid-view")
+
+    # Results of pairs released before a link reset must still leave, also
+    # when they wait at a stalled output.
+    stimulus.comment("one partition alone at the full link rate, then a stalled output and a link reset")
+    stimulus.pairs(frame, cells([6], range(40)), modules=[0])
+    stimulus.add("ready", 100, 255)
+    stimulus.add("link_reset", hold)
+
+    stimulus.comment("view 4 has zero estimates and covers every tile")
     stimulus.marker()
-    frame = scene.frame(4)
+    stimulus.pairs(scene.frame(4), COVER_CELLS)
+    stimulus.comment("view 5 has estimates in every tile, core reset in mid-view")
+    stimulus.marker()
+    frame = scene.frame(5)
     stimulus.pairs(frame, cells([6], range(48)))
     stimulus.add("wait_count", 256 + 100)
+    before = stimulus.probe()
     stimulus.add("core_reset", hold)
 
+    stimulus.comment("pairs in every tile before the first marker, which must see zero estimates")
+    estimate_probes(stimulus, detector, stimulus.probe(),
+                    [partition.estimates for partition in before.partitions])
     stimulus.comment("pairs with reset coefficients")
     stimulus.pairs(frame, cells([6], range(16)))
     stimulus.comment("coefficients and kernel again, tables kept")
     for module, values in enumerate(detector.coefficients):
         stimulus.packet(1 << module, frontend.COEFFICIENT_TABLE, 0, values)
     stimulus.packet(0xF, frontend.KERNEL_TABLE, 0, KERNEL)
+    stimulus.comment("view 6 has zero estimates and covers every tile, view 7 has estimates")
     stimulus.marker()
-    frame = scene.frame(5)
-    stimulus.pairs(frame, cells([7], range(64)))
+    stimulus.pairs(scene.frame(6), COVER_CELLS)
     stimulus.marker()
-    stimulus.pairs(scene.frame(6), cells([0], range(24)))
-    stimulus.add("wait_count", 64 + 256 + 10)
+    stimulus.pairs(scene.frame(7), cells([0], range(24)))
+
+    # A kernel write that stays in the crossing-bus capture register must not
+    # reach the kernel again after the reset, which clears it.
+    stimulus.comment("kernel K2, then partitions 0 and 2 alone, so that the crossing bus last carried a kernel write")
+    stimulus.packet(0xF, frontend.KERNEL_TABLE, 0, KERNEL_WIDE)
+    stimulus.pairs(scene.frame(7), cells([0], range(24, 32)), modules=[0, 2])
+    stimulus.add("wait_count", 32 + 64 + 256 + 96 + 8)
+    before = stimulus.probe()
     stimulus.comment("core reset after 4 of 12 payload words")
     broken = frontend.packet_words(0xF, frontend.COEFFICIENT_TABLE, 0, [0x4000] * 12)
     stimulus.send(broken[:5])
     stimulus.add("core_reset", hold)
     stimulus.comment("rest of the interrupted packet, to be dropped")
     stimulus.send(broken[5:])
+    stimulus.comment("pairs in every tile before the first marker, which must see zero estimates")
+    estimate_probes(stimulus, detector, stimulus.probe(),
+                    [partition.estimates for partition in before.partitions])
     for module, values in enumerate(detector.coefficients):
         stimulus.packet(1 << module, frontend.COEFFICIENT_TABLE, 0, values)
-    stimulus.packet(0xF, frontend.KERNEL_TABLE, 0, KERNEL)
-    stimulus.comment("view 6 after the core reset has zero estimates, view 7 uses them")
+    stimulus.comment("kernel taps 0 to 8 only, tap 9 stays at its reset value of zero")
+    stimulus.packet(0xF, frontend.KERNEL_TABLE, 0, KERNEL[:9])
+    stimulus.comment("view 8 after the core reset has zero estimates and covers every tile, view 9 uses them")
     stimulus.marker()
-    stimulus.pairs(scene.frame(7), cells([0], range(64)))
+    stimulus.pairs(scene.frame(8), COVER_CELLS)
+    state = stimulus.probe()
+    kept = list(state.kernel_active)
+    kept[9] = KERNEL_WIDE[9]
+    alternative = view_estimates(state, kept)
     stimulus.marker()
-    stimulus.pairs(scene.frame(8), cells([1], range(16)) + [(1, 63)])
+    stimulus.comment("pairs that see tap 9 if the reset left it at K2's value")
+    estimate_probes(stimulus, detector, stimulus.probe(), alternative, every_layer=False)
+    stimulus.pairs(scene.frame(9), cells([1], range(16)) + [(1, 63)])
     stimulus.add("wait_drain", 0)
     return stimulus, "link and core resets alone, in mid-view and in mid-packet", {}
 
@@ -672,6 +761,517 @@ def case_edges(detector):
     return stimulus, "table, grid, sample and estimate edges", expect
 
 
+# ----------------------------------------------------------------------------
+# Limits of the partition arithmetic
+# ----------------------------------------------------------------------------
+
+# Lower limit, upper limit of each layer or axis (None where no value reaches
+# it) and the register width of a value that passes a missing limit.
+LIMITS = {
+    "gain": (0, (SAMPLE_MAX, SAMPLE_MAX), 0xFFFFF),
+    "crosstalk": (0, (SAMPLE_MAX, SAMPLE_MAX), 0xFFFFF),
+    "intensity": (0, (None, None), 0xFFFFF),
+    "scatter": (1, (None, None), None),
+    "position": (0, (arithmetic.POSITION_MAX_X, arithmetic.POSITION_MAX_Y), None),
+    "length": (0, (65535, 65535), 0xFFFF),
+}
+KINDS = ("at", "inside", "beyond")
+
+
+def limit_value(step, layer, side, kind):
+    """Value before the limit: at it, one code inside it or one code beyond it."""
+    low, highs, _ = LIMITS[step]
+    edge = highs[layer] if side == "high" else low
+    inward = -1 if side == "high" else 1
+    return {"at": edge, "inside": edge + inward, "beyond": edge - inward}[kind]
+
+
+def moved_limit(step, layer, side, kind):
+    """The limit as a test of the given kind must notice it moved: one code
+    inward for a value at the limit, two codes inward with the limit value kept
+    for a value one code inside, and missing for a value beyond, which then
+    wraps to the register width (one code inward where there is no width)."""
+    low, highs, mask = LIMITS[step]
+    high = highs[layer]
+
+    def standard(value):
+        value = max(value, low)
+        return value if high is None else min(value, high)
+
+    if kind == "beyond" and mask is not None:
+        if side == "high":
+            return lambda value: value & mask if value > high else standard(value)
+        return lambda value: value & mask if value < low else standard(value)
+    if kind == "inside":
+        if side == "high":
+            return lambda value: high if value >= high - 1 else standard(value)
+        return lambda value: low if value <= low + 1 else standard(value)
+    if side == "high":
+        return lambda value: min(standard(value), high - 1)
+    return lambda value: max(standard(value), low + 1)
+
+
+def limit_seen(partition, pair, neighbour, test, name=None):
+    """True when the pair's value before the tested limit is the test's value
+    and its result changes with the limit moved."""
+    step, layer, side, kind = test
+    nominal = partition.evaluate(pair, neighbour, None)
+    if nominal["unclamped"].get((name or step, layer)) != limit_value(*test):
+        return False
+    if step == "intensity":
+        return True
+    moved = partition.evaluate(pair, neighbour, None, {(step, layer): moved_limit(*test)})
+    return moved["data"] != nominal["data"]
+
+
+def raw_samples(offset, gain, target):
+    """Raw samples whose offset and gain give target before the limit."""
+    guess = offset + (target * 16384) // gain
+    return [x for x in range(guess - 4, guess + 5)
+            if 0 <= x <= SAMPLE_MAX and ((x - offset) * gain + 8192) >> 14 == target]
+
+
+def value_with_attenuation(target):
+    """Smallest value whose log attenuation is at most target."""
+    low, high = 1, SAMPLE_MAX
+    while low < high:
+        middle = (low + high) // 2
+        if arithmetic.log_attenuation(middle) > target:
+            low = middle + 1
+        else:
+            high = middle
+    return low
+
+
+def alternating_node(i, j):
+    """Node with steep, overshoot-free interpolation between nodes 8,768 and 56,768."""
+    first = 32768 + 14000 * (-1) ** i + 10000 * (-1) ** j
+    second = 32768 + 10000 * (-1) ** i - 14000 * (-1) ** j
+    return (first << 16) | second
+
+
+def model_partition(detector, calibration, coefficients):
+    partition = frontend.Partition(0)
+    partition.channel = list(detector.channel)
+    partition.calibration = [(value >> 16, value & 0xFFFF) for value in calibration]
+    for address, value in enumerate(coefficients):
+        partition.write_coefficient(address, value)
+    return partition
+
+
+def tune_window(start, weights, targets):
+    """Node words of a 4 x 4 window that give each path length its target
+    before the limit, from the window's start and slot weights."""
+    (start_x, start_y), (weights_x, weights_y) = start, weights
+    products = {(a, b): weights_x[a] * weights_y[b] for a in range(4) for b in range(4)}
+    tuned = max(sorted(products), key=lambda slot: products[slot])
+    halves = []
+    for target in targets:
+        high = target > 32768
+        values = {slot: 65535 if (product > 0) == high else 0 for slot, product in products.items()}
+
+        def before_limit(value):
+            values[tuned] = value
+            node = lambda i, j: (values[(i - start_x, j - start_y)],) * 2
+            return arithmetic.interpolate(node, start_x, weights_x, start_y, weights_y,
+                                          (lambda v: v, lambda v: v))[0]
+
+        low, top = 0, 65535
+        if not before_limit(low) <= target <= before_limit(top):
+            raise RuntimeError("window at %s cannot reach %d" % (start, target))
+        while low < top:
+            middle = (low + top) // 2
+            if before_limit(middle) < target:
+                low = middle + 1
+            else:
+                top = middle
+        if before_limit(low) != target:
+            raise RuntimeError("window at %s skips %d" % (start, target))
+        halves.append(dict(values))
+    return {(start_x + a, start_y + b): (halves[0][(a, b)] << 16) | halves[1][(a, b)]
+            for a in range(4) for b in range(4)}
+
+
+class LimitPlan:
+    """Test pairs of one phase. Every partition gets the same words, and no
+    test pair has a kept left neighbour or an unplanned right one."""
+
+    def __init__(self, stimulus, partition, rng):
+        self.stimulus = stimulus
+        self.partition = partition
+        self.cells = [(row, column) for row in range(8) for column in range(63)]
+        rng.shuffle(self.cells)
+        self.last_row = None
+        self.tests = []
+
+    def entry(self, cell):
+        return self.partition.channel[64 * cell[0] + cell[1]]
+
+    def free_cells(self):
+        return [cell for cell in self.cells if cell[0] != self.last_row]
+
+    def emit(self, test, cell, samples, right=None, name=None):
+        row, column = cell
+        pair = frontend.pair_word(0, row, column, *samples)
+        self.stimulus.send([pair | (module << 9) for module in range(4)])
+        if right is not None:
+            neighbour = frontend.pair_word(0, row, column + 1, *right)
+            self.stimulus.send([neighbour | (module << 9) for module in range(4)])
+        self.last_row = row
+        if cell in self.cells:
+            self.cells.remove(cell)
+        self.tests.append((test, pair, name))
+
+    def place(self, test, candidates, name=None):
+        """candidates(cell) yields (top, bottom, right) sample sets."""
+        for cell in self.free_cells():
+            for top, bottom, right in candidates(cell):
+                neighbour = None if right is None else frontend.pair_word(0, cell[0], cell[1] + 1, *right)
+                pair = frontend.pair_word(0, cell[0], cell[1], top, bottom)
+                if limit_seen(self.partition, pair, neighbour, test, name):
+                    self.emit(test, cell, (top, bottom), right, name)
+                    return
+        raise RuntimeError("no pair tests %s" % (test,))
+
+
+def layer_samples(layer, own, other):
+    return (own, other) if layer == 0 else (other, own)
+
+
+def exact_samples(entry, layer, values):
+    """Raw samples of one layer of a channel for each reachable value."""
+    offset, gain = entry[2 * layer], entry[2 * layer + 1]
+    for value in values:
+        for sample in raw_samples(offset, gain, value)[:1]:
+            yield sample
+
+
+def gain_candidates(plan, layer, side, target):
+    other = 1 - layer
+    sensing = range(SAMPLE_MAX - 12, SAMPLE_MAX - 1) if side == "high" else range(1800, 2300, 9)
+
+    def candidates(cell):
+        entry = plan.entry(cell)
+        for own in exact_samples(entry, layer, [target]):
+            for count, partner in enumerate(exact_samples(entry, other, sensing)):
+                if count < 6:
+                    yield layer_samples(layer, own, partner) + (None,)
+    return candidates
+
+
+def crosstalk_candidates(plan, layer, side, target):
+    other = 1 - layer
+
+    def candidates(cell):
+        entry = plan.entry(cell)
+        right_entry = plan.partition.channel[64 * cell[0] + cell[1] + 1]
+        centres = [SAMPLE_MAX, SAMPLE_MAX - 3] if side == "high" else [1000, 1003, 1011]
+        sensing = range(SAMPLE_MAX - 10, SAMPLE_MAX - 1, 2) if side == "high" else range(1900, 2100, 13)
+        for centre in centres:
+            for own in exact_samples(entry, layer, [centre]):
+                right_values = [3 * centre + 1 - 2 * target, 3 * centre - 2 * target]
+                for right_own in exact_samples(right_entry, layer, [v for v in right_values if 0 <= v <= SAMPLE_MAX]):
+                    for value in sensing:
+                        partner = list(exact_samples(entry, other, [value]))
+                        right_partner = list(exact_samples(right_entry, other, [value]))
+                        if partner and right_partner:
+                            yield (layer_samples(layer, own, partner[0])
+                                   + (layer_samples(layer, right_own, right_partner[0]),))
+    return candidates
+
+
+def intensity_candidates(plan, layer):
+    other = 1 - layer
+    leak = lambda value: (65535 * value + 32768) >> 16
+
+    def candidates(cell):
+        entry = plan.entry(cell)
+        for value in range(3000, 3100, 7):
+            for partner in exact_samples(entry, other, [value]):
+                for own in exact_samples(entry, layer, [leak(value) - 1]):
+                    yield layer_samples(layer, own, partner) + (None,)
+    return candidates
+
+
+def attenuation_candidates(plan, layer, own_values, other_attenuations):
+    """Samples with the tested layer at exact values and the other layer at
+    one of the given attenuations."""
+    other = 1 - layer
+
+    def candidates(cell):
+        entry = plan.entry(cell)
+        for own in exact_samples(entry, layer, own_values):
+            for attenuation in other_attenuations:
+                for partner in exact_samples(entry, other, [value_with_attenuation(attenuation)]):
+                    yield layer_samples(layer, own, partner) + (None,)
+    return candidates
+
+
+def case_limits(detector):
+    stimulus = Stimulus()
+    rng = random.Random("limits")
+    expect = {"limits": []}
+    calibration = [alternating_node(address >> 5, address & 31) for address in range(2048)]
+
+    # phases: low position offsets, high position offsets, crosstalk and leakage
+    axis_low = (4096, -20000)
+    axis_high_x = (4096, arithmetic.POSITION_MAX_X - 20000)
+    axis_high_y = (4096, arithmetic.POSITION_MAX_Y - 20000)
+    plain = coefficient_values(IDENTITY_TAPS, IDENTITY_TAPS, (0, 0), axis_low, axis_low)
+    high = coefficient_values(IDENTITY_TAPS, IDENTITY_TAPS, (0, 0), axis_high_x, axis_high_y)
+    mixing_taps = (8192, 16384, -8192)
+    mixing = coefficient_values(mixing_taps, mixing_taps, (65535, 65535), (4096, -24576), (4096, 40960))
+
+    # path-length limits: windows tuned to give each limit value before the limit
+    plain_partition = model_partition(detector, calibration, plain)
+    length_targets = [(65534, -1), (65535, 0), (65536, 1), (-1, 65534), (0, 65535), (1, 65536)]
+    length_places = [(3, 3), (3, 9), (8, 3), (8, 9), (13, 3), (13, 9)]
+    length_pairs = []
+    windows = {}
+    cells = iter([(row, column) for row in range(0, 8, 2) for column in range(5, 60, 9)])
+    for targets, (node_x, node_y) in zip(length_targets, length_places):
+        while True:
+            cell = next(cells)
+            entry = plain_partition.channel[64 * cell[0] + cell[1]]
+            wanted = [value_with_attenuation(node_x * 4096 + 1024 + 20000),
+                      value_with_attenuation(node_y * 4096 + 2048 + 20000)]
+            samples = [next(iter(exact_samples(entry, layer, [value, value + 1, value + 2])), None)
+                       for layer, value in enumerate(wanted)]
+            if None in samples:
+                continue
+            pair = frontend.pair_word(0, cell[0], cell[1], *samples)
+            result = plain_partition.evaluate(pair, None, None)
+            if result["start"] != (node_x - 1, node_y - 1):
+                continue
+            windows.update(tune_window(result["start"], result["weights"], targets))
+            length_pairs.append((pair, targets))
+            break
+    for (i, j), value in windows.items():
+        calibration[32 * i + j] = value
+
+    load_tables(stimulus, detector, [plain] * 4, kernel=KERNEL, calibration=calibration)
+    plain_partition = model_partition(detector, calibration, plain)
+
+    stimulus.comment("view A: zero estimates, path-length limits in every partition")
+    stimulus.marker()
+    plan = LimitPlan(stimulus, plain_partition, rng)
+    for pair, targets in length_pairs:
+        for length, target in enumerate(targets):
+            side = "high" if target > 32768 else "low"
+            kind = {65535: "at", 65534: "inside", 65536: "beyond", 0: "at", 1: "inside", -1: "beyond"}[target]
+            test = ("length", length, side, kind)
+            if not limit_seen(plain_partition, pair, None, test):
+                raise RuntimeError("path-length pair %013x does not test %s" % (pair, test))
+            plan.tests.append((test, pair, None))
+        fields = frontend.pair_fields(pair)
+        plan.emit(plan.tests[-1][0], (fields["row"], fields["column"]), (fields["top"], fields["bottom"]))
+        plan.tests.pop()
+
+    stimulus.comment("lower position limits and the scatter floor")
+    interior = [30000, 36000, 42000, 48000, 54000]
+    for layer in range(2):
+        for kind in KINDS:
+            test = ("position", layer, "low", kind)
+            target = value_with_attenuation(limit_value(*test) + 20000)
+            if arithmetic.log_attenuation(target) != limit_value(*test) + 20000:
+                raise RuntimeError("no value has attenuation %d" % (limit_value(*test) + 20000))
+            plan.place(test, attenuation_candidates(plan, layer, [target], interior))
+        for kind in KINDS:
+            test = ("scatter", layer, "low", kind)
+            plan.place(test, attenuation_candidates(plan, layer, [limit_value(*test)], interior))
+    expect["limits"] += plan.tests
+
+    stimulus.comment("upper position limits")
+    stimulus.packet(0xF, frontend.COEFFICIENT_TABLE, 0, high)
+    plan.partition = model_partition(detector, calibration, high)
+    plan.tests = []
+    for layer in range(2):
+        for kind in KINDS:
+            test = ("position", layer, "high", kind)
+            attenuation = limit_value(*test) - (arithmetic.POSITION_MAX_X, arithmetic.POSITION_MAX_Y)[layer] + 20000
+            target = value_with_attenuation(attenuation)
+            if arithmetic.log_attenuation(target) != attenuation:
+                raise RuntimeError("no value has attenuation %d" % attenuation)
+            plan.place(test, attenuation_candidates(plan, layer, [target], [4000, 6000, 8000, 10000]))
+    expect["limits"] += plan.tests
+
+    stimulus.comment("gain, crosstalk and report limits, seen through a leakage of one between the layers")
+    stimulus.packet(0xF, frontend.COEFFICIENT_TABLE, 0, mixing)
+    plan.partition = model_partition(detector, calibration, mixing)
+    plan.tests = []
+    for layer in range(2):
+        for side in ("high", "low"):
+            for kind in KINDS:
+                test = ("gain", layer, side, kind)
+                plan.place(test, gain_candidates(plan, layer, side, limit_value(*test)))
+                test = ("crosstalk", layer, side, kind)
+                plan.place(test, crosstalk_candidates(plan, layer, side, limit_value(*test)))
+        test = ("intensity", layer, "low", "beyond")
+        plan.place(test, intensity_candidates(plan, layer), name="leakage")
+    expect["limits"] += plan.tests
+
+    stimulus.comment("rounding of gain, crosstalk and leakage at both edges of a half code")
+    rounding = coefficient_values(ROUNDING_TAPS, ROUNDING_TAPS, (ROUNDING_LEAK, ROUNDING_LEAK), (4096, 45920), (4096, 45920))
+    stimulus.packet(0xF, frontend.COEFFICIENT_TABLE, 0, rounding)
+    plan.partition = model_partition(detector, calibration, rounding)
+    plan.tests = []
+    for layer in range(2):
+        for step in ("gain", "crosstalk", "leakage"):
+            for edge in ("low", "high"):
+                for count in range(3):
+                    place_rounding(plan, step, layer, edge)
+    expect["rounding"] = plan.tests
+
+    stimulus.comment("view B: estimates from the sums of view A, one pair in each tile")
+    stimulus.marker()
+    stimulus.packet(0xF, frontend.COEFFICIENT_TABLE, 0, plain)
+    for tile in range(8):
+        row = 2 * (tile >> 1) + (tile & 1)
+        column = 32 * (tile & 1) + 7 + 3 * tile
+        entry = detector.channel[64 * row + column]
+        samples = [next(exact_samples(entry, layer, range(30000, 30100))) for layer in range(2)]
+        stimulus.send([frontend.pair_word(module, row, column, *samples) for module in range(4)])
+    stimulus.send([RESERVED] * 4)
+    stimulus.add("wait_drain", 0)
+    return stimulus, "limits of every arithmetic step, at, inside and beyond each, and rounding edges, in every partition", expect
+
+
+# Taps and leakage with odd sums, so that every rounding remainder can be reached
+ROUNDING_TAPS = (0, 17061, -1023)
+ROUNDING_LEAK = 4099
+
+
+def rounding_remainder(step, totals):
+    """Remainder of a step's sum before its shift, and the shift's modulus."""
+    if step == "leakage":
+        return (totals + 32768) % 65536, 65536
+    return (totals + 8192) % 16384, 16384
+
+
+def place_rounding(plan, step, layer, edge):
+    """A pair whose sum before the rounding shift of one step lies at the low
+    or the high edge of its remainder range, so that an error of a few codes
+    in the product moves the result by one, and whose result shows that."""
+    other = 1 - layer
+    kl, kc, kr = ROUNDING_TAPS
+    isolated = kl + kc + kr
+    target = 0 if edge == "low" else None
+    shift = (lambda value: arithmetic.sample_range(value - 1)) if edge == "low" else \
+        (lambda value: arithmetic.sample_range(value + 1))
+    if step == "leakage":
+        # z falls as the leakage product rises
+        shift = (lambda value: arithmetic.sample_range(value + 1)) if edge == "low" else \
+            (lambda value: arithmetic.sample_range(value - 1))
+    corrected_value = lambda value: (isolated * value + 8192) >> 14
+
+    def candidates(cell):
+        entry = plan.entry(cell)
+        offset, gain = entry[2 * layer], entry[2 * layer + 1]
+        partner = list(exact_samples(entry, other, [3000, 3001, 3002]))[:1]
+        if step == "gain":
+            for difference in range(1000, 6000):
+                remainder, modulus = rounding_remainder(step, difference * gain)
+                if remainder == (0 if edge == "low" else modulus - 1) and offset + difference <= SAMPLE_MAX:
+                    for sample in partner:
+                        yield layer_samples(layer, offset + difference, sample) + (None,)
+        elif step == "crosstalk":
+            right_entry = plan.partition.channel[64 * cell[0] + cell[1] + 1]
+            inverse = pow(kr % 16384, -1, 16384)
+            for centre in range(1200, 3000, 37):
+                own = list(exact_samples(entry, layer, [centre]))
+                if not own:
+                    continue
+                wanted = 0 if edge == "low" else 16383
+                base = ((wanted - 8192 - (kl + kc) * centre) * inverse) % 16384
+                for right in range(base, SAMPLE_MAX, 16384):
+                    value = ((kl + kc) * centre + kr * right + 8192) >> 14
+                    if not 800 <= value <= 6000:
+                        continue
+                    right_own = list(exact_samples(right_entry, layer, [right]))
+                    right_partner = list(exact_samples(right_entry, other, [3000, 3001, 3002]))[:1]
+                    if right_own and partner and right_partner:
+                        yield (layer_samples(layer, own[0], partner[0])
+                               + (layer_samples(layer, right_own[0], right_partner[0]),))
+        else:
+            inverse = pow(ROUNDING_LEAK, -1, 65536)
+            wanted = 0 if edge == "low" else 65535
+            base = ((wanted - 32768) * inverse) % 65536
+            for crossed in range(base, SAMPLE_MAX, 65536):
+                if crossed < 20000:
+                    continue
+                values = [v for v in range(crossed * 16384 // isolated - 2, crossed * 16384 // isolated + 3)
+                          if corrected_value(v) == crossed]
+                leak = (ROUNDING_LEAK * crossed + 32768) >> 16
+                own_values = [v for v in range((leak + 2000) * 16384 // isolated - 2,
+                                               (leak + 2000) * 16384 // isolated + 3)]
+                for sample in exact_samples(entry, other, values):
+                    for own in exact_samples(entry, layer, own_values):
+                        yield layer_samples(layer, own, sample) + (None,)
+
+    for cell in plan.free_cells():
+        for top, bottom, right in candidates(cell):
+            pair = frontend.pair_word(0, cell[0], cell[1], top, bottom)
+            neighbour = None if right is None else frontend.pair_word(0, cell[0], cell[1] + 1, *right)
+            result = plan.partition.evaluate(pair, neighbour, None)
+            corrected = result["corrected"]
+            if step == "gain":
+                entry = plan.entry(cell)
+                totals = (frontend.pair_fields(pair)[("top", "bottom")[layer]] - entry[2 * layer]) \
+                    * entry[2 * layer + 1]
+            elif step == "crosstalk":
+                right_value = result["unclamped"][("right gain", layer)]
+                totals = (kl + kc) * corrected[layer] + kr * right_value
+            else:
+                totals = ROUNDING_LEAK * result["crossed"][other]
+            remainder, modulus = rounding_remainder(step, totals)
+            if remainder != (0 if edge == "low" else modulus - 1):
+                continue
+            moved = plan.partition.evaluate(pair, neighbour, None, {(step, layer): shift})
+            if moved["data"] != result["data"]:
+                plan.emit(("rounding", step, layer, edge), cell, (top, bottom), right)
+                plan.tests[-1] = plan.tests[-1][:2] + (result["data"],)
+                return
+    raise RuntimeError("no pair has its %s sum of layer %d at the %s rounding edge" % (step, layer, edge))
+
+
+def check_rounding(name, run, tests):
+    """Each rounding pair gives, in every partition, the result it was chosen with."""
+    results = {}
+    for segment in run.segments:
+        for result in segment:
+            results.setdefault(run.block.words[result["pair_index"]]["word"], result)
+    for test, pair, data in tests:
+        for module in range(4):
+            if results.get(pair | (module << 9), {}).get("data") != data:
+                raise RuntimeError("%s: pair %013x of partition %d left %s" % (name, pair, module, test))
+
+
+def check_limits(name, operations, run, tests):
+    """Every test pair meets its value, and every tested limit, moved in any
+    one partition, changes the results."""
+    results = {}
+    for segment in run.segments:
+        for result in segment:
+            results.setdefault(run.block.words[result["pair_index"]]["word"], result)
+    for test, pair, limit_name in tests:
+        step, layer, _, _ = test
+        for module in range(4):
+            result = results.get(pair | (module << 9), {"unclamped": {}})
+            if result["unclamped"].get((limit_name or step, layer)) != limit_value(*test):
+                raise RuntimeError("%s: pair %013x of partition %d misses %s" % (name, pair, module, test))
+    check_limits_seen(name, operations, run, sorted({test for test, _, _ in tests}))
+
+
+def check_limits_seen(name, operations, run, tests):
+    nominal = [[result["data"] for result in segment] for segment in run.segments]
+    for test in tests:
+        step, layer, _, _ = test
+        for module in range(4):
+            moved = frontend.run_stimulus(operations, {module: {(step, layer): moved_limit(*test)}})
+            if [[result["data"] for result in segment] for segment in moved.segments] == nominal:
+                raise RuntimeError("%s: partition %d does not show %s" % (name, module, test))
+
+
 CASES = [
     ("workload", case_workload),
     ("latency", case_latency),
@@ -679,6 +1279,7 @@ CASES = [
     ("resets", case_resets),
     ("backpressure", case_backpressure),
     ("edges", case_edges),
+    ("limits", case_limits),
 ]
 
 
@@ -731,6 +1332,9 @@ def main():
         if run.pending_at_end:
             raise RuntimeError("%s: pairs %s are never released" % (name, run.pending_at_end))
         check_intent(name, run, expect)
+        if "limits" in expect:
+            check_limits(name, stimulus.operations, run, expect["limits"])
+            check_rounding(name, run, expect["rounding"])
         flags = timing.latency_flags(stimulus.operations, run)
         schedule = timing.estimate(stimulus.operations, run)
         stimulus_path, expected_path = vectors.write_case(CASES_DIRECTORY, name, stimulus.operations, run,

@@ -54,6 +54,33 @@ stage-defs:
 	done
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The routed layout, its DEF, netlist and parasitics, and the abstract and
+# timing views, under the names that sign-off and the level above read. Each
+# corner's view is written by laypnr in a session of its own, from the
+# constraints without their set_driving_cell lines.
+VIEW_DIR  = $(WORK_HOME)/abstract
+FINAL_DIR = $(WORK_HOME)/final
+VIEW_SDC  = $(VIEW_DIR)/$(DESIGN_NAME)_views.sdc
+
+.PHONY: layout-views
+layout-views:
+	mkdir -p $(VIEW_DIR) $(FINAL_DIR)
+	cp $(RESULTS_DIR)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS_DIR)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
+	cp $(RESULTS_DIR)/6_final.v $(FINAL_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS_DIR)/6_final.spef $(FINAL_DIR)/$(DESIGN_NAME).spef
+	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEW_SDC)
+	for corner in slow typ fast; do \
+	  lef=$$([ $$corner = slow ] && echo $(VIEW_DIR)/$(DESIGN_NAME).lef); \
+	  env VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) $${lef:+VIEW_LEF=$$lef} \
+	    $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) $(FLOW_SCRIPTS)/write_views.tcl \
+	    > $(LOG_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEW_DIR) $(FINAL_DIR)
+
+# ----------------------------------------------------------------------------
 # Timing of the placed level
 # ----------------------------------------------------------------------------
 .PHONY: placed-timing

@@ -30,22 +30,26 @@ flow = $(MAKE) --no-print-directory \
          DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
          OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(or $(THREADS_$(1)),$(THREADS)) $(2)
 
-# Targets of one level: LEVEL-synth, LEVEL-floorplan .. LEVEL-finish, each
+# Targets of one level: LEVEL-synth, LEVEL-floorplan .. LEVEL-finish (with
+# LEVEL-grt for the global route alone), each
 # with the DEF of every saved stage, then LEVEL-placed-timing (worst paths of
-# the placed level at the slow corner), LEVEL-image (picture of a stage) and
-# LEVEL-equivalence (synthesized netlist against the RTL).
+# the placed level at the slow corner), LEVEL-image (picture of a stage),
+# LEVEL-equivalence (synthesized netlist against the RTL) and LEVEL-views
+# (hand-off layout, netlist and views of the finished level).
 define level_targets
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-placed-timing $(1)-image
-.PHONY: $(1)-equivalence
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish $(1)-placed-timing $(1)-image
+.PHONY: $(1)-equivalence $(1)-views
 $(1)-synth:
 	$$(call flow,$(1),gatesyn-synth)
-$(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish:
+$(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish:
 	$$(call flow,$(1),gatesyn-synth layout-$$(subst $(1)-,,$$@))
 	$$(call flow,$(1),stage-defs)
 $(1)-placed-timing:
 	$$(call flow,$(1),placed-timing)
 $(1)-image:
 	$$(call flow,$(1),layout-image)
+$(1)-views:
+	$$(call flow,$(1),layout-views)
 $(1)-equivalence:
 	$$(call flow,$(1),gatesyn-equivalence)
 endef
@@ -73,3 +77,34 @@ equivalence_reference = $(SYNTHESIS) ref --top $(1) -o $(2) $(3) $(4)
 # own folder because eqcheck refuses paths through symbolic links:
 # $(call equivalence,FOLDER,JOB).
 equivalence = cd $(realpath $(1)) && $(EQUIVALENCE) --config $(2)
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+# A level's flow with the project's checks of checks.mk added:
+# $(call flow_check,LEVEL,TARGETS). Its target own-check runs CHECK_SCRIPT
+# in laypnr, with the flow's libraries, LEF files and folders in the
+# environment.
+flow_check = $(call flow,$(1),-f $(abspath $(TOOLS_DIR))/checks.mk $(2))
+
+# LEVEL-placed-equivalence proves the placed netlist, scan chains and
+# repairs included, equal to the RTL: the RTL against the synthesized
+# netlist (LEVEL-equivalence), then the synthesized netlist against the
+# placed one (LEVEL-stage-equivalence).
+define check_targets
+.PHONY: $(1)-placed-equivalence $(1)-stage-equivalence
+$(1)-placed-equivalence: $(1)-equivalence $(1)-stage-equivalence
+$(1)-stage-equivalence:
+	$$(call flow_check,$(1),stage-equivalence EQUIVALENCE_STAGE=3_place)
+endef
+
+$(foreach level,partition top,$(eval $(call check_targets,$(level))))
+
+# Every tool of this page and the flow are installed.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+	@test -f $(FLOW_HOME)/Makefile || { echo "the flow is not installed in $(FLOW_HOME)"; exit 1; }
+	@echo "$(SYNTHESIS), $(LAYOUT), $(SIMULATOR), $(EQUIVALENCE) and the flow in $(FLOW_HOME) are installed"

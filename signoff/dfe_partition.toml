@@ -59,3 +59,122 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# Each plants one fault in the checked layout, constraints or settings of the
+# copy (tests/faults/NAME.tcl), and the own check, or the equivalence of the
+# placed netlist, must then fail on it. The layout files that they read are
+# named, so that the copy holds them.
+[[fault]]
+name    = "partition_bank_flipped"
+build   = "make -s plant-partition_bank_flipped"
+command = "make -s floorplan-partition"
+says    = "FAIL  middle_row "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "partition_table_moved"
+build   = "make -s plant-partition_table_moved"
+command = "make -s floorplan-partition"
+says    = "FAIL  channel_table "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "partition_pin_north"
+build   = "make -s plant-partition_pin_north"
+command = "make -s floorplan-partition"
+says    = "FAIL  pins "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "partition_pin_high"
+build   = "make -s plant-partition_pin_high"
+command = "make -s floorplan-partition"
+says    = "FAIL  signal_layers "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "partition_layer_setting"
+build   = "make -s plant-partition_layer_setting"
+command = "make -s floorplan-partition"
+says    = "FAIL  layer_setting "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "partition_extra_cells"
+build   = "make -s plant-partition_extra_cells"
+command = "make -s floorplan-partition"
+says    = "FAIL  utilization "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "partition_plain_register"
+build   = "make -s plant-partition_plain_register"
+command = "make -s floorplan-partition"
+says    = "FAIL  scan_registers "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "partition_chain_cut"
+build   = "make -s plant-partition_chain_cut"
+command = "make -s floorplan-partition"
+says    = "FAIL  chain_1 "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "partition_synchronizer_tail"
+build   = "make -s plant-partition_synchronizer_tail"
+command = "make -s floorplan-partition"
+says    = "FAIL  chain_0 "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "partition_missing_def"
+build   = "make -s plant-partition_missing_def"
+command = "make -s floorplan-partition"
+says    = "FAIL  inputs "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.def"]
+
+[[fault]]
+name    = "placed_macro_overlap"
+build   = "make -s plant-placed_macro_overlap"
+command = "make -s placed-checks-partition"
+says    = "FAIL  macros "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.odb", "build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.sdc"]
+
+[[fault]]
+name    = "placed_supply_open"
+build   = "make -s plant-placed_supply_open"
+command = "make -s placed-checks-partition"
+says    = "FAIL  supply_pins "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.odb", "build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.sdc"]
+
+[[fault]]
+name    = "placed_input_delay"
+build   = "make -s plant-placed_input_delay"
+command = "make -s placed-checks-partition"
+says    = "FAIL  endpoints "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.odb", "build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.sdc"]
+
+[[fault]]
+name    = "placed_unmatched_port"
+build   = "make -s plant-placed_unmatched_port"
+command = "make -s placed-checks-partition"
+says    = "FAIL  mode_sdc "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.odb", "build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.sdc"]
+
+[[fault]]
+name    = "placed_flow_warning"
+build   = "make -s plant-placed_flow_warning"
+command = "make -s placed-checks-partition"
+says    = "FAIL  flow_sdc_warnings "
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.odb", "build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.sdc"]
+
+[[fault]]
+name    = "placed_gate_swapped"
+build   = "make -s plant-placed_gate_swapped"
+command = "make -s partition-stage-equivalence"
+says    = "Verdict: NOT-EQUIVALENT"
+needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/1_synth.odb", "build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.odb"]

@@ -74,3 +74,59 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# Each plants one fault in the checked layout, constraints or settings of the
+# copy (tests/faults/NAME.tcl), and the own check, or the equivalence of the
+# placed netlist, must then fail on it. The layout files that they read are
+# named, so that the copy holds them.
+[[fault]]
+name    = "top_partition_turned"
+build   = "make -s plant-top_partition_turned"
+command = "make -s floorplan-top"
+says    = "FAIL  partition_places "
+needs   = ["build/top/results/ihp-sg13g2/dfe_top/base/3_place.def"]
+
+[[fault]]
+name    = "top_channel_wide"
+build   = "make -s plant-top_channel_wide"
+command = "make -s floorplan-top"
+says    = "FAIL  channels "
+needs   = ["build/top/results/ihp-sg13g2/dfe_top/base/3_place.def"]
+
+[[fault]]
+name    = "top_keepout_cell"
+build   = "make -s plant-top_keepout_cell"
+command = "make -s floorplan-top"
+says    = "FAIL  keepout_cells "
+needs   = ["build/top/results/ihp-sg13g2/dfe_top/base/3_place.def"]
+
+[[fault]]
+name    = "top_keepout_open"
+build   = "make -s plant-top_keepout_open"
+command = "make -s floorplan-top"
+says    = "FAIL  keepout_blockages "
+needs   = ["build/top/results/ihp-sg13g2/dfe_top/base/3_place.def"]
+
+[[fault]]
+name    = "top_pin_edge"
+build   = "make -s plant-top_pin_edge"
+command = "make -s floorplan-top"
+says    = "FAIL  pins "
+needs   = ["build/top/results/ihp-sg13g2/dfe_top/base/3_place.def"]
+
+[[fault]]
+name    = "top_aspect"
+build   = "make -s plant-top_aspect"
+command = "make -s floorplan-top"
+says    = "FAIL  aspect "
+needs   = ["build/top/results/ihp-sg13g2/dfe_top/base/3_place.def"]
+
+[[fault]]
+name    = "top_missing_def"
+build   = "make -s plant-top_missing_def"
+command = "make -s floorplan-top"
+says    = "FAIL  inputs "
+needs   = ["build/top/results/ihp-sg13g2/dfe_top/base/3_place.def"]

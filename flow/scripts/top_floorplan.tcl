@@ -113,8 +113,10 @@ dict for {name inst} $partitions {
 # The north-east corner, 20% of the width by 25% of the height, stays free of
 # cells and signal wires on every layer for the process monitor's sense lines.
 # The blockages let supply wires through, so the top's straps may cross it.
-set keepout_x [expr {0.8 * $die_width}]
-set keepout_y [expr {0.75 * $die_height}]
+# Its corner is moved out to the site and row grid, since an edge off the
+# manufacturing grid leaves the supply wires cut there off it too.
+set keepout_x [snap [expr {0.8 * $die_width}] $core_x0 $site_width]
+set keepout_y [snap [expr {0.75 * $die_height}] $core_y0 $row_height]
 
 odb::dbBlockage_create $block \
   [database_units $keepout_x] [database_units $keepout_y] [$core xMax] [$core yMax]

@@ -26,11 +26,14 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/dfe_top.v
 export SYNTH_KEEP_MODULES = link_fifo stream_decoder pair_dealer west_collector \
                             east_merger scatter_estimator output_stage reset_control
 
-# Views of the hardened partition, from its own flow once it has written them
-PARTITION_VIEWS ?= $(PROJECT_DIR)/build/partition/results/ihp-sg13g2/dfe_partition/base
+# Abstract, timing views and layout of the routed partition, as its flow
+# hands them off
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/partition/abstract
 PARTITION_LEF    = $(PARTITION_VIEWS)/dfe_partition.lef
+PARTITION_GDS   ?= $(PROJECT_DIR)/build/partition/final/dfe_partition.gds
 
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export ADDITIONAL_GDS  = $(PARTITION_GDS)
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -88,3 +91,34 @@ export DONT_BUFFER_PORTS     = 1
 export PRE_GLOBAL_PLACE_TCL  = $(SCRIPTS)/top_port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/top_place_repair.tcl
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+# clk_core balances the four partition clock pins, each at the insertion
+# delay that the partition's timing view gives, against the top's own
+# registers; clk_link stays in the west strip. The kit's fanout limit of 8
+# binds the leaves, and the skew limit keeps the port registers near the
+# mean arrival that the port budgets count from.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SCRIPTS)/top_post_cts.tcl
+
+# Hold is repaired with buffers alone, because the kit update bans every
+# delay cell. The setup margin is the reserve for the kit update's slower
+# cells and wires, with some room for the routed wires.
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.3
+export DONT_USE_CELLS         = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+# The partitions' abstracts hide the gates and drivers behind their pins
+# from the antenna check, so diodes are placed at every crossing of a
+# partition edge before the global route.
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/top_partition_diodes.tcl
+
+# Fill cells alone, since the decap cells break the kit's rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

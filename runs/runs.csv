@@ -11,3 +11,6 @@ t03-crossing-exceptions,2026-12-22,place,-15.441,-378.025,0.414,,,
 t04-region-buffers,2026-12-22,place,0.579,0.000,0.346,4125,,
 t05-reaspected-partition,2026-12-22,place,1.368,0.000,0.213,1206,,549464
 t06-channel-straps,2026-12-22,place,1.067,0.000,0.241,1527,,547570
+p07-outline,2026-12-22,place,0.777,0.000,-0.711,42,,543445
+p08-clock-tree,2026-12-22,cts,1.096,0.000,0.094,,,568967
+p09-routed,2026-12-22,final,0.615,0.000,0.059,81,0,575087

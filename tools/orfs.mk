@@ -23,7 +23,11 @@ $(NETLIST): $(VERILOG_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl
 .PHONY: gatesyn-synth
 gatesyn-synth: $(RESULTS_DIR)/1_synth.gatesyn
 
-$(RESULTS_DIR)/1_synth.gatesyn: $(NETLIST) $(SDC_FILE) $(DESIGN_CONFIG) $(wildcard $(FLOW_SCRIPTS)/*.tcl)
+# The top's own hooks (top_*.tcl) don't restart the partition.
+LEVEL_SCRIPTS = $(if $(filter dfe_top,$(DESIGN_NAME)),$(wildcard $(FLOW_SCRIPTS)/*.tcl), \
+                  $(filter-out $(FLOW_SCRIPTS)/top_%.tcl,$(wildcard $(FLOW_SCRIPTS)/*.tcl)))
+
+$(RESULTS_DIR)/1_synth.gatesyn: $(NETLIST) $(SDC_FILE) $(DESIGN_CONFIG) $(LEVEL_SCRIPTS)
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	cp -p $(NETLIST) $(RESULTS_DIR)/1_2_yosys.v
 	cp -p $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc

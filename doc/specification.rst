@@ -511,6 +511,12 @@ Partition result queue           eight results, with credit so that no result
                                  is dropped and no pipeline stage stalls
 ===============================  ==============================================
 
+The RTL of both levels is frozen at commit f5b2b0b, with ``MULTIPLIERS`` = 6,
+a partition latency of 30 core cycles and the outline of section 12.1. The
+layout of both levels is built on that RTL and outline. A later RTL change
+needs a reason from a report, a review finding or a failing test, and each
+one is listed with its reason in the run records' RTL change list.
+
 12 Floorplan
 ============
 

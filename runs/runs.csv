@@ -14,3 +14,5 @@ t06-channel-straps,2026-12-22,place,1.067,0.000,0.241,1527,,547570
 p07-outline,2026-12-22,place,0.777,0.000,-0.711,42,,543445
 p08-clock-tree,2026-12-22,cts,1.096,0.000,0.094,,,568967
 p09-routed,2026-12-22,final,0.615,0.000,0.059,81,0,575087
+p10-frozen-rtl,2026-12-22,final,0.848,0.000,0.026,,0,587296
+t07-first-route,2026-12-22,final,1.149,0.000,-1.462,,0,

@@ -178,3 +178,11 @@ build   = "make -s plant-placed_gate_swapped"
 command = "make -s partition-stage-equivalence"
 says    = "Verdict: NOT-EQUIVALENT"
 needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/1_synth.odb", "build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.odb"]
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "scan_mode is a port of the partition's interface, driven by the top; the partition's chains shift under scan_en alone, so no logic reads it"

@@ -7,38 +7,47 @@ each pair's two layer attenuations into two basis path lengths by bicubic
 interpolation in a calibration table. The top level, `dfe_top`, holds four
 copies of the hardened partition `dfe_partition`, each with five SRAMs.
 
-<img src="runs/p06_partition_placed.png" width="300" alt="Placed partition: SRAM rows on the east side, pins on the west edge">
+<img src="runs/p10_partition_routed.png" width="300" alt="Routed partition: SRAM rows on the east side, pins on the west edge">
 
-The picture shows the placed partition of run p06, the last one drawn. Run p07
-has since given the partition its outline for the 1.6:1 die.
+The picture shows the routed partition of run p10, on the frozen RTL. The
+routed top of run t07 is in `runs/t07_top_routed.png`.
 
 ## 1 Targets and results
 
 The design is not signed off yet. The table gives each target of the
 specification against the latest measured figure, with the run and the commit
-that it comes from. Figures of a placed database have ideal clocks and wires
-estimated from placement. CI stands for a run of `make ci` on a clean
-checkout of that commit.
+that it comes from. Sign-off figures come from the `signoff` command on the
+routed layout; placed figures have ideal clocks and estimated wires.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slow corner, partition | 118 MHz (8.474 ns), 0.25 ns uncertainty, 5% OCV | WNS +0.777 ns, TNS 0, placed | p07 | cdac051 |
-| Setup, slow corner, top | as above, link clock 96 MHz | WNS +1.067 ns, TNS 0, placed | t06 | cdac051 |
-| Setup and hold, routed, both corners | slack of at least 0 | pending | | |
-| Throughput | at least 61.4 M pairs/s (4 pairs in 7 cycles) | 67.45 M pairs/s, RTL | CI | cdac051 |
-| Latency, FIFO to output register | at most 42 core cycles | 37 cycles, RTL | CI | cdac051 |
-| Partition utilization | 52% | 48.5%, placed | p07 | cdac051 |
-| Partition pins | west edge, southern 40% | 138 pins up to y = 446.9 um of 459.7 um | p07 | cdac051 |
-| Die aspect | 1.6:1 | 1.600:1 (3846.72 x 2404.20 um) | t06 | cdac051 |
-| Channels between partitions | at most 40 um | 39.90 um and 39.84 um | t06 | cdac051 |
-| North-east keep-out | 20% x 25%, no cell, macro or signal wire | clear, blocked on every routing layer, placed | t06 | cdac051 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | pending | | |
-| Hold buffers | under 10% of cell area | pending | | |
-| Partition size | 18,000 cells planned | 35,454 cells, placed | p07 | cdac051 |
-| Top size | 10,000 cells planned | 22,570 cells, placed | t06 | cdac051 |
-| Mutants caught, partition | 85% of all, 70% of control | 83.3% of all, 95% of control | CI | cdac051 |
-| Mutants caught, top | 85% of all, 70% of control | 80% of all, 80% of control | CI | cdac051 |
-| Sign-off | SIGNOFF PASS at both levels | not run | | |
+| Setup, partition, every corner and mode | slack of at least 0 at 118 MHz | +0.848 ns (func, slow), sign-off | p10 | 10bf5ce |
+| Hold, partition, every corner and mode | slack of at least 0 | +0.026 ns (fast), sign-off | p10 | 10bf5ce |
+| Setup, top, func | slack of at least 0 | +1.149 ns (slow), sign-off | t07 | 10bf5ce |
+| Hold and removal, top, shift | slack of at least 0 | -1.462 ns hold, -0.845 ns removal: open | t07 | 10bf5ce |
+| Throughput | at least 67.0 M pairs/s | 67.43 M pairs/s, RTL bench | p10 | 10bf5ce |
+| Latency, FIFO read to output register | at most 42 core cycles | 38 cycles, RTL bench | p10 | 10bf5ce |
+| Partition utilization | 52% | 51.3% routed (p09); p10 not yet measured by the own check | p09 | 10bf5ce |
+| Partition outline | 52% at 1.6:1 | 1,400.16 x 1,149.12 um | p10 | 10bf5ce |
+| Die aspect | 1.6:1 | 1.600:1 (3,846.72 x 2,404.20 um) | t06 | cdac051 |
+| Channels between partitions | at most 40 um | 39.90 um and 39.84 um, placed | t06 | cdac051 |
+| North-east keep-out | no cell, macro or signal wire | clear, placed; routed not yet checked | t06 | cdac051 |
+| DRC and LVS, partition | clean | 0 violations, LVS pass | p10 | 10bf5ce |
+| DRC and LVS, top | clean | not run | | |
+| Static IR drop | 2.0% partition, 1.0% top | 0.056% partition with sign-off's default feed; top not run | p10 | 10bf5ce |
+| Hold buffers | under 10% of cell area | 2.06% (p09); p10 not measured | p09 | 10bf5ce |
+| Coverage, partition | 90% of lines and branches | 99.2% lines, 99.1% branches | p10 | 10bf5ce |
+| Mutants, partition | 85% of all, 70% of control | 86.7% of all, 95.0% of control | p10 | 10bf5ce |
+| Mutants, top | 85% of all, 70% of control | 83.3% of all (last CI run) | CI | cdac051 |
+| Gate-level simulation | bench passes on the netlists | fails at 4 ns in every run: open | p10 | 10bf5ce |
+| Partition size | 18,000 cells planned (36,000 limit) | 32,134 cells synthesized | p10 | 10bf5ce |
+| Top size | 10,000 cells planned (20,000 limit) | 19,805 cells synthesized | t07 | 10bf5ce |
+| Kit-update reserve | plan section 10 | trial on the p09 layout: setup 0.615 to 0.294 ns at the slow corner, 10,411 banned instances; record not yet written | p09 | 10bf5ce |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (gatesim, structure, record); top not run whole | p10 | 10bf5ce |
+
+The RTL is frozen at commit f5b2b0b (specification, section 11). Later
+changes are listed with their reasons in `runs/rtl-changes.rst`. Open items
+stand in `signoff/pending`, a row each.
 
 ## 2 Tests
 
@@ -68,18 +77,21 @@ which version.
 Closed so far:
 
 - specification, reference model and generated test cases
-- RTL of both levels, with the testbench passing on it
+- RTL of both levels, frozen, with the testbench passing on it at both levels
 - constraints of both modes at both levels
-- floorplan, power grid, scan chains and placement of both levels, held to
-  the floorplan and scan targets by `scripts/partition_floorplan.tcl` and
-  `scripts/top_floorplan.tcl`
-- equivalence of the placed partition netlist and the RTL
+- the partition routed to GDS on its outline, with clean DRC and LVS and
+  every timing check of sign-off passing in both modes at every corner
+- the top routed to GDS with no router violation, func timing passing
+- equivalence of the partition's layout netlist and the RTL (sign-off)
 
 Open:
 
-- clock trees, hold repair, routing, extraction and the IR-drop analysis of
-  both levels, and with them every figure marked pending
-- mutants below the bar at both levels, which need better tests
-- port budgets in the top's sign-off configuration for ports that the limits
-  name in one mode only
-- the ECO for the late kit update, its sign-off and the hand-off from it
+- gate-level simulation fails at both netlist stages (cause not found)
+- the top's shift-mode hold and removal misses and its unbuffered inputs
+- the whole sign-off of the top, its DRC, LVS and IR drop, and the flat
+  timing across the hierarchy
+- the scan-shift simulation and the four-state reset check of the project's
+  own
+- the mutant bar at the top, and the record of sign-off figures
+- the ECO for the late kit update; a first trial on p09 measured the loss
+  above, the script that writes the updated kit is not finished

@@ -38,9 +38,13 @@ Mutants, all / control         86.7% / 95.0%
 
 Every check passed except three. ``structure`` failed on the unread
 ``scan_mode`` input, which is now listed under ``[[allow]]`` with its reason
-(not yet run again). ``gatesim`` failed in every run at 4 ns, on
+(not yet run again). ``gatesim`` failed in every run at the first clock edge (4 ns), on
 west_collector's credit assertion, with the synthesized and the routed
-partition netlists alike; the RTL passes, and the cause is open.
+partition netlists alike. The gate-level runs start every register at a
+random or all-ones value. The top's RTL checks are enabled by the
+synchronized core reset, which itself starts high and falls only two edges
+after the reset pin, so the check reads a random credit count before any
+reset. The checks must start only after the first reset, and that is open.
 ``record`` failed because ``runs/signoff.csv`` has no row yet.
 
 The drop of 0.056% comes from sign-off's default supply model, which feeds

@@ -39,7 +39,7 @@ routed layout; placed figures have ideal clocks and estimated wires.
 | Coverage, partition | 90% of lines and branches | 99.2% lines, 99.1% branches | p10 | 10bf5ce |
 | Mutants, partition | 85% of all, 70% of control | 86.7% of all, 95.0% of control | p10 | 10bf5ce |
 | Mutants, top | 85% of all, 70% of control | 83.3% of all (last CI run) | CI | cdac051 |
-| Gate-level simulation | bench passes on the netlists | fails at 4 ns in every run: open | p10 | 10bf5ce |
+| Gate-level simulation | bench passes on the netlists | fails at the first clock edge in every run, before the first reset reaches the top's checks: open | p10 | 10bf5ce |
 | Partition size | 18,000 cells planned (36,000 limit) | 32,134 cells synthesized | p10 | 10bf5ce |
 | Top size | 10,000 cells planned (20,000 limit) | 19,805 cells synthesized | t07 | 10bf5ce |
 | Kit-update reserve | plan section 10 | trial on the p09 layout: setup 0.615 to 0.294 ns at the slow corner, 10,411 banned instances; record not yet written | p09 | 10bf5ce |
@@ -86,7 +86,8 @@ Closed so far:
 
 Open:
 
-- gate-level simulation fails at both netlist stages (cause not found)
+- gate-level simulation fails at both netlist stages, because the top's
+  RTL checks are active before the first synchronized reset
 - the top's shift-mode hold and removal misses and its unbuffered inputs
 - the whole sign-off of the top, its DRC, LVS and IR drop, and the flat
   timing across the hierarchy

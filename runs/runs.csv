@@ -16,3 +16,8 @@ p08-clock-tree,2026-12-22,cts,1.096,0.000,0.094,,,568967
 p09-routed,2026-12-22,final,0.615,0.000,0.059,81,0,575087
 p10-frozen-rtl,2026-12-22,final,0.848,0.000,0.026,,0,587296
 t07-first-route,2026-12-22,final,1.149,0.000,-1.462,,0,
+p10-rebuilt,2026-12-22,final,0.848,0.000,0.026,143,0,587298
+p11-hold-margin,2026-12-22,final,0.822,0.000,0.068,141,0,594178
+m01-multipliers,2026-12-22,synth,,,,,,471848
+t08-port-buffers,2026-12-22,final,1.542,0.000,0.023,2418,0,610250
+t09-partition-p11,2026-12-22,final,1.587,0.000,0.049,2270,0,611598

@@ -98,9 +98,11 @@ export PARTITION_SDC          = $(SDC_FILE)
 
 # The SRAM inputs need about 0.95 ns of hold at the slow corner. Hold is
 # repaired with buffers alone, because the kit update bans every delay cell.
+# The hold margin is 0.15 ns because sign-off's fast corner, with its
+# minimum RC, reads the SRAM input paths about 30 ps shorter than the flow.
 # The setup margin is the reserve for the kit update's slower cells and
 # wires, with the SRAM-output paths' 0.3 ns taken for all.
-export HOLD_SLACK_MARGIN      = 0.1
+export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.3
 export DONT_USE_CELLS         = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 

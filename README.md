@@ -22,20 +22,20 @@ routed layout; placed figures have ideal clocks and estimated wires.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Setup, partition, every corner and mode | slack of at least 0 at 118 MHz | +0.848 ns (func, slow), sign-off | p10 | 10bf5ce |
-| Hold, partition, every corner and mode | slack of at least 0 | +0.026 ns (fast), sign-off | p10 | 10bf5ce |
+| Hold, partition, every corner and mode | slack of at least 0 | +0.068 ns (fast), sign-off; setup +0.822 ns | p11 | 60b0aff |
 | Setup, top, func | slack of at least 0 | +1.149 ns (slow), sign-off | t07 | 10bf5ce |
 | Hold and removal, top, shift | slack of at least 0 | -1.462 ns hold, -0.845 ns removal: open | t07 | 10bf5ce |
 | Throughput | at least 67.0 M pairs/s | 67.43 M pairs/s, RTL bench | p10 | 10bf5ce |
 | Latency, FIFO read to output register | at most 42 core cycles | 38 cycles, RTL bench | p10 | 10bf5ce |
-| Partition utilization | 52% | 51.3% routed (p09); p10 not yet measured by the own check | p09 | 10bf5ce |
+| Partition utilization | 52% | 53.0% routed: over, open | p11 | 60b0aff |
 | Partition outline | 52% at 1.6:1 | 1,400.16 x 1,149.12 um | p10 | 10bf5ce |
 | Die aspect | 1.6:1 | 1.600:1 (3,846.72 x 2,404.20 um) | t06 | cdac051 |
 | Channels between partitions | at most 40 um | 39.90 um and 39.84 um, placed | t06 | cdac051 |
 | North-east keep-out | no cell, macro or signal wire | clear, placed; routed not yet checked | t06 | cdac051 |
 | DRC and LVS, partition | clean | 0 violations, LVS pass | p10 | 10bf5ce |
 | DRC and LVS, top | clean | not run | | |
-| Static IR drop | 2.0% partition, 1.0% top | 0.056% partition with sign-off's default feed; top not run | p10 | 10bf5ce |
-| Hold buffers | under 10% of cell area | 2.06% (p09); p10 not measured | p09 | 10bf5ce |
+| Static IR drop | 2.0% partition, 1.0% top | 0.047% partition, fed at the top's strap crossings; top not run | p11 | 60b0aff |
+| Hold buffers | under 10% of cell area | 2.9% partition | p11 | 60b0aff |
 | Coverage, partition | 90% of lines and branches | 99.2% lines, 99.1% branches | p10 | 10bf5ce |
 | Mutants, partition | 85% of all, 70% of control | 86.7% of all, 95.0% of control | p10 | 10bf5ce |
 | Mutants, top | 85% of all, 70% of control | 83.3% of all (last CI run) | CI | cdac051 |
@@ -43,7 +43,7 @@ routed layout; placed figures have ideal clocks and estimated wires.
 | Partition size | 18,000 cells planned (36,000 limit) | 32,134 cells synthesized | p10 | 10bf5ce |
 | Top size | 10,000 cells planned (20,000 limit) | 19,805 cells synthesized | t07 | 10bf5ce |
 | Kit-update reserve | plan section 10 | trial on the p09 layout: setup 0.615 to 0.294 ns at the slow corner, 10,411 banned instances; record not yet written | p09 | 10bf5ce |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (gatesim, structure, record); top not run whole | p10 | 10bf5ce |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (gatesim, record pending); top not run whole | p11 | 60b0aff |
 
 The RTL is frozen at commit f5b2b0b (specification, section 11). Later
 changes are listed with their reasons in `runs/rtl-changes.rst`. Open items

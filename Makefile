@@ -282,3 +282,289 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 clean:
 	rm -rf build/partition build/top build/signoff build/handoff build/ci
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+# The routed top is linked with four copies of the routed partition, each
+# level with its own parasitics, and timed in one session for each mode and
+# corner. A session fails on negative slack, an unlinked cell or an
+# unannotated net.
+FLAT_DIR                = build/flat_timing
+FLAT_MODES             ?= func shift
+FLAT_CORNERS           ?= slow fast
+FLAT_TOP_NETLIST       ?= build/top/final/dfe_top.v
+FLAT_TOP_SPEF          ?= build/top/final/dfe_top.spef
+FLAT_PARTITION_NETLIST ?= build/partition/final/dfe_partition.v
+FLAT_PARTITION_SPEF    ?= build/partition/final/dfe_partition.spef
+
+PDK_ROOT      ?= /opt/pdk
+FLAT_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLAT_SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLAT_SRAMS     = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+FLAT_LEFS      = $(FLAT_PLATFORM)/lef/sg13g2_tech.lef $(FLAT_PLATFORM)/lef/sg13g2_stdcell.lef \
+                 $(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/lef/$(sram).lef)
+
+flat_libs_slow = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+flat_libs_fast = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+flat_sdc_func  = constraints/dfe_top.sdc
+flat_sdc_shift = constraints/dfe_top_shift.sdc
+
+# $(call flat_session,MODE,CORNER)
+flat_session = $(call flow_check,top,own-check CHECK_SCRIPT=scripts/flat_timing.tcl \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) FLAT_LIBS="$(flat_libs_$(2))" \
+  FLAT_LEFS="$(FLAT_LEFS)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF))
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  if $(call flat_session,$(mode),$(corner)) > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1; then :; else failed=1; fi; \
+	  echo "$(mode) $(corner):"; grep -E '^(PASS|FAIL)  ' $(FLAT_DIR)/$(mode)_$(corner).log | sed 's/^/  /'; \
+	  grep -q '^flat timing of .*: 0 failed' $(FLAT_DIR)/$(mode)_$(corner).log || failed=1;)) \
+	[ $$failed -eq 0 ]
+
+# The flat check must fail when a level's parasitics are missing.
+.PHONY: plant-flat_missing_spef fault-flat_missing_spef
+plant-flat_missing_spef:
+	$(call flow_check,top,own-check CHECK_SCRIPT=tests/faults/flat_missing_spef.tcl \
+	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF))
+
+fault-flat_missing_spef:
+	@mkdir -p $(FAULTS)
+	cp $(FLAT_PARTITION_SPEF) $(FAULTS)/flat_missing_spef.spef
+	$(MAKE) --no-print-directory plant-flat_missing_spef FLAT_PARTITION_SPEF=$(FAULTS)/flat_missing_spef.spef
+	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	     FLAT_PARTITION_SPEF=$(FAULTS)/flat_missing_spef.spef > $(FAULTS)/flat_missing_spef.check.log 2>&1; then \
+	  echo "flat_missing_spef did not fail inputs"; exit 1; \
+	fi; \
+	grep -m1 'FAIL  inputs ' $(FAULTS)/flat_missing_spef.check.log || { tail -20 $(FAULTS)/flat_missing_spef.check.log; exit 1; }
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+# Each chain of a routed level is traced in its netlist from scan_in to
+# scan_out. The simulator then shifts a pseudo-random stream through every
+# chain with scan_en and scan_mode high and compares each scan_out with its
+# scan_in after exactly the traced length. The top runs with the
+# partition's netlist in all four instances.
+SCAN_DIR               ?= build/scan
+SCAN_PARTITION_NETLIST ?= build/partition/final/dfe_partition.v
+SCAN_TOP_NETLIST       ?= build/top/final/dfe_top.v
+
+PDK_ROOT        ?= /opt/pdk
+KIT_VERILOG      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELL_MODELS  = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+KIT_MODELS       = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_CELL_MODELS) \
+                   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+scan_chains_partition   = 4
+scan_chains_top         = 20
+scan_netlists_partition = $(SCAN_PARTITION_NETLIST)
+scan_netlists_top       = $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+
+define scan_target
+.PHONY: scan-shift-$(1)
+scan-shift-$(1):
+	rm -rf $(SCAN_DIR)/$(1)
+	mkdir -p $(SCAN_DIR)/$(1)
+	@for netlist in $(scan_netlists_$(1)); do \
+	  test -f $$$$netlist || { echo "SCAN FAIL $$$$netlist does not exist"; exit 1; }; \
+	done
+	$(PYTHON) tests/scan/trace_chains.py --top $(design_$(1)) --chains $(scan_chains_$(1)) \
+	  $(foreach model,$(KIT_CELL_MODELS),--cells $(model)) --output $(SCAN_DIR)/$(1)/chains.txt \
+	  --members $(SCAN_DIR)/$(1)/members.txt $(scan_netlists_$(1)) > $(SCAN_DIR)/$(1)/trace.log 2>&1 \
+	  || { cat $(SCAN_DIR)/$(1)/trace.log; exit 1; }
+	cat $(SCAN_DIR)/$(1)/trace.log
+	printf '%s\n' $(KIT_MODELS) $(scan_netlists_$(1)) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/$(1)/files.f
+	$$(call simulate_netlist,$(SCAN_DIR)/$(1)/files.f,scan_shift_tb,LEVEL='"$(1)"',+chains=$(SCAN_DIR)/$(1)/chains.txt) \
+	  > $(SCAN_DIR)/$(1)/shift.log 2>&1 || { tail -30 $(SCAN_DIR)/$(1)/shift.log; exit 1; }
+	grep '^chain' $(SCAN_DIR)/$(1)/shift.log
+	grep '^SCAN PASS' $(SCAN_DIR)/$(1)/shift.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_target,$(level))))
+
+.PHONY: scan-shift
+scan-shift: scan-shift-partition scan-shift-top
+
+# A scan flop whose enable is tied low must fail the partition's shift.
+.PHONY: plant-partition_scan_enable_open fault-partition_scan_enable_open
+plant-partition_scan_enable_open:
+	$(PYTHON) tests/faults/partition_scan_enable_open.py $(SCAN_PARTITION_NETLIST)
+
+fault-partition_scan_enable_open:
+	rm -rf $(SCAN_DIR)/fault
+	mkdir -p $(SCAN_DIR)/fault
+	cp $(SCAN_PARTITION_NETLIST) $(SCAN_DIR)/fault/dfe_partition.v
+	$(MAKE) --no-print-directory plant-partition_scan_enable_open SCAN_PARTITION_NETLIST=$(SCAN_DIR)/fault/dfe_partition.v
+	@if $(MAKE) --no-print-directory scan-shift-partition SCAN_DIR=$(SCAN_DIR)/fault \
+	     SCAN_PARTITION_NETLIST=$(SCAN_DIR)/fault/dfe_partition.v > $(SCAN_DIR)/fault/check.log 2>&1; then \
+	  echo "partition_scan_enable_open did not fail the shift"; exit 1; \
+	fi; \
+	grep -m1 'SCAN FAIL' $(SCAN_DIR)/fault/check.log || { tail -20 $(SCAN_DIR)/fault/check.log; exit 1; }
+
+# ============================================================================
+# Four-state check of control after reset
+# ============================================================================
+# The RTL of dfe_top runs in four states, with no register initialized,
+# through the power-up reset and the first 6,000 words of the workload case.
+# The valid, ready, credit, pointer and state registers of the top's units
+# and the handshake ports of both levels must be known at every clock edge
+# after the reset pins rise.
+XCHECK_DIR ?= build/xcheck
+
+.PHONY: xcheck
+xcheck:
+	rm -rf $(XCHECK_DIR)
+	mkdir -p $(XCHECK_DIR)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(XCHECK_DIR)/files.f
+	printf '%s\n' $(KIT_MODELS) tests/xcheck/xcheck_tb.sv >> $(XCHECK_DIR)/files.f
+	$(call simulate_x,$(XCHECK_DIR)/files.f,xcheck_tb,+stimulus=tests/cases/workload.stim.hex) \
+	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -30 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	grep 'words in' $(XCHECK_DIR)/xcheck.log
+	grep '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# ============================================================================
+# Own checks of the routed layouts
+# ============================================================================
+# Hold cells, the IR split between the levels, and the floorplan checks run
+# on the routed DEF of each level and on the ir reports of its sign-off run.
+ROUTED_PARTITION_DEF ?= build/partition/final/dfe_partition.def
+ROUTED_TOP_DEF       ?= build/top/final/dfe_top.def
+IR_PARTITION         ?= $(SIGNOFF)/dfe_partition/ir
+IR_TOP               ?= $(SIGNOFF)/dfe_top/ir
+CHECK_FAULTS          = build/checks/faults
+
+logs_top    = build/top/logs/ihp-sg13g2/dfe_top/base
+routed_partition = $(ROUTED_PARTITION_DEF)
+routed_top       = $(ROUTED_TOP_DEF)
+
+.PHONY: hold-buffers hold-buffers-partition hold-buffers-top ir-split
+.PHONY: routed-floorplan-partition routed-floorplan-top routed-checks
+
+# The stage logs hold the repair's own count of inserted hold cells.
+hold-buffers-partition hold-buffers-top: hold-buffers-%:
+	$(call flow_check,$*,own-check CHECK_SCRIPT=scripts/hold_buffers.tcl \
+	  CHECK_DEF=$(routed_$*) CHECK_LOGS="$(logs_$*)/[2-6]_*.log")
+
+hold-buffers: hold-buffers-partition hold-buffers-top
+
+ir-split:
+	$(PYTHON) scripts/ir_split.py --partition $(IR_PARTITION) --top $(IR_TOP)
+
+routed-floorplan-partition:
+	$(MAKE) --no-print-directory floorplan-partition PARTITION_DEF=$(ROUTED_PARTITION_DEF)
+
+routed-floorplan-top:
+	$(MAKE) --no-print-directory floorplan-top TOP_DEF=$(ROUTED_TOP_DEF)
+
+# Every check runs, and each gives one line.
+ROUTED_CHECKS = routed-floorplan-partition routed-floorplan-top hold-buffers-partition hold-buffers-top ir-split
+
+routed-checks:
+	@mkdir -p build/checks
+	@failed=0; \
+	for check in $(ROUTED_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict  $$check"; grep -E '^(PASS|FAIL)  ' build/checks/$$check.log | sed 's/^/    /'; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Faults of the routed checks
+# ----------------------------------------------------------------------------
+# plant-NAME edits the checked files, for sign-off's copy of the project.
+# fault-NAME edits copies under build/checks/faults and expects the check
+# to fail on the item named.
+.PHONY: plant-partition_hold_upsized plant-top_keepout_wire plant-ir_top_drop
+plant-partition_hold_upsized:
+	$(call flow_check,partition,own-check CHECK_SCRIPT=tests/faults/partition_hold_upsized.tcl \
+	  CHECK_DEF=$(ROUTED_PARTITION_DEF))
+
+plant-top_keepout_wire:
+	tclsh tests/faults/top_keepout_wire.tcl $(ROUTED_TOP_DEF)
+
+plant-ir_top_drop:
+	tclsh tests/faults/ir_top_drop.tcl $(IR_TOP)/VDD.log
+
+# $(call check_fault,NAME,CHECK,SETTING,ITEM): the check with a copy's
+# setting must fail and print the item.
+check_fault = if $(MAKE) --no-print-directory $(2) $(3) > $(CHECK_FAULTS)/$(1).check.log 2>&1; then \
+    echo "$(1) did not fail $(4)"; tail -20 $(CHECK_FAULTS)/$(1).check.log; exit 1; \
+  fi; \
+  grep -m1 '^FAIL  $(4) ' $(CHECK_FAULTS)/$(1).check.log || { tail -20 $(CHECK_FAULTS)/$(1).check.log; exit 1; }
+
+.PHONY: fault-partition_hold_upsized fault-top_keepout_wire fault-ir_top_drop
+fault-partition_hold_upsized:
+	rm -rf $(CHECK_FAULTS)/$(subst fault-,,$@)*
+	mkdir -p $(CHECK_FAULTS)
+	cp $(ROUTED_PARTITION_DEF) $(CHECK_FAULTS)/partition_hold_upsized.def
+	$(MAKE) --no-print-directory plant-partition_hold_upsized ROUTED_PARTITION_DEF=$(CHECK_FAULTS)/partition_hold_upsized.def \
+	  > $(CHECK_FAULTS)/partition_hold_upsized.edit.log 2>&1
+	@$(call check_fault,partition_hold_upsized,hold-buffers-partition,ROUTED_PARTITION_DEF=$(CHECK_FAULTS)/partition_hold_upsized.def,hold_area)
+
+fault-top_keepout_wire:
+	rm -rf $(CHECK_FAULTS)/$(subst fault-,,$@)*
+	mkdir -p $(CHECK_FAULTS)
+	cp $(ROUTED_TOP_DEF) $(CHECK_FAULTS)/top_keepout_wire.def
+	$(MAKE) --no-print-directory plant-top_keepout_wire ROUTED_TOP_DEF=$(CHECK_FAULTS)/top_keepout_wire.def
+	@$(call check_fault,top_keepout_wire,routed-floorplan-top,ROUTED_TOP_DEF=$(CHECK_FAULTS)/top_keepout_wire.def,keepout_wires)
+
+fault-ir_top_drop:
+	rm -rf $(CHECK_FAULTS)/$(subst fault-,,$@)*
+	mkdir -p $(CHECK_FAULTS)/ir_top_drop
+	cp $(IR_TOP)/*.log $(CHECK_FAULTS)/ir_top_drop/
+	$(MAKE) --no-print-directory plant-ir_top_drop IR_TOP=$(CHECK_FAULTS)/ir_top_drop
+	@$(call check_fault,ir_top_drop,ir-split,IR_TOP=$(CHECK_FAULTS)/ir_top_drop,top_VDD)
+
+# ============================================================================
+# Latency from the FIFO read
+# ============================================================================
+# The testbench runs at a low rate (latency case) and at the full rate
+# (workload case) under a monitor that counts core cycles from each pair's
+# FIFO read to the load of its result into the output register. Every result
+# that no stalled output can have held back must take at most RELEASE_BOUND
+# cycles. LATENCY_SOURCE names the folder that holds the RTL, so that a copy
+# with a planted fault can be checked.
+LATENCY_DIR    ?= build/latency
+LATENCY_SOURCE ?= .
+LATENCY_CASES   = latency workload
+RELEASE_BOUND  ?= 42
+
+.PHONY: latency-check
+latency-check:
+	rm -rf $(LATENCY_DIR)/check
+	mkdir -p $(LATENCY_DIR)/check
+	$(PYTHON) -c 'import json; print("\n".join("$(LATENCY_SOURCE)/" + name for name in json.load(open("design.json"))["files"]))' \
+	  > $(LATENCY_DIR)/check/files.f
+	printf '%s\n' $(KIT_MODELS) tb/dfe_top_tb.sv tb/latency_check_tb.sv >> $(LATENCY_DIR)/check/files.f
+	@failed=0; \
+	for name in $(LATENCY_CASES); do \
+	  $(call simulate,$(LATENCY_DIR)/check/files.f,latency_check_tb,1,--threads $(SIMULATION_THREADS) \
+	    --build-threads $(SIMULATION_THREADS) +test=$$name +release_bound=$(RELEASE_BOUND)) \
+	    > $(LATENCY_DIR)/check/$$name.log 2>&1 || failed=1; \
+	  echo "$$name:"; grep -E '^(FIGURE max_release|latency from release|LATENCY|BENCH)' $(LATENCY_DIR)/check/$$name.log | head -8 | sed 's/^/  /'; \
+	  grep -q '^LATENCY PASS' $(LATENCY_DIR)/check/$$name.log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Four cycles planted before the output register must fail the check, while
+# the testbench's port bound of 46 cycles still passes.
+.PHONY: fault-latency_delay
+fault-latency_delay:
+	rm -rf $(LATENCY_DIR)/fault
+	mkdir -p $(LATENCY_DIR)/fault
+	cp -r rtl $(LATENCY_DIR)/fault/
+	patch -s -p1 -d $(LATENCY_DIR)/fault < tests/faults/latency_delay.patch
+	@if $(MAKE) --no-print-directory latency-check LATENCY_SOURCE=$(LATENCY_DIR)/fault \
+	     LATENCY_DIR=$(LATENCY_DIR)/fault > $(LATENCY_DIR)/fault/check.log 2>&1; then \
+	  echo "latency_delay did not fail the latency check"; exit 1; \
+	fi; \
+	grep -m1 'LATENCY FAIL: pair released' $(LATENCY_DIR)/fault/check.log || { tail -20 $(LATENCY_DIR)/fault/check.log; exit 1; }

@@ -81,7 +81,54 @@ set_input_delay  {*}$core_edge -max 4.2 [get_ports out_ready]
 set_input_delay  {*}$core_edge -min 0.0 [get_ports out_ready]
 
 # ----------------------------------------------------------------------------
-# Crossings
+# Reset pins into the other domain
 # ----------------------------------------------------------------------------
-# None in this mode: every flop loads from its chain, each chain stays in one
-# clock domain, and the synchronizers' data inputs are not selected.
+# Either pin resets both sides of the FIFO's combined reset, so in this mode
+# rst_link_n also acts directly on core registers and rst_core_n on link
+# registers, and each pin's synchronizer in the other domain samples it as
+# data. These paths cross between the two clocks, so they are bounded by one
+# shift period, the tester's 12 ns included, without a hold check.
+set core_reset_pin [get_ports rst_core_n]
+set link_reset_pin [get_ports rst_link_n]
+set_max_delay 40.0 -ignore_clock_latency -from $link_reset_pin -to [get_clocks clk_core]
+set_false_path -hold -from $link_reset_pin -to [get_clocks clk_core]
+set_max_delay 40.0 -ignore_clock_latency -from $core_reset_pin -to [get_clocks clk_link]
+set_false_path -hold -from $core_reset_pin -to [get_clocks clk_link]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk_link and clk_core
+# ----------------------------------------------------------------------------
+# Every flop loads from its chain here, so the data inputs of the
+# synchronizers and of the FIFO's readers are not selected. The crossing
+# paths to them stay in the netlist and keep the functional mode's bound
+# and reasons, without a hold check.
+set inside [expr {[llength [get_cells -quiet u_link_fifo]] ? "/" : "."}]
+
+# Gray write pointer into the core domain
+set write_gray       [get_cells "u_link_fifo${inside}write_gray*"]
+set write_gray_sync  [get_cells "u_link_fifo${inside}u_write_pointer_sync.first_stage*"]
+set_max_delay 8.474 -ignore_clock_latency -from $write_gray -to $write_gray_sync
+set_false_path -hold -from $write_gray -to $write_gray_sync
+
+# Gray read pointer into the link domain
+set read_gray        [get_cells "u_link_fifo${inside}read_gray*"]
+set read_gray_sync   [get_cells "u_link_fifo${inside}u_read_pointer_sync.first_stage*"]
+set_max_delay 8.474 -ignore_clock_latency -from $read_gray -to $read_gray_sync
+set_false_path -hold -from $read_gray -to $read_gray_sync
+
+# FIFO words, read by the core
+set fifo_words [get_cells "u_link_fifo${inside}g_entry*.word*"]
+set_max_delay 8.474 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
+set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
+
+# Reset handshake status, link side into the core domain
+set link_status      [get_cells [list u_reset_control${inside}link_epoch* u_reset_control${inside}link_cleared* u_reset_control${inside}link_stop*]]
+set link_status_sync [get_cells "u_reset_control${inside}u_link_status.first_stage*"]
+set_max_delay 8.474 -ignore_clock_latency -from $link_status -to $link_status_sync
+set_false_path -hold -from $link_status -to $link_status_sync
+
+# Reset handshake status, core side into the link domain
+set core_status      [get_cells [list u_reset_control${inside}core_epoch* u_reset_control${inside}core_cleared* u_reset_control${inside}core_stop*]]
+set core_status_sync [get_cells "u_reset_control${inside}u_core_status.first_stage*"]
+set_max_delay 8.474 -ignore_clock_latency -from $core_status -to $core_status_sync
+set_false_path -hold -from $core_status -to $core_status_sync

@@ -180,7 +180,10 @@ proc drive_scan_out {port net} {
     set cell [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
   } else {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${port}_buffer"]
+    # Brackets in an instance name are escaped differently by the parasitics
+    # writer and readers, so the buffer takes the bit number without them.
+    set buffer_name "[string map {\[ _ \] {}} $port]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $buffer_name]
     [$buffer findITerm X] connect $port_net
     [$buffer findITerm A] connect $net
     lassign [centre $bterm] x y

@@ -97,7 +97,9 @@ floorplan-top:
 	$(call flow_check,top,own-check CHECK_SCRIPT=scripts/top_floorplan.tcl \
 	  CHECK_DEF=$(TOP_DEF) CHECK_CONFIG=flow/top/config.mk)
 
-checks: placed-checks-partition floorplan-partition $(if $(wildcard $(TOP_DEF)),floorplan-top)
+# The routed checks (hold cells and the IR split) need both levels routed and
+# signed off, so they fail until then.
+checks: placed-checks-partition floorplan-partition $(if $(wildcard $(TOP_DEF)),floorplan-top) hold-buffers ir-split
 
 # ----------------------------------------------------------------------------
 # Fault demonstrations
@@ -356,7 +358,6 @@ SCAN_DIR               ?= build/scan
 SCAN_PARTITION_NETLIST ?= build/partition/final/dfe_partition.v
 SCAN_TOP_NETLIST       ?= build/top/final/dfe_top.v
 
-PDK_ROOT        ?= /opt/pdk
 KIT_VERILOG      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_MODELS  = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
@@ -427,7 +428,7 @@ xcheck:
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(XCHECK_DIR)/files.f
 	printf '%s\n' $(KIT_MODELS) tests/xcheck/xcheck_tb.sv >> $(XCHECK_DIR)/files.f
 	$(call simulate_x,$(XCHECK_DIR)/files.f,xcheck_tb,+stimulus=tests/cases/workload.stim.hex) \
-	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -30 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { grep -E -m 12 'unknown:|XCHECK|error' $(XCHECK_DIR)/xcheck.log; exit 1; }
 	grep 'words in' $(XCHECK_DIR)/xcheck.log
 	grep '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
@@ -449,6 +450,11 @@ routed_top       = $(ROUTED_TOP_DEF)
 .PHONY: hold-buffers hold-buffers-partition hold-buffers-top ir-split
 .PHONY: routed-floorplan-partition routed-floorplan-top routed-checks
 
+# The checks read one layout each, so two threads serve.
+ROUTED_THREADS = THREADS_partition=2 THREADS_top=2
+hold-buffers-partition hold-buffers-top plant-partition_hold_upsized: THREADS_partition = 2
+hold-buffers-partition hold-buffers-top plant-partition_hold_upsized: THREADS_top = 2
+
 # The stage logs hold the repair's own count of inserted hold cells.
 hold-buffers-partition hold-buffers-top: hold-buffers-%:
 	$(call flow_check,$*,own-check CHECK_SCRIPT=scripts/hold_buffers.tcl \
@@ -460,10 +466,10 @@ ir-split:
 	$(PYTHON) scripts/ir_split.py --partition $(IR_PARTITION) --top $(IR_TOP)
 
 routed-floorplan-partition:
-	$(MAKE) --no-print-directory floorplan-partition PARTITION_DEF=$(ROUTED_PARTITION_DEF)
+	$(MAKE) --no-print-directory floorplan-partition PARTITION_DEF=$(ROUTED_PARTITION_DEF) $(ROUTED_THREADS)
 
 routed-floorplan-top:
-	$(MAKE) --no-print-directory floorplan-top TOP_DEF=$(ROUTED_TOP_DEF)
+	$(MAKE) --no-print-directory floorplan-top TOP_DEF=$(ROUTED_TOP_DEF) $(ROUTED_THREADS)
 
 # Every check runs, and each gives one line.
 ROUTED_CHECKS = routed-floorplan-partition routed-floorplan-top hold-buffers-partition hold-buffers-top ir-split

@@ -617,6 +617,14 @@ Scan uses the kit's scan flip-flops, swapped in after the floorplan and
 stitched by placement after global placement. No chain ends on the first stage
 of a synchronizer, and ``scan_en`` is buffered as a tree.
 
+Every flip-flop lies on exactly one chain. Chain k runs from ``scan_in[k]``
+to ``scan_out[k]`` of its level, and at the top the partitions' chains pass
+through unchanged. The chain lengths follow from placement and are read from
+the routed netlist. A bit set up on ``scan_in[k]`` before a rising edge
+leaves on ``scan_out[k]`` after as many rising edges as chain k holds flops.
+Both reset pins must be held high while shifting, because ``scan_mode`` lets
+them reset the registers directly.
+
 15 Timing budgets and margins
 =============================
 

@@ -373,3 +373,19 @@ build   = "make -s plant-placed_gate_swapped"
 command = "make -s partition-stage-equivalence"
 says    = "Verdict: NOT-EQUIVALENT"
 needs   = ["build/partition/results/ihp-sg13g2/dfe_partition/base/1_synth.odb", "build/partition/results/ihp-sg13g2/dfe_partition/base/3_place.odb"]
+
+# A scan flop held out of shift by its enable must fail the shift of its chain.
+[[fault]]
+name    = "partition_scan_enable_open"
+build   = "make -s plant-partition_scan_enable_open"
+command = "make -s scan-shift-partition"
+says    = "SCAN FAIL"
+needs   = ["build/partition/final/dfe_partition.v"]
+
+# Hold cells swapped to 16x buffers must exceed the hold-cell area limit.
+[[fault]]
+name    = "partition_hold_upsized"
+build   = "make -s plant-partition_hold_upsized"
+command = "make -s hold-buffers-partition"
+says    = "FAIL  hold_area "
+needs   = ["build/partition/final/dfe_partition.def"]

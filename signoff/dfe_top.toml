@@ -228,3 +228,35 @@ command = "make -s flat-timing FLAT_MODES=func FLAT_CORNERS=slow"
 says    = "FAIL  inputs "
 needs   = ["build/top/final/dfe_top.v", "build/top/final/dfe_top.spef",
            "build/partition/final/dfe_partition.v", "build/partition/final/dfe_partition.spef"]
+
+# Four cycles planted before the output register break the 42-cycle bound from
+# the FIFO read, which the testbench's port bound of 46 cycles does not see.
+[[fault]]
+name    = "latency_delay"
+patch   = "tests/faults/latency_delay.patch"
+command = "make -s latency-check"
+says    = "LATENCY FAIL: pair released"
+
+# The credit counter of partition 0 left without a reset must show as an
+# unknown bus_ready in the four-state check.
+[[fault]]
+name    = "xcheck_credits_unreset"
+patch   = "tests/faults/xcheck_credits_unreset.patch"
+command = "make -s xcheck"
+says    = "XCHECK FAIL"
+
+# A signal wire across the keep-out of the routed top must fail its check.
+[[fault]]
+name    = "top_keepout_wire"
+build   = "make -s plant-top_keepout_wire"
+command = "make -s routed-floorplan-top"
+says    = "FAIL  keepout_wires "
+needs   = ["build/top/final/dfe_top.def", "build/partition/abstract/dfe_partition.lef"]
+
+# A top drop above its share of the static drop must fail the IR split.
+# It reads the ir reports of both levels' whole sign-off runs.
+[[fault]]
+name    = "ir_top_drop"
+build   = "make -s plant-ir_top_drop"
+command = "make -s ir-split"
+says    = "FAIL  top_VDD "

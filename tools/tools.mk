@@ -108,3 +108,19 @@ tools-present:
 	done
 	@test -f $(FLOW_HOME)/Makefile || { echo "the flow is not installed in $(FLOW_HOME)"; exit 1; }
 	@echo "$(SYNTHESIS), $(LAYOUT), $(SIMULATOR), $(EQUIVALENCE) and the flow in $(FLOW_HOME) are installed"
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state runs
+# ----------------------------------------------------------------------------
+# Both run in four states from X, with specify blocks off: the kit's timing
+# checks fire on every zero-delay edge, and an SRAM model's notifier would
+# then fill its words with X. A routed netlist runs on the kit's cell models:
+# $(call simulate_netlist,FILELIST,TOP,PARAMETERS,ARGS), with PARAMETERS as
+# NAME=VALUE words. RTL: $(call simulate_x,FILELIST,TOP,ARGS).
+SIMULATION_THREADS ?= 2
+
+simulate_netlist = $(call simulate,$(1),$(2),1,-nospecify --threads $(SIMULATION_THREADS) \
+  --build-threads $(SIMULATION_THREADS) $(foreach parameter,$(3),-G$(parameter)) $(4))
+
+simulate_x = $(call simulate,$(1),$(2),1,-nospecify --threads $(SIMULATION_THREADS) \
+  --build-threads $(SIMULATION_THREADS) $(3))

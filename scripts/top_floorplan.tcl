@@ -129,8 +129,25 @@ result keepout_blockages [expr {$open_area <= 0.01 && ![llength $routing_open]}]
   [format "%.0f um2 of the core without a placement blockage, routing open on %s" $open_area \
     [expr {[llength $routing_open] ? [join $routing_open {, }] : "no layer"}]]
 
+# Every net that the database holds with routing must be among the nets
+# whose wires were read, or a routed layout could pass unread.
+set signal_wires [def_signal_wires $::env(CHECK_DEF)]
+set read_nets [lsort -unique [lmap wire $signal_wires { lindex $wire 0 }]]
+set routed_nets 0
+set unread {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  incr routed_nets
+  if {[lsearch -sorted -exact $read_nets [$net getName]] < 0} {
+    lappend unread [$net getName]
+  }
+}
+result routed_wires [expr {![llength $unread]}] \
+  [expr {[llength $unread] ? "[llength $unread] of $routed_nets routed nets without a wire read: [join [lrange $unread 0 3] {, }]" \
+                           : "[llength $signal_wires] wire segments of [llength $read_nets] nets read, $routed_nets nets routed in the database"}]
+
 set crossing {}
-foreach wire [def_signal_wires $::env(CHECK_DEF)] {
+foreach wire $signal_wires {
   if {[overlaps [lrange $wire 2 5] $keepout]} {
     lappend crossing [lindex $wire 0]
   }
@@ -193,7 +210,7 @@ set setting [flow_top_layer $::env(CHECK_CONFIG)]
 result layer_setting [expr {$setting ne "" && [routing_level $setting] <= $top_level}] \
   "MAX_ROUTING_LAYER is [expr {$setting eq "" ? "not set" : $setting}] (at most $top_layer)"
 set high_wires {}
-foreach wire [def_signal_wires $::env(CHECK_DEF)] {
+foreach wire $signal_wires {
   if {[routing_level [lindex $wire 1]] > $top_level} {
     lappend high_wires $wire
   }

@@ -42,8 +42,9 @@ reachable corner or a budget that fails, and medium for a wrong figure.
      - The pair waits in the input FIFO for the word four places behind it,
        and the neighbour's samples follow as a second bus beat. No pair is
        held in a partition. Latency counts from the pair's own FIFO read.
-     - Case ``latency`` (port bound at a low rate, last pairs of a view);
-       the own latency script at full rate.
+     - Case ``latency`` (port bound of 46 cycles at a low rate, last pairs
+       of a view); ``make latency-check`` (42 cycles from the FIFO read, at a
+       low rate and at the full rate).
    * - R2
      - A good packet after held column-63 pairs deadlocked the block, or its
        writes reached pairs from before it.
@@ -87,7 +88,8 @@ reachable corner or a budget that fails, and medium for a wrong figure.
      - medium
      - Either reset drops a partial packet and marks the running view's sums
        invalid, so the next marker writes zero estimates.
-     - Case ``resets`` (reset in mid-view and in mid-packet).
+     - Case ``resets`` (reset in mid-view and in mid-packet, with a lower
+       bound on the results that each interrupted segment must deliver).
    * - R7
      - Sign-off's utilisation figure counts the macros and reads about 72%
        for a partition at the specified 52%.

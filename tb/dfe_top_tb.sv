@@ -53,6 +53,12 @@ module dfe_top_tb;
   localparam int  CONTROL_QUIET    = 400;
   localparam int  STALL_QUIET      = 400;
 
+  // Under the same conditions a released pair reaches the output register at
+  // most 42 cycles after its release (specification, section 9) and leaves
+  // it at the next edge, so a result whose releasing word was transferred
+  // this many cycles before rst_core_n fell must have left before the reset.
+  localparam int  OUTPUT_BOUND     = RELEASE_BOUND + 42 + 1;
+
   // The specification gives no edge count for out_valid, so the two
   // synchronizer stages, the SRAM-enable stage and one register are allowed.
   localparam int  CORE_RESET_EDGES = 4;
@@ -477,8 +483,9 @@ module dfe_top_tb;
     return 0;
   endfunction
 
-  // True when the release of the pair that SEND index releases is bounded
-  function automatic bit release_bounded(int segment, int index);
+  // True when the release of the pair that SEND index releases is bounded,
+  // with out_ready high up to the core edge ready_until
+  function automatic bit release_bounded(int segment, int index, int ready_until);
     int oldest;
     oldest = index - FIFO_DEPTH + 1;
     if (oldest < segment_first_send[segment]) begin
@@ -494,30 +501,45 @@ module dfe_top_tb;
         return 0;
       end
     end
-    return !stalled_between(send_edge[index] - STALL_QUIET, send_edge[index] + RELEASE_BOUND);
+    return !stalled_between(send_edge[index] - STALL_QUIET, ready_until);
   endfunction
 
-  // Results of the interrupted segment that a link reset falling now may not lose
-  function automatic void require_released(int segment, int fall_edge);
+  // Results of the interrupted segment that a reset falling now may not lose:
+  // those released before a link reset, and those output before a core reset
+  function automatic void require_released(int segment, int fall_edge, bit core);
     int index;
+    int bound;
+    bound = core ? OUTPUT_BOUND : RELEASE_BOUND;
     segment_required[segment] = 0;
     for (int i = 0; i < segment_size[segment]; i++) begin
       index = result_release[segment_first[segment] + i];
-      if (send_edge[index] >= 0 && fall_edge - send_edge[index] >= RELEASE_BOUND
-          && release_bounded(segment, index)) begin
+      if (send_edge[index] >= 0 && fall_edge - send_edge[index] >= bound
+          && release_bounded(segment, index, core ? fall_edge : send_edge[index] + RELEASE_BOUND)) begin
         segment_required[segment] = i + 1;
         required_release[segment] = index;
         required_lead[segment] = fall_edge - send_edge[index];
       end
     end
-    $display("link reset at core cycle %0d: segment %0d must keep at least %0d of its %0d results",
-             fall_edge, segment, segment_required[segment], segment_size[segment]);
+    $display("%s reset at core cycle %0d: segment %0d must keep at least %0d of its %0d results",
+             core ? "core" : "link", fall_edge, segment, segment_required[segment], segment_size[segment]);
+  endfunction
+
+  // Largest count of results that the words so far can have taken in segment
+  function automatic int segment_best(int segment);
+    int count;
+    count = 0;
+    foreach (state_segment[k]) begin
+      if (state_segment[k] == segment && state_position[k] > count) begin
+        count = state_position[k];
+      end
+    end
+    return count;
   endfunction
 
   function automatic void report_lost(int segment, int position);
     int last;
     last = segment_first[segment] + segment_required[segment] - 1;
-    fail($sformatf("segment %0d ended after %0d results, but results up to %0d (expected entry %0d, 0x%08h, released by SEND %0d, transferred %0d core cycles before rst_link_n fell) were released and must arrive",
+    fail($sformatf("segment %0d ended after %0d results, but results up to %0d (expected entry %0d, 0x%08h, released by SEND %0d, transferred %0d core cycles before the reset pin fell) must arrive",
                    segment, position, segment_required[segment] - 1, result_entry[last], result_word[last],
                    required_release[segment], required_lead[segment]));
   endfunction
@@ -925,7 +947,7 @@ module dfe_top_tb;
     align_link();
     in_valid = 1'b0;
     rst_link_n = 1'b0;
-    require_released(current_segment - 1, core_edge);
+    require_released(current_segment - 1, core_edge, 0);
     timed_wait = 1;
     repeat (cycles) next_link_slot();
     rst_link_n = 1'b1;
@@ -938,10 +960,14 @@ module dfe_top_tb;
     link_aligned = 0;
     in_valid = 1'b0;
     rst_core_n = 1'b0;
+    require_released(current_segment - 1, core_edge, 1);
     timed_wait = 1;
     repeat (cycles) next_core_slot();
     rst_core_n = 1'b1;
     timed_wait = 0;
+    if (segment_best(current_segment - 1) < segment_required[current_segment - 1]) begin
+      report_lost(current_segment - 1, segment_best(current_segment - 1));
+    end
 
     // A core reset loses every result still in flight, also those that an
     // earlier link reset had to keep

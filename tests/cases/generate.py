@@ -619,8 +619,43 @@ def case_backpressure(detector):
     stimulus.marker()
     stimulus.add("ready", 100, 0)
     stimulus.pairs(scene.frame(2), cells([6], range(64)))
+
+    # With one partition alone, a stalled output lets both west entries of the
+    # east merger fill, so that two results of one tile are merged, and summed,
+    # in consecutive cycles.
+    stimulus.comment("view 3: partition 0 alone in tiles 0 and 1 with out_ready high 20% of cycles")
+    stimulus.add("ready", 20, 0)
+    stimulus.marker()
+    first = stimulus.sends()
+    stimulus.pairs(scene.frame(3), cells([0, 1], range(64)), modules=[0])
+    alternative = lost_report(stimulus, first)
+    stimulus.comment("view 4: pairs that tell the sums of view 3 from sums that lost one report")
+    stimulus.add("ready", 100, 0)
+    stimulus.marker()
+    estimate_probes(stimulus, detector, stimulus.probe(), alternative, every_layer=False)
+    stimulus.pairs(scene.frame(4), cells([0], range(64)))
     stimulus.add("wait_drain", 0)
-    return stimulus, "random out_ready and long stalls", {}
+    return stimulus, "random out_ready and long stalls, one partition alone at a stalled output", {}
+
+
+def lost_report(stimulus, first):
+    """Estimates that the next marker would write if tile 0 of partition 0 had
+    lost its smallest report among the pairs sent from SEND index first on."""
+    flush = [("send", frontend.control_word(4), 0)] * 4
+    run = frontend.run_stimulus(stimulus.operations + flush)
+    state = run.block
+    smallest = [None, None]
+    for result in run.segments[-1]:
+        info = state.words[result["pair_index"]]
+        if result["pair_index"] < first or info["module"] != 0 or info["column"] >= 32 or (info["word"] >> 7) & 3:
+            continue
+        for layer in range(2):
+            value = result["intensity"][layer]
+            if smallest[layer] is None or value < smallest[layer]:
+                smallest[layer] = value
+    for layer in range(2):
+        state.sums[layer][0][0] -= smallest[layer]
+    return view_estimates(state, state.kernel_active)
 
 
 def find_sample(entry, target, layer=0):

@@ -124,3 +124,10 @@ simulate_netlist = $(call simulate,$(1),$(2),1,-nospecify --threads $(SIMULATION
 
 simulate_x = $(call simulate,$(1),$(2),1,-nospecify --threads $(SIMULATION_THREADS) \
   --build-threads $(SIMULATION_THREADS) $(3))
+
+# ----------------------------------------------------------------------------
+# Scripts on a routed database
+# ----------------------------------------------------------------------------
+# One of the project's OpenROAD scripts, run by laypnr with its settings in
+# the environment: $(call layout_script,SCRIPT,THREADS).
+layout_script = $(LAYOUT) -threads $(2) -no_splash -exit $(1)

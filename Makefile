@@ -607,7 +607,9 @@ fault-kit_top_metal_scaled:
 # The routed partition is taken to the updated kit without a new layout:
 # banned cells are replaced, timing is repaired with the updated views, and
 # only the changed nets are routed again. The start layout is copied first,
-# because sign-off compares the result with it.
+# because sign-off compares the result with it. A second round repairs the
+# first round's routed result on its own extracted wiring, since the first
+# round can extract only the frozen wires of the nets that it keeps.
 ECO_START ?= build/partition/final/dfe_partition.def
 ECO_DIR   ?= build/partition_eco
 
@@ -630,7 +632,8 @@ eco_settings = ECO_DEF=$(ECO_DIR)/start.def ECO_OUT=$(ECO_DIR) ECO_PAIRS=$(ECO_D
   ECO_LEFS="$(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(sram_lefs)" \
   ECO_SLOW_LIBS="$(kit_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_libs,slow_1p08V_125C)" \
   ECO_FAST_LIBS="$(kit_platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_libs,fast_1p32V_m55C)" \
-  ECO_SDC=constraints/dfe_partition.sdc ECO_RC=$(kit_platform)/setRC.tcl ECO_ROUTING=flow/scripts/fastroute.tcl
+  ECO_SDC=constraints/dfe_partition.sdc ECO_RC=$(kit_platform)/setRC.tcl ECO_ROUTING=flow/scripts/fastroute.tcl \
+  ECO_RULES=$(KIT_UPDATE)/openrcx/IHP_rcx_patterns.rules
 
 .PHONY: partition-eco partition-eco-gds
 partition-eco: kit-update
@@ -639,7 +642,10 @@ partition-eco: kit-update
 	$(eco_banned) $(call layout_script,eco/banned_cells.tcl,4) > $(ECO_DIR)/banned.log 2>&1 \
 	  || { tail -5 $(ECO_DIR)/banned.log; exit 1; }
 	grep "^banned:" $(ECO_DIR)/banned.log
-	$(eco_settings) $(call layout_script,eco/partition_eco.tcl,4) > $(ECO_DIR)/eco.log 2>&1 \
+	$(eco_settings) ECO_OUT=$(ECO_DIR)/first $(call layout_script,eco/partition_eco.tcl,4) > $(ECO_DIR)/first.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/first.log; exit 1; }
+	grep "^eco:" $(ECO_DIR)/first.log
+	$(eco_settings) ECO_DEF=$(ECO_DIR)/first/dfe_partition.def $(call layout_script,eco/partition_eco.tcl,4) > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/eco.log
 	$(MAKE) --no-print-directory partition-eco-gds
@@ -650,7 +656,7 @@ partition-eco: kit-update
 eco_empty_cells = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 partition-eco-gds:
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(installed_platform)/sg13g2.lyt --output $(ECO_DIR)/klayout.lyt \
 	  --lef-files $(abspath $(kit_platform)/lef/sg13g2_tech.lef) $(installed_platform)/lef/sg13g2_stdcell.lef $(sram_lefs) \
 	  --reference-dir $(abspath $(ECO_DIR)) --map-files $(installed_platform)/sg13g2.map

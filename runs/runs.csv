@@ -22,3 +22,5 @@ m01-multipliers,2026-12-22,synth,,,,,,471848
 t08-port-buffers,2026-12-22,final,1.542,0.000,0.023,2418,0,610250
 t09-partition-p11,2026-12-22,final,1.587,0.000,0.049,2270,0,611598
 t10-scan-out-names,2026-12-22,final,1.587,0.000,0.049,2270,0,611598
+k01-kit-trial,2026-12-22,final,0.678,0.000,0.080,,0,594178
+k02-eco-trial,2026-12-22,eco,0.375,0.000,0.160,,0,692010

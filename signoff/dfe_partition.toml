@@ -389,3 +389,9 @@ build   = "make -s plant-partition_hold_upsized"
 command = "make -s hold-buffers-partition"
 says    = "FAIL  hold_area "
 needs   = ["build/partition/final/dfe_partition.def"]
+
+[[fault]]
+name    = "kit_top_metal_scaled"
+build   = "make -s kit-update && tclsh tests/faults/kit_top_metal_scaled.tcl build/kit_update"
+command = "make -s kit-check"
+says    = "FAIL  rules_signoff "

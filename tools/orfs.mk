@@ -63,7 +63,9 @@ stage-defs:
 # The routed layout, its DEF, netlist and parasitics, and the abstract and
 # timing views, under the names that sign-off and the level above read. Each
 # corner's view is written by laypnr in a session of its own, from the
-# constraints without their set_driving_cell lines.
+# constraints without their set_driving_cell lines. The DEF is written from
+# the final database, because the flow's own 6_final.def has lost the routing
+# blockages (its final report deletes them before writing it).
 VIEW_DIR  = $(WORK_HOME)/abstract
 FINAL_DIR = $(WORK_HOME)/final
 VIEW_SDC  = $(VIEW_DIR)/$(DESIGN_NAME)_views.sdc
@@ -72,7 +74,9 @@ VIEW_SDC  = $(VIEW_DIR)/$(DESIGN_NAME)_views.sdc
 layout-views:
 	mkdir -p $(VIEW_DIR) $(FINAL_DIR)
 	cp $(RESULTS_DIR)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
-	cp $(RESULTS_DIR)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
+	ODB_FILE=$(RESULTS_DIR)/6_final.odb DEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME).def \
+	  $(OPENROAD_EXE) -exit -no_splash $(TOOLS_DIR)/write_def.tcl > $(LOG_DIR)/views_def.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_def.log; exit 1; }
 	cp $(RESULTS_DIR)/6_final.v $(FINAL_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS_DIR)/6_final.spef $(FINAL_DIR)/$(DESIGN_NAME).spef
 	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEW_SDC)

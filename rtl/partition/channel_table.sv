@@ -127,10 +127,18 @@ module channel_table (
   // Assertions
   // ==========================================================================
 
+  // Registers start at random values in gate-level runs, so the checks wait
+  // for the first core reset.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   // Table writes arrive only while no pair is in flight.
   // verilator lint_off SYNCASYNCNET
   property write_not_during_read;
-    @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
       write_valid |-> !access_read;
   endproperty
 

@@ -61,10 +61,18 @@ module leakage_correction (
   // Assertions
   // ==========================================================================
 
+  // Registers start at random values in gate-level runs, so the checks wait
+  // for the first core reset.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   // The copies are current whenever a pair uses them.
   // verilator lint_off SYNCASYNCNET
   property copies_current;
-    @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
       filtered_valid |-> (leakage_coefficient_top == leakage_into_top
                           && leakage_coefficient_bottom == leakage_into_bottom);
   endproperty

@@ -425,12 +425,18 @@ module partition_input #(
     assert (PAIR_INTERVAL >= 5 && PAIR_INTERVAL <= 7);
   end
 
-  // The checks stay off until the reset has been applied, because the
-  // registers are unknown before it in a four-state simulation.
+  // Registers start at random values in gate-level runs, so the checks wait
+  // for the first core reset.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   // verilator lint_off SYNCASYNCNET
   for (genvar delay = 1; delay < PAIR_INTERVAL; delay++) begin : g_spacing
     property confirmed_pairs_spaced;
-      @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+      @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
         confirm |-> !$past(confirm, delay);
     endproperty
 
@@ -438,7 +444,7 @@ module partition_input #(
   end
 
   property credit_in_range;
-    @(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
       credits <= RESULT_CREDITS;
   endproperty
 

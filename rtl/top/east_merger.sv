@@ -125,6 +125,14 @@ module east_merger (
   logic [1:0] estimate_push;
   logic [1:0] credit_pop;
 
+  // Registers start at random values in gate-level runs, so the checks wait
+  // for the first core reset.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   for (genvar queue = 0; queue < 2; queue++) begin : g_east_queue
     logic        direct;
     logic        head_pop;
@@ -210,7 +218,7 @@ module east_merger (
       tail_data <= push_data_word;
     end
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
       push |-> !(head_valid[queue] && tail_valid[queue] && !head_pop));
   end
 
@@ -433,13 +441,13 @@ module east_merger (
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
     order_write |-> (7'(write_pointer - read_pointer) < 7'(SEQUENCE_DEPTH)));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
     $onehot0({drain_acknowledge, west_estimate_valid, update_done}));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
     (stream_valid && west_beat == 2'd0) |-> !west_complete[west_write]);
 
 endmodule

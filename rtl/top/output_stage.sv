@@ -69,7 +69,15 @@ module output_stage (
     skid_data <= push_data;
   end
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  // Registers start at random values in gate-level runs, so the checks wait
+  // for the first core reset.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
     push_valid |-> push_ready);
 
 endmodule

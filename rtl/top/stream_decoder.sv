@@ -243,8 +243,16 @@ module stream_decoder (
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) packet_shift |-> packet_aligned);
+  // Registers start at random values in gate-level runs, so the checks wait
+  // for the first core reset.
+  bit checks_armed = 1'b0;
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) accept_packet |-> !packet_valid);
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed) packet_shift |-> packet_aligned);
+
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed) accept_packet |-> !packet_valid);
 
 endmodule

@@ -129,10 +129,18 @@ module west_collector (
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  // Registers start at random values in gate-level runs, so the checks wait
+  // for the first core reset.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
     sequence_valid |-> (6'(write_pointer - read_pointer) < 6'(SEQUENCE_DEPTH)));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
     credit <= 2'd2);
 
 endmodule

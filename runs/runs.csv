@@ -24,3 +24,6 @@ t09-partition-p11,2026-12-22,final,1.587,0.000,0.049,2270,0,611598
 t10-scan-out-names,2026-12-22,final,1.587,0.000,0.049,2270,0,611598
 k01-kit-trial,2026-12-22,final,0.678,0.000,0.080,,0,594178
 k02-eco-trial,2026-12-22,eco,0.375,0.000,0.160,,0,692010
+u01-clock-slew,2026-12-22,grt,0.816,0.000,0.143,122,,583012
+u02-hold-buffers,2026-12-22,final,0.805,0.000,0.097,136,0,582139
+u03-synthesis-effort,2026-12-22,grt,0.796,0.000,0.150,163,,580046

@@ -5,6 +5,8 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCRIPTS     := $(PROJECT_DIR)/flow/scripts
 
+include $(PROJECT_DIR)/tools/layout_settings.mk
+
 export DESIGN_NAME = dfe_partition
 export PLATFORM    = ihp-sg13g2
 export WORK_HOME   = $(PROJECT_DIR)/build/partition
@@ -87,8 +89,12 @@ export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/post_detail_place.tcl
 # leaf of their own at the registers' latency, so that the read path and the
 # SRAM input hold are set by the tree. The tree's skew is bounded, since the
 # builder otherwise spends it on the data paths and clocks the SRAMs early.
+# The leaves aim at 0.15 ns of slew at the slow corner, about 0.1 ns at
+# typical where sign-off allows 0.15 ns, because the libraries' own aim of
+# 84 ps took eight-fold leaf buffers and doubled the tree's area. Both bounds
+# are the layout tool's own options (tools/layout_settings.mk).
 export CTS_CLUSTER_SIZE       = 8
-export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_BOUNDS_$(DESIGN_NAME))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SCRIPTS)/post_cts.tcl
 

@@ -14,9 +14,14 @@ set_propagated_clock [all_clocks]
 # repair with the rest.
 unset_case_analysis [get_ports scan_en]
 
-# Setup and hold, then legal places for the new cells
+# Setup, then hold, then legal places for the new cells. Hold is repaired
+# with the smallest buffer alone, which adds the most delay for its area.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+set larger_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set_dont_use $larger_buffers
+repair_timing_helper -hold
+unset_dont_use $larger_buffers
 detailed_placement
 optimize_mirroring
 utl::info FLW 13 "Placement violations [check_placement -verbose]."

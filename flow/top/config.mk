@@ -5,6 +5,8 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCRIPTS     := $(PROJECT_DIR)/flow/scripts
 
+include $(PROJECT_DIR)/tools/layout_settings.mk
+
 export DESIGN_NAME = dfe_top
 export PLATFORM    = ihp-sg13g2
 export WORK_HOME   = $(PROJECT_DIR)/build/top
@@ -99,9 +101,10 @@ export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/top_place_repair.tcl
 # delay that the partition's timing view gives, against the top's own
 # registers; clk_link stays in the west strip. The kit's fanout limit of 8
 # binds the leaves, and the skew limit keeps the port registers near the
-# mean arrival that the port budgets count from.
+# mean arrival that the port budgets count from (a bound of the layout
+# tool's own, in tools/layout_settings.mk).
 export CTS_CLUSTER_SIZE       = 8
-export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_BOUNDS_$(DESIGN_NAME))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SCRIPTS)/top_post_cts.tcl
 

@@ -260,6 +260,7 @@ signoff:
 	$(MAKE) top-views
 	signoff run signoff/dfe_top.toml -j $(CORES) --out $(SIGNOFF)/dfe_top
 	$(MAKE) checks PARTITION_DEF=build/partition/final/dfe_partition.def TOP_DEF=build/top/final/dfe_top.def
+	$(MAKE) routed-checks scan-shift xcheck latency-check flat-timing gatesim-top
 
 # ============================================================================
 # Hand-off views of both levels
@@ -433,6 +434,46 @@ xcheck:
 	grep '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
 # ============================================================================
+# Four-state gate-level runs of the top
+# ============================================================================
+# Every run of the top's testbench on both routed netlists, each partition as
+# its netlist, in four states from X. It stands in for sign-off's gate-level
+# runs of the top, which simulate the partitions as RTL in two states from
+# random starts: where the reset net starts low there, it never falls, and the
+# RTL's asynchronous resets do not act on registers whose clocks are gated.
+GATESIM_DIR       ?= build/gatesim
+GATESIM_NETLISTS  ?= $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+gatesim_plusargs   = $(PYTHON) -c 'import json; print("\n".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: gatesim-top fault-gatesim_output_open
+gatesim-top:
+	rm -rf $(GATESIM_DIR)
+	mkdir -p $(GATESIM_DIR)
+	@for netlist in $(GATESIM_NETLISTS); do \
+	  test -f $$netlist || { echo "GATESIM FAIL $$netlist does not exist"; exit 1; }; \
+	done
+	printf '%s\n' $(KIT_MODELS) $(GATESIM_NETLISTS) tb/dfe_top_tb.sv > $(GATESIM_DIR)/files.f
+	@failed=0; \
+	for run in $$($(gatesim_plusargs)); do \
+	  $(call simulate_netlist,$(GATESIM_DIR)/files.f,dfe_top_tb,,$$(echo +$$run | sed 's/,/ +/g')) \
+	    > $(GATESIM_DIR)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(GATESIM_DIR)/$$run.log; then echo "PASS  $$run"; \
+	  else echo "FAIL  $$run: $$(grep -m1 -E 'FAIL|Error|error' $(GATESIM_DIR)/$$run.log | cut -c1-200)"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "GATESIM PASS every run on $(GATESIM_NETLISTS)"
+
+# An output bit left undriven in the top's netlist must fail every run.
+fault-gatesim_output_open:
+	mkdir -p $(FAULTS)
+	sed 's/\.X(out_data\[0\]))/.X(out_data_open))/' $(SCAN_TOP_NETLIST) > $(FAULTS)/gatesim_output_open.v
+	cmp -s $(SCAN_TOP_NETLIST) $(FAULTS)/gatesim_output_open.v && { echo "out_data[0] driver not found"; exit 1; } || true
+	if $(MAKE) --no-print-directory gatesim-top GATESIM_DIR=$(FAULTS)/gatesim \
+	     GATESIM_NETLISTS="$(FAULTS)/gatesim_output_open.v $(SCAN_PARTITION_NETLIST)" > $(FAULTS)/gatesim_output_open.log 2>&1; then \
+	  echo "gatesim_output_open did not fail"; exit 1; \
+	fi
+	grep -m1 '^FAIL  ' $(FAULTS)/gatesim_output_open.log
+
+# ============================================================================
 # Own checks of the routed layouts
 # ============================================================================
 # Hold cells, the IR split between the levels, and the floorplan checks run
@@ -587,7 +628,12 @@ kit-update:
 	tclsh kit/update_kit.tcl -out $(KIT_UPDATE)
 	$(MAKE) --no-print-directory kit-check
 
-kit-check:
+# A missing update is written first, so that the check also runs on a clean
+# checkout, and an existing one is checked as it stands.
+$(KIT_UPDATE)/banned_cells.txt:
+	tclsh kit/update_kit.tcl -out $(KIT_UPDATE)
+
+kit-check: $(KIT_UPDATE)/banned_cells.txt
 	tclsh kit/check_kit.tcl -update $(KIT_UPDATE)
 
 # A TopMetal1 table scaled with the lower metals must fail the check.

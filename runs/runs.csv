@@ -27,3 +27,4 @@ k02-eco-trial,2026-12-22,eco,0.375,0.000,0.160,,0,692010
 u01-clock-slew,2026-12-22,grt,0.816,0.000,0.143,122,,583012
 u02-hold-buffers,2026-12-22,final,0.805,0.000,0.097,136,0,582139
 u03-synthesis-effort,2026-12-22,grt,0.796,0.000,0.150,163,,580046
+t11-partition-u02,2026-12-23,final,1.416,0.000,0.038,2267,0,610484

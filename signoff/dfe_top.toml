@@ -253,10 +253,11 @@ command = "make -s routed-floorplan-top"
 says    = "FAIL  keepout_wires "
 needs   = ["build/top/final/dfe_top.def", "build/partition/abstract/dfe_partition.lef"]
 
-# A top drop above its share of the static drop must fail the IR split.
-# It reads the ir reports of both levels' whole sign-off runs.
+# A top drop above its share of the static drop must fail the IR split. It
+# reads copies of the drop reports of sign-off runs u02 and t11, since
+# sign-off's own folders are not copied for a fault run.
 [[fault]]
 name    = "ir_top_drop"
-build   = "make -s plant-ir_top_drop"
-command = "make -s ir-split"
+build   = "tclsh tests/faults/ir_top_drop.tcl tests/faults/ir/top/VDD.log"
+command = "make -s ir-split IR_PARTITION=tests/faults/ir/partition IR_TOP=tests/faults/ir/top"
 says    = "FAIL  top_VDD "

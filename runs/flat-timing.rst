@@ -34,28 +34,28 @@ parasitics, and the check then fails:
 2 Results
 =========
 
-The table compares the flat figures of t10 (top) and p11 (partition) with
+The table compares the flat figures of t11 (top) and u02 (partition) with
 sign-off's figures of the top, which time the partitions by their Liberty
-views, and with the partition's own sign-off. Every session linked 177,522
+views, and with the partition's own sign-off. Every session linked 179,008
 cells and annotated every net.
 
 ==============================  =============  =============  ==========  ===========
 Figure (ns)                     Flat, nominal  Flat, corner   Top         Partition
                                 SPEF           RC             sign-off    sign-off
 ==============================  =============  =============  ==========  ===========
-Setup, func, slow               +0.880         +0.809         +1.587      +0.822
-Hold, func, slow                +0.210         +0.217         +0.217      not read
-Setup, func, fast               +2.970         +2.951         +3.165      not read
-Hold, func, fast                +0.058         +0.053         +0.049      +0.068
-Setup, shift, slow              +6.535         +6.494         +6.494      not read
-Hold, shift, fast               +0.058         +0.053         +0.049      not read
+Setup, func, slow               +0.840         +0.805         +1.416      +0.805
+Hold, func, slow                +0.199         +0.213         +0.213      +0.283
+Setup, func, fast               +3.069         +3.025         +3.062      +2.858
+Hold, func, fast                +0.056         +0.038         +0.038      +0.097
+Setup, shift, slow              +6.425         +6.350         +6.350      +22.715
+Hold, shift, fast               +0.056         +0.038         +0.038      +0.097
 ==============================  =============  =============  ==========  ===========
 
 The worst flat setup path lies inside a partition, from a calibration bank's
-read data to its capture register (``u_partition1`` at corner RC), and is
-13 ps worse than the partition's own sign-off, because the partition's clock
-pin now sees the top's tree. The worst flat hold path at both corners is the
-link input into a FIFO word, which is the top's own worst path too.
+read data to its capture register (``u_partition0`` at corner RC), and equals
+the partition's own sign-off. The worst flat hold path at both corners is a
+link input into a FIFO word, which is the top's own worst path too. The
+figures of t10 and p11 were +0.809 ns setup and +0.053 ns hold at corner RC.
 
 3 Not covered
 =============

@@ -10,8 +10,8 @@ Sign-off of the top level
 ======
 
 The sign-off command was run on the routed top as listed below. The
-partition was taken as a hardened block from its own sign-off (p-full on
-p11), by its abstract, Liberty views and GDS.
+partition was taken as a hardened block from its own sign-off, by its
+abstract, Liberty views and GDS (p11 up to t10, u02 for t11).
 
 ==========================  ======  =========================================  =========
 Output folder               Layout  Checks                                     Verdict
@@ -21,60 +21,71 @@ build/signoff/t-cross-1     t08     crossings, structure                       p
 build/signoff/t-slack-2     t09     slack, electrical, clocks                  pass
 build/signoff/t-full        t09     all                                        FAIL
 build/signoff/t-full-2      t10     all                                        FAIL
+build/signoff/dfe_top       t11     all                                        FAIL
+build/signoff/dfe_top       t11     all (second run)                           OPEN
 ==========================  ======  =========================================  =========
 
 A run of drc and lvs alone on t08 was stopped, because the partition was
 published again while it ran, and its LVS had found the top's copy of the
 partition different from the new GDS.
 
-2 Whole run on t10
+2 Whole run on t11
 ==================
 
-Every check passed but gatesim and record, which stand in signoff/pending, and levels stays open while the partition's own run is open.
+The first run on t11 failed levels, because the partition's report of that
+moment said FAIL, and faults, because the IR-split fault read reports that
+sign-off does not copy for its fault runs. Both were fixed without touching
+the layout. The second run passed every check but gatesim, which is open
+under a tool row in signoff/pending.
 
 .. code-block:: text
 
-   PASS  crossings    7 of 7 items passed, 89 s
-   PASS  parasitics   3 of 3 items passed, 116 s
-   PASS  electrical   19 of 19 items passed, 117 s
-   PASS  slack        48 of 48 items passed, 118 s
-   PASS  clocks       16 of 16 items passed, 322 s
-   PASS  power        4 of 4 items passed, 337 s
-   PASS  lvs          10 of 10 items passed, 485 s
-   PASS  ir           2 of 2 items passed, 587 s
-           note: static, with ideal supplies: VDD at the 70 points of power.sources
-   PASS  drc          3 of 3 items passed, 657 s
-           note: black boxes, not checked inside: dfe_partition (passed in .../p-full/report.json)
-   FAIL  gatesim      0 of 18 items passed, 736 s
-           fail synth/test=workload: fails from seed1, ones: %Error: crosstalk_filter.sv:337:
-           Assertion failed in dfe_top_tb.dut.u_u_partition0.u_crosstalk_filter
-   PASS  mutants      2 of 2 items passed, 1080 s
-   PASS  faults       8 of 8 items passed, 39 s
-   ERROR record       0 of 1 items passed, 0 s
-   SIGNOFF FAIL dfe_top (not signed off): 29 passed; failed: gatesim, record; open: levels
+   PASS  slack        48 of 48 items passed
+   OPEN  gatesim      9 of 18 items passed, 359 s
+           fail final/test=workload: fails from seed2: BENCH FAIL: test workload: word 0:
+           segment 0 result 0 (...): expected 0x006d0065, got 0x6d43d6ea (at 111877.985 ns)
+   PASS  ir           2 of 2 items passed, 451 s
+   PASS  drc          3 of 3 items passed, 573 s
+   PASS  lvs          10 of 10 items passed, 574 s
+   PASS  mutants      2 of 2 items passed, 727 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 82 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN dfe_top (not signed off): 31 passed; open: gatesim; not applicable: frozen, rebuilt
+
+Every run on the synthesized netlist passes, and on the final netlist every
+run from seed1, seed3 and the all-ones start. From seed2 the partitions'
+reset net (the top's reset synchronizer, which has no reset) starts at 0
+and never falls. The partitions run as RTL, whose asynchronous resets act
+at a falling edge, so ``reserve_pointer`` of ``result_output``, clocked
+through a gate that is off in reset, keeps its start value. In a copy of
+the run with one falling edge forced on that net at 1 ns, all nine seed2
+runs passed. The kit's flip-flops clear on the reset level, and
+``make gatesim-top`` (four states, both routed netlists) passes all nine
+bench runs.
 
 The main figures are given in the next table. Slack is timed with the
 partitions' Liberty views, so paths inside them are left out (see the
 flat timing record).
 
-================================  ==================
-Figure                            t10
-================================  ==================
-Setup slack, func, slow           +1.587 ns
-Setup slack, shift, slow          +6.494 ns
-Hold slack, func, slow            +0.217 ns
-Hold slack, func and shift, fast  +0.049 ns
-Clock latency, clk_core, slow     3.188 ns
-Clock skew                        0.248 ns
-Port register skew                0.131 ns
-Clock slew, typical               64 ps
-Static IR drop, VDD / VSS         1.33 / 1.27 mV (0.11%)
-Power, workload                   55.2 mW (44.2 mW in partitions)
-Top cell area                     611,598 um2
-DRC markers                       0
-Router violations                 0
-LVS                               clean
-================================  ==================
+================================  ==================  ==================
+Figure                            t10                 t11
+================================  ==================  ==================
+Setup slack, func, slow           +1.587 ns           +1.416 ns
+Setup slack, shift, slow          +6.494 ns           +6.350 ns
+Hold slack, func, slow            +0.217 ns           +0.213 ns
+Hold slack, func and shift, fast  +0.049 ns           +0.038 ns
+Clock latency, clk_core, slow     3.188 ns            3.240 ns
+Clock skew                        0.248 ns            0.243 ns
+Port register skew                0.131 ns            0.126 ns
+Clock slew, typical               64 ps               67 ps
+Static IR drop, VDD               1.33 mV (0.11%)     1.24 mV (0.10%)
+Power, workload                   55.2 mW             52.2 mW
+Top cell area                     611,598 um2         610,484 um2
+DRC markers                       0                   0
+Router violations                 0                   0
+LVS                               clean               clean
+================================  ==================  ==================
 
 3 Not run or not judged
 =======================
@@ -82,4 +93,4 @@ LVS                               clean
 The DRC left out the kit's extra rules, as a release does above 10,000
 cells. The IR drop feeds each TopMetal2 strap at its west end and, where
 the keep-out does not stop it, at its east end. Power counts each partition
-with the 11.06 mW of its own run, from activity without cell delays.
+with the power of its own run, from activity without cell delays.

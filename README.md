@@ -7,43 +7,52 @@ each pair's two layer attenuations into two basis path lengths by bicubic
 interpolation in a calibration table. The top level, `dfe_top`, holds four
 copies of the hardened partition `dfe_partition`, each with five SRAMs.
 
-<img src="runs/p10_partition_routed.png" width="300" alt="Routed partition: SRAM rows on the east side, pins on the west edge">
+<img src="runs/u02_partition_routed.png" width="300" alt="Routed partition: SRAM rows on the east side, pins on the west edge">
 
-The picture shows the routed partition of run p10, on the frozen RTL. The
-routed top of run t07 is in `runs/t07_top_routed.png`.
+The picture shows the routed partition of run u02. The routed top of run
+t11, with the four partitions as hardened blocks, is in
+`runs/t11_top_routed.png`. Both layouts were built from commit 87aae44.
 
 ## 1 Targets and results
 
-The design is not signed off yet. The table gives each target of the
-specification against the latest measured figure, with the run and the commit
-that it comes from. Sign-off figures come from the `signoff` command on the
-routed layout; placed figures have ideal clocks and estimated wires.
+The partition is signed off: its whole sign-off run on layout u02 ended in
+SIGNOFF PASS. The top is not signed off yet: its whole run on layout t11
+ended in SIGNOFF OPEN, with sign-off's gate-level simulation open under a
+tool row (section 4) and every other check passed. The table gives each target of the specification against
+the latest measured figure, with the run and the commit that it comes from.
+Sign-off figures come from the `signoff` command on the routed layout;
+the project's own checks are named where they give the figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, partition, every corner and mode | slack of at least 0 at 118 MHz | +0.848 ns (func, slow), sign-off | p10 | 10bf5ce |
-| Hold, partition, every corner and mode | slack of at least 0 | +0.068 ns (fast), sign-off; setup +0.822 ns | p11 | 60b0aff |
-| Setup, top, func | slack of at least 0 | +1.149 ns (slow), sign-off | t07 | 10bf5ce |
-| Hold and removal, top, shift | slack of at least 0 | -1.462 ns hold, -0.845 ns removal: open | t07 | 10bf5ce |
-| Throughput | at least 67.0 M pairs/s | 67.43 M pairs/s, RTL bench | p10 | 10bf5ce |
-| Latency, FIFO read to output register | at most 42 core cycles | 38 cycles, RTL bench | p10 | 10bf5ce |
-| Partition utilization | 52% | 53.0% routed: over, open | p11 | 60b0aff |
-| Partition outline | 52% at 1.6:1 | 1,400.16 x 1,149.12 um | p10 | 10bf5ce |
-| Die aspect | 1.6:1 | 1.600:1 (3,846.72 x 2,404.20 um) | t06 | cdac051 |
-| Channels between partitions | at most 40 um | 39.90 um and 39.84 um, placed | t06 | cdac051 |
-| North-east keep-out | no cell, macro or signal wire | clear, placed; routed not yet checked | t06 | cdac051 |
-| DRC and LVS, partition | clean | 0 violations, LVS pass | p10 | 10bf5ce |
-| DRC and LVS, top | clean | not run | | |
-| Static IR drop | 2.0% partition, 1.0% top | 0.047% partition, fed at the top's strap crossings; top not run | p11 | 60b0aff |
-| Hold buffers | under 10% of cell area | 2.9% partition | p11 | 60b0aff |
-| Coverage, partition | 90% of lines and branches | 99.2% lines, 99.1% branches | p10 | 10bf5ce |
-| Mutants, partition | 85% of all, 70% of control | 86.7% of all, 95.0% of control | p10 | 10bf5ce |
-| Mutants, top | 85% of all, 70% of control | 83.3% of all (last CI run) | CI | cdac051 |
-| Gate-level simulation | bench passes on the netlists | fails at the first clock edge in every run, before the first reset reaches the top's checks: open | p10 | 10bf5ce |
-| Partition size | 18,000 cells planned (36,000 limit) | 32,134 cells synthesized | p10 | 10bf5ce |
-| Top size | 10,000 cells planned (20,000 limit) | 19,805 cells synthesized | t07 | 10bf5ce |
-| Kit-update reserve | plan section 10 | trial on the p09 layout: setup 0.615 to 0.294 ns at the slow corner, 10,411 banned instances; record not yet written | p09 | 10bf5ce |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (gatesim, record pending); top not run whole | p11 | 60b0aff |
+| Setup, partition, every corner and mode | slack of at least 0 at 118 MHz | +0.805 ns (func, slow), sign-off | u02 | 87aae44 |
+| Hold, partition, every corner and mode | slack of at least 0 | +0.097 ns (fast), sign-off | u02 | 87aae44 |
+| Setup, top, every corner and mode | slack of at least 0 | +1.416 ns (func, slow), sign-off | t11 | 87aae44 |
+| Hold, top, every corner and mode | slack of at least 0 | +0.038 ns (fast, both modes), sign-off | t11 | 87aae44 |
+| Flat timing across the hierarchy | slack of at least 0 | setup +0.805 ns, hold +0.038 ns with sign-off's extraction (`make flat-timing`) | t11 | 87aae44 |
+| Throughput | at least 67.0 M pairs/s | 67.43 M pairs/s, testbench | u02 | 87aae44 |
+| Latency, FIFO read to output | at most 42 core cycles | 38 cycles (testbench), 39 from the FIFO read (`make latency-check`) | t11 | 87aae44 |
+| Partition utilization | at most 52% | 51.9% routed (`make routed-checks`) | u02 | 87aae44 |
+| Partition outline | 52% at 1.6:1 | 1,400.16 x 1,149.12 um | u02 | 87aae44 |
+| Die aspect | 1.6:1 | 1.600:1 (3,846.72 x 2,404.20 um) | t11 | 87aae44 |
+| Channels between partitions | at most 40 um | 39.90 um and 39.84 um | t11 | 87aae44 |
+| North-east keep-out | no cell, macro or signal wire | clear, blockages in the hand-off DEF | t11 | 87aae44 |
+| DRC and LVS | clean | 0 violations and LVS clean at both levels | u02, t11 | 87aae44 |
+| Static IR drop | 2.0% partition, 1.0% top | 0.053% partition, 0.10% top | u02, t11 | 87aae44 |
+| Hold buffers | under 10% of cell area | 2.77% partition, 0.27% top | u02, t11 | 87aae44 |
+| Coverage | 90% of lines and branches | partition 99.2% / 99.1%, top 99.1% / 97.8% | u02, t11 | 87aae44 |
+| Mutants | 85% of all, 70% of control | partition 86.7% / 95.0%, top 90.0% / 90.0% | u02, t11 | 87aae44 |
+| Gate-level simulation, partition | every run passes | 18 of 18, sign-off | u02 | 87aae44 |
+| Gate-level simulation, top | every run passes | sign-off open (tool row); 9 of 9 in four states on both netlists (`make gatesim-top`) | t11 | 87aae44 |
+| Scan shift | every chain shifts | 4 partition and 20 top chains, 0 wrong bits (`make scan-shift`) | t11 | 87aae44 |
+| Control state after reset | no unknown control output | pass over 19,721 core cycles (`make xcheck`) | t11 | 87aae44 |
+| Partition size | 18,000 cells planned (36,000 limit) | 32,134 cells synthesized | u02 | 87aae44 |
+| Top size | 10,000 cells planned (20,000 limit) | 19,804 cells synthesized | t11 | 87aae44 |
+| Kit-update reserve | plan section 10 | p11: setup 0.822 to 0.678 ns with the frozen layout, 9,126 banned instances; after the ECO +0.375 ns, 0 banned | k01, k02 | 285d4df |
+
+The partition's synthesized cell count is 1.8 times the plan's estimate at
+`MULTIPLIERS` = 6, the smallest setting (run m01). The function was not cut
+to reduce it.
 
 The RTL is frozen at commit f5b2b0b (specification, section 11). Later
 changes are listed with their reasons in `runs/rtl-changes.rst`. Open items
@@ -58,41 +67,56 @@ the partition's layout through placement with the project's checks on it,
 the equivalence of the placed netlist and the RTL, and the early sign-off
 checks of both levels. The partition is then finished, because the top's
 synthesis reads its views, and the top is checked on its synthesized
-netlist. It ends with a count of the steps that passed and
-failed. `make signoff` builds every level to GDS, runs the whole sign-off
-command and the project's checks on the routed layouts, and `make handoff`
+netlist. It ends with a count of the steps that passed and failed; the
+last run, on a clean checkout of commit 388af41, passed all 16 steps in
+526 s.
+
+`make signoff` builds every level to GDS, runs the whole sign-off command on
+each, and then the project's own checks on the routed layouts: floorplan,
+hold cells, IR split, scan shift, four-state reset check, latency, flat
+timing and the four-state gate-level runs of the top. `make handoff`
 collects the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
-`build/handoff/`.
+`build/handoff/`. `make kit-update` writes the late kit release beside the
+installed kit and checks it, and `make partition-eco` takes the routed
+partition to it.
 
 ## 3 Tools
 
-The sign-off is the installed `signoff` command, configured in `signoff/`.
-Only SIGNOFF PASS counts as signed off. The build also needs the synthesis,
-layout, simulation and equivalence tools, OpenROAD-flow-scripts and the IHP
-SG13G2 kit. `tools/README.rst` tells which tool runs each step, and with
-which version.
+The sign-off is the installed `signoff` command, configured in `signoff/`,
+and is a required tool. Only SIGNOFF PASS counts as signed off. The build
+also needs the synthesis, layout, simulation and equivalence tools,
+OpenROAD-flow-scripts and the IHP SG13G2 kit. `tools/README.rst` tells
+which tool runs each step, and with which version.
 
 ## 4 Status
 
-Closed so far:
+Closed:
 
 - specification, reference model and generated test cases
-- RTL of both levels, frozen, with the testbench passing on it at both levels
+- RTL of both levels, frozen, with the testbench passing at both levels
 - constraints of both modes at both levels
-- the partition routed to GDS on its outline, with clean DRC and LVS and
-  every timing check of sign-off passing in both modes at every corner
-- the top routed to GDS with no router violation, func timing passing
-- equivalence of the partition's layout netlist and the RTL (sign-off)
+- both levels routed to GDS on their outlines with DRC 0 and LVS clean,
+  every timing check of sign-off passing in both modes at every corner, and
+  flat timing across the hierarchy passing
+- partition utilization 51.9%, within the 52% target (runs u01 and u02)
+- scan chains of both levels shifting in simulation, and no unknown control
+  state after reset in four states
+- the kit-update script with its check, and the partition ECO to the
+  updated kit (runs k01 and k02)
 
 Open:
 
-- gate-level simulation fails at both netlist stages, because the top's
-  RTL checks are active before the first synchronized reset
-- the top's shift-mode hold and removal misses and its unbuffered inputs
-- the whole sign-off of the top, its DRC, LVS and IR drop, and the flat
-  timing across the hierarchy
-- the scan-shift simulation and the four-state reset check of the project's
-  own
-- the mutant bar at the top, and the record of sign-off figures
-- the ECO for the late kit update; a first trial on p09 measured the loss
-  above, the script that writes the updated kit is not finished
+- Sign-off's gate-level runs of the top (`dfe_top:gatesim`, a tool row).
+  They simulate each partition as its RTL in two states from random
+  starts and act on an asynchronous reset only at its falling edge. Where
+  the top's reset synchronizer starts at 0, the partitions' reset never
+  falls, and registers whose clocks are gated off in reset keep their start
+  values. The kit's flip-flops clear on the reset level, and every bench run
+  passes in four states on both routed netlists (`make gatesim-top`), which
+  stands in for the check.
+- The top's global route ends with overflow on 2,267 gcell edges, which
+  the detailed router clears (0 violations).
+- The ECO was applied to the partition only. The top's reserve for the kit
+  update (0.5 ns) is an estimate, and the ECO layout's utilization is 61.8%.
+- Density and the SRAMs' insides are not checked by DRC; the SRAMs are
+  black boxes there.

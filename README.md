@@ -120,3 +120,8 @@ Open:
   update (0.5 ns) is an estimate, and the ECO layout's utilization is 61.8%.
 - Density and the SRAMs' insides are not checked by DRC; the SRAMs are
   black boxes there.
+- The checks of `link_fifo` are not armed by the first reset. RTL runs
+  from random starts, which sign-off's partition-level gate-level runs make
+  for the top's RTL, fired them at the first clock edge in 6 of 24 starts
+  tried outside sign-off. Sign-off's own starts passed. The RTL is frozen,
+  and no sign-off run has failed on them.

@@ -28,3 +28,6 @@ u01-clock-slew,2026-12-22,grt,0.816,0.000,0.143,122,,583012
 u02-hold-buffers,2026-12-22,final,0.805,0.000,0.097,136,0,582139
 u03-synthesis-effort,2026-12-22,grt,0.796,0.000,0.150,163,,580046
 t11-partition-u02,2026-12-23,final,1.416,0.000,0.038,2267,0,610484
+t12-route-reserve-hook,2026-12-23,grt,1.475,0.000,0.059,3077,,611593
+t13-strip-straps,2026-12-23,grt,1.337,0.000,0.063,961,,612099
+t14-strip-pair-topmetal1,2026-12-23,final,1.309,0.000,-0.000,759,0,614706

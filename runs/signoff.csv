@@ -14,3 +14,19 @@ dfe_partition,setup_slack_ns,0.805421
 dfe_partition,synth_cells,32134
 dfe_partition,timed_endpoints,18586
 dfe_partition,wire_length_um,1.71525e+06
+dfe_top,bench_cycles,22273
+dfe_top,bench_max_latency_cycles,38
+dfe_top,bench_mpairs_per_s,67.43
+dfe_top,cell_area_um2,610484
+dfe_top,core_area_um2,9.20494e+06
+dfe_top,die_area_um2,9.24828e+06
+dfe_top,excepted_endpoints,590
+dfe_top,exceptions,30
+dfe_top,hold_slack_ns,0.038374
+dfe_top,max_delays_ns,48.474
+dfe_top,period_ns,8.474
+dfe_top,power_mw,52.1581
+dfe_top,setup_slack_ns,1.4163
+dfe_top,synth_cells,19804
+dfe_top,timed_endpoints,28427
+dfe_top,wire_length_um,2.27677e+06

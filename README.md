@@ -115,7 +115,11 @@ Open:
   passes in four states on both routed netlists (`make gatesim-top`), which
   stands in for the check.
 - The top's global route ends with overflow on 2,267 gcell edges, which
-  the detailed router clears (0 violations).
+  the detailed router clears (0 violations). The overflow lies in the west
+  strip, under the TopMetal1 strap pairs whose via stacks close Metal2 to
+  Metal5 beneath them. Three trials (t12 to t14) cut it to 243 edges at
+  best, at the cost of a fast-corner hold of -0.00001 ns at the flow's end
+  and a drop estimate of 0.60% against 0.19%, so t11 was kept.
 - The ECO was applied to the partition only. The top's reserve for the kit
   update (0.5 ns) is an estimate, and the ECO layout's utilization is 61.8%.
 - Density and the SRAMs' insides are not checked by DRC; the SRAMs are

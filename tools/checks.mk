@@ -33,20 +33,25 @@ STAGE_EQUIVALENCE    = $(realpath $(WORK_HOME))/equivalence_$(EQUIVALENCE_STAGE)
 EQUIVALENCE_REMOVED ?= scan_out
 EQUIVALENCE_HELD    ?= scan_en
 
+# The reference is the synthesized netlist, or another saved database (the
+# routed level, against its ECO)
+EQUIVALENCE_REFERENCE       ?= 1_synth
+EQUIVALENCE_REFERENCE_DB    ?= $(RESULTS_DIR)/1_synth.odb
+
 .PHONY: stage-equivalence
 stage-equivalence:
-	test -f $(RESULTS_DIR)/1_synth.odb
+	test -f $(EQUIVALENCE_REFERENCE_DB)
 	test -f $(EQUIVALENCE_DB)
 	rm -rf $(STAGE_EQUIVALENCE)
 	mkdir -p $(STAGE_EQUIVALENCE)/in
-	for stage in 1_synth:$(RESULTS_DIR)/1_synth.odb $(EQUIVALENCE_STAGE):$(EQUIVALENCE_DB); do \
+	for stage in $(EQUIVALENCE_REFERENCE):$(EQUIVALENCE_REFERENCE_DB) $(EQUIVALENCE_STAGE):$(EQUIVALENCE_DB); do \
 	  ODB_FILE=$${stage#*:} NETLIST_FILE=$(STAGE_EQUIVALENCE)/in/$${stage%%:*}.v \
 	    REMOVED_PORTS="$(EQUIVALENCE_REMOVED)" \
 	    $(OPENROAD_EXE) -exit -no_splash $(CHECKS_DIR)/write_netlist.tcl > $(STAGE_EQUIVALENCE)/$${stage%%:*}.log 2>&1 \
 	    || { tail -5 $(STAGE_EQUIVALENCE)/$${stage%%:*}.log; exit 1; }; \
 	done
 	{ echo "input_paths:"; \
-	  echo "  - ['in/1_synth.v']"; \
+	  echo "  - ['in/$(EQUIVALENCE_REFERENCE).v']"; \
 	  echo "  - ['in/$(EQUIVALENCE_STAGE).v']"; \
 	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \

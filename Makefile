@@ -681,7 +681,7 @@ eco_settings = ECO_DEF=$(ECO_DIR)/start.def ECO_OUT=$(ECO_DIR) ECO_PAIRS=$(ECO_D
   ECO_SDC=constraints/dfe_partition.sdc ECO_RC=$(kit_platform)/setRC.tcl ECO_ROUTING=flow/scripts/fastroute.tcl \
   ECO_RULES=$(KIT_UPDATE)/openrcx/IHP_rcx_patterns.rules
 
-.PHONY: partition-eco partition-eco-gds
+.PHONY: partition-eco partition-eco-gds partition-eco-synth
 partition-eco: kit-update
 	mkdir -p $(ECO_DIR)
 	cp $(ECO_START) $(ECO_DIR)/start.def
@@ -700,6 +700,21 @@ partition-eco: kit-update
 # relative to the DEF's own folder. The SRAM views hold empty bit-cell
 # frames, which the platform allows by the same pattern.
 eco_empty_cells = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# The RTL synthesized on the updated kit, which has no banned cell, is the
+# reference netlist of the ECO's sign-off (sizes and equivalence).
+partition-eco-synth: kit-update
+	$(MAKE) --no-print-directory partition-synth WORK_HOME=$(abspath $(ECO_DIR))/synth_work \
+	  PLATFORM_DIR=$(abspath $(kit_platform))
+
+# The ECO's netlist against the routed partition that it started from: the
+# same registers, with cells replaced and buffers added. The updated kit
+# changes no cell function, so the released Liberty serves both sides.
+.PHONY: partition-eco-equivalence
+partition-eco-equivalence:
+	$(call flow_check,partition,stage-equivalence EQUIVALENCE_STAGE=eco \
+	  EQUIVALENCE_DB=$(abspath $(ECO_DIR))/dfe_partition.odb \
+	  EQUIVALENCE_REFERENCE=6_final EQUIVALENCE_REFERENCE_DB=$(abspath $(results_partition))/6_final.odb)
 
 partition-eco-gds:
 	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py \

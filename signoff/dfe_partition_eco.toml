@@ -5,10 +5,11 @@ include = "signoff/dfe_partition.limits.toml"
 design  = "designs/dfe_partition.json"
 name    = "dfe_partition_eco"
 
-# The ECO changes no function, so the frozen synthesized netlist stays the
-# reference of the equivalence check.
+# The ECO changes no function. Its reference netlist is the RTL synthesized
+# on the updated kit (make partition-eco-synth), since the frozen netlist
+# holds banned cells that the updated Liberty no longer describes.
 [vars]
-synth = "build/partition/synth/dfe_partition.v"
+synth = "build/partition_eco/synth_work/synth/dfe_partition.v"
 eco   = "build/partition_eco"
 
 [files]

@@ -48,7 +48,7 @@ the project's own checks are named where they give the figure.
 | Control state after reset | no unknown control output | pass over 19,721 core cycles (`make xcheck`) | t11 | 87aae44 |
 | Partition size | 18,000 cells planned (36,000 limit) | 32,134 cells synthesized | u02 | 87aae44 |
 | Top size | 10,000 cells planned (20,000 limit) | 19,804 cells synthesized | t11 | 87aae44 |
-| Kit-update reserve | plan section 10 | p11: setup 0.822 to 0.678 ns with the frozen layout, 9,126 banned instances; after the ECO +0.375 ns, 0 banned | k01, k02 | 285d4df |
+| Kit-update reserve | plan section 10 | p11: setup 0.822 to 0.678 ns with the frozen layout, 9,126 banned instances; ECO on u02: setup +0.401 ns, hold +0.156 ns, 0 banned, SIGNOFF OPEN (equiv undecided) | k01, k03 | 285d4df, HEAD |
 
 The partition's synthesized cell count is 1.8 times the plan's estimate at
 `MULTIPLIERS` = 6, the smallest setting (run m01). The function was not cut
@@ -121,7 +121,10 @@ Open:
   best, at the cost of a fast-corner hold of -0.00001 ns at the flow's end
   and a drop estimate of 0.60% against 0.19%, so t11 was kept.
 - The ECO was applied to the partition only. The top's reserve for the kit
-  update (0.5 ns) is an estimate, and the ECO layout's utilization is 61.8%.
+  update (0.5 ns) is an estimate. On u02 the ECO's sign-off is open on
+  equiv (180 multiplier registers undecided against the RTL synthesized
+  on the updated kit, a tool row; `make partition-eco-equivalence` proves
+  the ECO equal to the signed-off partition), and its utilization is 60.6%.
 - Density and the SRAMs' insides are not checked by DRC; the SRAMs are
   black boxes there.
 - The checks of `link_fifo` are not armed by the first reset. RTL runs

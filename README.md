@@ -48,7 +48,7 @@ the project's own checks are named where they give the figure.
 | Control state after reset | no unknown control output | pass over 19,721 core cycles (`make xcheck`) | t11 | 87aae44 |
 | Partition size | 18,000 cells planned (36,000 limit) | 32,134 cells synthesized | u02 | 87aae44 |
 | Top size | 10,000 cells planned (20,000 limit) | 19,804 cells synthesized | t11 | 87aae44 |
-| Kit-update reserve | plan section 10 | p11: setup 0.822 to 0.678 ns with the frozen layout, 9,126 banned instances; ECO on u02: setup +0.401 ns, hold +0.156 ns, 0 banned, SIGNOFF OPEN (equiv undecided) | k01, k03 | 285d4df, HEAD |
+| Kit-update reserve | plan section 10 | p11: setup 0.822 to 0.678 ns with the frozen layout, 9,126 banned instances; ECO on u02: setup +0.401 ns, hold +0.156 ns, 0 banned, SIGNOFF OPEN (equiv undecided) | k01, k03 | 285d4df, 9f4aa0d |
 
 The partition's synthesized cell count is 1.8 times the plan's estimate at
 `MULTIPLIERS` = 6, the smallest setting (run m01). The function was not cut
@@ -76,7 +76,9 @@ each, and then the project's own checks on the routed layouts: floorplan,
 hold cells, IR split, scan shift, four-state reset check, latency, flat
 timing and the four-state gate-level runs of the top. `make handoff`
 collects the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
-`build/handoff/`. `make kit-update` writes the late kit release beside the
+`build/handoff/`. `make signoff` on a clean clone of commit 8a65c5e rebuilt
+both levels and ended in SIGNOFF PASS for the partition and SIGNOFF OPEN
+(gatesim) for the top, with every own check passing. `make kit-update` writes the late kit release beside the
 installed kit and checks it, and `make partition-eco` takes the routed
 partition to it.
 

@@ -68,8 +68,8 @@ the equivalence of the placed netlist and the RTL, and the early sign-off
 checks of both levels. The partition is then finished, because the top's
 synthesis reads its views, and the top is checked on its synthesized
 netlist. It ends with a count of the steps that passed and failed; the
-last run, on a clean checkout of commit 388af41, passed all 16 steps in
-526 s.
+last run, on a clean checkout of commit 8024fda, passed all 16 steps in
+471 s.
 
 `make signoff` builds every level to GDS, runs the whole sign-off command on
 each, and then the project's own checks on the routed layouts: floorplan,

@@ -18,8 +18,9 @@ t11, with the four partitions as hardened blocks, is in
 The partition is signed off: its whole sign-off run on layout u02 ended in
 SIGNOFF PASS. The top is not signed off yet: its whole run on layout t11
 ended in SIGNOFF OPEN, with sign-off's gate-level simulation open under a
-tool row (section 4) and every other check passed. The table gives each target of the specification against
-the latest measured figure, with the run and the commit that it comes from.
+tool row (section 4) and every other check passed. The table gives each
+target of the specification against the latest measured figure, with the
+run and the commit that it comes from.
 Sign-off figures come from the `signoff` command on the routed layout;
 the project's own checks are named where they give the figure.
 

@@ -21,3 +21,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 1,400.16 x 1,149.12 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1609000.0

@@ -77,3 +77,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mpairs_per_s"
 min = 67.0
+
+# Outline at RTL freeze: 3,846.72 x 2,404.20 um, 1.6:1 around the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 9249000.0

@@ -203,18 +203,51 @@ faults:
 	[ $$failed -eq 0 ]
 
 # ============================================================================
+# Supply feed points of the partition
+# ============================================================================
+# Both sign-off configurations of the partition include the generated file.
+FEED_POINTS ?= signoff/dfe_partition.power.toml
+FEED_DIR    ?= build/ci/feed_points
+
+.PHONY: feed-points feed-points-current fault-feed_points_edited
+feed-points:
+	$(PYTHON) scripts/partition_feed_points.py --output signoff/dfe_partition.power.toml
+
+# The committed points must be what their generator writes now.
+feed-points-current:
+	rm -rf $(FEED_DIR)/generated
+	mkdir -p $(FEED_DIR)/generated
+	$(PYTHON) scripts/partition_feed_points.py --output $(FEED_DIR)/generated/dfe_partition.power.toml
+	diff -u $(FEED_POINTS) $(FEED_DIR)/generated/dfe_partition.power.toml
+
+# A point moved by hand in a copy must fail the comparison.
+fault-feed_points_edited:
+	rm -rf $(FEED_DIR)/fault
+	mkdir -p $(FEED_DIR)/fault
+	cp signoff/dfe_partition.power.toml $(FEED_DIR)/fault/
+	$(PYTHON) tests/faults/feed_points_edited.py $(FEED_DIR)/fault/dfe_partition.power.toml
+	@if $(MAKE) --no-print-directory feed-points-current FEED_POINTS=$(FEED_DIR)/fault/dfe_partition.power.toml \
+	     FEED_DIR=$(FEED_DIR)/fault > $(FEED_DIR)/fault/check.log 2>&1; then \
+	  echo "feed_points_edited did not fail the comparison"; exit 1; \
+	fi; \
+	grep -m1 '^-  \["TopMetal1"' $(FEED_DIR)/fault/check.log || { tail -20 $(FEED_DIR)/fault/check.log; exit 1; }
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # Two chains of steps run side by side: the testbench and its mutants, and
 # the partition's layout through placement with the checks on it. The
 # partition is then finished for the views that the top's synthesis reads,
-# since the top is checked on its synthesized netlist. A step runs even when
-# one before it failed, and the summary lists every step in order.
+# since the top is checked on its synthesized netlist. The feed points end
+# the layout chain, because the mutants keep the other chain the longer one.
+# A step runs even when one before it failed, and the summary lists every
+# step in order.
 CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top mutants-partition mutants-top
 CI_LAYOUT   = partition-place placed-checks-partition partition-placed-equivalence early-partition \
-              floorplan-partition faults partition-finish partition-views top-synth early-top
+              floorplan-partition faults partition-finish partition-views top-synth early-top \
+              feed-points-current fault-feed_points_edited
 CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT)
 
 # $(call ci_step,TARGET): one line with the verdict and time, then the

@@ -238,17 +238,24 @@ fault-feed_points_edited:
 # Two chains of steps run side by side: the testbench and its mutants, and
 # the partition's layout through placement with the checks on it. The
 # partition is then finished for the views that the top's synthesis reads,
-# since the top is checked on its synthesized netlist. The feed points end
-# the layout chain, because the mutants keep the other chain the longer one.
-# A step runs even when one before it failed, and the summary lists every
-# step in order.
+# since the top is checked on its synthesized netlist. The feed points and
+# the coverage of both levels end the layout chain, because the mutants keep
+# the other chain the longer one. A step runs even when one before it
+# failed, and the summary lists every step in order.
 CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top mutants-partition mutants-top
 CI_LAYOUT   = partition-place placed-checks-partition partition-placed-equivalence early-partition \
               floorplan-partition faults partition-finish partition-views top-synth early-top \
-              feed-points-current fault-feed_points_edited
+              feed-points-current fault-feed_points_edited coverage-partition coverage-top
 CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT)
+
+# Coverage needs only the sources, as the mutants do.
+COVERAGE_JOBS ?= 3
+
+.PHONY: coverage-partition coverage-top
+coverage-partition coverage-top: coverage-%:
+	signoff run signoff/$(design_$*).toml --only coverage -j $(COVERAGE_JOBS) --out $(SIGNOFF)/$(design_$*)-coverage
 
 # $(call ci_step,TARGET): one line with the verdict and time, then the
 # log's end on a failure

@@ -62,15 +62,27 @@ stand in `signoff/pending`, a row each.
 ## 2 Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing its
-packages. It runs the model's self-test and the check that the committed
-test cases match their generator, the testbench and mutants at both levels,
-the partition's layout through placement with the project's checks on it,
-the equivalence of the placed netlist and the RTL, and the early sign-off
-checks of both levels. The partition is then finished, because the top's
-synthesis reads its views, and the top is checked on its synthesized
-netlist. It ends with a count of the steps that passed and failed; the
-last run, on a clean checkout of commit 8024fda, passed all 16 steps in
-471 s.
+packages. It runs two chains of steps side by side. The first runs the
+model's self-test, the check that the committed test cases match their
+generator, and the testbench and mutants at both levels. The second takes
+the partition's layout through placement with the project's checks and
+their faults on it, proves the placed netlist equal to the RTL and runs the
+early sign-off checks of both levels. The partition is then finished,
+because the top's synthesis reads its views, and the top is checked on its
+synthesized netlist. The second chain ends with the check that the
+partition's supply feed points (`signoff/dfe_partition.power.toml`) are
+what their generator writes, that check's fault run, and sign-off's
+coverage check at both levels. CI ends with a count of the steps that
+passed and failed.
+
+The last whole run, on a clean checkout of commit 8024fda, passed the 16
+steps that CI then had in 471 s, of which the mutants took 417 s and the
+layout chain 133 s. The four steps added since took 0, 1, 38 and 46 s
+(feed points, their fault, partition and top coverage) in a run of the
+layout chain alone with three threads and three sign-off jobs, on commit
+bc2d48d with the coverage steps added, where all 14 steps of that chain
+passed in 278 s. They end the shorter chain, so the mutants still set the
+total. No whole CI run has been made with them yet.
 
 `make signoff` builds every level to GDS, runs the whole sign-off command on
 each, and then the project's own checks on the routed layouts: floorplan,

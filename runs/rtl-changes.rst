@@ -26,8 +26,52 @@ first core reset       levels: every register starts at a random   unchanged (sy
                        (``west_collector`` credit check,           start value, which only
                        ``crosstalk_filter`` and                    the simulator uses
                        ``partition_input`` checks)
+Clock gates open in    Sign-off's gate-level run of the top        Partition 32,313 cells
+reset                  failed from one start (seed2 on t11): the   against 32,134 (19 clock
+                       partitions' reset, driven by the top's      gates of the source gain
+                       reset synchronizer, started low and never   an OR with the reset)
+                       fell, so registers with a reset behind a
+                       clock gate that stays shut in reset kept
+                       their start values. The RTL, the model of
+                       the block at the top, must reset from
+                       every start, as the kit's flip-flops do
+Link FIFO checks wait  Its checks fired at the first clock edge    None (simulation only)
+for the read side's    in RTL runs from random starts
+clear
 =====================  ==========================================  ==========================
 
 Each of the 13 units with concurrent checks gained one ``checks_armed`` bit,
 set on the first clock edge at which ``rst_core_n`` is low, and every check
 is disabled until it is set. The RTL of the function itself is unchanged.
+
+The clock gates of the 19 groups of registers that have a reset (the
+result queue pointers and port register of ``result_output``, the kept and
+neighbour registers of ``partition_input`` and ``crosstalk_filter``, the
+estimate tables of ``scatter_subtraction``, and at the top the progress,
+estimate, shadow-tap, sum, header and output registers) now also open while
+``rst_core_n`` is low. Every such register then sees clock edges during a
+reset from any start state, and the reset acts on it there as in the kit's
+flip-flops, which clear on the level. The cost falls in reset alone. The
+gates of registers without a reset are unchanged: they hold the coefficient
+copies, the FIFO's words and pointers and other data that must survive a
+reset or move only with their enable, and opening them in reset would
+change that. The fixes of review rows R10 and R11 stand: the registers
+that drive SRAM inputs keep their clock and their synchronous clear, and
+each reset alone still stops the FIFO sides through registers first.
+
+``link_fifo`` gained the same ``checks_armed`` bit as the other units. It
+is set at the first core clock edge at which the combined reset clears the
+read side, and not at the first link reset, because the link clock can
+reach that before the core side has stopped, with pointers still at their
+start values.
+
+Both changes were run against the unchanged RTL in the top's testbench,
+with every register started at a random value (the simulator's random
+reset, seeds 1 to 40, each of the 9 testbench runs, in the simulator that
+sign-off uses for its gate-level runs). The RTL before the change failed
+from 14 of the 40 seeds: the ``link_fifo`` checks at the first clock edge
+(10 seeds), and ``result_output`` line 208 at the first result (seeds 16,
+20, 39 and 40), the failure of sign-off's run from seed2 on t11. The RTL
+after the change passed all 360 runs. The sign-off runs on the rebuilt levels are recorded
+in the run records that name this change.
+

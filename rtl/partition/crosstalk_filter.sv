@@ -76,9 +76,11 @@ module crosstalk_filter (
   logic [19:0] kept_bottom;
   logic        kept_clk;
 
+  // Gates of registers with a reset stay open in reset, so that the reset
+  // acts at a clock edge from any start state
   dfe_clock_gate u_kept_gate (
     .clk         (clk_core),
-    .enable      (load_centre),
+    .enable      (load_centre | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (kept_clk)
   );

@@ -158,9 +158,11 @@ module partition_input #(
 
   logic        neighbour_clk;
 
+  // Gates of registers with a reset stay open in reset, so that the reset
+  // acts at a clock edge from any start state
   dfe_clock_gate u_neighbour_gate (
     .clk         (clk_core),
-    .enable      (capture_neighbour),
+    .enable      (capture_neighbour | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (neighbour_clk)
   );
@@ -230,7 +232,7 @@ module partition_input #(
 
   dfe_clock_gate u_kept_gate (
     .clk         (clk_core),
-    .enable      (confirm),
+    .enable      (confirm | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (kept_clk)
   );
@@ -374,7 +376,7 @@ module partition_input #(
 
     dfe_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (select),
+      .enable      (select | ~rst_core_n),
       .test_enable (scan_en),
       .gated_clk   (value_clk)
     );

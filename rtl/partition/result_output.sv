@@ -59,9 +59,11 @@ module result_output (
   logic clock_complete;
   logic clock_head;
 
+  // Gates of registers with a reset stay open in reset, so that the reset
+  // acts at a clock edge from any start state
   dfe_clock_gate u_gate_reserve (
     .clk         (clk_core),
-    .enable      (attenuation_valid),
+    .enable      (attenuation_valid | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (clock_reserve)
   );
@@ -76,7 +78,7 @@ module result_output (
 
   dfe_clock_gate u_gate_complete (
     .clk         (clk_core),
-    .enable      (interpolation_valid),
+    .enable      (interpolation_valid | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (clock_complete)
   );
@@ -91,7 +93,7 @@ module result_output (
 
   dfe_clock_gate u_gate_head (
     .clk         (clk_core),
-    .enable      (port_load),
+    .enable      (port_load | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (clock_head)
   );
@@ -161,7 +163,7 @@ module result_output (
 
   dfe_clock_gate u_gate_port (
     .clk         (clk_core),
-    .enable      (port_load),
+    .enable      (port_load | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (clock_port)
   );

@@ -44,16 +44,18 @@ module scatter_subtraction (
     logic        top_clk;
     logic        bottom_clk;
 
+    // Gates of registers with a reset stay open in reset, so that the reset
+    // acts at a clock edge from any start state
     dfe_clock_gate u_top_gate (
       .clk         (clk_core),
-      .enable      (estimate_write_valid & ~estimate_layer & (estimate_tile == 3'(tile))),
+      .enable      ((estimate_write_valid & ~estimate_layer & (estimate_tile == 3'(tile))) | ~rst_core_n),
       .test_enable (scan_en),
       .gated_clk   (top_clk)
     );
 
     dfe_clock_gate u_bottom_gate (
       .clk         (clk_core),
-      .enable      (estimate_write_valid & estimate_layer & (estimate_tile == 3'(tile))),
+      .enable      ((estimate_write_valid & estimate_layer & (estimate_tile == 3'(tile))) | ~rst_core_n),
       .test_enable (scan_en),
       .gated_clk   (bottom_clk)
     );

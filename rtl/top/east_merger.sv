@@ -422,9 +422,11 @@ module east_merger (
     end
   end
 
+  // Gates of registers with a reset stay open in reset, so that the reset
+  // acts at a clock edge from any start state
   dfe_clock_gate u_estimate_gate (
     .clk         (clk_core),
-    .enable      (west_estimate_valid),
+    .enable      (west_estimate_valid | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );

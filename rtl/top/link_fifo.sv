@@ -237,7 +237,17 @@ module link_fifo (
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk_core) read_pop |-> head_present);
+  // Registers start at random values in gate-level runs, so the checks wait
+  // until a reset has cleared the read side. The first link reset is not
+  // late enough, since the link clock can reach it before the core side has
+  // stopped.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk_core)
+    if (core_clear)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk_core) disable iff (!checks_armed) read_pop |-> head_present);
 
   logic [4:0] write_seen;
   logic [4:0] count;
@@ -245,10 +255,13 @@ module link_fifo (
   assign write_seen = from_gray(write_gray_seen);
   assign count      = write_seen - read_pointer;
 
-  assert property (@(posedge clk_core) !core_stop |-> (count <= 5'(DEPTH)));
+  assert property (@(posedge clk_core) disable iff (!checks_armed)
+    !core_stop |-> (count <= 5'(DEPTH)));
 
-  assert property (@(posedge clk_core) !core_stop |-> (head_present == (count != 5'd0)));
+  assert property (@(posedge clk_core) disable iff (!checks_armed)
+    !core_stop |-> (head_present == (count != 5'd0)));
 
-  assert property (@(posedge clk_core) !core_stop |-> (fourth_present == (count > 5'd4)));
+  assert property (@(posedge clk_core) disable iff (!checks_armed)
+    !core_stop |-> (fourth_present == (count > 5'd4)));
 
 endmodule

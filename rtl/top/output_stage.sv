@@ -41,9 +41,11 @@ module output_stage (
     end
   end
 
+  // Gates of registers with a reset stay open in reset, so that the reset
+  // acts at a clock edge from any start state
   dfe_clock_gate u_out_gate (
     .clk         (clk_core),
-    .enable      (out_load),
+    .enable      (out_load | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );

@@ -236,9 +236,11 @@ module pair_dealer (
     end
   end
 
+  // Gates of registers with a reset stay open in reset, so that the reset
+  // acts at a clock edge from any start state
   dfe_clock_gate u_progress_gate (
     .clk         (clk_core),
-    .enable      (drain_start | write_issue | marker_issue | view_estimate),
+    .enable      (drain_start | write_issue | marker_issue | view_estimate | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (progress_clk)
   );

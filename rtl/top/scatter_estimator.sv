@@ -53,9 +53,11 @@ module scatter_estimator (
     logic        shadow_clk;
     logic [15:0] value;
 
+    // Gates of registers with a reset stay open in reset, so that the reset
+    // acts at a clock edge from any start state
     dfe_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (kernel_write & (kernel_address == 4'(tap))),
+      .enable      ((kernel_write & (kernel_address == 4'(tap))) | ~rst_core_n),
       .test_enable (scan_en),
       .gated_clk   (shadow_clk)
     );
@@ -73,7 +75,7 @@ module scatter_estimator (
 
   dfe_clock_gate u_activate_gate (
     .clk         (clk_core),
-    .enable      (update_done),
+    .enable      (update_done | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (activate_clk)
   );
@@ -206,7 +208,7 @@ module scatter_estimator (
 
   dfe_clock_gate u_sums_gate (
     .clk         (clk_core),
-    .enable      (add_valid | finalize),
+    .enable      (add_valid | finalize | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (sums_clk)
   );

@@ -125,9 +125,11 @@ module stream_decoder (
     end
   end
 
+  // Gates of registers with a reset stay open in reset, so that the reset
+  // acts at a clock edge from any start state
   dfe_clock_gate u_header_gate (
     .clk         (clk_core),
-    .enable      (take_header),
+    .enable      (take_header | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (header_clk)
   );
@@ -150,7 +152,7 @@ module stream_decoder (
 
   dfe_clock_gate u_progress_gate (
     .clk         (clk_core),
-    .enable      (take_header | accept_payload),
+    .enable      (take_header | accept_payload | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (progress_clk)
   );
@@ -210,7 +212,7 @@ module stream_decoder (
 
   dfe_clock_gate u_align_gate (
     .clk         (clk_core),
-    .enable      (accept_packet | align_shift),
+    .enable      (accept_packet | align_shift | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (align_clk)
   );

@@ -36,7 +36,7 @@ Needed rate                            2,048 channels at 30 kHz, 61.4 M pairs/s
 View length at 30 kHz                  3,933 core cycles
 Scatter update window                  at most 300 core cycles
 Latency bound                          42 core cycles (section 9)
-Planned size                           18,000 cells a partition, 10,000 top
+Planned size                           32,313 cells a partition, 19,800 top
 =====================================  =========================================
 
 2 Data flow
@@ -498,8 +498,9 @@ chains 4m + 4 to 4m + 7 of partition m.
 
 The partition parameter ``MULTIPLIERS`` sets the interpolator's array (6, 7 or
 8 multipliers), and the pair interval is 40 divided by it, rounded up (7, 6 or
-5 cycles). It is set to the value whose synthesized partition comes nearest
-the planned 18,000 cells. Other internal sizes are listed below.
+5 cycles). It is 6, the value whose synthesized partition came nearest the
+requirements' original estimate of 18,000 cells (run m01). Other internal
+sizes are listed below.
 
 ===============================  ==============================================
 Item                             Size
@@ -516,6 +517,106 @@ a partition latency of 30 core cycles and the outline of section 12.1. The
 layout of both levels is built on that RTL and outline. A later RTL change
 needs a reason from a report, a review finding or a failing test, and each
 one is listed with its reason in the run records' RTL change list.
+
+11.1 Size
+---------
+
+The requirements' original estimate was 18,000 cells a partition and 10,000
+at the top. The synthesized RTL has 32,313 cells a partition and 19,800 at
+the top, counted without the SRAMs and the partitions, and these figures are
+the planned size. Nothing is padded or cut to come nearer the estimate.
+
+The cells, registers, clock gates, XOR and XNOR cells and area of each unit
+are given below, with areas from the slow-corner Liberty. Cells that
+synthesis merged across units carry no unit path and are counted under the
+level's own name. The tables were printed by ``scripts/unit_size.py`` from
+the netlists of ``make partition-synth`` and ``make top-synth`` on the RTL of
+commit 461769b, the top's with the partition's slow-corner view named as a
+block. The partition's units are listed first.
+
+=======================================  ======  =========  ===========  =========  ==========  ======
+Unit                                      Cells  Registers  Clock gates  XOR, XNOR  Area (um2)   Share
+=======================================  ======  =========  ===========  =========  ==========  ======
+``u_bicubic_interpolator``               11,574        804           25      1,358     143,148   35.8%
+``u_crosstalk_filter``                    6,365        525            6        817      80,726   19.7%
+``u_grid_locator``                        4,459        332            8        608      55,830   13.8%
+``u_gain_correction``                     3,878        227            2        671      46,401   12.0%
+``u_scatter_subtraction``                 1,275        340           18        133      26,125    3.9%
+``u_result_output``                       1,252        618           20          5      36,938    3.9%
+``u_log_bottom``                            802         51            2         68       9,554    2.5%
+``u_log_top``                               802         52            2         67       9,648    2.5%
+``u_calibration_table``                     777        593           18         11      30,995    2.4%
+``u_partition_input``                       541        403           17         17      21,392    1.7%
+``dfe_partition``                           326          0            0          5       2,609    1.0%
+``u_channel_table``                         228        141            3          4       7,757    0.7%
+``u_leakage_correction``                     34         33            1          0       1,647    0.1%
+Total                                    32,313      4,119          122      3,764     472,769  100.0%
+4 x ``RM_IHPSG13_1P_512x32_c2_bm_bist``                                                318,880
+1 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``                                                150,102
+=======================================  ======  =========  ===========  =========  ==========  ======
+
+The top's units follow, with the four partitions as hardened blocks.
+
+=======================  ======  =========  ===========  =========  ==========  ======
+Unit                      Cells  Registers  Clock gates  XOR, XNOR  Area (um2)   Share
+=======================  ======  =========  ===========  =========  ==========  ======
+``u_scatter_estimator``  11,736      3,760           64        699     259,965   59.3%
+``u_link_fifo``           2,680        997           20         36      64,836   13.5%
+``u_east_merger``         2,152        659           76         15      47,139   10.9%
+``u_pair_dealer``         1,432        373            7         35      27,832    7.2%
+``u_stream_decoder``        926        564            4        227      32,145    4.7%
+``u_west_collector``        594        118            3         15      10,210    3.0%
+``u_output_stage``          148         66            2          0       3,953    0.7%
+``u_reset_control``          68         29            0          4       1,825    0.3%
+``dfe_top``                  64          0            0          0         464    0.3%
+Total                    19,800      6,566          176      1,031     448,370  100.0%
+4 x ``dfe_partition``
+=======================  ======  =========  ===========  =========  ==========  ======
+
+The estimate went wrong mainly on the partition's arithmetic. It took the
+interpolator's multiplier count as the variable that moves size most, but the
+partition holds 16 multipliers and only 6 of them are in the interpolator.
+Gain correction (20 by 16 bits) and crosstalk (20 by 17 bits) have two each,
+each logarithm unit has one (8 by 8 bits), and the grid locator has four (two
+scale products and the square and cube of the fraction). The interpolator,
+crosstalk filter, grid locator and gain correction hold 26,276 cells, 81% of
+the partition. Going from 6 to 8 interpolator multipliers adds only 1,661
+cells (run m01), so no setting of ``MULTIPLIERS`` could bring the partition
+near 18,000 cells.
+
+The kit has no full-adder, half-adder or majority cell. Every adder bit of
+the multipliers and sums is therefore built from two XOR or XNOR cells and
+further gates for its carry, where a full-adder cell would serve alone. The
+partition's 3,764 XOR and XNOR cells, 3,560 ``sg13g2_a22oi_1`` and 3,097
+``sg13g2_o21ai_1`` come mostly from this arithmetic.
+
+Registers are the second cause. The partition holds 4,119, which take 43% of
+its logic area, because every stage registers its operands and results and
+the carry-save products of gain correction and crosstalk register both their
+sum and carry rows. The largest groups are the gather capture (512 bits), the
+result queue (603 bits with its output register and sideband), the
+interpolator's sums, products and operands (672 bits), the scatter estimates
+(256 bits) and the coefficients (200 bits).
+
+At the top, registers take 72% of the logic area, and most of them are
+storage held in flip-flops, which the units below read through wide
+multiplexers:
+
+* the scatter estimator's 64 tile sums of 24 bits (1,536 bits), kept row
+  values (1,134 bits) and kernel copies (320 bits);
+* the link FIFO's 16 words of 52 bits (832 bits);
+* the stream decoder's packet buffer (512 bits).
+
+These three units hold 15,342 cells, 77% of the top.
+
+Three smaller causes were measured. Synthesis keeps every register as
+written, so that the RTL and equivalence checks can pair registers by name,
+and a synthesis of the same RTL without that policy had 636 fewer cells in
+the partition and 191 fewer at the top. The instantiated clock gates are 122
+cells in the partition and 176 at the top. Scan adds no cell at synthesis,
+because the scan flip-flops are swapped in during layout, but each swap adds
+14.5 um2 (``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``), about
+59,800 um2 in the partition and 95,300 um2 at the top.
 
 12 Floorplan
 ============

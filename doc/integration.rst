@@ -6,71 +6,331 @@
 Tieke-DFE integration notes
 =====================================
 
-1 Hand-off
-==========
+1 Block
+=======
 
-The block is delivered as one hard macro, ``dfe_top``, which contains four
-placed copies of the hardened partition ``dfe_partition``. The views below are
-built by ``make handoff`` into ``build/handoff/``. None of them is kept in the
-repository.
+Tieke-DFE is delivered as one hard macro, ``dfe_top``, of 3,846.72 x
+2,404.20 um in IHP SG13G2. It contains four placed copies of the hardened
+partition ``dfe_partition`` (1,400.16 x 1,149.12 um), each with five SRAMs.
+The top routes signals on Metal1 to TopMetal1 and owns TopMetal2 over its
+whole area. The views are those of the kit-update ECO of both levels, built
+on the late kit release of section 10.
 
-===================  =========================================================
-View                 Content
-===================  =========================================================
-GDS                  ``dfe_top`` with the partitions and SRAMs merged
-LEF                  abstract of ``dfe_top`` with its pins and obstructions
-Liberty              timing views of ``dfe_top`` at the slow, typical and
-                     fast corners
-Netlist              Verilog netlists of ``dfe_top`` and ``dfe_partition``
-SPEF                 parasitics of both levels at each corner
-SDC                  the constraints of each level, one file per mode
-===================  =========================================================
+Figures in these notes name the run that made them. Where the final ECO
+run of the top has not been made yet, the figure of the last run is given
+with its name, and section 11 lists every such figure.
 
-2 Supplies
-==========
+2 Hand-off views
+================
 
-The block's supply pins are its TopMetal2 straps, which run over the whole
-die. The chip grid must join them from above or at their ends. TopMetal2 is
-owned by the block over its whole area, and TopMetal1 outside the partitions.
-The static drop budget of 3% per rail is shared as 2.0% inside a partition and
-1.0% in the block's top grid, so the chip's own grid must deliver the supply to
-the block's straps with no further drop allowance from the block.
+``make handoff`` builds the views below for each level into
+``build/handoff/partition`` and ``build/handoff/top``. It takes each
+level's GDS, netlist and routed database from its ECO, and the partition's
+abstract and Liberty from the views that the top ECO was built on. None of
+the files is kept in the repository. The source of every file is listed in
+``build/handoff/sources.txt`` and its checksum in ``build/handoff/SHA256SUMS``.
 
-3 Keep-out
-==========
+==========================================  ============================================================
+File                                        Content
+==========================================  ============================================================
+``dfe_top.gds``                             layout with the partitions and SRAMs merged
+``dfe_top.lef``                             abstract, with the keep-out open on every layer
+``dfe_top_slow.lib``, ``_typ``, ``_fast``   timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+``dfe_top.v``                               routed netlist, partitions as instances of ``dfe_partition``
+``dfe_top_slow.spef``, ``_typ``, ``_fast``  parasitics of the top's own nets at each corner
+``dfe_top.sdc``, ``dfe_top_shift.sdc``      constraints of the functional and scan shift modes
+``dfe_partition.*``                         the same views of the partition
+==========================================  ============================================================
 
-The north-east corner of the block, 20% of its width by 25% of its height, is
-reserved for the chip's process monitor and its sense lines to the pad ring.
-It contains no cells or macros and no signal routing of the block. Only the
-block's supply straps cross it, so the chip may route the sense lines there on
-any signal layer up to TopMetal1.
+The project's constraints call a helper procedure of its sign-off tool to
+count each port delay from the mean clock arrival at the registers. The
+hand-off SDC files are plain SDC without that call. They are written by
+``scripts/standalone_sdc.tcl``, which reads the project's SDC in OpenSTA on
+the routed netlist with the parasitics of all three corners and writes it
+back with every value evaluated. Each port delay then names, with
+``-reference_pin``, the register clock pin nearest the mean arrival at the
+three corners together. ``make handoff`` fails where a hand-off SDC sources
+a file or names the helper, where it does not read back in OpenSTA on its
+netlist and slow Liberty without a warning, or where it does not give the
+same worst setup and hold slack at every corner, and the same unchecked
+endpoints, as the project's SDC.
 
-4 Clocks and resets
-===================
+Parasitics are taken from the ECO where it wrote all three corners. The
+partition ECO extracts only the frozen wiring before its changes, so the
+partition's SPEF is extracted in ``make handoff`` from its ECO database, on
+the updated kit's rules, with the capacitance scaled by 1.12 for slow and
+0.88 for fast as the ECO scales it.
 
-``clk_core`` enters on the south edge and ``clk_link`` on the west edge. They
-are asynchronous to each other. Both clocks must run while either reset pin is
-low, each reset pin must stay low for at least 8 cycles of each clock, and at
-power-up both reset pins must be low together. Either reset may then be
-applied alone, with the results that the specification gives in its section
-on resets.
+The top netlist of run t11 leaves out the 558 antenna diodes beside the
+partition pins, which its layout holds and its SPEF still names. OpenSTA
+therefore warns 10,944 times on reading the SPEF extracted from t11 with
+that netlist, and times those nets without the diodes' pin capacitance.
 
-5 Port timing
-=============
-
-The input stream comes from the abutting detector-link receiver, and the
-output stream goes to the framer across the die. Each is budgeted 4.2 ns of
-the period outside the block, counted from the mean clock arrival at the
-block's port registers. The block's own clock insertion delay is given in its
-Liberty views, and the chip's clock tree must balance the block's clock pins
-against the receiver's and the framer's registers.
-
-6 Test
+3 Pins
 ======
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
-Chains 0 to 2 are in the top's core domain, chain 3 in its link domain, and
-chains 4m + 4 to 4m + 7 in partition m. In shift mode ``scan_en`` and
-``scan_mode`` are both high and both clocks run at 25 MHz. ``scan_mode``
-bypasses the reset synchronizers, so the reset pins then act on the registers
-directly.
+Every signal pin lies on the die edge. The input stream is on the west
+edge, the output stream on the east edge, and clocks, resets and scan on
+the south edge. The table below is written by ``scripts/handoff_tables.py``
+from the abstract of run t11 (``build/top/abstract/dfe_top.lef``). The ECO
+keeps every pin in place, so the ECO's abstract gives the same table.
+Positions are the pin centres along the edge, from the south-west corner.
+
+=====  ==============  ================  ======  ======  ====================
+Edge   Port            Bits              Dir     Layer   Position (um)
+=====  ==============  ================  ======  ======  ====================
+west   ``clk_link``                      input   Metal3  1,131.90
+west   ``in_ready``                      output  Metal3  1,132.74
+west   ``in_valid``                      input   Metal3  1,133.58
+west   ``in_data``     51:0              input   Metal3  1,134.42 to 1,177.26
+south  ``scan_in``     0, 3              input   Metal2  50.40 to 51.36
+south  ``scan_in``     7:4, 15:12        input   Metal2  196.32 to 203.04
+south  ``scan_out``    0, 7:3, 15:12     output  Metal2  340.32 to 348.96
+south  ``clk_core``                      input   Metal2  905.76
+south  ``scan_mode``                     input   Metal2  906.72
+south  ``scan_en``                       input   Metal2  907.68
+south  ``rst_link_n``                    input   Metal2  958.56
+south  ``rst_core_n``                    input   Metal2  959.52
+south  ``scan_out``    2:1, 11:8, 19:16  output  Metal2  2,940.00 to 2,948.64
+south  ``scan_in``     11:8, 19:16       input   Metal2  3,036.00 to 3,042.72
+south  ``scan_in``     2:1               input   Metal2  3,238.56 to 3,239.52
+east   ``out_valid``                     output  Metal3  1,276.38
+east   ``out_ready``                     input   Metal3  1,278.90
+east   ``out_data``    31:0              output  Metal3  1,286.46 to 1,330.98
+=====  ==============  ================  ======  ======  ====================
+
+Each pin is 0.20 um wide and 0.72 um deep. The bits of a bus are not in
+order along the edge, so the chip must connect them by name. The function
+of every port is given in the interface description, section 1.
+
+4 Supplies
+==========
+
+The block's supply pins are its TopMetal2 straps, which run east-west over
+the die. The table below is written by ``scripts/handoff_tables.py`` from
+the same abstract of run t11.
+
+===  =========  ==========  =====  ==========  ==========  ====================  ================
+Net  Layer      Straps      Count  Width (um)  Pitch (um)  Across (um)           Along (um)
+===  =========  ==========  =====  ==========  ==========  ====================  ================
+VDD  TopMetal2  horizontal  30     10          60          33.73 to 1,783.73     2.88 to 3,843.84
+VDD  TopMetal2  horizontal  10     10          60          1,833.73 to 2,383.73  2.88 to 3,075.28
+VSS  TopMetal2  horizontal  30     10          60          18.73 to 1,768.73     2.88 to 3,843.84
+VSS  TopMetal2  horizontal  10     10          60          1,818.73 to 2,368.73  2.88 to 3,075.28
+===  =========  ==========  =====  ==========  ==========  ====================  ================
+
+The straps in the keep-out's rows end at its west side. TopMetal2 is the
+kit's top metal, so the chip's grid must join the straps at their ends.
+Sign-off fed every strap at its west end (x = 7.88 um) and, below the
+keep-out, also at its east end (x = 3,838.84 um). This is the least
+favourable feed, with the middle of a strap about 1.9 mm from either end.
+The drop figures below hold for these feeds, so the chip must join every
+strap at least there.
+
+The specification shares the 3% static drop of each rail as 2.0% inside a
+partition and 1.0% in the top grid, from the straps inwards. The chip's own
+drop up to the strap ends comes on top of that. The table gives the
+measured static drop on VDD with these feeds.
+
+===================  ==========  ==========  =====================================
+Level                Drop        Limit       Run
+===================  ==========  ==========  =====================================
+Top grid             0.10%       1.0%        t11, sign-off, 52.2 mW workload
+Partition            0.053%      2.0%        u02, sign-off, 10.18 mW workload
+Partition after ECO  0.054%      2.0%        k03, sign-off, 11.19 mW workload
+===================  ==========  ==========  =====================================
+
+5 Keep-out
+==========
+
+The north-east corner of the block, from x = 3,077.28 um and y = 1,803.06 um
+to the die corner, is reserved for the chip's process monitor and its sense
+lines to the pad ring. This is 20% of the width by 25% of the height, moved
+out to the placement grid. The block places no cell there and routes no
+wire there on any layer. In the layout of run t11 not even a supply wire
+enters it. The hand-off abstract leaves it out of the obstructions on
+Metal1 to TopMetal2, so the chip may place and route its own objects there.
+The abstract writer stops with an error if a supply wire of the block ever
+enters it.
+
+6 Clocks
+========
+
+``clk_core`` (118 MHz, 8.474 ns) enters on the south edge and
+``clk_link`` (96 MHz, 10.416 ns) on the west edge. They are asynchronous to
+each other. In scan shift both run at 25 MHz (40 ns).
+
+The insertion delay from each clock pin to the block's registers is given
+by the timing models as their clock tree paths. The table below is written
+by ``scripts/handoff_tables.py`` from the timing views of run t11, built on
+the kit as released, at an input transition of 0.1 ns. It gives the
+earliest and latest register of each clock for a rising edge.
+
+============  ======  =============  ===========
+Clock pin     Corner  Earliest (ns)  Latest (ns)
+============  ======  =============  ===========
+``clk_core``  slow    2.841          3.181
+``clk_core``  typ     1.866          2.064
+``clk_core``  fast    1.287          1.414
+``clk_link``  slow    0.945          1.072
+``clk_link``  typ     0.613          0.704
+``clk_link``  fast    0.418          0.485
+============  ======  =============  ===========
+
+Sign-off reported a ``clk_core`` latency of 3.240 ns at the slow corner
+on t11, with a skew of 0.243 ns between registers and 0.126 ns between the
+port registers. The port budgets of section 8 count from the mean arrival
+at the block's registers, so the chip's clock tree must balance its own
+registers that talk to the block against the block's insertion delay.
+
+7 Resets
+========
+
+Each clock domain has an active-low reset pin, ``rst_core_n`` and
+``rst_link_n``, on the south edge. Both are asynchronous and enter
+two-stage synchronizers in both domains, so they need no timing relation to
+either clock. The chip must keep to the sequence below. The result of each
+reset is given in the design specification, section 10.2.
+
+====  ========================================================================
+Step  Condition
+====  ========================================================================
+1     At power-up, both reset pins are low together while both clocks run.
+2     Each pin stays low for at least 8 cycles of each clock.
+3     The pins may then rise in either order. The block accepts input once
+      ``in_ready`` is high.
+4     Later, either pin may be pulsed low alone, again for at least 8 cycles
+      of each clock, with both clocks running.
+====  ========================================================================
+
+``in_ready`` is low from the second ``clk_link`` edge after either pin
+falls until the input FIFO leaves its combined reset. ``out_valid`` is low
+while the core domain is in reset. SRAM contents survive either reset.
+While shifting scan chains both pins must be held high, because
+``scan_mode`` lets them reset the registers directly.
+
+8 Port timing
+=============
+
+Every input is driven in the constraints by ``sg13g2_buf_4`` and every
+output loads 10 fF. Each budget counts from the mean clock arrival at the
+block's registers, which the hand-off SDC names by ``-reference_pin``.
+Clock uncertainty is 0.25 ns on ``clk_core`` and 0.30 ns on ``clk_link``
+for setup, 0.05 ns for hold, and 5% derates apply early and late. The
+budgets of the functional mode are listed below, with a minimum of 0.0 ns
+on every port.
+
+=============================================  ===========  ======  ============
+Ports                                          Clock        Dir     Budget (ns)
+=============================================  ===========  ======  ============
+``in_valid``, ``in_data``                      clk_link     input   4.2
+``in_ready``                                   clk_link     output  4.2
+``out_valid``, ``out_data``                    clk_core     output  4.2
+``out_ready``                                  clk_core     input   4.2
+``scan_in[3]``, ``scan_out[3]``                clk_link     both    4.2
+other ``scan_in``, ``scan_out``                clk_core     both    4.2
+``rst_core_n``, ``rst_link_n``                 none         input   8.474 to the
+                                                                    first stage
+=============================================  ===========  ======  ============
+
+The input stream comes from the abutting detector-link receiver, and the
+output stream goes across the die to the framer, so each side has 4.2 ns of
+its period outside the block. The reset pins are bounded by one core period
+to the first synchronizer stage, without a hold check. In the functional
+mode ``scan_en`` and ``scan_mode`` are held low.
+
+In scan shift mode ``scan_en`` and ``scan_mode`` are held high. The scan
+ports and both reset pins are budgeted 12.0 ns at the tester, each on the
+clock of its own domain (``clk_link`` for chain 3 and ``rst_link_n``), and
+the functional ports keep their 4.2 ns. Each reset pin is also bounded by
+one shift period (40 ns) into the other domain, without a hold check.
+
+The block's crossings between the two clocks lie inside it and are bounded
+in its constraints. The top's timing models leave out path exceptions given
+with ``-to`` or ``-through``, so they can be tighter than the block on the
+crossing paths.
+
+9 Test
+======
+
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``,
+and every flip-flop lies on exactly one of them. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and no chain inverts. The lengths below
+were traced in the routed netlist of run t11 (``make scan-shift``), which
+also shifted every chain with no wrong bit.
+
+================  ==============  ======
+Chains            Domain          Length
+================  ==============  ======
+0                 top, core       1,214
+1                 top, core       2,242
+2                 top, core       2,243
+3                 top, link       867
+4, 8, 12, 16      partition       1,029
+other, 5 to 19    partition       1,030
+================  ==============  ======
+
+Chains 4m + 4 to 4m + 7 belong to partition m. In shift mode ``scan_en`` and
+``scan_mode`` are high, both clocks run at 25 MHz and both reset pins are
+held high. ``scan_en`` also opens every clock gate, and ``scan_mode``
+bypasses the reset synchronizers.
+
+10 Kit release
+==============
+
+The views belong to the IHP SG13G2 kit as installed, with the late release
+applied by ``make kit-update``. The release is written beside the installed
+kit, which it leaves untouched, and changes the items below.
+
+==========================================  =====================================
+Item                                        Change
+==========================================  =====================================
+``sg13g2_dlygate4sd1_1``, ``_sd2_1``,       banned, removed from the Liberty of
+``_sd3_1``, ``sg13g2_a21oi_1``,             every corner
+``sg13g2_a22oi_1``, ``sg13g2_a221oi_1``,
+``sg13g2_o21ai_1``
+Metal1 to Metal5 capacitance                raised by 12% in the technology LEF,
+                                            the layer RC and the extraction rules
+TopMetal1, TopMetal2, vias, SRAM views      unchanged
+==========================================  =====================================
+
+The ECO netlists hold no banned cell (k03: 0 banned instances in the
+partition). The frozen layouts (u02, t11) were built and signed off on the
+kit as released, and their netlists still hold banned cells.
+
+11 Estimates and open figures
+=============================
+
+The figures below rest on models rather than on the layout, so they are
+estimates.
+
+* The top's timing, its Liberty views and the clock table of section 6 time
+  each partition by the partition's Liberty model. Flat timing of t11 with
+  u02 inside matched the top's sign-off within 0.001 ns on hold, and found
+  the worst setup path inside a partition (+0.805 ns).
+* The SRAMs are timed by the kit's own Liberty views at three corners. The
+  fast view is characterized at -55 C, against -40 C for the cells, and the
+  SRAM views carry no part of the update's 12% capacitance.
+* Power counts each partition with the power of its own run, from activity
+  without cell delays, and the static drop of section 4 follows from it.
+* The SPEF that ``make handoff`` extracts scales capacitance for slow and
+  fast, and is not sign-off's extraction.
+
+The top has not yet been taken through the ECO, so the figures below come
+from the last runs before it and must be read again from the top ECO's
+hand-off views and sign-off run.
+
+=====================================  ==========================  ==========
+Figure                                 Value now                   Run
+=====================================  ==========================  ==========
+Pin and supply tables (sections 3, 4)  as given                    t11
+Keep-out corner (section 5)            3,077.28, 1,803.06 um       t11
+Static drop, top grid                  0.10%                       t11
+Clock insertion table (section 6)      as given                    t11
+Mean clk_core arrival, slow            3.240 ns                    t11
+Clock skew, port register skew         0.243 ns, 0.126 ns          t11
+Scan chain lengths (section 9)         as given                    t11
+Top setup slack, func, slow            +1.416 ns                   t11
+Top hold slack, fast                   +0.038 ns                   t11
+Partition setup and hold after ECO     +0.401 ns, +0.156 ns        k03
+=====================================  ==========================  ==========

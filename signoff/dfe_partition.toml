@@ -211,3 +211,11 @@ name    = "kit_top_metal_scaled"
 build   = "make -s kit-update && tclsh tests/faults/kit_top_metal_scaled.tcl build/kit_update"
 command = "make -s kit-check"
 says    = "FAIL  rules_signoff "
+needs   = [
+  "build/kit_update/platform/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+  "build/kit_update/platform/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p35V_125C.lib",
+  "build/kit_update/platform/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+  "build/kit_update/platform/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p50V_25C.lib",
+  "build/kit_update/platform/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
+  "build/kit_update/platform/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p65V_m40C.lib",
+]

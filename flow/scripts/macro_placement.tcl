@@ -93,12 +93,20 @@ set region_w    [expr {$core_x1 - $region_x0}]
 set table_area  [expr {$table_width * $table_height}]
 set region_area [expr {$region_w * ($core_y1 - $core_y0 - 2 * $bank_height) - $table_area}]
 set front_top   [expr {($front_share * $region_area + $table_area) / $region_w}]
-puts [format "Front region %.0f um2 of cells, back region %.0f um2, front share %.3f" \
-  [dict get $unit_area front_end] [dict get $unit_area back_end] $front_share]
+
+# The gap above the channel table is the only way between the west column
+# and the front cells east of the table's west end. About 330 nets cross it
+# there, and with the global-route reserves and the supply via stacks it
+# holds about 2.7 tracks per micron, so it is kept 140 um high at least.
+set front_gap   140.0
+set front_rows  [expr {max(round($front_top / $row_height), ceil(($table_height + $front_gap) / $row_height))}]
 
 set bank_x(west) [expr {$core_x1 - 2 * $bank_width}]
 set bank_x(east) [expr {$core_x1 - $bank_width}]
-set middle_y     [expr {$core_y0 + $row_height * round($front_top / $row_height)}]
+set middle_y     [expr {$core_y0 + $row_height * $front_rows}]
+puts [format "Front region %.0f um2 of cells, back region %.0f um2, front share %.3f, front gap %.2f um" \
+  [dict get $unit_area front_end] [dict get $unit_area back_end] $front_share \
+  [expr {$middle_y - $core_y0 - $table_height}]]
 set north_y      [expr {$core_y1 - $bank_height}]
 
 # bank: column, row bottom, orientation

@@ -33,3 +33,4 @@ t13-strip-straps,2026-12-23,grt,1.337,0.000,0.063,961,,612099
 t14-strip-pair-topmetal1,2026-12-23,final,1.309,0.000,-0.000,759,0,614706
 k03-eco-u02,2026-12-23,eco,0.401,0.000,0.156,,0,679199
 u04-front-gap,2026-12-23,grt,0.712,0.000,0.150,1,,583217
+u05-east-margin,2026-12-23,final,0.930,0.000,0.220,0,248,582617

@@ -115,5 +115,10 @@ export DONT_USE_CELLS         = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2
 # ============================================================================
 # Routing and fill
 # ============================================================================
+# The setup repair's finishing pass is left out. Before detailed routing it
+# resizes every cell for slack and area together, also where every path
+# meets the margin, and it can take the area past the 52% utilization.
+export SKIP_LAST_GASP = 1
+
 # Fill cells alone, since the decap cells break the kit's rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

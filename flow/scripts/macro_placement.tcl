@@ -152,6 +152,19 @@ foreach y [list $middle_y $north_y] {
   placement_blockage [expr {$bank_x(west) - $halo}] $y $bank_x(west) [expr {$y + $bank_height}] 1
 }
 
+# No vertical wire runs in the 3.84 um margin between an SRAM and the east
+# edge of the die. It is the only way from the east onto the free Metal5
+# tracks over an SRAM row, and the router sent long nets of the gaps that
+# way, over the row and down a margin with room for six wires.
+set tech [ord::get_db_tech]
+set die  [$block getDieArea]
+foreach inst [concat [dict values $banks] $channel_table] {
+  set box [$inst getBBox]
+  foreach layer {Metal2 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMax] [$box yMin] [$die xMax] [$box yMax]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Unit regions
 # ----------------------------------------------------------------------------

@@ -34,3 +34,4 @@ t14-strip-pair-topmetal1,2026-12-23,final,1.309,0.000,-0.000,759,0,614706
 k03-eco-u02,2026-12-23,eco,0.401,0.000,0.156,,0,679199
 u04-front-gap,2026-12-23,grt,0.712,0.000,0.150,1,,583217
 u05-east-margin,2026-12-23,final,0.930,0.000,0.220,0,248,582617
+u06-core-edge-blockage,2026-12-23,final,0.805,0.000,0.108,0,0,581947

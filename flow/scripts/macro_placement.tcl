@@ -152,16 +152,18 @@ foreach y [list $middle_y $north_y] {
   placement_blockage [expr {$bank_x(west) - $halo}] $y $bank_x(west) [expr {$y + $bank_height}] 1
 }
 
-# No vertical wire runs in the 3.84 um margin between an SRAM and the east
-# edge of the die. It is the only way from the east onto the free Metal5
-# tracks over an SRAM row, and the router sent long nets of the gaps that
+# No vertical wire runs in the 3.84 um margin between an SRAM row and the
+# east edge of the die. It is the only way from the east onto the free
+# Metal5 tracks over the row, and the router sent long nets of the gaps that
 # way, over the row and down a margin with room for six wires.
-set tech [ord::get_db_tech]
-set die  [$block getDieArea]
+set tech      [ord::get_db_tech]
+set die       [$block getDieArea]
+set core_east [$core xMax]
 foreach inst [concat [dict values $banks] $channel_table] {
   set box [$inst getBBox]
+  if {[$box xMax] != $core_east} continue
   foreach layer {Metal2 Metal4} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMax] [$box yMin] [$die xMax] [$box yMax]
+    odb::dbObstruction_create $block [$tech findLayer $layer] $core_east [$box yMin] [$die xMax] [$box yMax]
   }
 }
 

@@ -696,9 +696,10 @@ Total                                           103
 ========
 
 Partitions carry power on Metal5 and TopMetal1. Their grid has Metal1 rails,
-Metal5 straps across the logic and over the SRAMs (crossing the SRAMs' Metal4
-supply pins), and vertical TopMetal1 straps of 2.2 um at a 75.6 um pitch,
-which are the partition's supply pins. The top has Metal1 rails in its own
+Metal5 straps over the SRAMs only (crossing the SRAMs' Metal4 supply pins),
+and vertical TopMetal1 straps of 2.2 um at a 75.6 um pitch, which are the
+partition's supply pins. The rails take their vias straight from TopMetal1,
+so Metal5 over the logic is left to signals (run u04). The top has Metal1 rails in its own
 regions, TopMetal1 straps outside the partitions and TopMetal2 straps over the
 whole die, which join the partitions' TopMetal1 pins and are the block's
 supply pins. The 3% static drop per rail is shared as 2.0% inside a partition

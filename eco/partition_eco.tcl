@@ -75,14 +75,8 @@ foreach instance [$block getInsts] {
 # Banned cells
 # ============================================================================
 # Output pair of each two-pair cell, from the timing on the released kit
-set output_pair [dict create]
-set channel [open $::env(ECO_PAIRS) r]
-gets $channel
-while {[gets $channel line] >= 0} {
-  lassign [split $line \t] name cell first second pair
-  dict set output_pair $name $pair
-}
-close $channel
+source [file join [file dirname [info script]] replacements.tcl]
+set output_pair [read_output_pairs $::env(ECO_PAIRS)]
 
 proc master {name} {
   set master [$::db findMaster $name]
@@ -129,34 +123,14 @@ set swapped [dict create]
 foreach instance [$block getInsts] {
   set cell [[$instance getMaster] getName]
   set name [$instance getName]
-  switch -glob -- $cell {
-    sg13g2_a21oi_1 {
-      $instance swapMaster [master sg13g2_a21oi_2]
-    }
-    sg13g2_dlygate4sd*_1 {
-      # Hold repair below puts the delay back with buffers.
-      $instance swapMaster [master sg13g2_buf_1]
-    }
-    sg13g2_o21ai_1 {
-      split_cell $instance sg13g2_nand2_1 {A pair B B1 Y Y} sg13g2_or2_1 {A A1 B A2 X pair}
-    }
-    sg13g2_a22oi_1 {
-      if {[dict exists $output_pair $name] && [dict get $output_pair $name] eq "B"} {
-        split_cell $instance sg13g2_a21oi_2 {A1 B1 A2 B2 B1 pair Y Y} sg13g2_and2_1 {A A1 B A2 X pair}
-      } else {
-        split_cell $instance sg13g2_a21oi_2 {A1 A1 A2 A2 B1 pair Y Y} sg13g2_and2_1 {A B1 B B2 X pair}
-      }
-    }
-    sg13g2_a221oi_1 {
-      if {[dict exists $output_pair $name] && [dict get $output_pair $name] eq "B"} {
-        split_cell $instance sg13g2_a21oi_2 {A1 B1 A2 B2 B1 pair Y Y} sg13g2_a21o_1 {A1 A1 A2 A2 B1 C1 X pair}
-      } else {
-        split_cell $instance sg13g2_a21oi_2 {A1 A1 A2 A2 B1 pair Y Y} sg13g2_a21o_1 {A1 B1 A2 B2 B1 C1 X pair}
-      }
-    }
-    default {
-      continue
-    }
+  set pair [expr {[dict exists $output_pair $name] ? [dict get $output_pair $name] : "A"}]
+  set rule [replacement $cell $pair]
+  if {[llength $rule] == 1} {
+    $instance swapMaster [master $rule]
+  } elseif {[llength $rule] == 4} {
+    split_cell $instance {*}$rule
+  } else {
+    continue
   }
   dict incr swapped $cell
 }

@@ -67,7 +67,7 @@ eco_settings = ECO_DEF=$(ECO_DIR)/start.def ECO_OUT=$(ECO_DIR) ECO_PAIRS=$(ECO_D
   ECO_SDC=constraints/dfe_partition.sdc ECO_RC=$(kit_platform)/setRC.tcl ECO_ROUTING=flow/scripts/fastroute.tcl \
   ECO_RULES=$(KIT_UPDATE)/openrcx/IHP_rcx_patterns.rules
 
-.PHONY: partition-eco partition-eco-gds partition-eco-synth
+.PHONY: partition-eco partition-eco-gds partition-eco-reference
 partition-eco: kit-update
 	mkdir -p $(ECO_DIR)
 	cp $(ECO_START) $(ECO_DIR)/start.def
@@ -80,27 +80,12 @@ partition-eco: kit-update
 	$(eco_settings) ECO_DEF=$(ECO_DIR)/first/dfe_partition.def $(call layout_script,eco/partition_eco.tcl,4) > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/eco.log
-	$(MAKE) --no-print-directory partition-eco-gds
+	$(MAKE) --no-print-directory partition-eco-gds partition-eco-reference
 
 # The GDS is streamed from the DEF, whose LEF files the layer table names
 # relative to the DEF's own folder. The SRAM views hold empty bit-cell
 # frames, which the platform allows by the same pattern.
 eco_empty_cells = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-
-# The RTL synthesized on the updated kit, which has no banned cell, is the
-# reference netlist of the ECO's sign-off (sizes and equivalence).
-partition-eco-synth: kit-update
-	$(MAKE) --no-print-directory partition-synth WORK_HOME=$(abspath $(ECO_DIR))/synth_work \
-	  PLATFORM_DIR=$(abspath $(kit_platform))
-
-# The ECO's netlist against the routed partition that it started from: the
-# same registers, with cells replaced and buffers added. The updated kit
-# changes no cell function, so the released Liberty serves both sides.
-.PHONY: partition-eco-equivalence
-partition-eco-equivalence:
-	$(call flow_check,partition,stage-equivalence EQUIVALENCE_STAGE=eco \
-	  EQUIVALENCE_DB=$(abspath $(ECO_DIR))/dfe_partition.odb \
-	  EQUIVALENCE_REFERENCE=6_final EQUIVALENCE_REFERENCE_DB=$(abspath $(results_partition))/6_final.odb)
 
 partition-eco-gds:
 	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -113,3 +98,22 @@ partition-eco-gds:
 	  -rd seal_file="" -rd out_file=$(ECO_DIR)/dfe_partition.gds -rd tech_file=$(ECO_DIR)/klayout.lyt \
 	  -rd layer_map=$(installed_platform)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 \
 	  || { tail -5 $(ECO_DIR)/gds.log; exit 1; }
+
+# Reference netlist of the ECO's sign-off (sizes and equivalence): the
+# frozen synthesized netlist with every banned cell rewritten by the ECO's
+# own rules and output pairs, so that the proof compares like structures.
+ECO_SYNTH     ?= build/partition/synth/dfe_partition.v
+ECO_REFERENCE  = $(ECO_DIR)/reference/dfe_partition.v
+
+partition-eco-reference:
+	tclsh eco/reference_netlist.tcl -netlist $(ECO_SYNTH) -pairs $(ECO_DIR)/pairs.tsv \
+	  -banned $(KIT_UPDATE)/banned_cells.txt -out $(ECO_REFERENCE)
+
+# The ECO's netlist against the routed partition that it started from: the
+# same registers, with cells replaced and buffers added. The updated kit
+# changes no cell function, so the released Liberty serves both sides.
+.PHONY: partition-eco-equivalence
+partition-eco-equivalence:
+	$(call flow_check,partition,stage-equivalence EQUIVALENCE_STAGE=eco \
+	  EQUIVALENCE_DB=$(abspath $(ECO_DIR))/dfe_partition.odb \
+	  EQUIVALENCE_REFERENCE=6_final EQUIVALENCE_REFERENCE_DB=$(abspath $(results_partition))/6_final.odb)

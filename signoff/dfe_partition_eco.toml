@@ -5,15 +5,15 @@ include = "signoff/dfe_partition.limits.toml"
 design  = "designs/dfe_partition.json"
 name    = "dfe_partition_eco"
 
-# The ECO changes no function. Its reference netlist is the RTL synthesized
-# on the updated kit (make partition-eco-synth), since the frozen netlist
-# holds banned cells that the updated Liberty no longer describes.
+# The ECO changes no function. Its reference netlist is the frozen
+# synthesized netlist with the ECO's own replacements of the banned cells
+# (make partition-eco-reference), since the updated Liberty no longer
+# describes the banned cells.
 [vars]
-synth = "build/partition_eco/synth_work/synth/dfe_partition.v"
-eco   = "build/partition_eco"
+eco = "build/partition_eco"
 
 [files]
-synth = "$synth"
+synth = "$eco/reference/dfe_partition.v"
 def   = "$eco/dfe_partition.def"
 gds   = "$eco/dfe_partition.gds"
 

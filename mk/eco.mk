@@ -117,3 +117,42 @@ partition-eco-equivalence:
 	$(call flow_check,partition,stage-equivalence EQUIVALENCE_STAGE=eco \
 	  EQUIVALENCE_DB=$(abspath $(ECO_DIR))/dfe_partition.odb \
 	  EQUIVALENCE_REFERENCE=6_final EQUIVALENCE_REFERENCE_DB=$(abspath $(results_partition))/6_final.odb)
+
+# ----------------------------------------------------------------------------
+# Identity of the ECO layouts
+# ----------------------------------------------------------------------------
+# Outline, pins and macros of each level's ECO must equal its frozen layout,
+# and the ECO must hold no banned instance.
+FROZEN_PARTITION_DEF ?= $(ECO_START)
+ECO_PARTITION_DEF    ?= $(ECO_DIR)/dfe_partition.def
+FROZEN_TOP_DEF       ?= build/top/final/dfe_top.def
+ECO_TOP_DEF          ?= build/top_eco/dfe_top.def
+
+identity_frozen_partition = $(FROZEN_PARTITION_DEF)
+identity_eco_partition    = $(ECO_PARTITION_DEF)
+identity_frozen_top       = $(FROZEN_TOP_DEF)
+identity_eco_top          = $(ECO_TOP_DEF)
+
+.PHONY: eco-identity-partition eco-identity-top
+eco-identity-partition eco-identity-top: eco-identity-%:
+	tclsh scripts/eco_identity.tcl -level $* -frozen $(identity_frozen_$*) -eco $(identity_eco_$*) \
+	  -banned $(KIT_UPDATE)/banned_cells.txt
+
+# A moved SRAM and a moved pin, each in a copy of the partition's ECO DEF,
+# must fail the check on the item named.
+ECO_FAULTS = eco_sram_moved:macro eco_pin_moved:pins
+
+define eco_fault
+.PHONY: fault-$(1)
+fault-$(1):
+	mkdir -p $(FAULTS)
+	cp $(ECO_PARTITION_DEF) $(FAULTS)/$(1).def
+	tclsh tests/faults/$(1).tcl $(FAULTS)/$(1).def
+	@if $(MAKE) --no-print-directory eco-identity-partition ECO_PARTITION_DEF=$(FAULTS)/$(1).def \
+	     > $(FAULTS)/$(1).log 2>&1; then \
+	  echo "$(1) did not fail $(2)"; exit 1; \
+	fi
+	@grep -m1 "^FAIL  $(2) " $(FAULTS)/$(1).log || { tail -20 $(FAULTS)/$(1).log; exit 1; }
+endef
+
+$(foreach entry,$(ECO_FAULTS),$(eval $(call eco_fault,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))

@@ -201,18 +201,47 @@ global_route -congestion_iterations 30 -verbose
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The margins are the flow's own. Nets that the repair changes are timed on
-# the placement estimate until they are routed.
+# The setup margin is the flow's own. Hold is repaired to 0.05 ns rather
+# than the flow's 0.15 ns, because the second round times every net on its
+# extracted wiring (within 5 ps of sign-off in run k03) and the SDC's hold
+# uncertainty comes on top. Nets that the repair changes are timed on the
+# placement estimate until they are routed.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.15}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Hold buffers of the frozen layout (ECO_REMOVE_HOLD_BUFFERS = 1, first
+# round) are taken out and hold is repaired anew, since the heavier wires of
+# the update slow the short paths. The nets that they joined are routed again.
+set joined {}
+set hold_buffers {}
+if {[info exists ::env(ECO_REMOVE_HOLD_BUFFERS)] && $::env(ECO_REMOVE_HOLD_BUFFERS)} {
+  foreach instance [$block getInsts] {
+    if {[regexp {^hold\d+$} [$instance getName]] && [string match sg13g2_buf_* [[$instance getMaster] getName]]} {
+      lappend hold_buffers [$instance getName]
+      foreach iterm [$instance getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend joined [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+}
 
 # ECO_REPAIR = 0 leaves the repair out, which measures what the replaced
 # cells alone cost.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   global_route -start_incremental
+  # An empty list would take out every buffer, the clock tree's too.
+  if {[llength $hold_buffers]} {
+    remove_buffers {*}$hold_buffers
+  }
+  puts "eco: removed [llength $hold_buffers] hold buffers of the start layout"
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+
+  # Cells with setup slack beyond the margin are downsized to win back area.
+  repair_timing -recover_power 100 -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   legalize
   global_route -end_incremental -congestion_report_file $out/congestion.rpt
@@ -236,6 +265,12 @@ foreach instance [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $joined {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

@@ -41,7 +41,9 @@ fault-kit_top_metal_scaled:
 # only the changed nets are routed again. The start layout is copied first,
 # because sign-off compares the result with it. A second round repairs the
 # first round's routed result on its own extracted wiring, since the first
-# round can extract only the frozen wires of the nets that it keeps.
+# round can extract only the frozen wires of the nets that it keeps. Only the
+# first round takes out the start layout's hold buffers, because the second
+# would take out the ECO's own.
 ECO_START ?= build/partition/final/dfe_partition.def
 ECO_DIR   ?= build/partition_eco
 
@@ -74,7 +76,7 @@ partition-eco: kit-update
 	$(eco_banned) $(call layout_script,eco/banned_cells.tcl,4) > $(ECO_DIR)/banned.log 2>&1 \
 	  || { tail -5 $(ECO_DIR)/banned.log; exit 1; }
 	grep "^banned:" $(ECO_DIR)/banned.log
-	$(eco_settings) ECO_OUT=$(ECO_DIR)/first $(call layout_script,eco/partition_eco.tcl,4) > $(ECO_DIR)/first.log 2>&1 \
+	$(eco_settings) ECO_OUT=$(ECO_DIR)/first ECO_REMOVE_HOLD_BUFFERS=1 $(call layout_script,eco/partition_eco.tcl,4) > $(ECO_DIR)/first.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/first.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/first.log
 	$(eco_settings) ECO_DEF=$(ECO_DIR)/first/dfe_partition.def $(call layout_script,eco/partition_eco.tcl,4) > $(ECO_DIR)/eco.log 2>&1 \

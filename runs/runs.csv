@@ -32,3 +32,8 @@ t12-route-reserve-hook,2026-12-23,grt,1.475,0.000,0.059,3077,,611593
 t13-strip-straps,2026-12-23,grt,1.337,0.000,0.063,961,,612099
 t14-strip-pair-topmetal1,2026-12-23,final,1.309,0.000,-0.000,759,0,614706
 k03-eco-u02,2026-12-23,eco,0.401,0.000,0.156,,0,679199
+k04-eco-reference,2026-12-23,eco,,,,,,679199
+k05-eco-hold-margin,2026-12-23,eco,0.405,0.000,0.131,,,665154
+k06-eco-hold-buffers,2026-12-23,eco,0.400,0.000,0.071,,,660387
+k07-eco-downsizing,2026-12-23,eco,0.404,0.000,0.080,,,658547
+k08-eco-signoff,2026-12-23,eco,0.404,0.000,0.080,,0,658547

@@ -2,9 +2,7 @@
 # ============================================================================
 # eco_identity.tcl : ECO layout against its frozen layout
 # ============================================================================
-# Usage: tclsh scripts/eco_identity.tcl -level partition|top -frozen F.def
-#        -eco E.def -banned BANNED.txt
-# Reads both DEF files as text, so that it needs no LEF of either level.
+# Both DEF files are read as text, so that no LEF of either level is needed.
 
 source [file join [file dirname [file normalize [info script]]] layout_checks.tcl]
 

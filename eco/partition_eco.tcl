@@ -75,14 +75,8 @@ foreach instance [$block getInsts] {
 # Banned cells
 # ============================================================================
 # Output pair of each two-pair cell, from the timing on the released kit
-set output_pair [dict create]
-set channel [open $::env(ECO_PAIRS) r]
-gets $channel
-while {[gets $channel line] >= 0} {
-  lassign [split $line \t] name cell first second pair
-  dict set output_pair $name $pair
-}
-close $channel
+source [file join [file dirname [info script]] replacements.tcl]
+set output_pair [read_output_pairs $::env(ECO_PAIRS)]
 
 proc master {name} {
   set master [$::db findMaster $name]
@@ -129,34 +123,14 @@ set swapped [dict create]
 foreach instance [$block getInsts] {
   set cell [[$instance getMaster] getName]
   set name [$instance getName]
-  switch -glob -- $cell {
-    sg13g2_a21oi_1 {
-      $instance swapMaster [master sg13g2_a21oi_2]
-    }
-    sg13g2_dlygate4sd*_1 {
-      # Hold repair below puts the delay back with buffers.
-      $instance swapMaster [master sg13g2_buf_1]
-    }
-    sg13g2_o21ai_1 {
-      split_cell $instance sg13g2_nand2_1 {A pair B B1 Y Y} sg13g2_or2_1 {A A1 B A2 X pair}
-    }
-    sg13g2_a22oi_1 {
-      if {[dict exists $output_pair $name] && [dict get $output_pair $name] eq "B"} {
-        split_cell $instance sg13g2_a21oi_2 {A1 B1 A2 B2 B1 pair Y Y} sg13g2_and2_1 {A A1 B A2 X pair}
-      } else {
-        split_cell $instance sg13g2_a21oi_2 {A1 A1 A2 A2 B1 pair Y Y} sg13g2_and2_1 {A B1 B B2 X pair}
-      }
-    }
-    sg13g2_a221oi_1 {
-      if {[dict exists $output_pair $name] && [dict get $output_pair $name] eq "B"} {
-        split_cell $instance sg13g2_a21oi_2 {A1 B1 A2 B2 B1 pair Y Y} sg13g2_a21o_1 {A1 A1 A2 A2 B1 C1 X pair}
-      } else {
-        split_cell $instance sg13g2_a21oi_2 {A1 A1 A2 A2 B1 pair Y Y} sg13g2_a21o_1 {A1 B1 A2 B2 B1 C1 X pair}
-      }
-    }
-    default {
-      continue
-    }
+  set pair [expr {[dict exists $output_pair $name] ? [dict get $output_pair $name] : "A"}]
+  set rule [replacement $cell $pair]
+  if {[llength $rule] == 1} {
+    $instance swapMaster [master $rule]
+  } elseif {[llength $rule] == 4} {
+    split_cell $instance {*}$rule
+  } else {
+    continue
   }
   dict incr swapped $cell
 }
@@ -227,18 +201,47 @@ global_route -congestion_iterations 30 -verbose
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The margins are the flow's own. Nets that the repair changes are timed on
-# the placement estimate until they are routed.
+# The setup margin is the flow's own. Hold is repaired to 0.05 ns rather
+# than the flow's 0.15 ns, because the second round times every net on its
+# extracted wiring (within 5 ps of sign-off in run k03) and the SDC's hold
+# uncertainty comes on top. Nets that the repair changes are timed on the
+# placement estimate until they are routed.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.15}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Hold buffers of the frozen layout (ECO_REMOVE_HOLD_BUFFERS = 1, first
+# round) are taken out and hold is repaired anew, since the heavier wires of
+# the update slow the short paths. The nets that they joined are routed again.
+set joined {}
+set hold_buffers {}
+if {[info exists ::env(ECO_REMOVE_HOLD_BUFFERS)] && $::env(ECO_REMOVE_HOLD_BUFFERS)} {
+  foreach instance [$block getInsts] {
+    if {[regexp {^hold\d+$} [$instance getName]] && [string match sg13g2_buf_* [[$instance getMaster] getName]]} {
+      lappend hold_buffers [$instance getName]
+      foreach iterm [$instance getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend joined [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+}
 
 # ECO_REPAIR = 0 leaves the repair out, which measures what the replaced
 # cells alone cost.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   global_route -start_incremental
+  # An empty list would take out every buffer, the clock tree's too.
+  if {[llength $hold_buffers]} {
+    remove_buffers {*}$hold_buffers
+  }
+  puts "eco: removed [llength $hold_buffers] hold buffers of the start layout"
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+
+  # Cells with setup slack beyond the margin are downsized to win back area.
+  repair_timing -recover_power 100 -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   legalize
   global_route -end_incremental -congestion_report_file $out/congestion.rpt
@@ -262,6 +265,12 @@ foreach instance [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $joined {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

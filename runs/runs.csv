@@ -35,3 +35,8 @@ k03-eco-u02,2026-12-23,eco,0.401,0.000,0.156,,0,679199
 u04-front-gap,2026-12-23,grt,0.712,0.000,0.150,1,,583217
 u05-east-margin,2026-12-23,final,0.930,0.000,0.220,0,248,582617
 u06-core-edge-blockage,2026-12-23,final,0.805,0.000,0.108,0,0,581947
+k04-eco-reference,2026-12-23,eco,,,,,,679199
+k05-eco-hold-margin,2026-12-23,eco,0.405,0.000,0.131,,,665154
+k06-eco-hold-buffers,2026-12-23,eco,0.400,0.000,0.071,,,660387
+k07-eco-downsizing,2026-12-23,eco,0.404,0.000,0.080,,,658547
+k08-eco-signoff,2026-12-23,eco,0.404,0.000,0.080,,0,658547

@@ -317,6 +317,19 @@ foreach library $libraries {
   liberty_compare liberty_$corner $library [file join $copy lib [file tail $library]]
 }
 
+proc same_content {first second} {
+  if {![file isfile $first] || ![file isfile $second]} {
+    return 0
+  }
+  set channel [open $first rb]
+  set one [read $channel]
+  close $channel
+  set channel [open $second rb]
+  set two [read $channel]
+  close $channel
+  return [expr {$one eq $two}]
+}
+
 # Every other entry of the copy points at the installed file of its name.
 set written [list IHP_rcx_patterns.rules setRC.tcl lef/sg13g2_tech.lef]
 foreach library $libraries {
@@ -332,11 +345,15 @@ foreach folder {. lef lib} {
     }
     set path [file join $copy $name]
     if {[file type [file join $platform $name]] eq "link"} {
+      # A link inside the platform may arrive as a plain copy of its target
+      # where the update was copied with its links followed.
       set target [file readlink [file join $platform $name]]
-      if {[catch {file readlink $path} own] || $own ne $target} {
-        lappend problems "$name does not link to $target"
-      } else {
+      if {![catch {file readlink $path} own] && $own eq $target} {
         incr linked
+      } elseif {[file type $path] eq "file" && [same_content $path [file join [file dirname $path] $target]]} {
+        incr linked
+      } else {
+        lappend problems "$name does not link to $target"
       }
     } elseif {[catch {file readlink $path} target] || [file normalize $target] ne [file normalize [file join $platform $name]]} {
       lappend problems "$name is not a link to the installed kit"

@@ -599,3 +599,4 @@ fault-latency_delay:
 # Kit update, ECOs and hand-off
 # ============================================================================
 include mk/eco.mk mk/handoff.mk
+include mk/top_eco.mk

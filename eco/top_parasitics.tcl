@@ -1,0 +1,52 @@
+# ============================================================================
+# top_parasitics.tcl : corner parasitics of a routed layout
+# ============================================================================
+# Settings come from the environment (PARASITICS_*). A database is read
+# from PARASITICS_DB (.odb), a DEF with the LEF files of PARASITICS_LEFS.
+
+foreach name {PARASITICS_DB PARASITICS_RULES PARASITICS_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "ERROR top_parasitics: $name is not set"
+    exit 1
+  }
+}
+set out $::env(PARASITICS_OUT)
+file mkdir [file dirname $out]
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+if {[file extension $::env(PARASITICS_DB)] eq ".odb"} {
+  read_db $::env(PARASITICS_DB)
+} else {
+  foreach lef $::env(PARASITICS_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(PARASITICS_DB)
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PARASITICS_RULES)
+write_spef ${out}_typ.spef
+
+# The slow and fast corners take every capacitance 1.12 and 0.88 times the
+# typical one, as the partition ECO widens its rules. Scaling the unit line
+# leaves every value as extracted.
+set channel [open ${out}_typ.spef r]
+set text [read $channel]
+close $channel
+if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+  puts "ERROR top_parasitics: no capacitance unit of 1 PF in ${out}_typ.spef"
+  exit 1
+}
+foreach corner {slow fast} factor {1.12 0.88} {
+  set channel [open ${out}_$corner.spef w]
+  puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
+  close $channel
+}
+
+set nets [llength [[ord::get_db_block] getNets]]
+puts "parasitics: $nets nets extracted with [file tail $::env(PARASITICS_RULES)] to ${out}_{slow,typ,fast}.spef"

@@ -235,3 +235,13 @@ flat-timing-eco:
 	    FLAT_PARTITION_SPEF=$(TOP_ECO_VIEWS)/dfe_partition_$$corner.spef || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Four-state gate-level runs of the ECO netlists
+# ============================================================================
+# Every run of the top's testbench on both ECO netlists, as gatesim-top runs
+# them on the frozen ones, in place of sign-off's two-state runs.
+.PHONY: gatesim-top-eco
+gatesim-top-eco:
+	$(MAKE) --no-print-directory gatesim-top GATESIM_DIR=$(TOP_ECO_DIR)/gatesim \
+	  GATESIM_NETLISTS="$(TOP_ECO_DIR)/dfe_top.v $(ECO_DIR)/dfe_partition.v"

@@ -32,3 +32,4 @@ t12-route-reserve-hook,2026-12-23,grt,1.475,0.000,0.059,3077,,611593
 t13-strip-straps,2026-12-23,grt,1.337,0.000,0.063,961,,612099
 t14-strip-pair-topmetal1,2026-12-23,final,1.309,0.000,-0.000,759,0,614706
 k03-eco-u02,2026-12-23,eco,0.401,0.000,0.156,,0,679199
+e01-top-eco-t11,2026-12-23,eco,1.087,0.000,0.127,,0,674957

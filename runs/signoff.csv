@@ -45,3 +45,19 @@ dfe_top,setup_slack_ns,1.4163
 dfe_top,synth_cells,19804
 dfe_top,timed_endpoints,28427
 dfe_top,wire_length_um,2.27677e+06
+dfe_top_eco,bench_cycles,22273
+dfe_top_eco,bench_max_latency_cycles,38
+dfe_top_eco,bench_mpairs_per_s,67.43
+dfe_top_eco,cell_area_um2,674957
+dfe_top_eco,core_area_um2,9.20494e+06
+dfe_top_eco,die_area_um2,9.24828e+06
+dfe_top_eco,excepted_endpoints,590
+dfe_top_eco,exceptions,30
+dfe_top_eco,hold_slack_ns,0.126926
+dfe_top_eco,max_delays_ns,48.474
+dfe_top_eco,period_ns,8.474
+dfe_top_eco,power_mw,56.7496
+dfe_top_eco,setup_slack_ns,1.08722
+dfe_top_eco,synth_cells,22158
+dfe_top_eco,timed_endpoints,28427
+dfe_top_eco,wire_length_um,2.37389e+06

@@ -104,7 +104,9 @@ run, with ``--record``, wrote the ECO's rows of ``runs/signoff.csv``.
 The table gives sign-off's worst slack in ns (setup / hold) of the frozen
 top on the released kit (t11), of the same layout with the updated
 technology LEF and extraction rules but the released Liberty, which still
-times the banned cells, and of the ECO on the updated kit.
+times the banned cells, and of the ECO on the updated kit. The middle
+column comes from sign-off's slack check alone, run as in k01 on a copy of
+``signoff/dfe_top.toml`` outside the project that names the updated files.
 
 ==============  ===============  ===============  ===============
 Mode, corner    t11 released     t11 updated      ECO

@@ -638,4 +638,4 @@ fault-latency_delay:
 # ============================================================================
 # Kit update, ECOs and hand-off
 # ============================================================================
-include mk/eco.mk mk/handoff.mk
+include mk/eco.mk mk/top_eco.mk mk/handoff.mk

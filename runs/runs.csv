@@ -40,3 +40,4 @@ k05-eco-hold-margin,2026-12-23,eco,0.405,0.000,0.131,,,665154
 k06-eco-hold-buffers,2026-12-23,eco,0.400,0.000,0.071,,,660387
 k07-eco-downsizing,2026-12-23,eco,0.404,0.000,0.080,,,658547
 k08-eco-signoff,2026-12-23,eco,0.404,0.000,0.080,,0,658547
+e01-top-eco-t11,2026-12-23,eco,1.087,0.000,0.127,,0,674957

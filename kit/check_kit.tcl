@@ -345,12 +345,12 @@ foreach folder {. lef lib} {
     }
     set path [file join $copy $name]
     if {[file type [file join $platform $name]] eq "link"} {
-      # A link inside the platform may arrive as a plain copy of its target
-      # where the update was copied with its links followed.
+      # A link inside the platform may arrive as a copy of its target, or as
+      # a link to another path of it, where the update was copied.
       set target [file readlink [file join $platform $name]]
       if {![catch {file readlink $path} own] && $own eq $target} {
         incr linked
-      } elseif {[file type $path] eq "file" && [same_content $path [file join [file dirname $path] $target]]} {
+      } elseif {[same_content $path [file join [file dirname $path] $target]]} {
         incr linked
       } else {
         lappend problems "$name does not link to $target"

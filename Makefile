@@ -288,10 +288,14 @@ ci:
 # ============================================================================
 # Sign-off of every level from the sources to GDS
 # ============================================================================
-# Each level is built to GDS with its views, which put the routed DEF and GDS
-# where its sign-off configuration reads them, and is judged whole. The own
-# checks then run on the routed layouts. A step that fails stops the run, and
-# its failure is the next work.
+# Each frozen level is built to GDS with its views, which put the routed DEF
+# and GDS where its sign-off configuration reads them, and is judged whole.
+# Both levels are then taken to the updated kit by ECO and judged again. The
+# own checks run on all four layouts, and each configuration is judged last
+# against the release bars. A step that fails stops the run, and its failure
+# is the next work.
+CONFIGS = dfe_partition dfe_top dfe_partition_eco dfe_top_eco
+
 signoff:
 	$(MAKE) partition-finish
 	$(MAKE) partition-views
@@ -299,8 +303,44 @@ signoff:
 	$(MAKE) top-finish
 	$(MAKE) top-views
 	signoff run signoff/dfe_top.toml -j $(CORES) --out $(SIGNOFF)/dfe_top
+	$(MAKE) partition-eco
+	signoff run signoff/dfe_partition_eco.toml -j $(CORES) --out $(SIGNOFF)/dfe_partition_eco
+	$(MAKE) top-eco
+	signoff run signoff/dfe_top_eco.toml -j $(CORES) --out $(SIGNOFF)/dfe_top_eco
+	$(MAKE) frozen-checks
+	$(MAKE) eco-checks
+	$(MAKE) release-verdicts
+
+# Own checks of the frozen layouts
+.PHONY: frozen-checks eco-checks release-verdicts
+frozen-checks:
 	$(MAKE) checks PARTITION_DEF=build/partition/final/dfe_partition.def TOP_DEF=build/top/final/dfe_top.def
 	$(MAKE) routed-checks scan-shift xcheck latency-check flat-timing gatesim-top
+
+# The same checks of the ECO layouts, with the identity of each ECO and its
+# frozen layout. The RTL is unchanged, so the latency and the four-state
+# reset check hold for both.
+eco_routed = ROUTED_PARTITION_DEF=$(ECO_DIR)/dfe_partition.def ROUTED_TOP_DEF=$(TOP_ECO_DIR)/dfe_top.def \
+  IR_PARTITION=$(SIGNOFF)/dfe_partition_eco/ir IR_TOP=$(SIGNOFF)/dfe_top_eco/ir \
+  HOLD_LOGS_partition="$(logs_partition)/[2-6]_*.log $(ECO_DIR)/first.log $(ECO_DIR)/eco.log" \
+  HOLD_LOGS_top="$(logs_top)/[2-6]_*.log $(TOP_ECO_DIR)/first.log $(TOP_ECO_DIR)/eco.log"
+eco-checks:
+	$(MAKE) eco-identity-partition eco-identity-top
+	$(MAKE) routed-checks $(eco_routed)
+	$(MAKE) scan-shift SCAN_DIR=build/scan_eco SCAN_PARTITION_NETLIST=$(ECO_DIR)/dfe_partition.v \
+	  SCAN_TOP_NETLIST=$(TOP_ECO_DIR)/dfe_top.v
+	$(MAKE) flat-timing-eco gatesim-top-eco
+
+# Each configuration against the release bars, where nothing may be open.
+# Every run is made, and the verdicts are listed together.
+release-verdicts:
+	@mkdir -p $(SIGNOFF)
+	@rm -f $(SIGNOFF)/release.txt
+	@for config in $(CONFIGS); do \
+	  signoff run signoff/$$config.toml --release -j $(CORES) --out $(SIGNOFF)/$$config-release \
+	    > $(SIGNOFF)/$$config-release.log 2>&1; \
+	  tail -1 $(SIGNOFF)/$$config-release.log | tee -a $(SIGNOFF)/release.txt; \
+	done
 
 clean:
 	rm -rf build/partition build/top build/signoff build/handoff build/ci
@@ -515,10 +555,14 @@ ROUTED_THREADS = THREADS_partition=2 THREADS_top=2
 hold-buffers-partition hold-buffers-top plant-partition_hold_upsized: THREADS_partition = 2
 hold-buffers-partition hold-buffers-top plant-partition_hold_upsized: THREADS_top = 2
 
-# The stage logs hold the repair's own count of inserted hold cells.
+# The stage logs hold the repair's own count of inserted hold cells, and an
+# ECO's logs add its own repairs.
+HOLD_LOGS_partition ?= $(logs_partition)/[2-6]_*.log
+HOLD_LOGS_top       ?= $(logs_top)/[2-6]_*.log
+
 hold-buffers-partition hold-buffers-top: hold-buffers-%:
 	$(call flow_check,$*,own-check CHECK_SCRIPT=scripts/hold_buffers.tcl \
-	  CHECK_DEF=$(routed_$*) CHECK_LOGS="$(logs_$*)/[2-6]_*.log")
+	  CHECK_DEF=$(routed_$*) CHECK_LOGS="$(HOLD_LOGS_$*)")
 
 hold-buffers: hold-buffers-partition hold-buffers-top
 

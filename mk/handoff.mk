@@ -13,9 +13,9 @@
 HANDOFF_PARTITION_ODB     ?= $(ECO_DIR)/dfe_partition.odb
 HANDOFF_PARTITION_GDS     ?= $(ECO_DIR)/dfe_partition.gds
 HANDOFF_PARTITION_NETLIST ?= $(ECO_DIR)/dfe_partition.v
-HANDOFF_PARTITION_SPEF    ?= $(ECO_DIR)/dfe_partition_%.spef
-HANDOFF_PARTITION_LEF     ?= $(ECO_DIR)/abstract/dfe_partition.lef
-HANDOFF_PARTITION_LIB     ?= $(ECO_DIR)/abstract/dfe_partition_%.lib
+HANDOFF_PARTITION_SPEF    ?= $(TOP_ECO_VIEWS)/dfe_partition_%.spef
+HANDOFF_PARTITION_LEF     ?= $(TOP_ECO_VIEWS)/dfe_partition.lef
+HANDOFF_PARTITION_LIB     ?= $(TOP_ECO_VIEWS)/dfe_partition_%.lib
 
 HANDOFF_TOP_DIR           ?= build/top_eco
 HANDOFF_TOP_ODB           ?= $(HANDOFF_TOP_DIR)/dfe_top.odb

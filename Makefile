@@ -291,25 +291,48 @@ ci:
 # Each frozen level is built to GDS with its views, which put the routed DEF
 # and GDS where its sign-off configuration reads them, and is judged whole.
 # Both levels are then taken to the updated kit by ECO and judged again. The
-# own checks run on all four layouts, and each configuration is judged last
-# against the release bars. A step that fails stops the run, and its failure
-# is the next work.
+# own checks run on all four layouts. A step that fails stops the run, and
+# its failure is the next work. `make release-verdicts` then judges each
+# configuration against the release bars, on the same layouts.
+#
+# The steps form a graph, so that `make -j 3 signoff` runs independent steps
+# side by side: the top's layout and the partition's ECO start once the
+# partition's views exist, and each sign-off run starts once its layout and
+# the runs whose verdicts its levels check reads have ended. Every layout
+# step keeps its own thread count, so the results do not depend on -j.
 CONFIGS = dfe_partition dfe_top dfe_partition_eco dfe_top_eco
+SIGNOFF_JOBS ?= $(CORES)
 
-signoff:
+.PHONY: frozen-partition frozen-top eco-partition eco-top
+.PHONY: $(foreach config,$(CONFIGS),signoff-$(config))
+frozen-partition:
 	$(MAKE) partition-finish
 	$(MAKE) partition-views
-	signoff run signoff/dfe_partition.toml -j $(CORES) --out $(SIGNOFF)/dfe_partition
+frozen-top: frozen-partition
 	$(MAKE) top-finish
 	$(MAKE) top-views
-	signoff run signoff/dfe_top.toml -j $(CORES) --out $(SIGNOFF)/dfe_top
+eco-partition: frozen-partition
 	$(MAKE) partition-eco
-	signoff run signoff/dfe_partition_eco.toml -j $(CORES) --out $(SIGNOFF)/dfe_partition_eco
+eco-top: frozen-top eco-partition
 	$(MAKE) top-eco
-	signoff run signoff/dfe_top_eco.toml -j $(CORES) --out $(SIGNOFF)/dfe_top_eco
+
+signoff-dfe_partition: frozen-partition
+signoff-dfe_top: frozen-top signoff-dfe_partition
+signoff-dfe_partition_eco: eco-partition signoff-dfe_partition
+signoff-dfe_top_eco: eco-top signoff-dfe_top signoff-dfe_partition_eco
+$(foreach config,$(CONFIGS),signoff-$(config)):
+	@mkdir -p build/logs
+	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF)/$(subst signoff-,,$@) \
+	  > build/logs/$@.log 2>&1 || { tail -30 build/logs/$@.log; exit 1; }
+	tail -1 build/logs/$@.log
+
+.PHONY: frozen-checks-signed eco-checks-signed
+frozen-checks-signed: signoff-dfe_top
 	$(MAKE) frozen-checks
+eco-checks-signed: signoff-dfe_top_eco
 	$(MAKE) eco-checks
-	$(MAKE) release-verdicts
+
+signoff: frozen-checks-signed eco-checks-signed
 
 # Own checks of the frozen layouts
 .PHONY: frozen-checks eco-checks release-verdicts
@@ -332,15 +355,21 @@ eco-checks:
 	$(MAKE) flat-timing-eco gatesim-top-eco
 
 # Each configuration against the release bars, where nothing may be open.
-# Every run is made, and the verdicts are listed together.
+# Every run is made, two at a time, and the verdicts are listed together in
+# the order of CONFIGS.
+.PHONY: $(foreach config,$(CONFIGS),release-$(config))
+$(foreach config,$(CONFIGS),release-$(config)):
+	-signoff run signoff/$(subst release-,,$@).toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF)/$(subst release-,,$@)-release \
+	  > $(SIGNOFF)/$(subst release-,,$@)-release.log 2>&1
+
 release-verdicts:
 	@mkdir -p $(SIGNOFF)
+	$(MAKE) -j 2 $(foreach config,$(CONFIGS),release-$(config))
 	@rm -f $(SIGNOFF)/release.txt
 	@for config in $(CONFIGS); do \
-	  signoff run signoff/$$config.toml --release -j $(CORES) --out $(SIGNOFF)/$$config-release \
-	    > $(SIGNOFF)/$$config-release.log 2>&1; \
-	  tail -1 $(SIGNOFF)/$$config-release.log | tee -a $(SIGNOFF)/release.txt; \
+	  echo "$$config: $$(tail -1 $(SIGNOFF)/$$config-release.log)" | tee -a $(SIGNOFF)/release.txt; \
 	done
+	@! grep -qv ': SIGNOFF PASS$$' $(SIGNOFF)/release.txt
 
 clean:
 	rm -rf build/partition build/top build/signoff build/handoff build/ci

@@ -669,7 +669,12 @@ Instance           Place         Orientation  Pin edge
 =================  ============  ===========  ===========================
 
 The west strip holds the link FIFO, decoder, dealer and west collector beside
-the input pins. The east column, 20% of the die width, holds the east merger,
+the input pins, each in a region of its own, stacked along the data flow:
+the dealer, which feeds both partitions' buses and the crossing, is centred
+on the horizontal channel, with the collector in a column beside it along
+the partitions' pin edges (kept at 30% density, since the results of both
+partitions pass through it), the link FIFO above them and the decoder below
+(run t15). The east column, 20% of the die width, holds the east merger,
 scatter estimator and output stage below the keep-out, which is the column's
 top 25% of the die height. The keep-out carries placement and signal-routing
 blockages on every layer, and only supply straps cross it. A strip of 60 um
@@ -678,7 +683,9 @@ height is therefore 2 x 1,149.12 + 40 + 60 um plus the core margins, and its
 width is 1.6 times that, the excess over 300 + 2.5 P going to the east column.
 
 The horizontal channel is the only west-east route between the partition
-rows. Its Metal3 and Metal5 tracks lie 0.48 um apart, which gives 166 tracks
+rows. It keeps only its middle three cell rows, for the crossing's
+repeaters, and none within 300 um of its ends, where the crossing meets the
+units. Its Metal3 and Metal5 tracks lie 0.48 um apart, which gives 166 tracks
 in 40 um, and two thirds of them (110) are budgeted for signals. The crossing
 traffic is listed below.
 
@@ -702,7 +709,11 @@ partition's supply pins. The rails take their vias straight from TopMetal1,
 so Metal5 over the logic is left to signals (run u04). The top has Metal1 rails in its own
 regions, TopMetal1 straps outside the partitions and TopMetal2 straps over the
 whole die, which join the partitions' TopMetal1 pins and are the block's
-supply pins. The 3% static drop per rail is shared as 2.0% inside a partition
+supply pins. The top's TopMetal1 straps are 2 um wide, VDD and VSS in turn
+every 30 um, so that each net has a strap every 60 um and the via stacks of
+no gcell close the tracks of a whole pair; the strip and the east column
+have theirs centred, and the global route counts every TopMetal1 track,
+since the layer carries no cell pins (run t15). The 3% static drop per rail is shared as 2.0% inside a partition
 and 1.0% in the top grid, because the two drops add.
 
 14 Clock tree and scan

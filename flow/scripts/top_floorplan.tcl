@@ -120,7 +120,11 @@ set keepout_y [snap [expr {0.75 * $die_height}] $core_y0 $row_height]
 
 odb::dbBlockage_create $block \
   [database_units $keepout_x] [database_units $keepout_y] [$core xMax] [$core yMax]
-cut_rows_under [database_units $keepout_x] [database_units $keepout_y] [$die xMax] [$die yMax]
+
+# The rows between partition 1 and the keep-out are cut with it. No unit
+# needs them, and their rails would need a strap of their own in the lane
+# beside the partition's pin edge.
+cut_rows_under [database_units $cluster_x1] [database_units $keepout_y] [$die xMax] [$die yMax]
 
 foreach layer [[$block getTech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
@@ -142,16 +146,53 @@ foreach {y0 y1} [list $south_y [expr {$south_y + $partition_height}] $north_y $c
 }
 
 # ----------------------------------------------------------------------------
+# Horizontal channel
+# ----------------------------------------------------------------------------
+# The crossing's repeaters need only the channel's middle rows. Every rail
+# in the channel takes a via stack under each TopMetal1 strap of its net,
+# and the stack closes Metal3 and Metal5 tracks of the crossing, so the
+# outer rows are cut. At both ends, where the crossing converges from the
+# units and their first repeaters would crowd it, the channel keeps no rows.
+set channel_rows 3
+set channel_end  300.0
+set channel_y0 [expr {$south_y + $partition_height}]
+set channel_middle [expr {($channel_y0 + $north_y) / 2.0}]
+
+set outer_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y0 [microns [$box yMin]]
+  set row_y1 [microns [$box yMax]]
+  if {$row_y1 <= $channel_y0 || $row_y0 >= $north_y} continue
+  if {abs(($row_y0 + $row_y1) / 2.0 - $channel_middle) <= $channel_rows * $row_height / 2.0} continue
+  lappend outer_rows [$box yMin] [$box yMax]
+}
+foreach {y0 y1} $outer_rows {
+  cut_rows_under [database_units $west_x] [expr {$y0 + 1}] [database_units $cluster_x1] [expr {$y1 - 1}]
+}
+foreach {x0 x1} [list $west_x [expr {$west_x + $channel_end}] [expr {$cluster_x1 - $channel_end}] $cluster_x1] {
+  cut_rows_under [database_units $x0] [database_units $channel_y0] [database_units $x1] [database_units $north_y]
+}
+
+# ----------------------------------------------------------------------------
 # Unit regions
 # ----------------------------------------------------------------------------
 # The input side of the data flow stays in the west strip next to the input
 # pins and the pin edges of partitions 0 and 2, and the output side in the
 # east column next to partitions 1 and 3. The placer spreads a region's cells
 # over all of it, so each region is only as large as its cells need at 50%
-# density, centred on the horizontal channel where the partitions' pin edges
-# meet. The reset control sits in the south band below the vertical channel,
-# next to the reset pins. Repeaters may go anywhere outside the blockages.
-set region_density 0.5
+# density. The reset control sits in the south band below the vertical
+# channel, next to the reset pins. Repeaters may go anywhere outside the
+# blockages.
+#
+# The strip's units are stacked along the data flow, so that no unit spans
+# the channel's mouth but the one that drives it. The dealer feeds the buses
+# of both partitions and the crossing, so it is centred on the channel, with
+# the collector in a column beside it along the pin edge. The link FIFO lies
+# above them and the decoder below. The results of both partitions run
+# through the collector's column to its merge, so the column is kept at 30%.
+set region_density    0.5
+set collector_density 0.3
 set channel_y [expr {$north_y - $channel / 2.0}]
 set channel_x [expr {($channel_x0 + $east_x) / 2.0}]
 
@@ -174,26 +215,52 @@ proc cell_area {cells} {
   return $area
 }
 
-# name: units, west edge, east edge, centre height (the height follows from
-# the area)
+set dealer_room    [expr {[cell_area [unit_cells u_pair_dealer]] / $region_density}]
+set collector_room [expr {[cell_area [unit_cells u_west_collector]] / $collector_density}]
+set collector_x [expr {$west_x - ($west_x - $core_x0) * $collector_room / ($collector_room + $dealer_room)}]
 set east_width [expr {min(0.2 * $die_width, $core_x1 - $cluster_x1)}]
 set south_band [expr {$south_y - $core_y0}]
-set regions [list \
-  west_strip  {u_link_fifo u_stream_decoder u_pair_dealer u_west_collector} \
-              $core_x0 $west_x $channel_y \
-  east_column {u_east_merger u_scatter_estimator u_output_stage} \
-              $cluster_x1 [expr {$cluster_x1 + $east_width}] $channel_y \
-  reset_pins  {u_reset_control} \
-              [expr {$channel_x - 100.0}] [expr {$channel_x + 100.0}] [expr {$core_y0 + $south_band / 2.0}]]
 
-foreach {name units x0 x1 centre} $regions {
+# name: units, west edge, east edge, place, density. The place is a centre
+# height, from which the height follows with the area, or "above", "below"
+# or "beside" a region already made.
+set regions [list \
+  west_dealer    {u_pair_dealer}    $core_x0 $collector_x $channel_y $region_density \
+  west_collector {u_west_collector} $collector_x $west_x {beside west_dealer} $collector_density \
+  west_fifo      {u_link_fifo}      $core_x0 $west_x {above west_dealer} $region_density \
+  west_decoder   {u_stream_decoder} $core_x0 $west_x {below west_dealer} $region_density \
+  east_column    {u_east_merger u_scatter_estimator u_output_stage} \
+                 $cluster_x1 [expr {$cluster_x1 + $east_width}] $channel_y $region_density \
+  reset_pins     {u_reset_control} \
+                 [expr {$channel_x - 100.0}] [expr {$channel_x + 100.0}] \
+                 [expr {$core_y0 + $south_band / 2.0}] $region_density]
+
+foreach {name units x0 x1 place density} $regions {
   set cells [unit_cells $units]
   if {![llength $cells]} {
     error "region $name matches no cell of [join $units {, }]"
   }
-  set height [expr {[cell_area $cells] / $region_density / ($x1 - $x0)}]
-  set y0 [expr {max($core_y0, $centre - $height / 2.0)}]
-  set y1 [expr {min($core_y1, $y0 + $height)}]
+  set height [expr {[cell_area $cells] / $density / ($x1 - $x0)}]
+  switch -- [lindex $place 0] {
+    above {
+      set y0 [lindex $span([lindex $place 1]) 1]
+      set y1 [expr {$y0 + $height}]
+    }
+    below {
+      set y1 [lindex $span([lindex $place 1]) 0]
+      set y0 [expr {$y1 - $height}]
+    }
+    beside {
+      lassign $span([lindex $place 1]) y0 y1
+    }
+    default {
+      set y0 [expr {$place - $height / 2.0}]
+      set y1 [expr {$y0 + $height}]
+    }
+  }
+  set y0 [expr {max($core_y0, $y0)}]
+  set y1 [expr {min($core_y1, $y1)}]
+  set span($name) [list $y0 $y1]
   if {$x1 > $keepout_x && $y1 > $keepout_y} {
     error "region $name reaches into the keep-out"
   }
@@ -206,6 +273,6 @@ foreach {name units x0 x1 centre} $regions {
   foreach inst $cells {
     $group addInst $inst
   }
-  puts [format "Region %-12s %9.2f %9.2f %9.2f %9.2f  %6d cells, %8.0f um2" \
+  puts [format "Region %-14s %9.2f %9.2f %9.2f %9.2f  %6d cells, %8.0f um2" \
     $name $x0 $y0 $x1 $y1 [llength $cells] [cell_area $cells]]
 }

@@ -24,13 +24,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Channels by query
 # ----------------------------------------------------------------------------
-# One pair of TopMetal2 straps is centred in the horizontal channel and one
-# pair of TopMetal1 straps in the vertical channel, so that the channel rows
-# are fed along their whole length. An offset places the first strap's
-# centre.
+# One pair of TopMetal2 straps is centred in the horizontal channel, and one
+# TopMetal1 strap of each net stands in the vertical channel, so that the
+# channel rows are fed along their whole length.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
 
 set edges_x {}
 set edges_y {}
@@ -42,13 +42,35 @@ foreach inst [$block getInsts] {
 }
 set edges_x [lsort -real $edges_x]
 set edges_y [lsort -real $edges_y]
+set cluster_x0 [lindex $edges_x 0]
+set cluster_x1 [lindex $edges_x end]
 set channel_x [expr {([lindex $edges_x 3] + [lindex $edges_x 4]) / 2.0}]
 set channel_y [expr {([lindex $edges_y 3] + [lindex $edges_y 4]) / 2.0}]
 
-set tm1_width 6.0
-set tm1_space 4.0
-set tm1_pitch 60.0
-set tm1_offset [expr {fmod($channel_x - $core_x0 - ($tm1_width + $tm1_space) / 2.0, $tm1_pitch)}]
+# ----------------------------------------------------------------------------
+# TopMetal1 straps
+# ----------------------------------------------------------------------------
+# Each strap drops a via stack onto every rail of its net, and the stack's
+# pads on Metal2 to Metal5 close the tracks under the strap. Narrow straps
+# keep that short, and VDD and VSS straps alternate every 30 um, so that no
+# gcell loses the tracks of a whole pair and a stack lands on every other
+# rail only. Each net still has a strap every 60 um.
+set tm1_width 2.0
+set tm1_step  30.0
+
+# west strip, channels, east column: first strap and strap count. The strip
+# and the column have theirs centred, clear of the lanes beside the
+# partitions' pin edges, where the pins' wires turn. The channels keep the
+# phase that puts one strap of each net in the vertical channel.
+set spans {}
+foreach {x0 x1} [list $core_x0 $cluster_x0 $cluster_x1 $core_x1] {
+  set count [expr {int(floor(($x1 - $x0 - $tm1_step - $tm1_width) / $tm1_step)) + 1}]
+  lappend spans [expr {$x0 + ($x1 - $x0 - ($count - 1) * $tm1_step - $tm1_width) / 2.0}] $count
+}
+set phase [expr {fmod($channel_x - $core_x0 - $tm1_step / 2.0, 2 * $tm1_step)}]
+set first [expr {$core_x0 + $phase + 2 * $tm1_step * ceil(($cluster_x0 - $core_x0 - $phase) / (2 * $tm1_step))}]
+set count [expr {2 * int(floor(($cluster_x1 - $first - $tm1_step - $tm1_width) / (2 * $tm1_step))) + 2}]
+lappend spans $first $count
 
 set tm2_width 10.0
 set tm2_space 5.0
@@ -61,8 +83,10 @@ set tm2_offset [expr {fmod($channel_y - $core_y0 - ($tm2_width + $tm2_space) / 2
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_space \
-  -pitch $tm1_pitch -offset $tm1_offset
+foreach {first count} $spans {
+  add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing [expr {$tm1_step - $tm1_width}] \
+    -pitch [expr {2 * $tm1_step}] -offset [expr {$first - $core_x0}] -number_of_straps [expr {($count + 1) / 2}]
+}
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing $tm2_space \
   -pitch $tm2_pitch -offset $tm2_offset
 

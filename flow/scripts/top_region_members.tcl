@@ -40,7 +40,58 @@ foreach inst [$block getInsts] {
   lappend free $inst
 }
 
+# A cell between a port and a partition pin, such as a port buffer of a
+# partition's scan chain, meets no region. It takes the region nearest to
+# the partition pin, or the placer may park it in a channel, from where its
+# wires run back out to the pin edge.
+proc distance_to {box x y} {
+  set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+  set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+  expr {$dx + $dy}
+}
+
 set joined 0
+set left {}
+foreach inst $free {
+  set pin NULL
+  set regions_met 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $max_pins} continue
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        set pin $other
+      } elseif {[dict exists $group_of [[$other getInst] getId]]} {
+        incr regions_met
+      }
+    }
+  }
+  if {$pin eq "NULL" || $regions_met} {
+    lappend left $inst
+    continue
+  }
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest NULL
+  foreach group [$block getGroups] {
+    set distance [distance_to [lindex [[$group getRegion] getBoundaries] 0] $x $y]
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $group
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest ne "NULL" && [dict get $room [$nearest getName]] > [cell_area $inst]} {
+    dict set room [$nearest getName] [expr {[dict get $room [$nearest getName]] - [cell_area $inst]}]
+    $nearest addInst $inst
+    dict set group_of [$inst getId] $nearest
+    incr joined
+  } else {
+    lappend left $inst
+  }
+}
+set free $left
+
 set changed 1
 while {$changed} {
   set changed 0

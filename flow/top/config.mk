@@ -111,17 +111,18 @@ export POST_CTS_TCL           = $(SCRIPTS)/top_post_cts.tcl
 # Hold is repaired with buffers alone, because the kit update bans every
 # delay cell. The setup margin is the reserve for the kit update's slower
 # cells and wires, with some room for the routed wires.
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.3
 export DONT_USE_CELLS         = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # ============================================================================
 # Routing and fill
 # ============================================================================
-# The partitions' abstracts hide the gates and drivers behind their pins
-# from the antenna check, so diodes are placed at every crossing of a
-# partition edge before the global route.
-export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/top_partition_diodes.tcl
+# The global route counts every TopMetal1 track, and the placer keeps the
+# reserves of the floorplan. The partitions' abstracts hide the gates and
+# drivers behind their pins from the antenna check, so diodes are then
+# placed at every crossing of a partition edge.
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/top_global_route.tcl
 
 # Fill cells alone, since the decap cells break the kit's rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -49,7 +49,8 @@ whole height with the link FIFO and decoder between them and their pins.
 
 Both layouts were built from the same partition views (u06 settings,
 commit c2ebd56) with four threads. The flow's figures come from its
-global-route log and final report; the sign-off figures come from
+global-route log (the setup slack at global route is the first row of its
+setup repair, before the margin) and final report; the sign-off figures come from
 ``signoff run signoff/dfe_top.toml --only slack,electrical`` on t15's
 routed layout (19 of 19 electrical and 48 of 48 slack items passed).
 

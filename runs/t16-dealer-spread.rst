@@ -28,7 +28,7 @@ Item                                           t15       t16
 =============================================  ========  ========
 Congestion after global route (edges)          10        37
 Edges over the adjusted capacity, after repair 10        25
-Setup slack at global route, slow (ns)         +0.597    +1.167
+Setup slack at global route, slow (ns)         +0.597    +0.768
 =============================================  ========  ========
 
 The taller dealer region pushes the collector's column and the FIFO's

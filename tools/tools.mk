@@ -31,9 +31,10 @@ flow = $(MAKE) --no-print-directory \
          OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(or $(THREADS_$(1)),$(THREADS)) $(2)
 
 # Targets of one level: LEVEL-synth, LEVEL-floorplan .. LEVEL-finish (with
-# LEVEL-grt for the global route alone), each
-# with the DEF of every saved stage, then LEVEL-placed-timing (worst paths of
-# the placed level at the slow corner), LEVEL-image (picture of a stage),
+# LEVEL-grt for the global route alone), each with the DEF of every saved
+# stage and with synthesis in a call of its own first, so that make -j never
+# starts the layout before its netlist; then LEVEL-placed-timing (worst
+# paths of the placed level at the slow corner), LEVEL-image (picture of a stage),
 # LEVEL-equivalence (synthesized netlist against the RTL) and LEVEL-views
 # (hand-off layout, netlist and views of the finished level).
 define level_targets
@@ -42,7 +43,8 @@ define level_targets
 $(1)-synth:
 	$$(call flow,$(1),gatesyn-synth)
 $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish:
-	$$(call flow,$(1),gatesyn-synth layout-$$(subst $(1)-,,$$@))
+	$$(call flow,$(1),gatesyn-synth)
+	$$(call flow,$(1),layout-$$(subst $(1)-,,$$@))
 	$$(call flow,$(1),stage-defs)
 $(1)-placed-timing:
 	$$(call flow,$(1),placed-timing)

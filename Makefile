@@ -303,7 +303,7 @@ ci:
 CONFIGS = dfe_partition dfe_top dfe_partition_eco dfe_top_eco
 SIGNOFF_JOBS ?= $(CORES)
 
-.PHONY: frozen-partition frozen-top eco-partition eco-top
+.PHONY: frozen-partition frozen-top kit eco-partition eco-top
 .PHONY: $(foreach config,$(CONFIGS),signoff-$(config))
 frozen-partition:
 	$(MAKE) partition-finish
@@ -311,10 +311,14 @@ frozen-partition:
 frozen-top: frozen-partition
 	$(MAKE) top-finish
 	$(MAKE) top-views
-eco-partition: frozen-partition
-	$(MAKE) partition-eco
+# The kit update is written once, before either ECO, and not again while
+# sign-off runs read it.
+kit:
+	$(MAKE) kit-update
+eco-partition: frozen-partition kit
+	$(MAKE) -o kit-update partition-eco
 eco-top: frozen-top eco-partition
-	$(MAKE) top-eco
+	$(MAKE) -o kit-update top-eco
 
 signoff-dfe_partition: frozen-partition
 signoff-dfe_top: frozen-top signoff-dfe_partition
@@ -336,9 +340,10 @@ signoff: frozen-checks-signed eco-checks-signed
 
 # Own checks of the frozen layouts
 .PHONY: frozen-checks eco-checks release-verdicts
+# Each check runs alone (-j1), as it does from the command line.
 frozen-checks:
-	$(MAKE) checks PARTITION_DEF=build/partition/final/dfe_partition.def TOP_DEF=build/top/final/dfe_top.def
-	$(MAKE) routed-checks scan-shift xcheck latency-check flat-timing gatesim-top
+	$(MAKE) -j1 checks PARTITION_DEF=build/partition/final/dfe_partition.def TOP_DEF=build/top/final/dfe_top.def
+	$(MAKE) -j1 routed-checks scan-shift xcheck latency-check flat-timing gatesim-top
 
 # The same checks of the ECO layouts, with the identity of each ECO and its
 # frozen layout. The RTL is unchanged, so the latency and the four-state
@@ -348,11 +353,11 @@ eco_routed = ROUTED_PARTITION_DEF=$(ECO_DIR)/dfe_partition.def ROUTED_TOP_DEF=$(
   HOLD_LOGS_partition="$(logs_partition)/[2-6]_*.log $(ECO_DIR)/first.log $(ECO_DIR)/eco.log" \
   HOLD_LOGS_top="$(logs_top)/[2-6]_*.log $(TOP_ECO_DIR)/first.log $(TOP_ECO_DIR)/eco.log"
 eco-checks:
-	$(MAKE) eco-identity-partition eco-identity-top
-	$(MAKE) routed-checks $(eco_routed)
-	$(MAKE) scan-shift SCAN_DIR=build/scan_eco SCAN_PARTITION_NETLIST=$(ECO_DIR)/dfe_partition.v \
+	$(MAKE) -j1 eco-identity-partition eco-identity-top
+	$(MAKE) -j1 routed-checks $(eco_routed)
+	$(MAKE) -j1 scan-shift SCAN_DIR=build/scan_eco SCAN_PARTITION_NETLIST=$(ECO_DIR)/dfe_partition.v \
 	  SCAN_TOP_NETLIST=$(TOP_ECO_DIR)/dfe_top.v
-	$(MAKE) flat-timing-eco gatesim-top-eco
+	$(MAKE) -j1 flat-timing-eco gatesim-top-eco
 
 # Each configuration against the release bars, where nothing may be open.
 # Every run is made, two at a time, and the verdicts are listed together in

@@ -301,7 +301,14 @@ ci:
 # the runs whose verdicts its levels check reads have ended. Every layout
 # step keeps its own thread count, so the results do not depend on -j.
 CONFIGS = dfe_partition dfe_top dfe_partition_eco dfe_top_eco
-SIGNOFF_JOBS ?= $(CORES)
+
+# Cores of each run: the frozen partition and the top's ECO run alone,
+# the frozen top and the partition's ECO side by side.
+SIGNOFF_JOBS_dfe_partition     ?= 12
+SIGNOFF_JOBS_dfe_top           ?= 7
+SIGNOFF_JOBS_dfe_partition_eco ?= 7
+SIGNOFF_JOBS_dfe_top_eco       ?= 12
+RELEASE_JOBS                   ?= 7
 
 .PHONY: frozen-partition frozen-top kit eco-partition eco-top
 .PHONY: $(foreach config,$(CONFIGS),signoff-$(config))
@@ -326,7 +333,7 @@ signoff-dfe_partition_eco: eco-partition signoff-dfe_partition
 signoff-dfe_top_eco: eco-top signoff-dfe_top signoff-dfe_partition_eco
 $(foreach config,$(CONFIGS),signoff-$(config)):
 	@mkdir -p build/logs
-	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF)/$(subst signoff-,,$@) \
+	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS_$(subst signoff-,,$@)) --out $(SIGNOFF)/$(subst signoff-,,$@) \
 	  > build/logs/$@.log 2>&1 || { tail -30 build/logs/$@.log; exit 1; }
 	tail -1 build/logs/$@.log
 
@@ -364,7 +371,7 @@ eco-checks:
 # the order of CONFIGS.
 .PHONY: $(foreach config,$(CONFIGS),release-$(config))
 $(foreach config,$(CONFIGS),release-$(config)):
-	-signoff run signoff/$(subst release-,,$@).toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF)/$(subst release-,,$@)-release \
+	-signoff run signoff/$(subst release-,,$@).toml --release -j $(RELEASE_JOBS) --out $(SIGNOFF)/$(subst release-,,$@)-release \
 	  > $(SIGNOFF)/$(subst release-,,$@)-release.log 2>&1
 
 release-verdicts:

@@ -43,6 +43,18 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10.0
 
 # ----------------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------------
+# At the top every neighbour beat follows its pair beat in the next cycle,
+# so the partition's relaunch of a pair whose neighbour beat comes later,
+# and bus_ready while it waits, are reached only by driving the bus directly.
+[[extra_bench]]
+top       = "dfe_partition_tb"
+files     = ["tb/dfe_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=neighbour", "+test=neighbour +seed=2", "+test=resets", "+test=resets +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -67,6 +67,55 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 
 mutants: $(foreach level,$(LEVELS),mutants-$(level))
 
+# ----------------------------------------------------------------------------
+# Partition testbench on the partition's own bus
+# ----------------------------------------------------------------------------
+# Every run of the extra bench in the partition's sign-off configuration, in
+# the four-state simulator. PARTITION_TB_SOURCE names the folder that holds
+# the RTL, so that a copy with a planted fault can be run.
+PARTITION_TB_DIR    ?= build/partition_tb
+PARTITION_TB_SOURCE ?= .
+partition_tb_runs    = $(PYTHON) -c 'import tomllib; print("\n".join(a.lstrip("+").replace(" +", ",") for a in tomllib.load(open("signoff/dfe_partition.toml", "rb"))["extra_bench"][0]["plusargs"]))'
+
+.PHONY: bench-partition-bus
+bench-partition-bus:
+	rm -rf $(PARTITION_TB_DIR)/check
+	mkdir -p $(PARTITION_TB_DIR)/check
+	$(PYTHON) -c 'import json; print("\n".join("$(PARTITION_TB_SOURCE)/" + name for name in json.load(open("designs/dfe_partition.json"))["files"]))' \
+	  > $(PARTITION_TB_DIR)/check/files.f
+	printf '%s\n' $(KIT_MODELS) tb/dfe_partition_tb.sv >> $(PARTITION_TB_DIR)/check/files.f
+	@failed=0; \
+	for run in $$($(partition_tb_runs)); do \
+	  log=$(PARTITION_TB_DIR)/check/$$run.log; \
+	  if $(call simulate_x,$(PARTITION_TB_DIR)/check/files.f,dfe_partition_tb,$$(echo +$$run | sed 's/,/ +/g')) > $$log 2>&1 \
+	     && [ "$$(grep -v '^$$' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    echo "FAIL  $$run: $$(grep -m1 -E 'BENCH FAIL|error' $$log | cut -c1-200)"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Each patch plants a former mutant survivor of the partition in a copy of
+# the RTL, and the partition testbench must then fail.
+PARTITION_TB_FAULTS = partition_relaunch_lost partition_ready_unreset
+
+define partition_tb_fault
+.PHONY: fault-$(1)
+fault-$(1):
+	rm -rf $(PARTITION_TB_DIR)/$(1)
+	mkdir -p $(PARTITION_TB_DIR)/$(1)
+	cp -r rtl $(PARTITION_TB_DIR)/$(1)/
+	patch -s -p1 -d $(PARTITION_TB_DIR)/$(1) < tests/faults/$(1).patch
+	@if $(MAKE) --no-print-directory bench-partition-bus PARTITION_TB_SOURCE=$(PARTITION_TB_DIR)/$(1) \
+	     PARTITION_TB_DIR=$(PARTITION_TB_DIR)/$(1) > $(PARTITION_TB_DIR)/$(1)/check.log 2>&1; then \
+	  echo "$(1) did not fail the partition testbench"; exit 1; \
+	fi; \
+	grep -m1 '^FAIL  ' $(PARTITION_TB_DIR)/$(1)/check.log || { tail -20 $(PARTITION_TB_DIR)/$(1)/check.log; exit 1; }
+endef
+
+$(foreach fault,$(PARTITION_TB_FAULTS),$(eval $(call partition_tb_fault,$(fault))))
+
 # ============================================================================
 # Constraints before routing
 # ============================================================================

@@ -116,6 +116,29 @@ endef
 
 $(foreach fault,$(PARTITION_TB_FAULTS),$(eval $(call partition_tb_fault,$(fault))))
 
+# ----------------------------------------------------------------------------
+# Equivalent mutant of the grid locator
+# ----------------------------------------------------------------------------
+# Bit 3 of sum_x inverted in 'sum_x < 0' changes nothing, because only the
+# sign bit decides the comparison. The proof runs on the grid locator alone,
+# and inverting the sign bit instead must fail it.
+FORMAL_DIR ?= build/formal
+
+.PHONY: prove-grid-sign fault-grid_sign_bit
+prove-grid-sign:
+	mkdir -p $(FORMAL_DIR)
+	yosys -q -l $(FORMAL_DIR)/grid_sign.log tests/formal/grid_sign.ys > /dev/null
+	grep 'Equivalence successfully proven' $(FORMAL_DIR)/grid_sign.log
+
+fault-grid_sign_bit:
+	mkdir -p $(FORMAL_DIR)
+	sed 's/-portbit 3$$/-portbit 31/' tests/formal/grid_sign.ys > $(FORMAL_DIR)/grid_sign_bit.ys
+	grep -q -- '-portbit 31$$' $(FORMAL_DIR)/grid_sign_bit.ys
+	@if yosys -q -l $(FORMAL_DIR)/grid_sign_bit.log $(FORMAL_DIR)/grid_sign_bit.ys > /dev/null 2>&1; then \
+	  echo "grid_sign_bit did not fail the proof"; exit 1; \
+	fi; \
+	grep -m1 'are unproven' $(FORMAL_DIR)/grid_sign_bit.log
+
 # ============================================================================
 # Constraints before routing
 # ============================================================================

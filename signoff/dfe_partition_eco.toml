@@ -84,6 +84,17 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10.0
 
 # ----------------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------------
+# The frozen configuration's bench on the partition's own bus, which alone
+# reaches the relaunch of a pair whose neighbour beat comes late.
+[[extra_bench]]
+top       = "dfe_partition_tb"
+files     = ["tb/dfe_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=neighbour", "+test=neighbour +seed=2", "+test=resets", "+test=resets +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Memories and scan
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -119,3 +119,22 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "scan_mode only bypasses the reset synchronizers, which are in the top; the partition port keeps the chip's scan interface uniform"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# One SRAM moved by a site, and one pin moved by a track, in the ECO's DEF
+# must each fail the identity check against the frozen DEF.
+[[fault]]
+name    = "eco_sram_moved"
+build   = "tclsh tests/faults/eco_sram_moved.tcl build/partition_eco/dfe_partition.def"
+command = "make -s eco-identity-partition"
+says    = "FAIL  macro"
+needs   = ["build/partition/final/dfe_partition.def", "build/partition_eco/dfe_partition.def"]
+
+[[fault]]
+name    = "eco_pin_moved"
+build   = "tclsh tests/faults/eco_pin_moved.tcl build/partition_eco/dfe_partition.def"
+command = "make -s eco-identity-partition"
+says    = "FAIL  pins"
+needs   = ["build/partition/final/dfe_partition.def", "build/partition_eco/dfe_partition.def"]

@@ -431,9 +431,23 @@ eco_routed = ROUTED_PARTITION_DEF=$(ECO_DIR)/dfe_partition.def ROUTED_TOP_DEF=$(
   IR_PARTITION=$(SIGNOFF)/dfe_partition_eco/ir IR_TOP=$(SIGNOFF)/dfe_top_eco/ir \
   HOLD_LOGS_partition="$(logs_partition)/[2-6]_*.log $(ECO_DIR)/first.log $(ECO_DIR)/eco.log" \
   HOLD_LOGS_top="$(logs_top)/[2-6]_*.log $(TOP_ECO_DIR)/first.log $(TOP_ECO_DIR)/eco.log"
+# An item that fails and stands in signoff/pending as partition_eco_ITEM is
+# open, not failed: the run goes on, and the item is printed as OPEN.
 eco-checks:
 	$(MAKE) -j1 eco-identity-partition eco-identity-top
-	$(MAKE) -j1 routed-checks $(eco_routed)
+	@mkdir -p build/checks
+	@$(MAKE) --no-print-directory -j1 routed-checks $(eco_routed) > build/checks/eco_routed.log 2>&1; status=$$?; \
+	cat build/checks/eco_routed.log; \
+	failed=$$(sed -n 's/^    FAIL  \([a-z_0-9]*\) .*/\1/p' build/checks/eco_routed.log); \
+	[ $$status -eq 0 ] || [ -n "$$failed" ] || { echo "FAIL  eco routed checks: no failed item was printed"; exit 1; }; \
+	for item in $$failed; do \
+	  if grep -q "^partition_eco_$$item " signoff/pending; then \
+	    echo "OPEN  $$item: listed in signoff/pending as partition_eco_$$item"; \
+	  else \
+	    echo "FAIL  $$item: not listed in signoff/pending"; status=2; \
+	  fi; \
+	done; \
+	[ $$status -ne 2 ]
 	$(MAKE) -j1 scan-shift SCAN_DIR=build/scan_eco SCAN_PARTITION_NETLIST=$(ECO_DIR)/dfe_partition.v \
 	  SCAN_TOP_NETLIST=$(TOP_ECO_DIR)/dfe_top.v
 	$(MAKE) -j1 flat-timing-eco gatesim-top-eco

@@ -72,6 +72,23 @@ sign-off uses for its gate-level runs). The RTL before the change failed
 from 14 of the 40 seeds: the ``link_fifo`` checks at the first clock edge
 (10 seeds), and ``result_output`` line 208 at the first result (seeds 16,
 20, 39 and 40), the failure of sign-off's run from seed2 on t11. The RTL
-after the change passed all 360 runs. The sign-off runs on the rebuilt levels are recorded
-in the run records that name this change.
+after the change passed all 360 runs. The probe's scripts were not
+committed.
+
+Both levels were then rebuilt on the changed RTL and signed off whole (run
+r01). Sign-off's gate-level runs take the synthesized and the final netlist
+of the level, with the partitions as their RTL at the top, from the starts
+seed1, seed2, seed3 and all ones. Every run passed at both levels, among
+them the start that failed on t11 (seed2) and the ``resets`` case, in which
+each reset falls alone in mid-traffic and a transfer follows in the first
+cycle after it:
+
+.. code-block:: text
+
+   dfe_partition  PASS  gatesim      18 of 18 items passed
+   dfe_top        PASS  gatesim      18 of 18 items passed
+                  final/test=resets   passes from seed1, seed2, seed3, ones
+                  final/test=workload passes from seed1, seed2, seed3, ones
+
+The ``dfe_top:gatesim`` row was then removed from ``signoff/pending``.
 

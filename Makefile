@@ -398,6 +398,7 @@ eco-partition: frozen-partition kit
 	$(MAKE) -o kit-update partition-eco
 eco-top: frozen-top eco-partition
 	$(MAKE) -o kit-update top-eco
+	$(MAKE) -o kit-update -o top-eco-partition-views top-eco-synth
 
 signoff-dfe_partition: frozen-partition
 signoff-dfe_top: frozen-top signoff-dfe_partition

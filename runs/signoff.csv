@@ -17,47 +17,47 @@ dfe_partition,wire_length_um,1.65982e+06
 dfe_partition_eco,bench_cycles,22273
 dfe_partition_eco,bench_max_latency_cycles,38
 dfe_partition_eco,bench_mpairs_per_s,67.43
-dfe_partition_eco,cell_area_um2,658547
+dfe_partition_eco,cell_area_um2,660100
 dfe_partition_eco,core_area_um2,1.5896e+06
 dfe_partition_eco,die_area_um2,1.60895e+06
 dfe_partition_eco,excepted_endpoints,0
 dfe_partition_eco,exceptions,2
-dfe_partition_eco,hold_slack_ns,0.080488
+dfe_partition_eco,hold_slack_ns,0.082836
 dfe_partition_eco,period_ns,8.474
-dfe_partition_eco,power_mw,11.0877
-dfe_partition_eco,setup_slack_ns,0.403583
-dfe_partition_eco,synth_cells,39103
+dfe_partition_eco,power_mw,11.154
+dfe_partition_eco,setup_slack_ns,0.173594
+dfe_partition_eco,synth_cells,39294
 dfe_partition_eco,timed_endpoints,18586
-dfe_partition_eco,wire_length_um,1.89078e+06
+dfe_partition_eco,wire_length_um,1.85573e+06
 dfe_top,bench_cycles,22273
 dfe_top,bench_max_latency_cycles,38
 dfe_top,bench_mpairs_per_s,67.43
-dfe_top,cell_area_um2,610484
+dfe_top,cell_area_um2,609303
 dfe_top,core_area_um2,9.20494e+06
 dfe_top,die_area_um2,9.24828e+06
 dfe_top,excepted_endpoints,590
 dfe_top,exceptions,30
-dfe_top,hold_slack_ns,0.038374
+dfe_top,hold_slack_ns,0.067239
 dfe_top,max_delays_ns,48.474
 dfe_top,period_ns,8.474
-dfe_top,power_mw,52.1581
-dfe_top,setup_slack_ns,1.4163
-dfe_top,synth_cells,19804
+dfe_top,power_mw,51.4028
+dfe_top,setup_slack_ns,1.21063
+dfe_top,synth_cells,19794
 dfe_top,timed_endpoints,28427
-dfe_top,wire_length_um,2.27677e+06
+dfe_top,wire_length_um,2.08303e+06
 dfe_top_eco,bench_cycles,22273
 dfe_top_eco,bench_max_latency_cycles,38
 dfe_top_eco,bench_mpairs_per_s,67.43
-dfe_top_eco,cell_area_um2,674957
+dfe_top_eco,cell_area_um2,677334
 dfe_top_eco,core_area_um2,9.20494e+06
 dfe_top_eco,die_area_um2,9.24828e+06
 dfe_top_eco,excepted_endpoints,590
 dfe_top_eco,exceptions,30
-dfe_top_eco,hold_slack_ns,0.126926
+dfe_top_eco,hold_slack_ns,0.104734
 dfe_top_eco,max_delays_ns,48.474
 dfe_top_eco,period_ns,8.474
-dfe_top_eco,power_mw,56.7496
-dfe_top_eco,setup_slack_ns,1.08722
-dfe_top_eco,synth_cells,22158
+dfe_top_eco,power_mw,55.7516
+dfe_top_eco,setup_slack_ns,0.922683
+dfe_top_eco,synth_cells,22178
 dfe_top_eco,timed_endpoints,28427
-dfe_top_eco,wire_length_um,2.37389e+06
+dfe_top_eco,wire_length_um,2.16065e+06

@@ -761,5 +761,7 @@ and OR-AND-invert cells, and raises Metal1 to Metal5 capacitance by 12%. The
 three banned cells with no other drive strength each become two cells, 0.08
 to 0.12 ns slower at the slow corner. To leave room for this, the frozen design
 keeps 0.2 ns of setup slack on every path and 0.3 ns on SRAM-output paths at
-the slow corner, and hold repair avoids delay cells wherever buffers serve. The
-reserve is confirmed by applying the update to the first routed partition.
+the slow corner, and hold repair avoids delay cells wherever buffers serve.
+Applied to the released layouts by ECO, the update cost 0.631 ns of setup at
+the slow corner in the partition and 0.288 ns in the top, which kept +0.174 ns
+and +0.923 ns (runs k09 and e02).

@@ -47,30 +47,30 @@ holds two figures, the first is the partition's and the second the top's.
 
 | Target | Specification | Frozen | ECO, updated kit |
 |---|---|---|---|
-| Setup, every mode and corner | slack of at least 0 at 118 MHz | +0.805 / +1.211 ns (func, slow) | +0.174 / ECO_TOP_SETUP ns (func, slow) |
-| Hold, every mode and corner | slack of at least 0 | +0.108 / +0.067 ns (fast) | +0.083 / ECO_TOP_HOLD ns (fast) |
-| Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.828, hold +0.084 ns (`make flat-timing`) | FLAT_ECO (`make flat-timing-eco`) |
+| Setup, every mode and corner | slack of at least 0 at 118 MHz | +0.805 / +1.211 ns (func, slow) | +0.174 / +0.923 ns (func, slow) |
+| Hold, every mode and corner | slack of at least 0 | +0.108 / +0.067 ns (fast) | +0.083 / +0.105 ns (fast) |
+| Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.828, hold +0.084 ns (`make flat-timing`) | setup +0.095, hold +0.083 ns (`make flat-timing-eco`) |
 | Throughput | at least 67.0 M pairs/s | 67.43 M pairs/s (testbench) | 67.43 M pairs/s |
 | Latency, FIFO read to output | at most 42 core cycles | 38 (testbench), 39 from the FIFO read (`make latency-check`) | unchanged RTL |
-| Partition utilization | at most 52% | 51.9% (`make routed-checks`) | ECO_UTIL, open (section 4) |
+| Partition utilization | at most 52% | 51.9% (`make routed-checks`) | 58.9%, open (section 4) |
 | Outlines | 1,400.16 x 1,149.12 um and 3,846.72 x 2,404.20 um | as specified | identical to the frozen (`make eco-identity-partition eco-identity-top`) |
 | Pins and macro places | as frozen | — | identical, 0 banned instances |
 | Die aspect | 1.6:1 | 1.600:1 | 1.600:1 |
 | Channels between partitions | at most 40 um | 39.90 and 39.84 um | unchanged |
 | North-east keep-out | no cell, macro or signal wire | clear | clear |
 | DRC and LVS | clean | 0 violations, LVS clean at both levels | 0 violations, LVS clean at both levels |
-| Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.051% / 0.107% (sum 0.156%) | ECO_IR |
-| Hold buffers | under 10% of cell area | 2.85% / 0.13% | ECO_HOLD_CELLS |
+| Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.051% / 0.107% (sum 0.156%) | 0.053% / 0.117% (sum 0.170%) |
+| Hold buffers | under 10% of cell area | 2.85% / 0.13% | 1.66% / 2.81% |
 | Global-route overflow | none | 0 edges / 10 edges, open (section 4) | routed beside the frozen wiring |
-| Coverage | 90% of lines and branches | 99.5% / 99.6% partition, 99.1% / 97.8% top | 99.5% / 99.6% partition, TOP_ECO_COVERAGE |
-| Mutants | 85% of all, 70% of control | 93.3% / 95.0% partition, 90.0% / 90.0% top | 93.3% / 95.0% partition, TOP_ECO_MUTANTS |
+| Coverage | 90% of lines and branches | 99.5% / 99.6% partition, 99.1% / 97.8% top | 99.5% / 99.6% partition, 99.1% / 97.8% top |
+| Mutants | 85% of all, 70% of control | 93.3% / 95.0% partition, 90.0% / 90.0% top | 93.3% / 95.0% partition, 90.0% / 90.0% top |
 | Gate-level simulation | every run passes | 18 of 18 at both levels, sign-off | 18 of 18 at both levels, sign-off |
 | Scan shift | every chain shifts | 4 partition and 20 top chains (`make scan-shift`) | the same on the ECO netlists |
 | Control state after reset | no unknown control output | known over 19,721 core cycles (`make xcheck`) | unchanged RTL |
-| Power, workload | — | 10.19 / 51.40 mW | 11.15 / ECO_TOP_POWER mW |
+| Power, workload | — | 10.19 / 51.40 mW | 11.15 / 55.75 mW |
 | Partition size | 32,313 cells planned (specification, section 11.1) | 32,313 cells synthesized | 39,294 in the ECO's reference netlist |
-| Top size | 19,800 cells planned (specification, section 11.1) | 19,794 cells synthesized | ECO_TOP_CELLS in the ECO's reference netlist |
-| Kit-update cost | specification, section 15.2 | — | setup at the slow corner falls by 0.631 ns in the partition and ECO_TOP_RESERVE ns in the top |
+| Top size | 19,800 cells planned (specification, section 11.1) | 19,794 cells synthesized | 22,178 in the ECO's reference netlist |
+| Kit-update cost | specification, section 15.2 | — | setup at the slow corner falls by 0.631 ns in the partition and 0.288 ns in the top |
 
 The partition's cells and area per unit are given in the specification,
 section 11.1. The function was not cut to reduce them.
@@ -125,7 +125,7 @@ Closed:
 
 Open:
 
-- The partition ECO's utilization is ECO_UTIL against the specification's
+- The partition ECO's utilization is 58.9% against the specification's
   52% inside the frozen outline. The smallest legal replacements of the
   9,121 banned cells alone add about 12% of the frozen cell area. Three
   attempts at area recovery (runs k05 to k07) won back 20,652 um2 on the

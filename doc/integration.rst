@@ -16,9 +16,19 @@ The top routes signals on Metal1 to TopMetal1 and owns TopMetal2 over its
 whole area. The views are those of the kit-update ECO of both levels, built
 on the late kit release of section 10.
 
-Figures in these notes name the run that made them. Where the final ECO
-run of the top has not been made yet, the figure of the last run is given
-with its name, and section 11 lists every such figure.
+Every figure in these notes names the run that made it. The runs are listed
+below.
+
+==========  =====================================================  ===============================
+Run         Layout or views                                        Sign-off
+==========  =====================================================  ===============================
+u06         frozen partition, on the kit as released (built in     SIGNOFF PASS
+            run r01 with the settings of run u06)
+t15         frozen top, on the kit as released (built in run r01)  SIGNOFF PASS
+k09         partition ECO on the updated kit                       SIGNOFF PASS
+e02         top ECO on the updated kit                             SIGNOFF PASS
+r01         hand-off views of k09 and e02 (``make handoff``)       every hand-off check passed
+==========  =====================================================  ===============================
 
 2 Hand-off views
 ================
@@ -53,36 +63,44 @@ three corners together. ``make handoff`` fails where a hand-off SDC sources
 a file or names the helper, where it does not read back in OpenSTA on its
 netlist and slow Liberty without a warning, or where it does not give the
 same worst setup and hold slack at every corner, and the same unchecked
-endpoints, as the project's SDC.
+endpoints, as the project's SDC. In run r01 all four hand-off SDC files
+passed these checks.
 
-Parasitics are taken from the ECO where it wrote all three corners. The
-partition ECO extracts only the frozen wiring before its changes, so the
-partition's SPEF is extracted in ``make handoff`` from its ECO database, on
-the updated kit's rules, with the capacitance scaled by 1.12 for slow and
-0.88 for fast as the ECO scales it.
-
-The top netlist of run t11 leaves out the 558 antenna diodes beside the
-partition pins, which its layout holds and its SPEF still names. OpenSTA
-therefore warns 10,944 times on reading the SPEF extracted from t11 with
-that netlist, and times those nets without the diodes' pin capacitance.
+The parasitics of both levels are extracted from the ECO databases on the
+updated kit's rules. The extraction is made once, and the slow and fast
+files carry its capacitance scaled by 1.12 and 0.88. ``make handoff``
+copies them, the partition's from the views that the top ECO was built on,
+and extracts them itself only where a corner is missing. The top netlist
+holds the 560 antenna diodes of the layout, and in run r01 each netlist
+read its SPEF without a warning.
 
 3 Pins
 ======
 
 Every signal pin lies on the die edge. The input stream is on the west
 edge, the output stream on the east edge, and clocks, resets and scan on
-the south edge. The table below is written by ``scripts/handoff_tables.py``
-from the abstract of run t11 (``build/top/abstract/dfe_top.lef``). The ECO
-keeps every pin in place, so the ECO's abstract gives the same table.
-Positions are the pin centres along the edge, from the south-west corner.
+the south edge. The tables of sections 3, 4 and 6 are generated from the
+hand-off views of run r01 by the command below, and are given here as it
+prints them.
+
+.. code-block:: text
+
+   python3 scripts/handoff_tables.py --lef build/handoff/top/dfe_top.lef \
+     --liberty build/handoff/top/dfe_top_slow.lib build/handoff/top/dfe_top_typ.lib \
+     build/handoff/top/dfe_top_fast.lib
+
+The pin table below comes from the abstract. The ECO keeps every pin in
+place, and the frozen abstract of run t15 (``build/top/abstract/dfe_top.lef``)
+gives the same table. Positions are the pin centres along the edge, from
+the south-west corner.
 
 =====  ==============  ================  ======  ======  ====================
 Edge   Port            Bits              Dir     Layer   Position (um)
 =====  ==============  ================  ======  ======  ====================
 west   ``clk_link``                      input   Metal3  1,131.90
-west   ``in_ready``                      output  Metal3  1,132.74
-west   ``in_valid``                      input   Metal3  1,133.58
-west   ``in_data``     51:0              input   Metal3  1,134.42 to 1,177.26
+west   ``in_ready``                      output  Metal3  1,286.46
+west   ``in_valid``                      input   Metal3  1,287.30
+west   ``in_data``     51:0              input   Metal3  1,288.14 to 1,330.98
 south  ``scan_in``     0, 3              input   Metal2  50.40 to 51.36
 south  ``scan_in``     7:4, 15:12        input   Metal2  196.32 to 203.04
 south  ``scan_out``    0, 7:3, 15:12     output  Metal2  340.32 to 348.96
@@ -94,9 +112,9 @@ south  ``rst_core_n``                    input   Metal2  959.52
 south  ``scan_out``    2:1, 11:8, 19:16  output  Metal2  2,940.00 to 2,948.64
 south  ``scan_in``     11:8, 19:16       input   Metal2  3,036.00 to 3,042.72
 south  ``scan_in``     2:1               input   Metal2  3,238.56 to 3,239.52
-east   ``out_valid``                     output  Metal3  1,276.38
-east   ``out_ready``                     input   Metal3  1,278.90
-east   ``out_data``    31:0              output  Metal3  1,286.46 to 1,330.98
+east   ``out_valid``                     output  Metal3  1,303.26
+east   ``out_ready``                     input   Metal3  1,304.10
+east   ``out_data``    31:0              output  Metal3  1,304.94 to 1,330.98
 =====  ==============  ================  ======  ======  ====================
 
 Each pin is 0.20 um wide and 0.72 um deep. The bits of a bus are not in
@@ -107,8 +125,9 @@ of every port is given in the interface description, section 1.
 ==========
 
 The block's supply pins are its TopMetal2 straps, which run east-west over
-the die. The table below is written by ``scripts/handoff_tables.py`` from
-the same abstract of run t11.
+the die. The generated table below lists them from the same abstract, and
+the routed database of run e02 (``build/top_eco/dfe_top.def``) holds the
+same straps.
 
 ===  =========  ==========  =====  ==========  ==========  ====================  ================
 Net  Layer      Straps      Count  Width (um)  Pitch (um)  Across (um)           Along (um)
@@ -119,39 +138,46 @@ VSS  TopMetal2  horizontal  30     10          60          18.73 to 1,768.73    
 VSS  TopMetal2  horizontal  10     10          60          1,818.73 to 2,368.73  2.88 to 3,075.28
 ===  =========  ==========  =====  ==========  ==========  ====================  ================
 
-The straps in the keep-out's rows end at its west side. TopMetal2 is the
-kit's top metal, so the chip's grid must join the straps at their ends.
-Sign-off fed every strap at its west end (x = 7.88 um) and, below the
-keep-out, also at its east end (x = 3,838.84 um). This is the least
-favourable feed, with the middle of a strap about 1.9 mm from either end.
-The drop figures below hold for these feeds, so the chip must join every
-strap at least there.
+The straps in the keep-out's rows end 2 um short of its west side. Under
+them the top has vertical TopMetal1 straps of 2 um, VDD and VSS in turn
+every 30 um, outside the partitions and below the keep-out (run t15). They
+lie inside the abstract's obstruction and are not pins.
+
+TopMetal2 is the kit's top metal, so the chip's grid must join the straps
+at their ends. Sign-off fed every strap at its west end (x = 7.88 um) and,
+below the keep-out, also at its east end (x = 3,838.84 um). This is the
+least favourable feed, with the middle of a strap about 1.9 mm from either
+end. The drop figures below hold for these feeds, so the chip must join
+every strap at least there.
 
 The specification shares the 3% static drop of each rail as 2.0% inside a
 partition and 1.0% in the top grid, from the straps inwards. The chip's own
-drop up to the strap ends comes on top of that. The table gives the
-measured static drop on VDD with these feeds.
+drop up to the strap ends comes on top of that. The table gives the worst
+static drop that sign-off measured on each rail with these feeds.
 
-===================  ==========  ==========  =====================================
-Level                Drop        Limit       Run
-===================  ==========  ==========  =====================================
-Top grid             0.10%       1.0%        t11, sign-off, 52.2 mW workload
-Partition            0.053%      2.0%        u02, sign-off, 10.18 mW workload
-Partition after ECO  0.054%      2.0%        k03, sign-off, 11.19 mW workload
-===================  ==========  ==========  =====================================
+===================  ======  ======  ======  =============================
+Level                VDD     VSS     Limit   Run and workload power
+===================  ======  ======  ======  =============================
+Top grid             0.107%  0.101%  1.0%    t15, 51.40 mW
+Top grid after ECO   0.117%  0.110%  1.0%    e02, 55.75 mW
+Partition            0.049%  0.051%  2.0%    u06, 10.19 mW
+Partition after ECO  0.053%  0.050%  2.0%    k09, 11.15 mW
+===================  ======  ======  ======  =============================
 
 5 Keep-out
 ==========
 
-The north-east corner of the block, from x = 3,077.28 um and y = 1,803.06 um
-to the die corner, is reserved for the chip's process monitor and its sense
-lines to the pad ring. This is 20% of the width by 25% of the height, moved
-out to the placement grid. The block places no cell there and routes no
-wire there on any layer. In the layout of run t11 not even a supply wire
-enters it. The hand-off abstract leaves it out of the obstructions on
-Metal1 to TopMetal2, so the chip may place and route its own objects there.
-The abstract writer stops with an error if a supply wire of the block ever
-enters it.
+The north-east corner of the block, 20% of the width by 25% of the height
+from (3,077.38, 1,803.15) um to the die corner, is reserved for the chip's
+process monitor and its sense lines to the pad ring. The block's placement
+and routing blockages start on the placement grid just outside it, at
+x = 3,077.28 um and y = 1,803.06 um. The block places no cell there and
+routes no wire there on any layer. The floorplan check of run t15 found
+nothing placed and no signal wire inside it, and in the routed database of
+run e02 no wire of any net enters it, supply straps included. The hand-off
+abstract leaves it out of the obstructions on Metal1 to TopMetal2, so the
+chip may place and route its own objects there. The abstract writer stops
+with an error if a supply wire of the block ever enters it.
 
 6 Clocks
 ========
@@ -161,27 +187,37 @@ enters it.
 each other. In scan shift both run at 25 MHz (40 ns).
 
 The insertion delay from each clock pin to the block's registers is given
-by the timing models as their clock tree paths. The table below is written
-by ``scripts/handoff_tables.py`` from the timing views of run t11, built on
-the kit as released, at an input transition of 0.1 ns. It gives the
+by the timing models as their clock tree paths. The generated table below
+comes from the hand-off timing views of run r01, written from the e02
+layout on the updated kit, at an input transition of 0.1 ns. It gives the
 earliest and latest register of each clock for a rising edge.
 
 ============  ======  =============  ===========
 Clock pin     Corner  Earliest (ns)  Latest (ns)
 ============  ======  =============  ===========
-``clk_core``  slow    2.841          3.181
-``clk_core``  typ     1.866          2.064
-``clk_core``  fast    1.287          1.414
-``clk_link``  slow    0.945          1.072
-``clk_link``  typ     0.613          0.704
-``clk_link``  fast    0.418          0.485
+``clk_core``  slow    2.132          2.429
+``clk_core``  typ     1.326          1.506
+``clk_core``  fast    0.871          0.988
+``clk_link``  slow    1.262          1.366
+``clk_link``  typ     0.783          0.842
+``clk_link``  fast    0.502          0.558
 ============  ======  =============  ===========
 
-Sign-off reported a ``clk_core`` latency of 3.240 ns at the slow corner
-on t11, with a skew of 0.243 ns between registers and 0.126 ns between the
-port registers. The port budgets of section 8 count from the mean arrival
-at the block's registers, so the chip's clock tree must balance its own
-registers that talk to the block against the block's insertion delay.
+The port budgets of section 8 count from the mean arrival at the block's
+registers, which sign-off takes with the constraints' input driver and
+derates. The mean arrivals that sign-off reported on run e02 are listed
+below.
+
+============  =========  =========  =========
+Clock pin     Slow (ns)  Typ (ns)   Fast (ns)
+============  =========  =========  =========
+``clk_core``  2.317      1.512      1.057
+``clk_link``  1.284      0.809      0.545
+============  =========  =========  =========
+
+The same run reported a clock skew of 0.154 ns between registers and
+0.081 ns between the port registers. The chip's clock tree must balance its
+own registers that talk to the block against these arrivals.
 
 7 Resets
 ========
@@ -256,8 +292,10 @@ crossing paths.
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``,
 and every flip-flop lies on exactly one of them. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and no chain inverts. The lengths below
-were traced in the routed netlist of run t11 (``make scan-shift``), which
-also shifted every chain with no wrong bit.
+were traced in the routed netlists of runs t15 and e02 by
+``make scan-shift`` (in ``make frozen-checks`` and ``make eco-checks`` of
+run r01), and both give the same chains. Both runs also shifted every chain
+with no wrong bit.
 
 ================  ==============  ======
 Chains            Domain          Length
@@ -294,43 +332,36 @@ Metal1 to Metal5 capacitance                raised by 12% in the technology LEF,
 TopMetal1, TopMetal2, vias, SRAM views      unchanged
 ==========================================  =====================================
 
-The ECO netlists hold no banned cell (k03: 0 banned instances in the
-partition). The frozen layouts (u02, t11) were built and signed off on the
-kit as released, and their netlists still hold banned cells.
+Both hand-off netlists hold no banned cell. The ECOs replaced 9,121 banned
+instances in the partition (k09) and 4,818 in the top (e02). The frozen
+layouts (u06, t15) were built and signed off on the kit as released, and
+their netlists still hold those cells.
 
-11 Estimates and open figures
-=============================
+11 Estimates and open items
+===========================
 
 The figures below rest on models rather than on the layout, so they are
 estimates.
 
 * The top's timing, its Liberty views and the clock table of section 6 time
-  each partition by the partition's Liberty model. Flat timing of t11 with
-  u02 inside matched the top's sign-off within 0.001 ns on hold, and found
-  the worst setup path inside a partition (+0.805 ns).
+  each partition by the partition's Liberty model. The project's flat
+  timing across the hierarchy (run r01) checks them. On the frozen levels
+  it found the worst setup path inside a partition at +0.828 ns and the
+  worst hold at +0.084 ns (fast), against +1.211 ns and +0.067 ns in the
+  sign-off of t15. On the ECO levels it found +0.095 ns of setup inside
+  partition 3 and +0.083 ns of hold, against +0.923 ns and +0.105 ns in the
+  sign-off of e02. Sign-off of k09 reads +0.174 ns on the same partition
+  register, and the gap between the two was not traced.
 * The SRAMs are timed by the kit's own Liberty views at three corners. The
   fast view is characterized at -55 C, against -40 C for the cells, and the
   SRAM views carry no part of the update's 12% capacitance.
 * Power counts each partition with the power of its own run, from activity
-  without cell delays, and the static drop of section 4 follows from it.
-* The SPEF that ``make handoff`` extracts scales capacitance for slow and
-  fast, and is not sign-off's extraction.
+  without cell delays, so glitch power is left out. The static drop of
+  section 4 follows from it.
+* The slow and fast parasitics are the one extraction scaled by 1.12 and
+  0.88, not extractions of their own.
 
-The top has not yet been taken through the ECO, so the figures below come
-from the last runs before it and must be read again from the top ECO's
-hand-off views and sign-off run.
-
-=====================================  ==========================  ==========
-Figure                                 Value now                   Run
-=====================================  ==========================  ==========
-Pin and supply tables (sections 3, 4)  as given                    t11
-Keep-out corner (section 5)            3,077.28, 1,803.06 um       t11
-Static drop, top grid                  0.10%                       t11
-Clock insertion table (section 6)      as given                    t11
-Mean clk_core arrival, slow            3.240 ns                    t11
-Clock skew, port register skew         0.243 ns, 0.126 ns          t11
-Scan chain lengths (section 9)         as given                    t11
-Top setup slack, func, slow            +1.416 ns                   t11
-Top hold slack, fast                   +0.038 ns                   t11
-Partition setup and hold after ECO     +0.401 ns, +0.156 ns        k03
-=====================================  ==========================  ==========
+One target of the project's own checks stands open. The utilization of the
+ECO partition reads 58.9% against the specification's 52% (run k09),
+because the replacements of the banned cells add about 12% of the frozen
+cell area inside the frozen outline. It changes none of the views.

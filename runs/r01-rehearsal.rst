@@ -37,15 +37,18 @@ clone of 1582848 with an empty HOME.
                       SIGNOFF PASS dfe_top: 30 passed; not applicable: lock, frozen, rebuilt, record
    dfe_partition_eco  PASS  frozen       5 of 5 items passed, 207 s
                       SIGNOFF PASS dfe_partition_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-   dfe_top_eco        TOP_ECO_R01
+   dfe_top_eco        ERROR size         0 of 1 items passed, 0 s   (first run, see e02)
+                      PASS  levels       1 of 1 items passed, 0 s
+                      SIGNOFF PASS dfe_top_eco: 31 passed; not applicable: lock, rebuilt, record
    CI                 20 passed, 0 failed (883 s)
 
 Lock is not applicable in a clone outside the project's own folder, which
 has no locked limits beside it. ``signoff run --only lock`` passed for all
 four configurations in the project's folder.
 
-The partition's whole run with ``--release`` on the same layout ended in
-SIGNOFF PASS as well.
+The whole runs with ``--release`` of the partition and of the frozen top,
+on the same layouts and with the newly recorded figures, ended in SIGNOFF
+PASS as well (30 and 31 checks passed).
 
 2 Own checks
 ============
@@ -105,5 +108,7 @@ stand-alone SDC timed as the project's constraints.
   ``signoff/pending`` as open, so that ``make signoff`` goes on to the
   rest, and fail on any other.
 - Each sign-off run of the graph has its own core count.
+- The graph builds the top ECO's reference netlist (``make
+  top-eco-synth``) after the ECO.
 
 Run r02 repeats ``make -j 3 signoff`` on a clean clone with these changes.

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. signoff-partition.rst : sign-off of the routed partition (run u02)
+.. signoff-partition.rst : sign-off of the routed partition
 .. ===========================================================================
 
 =====================================
@@ -9,24 +9,31 @@ Sign-off of dfe_partition
 1 Verdict
 =========
 
-The whole sign-off run on the layout of run u02 (built from commit 87aae44)
-ended in SIGNOFF PASS, with 30 checks passed and four not applicable.
+The whole sign-off run of run r02 (``make -j 3 signoff`` on a clean clone
+of commit 53c29bc) on the partition built with the settings of run u06
+ended in SIGNOFF PASS, with 30 checks passed and four not applicable. Lock
+is not applicable in a clone outside the project's folder; ``signoff run
+--only lock`` passed in the project's folder. Earlier runs are recorded in
+the run records that name them (u02, r01).
 
 .. code-block:: text
 
-   PASS  gatesim      18 of 18 items passed, 802 s
-   PASS  mutants      2 of 2 items passed, 1100 s
-   PASS  drc          3 of 3 items passed, 1242 s
-   PASS  faults       19 of 19 items passed, 96 s
+   PASS  coverage     3 of 3 items passed, 151 s
+   PASS  gatesim      18 of 18 items passed, 492 s
+   PASS  mutants      2 of 2 items passed, 642 s
+   PASS  ir           2 of 2 items passed, 747 s
+   PASS  lvs          11 of 11 items passed, 852 s
+   PASS  drc          3 of 3 items passed, 1957 s
+   PASS  faults       19 of 19 items passed, 25 s
    PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF PASS dfe_partition: 30 passed; not applicable: frozen, rebuilt, levels, goals
-   figures: bench_mpairs_per_s=67.43 bench_max_latency_cycles=38 synth_cells=32134 cell_area_um2=5.8214e+05
-            power_mw=10.185 period_ns=8.474 setup_slack_ns=0.80542 hold_slack_ns=0.096701
+   SIGNOFF PASS dfe_partition: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   figures: bench_mpairs_per_s=67.43 bench_max_latency_cycles=38 synth_cells=32313 cell_area_um2=5.8195e+05
+            wire_length_um=1.6598e+06 power_mw=10.188 period_ns=8.474 setup_slack_ns=0.80537 hold_slack_ns=0.1081
 
-The run before it on the same layout failed only its faults check: the
-kit-check fault's command found no kit update in the clean copy. The check
-now writes a missing update first. That run recorded the figures in
-runs/signoff.csv, which this run compared within 2%.
+The partition bench on the partition's own bus counts for coverage and
+mutants (99.5% of lines, 99.6% of branches, 28 of 30 and 19 of 20 mutants).
+By the top's bench alone, which binds at a release, the figures are 99.2%
+of lines and 86.7% of mutants.
 
 2 Timing
 ========
@@ -37,16 +44,16 @@ with maximum RC, fast with minimum RC), is given below in ns.
 ==========  ================  ==========  ==========
 Mode        Corner            Setup       Hold
 ==========  ================  ==========  ==========
-func        slow 1.08 V 125C  0.805       0.283
-func        typ 1.20 V 25C    2.192       0.165
-func        fast 1.32 V -40C  2.858       0.097
-shift       slow 1.08 V 125C  22.715      0.283
-shift       typ 1.20 V 25C    23.918      0.165
-shift       fast 1.32 V -40C  24.584      0.097
+func        slow 1.08 V 125C  0.805       0.318
+func        typ 1.20 V 25C    2.173       0.204
+func        fast 1.32 V -40C  2.847       0.108
+shift       slow 1.08 V 125C  22.690      0.318
+shift       typ 1.20 V 25C    23.899      0.204
+shift       fast 1.32 V -40C  24.573      0.108
 ==========  ================  ==========  ==========
 
-Clock latency at the slow corner is 1.517 ns, clock skew 0.213 ns and port
-register skew 0.089 ns.
+Clock latency at the slow corner is 1.561 ns, clock skew 0.177 ns and port
+register skew 0.085 ns.
 
 3 Layout
 ========
@@ -60,8 +67,8 @@ DRC (kit deck)                0 violations, SRAMs as black boxes, density
                               not checked
 LVS                           clean, SRAMs as black boxes
 Router check, antennas        pass
-Static IR drop                0.053% (0.63 mV) at 10.18 mW, limit 2.0%
-Cells placed (no fill)        38,362, standard-cell area 582,139 um2
+Static IR drop                0.051% (0.615 mV) at 10.19 mW, limit 2.0%
+Cells placed (no fill)        38,533, standard-cell area 581,947 um2
 Utilization                   51.9% by the project's definition (own
                               check); sign-off's figure, which counts the
                               macros, is 66.1%

@@ -441,14 +441,15 @@ eco-checks:
 	cat build/checks/eco_routed.log; \
 	failed=$$(sed -n 's/^    FAIL  \([a-z_0-9]*\) .*/\1/p' build/checks/eco_routed.log); \
 	[ $$status -eq 0 ] || [ -n "$$failed" ] || { echo "FAIL  eco routed checks: no failed item was printed"; exit 1; }; \
+	unlisted=0; \
 	for item in $$failed; do \
 	  if grep -q "^partition_eco_$$item " signoff/pending; then \
 	    echo "OPEN  $$item: listed in signoff/pending as partition_eco_$$item"; \
 	  else \
-	    echo "FAIL  $$item: not listed in signoff/pending"; status=2; \
+	    echo "FAIL  $$item: not listed in signoff/pending"; unlisted=1; \
 	  fi; \
 	done; \
-	[ $$status -ne 2 ]
+	[ $$unlisted -eq 0 ]
 	$(MAKE) -j1 scan-shift SCAN_DIR=build/scan_eco SCAN_PARTITION_NETLIST=$(ECO_DIR)/dfe_partition.v \
 	  SCAN_TOP_NETLIST=$(TOP_ECO_DIR)/dfe_top.v
 	$(MAKE) -j1 flat-timing-eco gatesim-top-eco

@@ -17,21 +17,27 @@ layouts run r02 rebuilt unchanged.
 
 ## 1 Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. Run r02 is `make -j 3 signoff` on a
-clean clone of that commit. It built both levels from the RTL to GDS, took
+Release 1.0 is built from commit 53c29bc (tag `v1.0` marks the release's
+last commit; the commits after 53c29bc change only documents, run records
+and one line of the ECO's own-check script, see `runs/r02-release.rst`).
+Run r02 is `make -j 3 signoff` on a clean clone of 53c29bc. It built both levels from the RTL to GDS, took
 both to the late kit release by ECO, and ended in SIGNOFF PASS for all four
 sign-off configurations:
 
 | Configuration | Layout | Verdict (run r02) |
 |---|---|---|
-| `dfe_partition` | frozen partition | R02_PARTITION |
-| `dfe_top` | frozen top | R02_TOP |
-| `dfe_partition_eco` | partition on the updated kit | R02_PARTITION_ECO |
-| `dfe_top_eco` | top on the updated kit | R02_TOP_ECO |
+| `dfe_partition` | frozen partition | SIGNOFF PASS |
+| `dfe_top` | frozen top | SIGNOFF PASS |
+| `dfe_partition_eco` | partition on the updated kit | SIGNOFF PASS |
+| `dfe_top_eco` | top on the updated kit | SIGNOFF PASS |
 
-Every own check of the project then passed on all four layouts (section 3).
+Every own check of the project then passed on all four layouts, except the
+partition ECO's utilization, which stands open in `signoff/pending`
+(section 4). The graph stopped there on a fault of its own script, which
+read that open item as a failure; `make eco-checks` was run again with the
+script mended (commit 2f21499) and passed.
 The release bars (`make release-verdicts`, `signoff run --release`) gave
-RELEASE_VERDICTS. `make handoff` builds the views for the chip's top-level
+SIGNOFF PASS for all four configurations. `make handoff` builds the views for the chip's top-level
 owner from both ECO databases, and `doc/integration.rst` describes them.
 The runs are recorded in `runs/r01-rehearsal.rst` and
 `runs/r02-release.rst`.
@@ -40,7 +46,7 @@ The runs are recorded in `runs/r01-rehearsal.rst` and
 
 The table gives each target of the specification against the frozen design
 on the released kit and against the ECO on the updated kit. Every figure
-comes from run r02 on commit RELEASE_COMMIT unless the row names another
+comes from run r02 on commit 53c29bc unless the row names another
 run. Sign-off figures come from the `signoff` command on the routed layout;
 the project's own checks are named where they give the figure. Where a cell
 holds two figures, the first is the partition's and the second the top's.
@@ -59,7 +65,7 @@ holds two figures, the first is the partition's and the second the top's.
 | Channels between partitions | at most 40 um | 39.90 and 39.84 um | unchanged |
 | North-east keep-out | no cell, macro or signal wire | clear | clear |
 | DRC and LVS | clean | 0 violations, LVS clean at both levels | 0 violations, LVS clean at both levels |
-| Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.051% / 0.107% (sum 0.156%) | 0.053% / 0.117% (sum 0.170%) |
+| Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.051% / 0.107% (sum 0.156%) | 0.053% / 0.117% (sum 0.170%, `make eco-checks`) |
 | Hold buffers | under 10% of cell area | 2.85% / 0.13% | 1.66% / 2.81% |
 | Global-route overflow | none | 0 edges / 10 edges, open (section 4) | routed beside the frozen wiring |
 | Coverage | 90% of lines and branches | 99.5% / 99.6% partition, 99.1% / 97.8% top | 99.5% / 99.6% partition, 99.1% / 97.8% top |
@@ -94,8 +100,9 @@ partition's supply feed points (`signoff/dfe_partition.power.toml`) are
 what their generator writes, that check's fault run, and sign-off's
 coverage check at both levels. CI ends with a count of the steps that
 passed and failed. `.ci/run` on a clean clone of commit 1582848, with an
-empty HOME, passed all 20 steps in 883 s, with a layout sign-off running
-beside it.
+empty HOME, passed all 20 steps in 883 s, and on a clean clone of commit 639f92d,
+which holds every build change of release 1.0 but the last fix of
+`make eco-checks`, in 846 s.
 
 `make signoff` builds every level to GDS, runs the whole sign-off command on
 each, takes both levels to the updated kit by ECO and runs the command on

@@ -94,3 +94,34 @@ The DRC left out the kit's extra rules, as a release does above 10,000
 cells. The IR drop feeds each TopMetal2 strap at its west end and, where
 the keep-out does not stop it, at its east end. Power counts each partition
 with the power of its own run, from activity without cell delays.
+
+4 Release runs on t15
+=====================
+
+The top of run t15, on the partition of run u06, was signed off whole in
+runs r01 (with ``--record``) and r02 (``make -j 3 signoff`` on a clean
+clone of commit 53c29bc). Both ended in SIGNOFF PASS, and so did the run
+with ``--release``. Sign-off's gate-level runs passed from every start,
+seed2 among them, after the reset fix of ``runs/rtl-changes.rst``.
+
+.. code-block:: text
+
+   PASS  gatesim      18 of 18 items passed, 740 s
+   PASS  drc          3 of 3 items passed, 1260 s
+   PASS  mutants      2 of 2 items passed, 1468 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dfe_top: 31 passed; not applicable: lock, frozen, rebuilt
+
+================================  ==================  ==================
+Figure                            t11                 t15 (r02)
+================================  ==================  ==================
+Setup slack, func, slow           +1.416 ns           +1.211 ns
+Hold slack, fast                  +0.038 ns           +0.067 ns
+Clock latency, clk_core, slow     3.240 ns            2.267 ns
+Clock skew                        0.243 ns            0.147 ns
+Static IR drop, VDD               1.24 mV (0.10%)     1.28 mV (0.107%)
+Power, workload                   52.2 mW             51.4 mW
+Top cell area                     610,484 um2         609,303 um2
+Global-route congestion (edges)   2,267               10
+================================  ==================  ==================

@@ -80,6 +80,10 @@ equivalence_reference = $(SYNTHESIS) ref --top $(1) -o $(2) $(3) $(4)
 # $(call equivalence,FOLDER,JOB).
 equivalence = cd $(realpath $(1)) && $(EQUIVALENCE) --config $(2)
 
+# Start of the log line that gives a proof's verdict, as in
+# "Verdict: NOT-EQUIVALENT"
+equivalence_verdict = Verdict:
+
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------

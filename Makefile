@@ -182,7 +182,7 @@ FAULTS = build/ci/faults
 
 # name:check:item, where the script is tests/faults/NAME.tcl, the check is
 # an own check (floorplan, placed) or the placed netlist's equivalence, and
-# the item is the check's FAIL line or eqcheck's verdict
+# the item is the check's FAIL line or the proof's verdict
 PARTITION_FAULTS = \
   partition_bank_flipped:floorplan:middle_row \
   partition_table_moved:floorplan:channel_table \
@@ -218,7 +218,7 @@ fault_check = $(if $(filter equivalence,$(1)), \
   stage-equivalence EQUIVALENCE_STAGE=$(3) EQUIVALENCE_DB=$(FAULTS)/$(3).odb, \
   own-check CHECK_SCRIPT=scripts/$(if $(filter placed,$(1)),placed_checks,$(2)_floorplan).tcl $(call fault_inputs,$(3)))
 
-fault_says = $(if $(filter equivalence,$(1)),Verdict: $(2),^FAIL  $(2) )
+fault_says = $(if $(filter equivalence,$(1)),$(equivalence_verdict) $(2),^FAIL  $(2) )
 
 # The checked files themselves, for a fault planted in a copy of the project
 plant_inputs = CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.mk CHECK_DB=$(results_$(1))/3_place.odb \

@@ -24,6 +24,16 @@ read_def $::env(ECO_DEF)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# The platform's RC script sets every via to a tenth of the LEF's cut
+# resistance for its estimates. Extraction takes the LEF's values, as
+# sign-off's does, so they are kept here and put back before each extraction.
+set cut_resistance [dict create]
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set cut_resistance [$layer getName] [$layer getResistance]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics of the frozen wiring
 # ----------------------------------------------------------------------------
@@ -180,14 +190,31 @@ source $::env(ECO_RC)
 source $::env(ECO_ROUTING)
 
 proc report_slack {stage} {
+  set worst [dict create setup 1e9 hold 1e9]
   foreach corner {slow fast} {
     foreach check {max min} title {setup hold} {
       set path [lindex [find_timing_paths -corner $corner -path_delay $check -group_path_count 1 -sort_by_slack] 0]
-      puts [format "eco: %-14s %-4s %-5s %7.3f ns  %s" $stage $corner $title [get_property $path slack] \
+      set slack [get_property $path slack]
+      puts [format "eco: %-14s %-4s %-5s %7.3f ns  %s" $stage $corner $title $slack \
         [get_full_name [get_property $path endpoint]]]
+      dict set worst $title [expr {min([dict get $worst $title], $slack)}]
     }
   }
   report_tns -digits 3
+  return $worst
+}
+
+# Hold repair pads ends that already meet the margin, against coupling and
+# variation that sign-off doesn't time, so it runs only where an end misses.
+proc repair_hold {margin} {
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -corner $corner -path_delay min -group_path_count 1 -sort_by_slack] 0]
+    if {[get_property $path slack] < $margin} {
+      repair_timing -hold -hold_margin $margin -allow_setup_violations
+      return
+    }
+  }
+  puts "eco: hold repair skipped, every end meets [format %.3f $margin] ns"
 }
 
 estimate_parasitics -placement
@@ -201,13 +228,13 @@ global_route -congestion_iterations 30 -verbose
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The setup margin is the flow's own. Hold is repaired to 0.05 ns rather
-# than the flow's 0.15 ns, because the second round times every net on its
-# extracted wiring (within 5 ps of sign-off in run k03) and the SDC's hold
-# uncertainty comes on top. Nets that the repair changes are timed on the
-# placement estimate until they are routed.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+# Margins come from the correlation with sign-off on the routed ECO of run
+# k09. This extraction read setup 0.07 to 0.13 ns below sign-off's on its 50
+# worst endpoints, and at most 0.041 ns above it on any endpoint. At the
+# fast corner hold read at most 0.012 ns above sign-off's. The SDC's clock
+# uncertainty comes on top of both.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Hold buffers of the frozen layout (ECO_REMOVE_HOLD_BUFFERS = 1, first
@@ -240,9 +267,14 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
 
-  # Cells with setup slack beyond the margin are downsized to win back area.
-  repair_timing -recover_power 100 -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  # Cells with setup slack beyond the margin are downsized to win back area,
+  # but only in a round that starts on extracted wiring alone. After the
+  # swaps, the rerouted nets ended 0.7 ns slower than their placement
+  # estimate (run k10), so downsizing on that estimate would be undone.
+  if {[dict size $swapped] == 0} {
+    repair_timing -recover_power 100 -setup_margin $setup_margin
+  }
+  repair_hold $hold_margin
   legalize
   global_route -end_incremental -congestion_report_file $out/congestion.rpt
   report_slack repaired
@@ -251,42 +283,92 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
 # ============================================================================
 # Routing of the changed nets
 # ============================================================================
-# Wires of every net that gained, lost or moved a pin are removed, and the
-# router completes them beside the frozen wiring.
-set touched [dict create]
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  set now [list [[$instance getMaster] getName] [$instance getLocation] [$instance getOrient]]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} {
-    continue
+# Wires of every net that gained, lost or moved a pin since STATE are
+# removed, and the router completes them beside the frozen wiring.
+proc cell_state {} {
+  set state [dict create]
+  foreach instance [$::block getInsts] {
+    dict set state [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation] \
+      [$instance getOrient] [$instance getPlacementStatus]]
   }
-  foreach iterm [$instance getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+  return $state
+}
+
+proc route_changed {state extra} {
+  set touched [dict create]
+  foreach instance [$::block getInsts] {
+    set name [$instance getName]
+    set now [list [[$instance getMaster] getName] [$instance getLocation] [$instance getOrient]]
+    if {[dict exists $state $name] && [lrange [dict get $state $name] 0 2] eq $now} {
+      continue
+    }
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach name $joined {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
+  foreach name $extra {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+
+  set route_settings {-bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1}
+  detailed_route -output_drc $::out/route_drc.rpt {*}$route_settings
+
+  # Longer detours can break antenna rules again.
+  for {set round 1} {$round <= 2 && [check_antennas -report_file $::out/antenna_$round.rpt] > 0} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $::out/route_drc_$round.rpt {*}$route_settings
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+route_changed $before $joined
+
+# ============================================================================
+# Timing on the routed wiring
+# ============================================================================
+# The whole routed layout is extracted as at the start, so that the ECO ends
+# on the figures that sign-off reads. Where they miss a margin, a short
+# repair on the extracted wiring follows, and its nets are routed and
+# extracted again.
+proc extract_routed {stage} {
+  dict for {name ohms} $::cut_resistance {
+    [[$::db getTech] findLayer $name] setResistance $ohms
   }
+  foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $::out/rules_$corner.rules
+    write_spef $::out/${stage}_$corner.spef
+  }
+  source $::env(ECO_RC)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::out/${stage}_$corner.spef
+  }
+  return [report_slack $stage]
 }
-puts "eco: [dict size $touched] nets rerouted"
 
-set route_settings {-bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1}
-detailed_route -output_drc $out/route_drc.rpt {*}$route_settings
-
-# Longer detours can break antenna rules again.
-for {set round 1} {$round <= 2 && [check_antennas -report_file $out/antenna_$round.rpt] > 0} {incr round} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $out/route_drc_$round.rpt {*}$route_settings
+set routed [extract_routed routed]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  if {[dict get $routed setup] >= $setup_margin && [dict get $routed hold] >= $hold_margin} {
+    break
+  }
+  set state [cell_state]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold $hold_margin
+  legalize
+  global_route -end_incremental
+  route_changed $state {}
+  set routed [extract_routed finished_$pass]
 }
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
@@ -329,6 +411,11 @@ foreach instance [$block getInsts] {
 }
 puts "eco: banned instances left $left"
 
+# The database keeps the LEF's cut resistance, since the views and the
+# extraction between rounds are made from it.
+dict for {name ohms} $cut_resistance {
+  [[$db getTech] findLayer $name] setResistance $ohms
+}
 write_db $out/dfe_partition.odb
 write_def $out/dfe_partition.def
 write_verilog $out/dfe_partition.v

@@ -121,7 +121,8 @@ top_eco_lefs = $(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_st
 top_eco_settings = ECO_PAIRS=$(TOP_ECO_DIR)/pairs.tsv ECO_LEFS="$(top_eco_lefs)" \
   ECO_SLOW_LIBS="$(kit_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_ECO_VIEWS)/dfe_partition_slow.lib" \
   ECO_FAST_LIBS="$(kit_platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_ECO_VIEWS)/dfe_partition_fast.lib" \
-  ECO_SDC=constraints/dfe_top.sdc ECO_RC=$(kit_platform)/setRC.tcl ECO_ROUTING=flow/scripts/top_fastroute.tcl
+  ECO_SDC=constraints/dfe_top.sdc ECO_RC=$(kit_platform)/setRC.tcl ECO_ROUTING=flow/scripts/top_fastroute.tcl \
+  ECO_RULES=$(kit_rules)
 
 # $(call top_eco_round,DEF,SPEF,OUT,LOG): one ECO session on a routed DEF
 # and its extracted wiring

@@ -127,6 +127,10 @@ simulate_netlist = $(call simulate,$(1),$(2),1,-nospecify --threads $(SIMULATION
 simulate_x = $(call simulate,$(1),$(2),1,-nospecify --threads $(SIMULATION_THREADS) \
   --build-threads $(SIMULATION_THREADS) $(3))
 
+# Parameters of a testbench's top, as NAME=VALUE words, for ARGS above:
+# $(call bench_parameters,PARAMETERS).
+bench_parameters = $(foreach parameter,$(1),-G$(parameter))
+
 # ----------------------------------------------------------------------------
 # Scripts on a routed database
 # ----------------------------------------------------------------------------

@@ -72,7 +72,10 @@ mutants: $(foreach level,$(LEVELS),mutants-$(level))
 # ----------------------------------------------------------------------------
 # Every run of the extra bench in the partition's sign-off configuration, in
 # the four-state simulator. PARTITION_TB_SOURCE names the folder that holds
-# the RTL, so that a copy with a planted fault can be run.
+# the RTL, so that a copy with a planted fault can be run. The benches take
+# their pair interval and throughput bound from MULTIPLIERS, which must be
+# the partition's own count (see bench-grade).
+MULTIPLIERS         ?= 6
 PARTITION_TB_DIR    ?= build/partition_tb
 PARTITION_TB_SOURCE ?= .
 partition_tb_runs    = $(PYTHON) -c 'import tomllib; print("\n".join(a.lstrip("+").replace(" +", ",") for a in tomllib.load(open("signoff/dfe_partition.toml", "rb"))["extra_bench"][0]["plusargs"]))'
@@ -87,7 +90,8 @@ bench-partition-bus:
 	@failed=0; \
 	for run in $$($(partition_tb_runs)); do \
 	  log=$(PARTITION_TB_DIR)/check/$$run.log; \
-	  if $(call simulate_x,$(PARTITION_TB_DIR)/check/files.f,dfe_partition_tb,$$(echo +$$run | sed 's/,/ +/g')) > $$log 2>&1 \
+	  if $(call simulate_x,$(PARTITION_TB_DIR)/check/files.f,dfe_partition_tb,$(call bench_parameters,MULTIPLIERS=$(MULTIPLIERS)) \
+	       $$(echo +$$run | sed 's/,/ +/g')) > $$log 2>&1 \
 	     && [ "$$(grep -v '^$$' $$log | tail -1)" = "BENCH PASS" ]; then \
 	    echo "PASS  $$run"; \
 	  else \
@@ -787,7 +791,8 @@ latency-check:
 	@failed=0; \
 	for name in $(LATENCY_CASES); do \
 	  $(call simulate,$(LATENCY_DIR)/check/files.f,latency_check_tb,1,--threads $(SIMULATION_THREADS) \
-	    --build-threads $(SIMULATION_THREADS) +test=$$name +release_bound=$(RELEASE_BOUND)) \
+	    --build-threads $(SIMULATION_THREADS) $(call bench_parameters,MULTIPLIERS=$(MULTIPLIERS)) \
+	    +test=$$name +release_bound=$(RELEASE_BOUND)) \
 	    > $(LATENCY_DIR)/check/$$name.log 2>&1 || failed=1; \
 	  echo "$$name:"; grep -E '^(FIGURE max_release|latency from release|LATENCY|BENCH)' $(LATENCY_DIR)/check/$$name.log | head -8 | sed 's/^/  /'; \
 	  grep -q '^LATENCY PASS' $(LATENCY_DIR)/check/$$name.log || failed=1; \
@@ -807,6 +812,58 @@ fault-latency_delay:
 	  echo "latency_delay did not fail the latency check"; exit 1; \
 	fi; \
 	grep -m1 'LATENCY FAIL: pair released' $(LATENCY_DIR)/fault/check.log || { tail -20 $(LATENCY_DIR)/fault/check.log; exit 1; }
+
+# ============================================================================
+# Benches at another multiplier count
+# ============================================================================
+# Every run of the top's testbench on the RTL in the four-state simulator,
+# with the figures that each prints. TOP_TB_SOURCE names the folder that
+# holds the RTL.
+TOP_TB_DIR    ?= build/top_tb
+TOP_TB_SOURCE ?= .
+
+.PHONY: bench-top-rtl
+bench-top-rtl:
+	rm -rf $(TOP_TB_DIR)/check
+	mkdir -p $(TOP_TB_DIR)/check
+	$(PYTHON) -c 'import json; print("\n".join("$(TOP_TB_SOURCE)/" + name for name in json.load(open("design.json"))["files"]))' \
+	  > $(TOP_TB_DIR)/check/files.f
+	printf '%s\n' $(KIT_MODELS) tb/dfe_top_tb.sv >> $(TOP_TB_DIR)/check/files.f
+	@failed=0; \
+	for run in $$($(gatesim_plusargs)); do \
+	  log=$(TOP_TB_DIR)/check/$$run.log; \
+	  if $(call simulate_x,$(TOP_TB_DIR)/check/files.f,dfe_top_tb,$(call bench_parameters,MULTIPLIERS=$(MULTIPLIERS)) \
+	       $$(echo +$$run | sed 's/,/ +/g')) > $$log 2>&1 \
+	     && [ "$$(grep -v '^$$' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    echo "FAIL  $$run: $$(grep -m1 -E 'BENCH FAIL|error' $$log | cut -c1-200)"; failed=1; \
+	  fi; \
+	  grep -E '^(FIGURE|throughput window)' $$log | sed 's/^/  /'; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The top instantiates the partition without parameters, so the partition's
+# default is set to MULTIPLIERS in a copy of the RTL, and the partition
+# testbench, the top's testbench and the latency check run on that copy:
+# make bench-grade MULTIPLIERS=8.
+GRADE_DIR = build/grade$(MULTIPLIERS)
+
+.PHONY: grade-rtl bench-grade
+grade-rtl:
+	rm -rf $(GRADE_DIR)/rtl
+	mkdir -p $(GRADE_DIR)
+	cp -r rtl $(GRADE_DIR)/
+	sed -i 's/^\(  parameter int MULTIPLIERS = \)[0-9]*$$/\1$(MULTIPLIERS)/' $(GRADE_DIR)/rtl/partition/dfe_partition.sv
+	grep -q '^  parameter int MULTIPLIERS = $(MULTIPLIERS)$$' $(GRADE_DIR)/rtl/partition/dfe_partition.sv
+
+bench-grade: grade-rtl
+	@failed=0; \
+	$(MAKE) --no-print-directory bench-partition-bus PARTITION_TB_SOURCE=$(GRADE_DIR) \
+	  PARTITION_TB_DIR=$(GRADE_DIR)/partition_tb || failed=1; \
+	$(MAKE) --no-print-directory bench-top-rtl TOP_TB_SOURCE=$(GRADE_DIR) TOP_TB_DIR=$(GRADE_DIR)/top_tb || failed=1; \
+	$(MAKE) --no-print-directory latency-check LATENCY_SOURCE=$(GRADE_DIR) LATENCY_DIR=$(GRADE_DIR)/latency || failed=1; \
+	[ $$failed -eq 0 ] && echo "BENCHES PASS at $(MULTIPLIERS) multipliers"
 
 # ============================================================================
 # Kit update, ECOs and hand-off

@@ -2,7 +2,9 @@
 // dfe_partition_tb.sv : partition testbench on its own bus
 // ============================================================================
 
-module dfe_partition_tb;
+module dfe_partition_tb #(
+  parameter int MULTIPLIERS = 6
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -17,7 +19,8 @@ module dfe_partition_tb;
   localparam int COEFFICIENTS    = 12;
   localparam int TILES           = 8;
   localparam int RESULT_DEPTH    = 4096;
-  localparam int PAIR_INTERVAL   = 7;
+  localparam int PRODUCTS        = 40;
+  localparam int PAIR_INTERVAL   = (PRODUCTS + MULTIPLIERS - 1) / MULTIPLIERS;
   localparam int LATENCY_BOUND   = 32;
   localparam int WATCHDOG_CYCLES = 2000;
   localparam int QUIET_CYCLES    = 60;
@@ -796,7 +799,8 @@ module dfe_partition_tb;
     if (ready_random == 0) begin
       ready_random = 32'h1;
     end
-    $display("test %s, seed %0d, clk_core %0.3f ns, %0d pairs a pass", test_name, seed, core_period_ns, PAIRS);
+    $display("test %s, seed %0d, clk_core %0.3f ns, %0d pairs a pass, %0d multipliers, pair interval %0d",
+             test_name, seed, core_period_ns, PAIRS, MULTIPLIERS, PAIR_INTERVAL);
 
     make_tables();
     make_coefficients();

@@ -2,7 +2,9 @@
 // dfe_top_tb.sv : self-checking top-level testbench of dfe_top
 // ============================================================================
 
-module dfe_top_tb;
+module dfe_top_tb #(
+  parameter int MULTIPLIERS = 6
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -24,7 +26,13 @@ module dfe_top_tb;
   localparam real LINK_PERIOD_NS   = 10.416;
   localparam real LINK_PHASE_NS    = 1.414;
   localparam real LINK_PHASE_STEP  = 0.708;
-  localparam real MIN_MPAIRS       = 67.0;
+
+  // A partition takes a pair every PAIR_INTERVAL cycles, and the bound is
+  // four partitions' rate at 118 MHz in whole M pairs/s: 67 at 7 cycles
+  // (67.4), 94 at 5 (94.4).
+  localparam int  PRODUCTS         = 40;
+  localparam int  PAIR_INTERVAL    = (PRODUCTS + MULTIPLIERS - 1) / MULTIPLIERS;
+  localparam real MIN_MPAIRS       = real'(4 * 118 / PAIR_INTERVAL);
 
   // in_ready must be low after this many clk_link edges of either reset pin
   localparam int  LINK_RESET_EDGES = 2;
@@ -33,17 +41,17 @@ module dfe_top_tb;
   // FIFO can be full, that is after 16 transfers since the reset.
   localparam int  FIFO_DEPTH       = 16;
 
-  // A pair is released at most 88 core cycles after the transfer of its
-  // releasing word while out_ready is high and no marker or packet is being
-  // handled. At that transfer the FIFO holds at most 16 words, the releasing
-  // word last and the pair at most four places before it, so at most 12
-  // pairs are released up to and including it. In the worst case all go to
-  // one partition, which takes a pair every 7 cycles (84 cycles), and the
-  // releasing word needs 4 cycles to reach the dealer (specification,
-  // section 9). Two cycles cover the count of edges between the clocks.
+  // A pair is released at most 12 pair intervals and 4 core cycles after the
+  // transfer of its releasing word while out_ready is high and no marker or
+  // packet is being handled. At that transfer the FIFO holds at most 16
+  // words, the releasing word last and the pair at most four places before
+  // it, so at most 12 pairs are released up to and including it. In the
+  // worst case all go to one partition, and the releasing word needs 4
+  // cycles to reach the dealer (specification, section 9). Two cycles cover
+  // the count of edges between the clocks, which gives 90 cycles at 7 a pair.
   // A released pair is output after rst_link_n alone (specification,
   // section 10.2), so every result within this bound of the reset must come.
-  localparam int  RELEASE_BOUND    = 90;
+  localparam int  RELEASE_BOUND    = 12 * PAIR_INTERVAL + 4 + 2;
 
   // The bound holds only if no control word is among the 16 words up to the
   // releasing one, no marker or packet CRC word was transferred in the 400
@@ -1072,8 +1080,8 @@ module dfe_top_tb;
     if (ready_random == 0) begin
       ready_random = 32'h1;
     end
-    $display("test %s, seed %0d, clk_core %0.3f ns, clk_link %0.3f ns from %0.3f ns",
-             test_name, seed, core_period_ns, LINK_PERIOD_NS, link_phase_ns);
+    $display("test %s, seed %0d, clk_core %0.3f ns, clk_link %0.3f ns from %0.3f ns, %0d multipliers, pair interval %0d",
+             test_name, seed, core_period_ns, LINK_PERIOD_NS, link_phase_ns, MULTIPLIERS, PAIR_INTERVAL);
 
     // Case files
     read_table({case_folder, "/", test_name, ".stim.hex"}, 1);

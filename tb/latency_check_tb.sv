@@ -2,12 +2,14 @@
 // latency_check_tb.sv : pair latency from the dealer's FIFO read
 // ============================================================================
 
-module latency_check_tb;
+module latency_check_tb #(
+  parameter int MULTIPLIERS = 6
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  dfe_top_tb bench ();
+  dfe_top_tb #(.MULTIPLIERS(MULTIPLIERS)) bench ();
 
   // ==========================================================================
   // Settings

@@ -102,7 +102,7 @@ bench-partition-bus:
 
 # Each patch plants a former mutant survivor of the partition in a copy of
 # the RTL, and the partition testbench must then fail.
-PARTITION_TB_FAULTS = partition_relaunch_lost partition_ready_unreset
+PARTITION_TB_FAULTS = partition_relaunch_lost partition_ready_unreset partition_neighbour_any_beat
 
 define partition_tb_fault
 .PHONY: fault-$(1)

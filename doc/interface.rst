@@ -88,9 +88,12 @@ Kind  Beat                Data
 ====  ==================  ======================================================
 
 A pair beat is always followed by exactly one neighbour beat (kind 1 or 2)
-before any other beat. The partition accepts a new pair beat at most once
-every 7 cycles and holds ``bus_ready`` low to enforce it. Table writes,
-markers and estimates arrive only while no pair is in flight.
+before any beat of kinds 0 and 3 to 5. A reserved beat may come at any time,
+also between a pair beat and its neighbour beat, and never stands in for the
+neighbour beat. The partition accepts a new pair beat at most once a pair
+interval, which is 40 divided by ``MULTIPLIERS`` and rounded up (7 cycles at
+6 multipliers, 5 at 8), and holds ``bus_ready`` low to enforce it. Table
+writes, markers and estimates arrive only while no pair is in flight.
 
 For a table write, table 0 is the channel table with address
 ``2 * entry + half`` (half 0 top, half 1 bottom). The partition holds

@@ -136,6 +136,7 @@ module dfe_partition_tb #(
   int  delay_mode;
   int  delay_max;
   int  reserved_percent;
+  int  wait_reserved_percent;
   int  ready_percent;
   int  stall_percent;
   int  stall_max;
@@ -505,6 +506,7 @@ module dfe_partition_tb #(
     delay_mode = mode;
     delay_max = delay;
     reserved_percent = reserved;
+    wait_reserved_percent = 0;
     ready_percent = ready;
     stall_percent = stall;
     stall_max = stall_length;
@@ -629,6 +631,12 @@ module dfe_partition_tb #(
       // The absent neighbour's data is ignored, so it is new in every pass
       data = neighbour_kind[k] == KIND_NEIGHBOUR ? neighbour_word[k] : junk();
       delay = neighbour_delay(k);
+
+      // Reserved beats while the neighbour beat is due are ignored as well
+      if (wait_reserved_percent > 0 && chance(wait_reserved_percent)) begin
+        kind = KIND_RESERVED + 3'(draw(2));
+        offer_beat(kind, junk(), draw(3), taken_at);
+      end
       offer_beat(neighbour_kind[k], data, delay, taken_at);
 
       if (k == reset_pair) begin
@@ -682,6 +690,12 @@ module dfe_partition_tb #(
 
     set_timing(100, 0, DELAY_NEXT, 0, 0, 25, 2, 40, 0);
     run_pass("next cycle, stalls", CONFIGURED, 1, -1, 0);
+
+    // A reserved beat between a pair beat and its neighbour beat must not
+    // stand in for the neighbour beat
+    set_timing(100, 0, DELAY_RANDOM, 6, 0, 100, 0, 0, 0);
+    wait_reserved_percent = 60;
+    run_pass("reserved beats before the neighbour", CONFIGURED, 1, -1, 0);
   endtask
 
   // A core reset returns the coefficients and estimates to their reset

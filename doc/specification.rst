@@ -30,8 +30,8 @@ Figure                                 Value
 =====================================  =========================================
 Core clock                             118 MHz (8.474 ns)
 Link clock                             96 MHz (10.416 ns), asynchronous
-Pair interval of a partition           7 core cycles (``MULTIPLIERS`` = 6)
-Block throughput                       4 pairs in 7 cycles, 67.4 M pairs/s
+Pair interval of a partition           7 core cycles at ``MULTIPLIERS`` = 6
+Block throughput                       4 pairs an interval, 67.4 M pairs/s
 Needed rate                            2,048 channels at 30 kHz, 61.4 M pairs/s
 View length at 30 kHz                  3,933 core cycles
 Scatter update window                  at most 300 core cycles
@@ -417,11 +417,14 @@ word (W4, or the pair itself in column 63) by at most 4 core cycles when the
 FIFO is otherwise empty, so the latency measured from that input transfer is
 at most 46 core cycles at a low input rate.
 
-Each partition accepts one pair every 7 core cycles. With the link delivering
-a legal stream at its full rate and ``out_ready`` high, the block sustains
-4 pairs in 7 core cycles within a view (67.4 M pairs/s at 118 MHz), which
-covers 2,048 channels at 30 kHz. A view then takes 3,584 cycles of pairs plus
-at most 300 of update, 3,884 in all, within the 3,933 of a 30 kHz view.
+Each partition accepts one pair a pair interval (section 11), which is
+7 core cycles at ``MULTIPLIERS`` = 6. With the link delivering a legal stream
+at its full rate and ``out_ready`` high, the block sustains 4 pairs an
+interval within a view (67.4 M pairs/s at 118 MHz), which covers 2,048
+channels at 30 kHz. A view then takes 3,584 cycles of pairs plus at most 300
+of update, 3,884 in all, within the 3,933 of a 30 kHz view. The testbench's
+workload run must reach this rate rounded down to whole M pairs/s, which is
+67.0 at 7 cycles a pair and 94.0 at 5.
 
 10 Clocks, resets and modes
 ===========================
@@ -499,8 +502,12 @@ chains 4m + 4 to 4m + 7 of partition m.
 The partition parameter ``MULTIPLIERS`` sets the interpolator's array (6, 7 or
 8 multipliers), and the pair interval is 40 divided by it, rounded up (7, 6 or
 5 cycles). It is 6, the value whose synthesized partition came nearest the
-requirements' original estimate of 18,000 cells (run m01). Other internal
-sizes are listed below.
+requirements' original estimate of 18,000 cells (run m01). The top does not
+follow the parameter. Its dealer releases a pair to each partition at most
+every 7 cycles, and its west collector sends one result of partitions 0 and 2
+every 3 cycles, so the block sustains 67.4 M pairs/s at 8 multipliers too, and
+would reach 78.7 with the dealer's pace alone shortened (run b01). Other
+internal sizes are listed below.
 
 ===============================  ==============================================
 Item                             Size

@@ -2,7 +2,9 @@
 // dfe_partition_tb.sv : partition testbench on its own bus
 // ============================================================================
 
-module dfe_partition_tb;
+module dfe_partition_tb #(
+  parameter int MULTIPLIERS = 6
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -17,7 +19,8 @@ module dfe_partition_tb;
   localparam int COEFFICIENTS    = 12;
   localparam int TILES           = 8;
   localparam int RESULT_DEPTH    = 4096;
-  localparam int PAIR_INTERVAL   = 7;
+  localparam int PRODUCTS        = 40;
+  localparam int PAIR_INTERVAL   = (PRODUCTS + MULTIPLIERS - 1) / MULTIPLIERS;
   localparam int LATENCY_BOUND   = 32;
   localparam int WATCHDOG_CYCLES = 2000;
   localparam int QUIET_CYCLES    = 60;
@@ -133,6 +136,7 @@ module dfe_partition_tb;
   int  delay_mode;
   int  delay_max;
   int  reserved_percent;
+  int  wait_reserved_percent;
   int  ready_percent;
   int  stall_percent;
   int  stall_max;
@@ -502,6 +506,7 @@ module dfe_partition_tb;
     delay_mode = mode;
     delay_max = delay;
     reserved_percent = reserved;
+    wait_reserved_percent = 0;
     ready_percent = ready;
     stall_percent = stall;
     stall_max = stall_length;
@@ -626,6 +631,12 @@ module dfe_partition_tb;
       // The absent neighbour's data is ignored, so it is new in every pass
       data = neighbour_kind[k] == KIND_NEIGHBOUR ? neighbour_word[k] : junk();
       delay = neighbour_delay(k);
+
+      // Reserved beats while the neighbour beat is due are ignored as well
+      if (wait_reserved_percent > 0 && chance(wait_reserved_percent)) begin
+        kind = KIND_RESERVED + 3'(draw(2));
+        offer_beat(kind, junk(), draw(3), taken_at);
+      end
       offer_beat(neighbour_kind[k], data, delay, taken_at);
 
       if (k == reset_pair) begin
@@ -679,6 +690,12 @@ module dfe_partition_tb;
 
     set_timing(100, 0, DELAY_NEXT, 0, 0, 25, 2, 40, 0);
     run_pass("next cycle, stalls", CONFIGURED, 1, -1, 0);
+
+    // A reserved beat between a pair beat and its neighbour beat must not
+    // stand in for the neighbour beat
+    set_timing(100, 0, DELAY_RANDOM, 6, 0, 100, 0, 0, 0);
+    wait_reserved_percent = 60;
+    run_pass("reserved beats before the neighbour", CONFIGURED, 1, -1, 0);
   endtask
 
   // A core reset returns the coefficients and estimates to their reset
@@ -796,7 +813,8 @@ module dfe_partition_tb;
     if (ready_random == 0) begin
       ready_random = 32'h1;
     end
-    $display("test %s, seed %0d, clk_core %0.3f ns, %0d pairs a pass", test_name, seed, core_period_ns, PAIRS);
+    $display("test %s, seed %0d, clk_core %0.3f ns, %0d pairs a pass, %0d multipliers, pair interval %0d",
+             test_name, seed, core_period_ns, PAIRS, MULTIPLIERS, PAIR_INTERVAL);
 
     make_tables();
     make_coefficients();

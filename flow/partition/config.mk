@@ -14,9 +14,12 @@ export WORK_HOME   = $(PROJECT_DIR)/build/partition
 # ============================================================================
 # Sources, libraries and constraints
 # ============================================================================
+# Interpolator multipliers, 6 in the frozen design (6, 7 or 8)
+MULTIPLIERS ?= 6
+
 export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
                             $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv))
-export VERILOG_TOP_PARAMS = MULTIPLIERS 6
+export VERILOG_TOP_PARAMS = MULTIPLIERS $(MULTIPLIERS)
 export SDC_FILE           = $(PROJECT_DIR)/constraints/dfe_partition.sdc
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/dfe_partition.v
 

@@ -809,6 +809,6 @@ fault-latency_delay:
 	grep -m1 'LATENCY FAIL: pair released' $(LATENCY_DIR)/fault/check.log || { tail -20 $(LATENCY_DIR)/fault/check.log; exit 1; }
 
 # ============================================================================
-# Kit update, ECOs and hand-off
+# Kit update, ECOs, hand-off and multiplier counts
 # ============================================================================
-include mk/eco.mk mk/top_eco.mk mk/handoff.mk
+include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk

@@ -866,6 +866,6 @@ bench-grade: grade-rtl
 	[ $$failed -eq 0 ] && echo "BENCHES PASS at $(MULTIPLIERS) multipliers"
 
 # ============================================================================
-# Kit update, ECOs and hand-off
+# Kit update, ECOs, hand-off and multiplier counts
 # ============================================================================
-include mk/eco.mk mk/top_eco.mk mk/handoff.mk
+include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk

@@ -26,6 +26,37 @@ if {[file extension $::env(PARASITICS_DB)] eq ".odb"} {
 }
 
 # ----------------------------------------------------------------------------
+# Cut resistance
+# ----------------------------------------------------------------------------
+# The flow's databases hold the platform RC script's via resistance, a tenth
+# of the LEF's. With PARASITICS_TECH_LEF each cut layer takes the LEF's value
+# again, as sign-off's extraction does.
+if {[info exists ::env(PARASITICS_TECH_LEF)] && $::env(PARASITICS_TECH_LEF) ne ""} {
+  set channel [open $::env(PARASITICS_TECH_LEF) r]
+  set layer ""
+  set cuts 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL" && [$tech_layer getType] eq "CUT"} {
+        $tech_layer setResistance $ohms
+        incr cuts
+      }
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  close $channel
+  if {$cuts == 0} {
+    puts "ERROR top_parasitics: no cut layer resistance in $::env(PARASITICS_TECH_LEF)"
+    exit 1
+  }
+  puts "parasitics: resistance of $cuts cut layers from [file tail $::env(PARASITICS_TECH_LEF)]"
+}
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X

@@ -36,6 +36,7 @@ top-eco-partition-views: $(ECO_DIR)/dfe_partition.gds
 	test -f $(partition_eco_db)
 	mkdir -p $(TOP_ECO_VIEWS)
 	PARASITICS_DB=$(partition_eco_db) PARASITICS_RULES=$(kit_rules) PARASITICS_OUT=$(TOP_ECO_VIEWS)/dfe_partition \
+	PARASITICS_TECH_LEF=$(kit_platform)/lef/sg13g2_tech.lef \
 	  $(call layout_script,eco/top_parasitics.tcl,4) > $(TOP_ECO_VIEWS)/parasitics.log 2>&1 \
 	  || { tail -20 $(TOP_ECO_VIEWS)/parasitics.log; exit 1; }
 	grep "^parasitics:" $(TOP_ECO_VIEWS)/parasitics.log
@@ -107,6 +108,7 @@ top_eco_cells_lef      = $(installed_platform)/lef/sg13g2_stdcell.lef
 
 # $(call top_eco_extract,DEF_OR_ODB,LEFS,RULES,OUT)
 top_eco_extract = PARASITICS_DB=$(1) PARASITICS_LEFS="$(2)" PARASITICS_RULES=$(3) PARASITICS_OUT=$(4) \
+  PARASITICS_TECH_LEF=$(word 1,$(2) $(kit_platform)/lef/sg13g2_tech.lef) \
   $(call layout_script,eco/top_parasitics.tcl,4)
 
 # $(call top_eco_banned,TECH_LEF,SPEF,TABLE)

@@ -17,18 +17,18 @@ dfe_partition,wire_length_um,1.65982e+06
 dfe_partition_eco,bench_cycles,22273
 dfe_partition_eco,bench_max_latency_cycles,38
 dfe_partition_eco,bench_mpairs_per_s,67.43
-dfe_partition_eco,cell_area_um2,660100
+dfe_partition_eco,cell_area_um2,656504
 dfe_partition_eco,core_area_um2,1.5896e+06
 dfe_partition_eco,die_area_um2,1.60895e+06
 dfe_partition_eco,excepted_endpoints,0
 dfe_partition_eco,exceptions,2
-dfe_partition_eco,hold_slack_ns,0.082836
+dfe_partition_eco,hold_slack_ns,0.02915
 dfe_partition_eco,period_ns,8.474
-dfe_partition_eco,power_mw,11.154
-dfe_partition_eco,setup_slack_ns,0.173594
+dfe_partition_eco,power_mw,11.1164
+dfe_partition_eco,setup_slack_ns,0.148759
 dfe_partition_eco,synth_cells,39294
 dfe_partition_eco,timed_endpoints,18586
-dfe_partition_eco,wire_length_um,1.85573e+06
+dfe_partition_eco,wire_length_um,1.85441e+06
 dfe_top,bench_cycles,22273
 dfe_top,bench_max_latency_cycles,38
 dfe_top,bench_mpairs_per_s,67.43

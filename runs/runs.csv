@@ -47,3 +47,4 @@ k09-eco-u06,2026-12-23,eco,0.174,0.000,0.083,,0,660100
 e02-top-eco-t15,2026-12-23,eco,0.923,0.000,0.105,,0,677334
 m02-multipliers-updated-kit,2026-12-23,synth,,,,,,537035
 k10-eco-correlation,2026-12-23,eco,0.149,0.000,0.029,,0,656504
+e03-top-eco-correlation,2026-12-23,eco,0.760,0.000,0.106,,0,671099

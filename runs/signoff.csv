@@ -48,16 +48,16 @@ dfe_top,wire_length_um,2.08303e+06
 dfe_top_eco,bench_cycles,22273
 dfe_top_eco,bench_max_latency_cycles,38
 dfe_top_eco,bench_mpairs_per_s,67.43
-dfe_top_eco,cell_area_um2,677334
+dfe_top_eco,cell_area_um2,671099
 dfe_top_eco,core_area_um2,9.20494e+06
 dfe_top_eco,die_area_um2,9.24828e+06
 dfe_top_eco,excepted_endpoints,590
 dfe_top_eco,exceptions,30
-dfe_top_eco,hold_slack_ns,0.104734
+dfe_top_eco,hold_slack_ns,0.105687
 dfe_top_eco,max_delays_ns,48.474
 dfe_top_eco,period_ns,8.474
-dfe_top_eco,power_mw,55.7516
-dfe_top_eco,setup_slack_ns,0.922683
-dfe_top_eco,synth_cells,22178
+dfe_top_eco,power_mw,55.5928
+dfe_top_eco,setup_slack_ns,0.760131
+dfe_top_eco,synth_cells,22150
 dfe_top_eco,timed_endpoints,28427
-dfe_top_eco,wire_length_um,2.16065e+06
+dfe_top_eco,wire_length_um,2.15482e+06

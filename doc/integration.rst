@@ -159,9 +159,9 @@ static drop that sign-off measured on each rail with these feeds.
 Level                VDD     VSS     Limit   Run and workload power
 ===================  ======  ======  ======  =============================
 Top grid             0.107%  0.101%  1.0%    t15, 51.40 mW
-Top grid after ECO   0.117%  0.110%  1.0%    e02, 55.75 mW
+Top grid after ECO   0.117%  0.110%  1.0%    e03, 55.59 mW
 Partition            0.049%  0.051%  2.0%    u06, 10.19 mW
-Partition after ECO  0.053%  0.050%  2.0%    k09, 11.15 mW
+Partition after ECO  0.053%  0.053%  2.0%    k10, 11.12 mW
 ===================  ======  ======  ======  =============================
 
 5 Keep-out
@@ -348,10 +348,12 @@ estimates.
   timing across the hierarchy (run r01) checks them. On the frozen levels
   it found the worst setup path inside a partition at +0.828 ns and the
   worst hold at +0.084 ns (fast), against +1.211 ns and +0.067 ns in the
-  sign-off of t15. On the ECO levels it found +0.095 ns of setup inside
-  partition 3 and +0.083 ns of hold, against +0.923 ns and +0.105 ns in the
-  sign-off of e02. Sign-off of k09 reads +0.174 ns on the same partition
-  register, and the gap between the two was not traced.
+  sign-off of t15. On the ECO levels it found +0.051 ns of setup inside
+  partition 2 and +0.033 ns of hold, against +0.760 ns and +0.106 ns in the
+  sign-off of e03. Sign-off of k10 reads +0.149 ns and +0.029 ns inside the
+  partition. The flat check takes the router's extraction, which reads 2 to
+  6% more capacitance than sign-off's and up to 0.13 ns less setup slack on
+  the worst paths (run k10).
 * The SRAMs are timed by the kit's own Liberty views at three corners. The
   fast view is characterized at -55 C, against -40 C for the cells, and the
   SRAM views carry no part of the update's 12% capacitance.
@@ -362,6 +364,6 @@ estimates.
   0.88, not extractions of their own.
 
 One target of the project's own checks stands open. The utilization of the
-ECO partition reads 58.9% against the specification's 52% (run k09),
-because the replacements of the banned cells add about 12% of the frozen
-cell area inside the frozen outline. It changes none of the views.
+ECO partition reads 58.6% against the specification's 52% (run k10),
+because the replacements of the banned cells add about 83,000 um2 to the
+frozen cells inside the frozen outline. It changes none of the views.

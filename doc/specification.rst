@@ -769,6 +769,8 @@ three banned cells with no other drive strength each become two cells, 0.08
 to 0.12 ns slower at the slow corner. To leave room for this, the frozen design
 keeps 0.2 ns of setup slack on every path and 0.3 ns on SRAM-output paths at
 the slow corner, and hold repair avoids delay cells wherever buffers serve.
-Applied to the released layouts by ECO, the update cost 0.631 ns of setup at
-the slow corner in the partition and 0.288 ns in the top, which kept +0.174 ns
-and +0.923 ns (runs k09 and e02).
+Applied to the released layouts by ECO, the update cost 0.656 ns of setup at
+the slow corner in the partition, which kept +0.149 ns (run k10). The top kept
++0.760 ns (run e03), 0.451 ns under the frozen top, of which 0.163 ns comes
+from the ECO partition's views, which carry the LEF's via resistance and the
+corner capacitance where the frozen views do not.

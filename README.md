@@ -9,56 +9,72 @@ copies of the hardened partition `dfe_partition`, each with five SRAMs.
 
 <img src="runs/r01_top_routed.png" width="480" alt="Routed top: four partitions, the west strip, the east column and the keep-out in the north-east corner">
 
-The picture shows the routed top of release 1.0, with the four partitions
+The picture shows the routed frozen top, with the four partitions
 as hardened blocks, the west strip beside the input pins, the horizontal
 channel and the east column under the keep-out. The routed partition is in
 `runs/r01_partition_routed.png`. Both pictures come from run r01, whose
-layouts run r02 rebuilt unchanged.
+layouts runs r02 and r03 rebuilt unchanged.
 
-## 1 Release 1.0
+## 1 Release 1.0.1
 
-Release 1.0 is built from commit 53c29bc (tag `v1.0` marks the release's
-last commit; the commits after 53c29bc change only documents, run records
-and one line of the ECO's own-check script, see `runs/r02-release.rst`).
-Run r02 is `make -j 3 signoff` on a clean clone of 53c29bc. It built both levels from the RTL to GDS, took
-both to the late kit release by ECO, and ended in SIGNOFF PASS for all four
-sign-off configurations:
+Release 1.0.1 is built from commit 104d835 (tag `v1.0.1` marks the
+release's last commit; the commits after 104d835 hold only the record of
+run r03 and this README). Run r03 is `make -j 3 signoff` on a clean clone
+of 104d835 placed beside the specification's locked limits, so that
+sign-off's `lock` check was judged, with no change pulled in during the
+run. It built both levels from the RTL to GDS, took both to the late kit
+release by ECO, and ran the whole sign-off command on all four
+configurations:
 
-| Configuration | Layout | Verdict (run r02) |
+| Configuration | Layout | Verdict (run r03) |
 |---|---|---|
-| `dfe_partition` | frozen partition | SIGNOFF PASS |
-| `dfe_top` | frozen top | SIGNOFF PASS |
-| `dfe_partition_eco` | partition on the updated kit | SIGNOFF PASS |
-| `dfe_top_eco` | top on the updated kit | SIGNOFF PASS |
+| `dfe_partition` | frozen partition | SIGNOFF PASS, 31 checks passed |
+| `dfe_top` | frozen top | SIGNOFF PASS, 32 checks passed |
+| `dfe_partition_eco` | partition on the updated kit | SIGNOFF PASS, 32 checks passed |
+| `dfe_top_eco` | top on the updated kit | SIGNOFF PASS, 33 checks passed |
 
-Every own check of the project then passed on all four layouts, except the
-partition ECO's utilization, which stands open in `signoff/pending`
-(section 4). The graph stopped there on a fault of its own script, which
-read that open item as a failure; `make eco-checks` was run again with the
-script mended (commit 2f21499) and passed.
-The release bars (`make release-verdicts`, `signoff run --release`) gave
-SIGNOFF PASS for all four configurations. `make handoff` builds the views for the chip's top-level
-owner from both ECO databases, and `doc/integration.rst` describes them.
-The runs are recorded in `runs/r01-rehearsal.rst` and
-`runs/r02-release.rst`.
+`lock` passed in each configuration. The layouts are byte for byte those
+of release 1.0 for the frozen levels and of runs k10 and e03 for the ECOs.
+Every own check of the project then passed on all four layouts (floorplan,
+hold cells, IR split, scan shift, four-state reset check, latency, flat
+timing, four-state gate-level runs and the identity of each ECO with its
+frozen layout), except the partition ECO's utilization, which stands open
+in `signoff/pending` (section 4) and which the graph reports as open.
+The release bars (`signoff run --release`, the runs of
+`make release-verdicts`, each started as its plain run ended) gave
+SIGNOFF PASS for all four configurations. `make handoff` in the same clone built every view of both ECO
+levels, and its 16 checks of the stand-alone SDC passed.
+`doc/integration.rst` describes the views, and the run is recorded in
+`runs/r03-release.rst`.
+
+Against release 1.0 the frozen levels are unchanged. Both ECOs now end on
+their routed layouts extracted as sign-off extracts them, with margins set
+from the measured correlation with sign-off (`runs/k10-eco-correlation.rst`,
+`runs/e03-top-eco-correlation.rst`), and their databases and the ECO
+partition's views carry the technology LEF's via resistance. The
+testbenches take their pair interval and throughput bound from the
+multiplier count (`runs/b01-bench-grades.rst`), and both levels were
+synthesized at 8 multipliers on the updated kit for the next grade
+(`runs/m02-multipliers-updated-kit.rst`).
 
 ## 2 Targets and results
 
 The table gives each target of the specification against the frozen design
 on the released kit and against the ECO on the updated kit. Every figure
-comes from run r02 on commit 53c29bc unless the row names another
+comes from run r03 on commit 104d835 unless the row names another
 run. Sign-off figures come from the `signoff` command on the routed layout;
 the project's own checks are named where they give the figure. Where a cell
 holds two figures, the first is the partition's and the second the top's.
 
 | Target | Specification | Frozen | ECO, updated kit |
 |---|---|---|---|
-| Setup, every mode and corner | slack of at least 0 at 118 MHz | +0.805 / +1.211 ns (func, slow) | +0.174 / +0.923 ns (func, slow) |
-| Hold, every mode and corner | slack of at least 0 | +0.108 / +0.067 ns (fast) | +0.083 / +0.105 ns (fast) |
-| Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.828, hold +0.084 ns (`make flat-timing`) | setup +0.095, hold +0.083 ns (`make flat-timing-eco`) |
+| Setup, every mode and corner | slack of at least 0 at 118 MHz | +0.805 / +1.211 ns (func, slow) | +0.149 / +0.760 ns (func, slow) |
+| Hold, every mode and corner | slack of at least 0 | +0.108 / +0.067 ns (fast) | +0.029 / +0.106 ns (fast) |
+| Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.828, hold +0.084 ns (`make flat-timing`) | setup +0.051, hold +0.033 ns (`make flat-timing-eco`) |
 | Throughput | at least 67.0 M pairs/s | 67.43 M pairs/s (testbench) | 67.43 M pairs/s |
+| Throughput at 8 multipliers (next grade) | at least 94.0 M pairs/s | 67.43 M pairs/s on the RTL, missed (section 4) | — |
 | Latency, FIFO read to output | at most 42 core cycles | 38 (testbench), 39 from the FIFO read (`make latency-check`) | unchanged RTL |
-| Partition utilization | at most 52% | 51.9% (`make routed-checks`) | 58.9%, open (section 4) |
+| Partition utilization | at most 52% | 51.9% (`make routed-checks`) | 58.6%, open (section 4) |
 | Outlines | 1,400.16 x 1,149.12 um and 3,846.72 x 2,404.20 um | as specified | identical to the frozen (`make eco-identity-partition eco-identity-top`) |
 | Pins and macro places | as frozen | — | identical, 0 banned instances |
 | Die aspect | 1.6:1 | 1.600:1 | 1.600:1 |
@@ -66,17 +82,17 @@ holds two figures, the first is the partition's and the second the top's.
 | North-east keep-out | no cell, macro or signal wire | clear | clear |
 | DRC and LVS | clean | 0 violations, LVS clean at both levels | 0 violations, LVS clean at both levels |
 | Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.051% / 0.107% (sum 0.156%) | 0.053% / 0.117% (sum 0.170%, `make eco-checks`) |
-| Hold buffers | under 10% of cell area | 2.85% / 0.13% | 1.66% / 2.81% |
+| Hold buffers | under 10% of cell area | 2.85% / 0.13% | 1.39% / 1.90% |
 | Global-route overflow | none | 0 edges / 10 edges, open (section 4) | routed beside the frozen wiring |
 | Coverage | 90% of lines and branches | 99.5% / 99.6% partition, 99.1% / 97.8% top | 99.5% / 99.6% partition, 99.1% / 97.8% top |
-| Mutants | 85% of all, 70% of control | 93.3% / 95.0% partition, 90.0% / 90.0% top | 93.3% / 95.0% partition, 90.0% / 90.0% top |
+| Mutants | 85% of all, 70% of control | 93.3% / 100% partition, 90.0% / 90.0% top | 93.3% / 100% partition, 90.0% / 90.0% top |
 | Gate-level simulation | every run passes | 18 of 18 at both levels, sign-off | 18 of 18 at both levels, sign-off |
 | Scan shift | every chain shifts | 4 partition and 20 top chains (`make scan-shift`) | the same on the ECO netlists |
 | Control state after reset | no unknown control output | known over 19,721 core cycles (`make xcheck`) | unchanged RTL |
-| Power, workload | — | 10.19 / 51.40 mW | 11.15 / 55.75 mW |
+| Power, workload | — | 10.19 / 51.40 mW | 11.12 / 55.59 mW |
 | Partition size | 32,313 cells planned (specification, section 11.1) | 32,313 cells synthesized | 39,294 in the ECO's reference netlist |
-| Top size | 19,800 cells planned (specification, section 11.1) | 19,794 cells synthesized | 22,178 in the ECO's reference netlist |
-| Kit-update cost | specification, section 15.2 | — | setup at the slow corner falls by 0.631 ns in the partition and 0.288 ns in the top |
+| Top size | 19,800 cells planned (specification, section 11.1) | 19,794 cells synthesized | 22,150 in the ECO's reference netlist |
+| Kit-update cost | specification, section 15.2 | — | setup at the slow corner falls by 0.656 ns in the partition and 0.451 ns in the top, of which 0.163 ns at the top comes from the corrected partition views (run e03) |
 
 The partition's cells and area per unit are given in the specification,
 section 11.1. The function was not cut to reduce them.
@@ -102,7 +118,9 @@ coverage check at both levels. CI ends with a count of the steps that
 passed and failed. `.ci/run` on a clean clone of commit 1582848, with an
 empty HOME, passed all 20 steps in 883 s, and on a clean clone of commit 639f92d,
 which holds every build change of release 1.0 but the last fix of
-`make eco-checks`, in 846 s.
+`make eco-checks`, in 846 s. `.ci/run` on a clean clone of commit c1a5ab2, which holds
+every build change of release 1.0.1, passed all 20 steps with an empty
+HOME in 946 s.
 
 `make signoff` builds every level to GDS, runs the whole sign-off command on
 each, takes both levels to the updated kit by ECO and runs the command on
@@ -114,6 +132,10 @@ the identity of each ECO with its frozen layout. Its steps form a graph, so
 `make release-verdicts` then runs each configuration against the release
 bars. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
 of both ECO levels in `build/handoff/`.
+`make bench-grade MULTIPLIERS=8` runs the partition testbench, every run
+of the top testbench and the latency check on a copy of the RTL at another
+multiplier count, and `make multipliers` synthesizes both levels at 6 and
+8 multipliers on the released and the updated kit.
 
 ## 4 Status
 
@@ -129,28 +151,52 @@ Closed:
   banned instance
 - hand-off views of both ECO levels, with stand-alone SDC
   (`doc/integration.rst`)
+- the ECOs' own timing against sign-off: the partition ECO's -0.189 ns of
+  release 1.0 came from nets on the placement estimate and from the
+  extractor's 2 to 6% more capacitance; both ECOs now end on the routed,
+  extracted layout and their figures lie on the safe side of sign-off's
+- testbenches that take the pair interval and the throughput bound from
+  the multiplier count, and the 8-multiplier synthesis figures and
+  outlines for the next grade
 
 Open:
 
-- The partition ECO's utilization is 58.9% against the specification's
+- The partition ECO's utilization is 58.6% against the specification's
   52% inside the frozen outline. The smallest legal replacements of the
-  9,121 banned cells alone add about 12% of the frozen cell area. Three
-  attempts at area recovery (runs k05 to k07) won back 20,652 um2 on the
-  earlier partition, and the figure stays in `signoff/pending`.
+  9,121 banned cells add about 83,000 um2 to the frozen cells, which alone
+  gives 59.4%. Four attempts at area recovery (runs k05 to k07, and k10
+  with margins from the correlation with sign-off) won back what repair
+  and hold buffers add, and the figure stays in `signoff/pending`.
 - The top's global route ends with 10 gcell edges over the adjusted
   capacity, each by one track and each with free tracks, which the
   detailed router clears (0 violations). Five attempts (t12 to t16) cut
   it from 2,312 edges; the rest lies beside the east merger at the
   partitions' east pin edges, and at the west edge beside the `in_data`
   pins (run t15). The partition's global route ends with none (u06).
+- At 8 multipliers the partition bench passes, but the top bench misses
+  its 94.0 M pairs/s bound (67.43) and the release bound of its reset
+  runs, because the RTL holds the block at the 6-multiplier rate: the pair
+  dealer paces each partition every 7 cycles whatever the count, and the
+  west collector carries one result of the west partitions every 3 cycles,
+  which caps the block at 78.67 M pairs/s (`runs/b01-bench-grades.rst`).
+  Both are inputs of the next grade, since the frozen RTL does not change
+  here.
+- The frozen partition's timing views, which the frozen top's layout was
+  built on, were written from the flow's own extraction, with every via at
+  a tenth of the LEF's resistance and the typical capacitance at all three
+  corners. Views written again with the LEF's values and the corner
+  capacitance gave the frozen top +1.168 ns of setup and +0.067 ns of hold
+  in sign-off's `slack` check (run k10), so the frozen top stays signed
+  off; its release views are unchanged.
 - Density and the SRAMs' insides are not checked by DRC; the SRAMs are
   black boxes there. The partition's views for the top and the SRAMs'
   timing models are the kit's and the flow's abstracts, so the top's
   timing through them is an estimate; flat timing across the hierarchy
   stands beside it.
 - Mutant survivors that no test reaches: at the partition, `leakage_valid`
-  not reset, the no-neighbour decode, and one mutant proved equivalent by
-  `make prove-grid-sign` that sign-off still lists; at the top, the
+  not reset, and one mutant proved equivalent by `make prove-grid-sign`
+  that sign-off still lists (the no-neighbour decode is now caught, run
+  b01); at the top, the
   delayed-neighbour path (the partition bench counts at the partition
   only), a capture gate's inverted clock, `core_flush` not reset and a
   bank read enable in writes (`runs/v01-mutants.rst`).

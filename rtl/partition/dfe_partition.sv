@@ -2,8 +2,13 @@
 // dfe_partition.sv : decomposition partition for one detector module
 // ============================================================================
 
+// Grade of the block, set by the design description
+`ifndef DFE_MULTIPLIERS
+`define DFE_MULTIPLIERS 6
+`endif
+
 module dfe_partition #(
-  parameter int MULTIPLIERS = 6
+  parameter int MULTIPLIERS = `DFE_MULTIPLIERS
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -2,7 +2,14 @@
 // dfe_top.sv : Tieke-DFE top level with four partitions
 // ============================================================================
 
-module dfe_top (
+// Grade of the block, set by the design description
+`ifndef DFE_MULTIPLIERS
+`define DFE_MULTIPLIERS 6
+`endif
+
+module dfe_top #(
+  parameter int MULTIPLIERS = `DFE_MULTIPLIERS
+) (
   input  logic        clk_link,
   input  logic        in_valid,
   output logic        in_ready,

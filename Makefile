@@ -72,10 +72,13 @@ mutants: $(foreach level,$(LEVELS),mutants-$(level))
 # ----------------------------------------------------------------------------
 # Every run of the extra bench in the partition's sign-off configuration, in
 # the four-state simulator. PARTITION_TB_SOURCE names the folder that holds
-# the RTL, so that a copy with a planted fault can be run. The benches take
-# their pair interval and throughput bound from MULTIPLIERS, which must be
-# the partition's own count (see bench-grade).
+# the RTL, so that a copy with a planted fault can be run. The grade is
+# chosen by the define DFE_MULTIPLIERS, which the defaults of the partition
+# and the top follow, and the benches take their pair interval and bounds
+# from their own parameter MULTIPLIERS, so both are set (see bench-grade).
 MULTIPLIERS         ?= 6
+grade_options        = $(call simulation_defines,DFE_MULTIPLIERS=$(MULTIPLIERS)) \
+                       $(call bench_parameters,MULTIPLIERS=$(MULTIPLIERS))
 PARTITION_TB_DIR    ?= build/partition_tb
 PARTITION_TB_SOURCE ?= .
 partition_tb_runs    = $(PYTHON) -c 'import tomllib; print("\n".join(a.lstrip("+").replace(" +", ",") for a in tomllib.load(open("signoff/dfe_partition.toml", "rb"))["extra_bench"][0]["plusargs"]))'
@@ -90,7 +93,7 @@ bench-partition-bus:
 	@failed=0; \
 	for run in $$($(partition_tb_runs)); do \
 	  log=$(PARTITION_TB_DIR)/check/$$run.log; \
-	  if $(call simulate_x,$(PARTITION_TB_DIR)/check/files.f,dfe_partition_tb,$(call bench_parameters,MULTIPLIERS=$(MULTIPLIERS)) \
+	  if $(call simulate_x,$(PARTITION_TB_DIR)/check/files.f,dfe_partition_tb,$(grade_options) \
 	       $$(echo +$$run | sed 's/,/ +/g')) > $$log 2>&1 \
 	     && [ "$$(grep -v '^$$' $$log | tail -1)" = "BENCH PASS" ]; then \
 	    echo "PASS  $$run"; \
@@ -791,7 +794,7 @@ latency-check:
 	@failed=0; \
 	for name in $(LATENCY_CASES); do \
 	  $(call simulate,$(LATENCY_DIR)/check/files.f,latency_check_tb,1,--threads $(SIMULATION_THREADS) \
-	    --build-threads $(SIMULATION_THREADS) $(call bench_parameters,MULTIPLIERS=$(MULTIPLIERS)) \
+	    --build-threads $(SIMULATION_THREADS) $(grade_options) \
 	    +test=$$name +release_bound=$(RELEASE_BOUND)) \
 	    > $(LATENCY_DIR)/check/$$name.log 2>&1 || failed=1; \
 	  echo "$$name:"; grep -E '^(FIGURE max_release|latency from release|LATENCY|BENCH)' $(LATENCY_DIR)/check/$$name.log | head -8 | sed 's/^/  /'; \
@@ -832,7 +835,7 @@ bench-top-rtl:
 	@failed=0; \
 	for run in $$($(gatesim_plusargs)); do \
 	  log=$(TOP_TB_DIR)/check/$$run.log; \
-	  if $(call simulate_x,$(TOP_TB_DIR)/check/files.f,dfe_top_tb,$(call bench_parameters,MULTIPLIERS=$(MULTIPLIERS)) \
+	  if $(call simulate_x,$(TOP_TB_DIR)/check/files.f,dfe_top_tb,$(grade_options) \
 	       $$(echo +$$run | sed 's/,/ +/g')) > $$log 2>&1 \
 	     && [ "$$(grep -v '^$$' $$log | tail -1)" = "BENCH PASS" ]; then \
 	    echo "PASS  $$run"; \
@@ -843,26 +846,17 @@ bench-top-rtl:
 	done; \
 	[ $$failed -eq 0 ]
 
-# The top instantiates the partition without parameters, so the partition's
-# default is set to MULTIPLIERS in a copy of the RTL, and the partition
-# testbench, the top's testbench and the latency check run on that copy:
+# The partition testbench, the top's testbench and the latency check at
+# another multiplier count, on the repository's RTL with the grade's define:
 # make bench-grade MULTIPLIERS=8.
 GRADE_DIR = build/grade$(MULTIPLIERS)
 
-.PHONY: grade-rtl bench-grade
-grade-rtl:
-	rm -rf $(GRADE_DIR)/rtl
-	mkdir -p $(GRADE_DIR)
-	cp -r rtl $(GRADE_DIR)/
-	sed -i 's/^\(  parameter int MULTIPLIERS = \)[0-9]*$$/\1$(MULTIPLIERS)/' $(GRADE_DIR)/rtl/partition/dfe_partition.sv
-	grep -q '^  parameter int MULTIPLIERS = $(MULTIPLIERS)$$' $(GRADE_DIR)/rtl/partition/dfe_partition.sv
-
-bench-grade: grade-rtl
+.PHONY: bench-grade
+bench-grade:
 	@failed=0; \
-	$(MAKE) --no-print-directory bench-partition-bus PARTITION_TB_SOURCE=$(GRADE_DIR) \
-	  PARTITION_TB_DIR=$(GRADE_DIR)/partition_tb || failed=1; \
-	$(MAKE) --no-print-directory bench-top-rtl TOP_TB_SOURCE=$(GRADE_DIR) TOP_TB_DIR=$(GRADE_DIR)/top_tb || failed=1; \
-	$(MAKE) --no-print-directory latency-check LATENCY_SOURCE=$(GRADE_DIR) LATENCY_DIR=$(GRADE_DIR)/latency || failed=1; \
+	$(MAKE) --no-print-directory bench-partition-bus PARTITION_TB_DIR=$(GRADE_DIR)/partition_tb || failed=1; \
+	$(MAKE) --no-print-directory bench-top-rtl TOP_TB_DIR=$(GRADE_DIR)/top_tb || failed=1; \
+	$(MAKE) --no-print-directory latency-check LATENCY_DIR=$(GRADE_DIR)/latency || failed=1; \
 	[ $$failed -eq 0 ] && echo "BENCHES PASS at $(MULTIPLIERS) multipliers"
 
 # ============================================================================

@@ -149,3 +149,69 @@ reachable corner or a budget that fails, and medium for a wrong figure.
      - The plan gives 0.85 to 1.0 ns, and hold repair into the SRAMs is sized
        from the first clock tree.
      - First clock-tree run of the partition (not yet run).
+
+3 Eight-multiplier grade
+========================
+
+The plan's eight-multiplier grade was reviewed in the same way, from the
+requirements, the plan, the released RTL and the records of runs m02 and b01,
+by reading only. Its findings are listed in the following table, with the
+same severities, and a case that did not hold is marked refuted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The west collector held 2 credits, and the east merger had 2 west
+       entries and returned a credit one cycle after merging one. A result
+       taken in cycle T ended its last beat in T+3, was merged in T+4 and
+       its credit was usable again in T+6. With partition 0 released in
+       cycles 0 and 5 and partition 2 in 2 and 7, the stream carried 2
+       results in 6 cycles against a load of 2 in 5, which held the block
+       at 78.7 M pairs/s and, once partition 0's result credits were full,
+       put a west pair about 55 cycles after its release, against 42.
+     - high
+     - The dealer's pace follows the pair interval. Below 7 cycles a pair
+       the west stream packs results into 28-bit beats, in frames of five
+       results in twelve beats, and the merger has three west entries and
+       the collector three credits (specification, section 16). A stage
+       register in the collector holds the next result, because a
+       partition offers a result only in every other cycle and the packed
+       beat that can start it comes once.
+     - Top bench at 8 multipliers: workload at 94.41 M pairs/s (bound
+       94.0), both reset runs and both backpressure runs pass. Latency
+       check at 8: at most 38 cycles (run b02).
+   * - G2
+     - The collector put the partition 2 flag in bit 67 of the west word,
+       and the merger read it as the scatter report's partition. Packing
+       the 67 result bits alone would have summed every result of
+       partition 2 into partition 0's tiles, so every view after the first
+       would have subtracted wrong estimates in partitions 0 and 2. Packing
+       all 68 bits into 28-bit beats left 2.9% of margin instead of 4.5%.
+     - medium
+     - With the packed stream a release to partition 2 is logged with the
+       merger's sequence code 7, which was unused, and the merger reports
+       the partition from the code. The stream carries 67 bits on 30
+       signals.
+     - Top bench at 8 multipliers: the scatter estimates of every view
+       after the first are compared with the model in the workload and
+       config runs, which pass (run b02).
+   * - G3
+     - Sign-off states that a bench overrides no parameter of the design
+       and that the design stands once as ``dut``, while the grade's
+       wrapper benches set the bench's ``MULTIPLIERS`` and move the design
+       to ``WRAPPER.bench.dut``. Sign-off might refuse them.
+     - refuted
+     - None needed. The wrapper sets a parameter of the bench, not of the
+       design, and the locked benches stay as they are.
+     - The wrapper benches were run through sign-off's design and bench
+       checks at both levels at 8 multipliers (run b02): no override of the
+       design's parameters, and the bench finds the design and the four
+       partitions below the wrapper. Gate-level simulation through a
+       wrapper is still to be tried on the grade's first netlist.

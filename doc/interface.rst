@@ -119,3 +119,24 @@ Bits       Width   Field
 Results leave the partition in the order of their pair beats. From the pair
 beat to ``result_valid``, with ``result_ready`` high, a partition takes at most
 32 cycles, which leaves the top 10 of the 42-cycle bound.
+
+5 Grades
+========
+
+The ports and their transfer rules are the same at both values of
+``MULTIPLIERS``, and only the rates change. The rates below hold within a view
+for a legal stream at the link's full rate with ``out_ready`` high.
+
+====================================  ======================  ======================
+Rate                                  6 multipliers           8 multipliers
+====================================  ======================  ======================
+Pair beats into each partition        one in 7 cycles         one in 5 cycles
+Results on ``out_data``               4 in 7 core cycles      4 in 5 core cycles
+Results from each partition           one in 7 cycles         one in 5 cycles
+====================================  ======================  ======================
+
+At 8 multipliers the top raises ``result_ready`` of partition 0 or 2 for the
+next result of the two in release order whenever the collector's stage
+register is free or empties in that cycle, so it no longer waits for the west
+stream to finish the previous result. The latency bound of 42 cycles from the
+release holds at both grades.

@@ -354,22 +354,22 @@ cycles every bank is read once, which delivers one 2x2 block of the window.
 Each partition has twelve coefficient registers, which a core reset returns to
 the values below.
 
-=======  ==========  ========  ========  =======================================
-Address  Name        Format    Reset     Use
-=======  ==========  ========  ========  =======================================
-0        ``kl_t``    s16 Q2.14 0         top crosstalk, left tap
-1        ``kc_t``    s16 Q2.14 16384     top crosstalk, centre tap
-2        ``kr_t``    s16 Q2.14 0         top crosstalk, right tap
-3        ``kl_b``    s16 Q2.14 0         bottom crosstalk, left tap
-4        ``kc_b``    s16 Q2.14 16384     bottom crosstalk, centre tap
-5        ``kr_b``    s16 Q2.14 0         bottom crosstalk, right tap
-6        ``lt``      u16 Q0.16 0         leakage of bottom into top
-7        ``lb``      u16 Q0.16 0         leakage of top into bottom
-8        ``sx``      u16 Q4.12 4096      first-axis scale
-9        ``ox``      s20 Q8.12 0         first-axis offset, data [19:0]
-10       ``sy``      u16 Q4.12 4096      second-axis scale
-11       ``oy``      s20 Q8.12 0         second-axis offset, data [19:0]
-=======  ==========  ========  ========  =======================================
+=======  ==========  =========  ========  =======================================
+Address  Name        Format     Reset     Use
+=======  ==========  =========  ========  =======================================
+0        ``kl_t``    s16 Q2.14  0         top crosstalk, left tap
+1        ``kc_t``    s16 Q2.14  16384     top crosstalk, centre tap
+2        ``kr_t``    s16 Q2.14  0         top crosstalk, right tap
+3        ``kl_b``    s16 Q2.14  0         bottom crosstalk, left tap
+4        ``kc_b``    s16 Q2.14  16384     bottom crosstalk, centre tap
+5        ``kr_b``    s16 Q2.14  0         bottom crosstalk, right tap
+6        ``lt``      u16 Q0.16  0         leakage of bottom into top
+7        ``lb``      u16 Q0.16  0         leakage of top into bottom
+8        ``sx``      u16 Q4.12  4096      first-axis scale
+9        ``ox``      s20 Q8.12  0         first-axis offset, data [19:0]
+10       ``sy``      u16 Q4.12  4096      second-axis scale
+11       ``oy``      s20 Q8.12  0         second-axis offset, data [19:0]
+=======  ==========  =========  ========  =======================================
 
 7.4 Scatter kernel
 ------------------
@@ -422,9 +422,11 @@ Each partition accepts one pair a pair interval (section 11), which is
 at its full rate and ``out_ready`` high, the block sustains 4 pairs an
 interval within a view (67.4 M pairs/s at 118 MHz), which covers 2,048
 channels at 30 kHz. A view then takes 3,584 cycles of pairs plus at most 300
-of update, 3,884 in all, within the 3,933 of a 30 kHz view. The testbench's
-workload run must reach this rate rounded down to whole M pairs/s, which is
-67.0 at 7 cycles a pair and 94.0 at 5.
+of update, 3,884 in all, within the 3,933 of a 30 kHz view. At
+``MULTIPLIERS`` = 8 the interval is 5 cycles and the block sustains
+94.4 M pairs/s (section 16). The testbench's workload run must reach this
+rate rounded down to whole M pairs/s, which is 67.0 at 7 cycles a pair and
+94.0 at 5.
 
 10 Clocks, resets and modes
 ===========================
@@ -499,15 +501,14 @@ chains 4m + 4 to 4m + 7 of partition m.
 11 Implementation parameters
 ============================
 
-The partition parameter ``MULTIPLIERS`` sets the interpolator's array (6, 7 or
+The parameter ``MULTIPLIERS`` sets the interpolator's array (6, 7 or
 8 multipliers), and the pair interval is 40 divided by it, rounded up (7, 6 or
-5 cycles). It is 6, the value whose synthesized partition came nearest the
-requirements' original estimate of 18,000 cells (run m01). The top does not
-follow the parameter. Its dealer releases a pair to each partition at most
-every 7 cycles, and its west collector sends one result of partitions 0 and 2
-every 3 cycles, so the block sustains 67.4 M pairs/s at 8 multipliers too, and
-would reach 78.7 with the dealer's pace alone shortened (run b01). Other
-internal sizes are listed below.
+5 cycles). It is 6 in release 1.0.1, the value whose synthesized partition
+came nearest the requirements' original estimate of 18,000 cells (run m01),
+and 8 in the faster grade of section 16. The top follows the same count. Its
+dealer releases a pair to each partition once a pair interval, and below
+7 cycles a pair its west collector packs the results of partitions 0 and 2
+into 28-bit beats. Other internal sizes are listed below.
 
 ===============================  ==============================================
 Item                             Size
@@ -774,3 +775,155 @@ the slow corner in the partition, which kept +0.149 ns (run k10). The top kept
 +0.760 ns (run e03), 0.451 ns under the frozen top, of which 0.163 ns comes
 from the ECO partition's views, which carry the LEF's via resistance and the
 corner capacitance where the frozen views do not.
+
+16 Eight-multiplier grade
+=========================
+
+16.1 Selection
+--------------
+
+The grade with ``MULTIPLIERS`` = 8 accepts a pair into each partition every
+5 cycles, so the block sustains 4 pairs in 5 cycles, 94.4 M pairs/s at
+118 MHz. It is built on the updated kit from synthesis on. One RTL serves both
+grades. The define ``DFE_MULTIPLIERS`` gives the default of the parameter
+``MULTIPLIERS`` of ``dfe_partition`` and of ``dfe_top``, and is 6 when it is
+not set. The partitions are therefore instantiated with no parameter
+override, and the grade's design descriptions and ``make bench-grade
+MULTIPLIERS=8`` select the grade by setting the define. The benches take the
+count as a parameter of their own and derive from it the pair interval and
+their bounds.
+
+The top derives its grade-dependent values from ``MULTIPLIERS`` as listed
+below.
+
+=====================================  ======================  ======================
+Value                                  6 multipliers           8 multipliers
+=====================================  ======================  ======================
+Pair interval                          7 cycles                5 cycles
+Dealer pace, each partition            one release in 7        one release in 5
+West stream                            3 beats of 23 bits      packed 28-bit beats
+                                       a result
+Stream credits and west entries        2                       3
+Sequence code of a partition 2 result  1, with a flag in the   7
+                                       stream word's bit 67
+West stream signals in the channel     25                      30
+=====================================  ======================  ======================
+
+The packed stream is used whenever the pair interval is below 7 cycles. At
+6 multipliers every grade-dependent unit reduces to its logic of release
+1.0.1, and both levels synthesized at 6 give netlists equal byte for byte to
+those of release 1.0.1 (run b02).
+
+16.2 Rate through the block
+---------------------------
+
+Every resource on the pair path must carry 4 pairs in 5 cycles with no lost
+cycle, because the workload's bound of 94.0 M pairs/s leaves only 0.4% of the
+94.4. The loads at 8 multipliers and the capacities of the grade are listed
+below, with the margin that remains.
+
+=====================================  ========================  ================================  ==========
+Resource                               Load at 8                 Capacity                          Margin
+=====================================  ========================  ================================  ==========
+Link, one word a ``clk_link`` cycle    94.4 M pairs/s            96.0 M words/s                    1.7%
+FIFO read and dealer                   0.8 pairs a cycle         one read a cycle                  25%
+Dealer pace, each partition            one pair in 5 cycles      one release in 5 cycles           none
+Bus queues of partitions 0 and 2       two beats in 5 cycles     queue empty 2 cycles after        3 cycles
+                                                                 release
+Bus credits of partitions 1 and 3      two credits a pair        both back 5 cycles after          none
+                                                                 release
+Crossing bus of partitions 1 and 3     0.8 beats a cycle         one beat a cycle                  25%
+Result ports of partitions 0 and 2     0.2 results a cycle each  one offer in 2 cycles             150%
+West stream                            0.4 results a cycle       0.417 (5 results in 12 beats)     4.2%
+West credits                           0.4 results a cycle       0.48 (3 credits, 6.2 cycles)      21%
+East merger                            0.8 results a cycle       one merge a cycle                 25%
+Output stage                           0.8 results a cycle       one result a cycle                25%
+=====================================  ========================  ================================  ==========
+
+Two loops have no spare cycle. The dealer's pace counter reloads with the
+pair interval less one, so a partition gets a release exactly every 5 cycles
+while pairs wait for it. A release to partition 1 or 3 takes both of its bus
+credits. Its pair beat reaches the east queue 2 cycles after the release and
+its neighbour beat 3 cycles after, the partition's ``bus_ready`` opens one
+pair interval after its previous pair beat, so it takes each beat at once,
+and each credit reaches the dealer 2 cycles after its beat is taken. Both
+credits are then back for a release 5 cycles after the last one.
+
+The crossing bus carries a pair beat and, in the next cycle, its neighbour
+beat, so a release to partition 1 or 3 is held in the cycle after another
+one. Pairs are dealt in module order 0, 1, 2, 3, which puts the releases to
+partitions 1 and 3 two cycles apart, so this hold never applies in a legal
+stream. Their credits return on the two return lines in different cycles for
+the same reason.
+
+16.3 West stream
+----------------
+
+At 6 multipliers a result of partition 0 or 2 crosses in three beats of 23
+bits, holding ``{0, partition 2 flag, result}`` from bit 0 up. The stream then
+carries one result in 3 cycles against a load of 2 results in 7.
+
+At 8 multipliers the load is 0.4 results a cycle, 26.8 bits a cycle. The
+partition 2 flag leaves the stream and travels as the merger's sequence code 7,
+so that the stream carries the 67-bit result alone. Beats are 28 bits wide,
+and results are packed back to back in frames of five results in twelve beats
+(335 bits and one pad bit), which carries 0.417 results a cycle, 4.2% above
+the load. A frame of two results would fill five beats and carry exactly the
+load, and a frame of three would fill eight and carry 0.375. Keeping the flag
+would give a 68-bit word and 2.9% at 28 bits. The stream uses 30 channel
+signals (valid, 28 data bits and the credit line), and the crossing traffic of
+section 12.2 rises from 103 to 108 of the 110 budgeted signals.
+
+The five results of a frame lie in its beats as listed below. Each result's
+bits go out from bit 0 up, in consecutive cycles.
+
+==========  ======================  =====  ========================
+Result      First bit in its        Beats  Its bits in its last beat
+            first beat
+==========  ======================  =====  ========================
+0           0                       3      11
+1           11                      3      22
+2           22                      4      5
+3           5                       3      16
+4           16                      3      27, then the pad bit
+==========  ======================  =====  ========================
+
+The beat that ends result 0 to 3 of a frame carries the first bits of the
+next result above its own, if the collector has that result at hand. If it
+does not, those bits are padding and ``stream_valid`` is low in the next
+cycle. A beat after a cycle without a beat, or after the last beat of
+result 4, starts result 0 of a new frame. The merger follows the frame from
+``stream_valid`` alone, and it writes the first bits of a result into an entry
+only while that entry is free, because a result that the collector started
+always had a credit.
+
+A partition offers its result in every other cycle only (Tieke-DFE interface,
+section 2), while the beat that can start the next result comes once. The
+collector therefore takes the next result in release order into a stage
+register as soon as it is offered, and starts it from there when the beat
+comes.
+
+16.4 Credits and entries
+------------------------
+
+The east merger keeps a west result in an entry from its first beat until it
+is merged, and the collector holds one credit for each entry. A result started
+in cycle T sends its last beat in T+3 (T+4 for result 2 of a frame), is merged
+in T+4 (T+5) at the earliest, and its credit is used again from T+6 (T+7). One
+credit thus serves one result in 6.2 cycles on average over a frame. Two
+credits would carry 0.32 results a cycle, below the load of 0.4, and three
+carry 0.48, above what the stream carries. The grade therefore has three
+credits and three entries. Each entry keeps the four beats that can hold its
+result and the result's place in the frame, and the result is aligned when it
+is merged. The east partitions keep their two bus credits each and the
+partitions their eight result credits.
+
+16.5 Latency
+------------
+
+The grade keeps the 42-cycle bound of section 9. A west result takes 4 or 5
+cycles from its start to its merge, against 4 at 6 multipliers, and at the
+full rate it can wait a few cycles in the stage register for the beat that
+starts it. The latency check at 8 multipliers measured at most 37 cycles from
+the release at a low rate (124 results) and 38 at the full rate (4,608
+results), against 38 and 39 at 6 multipliers (run b02).

@@ -868,4 +868,4 @@ bench-grade: grade-rtl
 # ============================================================================
 # Kit update, ECOs, hand-off and multiplier counts
 # ============================================================================
-include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk
+include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk

@@ -14,6 +14,21 @@ set_propagated_clock [all_clocks]
 # repair with the rest.
 unset_case_analysis [get_ports scan_en]
 
+# With SRAM_HOLD_UNCERTAINTY set, the SRAM clock pins take that hold
+# uncertainty in place of the clock's, so that one hold repair keeps a wider
+# margin at the SRAM inputs than elsewhere. It stays in the saved
+# constraints, so the later repairs keep it too.
+if {[info exists ::env(SRAM_HOLD_UNCERTAINTY)]} {
+  set sram_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_clock_pins [get_pins [$inst getName]/A_CLK]
+    }
+  }
+  set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+  puts "SRAM clock pins: [llength $sram_clock_pins] with $::env(SRAM_HOLD_UNCERTAINTY) ns of hold uncertainty"
+}
+
 # Setup, then hold, then legal places for the new cells. Hold is repaired
 # with the smallest buffer alone, which adds the most delay for its area.
 estimate_parasitics -placement

@@ -85,3 +85,35 @@ partition_m8-placed-lef:
 	  $(call layout_script,scripts/abstract_lef.tcl,2) > $(GRADE_VIEWS)/placed_lef.log 2>&1 \
 	  || { tail -20 $(GRADE_VIEWS)/placed_lef.log; exit 1; }
 	grep -m1 -A1 '^ *CLASS\|SIZE' $(grade_lef)
+
+# ============================================================================
+# Supply feed points of the grade partition
+# ============================================================================
+# The grade's sign-off configuration includes the generated file, whose
+# points follow from the grade partition's grid and outline and the grade
+# top's rows and straps.
+FEED_POINTS_M8 ?= signoff/dfe_partition_m8.power.toml
+
+.PHONY: feed-points-m8 feed-points-m8-current
+feed-points-m8:
+	$(PYTHON) scripts/partition_feed_points.py --grade m8 --output signoff/dfe_partition_m8.power.toml
+
+# The committed points must be what their generator writes now.
+feed-points-m8-current:
+	rm -rf $(FEED_DIR)/generated_m8
+	mkdir -p $(FEED_DIR)/generated_m8
+	$(PYTHON) scripts/partition_feed_points.py --grade m8 --output $(FEED_DIR)/generated_m8/dfe_partition_m8.power.toml
+	diff -u $(FEED_POINTS_M8) $(FEED_DIR)/generated_m8/dfe_partition_m8.power.toml
+
+# A point moved by hand in a copy must fail the comparison.
+.PHONY: fault-feed_points_m8_edited
+fault-feed_points_m8_edited:
+	rm -rf $(FEED_DIR)/fault_m8
+	mkdir -p $(FEED_DIR)/fault_m8
+	cp $(FEED_POINTS_M8) $(FEED_DIR)/fault_m8/
+	$(PYTHON) tests/faults/feed_points_edited.py $(FEED_DIR)/fault_m8/dfe_partition_m8.power.toml
+	@if $(MAKE) --no-print-directory feed-points-m8-current FEED_POINTS_M8=$(FEED_DIR)/fault_m8/dfe_partition_m8.power.toml \
+	     FEED_DIR=$(FEED_DIR)/fault_m8 > $(FEED_DIR)/fault_m8/check.log 2>&1; then \
+	  echo "feed_points_m8_edited did not fail the comparison"; exit 1; \
+	fi; \
+	grep -m1 '^-  \["TopMetal1"' $(FEED_DIR)/fault_m8/check.log || { tail -20 $(FEED_DIR)/fault_m8/check.log; exit 1; }

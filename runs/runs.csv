@@ -48,3 +48,5 @@ e02-top-eco-t15,2026-12-23,eco,0.923,0.000,0.105,,0,677334
 m02-multipliers-updated-kit,2026-12-23,synth,,,,,,537035
 k10-eco-correlation,2026-12-23,eco,0.149,0.000,0.029,,0,656504
 e03-top-eco-correlation,2026-12-23,eco,0.760,0.000,0.106,,0,671099
+g01-grade-first-layout,2026-12-23,grt,0.780,0.000,,0,,648833
+g02-grade-routed,2026-12-23,final,0.831,0.000,0.089,0,0,649660

@@ -862,4 +862,4 @@ bench-grade:
 # ============================================================================
 # Kit update, ECOs, hand-off and multiplier counts
 # ============================================================================
-include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk
+include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk

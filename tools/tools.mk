@@ -22,8 +22,10 @@ EQUIVALENCE = eqcheck
 # The stock flow runs with laypnr in place of openroad, and with gatesyn's
 # netlist as its synthesis result: $(call flow,LEVEL,TARGETS), with the
 # level's settings in flow/LEVEL/config.mk.
-THREADS_partition = 8
-THREADS_top       = 4
+THREADS_partition    = 8
+THREADS_top          = 4
+THREADS_partition_m8 = 8
+THREADS_top_m8       = 4
 
 flow = $(MAKE) --no-print-directory \
          -f $(FLOW_HOME)/Makefile -f $(abspath $(TOOLS_DIR))/orfs.mk \
@@ -36,7 +38,10 @@ flow = $(MAKE) --no-print-directory \
 # starts the layout before its netlist; then LEVEL-placed-timing (worst
 # paths of the placed level at the slow corner), LEVEL-image (picture of a stage),
 # LEVEL-equivalence (synthesized netlist against the RTL) and LEVEL-views
-# (hand-off layout, netlist and views of the finished level).
+# (hand-off layout, netlist and views of the finished level). The grade
+# levels (partition_m8, top_m8) take their settings from flow/LEVEL too.
+LAYOUT_LEVELS = partition top partition_m8 top_m8
+
 define level_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish $(1)-placed-timing $(1)-image
 .PHONY: $(1)-equivalence $(1)-views
@@ -56,7 +61,7 @@ $(1)-equivalence:
 	$$(call flow,$(1),gatesyn-equivalence)
 endef
 
-$(foreach level,partition top,$(eval $(call level_targets,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_targets,$(level))))
 
 # ----------------------------------------------------------------------------
 # Simulation

@@ -866,6 +866,11 @@ bench-grade: grade-rtl
 	[ $$failed -eq 0 ] && echo "BENCHES PASS at $(MULTIPLIERS) multipliers"
 
 # ============================================================================
+# Eight-multiplier grade top
+# ============================================================================
+include mk/grade_top.mk
+
+# ============================================================================
 # Kit update, ECOs, hand-off and multiplier counts
 # ============================================================================
 include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk

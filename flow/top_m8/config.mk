@@ -1,0 +1,52 @@
+# ============================================================================
+# config.mk : flow settings of the eight-multiplier grade top
+# ============================================================================
+
+# The grade partition's abstract, timing views and GDS, as its own flow
+# hands them off. They are read before the released settings, which derive
+# the die from the abstract's size.
+GRADE_PROJECT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+PARTITION_VIEWS := $(GRADE_PROJECT)/build/partition_m8/abstract
+PARTITION_GDS   := $(GRADE_PROJECT)/build/partition_m8/final/dfe_partition.gds
+
+# The grade keeps every setting of the released top but those below.
+include $(GRADE_PROJECT)/flow/top/config.mk
+
+export WORK_HOME          = $(PROJECT_DIR)/build/top_m8
+export VERILOG_TOP_PARAMS = MULTIPLIERS 8
+
+# The grade is built on the updated kit from synthesis on (make kit-update),
+# so its netlist never holds a banned cell.
+export PLATFORM_DIR   = $(PROJECT_DIR)/build/kit_update/platform/ihp-sg13g2
+export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+                        sg13g2_a21oi_1 sg13g2_a22oi_1 sg13g2_a221oi_1 sg13g2_o21ai_1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The released rules give the grade die from the partition's 1,500.00 x
+# 1,213.38 um outline, so they stand unchanged.
+# Width:  300 + 2.5 x 1,500.00 = 4,050.00 um.
+# Height: 2 x 1,213.38 + 40 + 60 + 2 x 2.88 = 2,532.52 um, and 1.6 times
+#         that is 4,052.03 um, which is wider and sets the width, rounded up
+#         to 8,442 sites: 4,052.16 x 2,532.60 um.
+# Cluster: columns at 199.68 and 1,739.52 um, so the cluster ends at
+#         3,239.52 um. The keep-out's west edge, 0.8 W on the site grid, is
+#         3,241.44 um, 1.92 um east of the north-east partition.
+
+# Signals route on Metal2 to TopMetal1 outside the partitions, as in the
+# released top. The layers stand here too, because the floorplan check reads
+# them from this file.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+# No kit-update reserve is kept, since the grade has no ECO. The setup
+# margin covers the released top's flow reading 0.16 ns better than
+# sign-off on the same routed layout (run t15: +1.37 against +1.211 ns).
+# Hold keeps 0.1 ns, because the top's own extraction read hold up to
+# 0.087 ns better than sign-off's (run e03).
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN  = 0.1

@@ -25,7 +25,7 @@ EQUIVALENCE = eqcheck
 THREADS_partition    = 8
 THREADS_top          = 4
 THREADS_partition_m8 = 8
-THREADS_top_m8       = 4
+THREADS_top_m8       = 8
 
 flow = $(MAKE) --no-print-directory \
          -f $(FLOW_HOME)/Makefile -f $(abspath $(TOOLS_DIR))/orfs.mk \

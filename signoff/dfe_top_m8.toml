@@ -149,54 +149,54 @@ reason = "the tester drives the reset pins through the scan bypass and holds the
 # north-east keep-out, at its east end. Edge feeds alone are the least
 # favourable case, with the middle of a strap 2.0 mm from either feed.
 # The straps are 10 um wide, VSS and then VDD 15 um apart, every 60 um, and
-# the first VSS strap is centred at y = 27.99 um, so that a pair is centred
-# in the horizontal channel (1,295.49 um). Each runs from the core's west
-# edge (2.88 um) to its east edge (4,049.28 um), or to the keep-out's west
-# edge (3,239.44 um) above its south edge (1,897.56 um). Each feed point lies 5 um
-# inside a die-edge end: x = 7.88 and 4,044.28 um. That gives 31 VDD and
-# 32 VSS straps fed at both ends, and 11 VDD and 10 VSS at the west end only.
+# the first VSS strap is centred at y = 5.31 um, so that a pair is centred
+# in the horizontal channel (1,272.81 um). Each runs from the core's west
+# edge (2.88 um) to its east edge (3,976.80 um), or, where it meets the
+# keep-out (above y = 1,863.54 um), to the keep-out's west edge. Each feed
+# point lies 5 um inside a die-edge end, at x = 7.88 or 3,971.80 um. That
+# gives 31 straps of each net fed at both ends and 11 at the west end only.
 [power]
 sources.VDD = [
-  ["TopMetal2", 7.88, 42.99], ["TopMetal2", 4044.28, 42.99], ["TopMetal2", 7.88, 102.99], ["TopMetal2", 4044.28, 102.99],
-  ["TopMetal2", 7.88, 162.99], ["TopMetal2", 4044.28, 162.99], ["TopMetal2", 7.88, 222.99], ["TopMetal2", 4044.28, 222.99],
-  ["TopMetal2", 7.88, 282.99], ["TopMetal2", 4044.28, 282.99], ["TopMetal2", 7.88, 342.99], ["TopMetal2", 4044.28, 342.99],
-  ["TopMetal2", 7.88, 402.99], ["TopMetal2", 4044.28, 402.99], ["TopMetal2", 7.88, 462.99], ["TopMetal2", 4044.28, 462.99],
-  ["TopMetal2", 7.88, 522.99], ["TopMetal2", 4044.28, 522.99], ["TopMetal2", 7.88, 582.99], ["TopMetal2", 4044.28, 582.99],
-  ["TopMetal2", 7.88, 642.99], ["TopMetal2", 4044.28, 642.99], ["TopMetal2", 7.88, 702.99], ["TopMetal2", 4044.28, 702.99],
-  ["TopMetal2", 7.88, 762.99], ["TopMetal2", 4044.28, 762.99], ["TopMetal2", 7.88, 822.99], ["TopMetal2", 4044.28, 822.99],
-  ["TopMetal2", 7.88, 882.99], ["TopMetal2", 4044.28, 882.99], ["TopMetal2", 7.88, 942.99], ["TopMetal2", 4044.28, 942.99],
-  ["TopMetal2", 7.88, 1002.99], ["TopMetal2", 4044.28, 1002.99], ["TopMetal2", 7.88, 1062.99], ["TopMetal2", 4044.28, 1062.99],
-  ["TopMetal2", 7.88, 1122.99], ["TopMetal2", 4044.28, 1122.99], ["TopMetal2", 7.88, 1182.99], ["TopMetal2", 4044.28, 1182.99],
-  ["TopMetal2", 7.88, 1242.99], ["TopMetal2", 4044.28, 1242.99], ["TopMetal2", 7.88, 1302.99], ["TopMetal2", 4044.28, 1302.99],
-  ["TopMetal2", 7.88, 1362.99], ["TopMetal2", 4044.28, 1362.99], ["TopMetal2", 7.88, 1422.99], ["TopMetal2", 4044.28, 1422.99],
-  ["TopMetal2", 7.88, 1482.99], ["TopMetal2", 4044.28, 1482.99], ["TopMetal2", 7.88, 1542.99], ["TopMetal2", 4044.28, 1542.99],
-  ["TopMetal2", 7.88, 1602.99], ["TopMetal2", 4044.28, 1602.99], ["TopMetal2", 7.88, 1662.99], ["TopMetal2", 4044.28, 1662.99],
-  ["TopMetal2", 7.88, 1722.99], ["TopMetal2", 4044.28, 1722.99], ["TopMetal2", 7.88, 1782.99], ["TopMetal2", 4044.28, 1782.99],
-  ["TopMetal2", 7.88, 1842.99], ["TopMetal2", 4044.28, 1842.99], ["TopMetal2", 7.88, 1902.99], ["TopMetal2", 7.88, 1962.99],
-  ["TopMetal2", 7.88, 2022.99], ["TopMetal2", 7.88, 2082.99], ["TopMetal2", 7.88, 2142.99], ["TopMetal2", 7.88, 2202.99],
-  ["TopMetal2", 7.88, 2262.99], ["TopMetal2", 7.88, 2322.99], ["TopMetal2", 7.88, 2382.99], ["TopMetal2", 7.88, 2442.99],
-  ["TopMetal2", 7.88, 2502.99],
+  ["TopMetal2", 7.88, 20.31], ["TopMetal2", 3971.80, 20.31], ["TopMetal2", 7.88, 80.31], ["TopMetal2", 3971.80, 80.31],
+  ["TopMetal2", 7.88, 140.31], ["TopMetal2", 3971.80, 140.31], ["TopMetal2", 7.88, 200.31], ["TopMetal2", 3971.80, 200.31],
+  ["TopMetal2", 7.88, 260.31], ["TopMetal2", 3971.80, 260.31], ["TopMetal2", 7.88, 320.31], ["TopMetal2", 3971.80, 320.31],
+  ["TopMetal2", 7.88, 380.31], ["TopMetal2", 3971.80, 380.31], ["TopMetal2", 7.88, 440.31], ["TopMetal2", 3971.80, 440.31],
+  ["TopMetal2", 7.88, 500.31], ["TopMetal2", 3971.80, 500.31], ["TopMetal2", 7.88, 560.31], ["TopMetal2", 3971.80, 560.31],
+  ["TopMetal2", 7.88, 620.31], ["TopMetal2", 3971.80, 620.31], ["TopMetal2", 7.88, 680.31], ["TopMetal2", 3971.80, 680.31],
+  ["TopMetal2", 7.88, 740.31], ["TopMetal2", 3971.80, 740.31], ["TopMetal2", 7.88, 800.31], ["TopMetal2", 3971.80, 800.31],
+  ["TopMetal2", 7.88, 860.31], ["TopMetal2", 3971.80, 860.31], ["TopMetal2", 7.88, 920.31], ["TopMetal2", 3971.80, 920.31],
+  ["TopMetal2", 7.88, 980.31], ["TopMetal2", 3971.80, 980.31], ["TopMetal2", 7.88, 1040.31], ["TopMetal2", 3971.80, 1040.31],
+  ["TopMetal2", 7.88, 1100.31], ["TopMetal2", 3971.80, 1100.31], ["TopMetal2", 7.88, 1160.31], ["TopMetal2", 3971.80, 1160.31],
+  ["TopMetal2", 7.88, 1220.31], ["TopMetal2", 3971.80, 1220.31], ["TopMetal2", 7.88, 1280.31], ["TopMetal2", 3971.80, 1280.31],
+  ["TopMetal2", 7.88, 1340.31], ["TopMetal2", 3971.80, 1340.31], ["TopMetal2", 7.88, 1400.31], ["TopMetal2", 3971.80, 1400.31],
+  ["TopMetal2", 7.88, 1460.31], ["TopMetal2", 3971.80, 1460.31], ["TopMetal2", 7.88, 1520.31], ["TopMetal2", 3971.80, 1520.31],
+  ["TopMetal2", 7.88, 1580.31], ["TopMetal2", 3971.80, 1580.31], ["TopMetal2", 7.88, 1640.31], ["TopMetal2", 3971.80, 1640.31],
+  ["TopMetal2", 7.88, 1700.31], ["TopMetal2", 3971.80, 1700.31], ["TopMetal2", 7.88, 1760.31], ["TopMetal2", 3971.80, 1760.31],
+  ["TopMetal2", 7.88, 1820.31], ["TopMetal2", 3971.80, 1820.31], ["TopMetal2", 7.88, 1880.31], ["TopMetal2", 7.88, 1940.31],
+  ["TopMetal2", 7.88, 2000.31], ["TopMetal2", 7.88, 2060.31], ["TopMetal2", 7.88, 2120.31], ["TopMetal2", 7.88, 2180.31],
+  ["TopMetal2", 7.88, 2240.31], ["TopMetal2", 7.88, 2300.31], ["TopMetal2", 7.88, 2360.31], ["TopMetal2", 7.88, 2420.31],
+  ["TopMetal2", 7.88, 2480.31],
 ]
 sources.VSS = [
-  ["TopMetal2", 7.88, 27.99], ["TopMetal2", 4044.28, 27.99], ["TopMetal2", 7.88, 87.99], ["TopMetal2", 4044.28, 87.99],
-  ["TopMetal2", 7.88, 147.99], ["TopMetal2", 4044.28, 147.99], ["TopMetal2", 7.88, 207.99], ["TopMetal2", 4044.28, 207.99],
-  ["TopMetal2", 7.88, 267.99], ["TopMetal2", 4044.28, 267.99], ["TopMetal2", 7.88, 327.99], ["TopMetal2", 4044.28, 327.99],
-  ["TopMetal2", 7.88, 387.99], ["TopMetal2", 4044.28, 387.99], ["TopMetal2", 7.88, 447.99], ["TopMetal2", 4044.28, 447.99],
-  ["TopMetal2", 7.88, 507.99], ["TopMetal2", 4044.28, 507.99], ["TopMetal2", 7.88, 567.99], ["TopMetal2", 4044.28, 567.99],
-  ["TopMetal2", 7.88, 627.99], ["TopMetal2", 4044.28, 627.99], ["TopMetal2", 7.88, 687.99], ["TopMetal2", 4044.28, 687.99],
-  ["TopMetal2", 7.88, 747.99], ["TopMetal2", 4044.28, 747.99], ["TopMetal2", 7.88, 807.99], ["TopMetal2", 4044.28, 807.99],
-  ["TopMetal2", 7.88, 867.99], ["TopMetal2", 4044.28, 867.99], ["TopMetal2", 7.88, 927.99], ["TopMetal2", 4044.28, 927.99],
-  ["TopMetal2", 7.88, 987.99], ["TopMetal2", 4044.28, 987.99], ["TopMetal2", 7.88, 1047.99], ["TopMetal2", 4044.28, 1047.99],
-  ["TopMetal2", 7.88, 1107.99], ["TopMetal2", 4044.28, 1107.99], ["TopMetal2", 7.88, 1167.99], ["TopMetal2", 4044.28, 1167.99],
-  ["TopMetal2", 7.88, 1227.99], ["TopMetal2", 4044.28, 1227.99], ["TopMetal2", 7.88, 1287.99], ["TopMetal2", 4044.28, 1287.99],
-  ["TopMetal2", 7.88, 1347.99], ["TopMetal2", 4044.28, 1347.99], ["TopMetal2", 7.88, 1407.99], ["TopMetal2", 4044.28, 1407.99],
-  ["TopMetal2", 7.88, 1467.99], ["TopMetal2", 4044.28, 1467.99], ["TopMetal2", 7.88, 1527.99], ["TopMetal2", 4044.28, 1527.99],
-  ["TopMetal2", 7.88, 1587.99], ["TopMetal2", 4044.28, 1587.99], ["TopMetal2", 7.88, 1647.99], ["TopMetal2", 4044.28, 1647.99],
-  ["TopMetal2", 7.88, 1707.99], ["TopMetal2", 4044.28, 1707.99], ["TopMetal2", 7.88, 1767.99], ["TopMetal2", 4044.28, 1767.99],
-  ["TopMetal2", 7.88, 1827.99], ["TopMetal2", 4044.28, 1827.99], ["TopMetal2", 7.88, 1887.99], ["TopMetal2", 4044.28, 1887.99],
-  ["TopMetal2", 7.88, 1947.99], ["TopMetal2", 7.88, 2007.99], ["TopMetal2", 7.88, 2067.99], ["TopMetal2", 7.88, 2127.99],
-  ["TopMetal2", 7.88, 2187.99], ["TopMetal2", 7.88, 2247.99], ["TopMetal2", 7.88, 2307.99], ["TopMetal2", 7.88, 2367.99],
-  ["TopMetal2", 7.88, 2427.99], ["TopMetal2", 7.88, 2487.99],
+  ["TopMetal2", 7.88, 5.31], ["TopMetal2", 3971.80, 5.31], ["TopMetal2", 7.88, 65.31], ["TopMetal2", 3971.80, 65.31],
+  ["TopMetal2", 7.88, 125.31], ["TopMetal2", 3971.80, 125.31], ["TopMetal2", 7.88, 185.31], ["TopMetal2", 3971.80, 185.31],
+  ["TopMetal2", 7.88, 245.31], ["TopMetal2", 3971.80, 245.31], ["TopMetal2", 7.88, 305.31], ["TopMetal2", 3971.80, 305.31],
+  ["TopMetal2", 7.88, 365.31], ["TopMetal2", 3971.80, 365.31], ["TopMetal2", 7.88, 425.31], ["TopMetal2", 3971.80, 425.31],
+  ["TopMetal2", 7.88, 485.31], ["TopMetal2", 3971.80, 485.31], ["TopMetal2", 7.88, 545.31], ["TopMetal2", 3971.80, 545.31],
+  ["TopMetal2", 7.88, 605.31], ["TopMetal2", 3971.80, 605.31], ["TopMetal2", 7.88, 665.31], ["TopMetal2", 3971.80, 665.31],
+  ["TopMetal2", 7.88, 725.31], ["TopMetal2", 3971.80, 725.31], ["TopMetal2", 7.88, 785.31], ["TopMetal2", 3971.80, 785.31],
+  ["TopMetal2", 7.88, 845.31], ["TopMetal2", 3971.80, 845.31], ["TopMetal2", 7.88, 905.31], ["TopMetal2", 3971.80, 905.31],
+  ["TopMetal2", 7.88, 965.31], ["TopMetal2", 3971.80, 965.31], ["TopMetal2", 7.88, 1025.31], ["TopMetal2", 3971.80, 1025.31],
+  ["TopMetal2", 7.88, 1085.31], ["TopMetal2", 3971.80, 1085.31], ["TopMetal2", 7.88, 1145.31], ["TopMetal2", 3971.80, 1145.31],
+  ["TopMetal2", 7.88, 1205.31], ["TopMetal2", 3971.80, 1205.31], ["TopMetal2", 7.88, 1265.31], ["TopMetal2", 3971.80, 1265.31],
+  ["TopMetal2", 7.88, 1325.31], ["TopMetal2", 3971.80, 1325.31], ["TopMetal2", 7.88, 1385.31], ["TopMetal2", 3971.80, 1385.31],
+  ["TopMetal2", 7.88, 1445.31], ["TopMetal2", 3971.80, 1445.31], ["TopMetal2", 7.88, 1505.31], ["TopMetal2", 3971.80, 1505.31],
+  ["TopMetal2", 7.88, 1565.31], ["TopMetal2", 3971.80, 1565.31], ["TopMetal2", 7.88, 1625.31], ["TopMetal2", 3971.80, 1625.31],
+  ["TopMetal2", 7.88, 1685.31], ["TopMetal2", 3971.80, 1685.31], ["TopMetal2", 7.88, 1745.31], ["TopMetal2", 3971.80, 1745.31],
+  ["TopMetal2", 7.88, 1805.31], ["TopMetal2", 3971.80, 1805.31], ["TopMetal2", 7.88, 1865.31], ["TopMetal2", 7.88, 1925.31],
+  ["TopMetal2", 7.88, 1985.31], ["TopMetal2", 7.88, 2045.31], ["TopMetal2", 7.88, 2105.31], ["TopMetal2", 7.88, 2165.31],
+  ["TopMetal2", 7.88, 2225.31], ["TopMetal2", 7.88, 2285.31], ["TopMetal2", 7.88, 2345.31], ["TopMetal2", 7.88, 2405.31],
+  ["TopMetal2", 7.88, 2465.31],
 ]
 
 # ----------------------------------------------------------------------------

@@ -24,15 +24,16 @@ export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The released rules give the grade die from the partition's 1,500.00 x
-# 1,213.38 um outline, so they stand unchanged.
-# Width:  300 + 2.5 x 1,500.00 = 4,050.00 um.
-# Height: 2 x 1,213.38 + 40 + 60 + 2 x 2.88 = 2,532.52 um, and 1.6 times
-#         that is 4,052.03 um, which is wider and sets the width, rounded up
-#         to 8,442 sites: 4,052.16 x 2,532.60 um.
-# Cluster: columns at 199.68 and 1,739.52 um, so the cluster ends at
-#         3,239.52 um. The keep-out's west edge, 0.8 W on the site grid, is
-#         3,241.44 um, 1.92 um east of the north-east partition.
+# The released rules give the grade die from the partition abstract's size,
+# so they stand unchanged. For the grade partition's 1,470.72 x 1,190.70 um:
+# Width:   300 + 2.5 x 1,470.72 = 3,976.80 um.
+# Height:  2 x 1,190.70 + 40 + 60 + 2 x 2.88 = 2,487.16 um, and 1.6 times
+#          that is 3,979.46 um, which is wider and sets the width, rounded up
+#          to 8,291 sites: 3,979.68 x 2,487.30 um.
+# Cluster: columns at 199.68 and 1,710.24 um, so the cluster ends at
+#          3,180.96 um. The keep-out's west edge, 0.8 W on the site grid, is
+#          3,183.36 um, 2.40 um east of the north-east partition, whose pin
+#          zone ends 94.5 um below the keep-out.
 
 # Signals route on Metal2 to TopMetal1 outside the partitions, as in the
 # released top. The layers stand here too, because the floorplan check reads

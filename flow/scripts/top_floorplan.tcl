@@ -126,6 +126,17 @@ odb::dbBlockage_create $block \
 # beside the partition's pin edge.
 cut_rows_under [database_units $cluster_x1] [database_units $keepout_y] [$die xMax] [$die yMax]
 
+# The rail on the keep-out's south edge takes no via stack under the
+# keep-out, so only a TopMetal1 strap in the lane west of it can feed that
+# rail. Where partition 1 leaves less than one strap step (30 um) there, the
+# row below the keep-out is cut as well, so that no cell sits on an unfed
+# rail.
+set strap_step 30.0
+if {$keepout_x - $cluster_x1 < $strap_step} {
+  set row_y0 [expr {[database_units $keepout_y] - [database_units $row_height]}]
+  cut_rows_under [database_units $cluster_x1] $row_y0 [$die xMax] [database_units $keepout_y]
+}
+
 foreach layer [[$block getTech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   set obstruction [odb::dbObstruction_create $block $layer \

@@ -25,7 +25,7 @@ EQUIVALENCE = eqcheck
 THREADS_partition    = 8
 THREADS_top          = 4
 THREADS_partition_m8 = 8
-THREADS_top_m8       = 4
+THREADS_top_m8       = 8
 
 flow = $(MAKE) --no-print-directory \
          -f $(FLOW_HOME)/Makefile -f $(abspath $(TOOLS_DIR))/orfs.mk \
@@ -139,10 +139,6 @@ simulate_x = $(call simulate,$(1),$(2),1,-nospecify --threads $(SIMULATION_THREA
 # Parameters of a testbench's top, as NAME=VALUE words, for ARGS above:
 # $(call bench_parameters,PARAMETERS).
 bench_parameters = $(foreach parameter,$(1),-G$(parameter))
-
-# Macros of the sources, as NAME=VALUE words, for ARGS above:
-# $(call simulation_defines,DEFINES).
-simulation_defines = $(foreach define,$(1),-D$(define))
 
 # ----------------------------------------------------------------------------
 # Scripts on a routed database

@@ -109,7 +109,7 @@ $(1)-stage-equivalence:
 	$$(call flow_check,$(1),stage-equivalence EQUIVALENCE_STAGE=3_place)
 endef
 
-$(foreach level,partition top,$(eval $(call check_targets,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call check_targets,$(level))))
 
 # Every tool of this page and the flow are installed.
 .PHONY: tools-present

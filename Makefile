@@ -63,6 +63,14 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call function_targets,$(level))))
 
+# The eight-multiplier grade's configurations, whose design descriptions
+# set the grade's define and run the locked benches at 8 through wrappers
+GRADE_LEVELS        = partition_m8 top_m8
+design_partition_m8 = dfe_partition_m8
+design_top_m8       = dfe_top_m8
+
+$(foreach level,$(GRADE_LEVELS),$(eval $(call function_targets,$(level))))
+
 bench: $(foreach level,$(LEVELS),bench-$(level))
 
 mutants: $(foreach level,$(LEVELS),mutants-$(level))
@@ -155,6 +163,9 @@ early-partition:
 early-top:
 	signoff run signoff/dfe_top.toml --early $(TOP_EARLY) --out $(SIGNOFF)/dfe_top-early
 
+early-partition_m8:
+	signoff run signoff/dfe_partition_m8.toml --early $(GRADE_DEF) --out $(SIGNOFF)/dfe_partition_m8-early
+
 early: early-partition early-top
 
 # ============================================================================
@@ -166,6 +177,14 @@ placed-checks-partition:
 	  CHECK_DB=$(results_partition)/3_place.odb CHECK_SDC=$(results_partition)/3_place.sdc \
 	  CHECK_MODE_SDCS="constraints/dfe_partition.sdc constraints/dfe_partition_shift.sdc" \
 	  CHECK_LOGS="$(logs_partition)/2_*.log $(logs_partition)/3_*.log")
+
+# The same of the placed grade partition
+.PHONY: placed-checks-partition_m8
+placed-checks-partition_m8:
+	$(call flow_check,partition_m8,own-check CHECK_SCRIPT=scripts/placed_checks.tcl \
+	  CHECK_DB=$(results_grade)/3_place.odb CHECK_SDC=$(results_grade)/3_place.sdc \
+	  CHECK_MODE_SDCS="constraints/dfe_partition.sdc constraints/dfe_partition_shift.sdc" \
+	  CHECK_LOGS="$(logs_grade)/2_*.log $(logs_grade)/3_*.log")
 
 # Floorplan, pins, macros, layers and scan chains of each level
 floorplan-partition:
@@ -314,26 +333,34 @@ fault-feed_points_edited:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Two chains of steps run side by side: the testbench and its mutants, and
-# the partition's layout through placement with the checks on it. The
-# partition is then finished for the views that the top's synthesis reads,
-# since the top is checked on its synthesized netlist. The feed points and
-# the coverage of both levels end the layout chain, because the mutants keep
-# the other chain the longer one. A step runs even when one before it
-# failed, and the summary lists every step in order.
+# Three chains of steps run side by side: the testbench and its mutants,
+# the partition's layout through placement with the checks on it, and the
+# eight-multiplier grade. The partition is then finished for the views that
+# the top's synthesis reads, since the top is checked on its synthesized
+# netlist. The feed points and the coverage of both levels end the layout
+# chain, because the mutants keep the other chain the longer one. The grade
+# chain writes the updated kit, runs the grade's benches, takes the grade
+# partition through placement with its checks, placed equivalence and early
+# sign-off check, finishes it for the grade top's synthesis and early check,
+# and ends with the grade's mutants and coverage. A step runs even when one
+# before it failed, and the summary lists every step in order.
 CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top mutants-partition mutants-top
+CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place placed-checks-partition_m8 \
+              partition_m8-placed-equivalence early-partition_m8 floorplan-partition_m8 \
+              partition_m8-finish partition_m8-handoff top_m8-synth early-top_m8 \
+              mutants-partition_m8 mutants-top_m8 coverage-partition_m8 coverage-top_m8
 CI_LAYOUT   = partition-place placed-checks-partition partition-placed-equivalence early-partition \
               floorplan-partition faults partition-finish partition-views top-synth early-top \
               feed-points-current fault-feed_points_edited coverage-partition coverage-top
-CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT)
+CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT) $(CI_GRADE)
 
 # Coverage needs only the sources, as the mutants do.
 COVERAGE_JOBS ?= 3
 
 .PHONY: coverage-partition coverage-top
-coverage-partition coverage-top: coverage-%:
+coverage-partition coverage-top coverage-partition_m8 coverage-top_m8: coverage-%:
 	signoff run signoff/$(design_$*).toml --only coverage -j $(COVERAGE_JOBS) --out $(SIGNOFF)/$(design_$*)-coverage
 
 # $(call ci_step,TARGET): one line with the verdict and time, then the
@@ -343,15 +370,20 @@ ci_step = start=$$(date +%s); \
   echo "$$verdict  $(1)  $$(( $$(date +%s) - start )) s" | tee $(CI_DIR)/$(1).result; \
   if [ $$verdict = FAIL ]; then tail -15 $(CI_DIR)/$(1).log | sed 's/^/    /'; fi
 
-.PHONY: ci-function ci-layout
-ci-function ci-layout:
-	@$(foreach step,$(if $(filter ci-function,$@),$(CI_FUNCTION),$(CI_LAYOUT)),$(call ci_step,$(step));)
+.PHONY: ci-function ci-layout ci-grade
+ci_chain_ci-function = $(CI_FUNCTION)
+ci_chain_ci-layout   = $(CI_LAYOUT)
+ci_chain_ci-grade    = $(CI_GRADE)
+
+ci-function ci-layout ci-grade:
+	@$(foreach step,$(ci_chain_$@),$(call ci_step,$(step));)
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-function & \
+	$(MAKE) --no-print-directory ci-grade & \
 	$(MAKE) --no-print-directory ci-layout; \
 	wait; \
 	echo "CI steps in $$(( $$(date +%s) - start )) s:"; \
@@ -423,7 +455,39 @@ frozen-checks-signed: signoff-dfe_top
 eco-checks-signed: signoff-dfe_top_eco
 	$(MAKE) eco-checks
 
-signoff: frozen-checks-signed eco-checks-signed
+signoff: frozen-checks-signed eco-checks-signed grade-checks-signed
+
+# ----------------------------------------------------------------------------
+# Eight-multiplier grade
+# ----------------------------------------------------------------------------
+# The grade is built on the updated kit from synthesis on: the partition to
+# GDS with its hand-off views, then the top on those views. Its sign-off
+# runs follow the released ones, the partition's first, because the top's
+# levels check reads the partition's verdict.
+CONFIGS_GRADE = dfe_partition_m8 dfe_top_m8
+
+SIGNOFF_JOBS_dfe_partition_m8 ?= 12
+SIGNOFF_JOBS_dfe_top_m8       ?= 12
+
+.PHONY: grade-partition grade-top grade-checks grade-checks-signed
+.PHONY: $(foreach config,$(CONFIGS_GRADE),signoff-$(config))
+grade-partition: kit
+	$(MAKE) -o kit-update partition_m8-finish
+	$(MAKE) -o kit-update partition_m8-handoff
+grade-top: grade-partition
+	$(MAKE) -o kit-update top_m8-finish
+	$(MAKE) -o kit-update top_m8-views
+
+signoff-dfe_partition_m8: grade-partition signoff-dfe_top_eco
+signoff-dfe_top_m8: grade-top signoff-dfe_partition_m8
+$(foreach config,$(CONFIGS_GRADE),signoff-$(config)):
+	@mkdir -p build/logs
+	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS_$(subst signoff-,,$@)) --out $(SIGNOFF)/$(subst signoff-,,$@) \
+	  > build/logs/$@.log 2>&1 || { tail -30 build/logs/$@.log; exit 1; }
+	tail -1 build/logs/$@.log
+
+grade-checks-signed: signoff-dfe_top_m8
+	$(MAKE) grade-checks
 
 # Own checks of the frozen layouts
 .PHONY: frozen-checks eco-checks release-verdicts

@@ -140,6 +140,10 @@ simulate_x = $(call simulate,$(1),$(2),1,-nospecify --threads $(SIMULATION_THREA
 # $(call bench_parameters,PARAMETERS).
 bench_parameters = $(foreach parameter,$(1),-G$(parameter))
 
+# Macros of the sources, as NAME=VALUE words, for ARGS above:
+# $(call simulation_defines,DEFINES).
+simulation_defines = $(foreach define,$(1),-D$(define))
+
 # ----------------------------------------------------------------------------
 # Scripts on a routed database
 # ----------------------------------------------------------------------------

@@ -19,6 +19,19 @@ GRADE_ROUTED_DEF ?= $(GRADE_WORK)/final/dfe_partition.def
 # Floorplan, pins, macros, layers and scan chains, on the placed DEF or on
 # the routed one
 .PHONY: floorplan-partition_m8 routed-floorplan-partition_m8 hold-buffers-partition_m8
+.PHONY: placed-checks-partition_m8 early-partition_m8
+
+# The placed grade against its constraints, macros and supplies
+placed-checks-partition_m8:
+	$(call flow_check,partition_m8,own-check CHECK_SCRIPT=scripts/placed_checks.tcl \
+	  CHECK_DB=$(results_grade)/3_place.odb CHECK_SDC=$(results_grade)/3_place.sdc \
+	  CHECK_MODE_SDCS="constraints/dfe_partition.sdc constraints/dfe_partition_shift.sdc" \
+	  CHECK_LOGS="$(logs_grade)/2_*.log $(logs_grade)/3_*.log")
+
+# Sign-off's constraint and tap checks on the placed grade
+early-partition_m8:
+	signoff run signoff/dfe_partition_m8.toml --early $(GRADE_DEF) --out $(SIGNOFF)/dfe_partition_m8-early
+
 floorplan-partition_m8:
 	$(call flow_check,partition_m8,own-check CHECK_SCRIPT=scripts/partition_floorplan.tcl \
 	  CHECK_DEF=$(GRADE_DEF) CHECK_CONFIG=flow/partition_m8/config.mk)

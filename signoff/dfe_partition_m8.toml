@@ -98,7 +98,8 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 # Power sources and unread inputs
 # ----------------------------------------------------------------------------
 # The grade top's feed points are generated into dfe_partition_m8.power.toml
-# from both grade levels' power grids.
+# (make feed-points-m8) from both grade levels' power grids and the grade
+# top's partition rows.
 
 [[allow]]
 what   = "unread_input"

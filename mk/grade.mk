@@ -55,7 +55,10 @@ hold-buffers-partition_m8:
 # typical capacitance. Each corner's timing view is then written in a
 # session of its own on the updated Liberty, from the constraints without
 # their driving cells. The DEF is written from the final database, which
-# keeps the routing blockages.
+# keeps the routing blockages. The level target partition_m8-views writes
+# the flow's own views, with the platform's via resistance and the typical
+# capacitance at every corner, into the same folder, so the grade's hand-off
+# is made by partition_m8-handoff alone.
 GRADE_VIEWS  = $(GRADE_WORK)/abstract
 GRADE_FINAL  = $(GRADE_WORK)/final
 grade_db     = $(results_grade)/6_final.odb

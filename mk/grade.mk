@@ -19,6 +19,19 @@ GRADE_ROUTED_DEF ?= $(GRADE_WORK)/final/dfe_partition.def
 # Floorplan, pins, macros, layers and scan chains, on the placed DEF or on
 # the routed one
 .PHONY: floorplan-partition_m8 routed-floorplan-partition_m8 hold-buffers-partition_m8
+.PHONY: placed-checks-partition_m8 early-partition_m8
+
+# The placed grade against its constraints, macros and supplies
+placed-checks-partition_m8:
+	$(call flow_check,partition_m8,own-check CHECK_SCRIPT=scripts/placed_checks.tcl \
+	  CHECK_DB=$(results_grade)/3_place.odb CHECK_SDC=$(results_grade)/3_place.sdc \
+	  CHECK_MODE_SDCS="constraints/dfe_partition.sdc constraints/dfe_partition_shift.sdc" \
+	  CHECK_LOGS="$(logs_grade)/2_*.log $(logs_grade)/3_*.log")
+
+# Sign-off's constraint and tap checks on the placed grade
+early-partition_m8:
+	signoff run signoff/dfe_partition_m8.toml --early $(GRADE_DEF) --out $(SIGNOFF)/dfe_partition_m8-early
+
 floorplan-partition_m8:
 	$(call flow_check,partition_m8,own-check CHECK_SCRIPT=scripts/partition_floorplan.tcl \
 	  CHECK_DEF=$(GRADE_DEF) CHECK_CONFIG=flow/partition_m8/config.mk)
@@ -42,7 +55,10 @@ hold-buffers-partition_m8:
 # typical capacitance. Each corner's timing view is then written in a
 # session of its own on the updated Liberty, from the constraints without
 # their driving cells. The DEF is written from the final database, which
-# keeps the routing blockages.
+# keeps the routing blockages. The level target partition_m8-views writes
+# the flow's own views, with the platform's via resistance and the typical
+# capacitance at every corner, into the same folder, so the grade's hand-off
+# is made by partition_m8-handoff alone.
 GRADE_VIEWS  = $(GRADE_WORK)/abstract
 GRADE_FINAL  = $(GRADE_WORK)/final
 grade_db     = $(results_grade)/6_final.odb

@@ -35,6 +35,16 @@ module dfe_top #(
   assign scan_out = 20'd0;
 
   // ==========================================================================
+  // Grade
+  // ==========================================================================
+
+  // A partition takes a pair every PAIR_INTERVAL cycles. Below 7 cycles the
+  // west stream is packed into 28-bit beats to carry the higher rate.
+  localparam int PAIR_INTERVAL = (40 + MULTIPLIERS - 1) / MULTIPLIERS;
+  localparam bit PACKED_STREAM = (PAIR_INTERVAL < 7);
+  localparam int STREAM_WIDTH  = PACKED_STREAM ? 28 : 23;
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -154,11 +164,14 @@ module dfe_top #(
   logic        west_sequence_valid;
   logic        west_sequence_select;
   logic [2:0]  east_sequence_code;
-  logic        stream_valid;
-  logic [22:0] stream_data;
-  logic        stream_credit;
+  logic                    stream_valid;
+  logic [STREAM_WIDTH-1:0] stream_data;
+  logic                    stream_credit;
 
-  pair_dealer u_pair_dealer (
+  pair_dealer #(
+    .PAIR_INTERVAL (PAIR_INTERVAL),
+    .PACKED_STREAM (PACKED_STREAM)
+  ) u_pair_dealer (
     .clk_core             (clk_core),
     .rst_core_n           (core_reset_n),
     .scan_en              (scan_en),
@@ -203,7 +216,10 @@ module dfe_top #(
   logic [1:0]       east_result_ready;
   logic [1:0][66:0] east_result_data;
 
-  west_collector u_west_collector (
+  west_collector #(
+    .PACKED_STREAM (PACKED_STREAM),
+    .STREAM_WIDTH  (STREAM_WIDTH)
+  ) u_west_collector (
     .clk_core        (clk_core),
     .rst_core_n      (core_reset_n),
     .scan_en         (scan_en),
@@ -243,7 +259,10 @@ module dfe_top #(
   logic [31:0] push_data;
   logic        push_ready;
 
-  east_merger u_east_merger (
+  east_merger #(
+    .PACKED_STREAM (PACKED_STREAM),
+    .STREAM_WIDTH  (STREAM_WIDTH)
+  ) u_east_merger (
     .clk_core            (clk_core),
     .rst_core_n          (core_reset_n),
     .scan_en             (scan_en),

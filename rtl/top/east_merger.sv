@@ -2,7 +2,10 @@
 // east_merger.sv : release-order merge and east end of the crossing bus
 // ============================================================================
 
-module east_merger (
+module east_merger #(
+  parameter bit PACKED_STREAM = 1'b0,
+  parameter int STREAM_WIDTH  = 23
+) (
   input  logic             clk_core,
   input  logic             rst_core_n,
   input  logic             scan_en,
@@ -15,9 +18,9 @@ module east_merger (
   output logic             cross_ready3,
   output logic [15:0]      estimate_data,
 
-  input  logic             stream_valid,
-  input  logic [22:0]      stream_data,
-  output logic             stream_credit,
+  input  logic                    stream_valid,
+  input  logic [STREAM_WIDTH-1:0] stream_data,
+  output logic                    stream_credit,
 
   input  logic [2:0]       sequence_code,
 
@@ -63,6 +66,7 @@ module east_merger (
   localparam logic [2:0] SEQUENCE_DRAIN      = 3'd4;
   localparam logic [2:0] SEQUENCE_VIEW       = 3'd5;
   localparam logic [2:0] SEQUENCE_INVALIDATE = 3'd6;
+  localparam logic [2:0] SEQUENCE_PARTITION2 = 3'd7;
 
   localparam int SEQUENCE_DEPTH = 64;
 
@@ -228,19 +232,21 @@ module east_merger (
   // West stream capture
   // ==========================================================================
 
-  // Two result entries, filled beat by beat. The collector holds a credit
-  // for each and gets it back on stream_credit when the entry is merged.
-  logic [1:0]       west_complete;
-  logic [1:0][67:0] west_entry;
-  logic [1:0]       west_beat;
-  logic             west_write;
-  logic             west_read;
-  logic             west_merge;
-  logic             west_ready;
-  logic [67:0]      west_word;
+  // Result entries, filled beat by beat. The collector holds a credit for
+  // each and gets it back on stream_credit when the entry is merged.
+  localparam int WORD_WIDTH = PACKED_STREAM ? 67 : 68;
+
+  logic [1:0]                 west_complete;
+  logic [1:0][67:0]           west_entry;
+  logic [1:0]                 west_beat;
+  logic                       west_write;
+  logic                       west_read;
+  logic                       west_merge;
+  logic                       west_ready;
+  logic [WORD_WIDTH-1:0]      west_word;
 
   // The last beat carries 22 bits and a pad bit.
-  for (genvar entry = 0; entry < 2; entry++) begin : g_west_entry
+  for (genvar entry = 0; entry < (PACKED_STREAM ? 0 : 2); entry++) begin : g_west_entry
     for (genvar field = 0; field < 3; field++) begin : g_field
       localparam int WIDTH = (field == 2) ? 22 : 23;
 
@@ -262,36 +268,177 @@ module east_merger (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      west_beat     <= 2'd0;
-      west_write    <= 1'b0;
-      west_read     <= 1'b0;
-      west_complete <= 2'b00;
-      stream_credit <= 1'b0;
-    end else begin
-      stream_credit <= west_merge;
-      if (stream_valid) begin
-        west_beat <= (west_beat == 2'd2) ? 2'd0 : west_beat + 2'd1;
-      end
-      if (stream_valid & (west_beat == 2'd2)) begin
-        west_write <= ~west_write;
-      end
-      if (west_merge) begin
-        west_read <= ~west_read;
-      end
-      for (int entry = 0; entry < 2; entry++) begin
-        if (stream_valid & (west_beat == 2'd2) & (west_write == 1'(entry))) begin
-          west_complete[entry] <= 1'b1;
-        end else if (west_merge & (west_read == 1'(entry))) begin
-          west_complete[entry] <= 1'b0;
+  if (!PACKED_STREAM) begin : g_three_beats
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        west_beat     <= 2'd0;
+        west_write    <= 1'b0;
+        west_read     <= 1'b0;
+        west_complete <= 2'b00;
+        stream_credit <= 1'b0;
+      end else begin
+        stream_credit <= west_merge;
+        if (stream_valid) begin
+          west_beat <= (west_beat == 2'd2) ? 2'd0 : west_beat + 2'd1;
+        end
+        if (stream_valid & (west_beat == 2'd2)) begin
+          west_write <= ~west_write;
+        end
+        if (west_merge) begin
+          west_read <= ~west_read;
+        end
+        for (int entry = 0; entry < 2; entry++) begin
+          if (stream_valid & (west_beat == 2'd2) & (west_write == 1'(entry))) begin
+            west_complete[entry] <= 1'b1;
+          end else if (west_merge & (west_read == 1'(entry))) begin
+            west_complete[entry] <= 1'b0;
+          end
         end
       end
     end
-  end
 
-  assign west_ready = west_complete[west_read];
-  assign west_word  = west_entry[west_read];
+    assign west_ready = west_complete[west_read];
+    assign west_word  = west_entry[west_read];
+
+    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+      (stream_valid && west_beat == 2'd0) |-> !west_complete[west_write]);
+  end else begin : g_packed
+    // The collector packs results back to back in frames of five results in
+    // twelve beats. A beat that ends a result also starts the next one of
+    // the frame, unless the stream idles in the next cycle, and the frame
+    // restarts after such an idle cycle and after its fifth result. Each
+    // entry keeps the beats of its result as they came, and the result is
+    // aligned by its start bit when it is merged.
+    localparam logic [6:0] RESULT_BITS = 7'd67;
+    localparam logic [6:0] BEAT_BITS   = 7'd28;
+    localparam logic [2:0] LAST_SLOT   = 3'd4;
+
+    logic [2:0]             complete;
+    logic [2:0][3:0][27:0]  beats;
+    logic [2:0][2:0]        entry_slot;
+    logic [1:0]             write_entry;
+    logic [1:0]             next_entry;
+    logic [1:0]             read_entry;
+    logic [1:0]             write_beat;
+    logic [6:0]             left;
+    logic [2:0]             slot;
+    logic                   fresh;
+    logic [6:0]             beat_left;
+    logic [1:0]             beat_index;
+    logic [2:0]             beat_slot;
+    logic                   last_beat;
+    logic                   head_beat;
+    logic [111:0]           read_beats;
+    logic [2:0]             read_slot;
+
+    // A beat after an idle cycle, or after the end of a frame, starts a result
+    assign fresh      = (left == 7'd0);
+    assign beat_left  = fresh ? RESULT_BITS : left;
+    assign beat_index = fresh ? 2'd0 : write_beat;
+    assign beat_slot  = fresh ? 3'd0 : slot;
+    assign last_beat  = stream_valid & (beat_left <= BEAT_BITS);
+    assign next_entry = (write_entry == 2'd2) ? 2'd0 : write_entry + 2'd1;
+
+    // The next result's first bits go to its entry only while that entry is
+    // free. A taken result always has a free entry, so a skipped head is
+    // padding.
+    assign head_beat  = last_beat & (beat_slot != LAST_SLOT) & ~complete[next_entry];
+
+    for (genvar entry = 0; entry < 3; entry++) begin : g_west_slots
+      for (genvar index = 0; index < 4; index++) begin : g_beat
+        logic beat_clk;
+        logic beat_write;
+
+        assign beat_write = stream_valid & (write_entry == 2'(entry)) & (beat_index == 2'(index))
+                          | head_beat & (next_entry == 2'(entry)) & (index == 0);
+
+        dfe_clock_gate u_gate (
+          .clk         (clk_core),
+          .enable      (beat_write),
+          .test_enable (scan_en),
+          .gated_clk   (beat_clk)
+        );
+
+        always_ff @(posedge beat_clk) begin
+          beats[entry][index] <= stream_data;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        complete      <= 3'b000;
+        entry_slot    <= '0;
+        write_entry   <= 2'd0;
+        read_entry    <= 2'd0;
+        write_beat    <= 2'd0;
+        left          <= 7'd0;
+        slot          <= 3'd0;
+        stream_credit <= 1'b0;
+      end else begin
+        stream_credit <= west_merge;
+        if (west_merge) begin
+          read_entry <= (read_entry == 2'd2) ? 2'd0 : read_entry + 2'd1;
+        end
+        for (int entry = 0; entry < 3; entry++) begin
+          if (last_beat & (write_entry == 2'(entry))) begin
+            complete[entry] <= 1'b1;
+          end else if (west_merge & (read_entry == 2'(entry))) begin
+            complete[entry] <= 1'b0;
+          end
+        end
+        if (stream_valid & fresh) begin
+          entry_slot[write_entry] <= 3'd0;
+        end
+        if (head_beat) begin
+          entry_slot[next_entry] <= beat_slot + 3'd1;
+        end
+        if (last_beat) begin
+          write_entry <= next_entry;
+        end
+        if (!stream_valid || (last_beat && beat_slot == LAST_SLOT)) begin
+          left       <= 7'd0;
+          slot       <= 3'd0;
+          write_beat <= 2'd0;
+        end else if (last_beat) begin
+          left       <= RESULT_BITS - BEAT_BITS + beat_left;
+          slot       <= beat_slot + 3'd1;
+          write_beat <= 2'd1;
+        end else begin
+          left       <= beat_left - BEAT_BITS;
+          slot       <= beat_slot;
+          write_beat <= beat_index + 2'd1;
+        end
+      end
+    end
+
+    assign read_beats = beats[read_entry];
+    assign read_slot  = entry_slot[read_entry];
+
+    always_comb begin
+      case (read_slot)
+        3'd1:    west_word = read_beats[11 +: 67];
+        3'd2:    west_word = read_beats[22 +: 67];
+        3'd3:    west_word = read_beats[5 +: 67];
+        3'd4:    west_word = read_beats[16 +: 67];
+        default: west_word = read_beats[0 +: 67];
+      endcase
+    end
+
+    assign west_ready = complete[read_entry];
+
+    // The stream idles within a result only right after a beat that could
+    // have started it, a result that did start there found its entry free,
+    // and a fresh result needs a free entry too.
+    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+      (!stream_valid && !fresh) |-> $past(last_beat));
+
+    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+      (stream_valid && !fresh && $past(last_beat)) |-> $past(head_beat));
+
+    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+      (stream_valid && fresh) |-> !complete[write_entry]);
+  end
 
   // ==========================================================================
   // Release order
@@ -350,7 +497,10 @@ module east_merger (
   logic        merge;
   logic [66:0] merged;
 
-  assign west_merge         = order_valid & (order_head == SEQUENCE_WEST) & west_ready & push_ready;
+  logic west_head;
+
+  assign west_head          = (order_head == SEQUENCE_WEST) | (PACKED_STREAM & (order_head == SEQUENCE_PARTITION2));
+  assign west_merge         = order_valid & west_head & west_ready & push_ready;
   assign result_ready[0]    = order_valid & (order_head == SEQUENCE_PARTITION1) & push_ready;
   assign result_ready[1]    = order_valid & (order_head == SEQUENCE_PARTITION3) & push_ready;
   assign partition_merge    = result_valid & result_ready;
@@ -375,8 +525,10 @@ module east_merger (
       report_partition = 2'd1;
     end else if (partition_merge[1]) begin
       report_partition = 2'd3;
+    end else if (PACKED_STREAM) begin
+      report_partition = {order_head == SEQUENCE_PARTITION2, 1'b0};
     end else begin
-      report_partition = {west_word[67], 1'b0};
+      report_partition = {west_word[WORD_WIDTH-1], 1'b0};
     end
   end
 
@@ -443,13 +595,15 @@ module east_merger (
   // Checks
   // ==========================================================================
 
+  // The beat width follows the stream format.
+  initial begin
+    assert (STREAM_WIDTH == (PACKED_STREAM ? 28 : 23));
+  end
+
   assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
     order_write |-> (7'(write_pointer - read_pointer) < 7'(SEQUENCE_DEPTH)));
 
   assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
     $onehot0({drain_acknowledge, west_estimate_valid, update_done}));
-
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
-    (stream_valid && west_beat == 2'd0) |-> !west_complete[west_write]);
 
 endmodule

@@ -2,7 +2,10 @@
 // pair_dealer.sv : neighbour window, partition buses and drains
 // ============================================================================
 
-module pair_dealer (
+module pair_dealer #(
+  parameter int PAIR_INTERVAL = 7,
+  parameter bit PACKED_STREAM = 1'b0
+) (
   input  logic             clk_core,
   input  logic             rst_core_n,
   input  logic             scan_en,
@@ -61,6 +64,7 @@ module pair_dealer (
   localparam logic [2:0] SEQUENCE_DRAIN      = 3'd4;
   localparam logic [2:0] SEQUENCE_VIEW       = 3'd5;
   localparam logic [2:0] SEQUENCE_INVALIDATE = 3'd6;
+  localparam logic [2:0] SEQUENCE_PARTITION2 = 3'd7;
 
   localparam logic [1:0] MODE_RUN   = 2'd0;
   localparam logic [1:0] MODE_DRAIN = 2'd1;
@@ -68,9 +72,9 @@ module pair_dealer (
   localparam logic [1:0] MODE_VIEW  = 2'd3;
 
   // A pair beat is accepted one cycle after release in the west and two in
-  // the east, so releases of one partition seven cycles apart meet its pair
-  // interval exactly.
-  localparam logic [2:0] PACE_RELOAD = 3'd6;
+  // the east, so releases of one partition one pair interval apart meet its
+  // pair interval exactly.
+  localparam logic [2:0] PACE_RELOAD = 3'(PAIR_INTERVAL - 1);
 
   localparam logic [5:0] WEST_ESTIMATES = 6'd32;
 
@@ -539,11 +543,15 @@ module pair_dealer (
   // Sequence entries
   // ==========================================================================
 
+  // The packed west stream carries no partition flag, so a release to
+  // partition 2 then has a code of its own for the scatter report.
   logic [2:0] sequence_next;
 
   always_comb begin
     sequence_next = SEQUENCE_IDLE;
-    if (release_to[0] | release_to[2]) begin
+    if (PACKED_STREAM && release_to[2]) begin
+      sequence_next = SEQUENCE_PARTITION2;
+    end else if (release_to[0] | release_to[2]) begin
       sequence_next = SEQUENCE_WEST;
     end else if (release_to[1]) begin
       sequence_next = SEQUENCE_PARTITION1;

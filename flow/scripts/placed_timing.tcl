@@ -62,7 +62,8 @@ close $channel
 # ----------------------------------------------------------------------------
 # Congestion by global routing
 # ----------------------------------------------------------------------------
-source [file join [file dirname [info script]] fastroute.tcl]
+# The level's own layers and reserves, as its global route will take them
+source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/3_placed_congestion.rpt
 
 puts "Placed timing: [exec grep -m1 {worst slack} $report], paths in $depth_report"

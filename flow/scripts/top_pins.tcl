@@ -49,7 +49,25 @@ proc span {edge low high} {
 # ----------------------------------------------------------------------------
 # Link stream, west edge
 # ----------------------------------------------------------------------------
-set_io_pin_constraint -region [span left [expr {$channel_y - 100}] [expr {$channel_y + 100}]] \
+# The link FIFO is the stream's only reader. With LINK_PINS set to "fifo"
+# the pins are centred on the FIFO's region, so that the stream does not
+# cross the dealer and the collector at the channel's mouth. By default they
+# stand level with the channel.
+set link_y $channel_y
+if {[info exists ::env(LINK_PINS)] && $::env(LINK_PINS) eq "fifo"} {
+  set fifo_box {}
+  foreach region [$block getRegions] {
+    if {[$region getName] eq "west_fifo"} {
+      set fifo_box [lindex [$region getBoundaries] 0]
+    }
+  }
+  if {$fifo_box eq ""} {
+    error "LINK_PINS is fifo, but no region west_fifo exists"
+  }
+  set link_y [microns [expr {([$fifo_box yMin] + [$fifo_box yMax]) / 2}]]
+  puts [format "Link pins centred on the link FIFO at y = %.2f um" $link_y]
+}
+set_io_pin_constraint -region [span left [expr {$link_y - 100}] [expr {$link_y + 100}]] \
   -pin_names [get_ports {clk_link in_valid in_ready in_data[*]}]
 
 # ----------------------------------------------------------------------------

@@ -35,6 +35,11 @@ export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
 #          3,183.36 um, 2.40 um east of the north-east partition, whose pin
 #          zone ends 94.5 um below the keep-out.
 
+# The packed west stream makes the collector 2.3 times larger, so the dealer
+# and the collector fill the strip around the channel's mouth, where the
+# link stream's 55 pins would otherwise enter and run north to the FIFO.
+export LINK_PINS = fifo
+
 # Signals route on Metal2 to TopMetal1 outside the partitions, as in the
 # released top. The layers stand here too, because the floorplan check reads
 # them from this file.

@@ -34,3 +34,12 @@ early-top_m8:
 # Setup, hold and design rules of the routed grade top, between layouts
 slack-top_m8: top_m8-partition-views
 	signoff run signoff/dfe_top_m8.toml --only slack,electrical -j 4 --out $(SIGNOFF)/dfe_top_m8-slack
+
+# Hold cells of the routed grade top against the specification's 10%, from
+# the repair's own counts in the stage logs
+logs_top_m8 = build/top_m8/logs/ihp-sg13g2/dfe_top/base
+
+.PHONY: hold-buffers-top_m8
+hold-buffers-top_m8:
+	$(call flow_check,top_m8,own-check CHECK_SCRIPT=scripts/hold_buffers.tcl \
+	  CHECK_DEF=build/top_m8/final/dfe_top.def CHECK_LOGS="$(logs_top_m8)/[2-6]_*.log")

@@ -48,3 +48,6 @@ e02-top-eco-t15,2026-12-23,eco,0.923,0.000,0.105,,0,677334
 m02-multipliers-updated-kit,2026-12-23,synth,,,,,,537035
 k10-eco-correlation,2026-12-23,eco,0.149,0.000,0.029,,0,656504
 e03-top-eco-correlation,2026-12-23,eco,0.760,0.000,0.106,,0,671099
+g11-top-grade-synthesis,2026-12-23,synth,,,,,,500716
+g12-top-grade-first-layout,2026-12-23,final,0.922,0.000,0.064,8,0,634572
+g13-top-grade-routed,2026-12-23,final,1.168,0.000,0.061,89,0,669472

@@ -48,3 +48,4 @@ e02-top-eco-t15,2026-12-23,eco,0.923,0.000,0.105,,0,677334
 m02-multipliers-updated-kit,2026-12-23,synth,,,,,,537035
 k10-eco-correlation,2026-12-23,eco,0.149,0.000,0.029,,0,656504
 e03-top-eco-correlation,2026-12-23,eco,0.760,0.000,0.106,,0,671099
+b02-rate-at-eight,2026-12-23,synth,,,,,,501101

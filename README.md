@@ -133,9 +133,10 @@ the identity of each ECO with its frozen layout. Its steps form a graph, so
 bars. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
 of both ECO levels in `build/handoff/`.
 `make bench-grade MULTIPLIERS=8` runs the partition testbench, every run
-of the top testbench and the latency check on a copy of the RTL at another
-multiplier count, and `make multipliers` synthesizes both levels at 6 and
-8 multipliers on the released and the updated kit.
+of the top testbench and the latency check at another multiplier count,
+which the define `DFE_MULTIPLIERS` selects, and `make multipliers`
+synthesizes both levels at 6 and 8 multipliers on the released and the
+updated kit.
 
 ## 4 Status
 
@@ -173,14 +174,11 @@ Open:
   it from 2,312 edges; the rest lies beside the east merger at the
   partitions' east pin edges, and at the west edge beside the `in_data`
   pins (run t15). The partition's global route ends with none (u06).
-- At 8 multipliers the partition bench passes, but the top bench misses
-  its 94.0 M pairs/s bound (67.43) and the release bound of its reset
-  runs, because the RTL holds the block at the 6-multiplier rate: the pair
-  dealer paces each partition every 7 cycles whatever the count, and the
-  west collector carries one result of the west partitions every 3 cycles,
-  which caps the block at 78.67 M pairs/s (`runs/b01-bench-grades.rst`).
-  Both are inputs of the next grade, since the frozen RTL does not change
-  here.
+- At 8 multipliers both benches pass at the RTL level, with
+  94.41 M pairs/s against the bound of 94.0, after the dealer's pace and a
+  packed west stream were made to follow the multiplier count
+  (`runs/b02-rate-at-eight.rst`). At 6 both levels synthesize to the
+  release's netlists byte for byte.
 - The frozen partition's timing views, which the frozen top's layout was
   built on, were written from the flow's own extraction, with every via at
   a tenth of the LEF's resistance and the typical capacitance at all three

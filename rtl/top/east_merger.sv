@@ -236,16 +236,17 @@ module east_merger #(
   // each and gets it back on stream_credit when the entry is merged.
   localparam int WORD_WIDTH = PACKED_STREAM ? 67 : 68;
 
-  logic [1:0]                 west_complete;
-  logic [1:0][67:0]           west_entry;
-  logic [1:0]                 west_beat;
-  logic                       west_write;
-  logic                       west_read;
-  logic                       west_merge;
-  logic                       west_ready;
-  logic [WORD_WIDTH-1:0]      west_word;
+  logic [1:0]            west_complete;
+  logic [1:0][67:0]      west_entry;
+  logic [1:0]            west_beat;
+  logic                  west_write;
+  logic                  west_read;
+  logic                  west_merge;
+  logic                  west_ready;
+  logic [WORD_WIDTH-1:0] west_word;
 
-  // The last beat carries 22 bits and a pad bit.
+  // Entries of the three-beat stream, whose last beat carries 22 bits and a
+  // pad bit
   for (genvar entry = 0; entry < (PACKED_STREAM ? 0 : 2); entry++) begin : g_west_entry
     for (genvar field = 0; field < 3; field++) begin : g_field
       localparam int WIDTH = (field == 2) ? 22 : 23;

@@ -859,6 +859,23 @@ bench-grade:
 	$(MAKE) --no-print-directory latency-check LATENCY_DIR=$(GRADE_DIR)/latency || failed=1; \
 	[ $$failed -eq 0 ] && echo "BENCHES PASS at $(MULTIPLIERS) multipliers"
 
+# With the packed west stream, every west result reported as partition 0's
+# must fail the top's testbench at 8 multipliers in its scatter estimates
+# (design review, finding G2).
+GRADE_FAULT_DIR = build/grade8/grade_partition2_report
+
+.PHONY: fault-grade_partition2_report
+fault-grade_partition2_report:
+	rm -rf $(GRADE_FAULT_DIR)
+	mkdir -p $(GRADE_FAULT_DIR)
+	cp -r rtl $(GRADE_FAULT_DIR)/
+	patch -s -p1 -d $(GRADE_FAULT_DIR) < tests/faults/grade_partition2_report.patch
+	@if $(MAKE) --no-print-directory bench-top-rtl MULTIPLIERS=8 TOP_TB_SOURCE=$(GRADE_FAULT_DIR) \
+	     TOP_TB_DIR=$(GRADE_FAULT_DIR) > $(GRADE_FAULT_DIR)/check.log 2>&1; then \
+	  echo "grade_partition2_report did not fail the top testbench"; exit 1; \
+	fi; \
+	grep -m1 '^FAIL  ' $(GRADE_FAULT_DIR)/check.log || { tail -20 $(GRADE_FAULT_DIR)/check.log; exit 1; }
+
 # ============================================================================
 # Kit update, ECOs, hand-off and multiplier counts
 # ============================================================================

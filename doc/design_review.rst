@@ -201,7 +201,9 @@ same severities, and a case that did not hold is marked refuted.
        signals.
      - Top bench at 8 multipliers: the scatter estimates of every view
        after the first are compared with the model in the workload and
-       config runs, which pass (run b02).
+       config runs, which pass, and ``make fault-grade_partition2_report``,
+       which reports every west result as partition 0's, fails all nine
+       runs (run b02).
    * - G3
      - Sign-off states that a bench overrides no parameter of the design
        and that the design stands once as ``dut``, while the grade's

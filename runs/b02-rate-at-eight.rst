@@ -101,6 +101,16 @@ four-state simulator::
    latency from release checked on 4608 results, 0 skipped after a stalled output or behind one, bound 42 core cycles
    BENCHES PASS at 8 multipliers
 
+Finding G2 has a planted fault of its own. ``make
+fault-grade_partition2_report`` reports every west result of the packed
+stream as partition 0's in a copy of the RTL, and all nine top runs at 8 then
+fail at the first result of the second view::
+
+   FAIL  test=workload: BENCH FAIL: test workload: word 2048: segment 0 result 2048 (result 2048, expected entry 2049, released by SEND 5578): expected 0x007b0065, got 0x007e0065
+
+``make fault-latency_delay`` still fails the latency check at 6 (43 cycles
+against 42), with its patch applied at a line offset.
+
 Both design checks fail one item each, because the grade's flow settings
 (``flow/top_m8/config.mk`` and ``flow/partition_m8/config.mk``), which the
 design descriptions name, do not exist on this branch yet. Every other item

@@ -154,7 +154,11 @@ Top total               22,137         23,680         501,101
 
 The top's standard-cell area rises by 6.0% (472,559 to 501,101 um2), which is
 1,180 cells over the plan's 22,500. The worst path of synthesis at 8 is in the
-scatter estimator, as at 6.
+scatter estimator, as at 6. Static timing of that netlist at the slow corner,
+without wires, leaves the changed units at least 3.3 ns of slack, with the
+collector's worst endpoint at 3.67 ns (``hold[2]``, from a partition's result
+pins) and the merger's aligned word reaching the estimator's report register
+with 6.27 ns.
 
 6 Mutants and coverage
 ======================

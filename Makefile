@@ -163,9 +163,6 @@ early-partition:
 early-top:
 	signoff run signoff/dfe_top.toml --early $(TOP_EARLY) --out $(SIGNOFF)/dfe_top-early
 
-early-partition_m8:
-	signoff run signoff/dfe_partition_m8.toml --early $(GRADE_DEF) --out $(SIGNOFF)/dfe_partition_m8-early
-
 early: early-partition early-top
 
 # ============================================================================
@@ -177,14 +174,6 @@ placed-checks-partition:
 	  CHECK_DB=$(results_partition)/3_place.odb CHECK_SDC=$(results_partition)/3_place.sdc \
 	  CHECK_MODE_SDCS="constraints/dfe_partition.sdc constraints/dfe_partition_shift.sdc" \
 	  CHECK_LOGS="$(logs_partition)/2_*.log $(logs_partition)/3_*.log")
-
-# The same of the placed grade partition
-.PHONY: placed-checks-partition_m8
-placed-checks-partition_m8:
-	$(call flow_check,partition_m8,own-check CHECK_SCRIPT=scripts/placed_checks.tcl \
-	  CHECK_DB=$(results_grade)/3_place.odb CHECK_SDC=$(results_grade)/3_place.sdc \
-	  CHECK_MODE_SDCS="constraints/dfe_partition.sdc constraints/dfe_partition_shift.sdc" \
-	  CHECK_LOGS="$(logs_grade)/2_*.log $(logs_grade)/3_*.log")
 
 # Floorplan, pins, macros, layers and scan chains of each level
 floorplan-partition:

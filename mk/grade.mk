@@ -39,6 +39,12 @@ floorplan-partition_m8:
 routed-floorplan-partition_m8:
 	$(MAKE) --no-print-directory floorplan-partition_m8 GRADE_DEF=$(GRADE_ROUTED_DEF) THREADS_partition_m8=2
 
+# Every chain of the routed grade netlist shifted through in the simulator
+.PHONY: scan-shift-partition_m8
+scan-shift-partition_m8:
+	$(MAKE) --no-print-directory scan-shift-partition SCAN_DIR=build/scan_m8 \
+	  SCAN_PARTITION_NETLIST=$(GRADE_FINAL)/dfe_partition.v
+
 # Hold cells of the routed layout, counted by the repairs of every stage.
 # The check reads one layout, so two threads serve.
 hold-buffers-partition_m8: THREADS_partition_m8 = 2

@@ -88,10 +88,35 @@ File                                         Contents
 The synthesized netlist was proved equal to the RTL at 8 multipliers
 (``make partition_m8-equivalence``, verdict EQUIVALENT).
 
-5 Not run
+5 Further checks
+================
+
+More of sign-off's groups were run on the same layout, each with an output
+folder of its own, and the routed netlist's chains were shifted through in
+the simulator (``make scan-shift-partition_m8``).
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 5 s
+   PASS  structure    7 of 7 items passed, 12 s
+   PASS  placement    3 of 3 items passed, 14 s
+   PASS  grid         7 of 7 items passed, 20 s
+   PASS  antenna      1 of 1 items passed, 23 s
+   PASS  equiv        6 of 6 items passed, 92 s
+   PASS  parasitics   3 of 3 items passed, 124 s
+   PASS  corners      17 of 17 items passed, 124 s
+   PASS  routing      6 of 6 items passed, 145 s
+   PASS  macros       11 of 11 items passed, 146 s
+   PASS  clocks       10 of 10 items passed, 178 s
+   PASS  lvs          11 of 11 items passed, 634 s
+   PASS  drc          3 of 3 items passed, 1169 s
+         note: density was not checked
+   SCAN PASS 4 chains of partition, 1317 shift cycles
+
+6 Not run
 =========
 
-Of sign-off, only ``slack`` and ``electrical`` were run. The whole
-configuration (equivalence of the routed netlist, gate-level simulation,
-clocks, grid, IR drop, DRC, LVS and the rest) was not run on this layout,
-and the grade top was not built on these views here.
+The function groups (bench, coverage, mutants, gatesim, rtl), crossings,
+power, ir, the constraint groups and the project groups of sign-off were not
+run on this layout, so the static drop at the grade feed points is not
+measured. The grade top was not built on these views here.

@@ -116,7 +116,21 @@ the simulator (``make scan-shift-partition_m8``).
 6 Not run
 =========
 
-The function groups (bench, coverage, mutants, gatesim, rtl), crossings,
-power, ir, the constraint groups and the project groups of sign-off were not
-run on this layout, so the static drop at the grade feed points is not
-measured. The grade top was not built on these views here.
+Sign-off's ``power`` and ``ir`` checks could not run: both take their
+activity from the grade top bench's workload on the final netlist, which
+fails there as it does on the RTL, since the top still deals at the
+6-multiplier pace.
+
+.. code-block:: text
+
+   ERROR power  0 of 1 items passed, 173 s
+         error run: the workload test=workload fails on the final netlist: BENCH FAIL: test
+         workload: throughput 67.43 M pairs/s is below 94.0
+
+The static drop at the grade feed points is therefore not measured. The
+flow's own estimate, with its own sources and activity, reads 2.45% on VDD
+and 3.04% on VSS (run u06: 2.13% and 1.82%, where sign-off read 0.051%),
+and is no sign-off figure. The function groups (bench, coverage, mutants,
+gatesim, rtl), crossings, the constraint groups on the routed layout and the
+project groups were not run. The grade top was not built on these views
+here.

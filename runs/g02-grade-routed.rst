@@ -88,10 +88,49 @@ File                                         Contents
 The synthesized netlist was proved equal to the RTL at 8 multipliers
 (``make partition_m8-equivalence``, verdict EQUIVALENT).
 
-5 Not run
+5 Further checks
+================
+
+More of sign-off's groups were run on the same layout, each with an output
+folder of its own, and the routed netlist's chains were shifted through in
+the simulator (``make scan-shift-partition_m8``).
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 5 s
+   PASS  structure    7 of 7 items passed, 12 s
+   PASS  placement    3 of 3 items passed, 14 s
+   PASS  grid         7 of 7 items passed, 20 s
+   PASS  antenna      1 of 1 items passed, 23 s
+   PASS  equiv        6 of 6 items passed, 92 s
+   PASS  parasitics   3 of 3 items passed, 124 s
+   PASS  corners      17 of 17 items passed, 124 s
+   PASS  routing      6 of 6 items passed, 145 s
+   PASS  macros       11 of 11 items passed, 146 s
+   PASS  clocks       10 of 10 items passed, 178 s
+   PASS  lvs          11 of 11 items passed, 634 s
+   PASS  drc          3 of 3 items passed, 1169 s
+         note: density was not checked
+   SCAN PASS 4 chains of partition, 1317 shift cycles
+
+6 Not run
 =========
 
-Of sign-off, only ``slack`` and ``electrical`` were run. The whole
-configuration (equivalence of the routed netlist, gate-level simulation,
-clocks, grid, IR drop, DRC, LVS and the rest) was not run on this layout,
-and the grade top was not built on these views here.
+Sign-off's ``power`` and ``ir`` checks could not run: both take their
+activity from the grade top bench's workload on the final netlist, which
+fails there as it does on the RTL, since the top still deals at the
+6-multiplier pace.
+
+.. code-block:: text
+
+   ERROR power  0 of 1 items passed, 173 s
+         error run: the workload test=workload fails on the final netlist: BENCH FAIL: test
+         workload: throughput 67.43 M pairs/s is below 94.0
+
+The static drop at the grade feed points is therefore not measured. The
+flow's own estimate, with its own sources and activity, reads 2.45% on VDD
+and 3.04% on VSS (run u06: 2.13% and 1.82%, where sign-off read 0.051%),
+and is no sign-off figure. The function groups (bench, coverage, mutants,
+gatesim, rtl), crossings, the constraint groups on the routed layout and the
+project groups were not run. The grade top was not built on these views
+here.

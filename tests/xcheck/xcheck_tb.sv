@@ -2,7 +2,9 @@
 // xcheck_tb.sv : control state known after reset, four states
 // ============================================================================
 
-module xcheck_tb;
+module xcheck_tb #(
+  parameter int MULTIPLIERS = 6
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -16,6 +18,12 @@ module xcheck_tb;
   localparam int  DRAIN_CYCLES   = 1500;
   localparam int  WATCHDOG_CYCLES = 20000;
   localparam int  SHOWN_ERRORS   = 8;
+
+  // The stream format follows the pair interval, as in dfe_top
+  localparam int  PAIR_INTERVAL  = (40 + MULTIPLIERS - 1) / MULTIPLIERS;
+  localparam bit  PACKED_STREAM  = (PAIR_INTERVAL < 7);
+  localparam int  WEST_BITS      = PACKED_STREAM ? 27 : 16;
+  localparam int  EAST_BITS      = PACKED_STREAM ? 55 : 29;
 
   logic        clk_core;
   logic        clk_link;
@@ -120,27 +128,66 @@ module xcheck_tb;
 
   wire [11:0] dealer_pace = dut.u_pair_dealer.pace;
 
-  wire [15:0] west_control = {
-    dut.u_west_collector.write_pointer,
-    dut.u_west_collector.read_pointer,
-    dut.u_west_collector.beat,
-    dut.u_west_collector.credit
-  };
+  // The west stream's registers differ between the two formats, and the
+  // other format's registers are left undriven, so each format samples its own.
+  wire [WEST_BITS-1:0] west_control;
+  wire [EAST_BITS-1:0] east_control;
 
-  wire [28:0] east_control = {
-    dut.u_east_merger.capture_valid1,
-    dut.u_east_merger.capture_valid3,
-    dut.u_east_merger.cross_ready1,
-    dut.u_east_merger.cross_ready3,
-    dut.u_east_merger.head_valid,
-    dut.u_east_merger.tail_valid,
-    dut.u_east_merger.pending1,
-    dut.u_east_merger.pending3,
-    dut.u_east_merger.read_pointer,
-    dut.u_east_merger.write_pointer,
-    dut.u_east_merger.west_complete,
-    dut.u_east_merger.stream_credit
-  };
+  if (!PACKED_STREAM) begin : g_beats
+    assign west_control = {
+      dut.u_west_collector.write_pointer,
+      dut.u_west_collector.read_pointer,
+      dut.u_west_collector.beat,
+      dut.u_west_collector.credit
+    };
+
+    assign east_control = {
+      dut.u_east_merger.capture_valid1,
+      dut.u_east_merger.capture_valid3,
+      dut.u_east_merger.cross_ready1,
+      dut.u_east_merger.cross_ready3,
+      dut.u_east_merger.head_valid,
+      dut.u_east_merger.tail_valid,
+      dut.u_east_merger.pending1,
+      dut.u_east_merger.pending3,
+      dut.u_east_merger.read_pointer,
+      dut.u_east_merger.write_pointer,
+      dut.u_east_merger.west_complete,
+      dut.u_east_merger.stream_credit
+    };
+  end else begin : g_packed
+    assign west_control = {
+      dut.u_west_collector.write_pointer,
+      dut.u_west_collector.read_pointer,
+      dut.u_west_collector.credit,
+      dut.u_west_collector.stream_valid,
+      dut.u_west_collector.g_packed.left,
+      dut.u_west_collector.g_packed.slot,
+      dut.u_west_collector.g_packed.restart,
+      dut.u_west_collector.g_packed.staged
+    };
+
+    assign east_control = {
+      dut.u_east_merger.capture_valid1,
+      dut.u_east_merger.capture_valid3,
+      dut.u_east_merger.cross_ready1,
+      dut.u_east_merger.cross_ready3,
+      dut.u_east_merger.head_valid,
+      dut.u_east_merger.tail_valid,
+      dut.u_east_merger.pending1,
+      dut.u_east_merger.pending3,
+      dut.u_east_merger.read_pointer,
+      dut.u_east_merger.write_pointer,
+      dut.u_east_merger.g_packed.complete,
+      dut.u_east_merger.g_packed.entry_slot,
+      dut.u_east_merger.g_packed.write_entry,
+      dut.u_east_merger.g_packed.read_entry,
+      dut.u_east_merger.g_packed.write_beat,
+      dut.u_east_merger.g_packed.left,
+      dut.u_east_merger.g_packed.slot,
+      dut.u_east_merger.stream_credit
+    };
+  end
 
   wire [9:0] estimator_control = {
     dut.u_scatter_estimator.mode,
@@ -258,6 +305,9 @@ module xcheck_tb;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("stimulus=%s", path)) begin
       $fatal(1, "XCHECK FAIL no stimulus (+stimulus=FILE)");
+    end
+    if (dut.MULTIPLIERS != MULTIPLIERS) begin
+      $fatal(1, "XCHECK FAIL design at %0d multipliers, testbench at %0d", dut.MULTIPLIERS, MULTIPLIERS);
     end
     $readmemh(path, stimulus);
     if ($isunknown(stimulus[0])) begin

@@ -549,8 +549,11 @@ FLAT_TOP_SPEF          ?= build/top/final/dfe_top.spef
 FLAT_PARTITION_NETLIST ?= build/partition/final/dfe_partition.v
 FLAT_PARTITION_SPEF    ?= build/partition/final/dfe_partition.spef
 
+# The grade is timed on the updated kit, whose platform replaces the
+# installed one.
 PDK_ROOT      ?= /opt/pdk
-FLAT_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLAT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+FLAT_LEVEL    ?= top
 FLAT_SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLAT_SRAMS     = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 FLAT_LEFS      = $(FLAT_PLATFORM)/lef/sg13g2_tech.lef $(FLAT_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -564,7 +567,7 @@ flat_sdc_func  = constraints/dfe_top.sdc
 flat_sdc_shift = constraints/dfe_top_shift.sdc
 
 # $(call flat_session,MODE,CORNER)
-flat_session = $(call flow_check,top,own-check CHECK_SCRIPT=scripts/flat_timing.tcl \
+flat_session = $(call flow_check,$(FLAT_LEVEL),own-check CHECK_SCRIPT=scripts/flat_timing.tcl \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) FLAT_LIBS="$(flat_libs_$(2))" \
   FLAT_LEFS="$(FLAT_LEFS)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF))
@@ -667,16 +670,19 @@ fault-partition_scan_enable_open:
 # through the power-up reset and the first 6,000 words of the workload case.
 # The valid, ready, credit, pointer and state registers of the top's units
 # and the handshake ports of both levels must be known at every clock edge
-# after the reset pins rise.
-XCHECK_DIR ?= build/xcheck
+# after the reset pins rise. The grade runs with MULTIPLIERS=8, and
+# XCHECK_BENCH names the testbench, so that a copy with a planted fault can
+# be run.
+XCHECK_DIR   ?= build/xcheck
+XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
 
 .PHONY: xcheck
 xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(XCHECK_DIR)/files.f
-	printf '%s\n' $(KIT_MODELS) tests/xcheck/xcheck_tb.sv >> $(XCHECK_DIR)/files.f
-	$(call simulate_x,$(XCHECK_DIR)/files.f,xcheck_tb,+stimulus=tests/cases/workload.stim.hex) \
+	printf '%s\n' $(KIT_MODELS) $(XCHECK_BENCH) >> $(XCHECK_DIR)/files.f
+	$(call simulate_x,$(XCHECK_DIR)/files.f,xcheck_tb,$(grade_options) +stimulus=tests/cases/workload.stim.hex) \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { grep -E -m 12 'unknown:|XCHECK|error' $(XCHECK_DIR)/xcheck.log; exit 1; }
 	grep 'words in' $(XCHECK_DIR)/xcheck.log
 	grep '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
@@ -689,9 +695,14 @@ xcheck:
 # runs of the top, which simulate the partitions as RTL in two states from
 # random starts: where the reset net starts low there, it never falls, and the
 # RTL's asynchronous resets do not act on registers whose clocks are gated.
+# The bench, its files and its runs are those of GATESIM_DESIGN, whose grade
+# description runs the top's testbench at 8 through its wrapper.
 GATESIM_DIR       ?= build/gatesim
 GATESIM_NETLISTS  ?= $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
-gatesim_plusargs   = $(PYTHON) -c 'import json; print("\n".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))'
+GATESIM_DESIGN    ?= design.json
+gatesim_top        = $(PYTHON) -c 'import json; print(json.load(open("$(GATESIM_DESIGN)"))["bench"]["top"])'
+gatesim_files      = $(PYTHON) -c 'import json; print(*json.load(open("$(GATESIM_DESIGN)"))["bench"]["files"])'
+gatesim_plusargs   = $(PYTHON) -c 'import json; print("\n".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("$(GATESIM_DESIGN)"))["bench"]["plusargs"]))'
 
 .PHONY: gatesim-top fault-gatesim_output_open
 gatesim-top:
@@ -700,10 +711,10 @@ gatesim-top:
 	@for netlist in $(GATESIM_NETLISTS); do \
 	  test -f $$netlist || { echo "GATESIM FAIL $$netlist does not exist"; exit 1; }; \
 	done
-	printf '%s\n' $(KIT_MODELS) $(GATESIM_NETLISTS) tb/dfe_top_tb.sv > $(GATESIM_DIR)/files.f
+	printf '%s\n' $(KIT_MODELS) $(GATESIM_NETLISTS) $$($(gatesim_files)) > $(GATESIM_DIR)/files.f
 	@failed=0; \
 	for run in $$($(gatesim_plusargs)); do \
-	  $(call simulate_netlist,$(GATESIM_DIR)/files.f,dfe_top_tb,,$$(echo +$$run | sed 's/,/ +/g')) \
+	  $(call simulate_netlist,$(GATESIM_DIR)/files.f,$$($(gatesim_top)),,$$(echo +$$run | sed 's/,/ +/g')) \
 	    > $(GATESIM_DIR)/$$run.log 2>&1; \
 	  if grep -q '^BENCH PASS' $(GATESIM_DIR)/$$run.log; then echo "PASS  $$run"; \
 	  else echo "FAIL  $$run: $$(grep -m1 -E 'FAIL|Error|error' $(GATESIM_DIR)/$$run.log | cut -c1-200)"; failed=1; fi; \
@@ -937,4 +948,4 @@ include mk/grade_top.mk
 # ============================================================================
 # Kit update, ECOs, hand-off and multiplier counts
 # ============================================================================
-include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk
+include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/grade_checks.mk

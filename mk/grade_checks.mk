@@ -1,0 +1,126 @@
+# ============================================================================
+# grade_checks.mk : own checks of the routed eight-multiplier grade
+# ============================================================================
+# The released checks run on the grade's routed layouts, netlists and
+# sign-off reports, with the grade's define and bench parameter where they
+# simulate the RTL. Each takes its inputs as make variables, so only the
+# inputs change here.
+GRADE_TOP_WORK       = build/top_m8
+GRADE_TOP_FINAL      = $(GRADE_TOP_WORK)/final
+logs_top_m8          = $(GRADE_TOP_WORK)/logs/ihp-sg13g2/dfe_top/base
+GRADE_TOP_ROUTED_DEF ?= $(GRADE_TOP_FINAL)/dfe_top.def
+GRADE_TOP_NETLIST    ?= $(GRADE_TOP_FINAL)/dfe_top.v
+GRADE_NETLIST        ?= $(GRADE_FINAL)/dfe_partition.v
+GRADE_CHECKS_DIR     = build/checks_m8
+
+# ============================================================================
+# Layouts
+# ============================================================================
+# Floorplan, keep-out, pins, layers and scan chains of the routed grade top
+.PHONY: routed-floorplan-top_m8 hold-buffers-top_m8
+routed-floorplan-top_m8:
+	$(MAKE) --no-print-directory floorplan-top_m8 TOP_M8_DEF=$(GRADE_TOP_ROUTED_DEF) THREADS_top_m8=2
+
+# Hold cells of the routed grade top, counted by the repairs of every stage
+hold-buffers-top_m8: THREADS_top_m8 = 2
+hold-buffers-top_m8:
+	$(call flow_check,top_m8,own-check CHECK_SCRIPT=scripts/hold_buffers.tcl \
+	  CHECK_DEF=$(GRADE_TOP_ROUTED_DEF) CHECK_LOGS="$(logs_top_m8)/[2-6]_*.log")
+
+# ============================================================================
+# Static drop of both levels
+# ============================================================================
+# The grade's sign-off runs write the ir reports, so the split fails on its
+# inputs until both have run.
+.PHONY: ir-split-m8
+ir-split-m8:
+	$(MAKE) --no-print-directory ir-split IR_PARTITION=$(SIGNOFF)/dfe_partition_m8/ir IR_TOP=$(SIGNOFF)/dfe_top_m8/ir
+
+# ============================================================================
+# Simulations
+# ============================================================================
+# Scan shift through every chain of both routed netlists, the four-state
+# reset check and the latency check of the RTL at 8, and every run of the
+# top's testbench at 8 on both routed netlists
+.PHONY: scan-shift-m8 xcheck-m8 latency-check-m8 gatesim-top-m8
+scan-shift-m8:
+	$(MAKE) --no-print-directory -j1 scan-shift SCAN_DIR=build/scan_m8 \
+	  SCAN_PARTITION_NETLIST=$(GRADE_NETLIST) SCAN_TOP_NETLIST=$(GRADE_TOP_NETLIST)
+
+xcheck-m8:
+	$(MAKE) --no-print-directory xcheck MULTIPLIERS=8 XCHECK_DIR=build/xcheck_m8
+
+latency-check-m8:
+	$(MAKE) --no-print-directory latency-check MULTIPLIERS=8 LATENCY_DIR=build/latency_m8
+
+gatesim-top-m8:
+	$(MAKE) --no-print-directory gatesim-top GATESIM_DIR=build/gatesim_m8 GATESIM_DESIGN=designs/dfe_top_m8.json \
+	  GATESIM_NETLISTS="$(GRADE_TOP_NETLIST) $(GRADE_NETLIST)"
+
+# The packed west stream's stage flag left without a reset must fail the
+# four-state check at 8 on the west collector's registers, which only the
+# grade samples.
+.PHONY: fault-xcheck_m8_stage_unreset
+fault-xcheck_m8_stage_unreset:
+	rm -rf build/xcheck_m8/fault
+	mkdir -p build/xcheck_m8/fault/tests/xcheck
+	cp tests/xcheck/xcheck_tb.sv build/xcheck_m8/fault/tests/xcheck/
+	patch -s -p1 -d build/xcheck_m8/fault < tests/faults/xcheck_m8_stage_unreset.patch
+	@if $(MAKE) --no-print-directory xcheck MULTIPLIERS=8 XCHECK_DIR=build/xcheck_m8/fault/run \
+	     XCHECK_BENCH=build/xcheck_m8/fault/tests/xcheck/xcheck_tb.sv > build/xcheck_m8/fault/check.log 2>&1; then \
+	  echo "xcheck_m8_stage_unreset did not fail the four-state check"; exit 1; \
+	fi; \
+	grep -m1 'core west_collector unknown' build/xcheck_m8/fault/check.log || { tail -20 build/xcheck_m8/fault/check.log; exit 1; }
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+# Both grade netlists on the updated kit's Liberty, one corner at a time. The
+# routed top is extracted as the grade partition's hand-off extracts its
+# layout: the updated rules, each cut layer at the technology LEF's
+# resistance, and 1.12 and 0.88 times the typical capacitance at the slow
+# and fast corners.
+GRADE_FLAT_DIR = build/flat_timing_m8
+grade_top_spef = $(GRADE_TOP_WORK)/parasitics/dfe_top
+
+.PHONY: top_m8-corner-parasitics flat-timing-m8
+top_m8-corner-parasitics:
+	test -f $(GRADE_TOP_ROUTED_DEF)
+	mkdir -p $(dir $(grade_top_spef))
+	PARASITICS_DB=$(GRADE_TOP_ROUTED_DEF) PARASITICS_RULES=$(kit_rules) PARASITICS_OUT=$(grade_top_spef) \
+	PARASITICS_LEFS="$(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(grade_lef)" \
+	PARASITICS_TECH_LEF=$(kit_platform)/lef/sg13g2_tech.lef \
+	  $(call layout_script,eco/top_parasitics.tcl,4) > $(dir $(grade_top_spef))parasitics.log 2>&1 \
+	  || { tail -20 $(dir $(grade_top_spef))parasitics.log; exit 1; }
+	grep "^parasitics:" $(dir $(grade_top_spef))parasitics.log
+
+flat-timing-m8: top_m8-corner-parasitics
+	@failed=0; \
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(GRADE_FLAT_DIR) FLAT_CORNERS=$$corner FLAT_LEVEL=top_m8 \
+	    THREADS_top_m8=4 FLAT_PLATFORM=$(abspath $(kit_platform)) \
+	    FLAT_TOP_NETLIST=$(GRADE_TOP_NETLIST) FLAT_TOP_SPEF=$(grade_top_spef)_$$corner.spef \
+	    FLAT_PARTITION_NETLIST=$(GRADE_NETLIST) \
+	    FLAT_PARTITION_SPEF=$(GRADE_VIEWS)/dfe_partition_$$corner.spef || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Every own check of the grade
+# ============================================================================
+# Each check runs alone and to its end, whatever the others gave, and prints
+# its verdict with the item lines of its log.
+GRADE_CHECKS = routed-floorplan-partition_m8 routed-floorplan-top_m8 hold-buffers-partition_m8 \
+               hold-buffers-top_m8 ir-split-m8 scan-shift-m8 xcheck-m8 latency-check-m8 \
+               flat-timing-m8 gatesim-top-m8
+
+grade_check_items = '^ *(PASS|FAIL)  |^(SCAN|XCHECK|LATENCY|GATESIM) (PASS|FAIL)|^chain +[0-9]+ +length .* compared|^[a-z]+ (slow|fast):$$|^(latency|workload):$$|words in'
+
+grade-checks:
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	@failed=0; \
+	for check in $(GRADE_CHECKS); do \
+	  if $(MAKE) --no-print-directory -j1 $$check > $(GRADE_CHECKS_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict  $$check"; grep -E $(grade_check_items) $(GRADE_CHECKS_DIR)/$$check.log | sed 's/^/    /'; \
+	done; \
+	[ $$failed -eq 0 ]

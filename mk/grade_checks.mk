@@ -12,6 +12,7 @@ GRADE_TOP_ROUTED_DEF ?= $(GRADE_TOP_FINAL)/dfe_top.def
 GRADE_TOP_NETLIST    ?= $(GRADE_TOP_FINAL)/dfe_top.v
 GRADE_NETLIST        ?= $(GRADE_FINAL)/dfe_partition.v
 GRADE_CHECKS_DIR     = build/checks_m8
+GRADE_GATESIM_DIR   ?= build/gatesim_m8
 
 # ============================================================================
 # Layouts
@@ -54,7 +55,7 @@ latency-check-m8:
 	$(MAKE) --no-print-directory latency-check MULTIPLIERS=8 LATENCY_DIR=build/latency_m8
 
 gatesim-top-m8:
-	$(MAKE) --no-print-directory gatesim-top GATESIM_DIR=build/gatesim_m8 GATESIM_DESIGN=designs/dfe_top_m8.json \
+	$(MAKE) --no-print-directory gatesim-top GATESIM_DIR=$(GRADE_GATESIM_DIR) GATESIM_DESIGN=designs/dfe_top_m8.json \
 	  GATESIM_NETLISTS="$(GRADE_TOP_NETLIST) $(GRADE_NETLIST)"
 
 # The packed west stream's stage flag left without a reset must fail the
@@ -71,6 +72,20 @@ fault-xcheck_m8_stage_unreset:
 	  echo "xcheck_m8_stage_unreset did not fail the four-state check"; exit 1; \
 	fi; \
 	grep -m1 'core west_collector unknown' build/xcheck_m8/fault/check.log || { tail -20 build/xcheck_m8/fault/check.log; exit 1; }
+
+# An output bit left undriven in the grade top's netlist must fail the runs
+# of the grade bench, which reads its top and files from the grade's design
+# description.
+.PHONY: fault-gatesim_m8_output_open
+fault-gatesim_m8_output_open:
+	mkdir -p $(FAULTS)
+	sed 's/\.X(out_data\[0\]))/.X(out_data_open))/' $(GRADE_TOP_NETLIST) > $(FAULTS)/gatesim_m8_output_open.v
+	cmp -s $(GRADE_TOP_NETLIST) $(FAULTS)/gatesim_m8_output_open.v && { echo "out_data[0] driver not found"; exit 1; } || true
+	if $(MAKE) --no-print-directory gatesim-top-m8 GRADE_GATESIM_DIR=$(FAULTS)/gatesim_m8 \
+	     GRADE_TOP_NETLIST=$(FAULTS)/gatesim_m8_output_open.v > $(FAULTS)/gatesim_m8_output_open.log 2>&1; then \
+	  echo "gatesim_m8_output_open did not fail"; exit 1; \
+	fi
+	grep -m1 '^FAIL  ' $(FAULTS)/gatesim_m8_output_open.log
 
 # ============================================================================
 # Flat timing across the hierarchy

@@ -208,3 +208,15 @@ ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# The grade's four-state check samples the packed west stream's registers,
+# which the released check does not have, so a stage flag left without a
+# reset must fail it at 8.
+[[fault]]
+name    = "xcheck_m8_stage_unreset"
+patch   = "tests/faults/xcheck_m8_stage_unreset.patch"
+command = "make -s xcheck MULTIPLIERS=8"
+says    = "XCHECK FAIL"

@@ -129,7 +129,7 @@ GRADE_CHECKS = routed-floorplan-partition_m8 routed-floorplan-top_m8 hold-buffer
                hold-buffers-top_m8 ir-split-m8 scan-shift-m8 xcheck-m8 latency-check-m8 \
                flat-timing-m8 gatesim-top-m8
 
-grade_check_items = '^ *(PASS|FAIL)  |^(SCAN|XCHECK|LATENCY|GATESIM) (PASS|FAIL)|^chain +[0-9]+ +length .* compared|^[a-z]+ (slow|fast):$$|^(latency|workload):$$|words in'
+grade_check_items = '^ *(PASS|FAIL)  |^ *[A-Z]+ (PASS|FAIL)|^ *FIGURE |^chain +[0-9]+ +length .* compared|^[a-z]+ (slow|fast):$$|^(latency|workload):$$|^[0-9]+ words in'
 
 grade-checks:
 	@mkdir -p $(GRADE_CHECKS_DIR)

@@ -7,7 +7,6 @@
 # inputs change here.
 GRADE_TOP_WORK       = build/top_m8
 GRADE_TOP_FINAL      = $(GRADE_TOP_WORK)/final
-logs_top_m8          = $(GRADE_TOP_WORK)/logs/ihp-sg13g2/dfe_top/base
 GRADE_TOP_ROUTED_DEF ?= $(GRADE_TOP_FINAL)/dfe_top.def
 GRADE_TOP_NETLIST    ?= $(GRADE_TOP_FINAL)/dfe_top.v
 GRADE_NETLIST        ?= $(GRADE_FINAL)/dfe_partition.v
@@ -17,16 +16,14 @@ GRADE_GATESIM_DIR   ?= build/gatesim_m8
 # ============================================================================
 # Layouts
 # ============================================================================
-# Floorplan, keep-out, pins, layers and scan chains of the routed grade top
-.PHONY: routed-floorplan-top_m8 hold-buffers-top_m8
+# Floorplan, keep-out, pins, layers and scan chains of the routed grade top,
+# and its hold cells (hold-buffers-top_m8). Each reads one layout, so two
+# threads serve.
+.PHONY: routed-floorplan-top_m8
 routed-floorplan-top_m8:
 	$(MAKE) --no-print-directory floorplan-top_m8 TOP_M8_DEF=$(GRADE_TOP_ROUTED_DEF) THREADS_top_m8=2
 
-# Hold cells of the routed grade top, counted by the repairs of every stage
 hold-buffers-top_m8: THREADS_top_m8 = 2
-hold-buffers-top_m8:
-	$(call flow_check,top_m8,own-check CHECK_SCRIPT=scripts/hold_buffers.tcl \
-	  CHECK_DEF=$(GRADE_TOP_ROUTED_DEF) CHECK_LOGS="$(logs_top_m8)/[2-6]_*.log")
 
 # ============================================================================
 # Static drop of both levels

@@ -168,7 +168,14 @@ gatesim_m8_output_open      gatesim-top-m8       ``out_data[0]`` undriven in a c
 ==========================  ===================  ===========================================
 
 The first also stands as a fault of the grade top's sign-off
-configuration. The other grade checks run the released scripts with other
+configuration, and sign-off's own fault run on a copy of the project
+caught it (``signoff run signoff/dfe_top_m8.toml --only faults``):
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 7 s
+
+The other grade checks run the released scripts with other
 inputs (floorplan, hold cells, IR split, scan shift, flat timing) or the
 released testbench at another parameter (latency), so the released faults
 cover them. The released fault xcheck_credits_unreset still fails the
@@ -204,5 +211,3 @@ out, 19,721 core and 16,044 link samples).
 * The released layout checks, flat timing, scan shift and gate-level runs
   at 6, since this build holds no released layout. Only their expanded
   commands were compared.
-* Sign-off's own fault run of xcheck_m8_stage_unreset, which comes with the
-  whole sign-off run of the grade top.

@@ -1,10 +1,8 @@
 # ============================================================================
 # grade_checks.mk : own checks of the routed eight-multiplier grade
 # ============================================================================
-# The released checks run on the grade's routed layouts, netlists and
-# sign-off reports, with the grade's define and bench parameter where they
-# simulate the RTL. Each takes its inputs as make variables, so only the
-# inputs change here.
+
+# Routed grade layouts and netlists
 GRADE_TOP_WORK       = build/top_m8
 GRADE_TOP_FINAL      = $(GRADE_TOP_WORK)/final
 GRADE_TOP_ROUTED_DEF ?= $(GRADE_TOP_FINAL)/dfe_top.def

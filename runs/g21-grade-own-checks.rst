@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. g2x-grade-own-checks.rst : own checks on the routed eight-multiplier grade
+.. g21-grade-own-checks.rst : own checks on the routed eight-multiplier grade
 .. ===========================================================================
 
 ===================================================
-g2x Own checks on the routed eight-multiplier grade
+g21 Own checks on the routed eight-multiplier grade
 ===================================================
 
 1 Cause

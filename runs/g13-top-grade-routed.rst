@@ -87,7 +87,19 @@ tracks, 78 of them in the strip at 1,166 to 1,310 um and the rest along the
 horizontal channel. They are the figure of record for the grade top's
 global route, against 10 for the released top (run t15).
 
-4 Not run
+4 Released top
+==============
+
+The hook changes of runs g12 and g13 (``top_floorplan.tcl`` and
+``top_pins.tcl``) act only where the keep-out lane is narrow or
+``LINK_PINS`` is set. The released top was placed twice from the same
+netlist and the same trial views of the released partition (written from
+its placed database), once with the two scripts of commit 6a9c142 and once
+with those of commit 6c96625. The DEF files of the floorplan, the pin
+placement and the placement were identical byte for byte, as were the
+databases (``3_place.odb`` sha1 adf53717...).
+
+5 Not run
 =========
 
 The whole sign-off was not run. IR drop, DRC, LVS, antennas, power and

@@ -116,11 +116,36 @@ flat-timing-m8: top_m8-corner-parasitics
 	[ $$failed -eq 0 ]
 
 # ============================================================================
+# Frozen outlines
+# ============================================================================
+# The outlines stated at the grade's RTL freeze (specification, section 16.6)
+# are held by this check until they join the grade's locked limits. A DEF
+# whose die is one site wider must fail it.
+GRADE_PARTITION_OUTLINE = 1470.72 1190.70
+GRADE_TOP_OUTLINE       = 3979.68 2487.30
+
+.PHONY: outline-m8 fault-outline_m8_wide
+outline-m8:
+	@failed=0; \
+	$(PYTHON) scripts/outline_check.py $(GRADE_ROUTED_DEF) $(GRADE_PARTITION_OUTLINE) || failed=1; \
+	$(PYTHON) scripts/outline_check.py $(GRADE_TOP_ROUTED_DEF) $(GRADE_TOP_OUTLINE) || failed=1; \
+	[ $$failed -eq 0 ]
+
+fault-outline_m8_wide:
+	mkdir -p $(FAULTS)
+	sed 's/^DIEAREA ( 0 0 ) ( 1470720 /DIEAREA ( 0 0 ) ( 1471200 /' $(GRADE_ROUTED_DEF) > $(FAULTS)/outline_m8_wide.def
+	cmp -s $(GRADE_ROUTED_DEF) $(FAULTS)/outline_m8_wide.def && { echo "the frozen DIEAREA was not found"; exit 1; } || true
+	@if $(MAKE) --no-print-directory outline-m8 GRADE_ROUTED_DEF=$(FAULTS)/outline_m8_wide.def > $(FAULTS)/outline_m8_wide.log 2>&1; then \
+	  echo "outline_m8_wide did not fail the outline check"; exit 1; \
+	fi
+	grep -m1 '^FAIL  outline' $(FAULTS)/outline_m8_wide.log
+
+# ============================================================================
 # Every own check of the grade
 # ============================================================================
 # Each check runs alone and to its end, whatever the others gave, and prints
 # its verdict with the item lines of its log.
-GRADE_CHECKS = routed-floorplan-partition_m8 routed-floorplan-top_m8 hold-buffers-partition_m8 \
+GRADE_CHECKS = outline-m8 routed-floorplan-partition_m8 routed-floorplan-top_m8 hold-buffers-partition_m8 \
                hold-buffers-top_m8 ir-split-m8 scan-shift-m8 xcheck-m8 latency-check-m8 \
                flat-timing-m8 gatesim-top-m8
 

@@ -927,3 +927,42 @@ full rate it can wait a few cycles in the stage register for the beat that
 starts it. The latency check at 8 multipliers measured at most 37 cycles from
 the release at a low rate (124 results) and 38 at the full rate (4,608
 results), against 38 and 39 at 6 multipliers (run b02).
+
+16.6 Size, floorplan and RTL freeze
+-----------------------------------
+
+The grade partition synthesized on the updated kit has 37,059 cells and
+537,035 um2 of standard cells, with 4,243 registers and 126 clock gates,
+against 35,679 cells and 513,094 um2 at 6 multipliers on the same kit (runs
+m02 and g01). The grade top has 23,674 cells, 1,496 more than at 6, because
+the west collector and the east merger carry the packed stream, its stage
+register and the third entry (run g11). Both exceed the plan's 37,000 and
+22,500 cells by at most 5.2%, and nothing is padded or cut.
+
+The plan's partition outline of 1,500.00 x 1,213.38 um was derived with the
+kit-update ECO's ratio of routed to synthesized area (1.2865). The grade has
+no kit-update reserve and no two-cell replacements, and its first layout on
+that outline reached 648,833 um2 at global route, a ratio of 1.208 and 48.8%
+utilization (run g01). The outline was therefore sized again from that area,
+with the SRAM arrangement, pin edge and pin zone of section 12.1 unchanged
+and the west column shortened to 589.76 um. The die follows by the rules of
+section 12.2. The resulting outlines are given below.
+
+================================  ===================================  ==========================
+Item                              Value                                Run
+================================  ===================================  ==========================
+Partition outline                 1,470.72 x 1,190.70 um               g02
+                                  (3,064 sites by 315 rows)
+Partition core                    3.84, 3.78 to 1,466.88, 1,186.92 um  g02
+Routed standard-cell area         649,660 um2                          g02
+Utilization (section 12.1)        51.5%                                g02
+Die                               3,979.68 x 2,487.30 um, 1.600:1      g13
+Channels                          39.90 um and 39.84 um                g13
+Keep-out                          795.94 x 621.82 um, north-east       g13
+================================  ===================================  ==========================
+
+The grade's RTL is frozen at commit a9f3849, with the define
+``DFE_MULTIPLIERS`` = 8, on these outlines. The grade's layouts of both
+levels are built on that RTL and these outlines, and ``make outline-m8``
+holds the routed layouts to them. A later RTL change of the grade needs a
+reason from a report, a review finding or a failing test, as in section 11.

@@ -82,6 +82,25 @@ estimator (+0.061 ns, fast corner). The floorplan check passed every item
 on the routed DEF, and ``make early-top_m8`` on the placed DEF passed lock,
 exceptions, constrained and sdc.
 
+Further groups of sign-off were run on the same layout, each with its own
+``--out``. Size, structure, placement, crossings, antenna, equiv,
+parasitics, corners, grid, routing, macros, clocks, constrained, exceptions
+and sdc all passed. DRC and LVS passed too (515 s and 704 s at ``-j 4``),
+with the partition as a black box. They read the partition's DRC and LVS
+from its own decks run on the same GDS, which was copied into this build as
+``build/signoff/dfe_partition_m8/report.json``, because the partition's
+whole run did not exist yet. Power and IR then ran on the workload at 8
+multipliers and passed, but that report carries no power of the partition,
+so its four copies draw nothing in them.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 515 s
+   PASS  lvs          10 of 10 items passed, 704 s
+   ir drop/VDD pass 0.071583 % (at most 1), 0.859 mV at rebuffer35233 (751.181, 1269.66)
+   ir drop/VSS pass 0.0675 % (at most 1), 0.81 mV at clkbuf_4_1_0_clk_core (751.92, 1273.47)
+   figures: power_mw=12.889
+
 The 89 edges are each one track over the adjusted capacity, with free
 tracks, 78 of them in the strip at 1,166 to 1,310 um and the rest along the
 horizontal channel. They are the figure of record for the grade top's
@@ -102,7 +121,9 @@ databases (``3_place.odb`` sha1 adf53717...).
 5 Not run
 =========
 
-The whole sign-off was not run. IR drop, DRC, LVS, antennas, power and
-the levels check are unjudged on this layout, and the partition is timed by
-its views, not flat. The scan shift simulation and the gate-level runs of
-the grade netlists were not run.
+The whole sign-off was not run. The levels check is unjudged, and the
+power and IR figures above leave out the partitions' current, so the top's
+drop at the edge feed points is not yet measured with the load that the
+partitions put on its straps. The partition is timed by its views, not
+flat. The kit's extra rules and density were not checked. The scan shift
+simulation and the gate-level runs of the grade netlists were not run.

@@ -85,7 +85,7 @@ input_ns = [0.0, 12.0]
 # Design rules
 # ----------------------------------------------------------------------------
 # The kit's extra rules are left out, as a release leaves them out above
-# 10,000 cells, because on this 10.3 mm2 die they take over an hour.
+# 10,000 cells, because on this 9.9 mm2 die they take over an hour.
 [decks]
 extra_rules = false
 

@@ -10,7 +10,8 @@ g13 Grade top with the packed west stream, routed
 =======
 
 The grade RTL (commit 6e020c7) was laid out on the die of run g12 with the
-grade partition's routed views. Placement met the period, but the global
+grade partition's routed views. The RTL's later edit of the east merger's
+declarations (merged in a5f2593) gives the same netlist byte for byte. Placement met the period, but the global
 route left 373 gcell edges over the adjusted capacity, against 8 for the
 released RTL on the same die. Nearly all of them lay in the west strip
 within 250 um of the channel's mouth (x 0 to 200 um, y 1,160 to 1,500 um),

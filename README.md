@@ -39,7 +39,7 @@ Every own check of the project then passed on all four layouts (floorplan,
 hold cells, IR split, scan shift, four-state reset check, latency, flat
 timing, four-state gate-level runs and the identity of each ECO with its
 frozen layout), except the partition ECO's utilization, which stands open
-in `signoff/pending` (section 4) and which the graph reports as open.
+in `signoff/pending` (section 5) and which the graph reports as open.
 The release bars (`signoff run --release`, the runs of
 `make release-verdicts`, each started as its plain run ended) gave
 SIGNOFF PASS for all four configurations. `make handoff` in the same clone built every view of both ECO
@@ -72,9 +72,9 @@ holds two figures, the first is the partition's and the second the top's.
 | Hold, every mode and corner | slack of at least 0 | +0.108 / +0.067 ns (fast) | +0.029 / +0.106 ns (fast) |
 | Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.828, hold +0.084 ns (`make flat-timing`) | setup +0.051, hold +0.033 ns (`make flat-timing-eco`) |
 | Throughput | at least 67.0 M pairs/s | 67.43 M pairs/s (testbench) | 67.43 M pairs/s |
-| Throughput at 8 multipliers (next grade) | at least 94.0 M pairs/s | 67.43 M pairs/s on the RTL, missed (section 4) | — |
+| Throughput at 8 multipliers (next grade) | at least 94.0 M pairs/s | 67.43 M pairs/s on the release's RTL; the grade's RTL in section 3 | — |
 | Latency, FIFO read to output | at most 42 core cycles | 38 (testbench), 39 from the FIFO read (`make latency-check`) | unchanged RTL |
-| Partition utilization | at most 52% | 51.9% (`make routed-checks`) | 58.6%, open (section 4) |
+| Partition utilization | at most 52% | 51.9% (`make routed-checks`) | 58.6%, open (section 5) |
 | Outlines | 1,400.16 x 1,149.12 um and 3,846.72 x 2,404.20 um | as specified | identical to the frozen (`make eco-identity-partition eco-identity-top`) |
 | Pins and macro places | as frozen | — | identical, 0 banned instances |
 | Die aspect | 1.6:1 | 1.600:1 | 1.600:1 |
@@ -83,7 +83,7 @@ holds two figures, the first is the partition's and the second the top's.
 | DRC and LVS | clean | 0 violations, LVS clean at both levels | 0 violations, LVS clean at both levels |
 | Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.051% / 0.107% (sum 0.156%) | 0.053% / 0.117% (sum 0.170%, `make eco-checks`) |
 | Hold buffers | under 10% of cell area | 2.85% / 0.13% | 1.39% / 1.90% |
-| Global-route overflow | none | 0 edges / 10 edges, open (section 4) | routed beside the frozen wiring |
+| Global-route overflow | none | 0 edges / 10 edges, open (section 5) | routed beside the frozen wiring |
 | Coverage | 90% of lines and branches | 99.5% / 99.6% partition, 99.1% / 97.8% top | 99.5% / 99.6% partition, 99.1% / 97.8% top |
 | Mutants | 85% of all, 70% of control | 93.3% / 100% partition, 90.0% / 90.0% top | 93.3% / 100% partition, 90.0% / 90.0% top |
 | Gate-level simulation | every run passes | 18 of 18 at both levels, sign-off | 18 of 18 at both levels, sign-off |
@@ -101,10 +101,70 @@ The RTL is frozen at commit f5b2b0b (specification, section 11). Later
 changes are listed with their reasons in `runs/rtl-changes.rst`. Open items
 stand in `signoff/pending`, a row each.
 
-## 3 Tests
+## 3 Eight-multiplier grade
+
+The faster grade sets `MULTIPLIERS` to 8, so that each partition takes a
+pair every 5 cycles and the block 4 pairs in 5 cycles (94.4 M pairs/s).
+One RTL serves both grades: the define `DFE_MULTIPLIERS`, set in
+`designs/dfe_partition_m8.json` and `designs/dfe_top_m8.json`, gives the
+default of the partition's and the top's `MULTIPLIERS`, and the grade's
+benches are wrappers in `tb/grade/` that run the locked benches at 8. At 8
+the dealer paces each partition by the pair interval, and the west
+collector packs the results of partitions 0 and 2 into 28-bit beats with
+three credits (specification, section 16; `runs/b02-rate-at-eight.rst`).
+The grade is built on the updated kit from synthesis on, with no ECO, in
+`build/partition_m8` and `build/top_m8` (`make grade-partition grade-top`),
+and is judged by `signoff/dfe_partition_m8.toml` and
+`signoff/dfe_top_m8.toml` with the specification's locked limits of the
+grade. Its RTL is frozen at commit a9f3849 on the outlines below
+(specification, section 16.6).
+
+**The grade is not signed off yet.** Its first whole sign-off run gave
+SIGNOFF PASS at both levels (run g22, 28 and 31 checks), and every own
+check passed on the same layouts, but the release bars have not been
+applied, its outlines have not yet joined the locked limits (`make
+outline-m8` holds them until then), and the items listed below stay open.
+Release 1.0.1 is unchanged by the grade: both its levels rebuild byte for
+byte from this commit's flow (run g22, section 4).
+
+The table gives each target against the grade's figures. Every figure
+comes from run g22 (layouts built from the commits named in its record,
+sign-off runs on commit 5dfb522's configurations) unless the row names
+another run. Where a cell holds two figures, the first is the partition's
+and the second the top's.
+
+| Target | Specification | Grade at 8 multipliers, updated kit |
+|---|---|---|
+| Setup, every mode and corner | slack of at least 0 at 118 MHz | +0.831 / +1.168 ns (func, slow) |
+| Hold, every mode and corner | slack of at least 0 | +0.089 / +0.061 ns (fast) |
+| Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.807, hold +0.015 ns (`make grade-checks`) |
+| Throughput | at least 94.0 M pairs/s | 94.41 M pairs/s (testbench, workload) |
+| Latency, FIFO read to output | at most 42 core cycles | 38 (testbench), 38 from the FIFO read (`make latency-check MULTIPLIERS=8`) |
+| Partition utilization | at most 52% | 51.5% (`make grade-checks`) |
+| Outlines | fixed at the grade's RTL freeze | 1,470.72 x 1,190.70 um and 3,979.68 x 2,487.30 um (`make outline-m8`) |
+| Die aspect | 1.6:1 | 1.600:1 |
+| Channels between partitions | at most 40 um | 39.90 and 39.84 um |
+| North-east keep-out | no cell, macro or signal wire | clear, 795.94 x 621.82 um |
+| Banned cells of the kit update | none | none (the updated kit's Liberty has none to map) |
+| DRC and LVS | clean | 0 violations, LVS clean at both levels |
+| Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.037% / 0.120% (sum 0.154%) |
+| Hold buffers | under 10% of cell area | 2.35% / 0.23% |
+| Global-route overflow | none | 0 edges (run g02) / 89 edges, open (run g13, section 5) |
+| Coverage | 90% of lines and branches | 99.5% / 99.6% partition, 99.1% / 97.9% top |
+| Mutants | 85% of all, 70% of control | 90.0% / 100% partition, 90.0% / 90.0% top |
+| Gate-level simulation | every run passes | 18 of 18 at both levels, sign-off; 9 of 9 four-state runs on both routed netlists (`make grade-checks`) |
+| Scan shift | every chain shifts | 4 partition and 20 top chains (`make grade-checks`) |
+| Control state after reset | no unknown control output | known over 18,466 core cycles (`make grade-checks`) |
+| Power, workload | — | 11.08 / 57.22 mW |
+| Size | 37,000 and 22,500 cells planned | 37,059 / 23,674 cells synthesized (runs g01, g11) |
+
+The pictures of the routed grade are `runs/g02_partition_m8_routed.png`
+and `runs/g13_top_m8_routed.png`.
+
+## 4 Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing its
-packages. It runs two chains of steps side by side. The first runs the
+packages. It runs three chains of steps side by side. The first runs the
 model's self-test, the check that the committed test cases match their
 generator, and the testbench and mutants at both levels. The second takes
 the partition's layout through placement with the project's checks and
@@ -114,13 +174,17 @@ because the top's synthesis reads its views, and the top is checked on its
 synthesized netlist. The second chain ends with the check that the
 partition's supply feed points (`signoff/dfe_partition.power.toml`) are
 what their generator writes, that check's fault run, and sign-off's
-coverage check at both levels. CI ends with a count of the steps that
-passed and failed. `.ci/run` on a clean clone of commit 1582848, with an
-empty HOME, passed all 20 steps in 883 s, and on a clean clone of commit 639f92d,
-which holds every build change of release 1.0 but the last fix of
-`make eco-checks`, in 846 s. `.ci/run` on a clean clone of commit c1a5ab2, which holds
-every build change of release 1.0.1, passed all 20 steps with an empty
-HOME in 946 s.
+coverage check at both levels. The third chain does the same for the
+eight-multiplier grade: it writes the updated kit, runs the grade's
+benches, takes the grade partition through placement with its checks,
+placed equivalence and early check, finishes it for the grade top's
+synthesis and early check, and ends with the grade's mutants and coverage.
+CI ends with a count of the steps that passed and failed. `.ci/run` on a
+clean clone of commit c1a5ab2, which holds every build change of release
+1.0.1, passed all 20 steps of the two chains of that time with an empty
+HOME in 946 s. On a clean clone of commit 44723f4, which holds the grade's
+build, it passed all 36 steps with an empty HOME in 998 s, while a sign-off
+run shared the machine.
 
 `make signoff` builds every level to GDS, runs the whole sign-off command on
 each, takes both levels to the updated kit by ECO and runs the command on
@@ -129,8 +193,14 @@ layouts: floorplan, hold cells, IR split, scan shift, four-state reset
 check, latency, flat timing, the four-state gate-level runs of the top, and
 the identity of each ECO with its frozen layout. Its steps form a graph, so
 `make -j 3 signoff` runs the independent ones side by side.
-`make release-verdicts` then runs each configuration against the release
-bars. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
+It then builds the grade partition and the grade top on the updated kit,
+runs the whole sign-off command on each, the partition first, and runs the
+grade's own checks (`make grade-checks`: outlines, floorplan, hold cells,
+IR split, scan shift, four-state reset check, latency, flat timing and the
+four-state gate-level runs at 8). The graph with the grade's steps has not
+been run end to end: run g22 ran the grade's steps one by one.
+`make release-verdicts` then runs each released configuration against the
+release bars. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
 of both ECO levels in `build/handoff/`.
 `make bench-grade MULTIPLIERS=8` runs the partition testbench, every run
 of the top testbench and the latency check at another multiplier count,
@@ -138,7 +208,7 @@ which the define `DFE_MULTIPLIERS` selects, and `make multipliers`
 synthesizes both levels at 6 and 8 multipliers on the released and the
 updated kit.
 
-## 4 Status
+## 5 Status
 
 Closed:
 
@@ -159,6 +229,10 @@ Closed:
 - testbenches that take the pair interval and the throughput bound from
   the multiplier count, and the 8-multiplier synthesis figures and
   outlines for the next grade
+- the eight-multiplier grade's RTL at 94.41 M pairs/s, frozen with its
+  outlines, both grade levels routed to GDS on the updated kit, and its
+  first whole sign-off run with SIGNOFF PASS at both levels and every own
+  check passing (section 3)
 
 Open:
 
@@ -174,11 +248,17 @@ Open:
   it from 2,312 edges; the rest lies beside the east merger at the
   partitions' east pin edges, and at the west edge beside the `in_data`
   pins (run t15). The partition's global route ends with none (u06).
-- At 8 multipliers both benches pass at the RTL level, with
-  94.41 M pairs/s against the bound of 94.0, after the dealer's pace and a
-  packed west stream were made to follow the multiplier count
-  (`runs/b02-rate-at-eight.rst`). At 6 both levels synthesize to the
-  release's netlists byte for byte.
+- The eight-multiplier grade is not signed off: its release bars have not
+  been applied and its outlines have not joined the locked limits. Counted
+  with its own bench alone, as a release counts it, the grade partition's
+  mutant score is 83.3% against the bar of 85%, because survivor 22 (a
+  phase bit of the interpolator stuck at one) shows at no output at 8
+  multipliers; this was argued from the schedule, not proved (run b02).
+- The grade top's global route ends with 89 gcell edges over the adjusted
+  capacity, each by one track with free tracks, which the detailed router
+  clears (0 violations). The packed west stream more than doubles the west
+  collector, which crowds the west strip at the channel's mouth (runs g13
+  and g14).
 - The frozen partition's timing views, which the frozen top's layout was
   built on, were written from the flow's own extraction, with every via at
   a tenth of the LEF's resistance and the typical capacitance at all three
@@ -198,8 +278,12 @@ Open:
   delayed-neighbour path (the partition bench counts at the partition
   only), a capture gate's inverted clock, `core_flush` not reset and a
   bank read enable in writes (`runs/v01-mutants.rst`).
+  The grade's draws (run g22) leave the same kinds: at the partition
+  `leakage_valid` not reset, the equivalent grid-locator mutant and the
+  interpolator's survivor 22 above; at the top a capture gate's inverted
+  clock, `core_flush` not reset and a bank read enable in writes.
 
-## 5 Tools
+## 6 Tools
 
 The sign-off is the installed `signoff` command, configured in `signoff/`,
 and is a required tool. Only SIGNOFF PASS counts as signed off. The build

@@ -257,8 +257,12 @@ Open:
 - The grade top's global route ends with 89 gcell edges over the adjusted
   capacity, each by one track with free tracks, which the detailed router
   clears (0 violations). The packed west stream more than doubles the west
-  collector, which crowds the west strip at the channel's mouth (runs g13
-  and g14).
+  collector, which crowds the west strip at the channel's mouth, where the
+  strip's TopMetal1 straps also take tracks. Three attempts missed (the
+  collector at 50% density, worse; the link pins at the link FIFO, from 373
+  to 89 edges, adopted; a sparser strap grid in the strip, 70 edges at
+  global route but a more crowded channel, not adopted), so the figure
+  stays in `signoff/pending` (runs g13 and g14).
 - The frozen partition's timing views, which the frozen top's layout was
   built on, were written from the flow's own extraction, with every via at
   a tenth of the LEF's resistance and the typical capacitance at all three

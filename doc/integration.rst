@@ -367,3 +367,30 @@ One target of the project's own checks stands open. The utilization of the
 ECO partition reads 58.6% against the specification's 52% (run k10),
 because the replacements of the banned cells add about 83,000 um2 to the
 frozen cells inside the frozen outline. It changes none of the views.
+
+12 Eight-multiplier grade
+=========================
+
+The eight-multiplier grade (``dfe_top_m8``, ``dfe_partition_m8``) has the
+same ports, clocks, resets, modes, pin edges, layers and keep-out rule as
+the block above. Its hand-off views are built with its release and are not
+described here. The figures of its first layout that differ from the block
+above are listed below (runs g02 and g13, signed off in run g22).
+
+==========================  ===================================================
+Item                        Grade
+==========================  ===================================================
+Block outline               3,979.68 x 2,487.30 um
+Partition outline           1,470.72 x 1,190.70 um
+Keep-out                    795.94 x 621.82 um, from (3,183.74, 1,865.48) um
+Input stream pins           west edge, ``clk_link`` at y = 1,997.94 um and
+                            ``in_ready`` to ``in_data[51]`` from 1,998.78 to
+                            2,197.02 um, beside the link FIFO
+Output stream pins          east edge, y = 1,344.42 to 1,372.14 um
+Scan, reset and clock pins  south edge, as in section 3
+Throughput                  94.4 M pairs/s, at least 94.0 in the workload run
+==========================  ===================================================
+
+The input stream's pins stand beside the link FIFO's region in the grade,
+because the grade's larger west collector and the pair dealer fill the west
+strip at the channel's mouth, where the block above places them.

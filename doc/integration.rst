@@ -387,7 +387,7 @@ Input stream pins           west edge, ``clk_link`` at y = 1,997.94 um and
                             ``in_ready`` to ``in_data[51]`` from 1,998.78 to
                             2,197.02 um, beside the link FIFO
 Output stream pins          east edge, y = 1,344.42 to 1,372.14 um
-Scan, reset and clock pins  south edge, as in section 3
+Scan, reset and clock pins  south edge, in the order of section 3
 Throughput                  94.4 M pairs/s, at least 94.0 in the workload run
 ==========================  ===================================================
 

@@ -215,5 +215,6 @@ same severities, and a case that did not hold is marked refuted.
      - The wrapper benches were run through sign-off's design and bench
        checks at both levels at 8 multipliers (run b02): no override of the
        design's parameters, and the bench finds the design and the four
-       partitions below the wrapper. Gate-level simulation through a
-       wrapper is still to be tried on the grade's first netlist.
+       partitions below the wrapper. Sign-off's gate-level runs through
+       the wrappers then passed 18 of 18 at both levels on the grade's
+       synthesized and routed netlists (run g22).

@@ -92,3 +92,33 @@ cycle after it:
 
 The ``dfe_top:gatesim`` row was then removed from ``signoff/pending``.
 
+
+Eight-multiplier grade
+======================
+
+The grade's work changed the RTL again for a new configuration, not for a
+fault of the released one. The changes are listed below. At 6 multipliers
+every changed unit reduces to its released logic: both levels synthesized
+at 6 give netlists equal byte for byte to release 1.0.1's (run b02), and
+both released levels rebuilt to their hand-off views equal release
+1.0.1's layouts (run g22).
+
+=========================  ==========================================  ==========================
+Change                     Reason                                      Netlist at 6
+=========================  ==========================================  ==========================
+``DFE_MULTIPLIERS``        The hardened partition must be              unchanged
+gives the default of       instantiated with no parameter override,
+``MULTIPLIERS`` in the     so the grade is chosen by a define that
+partition and the top      both levels' defaults follow
+(commit 6a9c142)
+Dealer pace, packed west   Run b01: at 8 multipliers the top bench     unchanged
+stream, three credits,     read 67.43 M pairs/s against 94.0, because
+sequence code 7 and the    the dealer paced every partition by 7
+collector's stage          cycles and the west stream carried one
+register (commit 7563459)  result in 3 cycles; review findings G1 and
+                           G2
+East merger declarations   readability, no change of function          unchanged
+aligned (commit a9f3849)
+=========================  ==========================================  ==========================
+
+The grade's RTL is frozen at commit a9f3849 (specification, section 16.6).

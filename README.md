@@ -182,9 +182,9 @@ synthesis and early check, and ends with the grade's mutants and coverage.
 CI ends with a count of the steps that passed and failed. `.ci/run` on a
 clean clone of commit c1a5ab2, which holds every build change of release
 1.0.1, passed all 20 steps of the two chains of that time with an empty
-HOME in 946 s. On a clean clone of commit 44723f4, which holds the grade's
-build, it passed all 36 steps with an empty HOME in 998 s, while a sign-off
-run shared the machine.
+HOME in 946 s. On a clean clone of commit ad2993f, which holds every build
+change of the grade, it passed all 36 steps with an empty HOME in 961 s,
+while `make signoff` ran on the same machine.
 
 `make signoff` builds every level to GDS, runs the whole sign-off command on
 each, takes both levels to the updated kit by ECO and runs the command on

@@ -134,3 +134,8 @@ and is no sign-off figure. The function groups (bench, coverage, mutants,
 gatesim, rtl), crossings, the constraint groups on the routed layout and the
 project groups were not run. The grade top was not built on these views
 here.
+
+The failure came from the top's RTL of that branch, which did not yet hold
+the dealer's pace and the packed west stream of run b02. On the merged RTL
+the whole sign-off of the same layout passed ``power`` (11.08 mW) and
+``ir`` (0.037%), with every other group (run g22).

@@ -2,9 +2,9 @@
 .. g22-grade-signoff.rst : first whole sign-off of the eight-multiplier grade
 .. ===========================================================================
 
-==================================================
+======================================================
 g22 First whole sign-off of the eight-multiplier grade
-==================================================
+======================================================
 
 1 Run
 =====

@@ -113,6 +113,7 @@ score is 83.3% against the bar of 85%, because survivor 22 of the
 interpolator (a phase bit stuck at one) shows at no output at 8
 multipliers, which was argued from the schedule but not proved. The
 whole ``make signoff`` graph, which now builds and judges the released
-configurations first and the grade after them, was not run end to end: its
-grade steps were run one by one as above. The kit's extra DRC rules and
+configurations first and the grade after them, was not run end to end
+here: its grade steps were run one by one as above. Run r04 then ran the
+whole graph on a clean clone. The kit's extra DRC rules and
 density are off at the top, as in the released configurations.

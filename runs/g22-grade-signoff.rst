@@ -104,14 +104,32 @@ library and cell records, and are equal with those dates set to zero. The
 released configurations' ``lock``, ``design``, ``bench`` and ``mutants``
 checks passed in CI on commit 44723f4.
 
-5 Not run
+5 Release bars, as a preview
+============================
+
+After run r04 both grade configurations were run once with ``--release``
+on the same layouts (``-j 6`` each, in folders of their own), to see what
+the grade's release will meet. The top passed every bar. The partition
+failed one, its mutants counted with the design's own bench alone, since
+the partition bench on its own bus does not count at a release:
+
+.. code-block:: text
+
+   SIGNOFF PASS dfe_top_m8: 32 passed; not applicable: frozen, rebuilt
+   FAIL  mutants      1 of 2 items passed, 625 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL dfe_partition_m8 (not signed off): 28 passed; failed: mutants
+
+The five survivors are ``leakage_valid`` not reset (12), the grid
+locator's equivalent mutant (14), the partition input's relaunch (15),
+which only the partition bench reaches, and survivor 22 of the
+interpolator (a phase bit stuck at one), which shows at no output at 8
+multipliers by the schedule, argued but not proved.
+
+6 Not run
 =========
 
-The release bars (``--release``) were not applied to the grade. Counted
-with its own bench alone, as a release counts it, the partition's mutant
-score is 83.3% against the bar of 85%, because survivor 22 of the
-interpolator (a phase bit stuck at one) shows at no output at 8
-multipliers, which was argued from the schedule but not proved. The
+The
 whole ``make signoff`` graph, which now builds and judges the released
 configurations first and the grade after them, was not run end to end
 here: its grade steps were run one by one as above. Run r04 then ran the

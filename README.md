@@ -123,8 +123,9 @@ grade. Its RTL is frozen at commit a9f3849 on the outlines below
 SIGNOFF PASS at both levels (run g22, 28 and 31 checks), `make signoff`
 on a clean clone rebuilt the same layouts and gave it again (run r04, 29
 and 32 checks with the recorded figures compared), and every own check
-passed on them. But the release bars have not been applied, its outlines
-have not yet joined the locked limits (`make outline-m8` holds them until
+passed on them. But its release has not been made (a preview of the release bars fails
+the partition's mutant score, section 5), its outlines have not yet joined
+the locked limits (`make outline-m8` holds them until
 then), and the items of section 5 stay open. Release 1.0.1 is unchanged
 by the grade: both its levels rebuild byte for byte with the grade's RTL
 and flow (runs g22 and r04).
@@ -252,12 +253,15 @@ Open:
   it from 2,312 edges; the rest lies beside the east merger at the
   partitions' east pin edges, and at the west edge beside the `in_data`
   pins (run t15). The partition's global route ends with none (u06).
-- The eight-multiplier grade is not signed off: its release bars have not
-  been applied and its outlines have not joined the locked limits. Counted
-  with its own bench alone, as a release counts it, the grade partition's
-  mutant score is 83.3% against the bar of 85%, because survivor 22 (a
-  phase bit of the interpolator stuck at one) shows at no output at 8
-  multipliers; this was argued from the schedule, not proved (run b02).
+- The eight-multiplier grade is not signed off: its release has not been
+  made and its outlines have not joined the locked limits. A preview of
+  the release bars (run g22, section 5) passed the grade top and failed
+  the grade partition on one bar: counted with the design's own bench
+  alone, as a release counts it, its mutant score is 83.3% against 85%.
+  Of its five survivors, the relaunch mutant is reached only by the
+  partition bench, and survivor 22 (a phase bit of the interpolator stuck
+  at one) shows at no output at 8 multipliers by the schedule, which was
+  argued, not proved (run b02).
 - The grade top's global route ends with 89 gcell edges over the adjusted
   capacity, each by one track with free tracks, which the detailed router
   clears (0 violations). The packed west stream more than doubles the west

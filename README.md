@@ -123,12 +123,12 @@ grade. Its RTL is frozen at commit a9f3849 on the outlines below
 SIGNOFF PASS at both levels (run g22, 28 and 31 checks), `make signoff`
 on a clean clone rebuilt the same layouts and gave it again (run r04, 29
 and 32 checks with the recorded figures compared), and every own check
-passed on them. But its release has not been made (a preview of the release bars fails
-the partition's mutant score, section 5), its outlines have not yet joined
-the locked limits (`make outline-m8` holds them until
-then), and the items of section 5 stay open. Release 1.0.1 is unchanged
-by the grade: both its levels rebuild byte for byte with the grade's RTL
-and flow (runs g22 and r04).
+passed on them. But its release has not been made, and a preview of the
+release bars fails the partition's mutant score (section 5). Its outlines
+have not yet joined the locked limits (`make outline-m8` holds them until
+then), and the items of section 5 stay open. Release 1.0.1 is unchanged by
+the grade: both its levels rebuild byte for byte with the grade's RTL and
+flow (runs g22 and r04).
 
 The table gives each target against the grade's figures. Every figure
 comes from run g22 unless the row names another run. Run r04 rebuilt the

@@ -21,3 +21,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at the grade's RTL freeze: 1,470.72 x 1,190.70 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1751200.0

@@ -77,3 +77,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mpairs_per_s"
 min = 94.0
+
+# Outline at the grade's RTL freeze: 3,979.68 x 2,487.30 um, 1.6:1 around the grade partitions
+[[goal]]
+figure = "die_area_um2"
+max = 9898700.0

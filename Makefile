@@ -516,17 +516,19 @@ eco-checks:
 
 # Each configuration against the release bars, where nothing may be open.
 # Every run is made, two at a time, and the verdicts are listed together in
-# the order of CONFIGS.
-.PHONY: $(foreach config,$(CONFIGS),release-$(config))
-$(foreach config,$(CONFIGS),release-$(config)):
+# the order of CONFIGS, the grade's after the released ones.
+RELEASE_CONFIGS = $(CONFIGS) $(CONFIGS_GRADE)
+
+.PHONY: $(foreach config,$(RELEASE_CONFIGS),release-$(config))
+$(foreach config,$(RELEASE_CONFIGS),release-$(config)):
 	-signoff run signoff/$(subst release-,,$@).toml --release -j $(RELEASE_JOBS) --out $(SIGNOFF)/$(subst release-,,$@)-release \
 	  > $(SIGNOFF)/$(subst release-,,$@)-release.log 2>&1
 
 release-verdicts:
 	@mkdir -p $(SIGNOFF)
-	$(MAKE) -j 2 $(foreach config,$(CONFIGS),release-$(config))
+	$(MAKE) -j 2 $(foreach config,$(RELEASE_CONFIGS),release-$(config))
 	@rm -f $(SIGNOFF)/release.txt
-	@for config in $(CONFIGS); do \
+	@for config in $(RELEASE_CONFIGS); do \
 	  echo "$$config: $$(tail -1 $(SIGNOFF)/$$config-release.log)" | tee -a $(SIGNOFF)/release.txt; \
 	done
 	@! grep -qv ': SIGNOFF PASS$$' $(SIGNOFF)/release.txt

@@ -104,6 +104,11 @@ top_m8-corner-parasitics:
 	  || { tail -20 $(dir $(grade_top_spef))parasitics.log; exit 1; }
 	grep "^parasitics:" $(dir $(grade_top_spef))parasitics.log
 
+# The hand-off copies these files, and they are extracted again only where
+# one is missing or older than the routed layout.
+$(foreach corner,slow typ fast,$(grade_top_spef)_$(corner).spef) &: $(GRADE_TOP_ROUTED_DEF)
+	$(MAKE) --no-print-directory top_m8-corner-parasitics
+
 flat-timing-m8: top_m8-corner-parasitics
 	@failed=0; \
 	for corner in slow fast; do \

@@ -934,10 +934,30 @@ results), against 38 and 39 at 6 multipliers (run b02).
 The grade partition synthesized on the updated kit has 37,059 cells and
 537,035 um2 of standard cells, with 4,243 registers and 126 clock gates,
 against 35,679 cells and 513,094 um2 at 6 multipliers on the same kit (runs
-m02 and g01). The grade top has 23,674 cells, 1,496 more than at 6, because
-the west collector and the east merger carry the packed stream, its stage
-register and the third entry (run g11). Both exceed the plan's 37,000 and
-22,500 cells by at most 5.2%, and nothing is padded or cut.
+m02 and g01). The partition keeps its planned size of 37,000 cells, which
+synthesis meets within 0.2%.
+
+The grade top has 23,674 cells at the grade's RTL freeze, 1,496 more than
+at 6 multipliers on the same kit (runs g11 and g22). Its first plan of
+22,500 cells added a few hundred cells for the packed stream to the 22,178
+of run m02, and synthesis gives 5.2% more. The packed stream more than doubles the west
+collector, which now holds the packing stage, the stage register and three
+stream credits, and the east merger grows by half to unpack the stream into
+three west entries. The units that moved are listed below against the
+released RTL synthesized on the same partition views (run g11).
+
+========================  =============  =============  ==========
+Unit                      Released RTL   Grade RTL      Change
+========================  =============  =============  ==========
+``u_west_collector``      539            1,362          +823
+``u_east_merger``         2,091          3,090          +999
+Top                       22,163         23,674         +1,511
+========================  =============  =============  ==========
+
+The scatter estimator loses 338 cells to synthesis's optimization across its
+boundary, and no other unit moves by more than 25 cells. The planned size
+of the grade top is therefore corrected to 23,674 cells. Nothing is padded
+or cut.
 
 The plan's partition outline of 1,500.00 x 1,213.38 um was derived with the
 kit-update ECO's ratio of routed to synthesized area (1.2865). The grade has

@@ -39,6 +39,8 @@ level's GDS, netlist and routed database from its ECO, and the partition's
 abstract and Liberty from the views that the top ECO was built on. None of
 the files is kept in the repository. The source of every file is listed in
 ``build/handoff/sources.txt`` and its checksum in ``build/handoff/SHA256SUMS``.
+The same command builds the views of the eight-multiplier grade (section
+12.2).
 
 ==========================================  ============================================================
 File                                        Content
@@ -371,26 +373,205 @@ frozen cells inside the frozen outline. It changes none of the views.
 12 Eight-multiplier grade
 =========================
 
-The eight-multiplier grade (``dfe_top_m8``, ``dfe_partition_m8``) has the
-same ports, clocks, resets, modes, pin edges, layers and keep-out rule as
-the block above. Its hand-off views are built with its release and are not
-described here. The figures of its first layout that differ from the block
-above are listed below (runs g02 and g13, signed off in run g22).
+12.1 Block
+----------
 
-==========================  ===================================================
-Item                        Grade
-==========================  ===================================================
-Block outline               3,979.68 x 2,487.30 um
-Partition outline           1,470.72 x 1,190.70 um
-Keep-out                    795.94 x 621.82 um, from (3,183.74, 1,865.48) um
-Input stream pins           west edge, ``clk_link`` at y = 1,997.94 um and
-                            ``in_ready`` to ``in_data[51]`` from 1,998.78 to
-                            2,197.02 um, beside the link FIFO
-Output stream pins          east edge, y = 1,344.42 to 1,372.14 um
-Scan, reset and clock pins  south edge, in the order of section 3
-Throughput                  94.4 M pairs/s, at least 94.0 in the workload run
-==========================  ===================================================
+The eight-multiplier grade (sign-off configurations ``dfe_top_m8`` and
+``dfe_partition_m8``) is a second build of the same block with
+``MULTIPLIERS`` = 8. It is delivered as the hard macro ``dfe_top`` of
+3,979.68 x 2,487.30 um, holding four copies of ``dfe_partition`` of
+1,470.72 x 1,190.70 um. Both levels are built on the updated kit of
+section 10 from synthesis on, with no ECO, so neither netlist has ever held
+a banned cell. The module, port and clock names are those of the block
+above, so a chip takes either grade by its views alone. The grade's layouts
+are those of run g02 (partition) and run g13 (top), signed off in run g22
+and rebuilt unchanged in run r04. The grade is not released yet, as the
+README states.
 
-The input stream's pins stand beside the link FIFO's region in the grade,
-because the grade's larger west collector and the pair dealer fill the west
-strip at the channel's mouth, where the block above places them.
+Nothing differs from release 1.0.1 at the ports. Every port keeps its name,
+width, direction, clock and edge, the modes, the reset sequence of section
+7, the port budgets of section 8 and the 20 chains' ports of section 9
+stand as given there, and the output order still equals the input order of
+the pairs. Only the rate, the layout and the chain lengths change, as the
+table below shows.
+
+===========================================  ==========================  ==========================
+Item                                         Release 1.0.1               Grade
+===========================================  ==========================  ==========================
+Pair interval of a partition                 7 core cycles               5 core cycles
+Throughput, workload run                     67.43 M pairs/s             94.41 M pairs/s (run g22)
+Latency, FIFO read to output register        39 core cycles              38 core cycles (run g21)
+Block outline                                3,846.72 x 2,404.20 um      3,979.68 x 2,487.30 um
+Partition outline                            1,400.16 x 1,149.12 um      1,470.72 x 1,190.70 um
+Keep-out                                     769.34 x 601.05 um          795.94 x 621.82 um
+Partition scan chains                        1,029 and 1,030 flops       1,060 and 1,061 flops
+Kit                                          updated by ECO              updated from synthesis
+===========================================  ==========================  ==========================
+
+The throughput is measured by the top testbench's workload within a view
+and must be at least 94.0 M pairs/s. The latency is counted by ``make
+latency-check MULTIPLIERS=8`` at the full rate and stays under the bound of
+42 cycles. Each partition's four chains hold 4,243 flip-flops (one chain of
+1,060 and three of 1,061), and the top's four chains 6,816 (run g21).
+
+12.2 Hand-off views
+-------------------
+
+``make handoff-m8``, which ``make handoff`` also runs, builds the files of
+section 2 under the same names into ``build/handoff/partition_m8`` and
+``build/handoff/top_m8``. The source of every file is listed in
+``build/handoff/sources_m8.txt`` and its checksum in
+``build/handoff/SHA256SUMS_m8``. The sources are listed below.
+
+===========================================  ===============================================================
+File                                         Source
+===========================================  ===============================================================
+``dfe_partition.gds``                        ``build/partition_m8/final`` (``make partition_m8-handoff``)
+``dfe_partition.lef``, ``.lib``, ``.spef``   ``build/partition_m8/abstract`` (``make partition_m8-handoff``),
+                                             the views that the grade top was built on
+``dfe_top.gds``                              ``build/top_m8/final`` (``make top_m8-views``), with the
+                                             partitions and SRAMs merged
+``dfe_top_slow.spef``, ``_typ``, ``_fast``   ``build/top_m8/parasitics``, the extraction of the flat timing
+                                             check
+``dfe_top.lef``, ``dfe_top_*.lib``           written by the hand-off from the top's routed database
+``dfe_partition.v``, ``dfe_top.v``           written by the hand-off from each level's routed database
+``*.sdc``                                    written by the hand-off as in section 2
+===========================================  ===============================================================
+
+Both levels are extracted once on the updated kit's rules, with every via at
+the technology LEF's resistance, and the slow and fast files carry the
+typical capacitance scaled by 1.12 and 0.88. The flow's own netlists leave
+out the antenna diodes, which the parasitics name, so the hand-off writes
+each netlist from its routed database with the diodes (19 in the partition,
+558 in the top) and without fill and decap cells. Apart from the diodes,
+each equals line for line the flow's netlist in ``build/partition_m8/final``
+or ``build/top_m8/final``, which the grade's own scan shift and gate-level
+runs read. Every netlist then reads its parasitics of all three corners
+without a warning. The top's abstract leaves the keep-out out of its
+obstructions, as section 5 describes.
+
+The hand-off SDC files of the grade are checked as those of section 2.
+``make handoff-m8`` of commit b0ec105 on the layouts of run g22 passed all
+16 checks of its four SDC files in 340 s, and the worst slack of each file
+at every corner equalled that of the project's SDC. At the slow corner in
+the functional mode it is +0.808 ns in the partition and +1.194 ns in the
+top, in the hand-off's own timing session, which is not sign-off's. ``make
+fault-handoff_m8_sdc_helper``, ``fault-handoff_m8_sdc_unmatched`` and
+``fault-handoff_m8_sdc_uncertainty`` plant a helper call, a missing
+register and a lost clock uncertainty in a copy of the grade partition's
+SDC, and the checks failed on each in the same build.
+
+12.3 Pins
+---------
+
+The tables of sections 12.3 to 12.5 are printed by the command of section 3
+from the grade's hand-off views in ``build/handoff/top_m8``, as ``make
+handoff-m8`` of commit b0ec105 wrote them. The pins are listed below, in
+the form of section 3.
+
+=====  ==============  =================================  ======  ======  ====================
+Edge   Port            Bits                               Dir     Layer   Position (um)
+=====  ==============  =================================  ======  ======  ====================
+west   ``clk_link``                                       input   Metal3  1,997.94
+west   ``in_ready``                                       output  Metal3  1,998.78
+west   ``in_valid``                                       input   Metal3  1,999.62
+west   ``in_data``     11:5, 15:14, 25:20, 28:27, 37, 41  input   Metal3  2,000.46 to 2,036.58
+west   ``in_data``     16, 29, 31, 42                     input   Metal3  2,068.50 to 2,086.98
+west   ``in_data``     19:18, 30                          input   Metal3  2,107.14 to 2,120.58
+west   ``in_data``     40:38                              input   Metal3  2,152.50 to 2,157.54
+west   ``in_data``     4:0, 13:12, 17, 26, 36:32, 51:43   input   Metal3  2,178.54 to 2,197.02
+south  ``scan_in``     0, 3                               input   Metal2  50.40 to 51.36
+south  ``scan_in``     7:4, 15:12                         input   Metal2  196.32 to 203.04
+south  ``scan_out``    0, 7:3, 15:12                      output  Metal2  340.32 to 348.96
+south  ``clk_core``                                       input   Metal2  936.48
+south  ``scan_mode``                                      input   Metal2  937.44
+south  ``scan_en``                                        input   Metal2  938.40
+south  ``rst_link_n``                                     input   Metal2  993.12
+south  ``rst_core_n``                                     input   Metal2  994.08
+south  ``scan_out``    2:1, 11:8, 19:16                   output  Metal2  3,081.12 to 3,089.76
+south  ``scan_in``     11:8, 19:16                        input   Metal2  3,177.12 to 3,183.84
+south  ``scan_in``     2:1                                input   Metal2  3,379.68 to 3,380.64
+east   ``out_valid``                                      output  Metal3  1,344.42
+east   ``out_ready``                                      input   Metal3  1,345.26
+east   ``out_data``    31:0                               output  Metal3  1,346.10 to 1,372.14
+=====  ==============  =================================  ======  ======  ====================
+
+The input stream's pins stand beside the link FIFO's region, about 725 um
+above the horizontal channel, where release 1.0.1 has them level with the
+channel. The grade's larger west collector and the pair dealer fill the
+west strip at the channel's mouth (run g13). The ``in_data`` bits are
+spread in five groups over 199 um of the edge, so the chip must connect
+them by name. The south pins keep their order but not their positions, and
+the east pins lie 41 um higher than in release 1.0.1.
+
+12.4 Supplies and keep-out
+--------------------------
+
+The supply straps are listed below, in the form of section 4.
+
+===  =========  ==========  =====  ==========  ==========  ====================  ================
+Net  Layer      Straps      Count  Width (um)  Pitch (um)  Across (um)           Along (um)
+===  =========  ==========  =====  ==========  ==========  ====================  ================
+VDD  TopMetal2  horizontal  31     10          60          15.31 to 1,825.31     2.88 to 3,976.80
+VDD  TopMetal2  horizontal  11     10          60          1,875.31 to 2,485.31  2.88 to 3,181.36
+VSS  TopMetal2  horizontal  31     10          60          0.31 to 1,810.31      2.88 to 3,976.80
+VSS  TopMetal2  horizontal  11     10          60          1,860.31 to 2,470.31  2.88 to 3,181.36
+===  =========  ==========  =====  ==========  ==========  ====================  ================
+
+Sign-off fed every strap at its west end (x = 7.88 um) and, below the
+keep-out, also at its east end (x = 3,971.80 um), so the chip must join
+every strap at least there. With these feeds run g22 measured the worst
+static drop below, against the limits of section 4.
+
+===================  ======  ======  ======  =============================
+Level                VDD     VSS     Limit   Run and workload power
+===================  ======  ======  ======  =============================
+Top grid             0.120%  0.117%  1.0%    g22, 57.22 mW
+Partition            0.034%  0.037%  2.0%    g22, 11.08 mW
+===================  ======  ======  ======  =============================
+
+The keep-out covers 20% of the width by 25% of the height, from
+(3,183.74, 1,865.48) um to the die corner. The abstract's obstructions stop
+at x = 3,183.36 um and y = 1,863.54 um on every layer from Metal1 to
+TopMetal2, and the straps in the keep-out's rows end 2.4 um short of its
+west side.
+
+12.5 Clocks
+-----------
+
+The insertion delays of the grade's timing views are listed below, at an
+input transition of 0.1 ns for a rising edge.
+
+============  ======  =============  ===========
+Clock pin     Corner  Earliest (ns)  Latest (ns)
+============  ======  =============  ===========
+``clk_core``  slow    2.910          3.464
+``clk_core``  typ     1.885          2.212
+``clk_core``  fast    1.287          1.515
+``clk_link``  slow    1.400          1.491
+``clk_link``  typ     0.905          0.968
+``clk_link``  fast    0.606          0.660
+============  ======  =============  ===========
+
+The mean arrivals at the block's registers that sign-off reported in run
+g22 are listed below. The port budgets of section 8 count from them.
+
+============  =========  =========  =========
+Clock pin     Slow (ns)  Typ (ns)   Fast (ns)
+============  =========  =========  =========
+``clk_core``  3.287      2.088      1.407
+``clk_link``  1.521      0.954      0.629
+============  =========  =========  =========
+
+The same run reported a clock skew of 0.314 ns between registers and
+0.181 ns between the port registers. The core clock arrives about 1 ns
+later than in release 1.0.1, so a chip that moves from one grade to the
+other must balance its clock tree again.
+
+12.6 Estimates
+--------------
+
+The estimates of section 11 hold for the grade as well. Its flat timing
+across the hierarchy found +0.807 ns of setup and +0.015 ns of hold (run
+g22, ``make grade-checks``), against +0.831 ns and +0.089 ns inside the
+partition and +1.168 ns and +0.061 ns at the top in sign-off.

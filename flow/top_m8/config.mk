@@ -40,6 +40,13 @@ export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
 # link stream's 55 pins would otherwise enter and run north to the FIFO.
 export LINK_PINS = fifo
 
+# Beside the channel's mouth the dealer's and the collector's own nets fill
+# the strip's vertical tracks, and under four of its six TopMetal1 straps
+# the via stacks leave 11 or 12 of 19 tracks a gcell edge (run g13). The
+# rails of these rows are fed by the middle strap of each net alone.
+export STRIP_WINDOW = 1160 1325
+export POST_PDN_TCL = $(SCRIPTS)/top_strip_vias.tcl
+
 # Signals route on Metal2 to TopMetal1 outside the partitions, as in the
 # released top. The layers stand here too, because the floorplan check reads
 # them from this file.

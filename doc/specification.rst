@@ -961,6 +961,14 @@ Channels                          39.90 um and 39.84 um                g13
 Keep-out                          795.94 x 621.82 um, north-east       g13
 ================================  ===================================  ==========================
 
+The grade top keeps the grid of section 13 but for one band of the west
+strip. Beside the channel's mouth the dealer's and the collector's nets need
+every vertical track, and each TopMetal1 strap's via stacks leave a gcell
+edge 11 or 12 of its 19 tracks. The rails of the strip from 1,160 to
+1,325 um therefore take their vias from the strap of each net nearest the
+strip's centre alone (VSS at 85.28 um and VDD at 115.28 um), while the
+strip's six straps run on whole (run g15).
+
 The grade's RTL is frozen at commit a9f3849, with the define
 ``DFE_MULTIPLIERS`` = 8, on these outlines. The grade's layouts of both
 levels are built on that RTL and these outlines, and ``make outline-m8``

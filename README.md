@@ -133,14 +133,16 @@ flow (runs g22 and r04).
 The table gives each target against the grade's figures. Every figure
 comes from run g22 unless the row names another run. Run r04 rebuilt the
 same layouts from a clean clone of commit 56896d0 and gave the same
-figures. Where a cell holds two figures, the first is the partition's
-and the second the top's.
+figures. Run g15 then changed the top's supply grid beside the channel's
+mouth, and its whole sign-off passed again (SIGNOFF PASS, 31 checks), so
+the top's figures that it moved name that run. Where a cell holds two
+figures, the first is the partition's and the second the top's.
 
 | Target | Specification | Grade at 8 multipliers, updated kit |
 |---|---|---|
-| Setup, every mode and corner | slack of at least 0 at 118 MHz | +0.831 / +1.168 ns (func, slow) |
-| Hold, every mode and corner | slack of at least 0 | +0.089 / +0.061 ns (fast) |
-| Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.807, hold +0.015 ns (`make grade-checks`) |
+| Setup, every mode and corner | slack of at least 0 at 118 MHz | +0.831 / +0.970 ns (func, slow; top run g15) |
+| Hold, every mode and corner | slack of at least 0 | +0.089 / +0.063 ns (fast; top run g15) |
+| Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.807, hold +0.047 ns (`make grade-checks`, run g15) |
 | Throughput | at least 94.0 M pairs/s | 94.41 M pairs/s (testbench, workload) |
 | Latency, FIFO read to output | at most 42 core cycles | 38 (testbench), 38 from the FIFO read (`make latency-check MULTIPLIERS=8`) |
 | Partition utilization | at most 52% | 51.5% (`make grade-checks`) |
@@ -150,19 +152,19 @@ and the second the top's.
 | North-east keep-out | no cell, macro or signal wire | clear, 795.94 x 621.82 um |
 | Banned cells of the kit update | none | none (the updated kit's Liberty has none to map) |
 | DRC and LVS | clean | 0 violations, LVS clean at both levels |
-| Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.037% / 0.120% (sum 0.154%) |
-| Hold buffers | under 10% of cell area | 2.35% / 0.23% |
-| Global-route overflow | none | 0 edges (run g02) / 89 edges, open (run g13, section 5) |
+| Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.037% / 0.119% (sum 0.154%, run g15) |
+| Hold buffers | under 10% of cell area | 2.35% / 0.52% (top run g15) |
+| Global-route overflow | none | 0 edges (run g02) / 18 edges, open (run g15, section 5) |
 | Coverage | 90% of lines and branches | 99.5% / 99.6% partition, 99.1% / 97.9% top |
 | Mutants | 85% of all, 70% of control | 90.0% / 100% partition, 90.0% / 90.0% top |
 | Gate-level simulation | every run passes | 18 of 18 at both levels, sign-off; 9 of 9 four-state runs on both routed netlists (`make grade-checks`) |
 | Scan shift | every chain shifts | 4 partition and 20 top chains (`make grade-checks`) |
 | Control state after reset | no unknown control output | known over 18,466 core cycles (`make grade-checks`) |
-| Power, workload | — | 11.08 / 57.22 mW |
+| Power, workload | — | 11.08 / 57.23 mW (top run g15) |
 | Size | 37,000 and 22,500 cells planned | 37,059 / 23,674 cells synthesized (runs g01, g11) |
 
 The pictures of the routed grade are `runs/g02_partition_m8_routed.png`
-and `runs/g13_top_m8_routed.png`.
+and `runs/g15_top_m8_routed.png`.
 
 ## 4 Tests
 
@@ -262,15 +264,16 @@ Open:
   partition bench, and survivor 22 (a phase bit of the interpolator stuck
   at one) shows at no output at 8 multipliers by the schedule, which was
   argued, not proved (run b02).
-- The grade top's global route ends with 89 gcell edges over the adjusted
+- The grade top's global route ends with 18 gcell edges over the adjusted
   capacity, each by one track with free tracks, which the detailed router
   clears (0 violations). The packed west stream more than doubles the west
   collector, which crowds the west strip at the channel's mouth, where the
-  strip's TopMetal1 straps also take tracks. Three attempts missed (the
+  strip's TopMetal1 straps also take tracks. Four attempts were made (the
   collector at 50% density, worse; the link pins at the link FIFO, from 373
   to 89 edges, adopted; a sparser strap grid in the strip, 70 edges at
-  global route but a more crowded channel, not adopted), so the figure
-  stays in `signoff/pending` (runs g13 and g14).
+  global route but a more crowded channel, not adopted; the strip's rails
+  beside the mouth fed by one strap of each net, from 89 to 18 edges,
+  adopted), so the figure stays in `signoff/pending` (runs g13 to g15).
 - The frozen partition's timing views, which the frozen top's layout was
   built on, were written from the flow's own extraction, with every via at
   a tenth of the LEF's resistance and the typical capacitance at all three

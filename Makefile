@@ -154,6 +154,67 @@ fault-grid_sign_bit:
 	fi; \
 	grep -m1 'are unproven' $(FORMAL_DIR)/grid_sign_bit.log
 
+# Pairs reach the interpolator at least one pair interval apart between
+# resets, at 8 multipliers. Requiring one cycle more must fail, because the
+# partition takes a pair exactly every interval.
+PAIR_SPACING_SCRIPT ?= tests/formal/pair_spacing.ys
+
+formal_gated = yosys -q -l $(FORMAL_DIR)/$(2).log -p 'script $(1); write_json $(FORMAL_DIR)/$(2)_gated.json' > /dev/null && \
+  python3 tests/formal/clock_enables.py sg13g2_slgcp_1 $(FORMAL_DIR)/$(2)_gated.json $(FORMAL_DIR)/$(2).json
+
+.PHONY: prove-pair-spacing fault-pair_spacing_longer
+prove-pair-spacing:
+	mkdir -p $(FORMAL_DIR)
+	$(call formal_gated,$(PAIR_SPACING_SCRIPT),pair_spacing)
+	yosys -q -l $(FORMAL_DIR)/pair_spacing_aiger.log \
+	  -p 'read_json $(FORMAL_DIR)/pair_spacing.json; hierarchy -top pair_spacing_check; script tests/formal/aiger.ys; write_aiger -zinit $(FORMAL_DIR)/pair_spacing.aig' > /dev/null
+	timeout 600 yosys-abc -c 'read_aiger $(FORMAL_DIR)/pair_spacing.aig; pdr' > $(FORMAL_DIR)/pair_spacing_pdr.log
+	grep '^Property proved' $(FORMAL_DIR)/pair_spacing_pdr.log
+
+fault-pair_spacing_longer:
+	mkdir -p $(FORMAL_DIR)/pair_spacing_longer
+	sed 's/PAIR_INTERVAL - 1/PAIR_INTERVAL/g' tests/formal/pair_spacing_check.sv > $(FORMAL_DIR)/pair_spacing_longer/pair_spacing_check.sv
+	sed 's|tests/formal/pair_spacing_check.sv|$(FORMAL_DIR)/pair_spacing_longer/pair_spacing_check.sv|' tests/formal/pair_spacing.ys \
+	  > $(FORMAL_DIR)/pair_spacing_longer/pair_spacing.ys
+	grep -q 'PAIR_INTERVAL);' $(FORMAL_DIR)/pair_spacing_longer/pair_spacing_check.sv
+	$(MAKE) --no-print-directory prove-pair-spacing FORMAL_DIR=$(FORMAL_DIR)/pair_spacing_longer \
+	  PAIR_SPACING_SCRIPT=$(FORMAL_DIR)/pair_spacing_longer/pair_spacing.ys > $(FORMAL_DIR)/pair_spacing_longer.log 2>&1; \
+	if grep -q '^Property proved' $(FORMAL_DIR)/pair_spacing_longer/pair_spacing_pdr.log; then \
+	  echo "pair_spacing_longer did not fail the proof"; exit 1; \
+	fi; \
+	grep -m1 'was asserted in frame' $(FORMAL_DIR)/pair_spacing_longer/pair_spacing_pdr.log
+
+# The row sum 2 enable of the interpolator held high (a surviving mutant)
+# changes no output while pairs arrive one pair interval apart. The
+# multipliers of the miter become free values that agree on equal operands.
+# Pairs 3 cycles apart must fail the proof.
+SUM_ENABLE_SCRIPT ?= tests/formal/sum_enable.ys
+
+.PHONY: prove-sum-enable fault-sum_enable_close
+prove-sum-enable:
+	mkdir -p $(FORMAL_DIR)
+	$(call formal_gated,$(SUM_ENABLE_SCRIPT),sum_enable)
+	yosys -q -l $(FORMAL_DIR)/sum_enable_miter.log \
+	  -p 'read_json $(FORMAL_DIR)/sum_enable.json; miter -equiv -flatten original mutant miter; hierarchy -top miter; write_json $(FORMAL_DIR)/sum_enable_miter.json' > /dev/null
+	python3 tests/formal/free_products.py miter $(FORMAL_DIR)/sum_enable_miter.json $(FORMAL_DIR)/sum_enable_free.json
+	yosys -q -l $(FORMAL_DIR)/sum_enable_aiger.log \
+	  -p 'read_json $(FORMAL_DIR)/sum_enable_free.json; hierarchy -top miter; select -assert-none t:$$mul; script tests/formal/aiger.ys; setundef -zero -init; write_aiger -zinit $(FORMAL_DIR)/sum_enable.aig' > /dev/null
+	timeout 1500 yosys-abc -c 'read_aiger $(FORMAL_DIR)/sum_enable.aig; pdr' > $(FORMAL_DIR)/sum_enable_pdr.log
+	grep '^Property proved' $(FORMAL_DIR)/sum_enable_pdr.log
+
+fault-sum_enable_close:
+	mkdir -p $(FORMAL_DIR)/sum_enable_close
+	sed 's/PAIR_INTERVAL - 1/PAIR_INTERVAL - 3/' tests/formal/spaced_interpolator.sv > $(FORMAL_DIR)/sum_enable_close/spaced_interpolator.sv
+	sed 's|tests/formal/spaced_interpolator.sv|$(FORMAL_DIR)/sum_enable_close/spaced_interpolator.sv|' tests/formal/sum_enable.ys \
+	  > $(FORMAL_DIR)/sum_enable_close/sum_enable.ys
+	grep -q 'PAIR_INTERVAL - 3' $(FORMAL_DIR)/sum_enable_close/spaced_interpolator.sv
+	$(MAKE) --no-print-directory prove-sum-enable FORMAL_DIR=$(FORMAL_DIR)/sum_enable_close \
+	  SUM_ENABLE_SCRIPT=$(FORMAL_DIR)/sum_enable_close/sum_enable.ys > $(FORMAL_DIR)/sum_enable_close.log 2>&1; \
+	if grep -q '^Property proved' $(FORMAL_DIR)/sum_enable_close/sum_enable_pdr.log; then \
+	  echo "sum_enable_close did not fail the proof"; exit 1; \
+	fi; \
+	grep -m1 'was asserted in frame' $(FORMAL_DIR)/sum_enable_close/sum_enable_pdr.log
+
 # ============================================================================
 # Constraints before routing
 # ============================================================================
@@ -331,8 +392,10 @@ fault-feed_points_edited:
 # chain writes the updated kit, runs the grade's benches, takes the grade
 # partition through placement with its checks, placed equivalence and early
 # sign-off check, finishes it for the grade top's synthesis and early check,
-# and ends with the grade's mutants and coverage. A step runs even when one
-# before it failed, and the summary lists every step in order.
+# and ends with the grade's mutants and coverage. The grade's interpolator
+# proofs and their faults (about 7 minutes) end the layout chain, which is
+# the shortest. A step runs even when one before it failed, and the summary
+# lists every step in order.
 CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top mutants-partition mutants-top
@@ -342,7 +405,8 @@ CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place plac
               mutants-partition_m8 mutants-top_m8 coverage-partition_m8 coverage-top_m8
 CI_LAYOUT   = partition-place placed-checks-partition partition-placed-equivalence early-partition \
               floorplan-partition faults partition-finish partition-views top-synth early-top \
-              feed-points-current fault-feed_points_edited coverage-partition coverage-top
+              feed-points-current fault-feed_points_edited coverage-partition coverage-top \
+              prove-pair-spacing fault-pair_spacing_longer prove-sum-enable fault-sum_enable_close
 CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT) $(CI_GRADE)
 
 # Coverage needs only the sources, as the mutants do.

@@ -966,3 +966,82 @@ The grade's RTL is frozen at commit a9f3849, with the define
 levels are built on that RTL and these outlines, and ``make outline-m8``
 holds the routed layouts to them. A later RTL change of the grade needs a
 reason from a report, a review finding or a failing test, as in section 11.
+
+16.7 Partition logic out of the top's reach
+-------------------------------------------
+
+Some partition logic serves bus traffic that the interface allows (Tieke-DFE
+interface, section 3) but that the top never sends, or acts only inside a
+core reset. The grade's release counts the partition's mutants with the top's
+testbench alone, so a fault in that logic shows at no port of the top. The
+cases are listed below, each with the reason and the check that covers it.
+
+=================================  ==============================================  =====================================
+Partition logic                    Why no top port shows a fault in it             Covered by
+=================================  ==============================================  =====================================
+Relaunch of a pair whose           The top offers every neighbour beat in the      partition testbench
+neighbour beat comes late          cycle after its pair beat is taken, and the     (``make fault-partition_relaunch_lost``)
+                                   partition always takes it then
+Reset of ``bus_ready``             No top register offers a beat during a core     partition testbench
+                                   reset or in the first cycle after it            (``make fault-partition_ready_unreset``)
+Reset of ``leakage_valid``         The register loads 0 at the first edge of a     the argument below
+                                   core reset, and its one early cycle only loads
+                                   data registers that the next pair overwrites
+Enable of the interpolator's       The enable only adds loads that no later        ``make prove-pair-spacing`` and
+row sum 2 held high                read sees while pairs are at least one pair     ``make prove-sum-enable``
+                                   interval apart
+=================================  ==============================================  =====================================
+
+**Late neighbour beat.** A partition takes a pair beat only while
+``bus_ready`` is high. With no pair waiting for its neighbour beat,
+``bus_ready`` is raised only when the launch age has reached its end with no
+launch and with a result credit free. None of these changes in the cycle in
+which the pair beat is taken, so ``bus_ready`` is high in the next cycle as
+well. The dealer releases a pair to partition 0
+or 2 only when both places of its queue are empty, and loads the pair beat
+into the head and the neighbour beat into the tail in the same cycle, so the
+neighbour beat is at the pins in the cycle after the head is taken. A release
+to partition 1 or 3 takes both bus credits, so the east queue holds no other
+beat, and the neighbour beat crosses one cycle behind the pair beat. Whether
+the pair beat is taken at once or waits in the queue, the neighbour beat is
+presented in the cycle after the pair beat is taken. Estimates enter the east
+queues only during a view update, when no pair is released. The dealer, the
+east merger and the partitions take the same synchronized core reset, so a
+reset never falls between the two beats of one pair at the partition alone.
+The relaunch therefore never happens behind the top, and the partition
+testbench, whose bus leaves gaps and reserved beats between the two beats,
+covers it.
+
+**Resets inside a partition.** A core reset lasts at least 8 cycles of
+``clk_core`` (section 10.2), and it reaches the dealer, the east merger and
+the partitions on one net. A ``bus_ready`` without reset would rise during the
+reset and one cycle early after it. Every beat that the top offers comes from
+a queue register, which is cleared by the same reset and can first be loaded
+at the end of the first cycle after it, and only from a FIFO that the core
+reset has emptied. No beat is therefore offered while the two versions of
+``bus_ready`` differ. A ``leakage_valid`` without reset would keep its value
+for the first cycle of a reset and then load the reset value of the crosstalk
+stage behind it. In that cycle it only enables the intensity and remainder
+registers of the scatter subtraction, whose valid and slot registers are held
+in reset. Those data registers are read only under ``scattered_valid``, and the
+first pair after the reset loads them before ``scattered_valid`` rises.
+
+**Row sum enable.** Row sums 2 and 6 share an adder. At 8 multipliers sum 2
+starts in phase 8 of a pair and is last updated in phase 10, and column
+product 34 loads it in phase 11. Sum 6 is updated in phases 11 and 12. With
+the enable of sum 2 held high, its register also loads the adder in every
+other cycle, which keeps its value while the adder is idle and takes sum 6
+while sum 6 is updated. That second load matters only if it falls between a
+pair's phase 8 and phase 11, which needs a pair 2 or 3 cycles ahead of it.
+Pairs reach the interpolator at least one pair interval (5 cycles) apart.
+Two proofs, built with Yosys and closed by the property-directed reachability
+engine of ABC, cover the mutant. ``make prove-pair-spacing`` shows that the
+grade partition, with every bus and result input free, never delivers two
+pairs to the interpolator less than 5 cycles apart without a reset between
+them. ``make prove-sum-enable`` shows that the interpolator with the enable
+held high, fed pairs at that spacing, gives the same outputs as the original
+in every cycle from a start of zeros. Its multipliers are replaced by free
+values that agree whenever both copies present the same operands, which
+includes the real multipliers. The fault targets ask for 6 cycles between
+pairs, and feed the interpolator pairs 3 cycles apart, and both proofs must
+then fail.

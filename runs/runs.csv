@@ -56,3 +56,4 @@ g13-top-grade-routed,2026-12-23,final,1.168,0.000,0.061,89,0,669472
 b02-rate-at-eight,2026-12-23,synth,,,,,,501101
 g21-grade-own-checks,2026-12-23,final,0.807,0.000,0.015,,,
 g14-top-grade-overflow,2026-12-23,grt,1.13,0.000,0.10,70,,
+g31-grade-mutants,2026-12-24,rtl,,,,,,

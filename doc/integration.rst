@@ -384,9 +384,8 @@ The eight-multiplier grade (sign-off configurations ``dfe_top_m8`` and
 section 10 from synthesis on, with no ECO, so neither netlist has ever held
 a banned cell. The module, port and clock names are those of the block
 above, so a chip takes either grade by its views alone. The grade's layouts
-are those of run g02 (partition) and run g13 (top), signed off in run g22
-and rebuilt unchanged in run r04. The grade is not released yet, as the
-README states.
+are those of run g02 (partition) and run g15 (top), which the release run
+of release 1.1 (run r05) rebuilt byte for byte and signed off.
 
 Nothing differs from release 1.0.1 at the ports. Every port keeps its name,
 width, direction, clock and edge, the modes, the reset sequence of section
@@ -399,8 +398,8 @@ table below shows.
 Item                                         Release 1.0.1               Grade
 ===========================================  ==========================  ==========================
 Pair interval of a partition                 7 core cycles               5 core cycles
-Throughput, workload run                     67.43 M pairs/s             94.41 M pairs/s (run g22)
-Latency, FIFO read to output register        39 core cycles              38 core cycles (run g21)
+Throughput, workload run                     67.43 M pairs/s             94.41 M pairs/s (run r05)
+Latency, FIFO read to output register        39 core cycles              38 core cycles (run r05)
 Block outline                                3,846.72 x 2,404.20 um      3,979.68 x 2,487.30 um
 Partition outline                            1,400.16 x 1,149.12 um      1,470.72 x 1,190.70 um
 Keep-out                                     769.34 x 601.05 um          795.94 x 621.82 um
@@ -412,7 +411,7 @@ The throughput is measured by the top testbench's workload within a view
 and must be at least 94.0 M pairs/s. The latency is counted by ``make
 latency-check MULTIPLIERS=8`` at the full rate and stays under the bound of
 42 cycles. Each partition's four chains hold 4,243 flip-flops (one chain of
-1,060 and three of 1,061), and the top's four chains 6,816 (run g21).
+1,060 and three of 1,061), and the top's four chains 6,816 (run r05).
 
 12.2 Hand-off views
 -------------------
@@ -451,11 +450,11 @@ without a warning. The top's abstract leaves the keep-out out of its
 obstructions, as section 5 describes.
 
 The hand-off SDC files of the grade are checked as those of section 2.
-``make handoff-m8`` of commit b0ec105 on the layouts of run g22 passed all
-16 checks of its four SDC files in 340 s, and the worst slack of each file
-at every corner equalled that of the project's SDC. At the slow corner in
-the functional mode it is +0.808 ns in the partition and +1.194 ns in the
-top, in the hand-off's own timing session, which is not sign-off's. ``make
+In run r05, ``make handoff`` passed all 16 checks of the grade's four SDC
+files, and the worst slack of each file at every corner equalled that of
+the project's SDC. At the slow corner in the functional mode it is
++0.808 ns in the partition and +1.039 ns in the top, in the hand-off's own
+timing session, which is not sign-off's. ``make
 fault-handoff_m8_sdc_helper``, ``fault-handoff_m8_sdc_unmatched`` and
 ``fault-handoff_m8_sdc_uncertainty`` plant a helper call, a missing
 register and a lost clock uncertainty in a copy of the grade partition's
@@ -465,8 +464,8 @@ SDC, and the checks failed on each in the same build.
 ---------
 
 The tables of sections 12.3 to 12.5 are printed by the command of section 3
-from the grade's hand-off views in ``build/handoff/top_m8``, as ``make
-handoff-m8`` of commit b0ec105 wrote them. The pins are listed below, in
+from the grade's hand-off views in ``build/handoff/top_m8``, as run r05
+wrote them. The pins are listed below, in
 the form of section 3.
 
 =====  ==============  =================================  ======  ======  ====================
@@ -499,7 +498,7 @@ east   ``out_data``    31:0                               output  Metal3  1,346.
 The input stream's pins stand beside the link FIFO's region, about 725 um
 above the horizontal channel, where release 1.0.1 has them level with the
 channel. The grade's larger west collector and the pair dealer fill the
-west strip at the channel's mouth (run g13). The ``in_data`` bits are
+west strip at the channel's mouth (runs g13 and g15). The ``in_data`` bits are
 spread in five groups over 199 um of the edge, so the chip must connect
 them by name. The south pins keep their order but not their positions, and
 the east pins lie 41 um higher than in release 1.0.1.
@@ -520,14 +519,14 @@ VSS  TopMetal2  horizontal  11     10          60          1,860.31 to 2,470.31 
 
 Sign-off fed every strap at its west end (x = 7.88 um) and, below the
 keep-out, also at its east end (x = 3,971.80 um), so the chip must join
-every strap at least there. With these feeds run g22 measured the worst
+every strap at least there. With these feeds run r05 measured the worst
 static drop below, against the limits of section 4.
 
 ===================  ======  ======  ======  =============================
 Level                VDD     VSS     Limit   Run and workload power
 ===================  ======  ======  ======  =============================
-Top grid             0.120%  0.117%  1.0%    g22, 57.22 mW
-Partition            0.034%  0.037%  2.0%    g22, 11.08 mW
+Top grid             0.120%  0.116%  1.0%    r05, 57.23 mW
+Partition            0.034%  0.037%  2.0%    r05, 11.08 mW
 ===================  ======  ======  ======  =============================
 
 The keep-out covers 20% of the width by 25% of the height, from
@@ -545,33 +544,33 @@ input transition of 0.1 ns for a rising edge.
 ============  ======  =============  ===========
 Clock pin     Corner  Earliest (ns)  Latest (ns)
 ============  ======  =============  ===========
-``clk_core``  slow    2.910          3.464
-``clk_core``  typ     1.885          2.212
-``clk_core``  fast    1.287          1.515
-``clk_link``  slow    1.400          1.491
-``clk_link``  typ     0.905          0.968
-``clk_link``  fast    0.606          0.660
+``clk_core``  slow    2.603          3.062
+``clk_core``  typ     1.689          1.952
+``clk_core``  fast    1.155          1.375
+``clk_link``  slow    1.425          1.535
+``clk_link``  typ     0.906          0.986
+``clk_link``  fast    0.614          0.673
 ============  ======  =============  ===========
 
 The mean arrivals at the block's registers that sign-off reported in run
-g22 are listed below. The port budgets of section 8 count from them.
+r05 are listed below. The port budgets of section 8 count from them.
 
 ============  =========  =========  =========
 Clock pin     Slow (ns)  Typ (ns)   Fast (ns)
 ============  =========  =========  =========
-``clk_core``  3.287      2.088      1.407
-``clk_link``  1.521      0.954      0.629
+``clk_core``  2.977      1.878      1.256
+``clk_link``  1.470      0.924      0.618
 ============  =========  =========  =========
 
-The same run reported a clock skew of 0.314 ns between registers and
-0.181 ns between the port registers. The core clock arrives about 1 ns
-later than in release 1.0.1, so a chip that moves from one grade to the
+The same run reported a clock skew of 0.200 ns between registers and
+0.101 ns between the port registers. At the slow corner the core clock
+arrives 0.66 ns later than in release 1.0.1 (2.977 against 2.316 ns), so a chip that moves from one grade to the
 other must balance its clock tree again.
 
 12.6 Estimates
 --------------
 
 The estimates of section 11 hold for the grade as well. Its flat timing
-across the hierarchy found +0.807 ns of setup and +0.015 ns of hold (run
-g22, ``make grade-checks``), against +0.831 ns and +0.089 ns inside the
-partition and +1.168 ns and +0.061 ns at the top in sign-off.
+across the hierarchy found +0.807 ns of setup and +0.047 ns of hold (run
+r05, ``make grade-checks``), against +0.831 ns and +0.089 ns inside the
+partition and +0.970 ns and +0.063 ns at the top in sign-off.

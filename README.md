@@ -6,6 +6,9 @@ corrects the pixel pairs of four detector modules of 512 channels and turns
 each pair's two layer attenuations into two basis path lengths by bicubic
 interpolation in a calibration table. The top level, `dfe_top`, holds four
 copies of the hardened partition `dfe_partition`, each with five SRAMs.
+Release 1.0.1 (section 1) runs at 67.4 M pairs/s with six multipliers a
+partition. Release 1.1 (section 3) adds a grade with eight, at
+94.4 M pairs/s, and holds release 1.0.1 unchanged.
 
 <img src="runs/r01_top_routed.png" width="480" alt="Routed top: four partitions, the west strip, the east column and the keep-out in the north-east corner">
 
@@ -13,7 +16,7 @@ The picture shows the routed frozen top, with the four partitions
 as hardened blocks, the west strip beside the input pins, the horizontal
 channel and the east column under the keep-out. The routed partition is in
 `runs/r01_partition_routed.png`. Both pictures come from run r01, whose
-layouts runs r02 and r03 rebuilt unchanged.
+layouts runs r02 to r05 rebuilt unchanged.
 
 ## 1 Release 1.0.1
 
@@ -101,70 +104,93 @@ The RTL is frozen at commit f5b2b0b (specification, section 11). Later
 changes are listed with their reasons in `runs/rtl-changes.rst`. Open items
 stand in `signoff/pending`, a row each.
 
-## 3 Eight-multiplier grade
+## 3 Release 1.1: eight-multiplier grade
 
-The faster grade sets `MULTIPLIERS` to 8, so that each partition takes a
-pair every 5 cycles and the block 4 pairs in 5 cycles (94.4 M pairs/s).
-One RTL serves both grades: the define `DFE_MULTIPLIERS`, set in
-`designs/dfe_partition_m8.json` and `designs/dfe_top_m8.json`, gives the
-default of the partition's and the top's `MULTIPLIERS`, and the grade's
-benches are wrappers in `tb/grade/` that run the locked benches at 8. At 8
-the dealer paces each partition by the pair interval, and the west
-collector packs the results of partitions 0 and 2 into 28-bit beats with
-three credits (specification, section 16; `runs/b02-rate-at-eight.rst`).
-The grade is built on the updated kit from synthesis on, with no ECO, in
-`build/partition_m8` and `build/top_m8` (`make grade-partition grade-top`),
-and is judged by `signoff/dfe_partition_m8.toml` and
-`signoff/dfe_top_m8.toml` with the specification's locked limits of the
-grade. Its RTL is frozen at commit a9f3849 on the outlines below
-(specification, section 16.6).
+Release 1.1 adds a faster grade that sets `MULTIPLIERS` to 8, so that each
+partition takes a pair every 5 cycles and the block 4 pairs in 5 cycles
+(94.4 M pairs/s). Its ports, modes and reset sequence are those of release
+1.0.1 (`doc/integration.rst`, section 12). One RTL serves both grades: the
+define `DFE_MULTIPLIERS`, set in `designs/dfe_partition_m8.json` and
+`designs/dfe_top_m8.json`, gives the default of the partition's and the
+top's `MULTIPLIERS`, and the grade's benches are wrappers in `tb/grade/`
+that run the locked benches at 8. At 8 the dealer paces each partition by
+the pair interval, and the west collector packs the results of partitions
+0 and 2 into 28-bit beats with three credits (specification, section 16;
+`runs/b02-rate-at-eight.rst`). The grade is built on the updated kit from
+synthesis on, with no ECO, in `build/partition_m8` and `build/top_m8`
+(`make grade-partition grade-top`), and is judged by
+`signoff/dfe_partition_m8.toml` and `signoff/dfe_top_m8.toml` with the
+specification's locked limits of the grade, which hold its outlines as
+goals. Its RTL is frozen at commit a9f3849 (specification, section 16.6).
 
-**The grade is not signed off yet.** Its first whole sign-off run gave
-SIGNOFF PASS at both levels (run g22, 28 and 31 checks), `make signoff`
-on a clean clone rebuilt the same layouts and gave it again (run r04, 29
-and 32 checks with the recorded figures compared), and every own check
-passed on them. But its release has not been made, and a preview of the
-release bars fails the partition's mutant score (section 5). Its outlines
-have not yet joined the locked limits (`make outline-m8` holds them until
-then), and the items of section 5 stay open. Release 1.0.1 is unchanged by
-the grade: both its levels rebuild byte for byte with the grade's RTL and
-flow (runs g22 and r04).
+Release 1.1 is built from commit 3d70bbe (tag `v1.1` marks the release's
+last commit; the commits after 3d70bbe hold only the record of run r05,
+the integration notes' figures and this README). Run r05 is `make -j 3
+signoff` on a clean clone of 3d70bbe placed beside the specification's
+locked limits, with an empty build folder. It rebuilt every level from the
+sources and ran the whole sign-off command on all six configurations, then
+each configuration against the release bars, then `make handoff`:
+
+| Configuration | Layout | Verdict (run r05) | Release bars (run r05) |
+|---|---|---|---|
+| `dfe_partition` | release 1.0.1, frozen partition | SIGNOFF PASS, 31 checks | SIGNOFF PASS |
+| `dfe_top` | release 1.0.1, frozen top | SIGNOFF PASS, 32 checks | SIGNOFF PASS |
+| `dfe_partition_eco` | release 1.0.1, partition ECO | SIGNOFF PASS, 32 checks | SIGNOFF PASS |
+| `dfe_top_eco` | release 1.0.1, top ECO | SIGNOFF PASS, 33 checks | SIGNOFF PASS |
+| `dfe_partition_m8` | grade partition | SIGNOFF PASS, 30 checks | **SIGNOFF FAIL**: mutants 83.3% against 85% |
+| `dfe_top_m8` | grade top | SIGNOFF PASS, 32 checks | SIGNOFF PASS |
+
+**The grade partition is signed off but misses one release bar.** Counted
+with the design's own bench alone, as a release counts it, it catches 25
+of 30 mutants, one short of the bar of 26. No port of the top can show any
+of its five survivors (specification, section 16.7): the lost relaunch and
+`bus_ready` not reset are caught only by the partition bench, whose bus
+leaves gaps that the top's dealer never leaves, `leakage_valid` not reset
+acts only inside a core reset of at least 8 cycles, and the grid
+locator's sign bit and the interpolator's row sum 2 enable are proved
+equivalent by `make prove-grid-sign`, `make prove-pair-spacing` and `make
+prove-sum-enable`, which sign-off does not read (run g31). The reasons
+for the first three come from reading the RTL and were not proved. Every
+other bar passed at both grade levels.
+
+Every own check passed on all six layouts, except the released partition
+ECO's utilization, which stays open (section 5). The released levels and
+the grade partition rebuilt byte for byte as in run r04, and the grade top
+as in run g15, so release 1.0.1 is unchanged within release 1.1. `make
+handoff` built the views of both ECO levels and both grade levels and
+passed all 32 checks of their stand-alone SDC (`runs/r05-release-1.1.rst`).
 
 The table gives each target against the grade's figures. Every figure
-comes from run g22 unless the row names another run. Run r04 rebuilt the
-same layouts from a clean clone of commit 56896d0 and gave the same
-figures. Run g15 then changed the top's supply grid beside the channel's
-mouth, and its whole sign-off passed again (SIGNOFF PASS, 31 checks), so
-the top's figures that it moved name that run. Where a cell holds two
-figures, the first is the partition's and the second the top's.
+comes from run r05 on commit 3d70bbe. Where a cell holds two figures, the
+first is the partition's and the second the top's.
 
 | Target | Specification | Grade at 8 multipliers, updated kit |
 |---|---|---|
-| Setup, every mode and corner | slack of at least 0 at 118 MHz | +0.831 / +0.970 ns (func, slow; top run g15) |
-| Hold, every mode and corner | slack of at least 0 | +0.089 / +0.063 ns (fast; top run g15) |
-| Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.807, hold +0.047 ns (`make grade-checks`, run g15) |
+| Setup, every mode and corner | slack of at least 0 at 118 MHz | +0.831 / +0.970 ns (func, slow) |
+| Hold, every mode and corner | slack of at least 0 | +0.089 / +0.063 ns (fast) |
+| Flat timing across the hierarchy, slow and fast, both modes | slack of at least 0 | setup +0.807, hold +0.047 ns (`make grade-checks`) |
 | Throughput | at least 94.0 M pairs/s | 94.41 M pairs/s (testbench, workload) |
 | Latency, FIFO read to output | at most 42 core cycles | 38 (testbench), 38 from the FIFO read (`make latency-check MULTIPLIERS=8`) |
 | Partition utilization | at most 52% | 51.5% (`make grade-checks`) |
-| Outlines | fixed at the grade's RTL freeze | 1,470.72 x 1,190.70 um and 3,979.68 x 2,487.30 um (`make outline-m8`) |
+| Outlines | at most 1,751,200 and 9,898,700 um2, fixed at the grade's RTL freeze | 1,470.72 x 1,190.70 um and 3,979.68 x 2,487.30 um (`goals`, `make outline-m8`) |
 | Die aspect | 1.6:1 | 1.600:1 |
 | Channels between partitions | at most 40 um | 39.90 and 39.84 um |
 | North-east keep-out | no cell, macro or signal wire | clear, 795.94 x 621.82 um |
 | Banned cells of the kit update | none | none (the updated kit's Liberty has none to map) |
 | DRC and LVS | clean | 0 violations, LVS clean at both levels |
-| Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.037% / 0.119% (sum 0.154%, run g15) |
-| Hold buffers | under 10% of cell area | 2.35% / 0.52% (top run g15) |
+| Static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.037% / 0.120% (sum 0.154%) |
+| Hold buffers | under 10% of cell area | 2.35% / 0.52% |
 | Global-route overflow | none | 0 edges (run g02) / 18 edges, open (run g15, section 5) |
-| Coverage | 90% of lines and branches | 99.5% / 99.6% partition, 99.1% / 97.9% top |
-| Mutants | 85% of all, 70% of control | 90.0% / 100% partition, 90.0% / 90.0% top |
+| Coverage | 90% of lines and branches | 99.5% / 99.6% partition (99.2% / 99.1% by the top's bench alone), 99.1% / 97.9% top |
+| Mutants | 85% of all, 70% of control | 90.0% / 100% partition (83.3% / 100% by the top's bench alone, release bar missed), 90.0% / 90.0% top |
 | Gate-level simulation | every run passes | 18 of 18 at both levels, sign-off; 9 of 9 four-state runs on both routed netlists (`make grade-checks`) |
 | Scan shift | every chain shifts | 4 partition and 20 top chains (`make grade-checks`) |
 | Control state after reset | no unknown control output | known over 18,466 core cycles (`make grade-checks`) |
-| Power, workload | — | 11.08 / 57.23 mW (top run g15) |
+| Power, workload | — | 11.08 / 57.23 mW |
 | Size | 37,000 and 23,674 cells planned (specification, section 16.6) | 37,059 / 23,674 cells synthesized (runs g01, g11) |
 
 The pictures of the routed grade are `runs/g02_partition_m8_routed.png`
-and `runs/g15_top_m8_routed.png`.
+and `runs/g15_top_m8_routed.png`, whose layouts run r05 rebuilt unchanged.
 
 ## 4 Tests
 
@@ -184,12 +210,16 @@ eight-multiplier grade: it writes the updated kit, runs the grade's
 benches, takes the grade partition through placement with its checks,
 placed equivalence and early check, finishes it for the grade top's
 synthesis and early check, and ends with the grade's mutants and coverage.
+The second chain also runs the proofs of the grade partition's survivor
+22 (`make prove-pair-spacing prove-sum-enable`) and their fault runs.
 CI ends with a count of the steps that passed and failed. `.ci/run` on a
 clean clone of commit c1a5ab2, which holds every build change of release
 1.0.1, passed all 20 steps of the two chains of that time with an empty
 HOME in 946 s. On a clean clone of commit ad2993f, which holds every build
 change of the grade, it passed all 36 steps with an empty HOME in 961 s,
-while `make signoff` ran on the same machine.
+while `make signoff` ran on the same machine. On a clean clone of commit
+3d70bbe, the commit of release 1.1, it passed all 40 steps with an empty
+HOME in 1,095 s, while run r05 ran on the same machine.
 
 `make signoff` builds every level to GDS, runs the whole sign-off command on
 each, takes both levels to the updated kit by ECO and runs the command on
@@ -203,10 +233,10 @@ runs the whole sign-off command on each, the partition first, and runs the
 grade's own checks (`make grade-checks`: outlines, floorplan, hold cells,
 IR split, scan shift, four-state reset check, latency, flat timing and the
 four-state gate-level runs at 8). `make -j 3 signoff` on a clean clone of
-commit 56896d0, beside the locked limits, gave SIGNOFF PASS for all six
+commit 3d70bbe, beside the locked limits, gave SIGNOFF PASS for all six
 configurations and passed every own check but the partition ECO's
-utilization, which it reports as open, in 72 minutes (run r04).
-`make release-verdicts` then runs each released configuration against the
+utilization, which it reports as open, in 94 minutes (run r05).
+`make release-verdicts` then runs all six configurations against the
 release bars. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
 of both ECO levels in `build/handoff/`, and of both levels of the
 eight-multiplier grade through `make handoff-m8` (`doc/integration.rst`,
@@ -238,10 +268,10 @@ Closed:
 - testbenches that take the pair interval and the throughput bound from
   the multiplier count, and the 8-multiplier synthesis figures and
   outlines for the next grade
-- the eight-multiplier grade's RTL at 94.41 M pairs/s, frozen with its
-  outlines, both grade levels routed to GDS on the updated kit, and its
-  first whole sign-off run with SIGNOFF PASS at both levels and every own
-  check passing (section 3)
+- release 1.1: the eight-multiplier grade at 94.41 M pairs/s, with its
+  outlines in the locked limits, SIGNOFF PASS at both grade levels and
+  every own check passing, the release bars passed by the grade top, and
+  the hand-off views of both grade levels (section 3, run r05)
 
 Open:
 
@@ -257,15 +287,15 @@ Open:
   it from 2,312 edges; the rest lies beside the east merger at the
   partitions' east pin edges, and at the west edge beside the `in_data`
   pins (run t15). The partition's global route ends with none (u06).
-- The eight-multiplier grade is not signed off: its release has not been
-  made and its outlines have not joined the locked limits. A preview of
-  the release bars (run g22, section 5) passed the grade top and failed
-  the grade partition on one bar: counted with the design's own bench
-  alone, as a release counts it, its mutant score is 83.3% against 85%.
-  Of its five survivors, the relaunch mutant is reached only by the
-  partition bench, and survivor 22 (a phase bit of the interpolator stuck
-  at one) shows at no output at 8 multipliers by the schedule, which was
-  argued, not proved (run b02).
+- The grade partition misses one release bar: counted with the design's
+  own bench alone, its mutant score is 83.3% (25 of 30) against 85% (run
+  r05). No port of the top can show any of its five survivors
+  (specification, section 16.7, run g31). Two are proved equivalent by the
+  project's own proofs, which sign-off does not read, and the reasons for
+  the other three (the lost relaunch, `bus_ready` and `leakage_valid` not
+  reset) rest on reading the RTL; no proof or top-level simulation
+  measures them. The partition bench catches the first two, but it does
+  not count at a release.
 - The grade top's global route ends with 18 gcell edges over the adjusted
   capacity, each by one track with free tracks, which the detailed router
   clears (0 violations). The packed west stream more than doubles the west
@@ -295,10 +325,11 @@ Open:
   delayed-neighbour path (the partition bench counts at the partition
   only), a capture gate's inverted clock, `core_flush` not reset and a
   bank read enable in writes (`runs/v01-mutants.rst`).
-  The grade's draws (run g22) leave the same kinds: at the partition
-  `leakage_valid` not reset, the equivalent grid-locator mutant and the
-  interpolator's survivor 22 above; at the top a capture gate's inverted
-  clock, `core_flush` not reset and a bank read enable in writes.
+  The grade's draws (run r05) leave the same kinds: at the partition the
+  five survivors above; at the top a capture gate's inverted clock,
+  `core_flush` not reset, a bank read enable in writes and, among the
+  control mutants, two in the partition input's wait for a late neighbour
+  beat, which the top never sends (specification, section 16.7).
 
 ## 6 Tools
 

@@ -215,6 +215,9 @@ fault-sum_enable_close:
 	fi; \
 	grep -m1 'was asserted in frame' $(FORMAL_DIR)/sum_enable_close/sum_enable_pdr.log
 
+# Partition buses and core resets of the grade top
+include mk/formal_top.mk
+
 # ============================================================================
 # Constraints before routing
 # ============================================================================
@@ -393,8 +396,8 @@ fault-feed_points_edited:
 # partition through placement with its checks, placed equivalence and early
 # sign-off check, finishes it for the grade top's synthesis and early check,
 # and ends with the grade's mutants and coverage. The grade's interpolator
-# proofs and their faults (about 7 minutes) end the layout chain, which is
-# the shortest. A step runs even when one before it failed, and the summary
+# proofs, the grade top's bus and reset proofs and their faults (about 9
+# minutes) end the layout chain, which is the shortest. A step runs even when one before it failed, and the summary
 # lists every step in order.
 CI_DIR = build/ci/steps
 
@@ -406,7 +409,9 @@ CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place plac
 CI_LAYOUT   = partition-place placed-checks-partition partition-placed-equivalence early-partition \
               floorplan-partition faults partition-finish partition-views top-synth early-top \
               feed-points-current fault-feed_points_edited coverage-partition coverage-top \
-              prove-pair-spacing fault-pair_spacing_longer prove-sum-enable fault-sum_enable_close
+              prove-pair-spacing fault-pair_spacing_longer prove-sum-enable fault-sum_enable_close \
+              prove-neighbour-beat fault-neighbour_beat_later fault-dealer_tail_late \
+              prove-reset-quiet fault-reset_quiet_longer prove-reset-length fault-reset_length_nine
 CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT) $(CI_GRADE)
 
 # Coverage needs only the sources, as the mutants do.

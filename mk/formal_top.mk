@@ -119,3 +119,28 @@ fault-reset_length_nine:
 	sed "s/RESET_CYCLES = 4'd8;/RESET_CYCLES = 4'd9;/" $(CORE_RESET_CHECK) > $(FORMAL_DIR)/reset_length_nine/core_reset_check.sv
 	grep -q "RESET_CYCLES = 4'd9;" $(FORMAL_DIR)/reset_length_nine/core_reset_check.sv
 	@$(call formal_fault,reset_length_nine,prove-reset-length,CORE_RESET_CHECK=$(FORMAL_DIR)/reset_length_nine/core_reset_check.sv)
+
+# ----------------------------------------------------------------------------
+# No relaunch in the partition behind the grade top
+# ----------------------------------------------------------------------------
+# The partition's input stage, fed by a bus that offers every neighbour beat
+# in the cycle after its pair beat is taken, never relaunches a pair. The
+# result credits are taken to stay within their eight, which the stage
+# asserts in simulation but no proof shows.
+RELAUNCH_MODEL ?= tests/formal/relaunch.ys
+RELAUNCH_CHECK ?= tests/formal/relaunch_check.sv
+
+.PHONY: prove-no-relaunch fault-relaunch_late_neighbour
+prove-no-relaunch:
+	mkdir -p $(FORMAL_DIR)
+	$(call formal_top,$(RELAUNCH_MODEL),$(RELAUNCH_CHECK),relaunch_check,relaunch,)
+	timeout $(PDR_SECONDS) yosys-abc -c 'read_aiger $(FORMAL_DIR)/relaunch.aig; pdr' > $(FORMAL_DIR)/relaunch_pdr.log
+	grep '^Property proved' $(FORMAL_DIR)/relaunch_pdr.log
+
+# The bus rule is dropped, so a neighbour beat may come late.
+fault-relaunch_late_neighbour:
+	mkdir -p $(FORMAL_DIR)/relaunch_late_neighbour
+	sed 's/if (pair_taken && rst_core_n/if (1'"'"'b0 \&\& pair_taken \&\& rst_core_n/' $(RELAUNCH_CHECK) \
+	  > $(FORMAL_DIR)/relaunch_late_neighbour/relaunch_check.sv
+	grep -q "if (1'b0 && pair_taken" $(FORMAL_DIR)/relaunch_late_neighbour/relaunch_check.sv
+	@$(call formal_fault,relaunch_late_neighbour,prove-no-relaunch,RELAUNCH_CHECK=$(FORMAL_DIR)/relaunch_late_neighbour/relaunch_check.sv)

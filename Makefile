@@ -411,7 +411,8 @@ CI_LAYOUT   = partition-place placed-checks-partition partition-placed-equivalen
               feed-points-current fault-feed_points_edited coverage-partition coverage-top \
               prove-pair-spacing fault-pair_spacing_longer prove-sum-enable fault-sum_enable_close \
               prove-neighbour-beat fault-neighbour_beat_later fault-dealer_tail_late \
-              prove-reset-quiet fault-reset_quiet_longer prove-reset-length fault-reset_length_nine
+              prove-reset-quiet fault-reset_quiet_longer prove-reset-length fault-reset_length_nine \
+              prove-no-relaunch fault-relaunch_late_neighbour
 CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT) $(CI_GRADE)
 
 # Coverage needs only the sources, as the mutants do.

@@ -1002,57 +1002,94 @@ Some partition logic serves bus traffic that the interface allows (Tieke-DFE
 interface, section 3) but that the top never sends, or acts only inside a
 core reset. The grade's release counts the partition's mutants with the top's
 testbench alone, so a fault in that logic shows at no port of the top. The
-cases are listed below, each with the reason and the check that covers it.
+cases are listed below, each with the reason and the checks that cover it.
 
 =================================  ==============================================  =====================================
 Partition logic                    Why no top port shows a fault in it             Covered by
 =================================  ==============================================  =====================================
-Relaunch of a pair whose           The top offers every neighbour beat in the      partition testbench
-neighbour beat comes late          cycle after its pair beat is taken, and the     (``make fault-partition_relaunch_lost``)
-                                   partition always takes it then
-Reset of ``bus_ready``             No top register offers a beat during a core     partition testbench
-                                   reset or in the first cycle after it            (``make fault-partition_ready_unreset``)
-Reset of ``leakage_valid``         The register loads 0 at the first edge of a     the argument below
-                                   core reset, and its one early cycle only loads
-                                   data registers that the next pair overwrites
+Relaunch of a pair whose           The top offers every neighbour beat in the      ``make prove-neighbour-beat`` and
+neighbour beat comes late          cycle after its pair beat is taken, and         ``make prove-no-relaunch``; partition
+                                   behind such a bus the partition never           testbench
+                                   relaunches a pair                               (``make fault-partition_relaunch_lost``)
+Reset of ``bus_ready``             The top offers no beat during a core reset      ``make prove-reset-quiet``; partition
+                                   or in the first cycle after it                  testbench
+                                                                                   (``make fault-partition_ready_unreset``)
+Reset of ``leakage_valid``         A core reset lasts at least 8 cycles, the       ``make prove-reset-length``; the data
+                                   register loads 0 at its first edge, and its     registers by the argument below
+                                   one early cycle only loads data registers
+                                   that the next pair overwrites
 Enable of the interpolator's       The enable only adds loads that no later        ``make prove-pair-spacing`` and
 row sum 2 held high                read sees while pairs are at least one pair     ``make prove-sum-enable``
                                    interval apart
 =================================  ==============================================  =====================================
 
-**Late neighbour beat.** A partition takes a pair beat only while
-``bus_ready`` is high. With no pair waiting for its neighbour beat,
-``bus_ready`` is raised only when the launch age has reached its end with no
-launch and with a result credit free. None of these changes in the cycle in
-which the pair beat is taken, so ``bus_ready`` is high in the next cycle as
-well. The dealer releases a pair to partition 0
-or 2 only when both places of its queue are empty, and loads the pair beat
-into the head and the neighbour beat into the tail in the same cycle, so the
-neighbour beat is at the pins in the cycle after the head is taken. A release
-to partition 1 or 3 takes both bus credits, so the east queue holds no other
-beat, and the neighbour beat crosses one cycle behind the pair beat. Whether
-the pair beat is taken at once or waits in the queue, the neighbour beat is
-presented in the cycle after the pair beat is taken. Estimates enter the east
-queues only during a view update, when no pair is released. The dealer, the
-east merger and the partitions take the same synchronized core reset, so a
-reset never falls between the two beats of one pair at the partition alone.
-The relaunch therefore never happens behind the top, and the partition
-testbench, whose bus leaves gaps and reserved beats between the two beats,
-covers it.
+The proofs of the top's side run on the grade top with Yosys and the
+property-directed reachability engine of ABC, from any start state of its
+registers. Every partition output, the core reset and flush, the core side of
+the link FIFO, the west collector, the scatter estimator, the output stage,
+the decoder's packet state and the merger's drain acknowledgement are free
+values in every cycle. The proofs therefore cover every partition and every
+such traffic that the interface allows, the real ones included. The dealer,
+the east merger's capture, queues and credit returns, and the decoder's word
+decode are taken from the RTL as they stand.
 
-**Resets inside a partition.** A core reset lasts at least 8 cycles of
-``clk_core`` (section 10.2), and it reaches the dealer, the east merger and
-the partitions on one net. A ``bus_ready`` without reset would rise during the
-reset and one cycle early after it. Every beat that the top offers comes from
-a queue register, which is cleared by the same reset and can first be loaded
-at the end of the first cycle after it, and only from a FIFO that the core
-reset has emptied. No beat is therefore offered while the two versions of
-``bus_ready`` differ. A ``leakage_valid`` without reset would keep its value
-for the first cycle of a reset and then load the reset value of the crosstalk
-stage behind it. In that cycle it only enables the intensity and remainder
-registers of the scatter subtraction, whose valid and slot registers are held
-in reset. Those data registers are read only under ``scattered_valid``, and the
-first pair after the reset loads them before ``scattered_valid`` rises.
+**Late neighbour beat.** ``make prove-neighbour-beat`` shows that, from the
+first core reset on, at the pins of each of the four partitions a pair beat
+that is taken is the pair last released to that partition, and that in the
+next cycle, unless a core reset has begun, its neighbour beat is offered. The
+beat has the kind and word that section 4 gives from the FIFO's head and
+fourth words at the release. The dealer releases a pair to partition 0 or 2
+only into an empty queue, loading the pair beat into the head and the
+neighbour beat into the tail at once. A release to partition 1 or 3 takes both
+bus credits, so the east queue holds no other credited beat, and the neighbour
+beat crosses one cycle behind the pair beat. An estimate enters an east queue
+only while its tail is free and nothing is captured, so it never comes between
+the two beats. The dealer, the east merger and the four partitions take one
+core reset net, so a reset that begins between the two beats resets the
+partition as well.
+
+``make prove-no-relaunch`` shows the partition's side on its input stage at
+8 multipliers. Fed by a bus that offers every neighbour beat in the cycle
+after its pair beat is taken, and otherwise any beats, the stage never
+relaunches a pair. With no pair waiting, ``bus_ready`` is raised only when
+the launch age has reached its end with no launch and with a result credit
+free, and none of these changes in the cycle in which the pair beat is taken,
+so the neighbour beat is always taken in the next cycle. The proof takes as
+given that a result is never taken while all eight result credits are free.
+The stage asserts this in every simulation (``credit_in_range``), but no
+proof shows it. The relaunch therefore never happens behind the grade top,
+and the partition testbench, whose bus leaves gaps and reserved beats between
+the two beats, covers it.
+
+**Resets inside a partition.** ``make prove-reset-quiet`` shows that no
+partition's ``bus_valid`` is high while the core reset is asserted or in the
+first cycle after it, under any sequence of the core reset. Every beat comes
+from a queue or capture register that the same reset clears and that can
+first be loaded at the end of the first cycle after it. A ``bus_ready``
+without reset would rise during the reset and one cycle early after it, so
+no beat is offered while the two versions differ. ``make prove-reset-length``
+keeps both clocks as free inputs, so that each domain's registers load only
+on its own edges, and holds ``scan_mode`` at 0. It shows that every core
+reset at the four partitions' pins lasts at least 8 cycles of ``clk_core``
+whenever ``rst_core_n`` keeps to section 10.2, that is, low at power-up and
+low for at least 8 cycles each time it falls, whatever ``rst_link_n`` does.
+The pin is counted as the first stage of its synchronizer samples it, and
+the reset from the third edge on, once the synchronizer holds samples of the
+pin.
+
+A ``leakage_valid`` without reset would keep its value for the first cycle
+of a reset and then load the reset value of the crosstalk stage behind it.
+In that cycle it only enables the intensity and remainder registers of the
+scatter subtraction, whose valid and slot registers are held in reset. Those
+data registers are read only under ``scattered_valid``, and the first pair
+after the reset loads them before ``scattered_valid`` rises. This step rests
+on reading the RTL and is not proved.
+
+Each of these proofs has a fault target that must fail it. The targets ask
+for the neighbour beat two cycles after the pair beat at each partition in
+turn, plant a dealer that loads a west neighbour beat into the tail one cycle
+late, forbid a beat in the second cycle after a reset, ask for resets of 9
+cycles, and drop the bus rule in front of the input stage.
 
 **Row sum enable.** Row sums 2 and 6 share an adder. At 8 multipliers sum 2
 starts in phase 8 of a pair and is last updated in phase 10, and column

@@ -23,7 +23,8 @@ top_bus_cut = select -assert-none a:src=*/link_fifo.sv:* a:src=*/reset_control.s
 
 # $(call formal_top,MODEL,CHECK,TOP,NAME,EXTRA): the check around the model,
 # lowered to $(FORMAL_DIR)/NAME.aig. Undefined values, which the processes
-# leave in the arms of their resets, become free values.
+# leave in multiplexer arms that no branch selects, become free values
+# rather than constants.
 formal_top = yosys -q -l $(FORMAL_DIR)/$(4).log \
     -p 'script $(1); read_verilog -sv $(2); hierarchy -top $(3); proc; flatten; opt_clean; setundef -anyseq; opt_clean; $(5); write_json $(FORMAL_DIR)/$(4)_gated.json' > /dev/null && \
   python3 tests/formal/clock_enables.py sg13g2_slgcp_1 $(FORMAL_DIR)/$(4)_gated.json $(FORMAL_DIR)/$(4).json && \

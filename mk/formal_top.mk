@@ -1,12 +1,13 @@
 # ============================================================================
-# formal_top.mk : proofs on the grade top's partition buses and resets
+# formal_top.mk : proofs on the grade's partition buses and resets
 # ============================================================================
 
 # The grade top is proved with its partitions, link FIFO, collector,
-# estimator and output stage replaced by free values, each check's output
-# flagging a violation. Gated clocks become register enables, and the
-# property-directed reachability engine of ABC must prove every output.
-# A time-out or any answer but "Property proved" fails the target.
+# estimator and output stage replaced by free values, and the partition's
+# input stage behind a bus that keeps what the top was shown to keep. Each
+# check's output flags a violation. Gated clocks become register enables,
+# and the property-directed reachability engine of ABC must prove every
+# output. A time-out or any answer but "Property proved" fails the target.
 TOP_BUS_MODEL    ?= tests/formal/top_bus.ys
 CORE_RESET_MODEL ?= tests/formal/core_reset.ys
 NEIGHBOUR_CHECK  ?= tests/formal/neighbour_beat_check.sv

@@ -215,7 +215,7 @@ fault-sum_enable_close:
 	fi; \
 	grep -m1 'was asserted in frame' $(FORMAL_DIR)/sum_enable_close/sum_enable_pdr.log
 
-# Partition buses and core resets of the grade top
+# Partition buses and core resets of the grade
 include mk/formal_top.mk
 
 # ============================================================================
@@ -396,9 +396,9 @@ fault-feed_points_edited:
 # partition through placement with its checks, placed equivalence and early
 # sign-off check, finishes it for the grade top's synthesis and early check,
 # and ends with the grade's mutants and coverage. The grade's interpolator
-# proofs, the grade top's bus and reset proofs and their faults (about 9
-# minutes) end the layout chain, which is the shortest. A step runs even when one before it failed, and the summary
-# lists every step in order.
+# proofs, the grade's bus and reset proofs and their faults (about 9
+# minutes) end the layout chain, which is the shortest. A step runs even
+# when one before it failed, and the summary lists every step in order.
 CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top mutants-partition mutants-top

@@ -1012,6 +1012,6 @@ fault-grade_partition2_report:
 include mk/grade_top.mk
 
 # ============================================================================
-# Kit update, ECOs, hand-off and multiplier counts
+# Kit update, ECOs, hand-off, multiplier counts and the metal-only revision
 # ============================================================================
-include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/grade_checks.mk
+include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/grade_checks.mk mk/revision.mk

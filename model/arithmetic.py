@@ -25,6 +25,15 @@ def length_range(value):
     return clamp(value, 0, 65535)
 
 
+# The output framer reads 0xFFFF in a path-length field as no data. The
+# revision of the grade gives such a length as 0xFFFE.
+NO_DATA = 0xFFFF
+
+
+def reserve_no_data(length):
+    return NO_DATA - 1 if length == NO_DATA else length
+
+
 def signed(value, width):
     value &= (1 << width) - 1
     if value >> (width - 1):

@@ -83,11 +83,12 @@ class TimingDependent(Exception):
 # ----------------------------------------------------------------------------
 
 class Partition:
-    def __init__(self, index):
+    def __init__(self, index, reserved=False):
         self.index = index
         self.channel = [None] * 512
         self.calibration = [None] * 2048
         self.bounds = None
+        self.reserved = reserved
         self.reset()
 
     def reset(self):
@@ -190,6 +191,9 @@ class Partition:
         first, second = arithmetic.interpolate(self.node, start_x, weights_x, start_y, weights_y,
                                                (bound("length", 0, arithmetic.length_range),
                                                 bound("length", 1, arithmetic.length_range)))
+        if self.reserved:
+            first = arithmetic.reserve_no_data(first)
+            second = arithmetic.reserve_no_data(second)
 
         # The report takes its own limit, because the design need not clamp the
         # value that it subtracts the scatter from: the floor of 1 hides it there.
@@ -224,8 +228,8 @@ class Partition:
 # ----------------------------------------------------------------------------
 
 class Block:
-    def __init__(self):
-        self.partitions = [Partition(m) for m in range(4)]
+    def __init__(self, reserved=False):
+        self.partitions = [Partition(m, reserved) for m in range(4)]
         self.fifo = deque()
         self.packet = None
         self.kernel_shadow = [0] * 10
@@ -430,20 +434,21 @@ class Block:
 # ----------------------------------------------------------------------------
 
 class Run:
-    def __init__(self):
+    def __init__(self, reserved=False):
         self.segments = [[]]
-        self.block = Block()
+        self.block = Block(reserved)
         self.pending_at_end = []
 
 
-def run_stimulus(operations, bounds=None):
+def run_stimulus(operations, bounds=None, reserved=False):
     """Expected results of a list of operations (see model.vectors).
 
     Raises TimingDependent where a reset would make the state after it depend
     on how far the design had got, and ValueError where a wait cannot end.
     bounds maps a partition index to the limits it evaluates with (see
-    Partition.evaluate)."""
-    run = Run()
+    Partition.evaluate). reserved gives the metal-only revision's results,
+    in which no path length is 0xFFFF."""
+    run = Run(reserved)
     block = run.block
     for index, limits in (bounds or {}).items():
         block.partitions[index].bounds = limits

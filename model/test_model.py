@@ -35,6 +35,12 @@ def feed(block, words):
 # ----------------------------------------------------------------------------
 
 class ArithmeticTest(unittest.TestCase):
+    def test_reserved_no_data(self):
+        self.assertEqual(arithmetic.reserve_no_data(65535), 65534)
+        self.assertEqual(arithmetic.reserve_no_data(65534), 65534)
+        self.assertEqual(arithmetic.reserve_no_data(65533), 65533)
+        self.assertEqual(arithmetic.reserve_no_data(0), 0)
+
     def test_crc_check_value(self):
         self.assertEqual(arithmetic.crc16_bytes(b"123456789"), 0x29B1)
 
@@ -200,6 +206,28 @@ class PairTest(unittest.TestCase):
         partition.bounds = {("gain", 0): lambda value: min(max(value, 0), 2999)}
         self.assertEqual(partition.process(pair, None)["corrected"], (2999, 1))
 
+    def test_reserved_no_data(self):
+        # every node at (65535, 65533), so that each length equals its node
+        block = flat_block(lambda i, j: (65535, 65533))
+        partition = block.partitions[0]
+        pair = frontend.pair_word(0, 0, 0, 65536, 262144)
+        self.assertEqual(partition.evaluate(pair, None, None)["data"], 0xFFFFFFFD)
+        partition.reserved = True
+        self.assertEqual(partition.evaluate(pair, None, None)["data"], 0xFFFEFFFD)
+
+        # at x = 4.5 the slot weights are -256, 2304, 2304, -256 from node 3,
+        # so the length that is 65535 away from node 3 overflows and the
+        # other is negative
+        for field, data in ((0, 0xFFFE0000), (1, 0x0000FFFE)):
+            block = flat_block(lambda i, j: tuple(65535 if (part == field) != (i == 3) else 0 for part in range(2)))
+            partition = block.partitions[0]
+            partition.write_coefficient(9, 2048)
+            partition.reserved = True
+            result = partition.evaluate(frontend.pair_word(0, 0, 0, 65536, 262144), None, None)
+            self.assertEqual(result["unclamped"][("length", field)], 69631)
+            self.assertEqual(result["unclamped"][("length", 1 - field)], -4096)
+            self.assertEqual(result["data"], data)
+
     def test_signed_offset_register(self):
         partition = frontend.Partition(0)
         partition.write_coefficient(9, 0xABCFFFFF)
@@ -363,6 +391,10 @@ class RunnerTest(unittest.TestCase):
                 else:
                     run = frontend.run_stimulus(trial)
                     self.assertEqual([len(segment) for segment in run.segments], [1, 1])
+
+    def test_revision_option_reaches_every_partition(self):
+        self.assertFalse(any(p.reserved for p in frontend.run_stimulus([]).block.partitions))
+        self.assertTrue(all(p.reserved for p in frontend.run_stimulus([], reserved=True).block.partitions))
 
     def test_unreachable_wait_is_refused(self):
         operations = [("send", frontend.pair_word(0, 0, 5, 1, 1), 0), ("wait_count", 1)]

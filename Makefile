@@ -44,7 +44,7 @@ cases:
 cases-current:
 	rm -rf build/ci/cases
 	mkdir -p build/ci/cases
-	cp tests/cases/*.hex build/ci/cases/
+	cp -r tests/cases/*.hex tests/cases/revision build/ci/cases/
 	$(PYTHON) tests/cases/generate.py
 	diff -r -q -x generate.py -x __pycache__ build/ci/cases tests/cases
 

@@ -1307,6 +1307,154 @@ def check_limits_seen(name, operations, run, tests):
                 raise RuntimeError("%s: partition %d does not show %s" % (name, module, test))
 
 
+# ----------------------------------------------------------------------------
+# Metal-only revision
+# ----------------------------------------------------------------------------
+
+REVISION_DIRECTORY = os.path.join(CASES_DIRECTORY, "revision")
+
+# Path lengths before the revision's rule, first and second, one window each.
+# 65,536 is an overflow that the limit clamps to 65,535.
+ORDINARY_LENGTH = 12345
+RESERVE_TARGETS = [(length, ORDINARY_LENGTH) for length in (65533, 65534, 65535, 65536)] \
+    + [(ORDINARY_LENGTH, length) for length in (65533, 65534, 65535, 65536)] \
+    + [(length, length) for length in (65533, 65534, 65535, 65536)] \
+    + [(65535, 65536), (65536, 65535)]
+
+# Window starts on both axes that the plain coefficients reach
+RESERVE_STARTS = [(x, y) for x in (0, 4, 8, 12) for y in (0, 4, 8, 12)]
+
+
+def add_reserve_tests(stimulus):
+    """Pairs whose path lengths lie at 65,533 to 65,536 before the rule, in
+    one field or both, added before the case's closing wait. Each is sent once
+    to an idle output, so that its result goes to the partition's port
+    straight from the interpolator, and then twice at the full link rate into
+    a stalled output, so that its later results wait in a result entry."""
+    drain = stimulus.operations.pop()
+    if drain != ("wait_drain", 0):
+        raise RuntimeError("the case does not end with its closing wait")
+
+    stimulus.comment("view C, then view D with zero estimates, because view C has no pairs")
+    stimulus.marker()
+    stimulus.marker()
+    state = stimulus.probe()
+    partition = state.partitions[0]
+    for other in state.partitions[1:]:
+        if (other.coefficients, other.estimates) != (partition.coefficients, partition.estimates):
+            raise RuntimeError("the partitions differ before the path-length tests")
+    if any(any(layer) for layer in partition.estimates):
+        raise RuntimeError("the path-length tests see non-zero estimates")
+
+    # one window per target pair, each found from a pair a quarter node into x
+    # and half a node into y, as the length limits of view A are
+    tests = []
+    windows = {}
+    free_cells = iter([(row, column) for row in range(1, 8, 2) for column in range(5, 60, 9)])
+    for targets, (start_x, start_y) in zip(RESERVE_TARGETS, RESERVE_STARTS):
+        while True:
+            cell = next(free_cells)
+            entry = partition.channel[64 * cell[0] + cell[1]]
+            wanted = [value_with_attenuation((start_x + 1) * 4096 + 1024 + 20000),
+                      value_with_attenuation((start_y + 1) * 4096 + 2048 + 20000)]
+            samples = [next(iter(exact_samples(entry, layer, [value, value + 1, value + 2])), None)
+                       for layer, value in enumerate(wanted)]
+            if None in samples:
+                continue
+            pair = frontend.pair_word(0, cell[0], cell[1], *samples)
+            result = partition.evaluate(pair, None, None)
+            if result["start"] != (start_x, start_y):
+                continue
+            windows.update(tune_window(result["start"], result["weights"], targets))
+            tests.append((pair, targets))
+            break
+
+    stimulus.comment("calibration windows of the path-length tests at the no-data code")
+    for i in sorted({i for i, _ in windows}):
+        for j in sorted(j for node_i, j in windows if node_i == i and (i, j - 1) not in windows):
+            values = []
+            while (i, j + len(values)) in windows:
+                values.append(windows[(i, j + len(values))])
+            stimulus.packet(0xF, frontend.CALIBRATION_TABLE, 32 * i + j, values)
+
+    stimulus.comment("path lengths at 65,533 to 65,536 before the rule, each pair alone at an idle output")
+    for pair, _ in tests:
+        stimulus.send([pair | (module << 9) for module in range(4)] + [RESERVED] * 4, first_gap=30)
+
+    stimulus.comment("the same pairs twice at the full link rate while the output stalls for 255 cycles")
+    stimulus.add("ready", 100, 255)
+    for repeat in range(2):
+        stimulus.send([pair | (module << 9) for pair, _ in tests for module in range(4)])
+    stimulus.send([RESERVED] * 4)
+    stimulus.operations.append(drain)
+    return tests
+
+
+def check_reserve_tests(name, run, tests):
+    """Every result of a test pair has its target lengths before the rule."""
+    seen = {}
+    for segment in run.segments:
+        for result in segment:
+            word = run.block.words[result["pair_index"]]["word"]
+            seen.setdefault(word, []).append(result)
+    for pair, targets in tests:
+        for module in range(4):
+            results = seen.get(pair | (module << 9), [])
+            if len(results) != 3:
+                raise RuntimeError("%s: pair %013x of partition %d gives %d results, not 3"
+                                   % (name, pair, module, len(results)))
+            for result in results:
+                before = tuple(result["unclamped"][("length", field)] for field in range(2))
+                if before != targets:
+                    raise RuntimeError("%s: pair %013x of partition %d has lengths %s before the rule, not %s"
+                                       % (name, pair, module, before, targets))
+
+
+def reserved_entry(entry):
+    """An expected-results entry of a released case with the revision's rule applied."""
+    if entry >> 60 != vectors.RESULT:
+        return entry
+    first = arithmetic.reserve_no_data((entry >> 16) & 0xFFFF)
+    second = arithmetic.reserve_no_data(entry & 0xFFFF)
+    return (entry & ~0xFFFFFFFF) | (first << 16) | second
+
+
+LENGTH_KINDS = {65533: "65,533", 65534: "65,534", 65535: "exact 65,535"}
+
+
+def length_kind(length):
+    if length > 65535:
+        return "clamped"
+    return LENGTH_KINDS.get(length)
+
+
+def reserve_counts(run):
+    """Results of a case by their lengths before the rule (65,533, 65,534,
+    exactly 65,535 or clamped to it), in the first field alone, the second
+    alone or both, as one line."""
+    counts = {}
+    for segment in run.segments:
+        for result in segment:
+            kinds = [length_kind(result["unclamped"][("length", field)]) for field in range(2)]
+            if kinds[0] and kinds[1]:
+                key = ("both", "%s and %s" % tuple(kinds))
+            elif kinds[0]:
+                key = ("first", kinds[0])
+            elif kinds[1]:
+                key = ("second", kinds[1])
+            else:
+                continue
+            counts[key] = counts.get(key, 0) + 1
+    if not counts:
+        return "no path length at 65,533 or above"
+    places = []
+    for place in ("first", "second", "both"):
+        items = ["%s %d" % (kind, count) for (where, kind), count in sorted(counts.items()) if where == place]
+        if items:
+            places.append("%s: %s" % (place, ", ".join(items)))
+    return "; ".join(places)
+
+
 CASES = [
     ("workload", case_workload),
     ("latency", case_latency),
@@ -1322,7 +1470,7 @@ CASES = [
 # Checks of the generated stimulus
 # ----------------------------------------------------------------------------
 
-def check_intent(name, run, expect):
+def check_intent(name, run, expect, reserved=False):
     events = run.block.events
     if "discards" in expect:
         seen = {event[2] for event in events if event[1] == "discard"}
@@ -1340,8 +1488,9 @@ def check_intent(name, run, expect):
     for pair, position in expect.get("positions", []):
         if results[pair]["position"] != tuple(position):
             raise RuntimeError("%s: pair %013x at %s, not %s" % (name, pair, results[pair]["position"], position))
+    clamped = (arithmetic.reserve_no_data(65535) if reserved else 65535) << 16
     for pair in expect.get("clamped", []):
-        if results[pair]["data"] != 0xFFFF0000:
+        if results[pair]["data"] != clamped:
             raise RuntimeError("%s: pair %013x gives %08x" % (name, pair, results[pair]["data"]))
 
 
@@ -1350,7 +1499,7 @@ def summary(name, stimulus, run, flags, schedule):
     pairs = sum(1 for info in run.block.words.values() if info["kind"] == "pair")
     results = sum(len(segment) for segment in run.segments)
     flagged = sum(sum(segment) for segment in flags)
-    line = "%-13s %6d words %5d pairs %5d results %4d flagged %3d segments %7d cycles" % (
+    line = "%-21s %6d words %5d pairs %5d results %4d flagged %3d segments %7d cycles" % (
         name, sends, pairs, results, flagged, len(run.segments), schedule["cycles"])
     if schedule["window"]:
         count, cycles, rate = schedule["window"]
@@ -1358,9 +1507,24 @@ def summary(name, stimulus, run, flags, schedule):
     return line
 
 
+def write_checked(directory, name, stimulus, run, title, reserved=False):
+    """Writes a case, reads the files back and replays them. Returns the
+    expected-results entries."""
+    flags = timing.latency_flags(stimulus.operations, run)
+    schedule = timing.estimate(stimulus.operations, run)
+    stimulus_path, expected_path = vectors.write_case(directory, name, stimulus.operations, run, flags, title)
+    replay = frontend.run_stimulus(vectors.read_stimulus(stimulus_path), reserved=reserved)
+    entries = vectors.read_entries(expected_path)
+    if entries != vectors.expected_entries(replay, flags):
+        raise RuntimeError("%s: files do not replay to their expected results" % name)
+    label = os.path.normpath(os.path.join(os.path.relpath(directory, CASES_DIRECTORY), name))
+    print(summary(label, stimulus, run, flags, schedule))
+    return entries
+
+
 def main():
     detector = Detector("tieke-dfe")
-    lines = []
+    os.makedirs(REVISION_DIRECTORY, exist_ok=True)
     for name, build in CASES:
         stimulus, title, expect = build(detector)
         run = frontend.run_stimulus(stimulus.operations)
@@ -1370,17 +1534,25 @@ def main():
         if "limits" in expect:
             check_limits(name, stimulus.operations, run, expect["limits"])
             check_rounding(name, run, expect["rounding"])
-        flags = timing.latency_flags(stimulus.operations, run)
-        schedule = timing.estimate(stimulus.operations, run)
-        stimulus_path, expected_path = vectors.write_case(CASES_DIRECTORY, name, stimulus.operations, run,
-                                                          flags, title)
+        released = write_checked(CASES_DIRECTORY, name, stimulus, run, title)
 
-        # read the files back and replay them
-        replay = frontend.run_stimulus(vectors.read_stimulus(stimulus_path))
-        if vectors.read_entries(expected_path) != vectors.expected_entries(replay, flags):
-            raise RuntimeError("%s: files do not replay to their expected results" % name)
-        lines.append(summary(name, stimulus, run, flags, schedule))
-        print(lines[-1])
+        # The revision's case is the released one with the rule, and the
+        # limits case gains the path-length tests at the no-data code. The
+        # released results must stay as they were, but for the rule.
+        tests = add_reserve_tests(stimulus) if "limits" in expect else []
+        run = frontend.run_stimulus(stimulus.operations, reserved=True)
+        if run.pending_at_end:
+            raise RuntimeError("%s: pairs %s are never released" % (name, run.pending_at_end))
+        check_intent(name, run, expect, reserved=True)
+        check_reserve_tests(name, run, tests)
+        entries = write_checked(REVISION_DIRECTORY, name, stimulus, run,
+                                title + ", with the metal-only revision's rule", reserved=True)
+        results = [entry for entry in entries if entry >> 60 == vectors.RESULT]
+        released = [reserved_entry(entry) for entry in released if entry >> 60 == vectors.RESULT]
+        if results[:len(released)] != released:
+            raise RuntimeError("%s: the revision's results differ from the released ones by more than the rule"
+                               % name)
+        print("%-21s %s" % ("", reserve_counts(run)))
 
 
 if __name__ == "__main__":

@@ -383,11 +383,13 @@ fault-feed_points_edited:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Three chains of steps run side by side: the testbench and its mutants,
-# the partition's layout through placement with the checks on it, and the
-# eight-multiplier grade. The partition is then finished for the views that
-# the top's synthesis reads, since the top is checked on its synthesized
-# netlist. The feed points and the coverage of both levels end the layout
+# Three chains of steps run side by side: the testbench, the metal-only
+# revision's benches and the mutants, the partition's layout through
+# placement with the checks on it, and the eight-multiplier grade. The
+# revision's benches (about a minute) go in the first chain, which took 14
+# minutes against the grade chain's 18. The partition is then finished for
+# the views that the top's synthesis reads, since the top is checked on its
+# synthesized netlist. The feed points and the coverage of both levels end the layout
 # chain, because the mutants keep the other chain the longer one. The grade
 # chain writes the updated kit, runs the grade's benches, takes the grade
 # partition through placement with its checks, placed equivalence and early
@@ -398,7 +400,8 @@ fault-feed_points_edited:
 # lists every step in order.
 CI_DIR = build/ci/steps
 
-CI_FUNCTION = model-test cases-current bench-partition bench-top mutants-partition mutants-top
+CI_FUNCTION = model-test cases-current bench-partition bench-top bench-partition_m8_metal bench-top_m8_metal \
+              mutants-partition mutants-top
 CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place placed-checks-partition_m8 \
               partition_m8-placed-equivalence early-partition_m8 floorplan-partition_m8 \
               partition_m8-finish partition_m8-handoff top_m8-synth early-top_m8 \

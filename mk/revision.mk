@@ -24,3 +24,18 @@ revision-rtl:
 	  mv $(REVISION_DIR)/next/rtl $(REVISION_DIR)/rtl; \
 	  rm -rf $(REVISION_DIR)/next; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# The revision's design descriptions read the patched interpolator from the
+# copy, and run the locked benches on the cases of tests/cases/revision.
+REVISION_LEVELS           = partition_m8_metal top_m8_metal
+design_partition_m8_metal = dfe_partition_m8_metal
+design_top_m8_metal       = dfe_top_m8_metal
+REVISION_BENCH_JOBS      ?= 3
+
+.PHONY: $(foreach level,$(REVISION_LEVELS),bench-$(level))
+$(foreach level,$(REVISION_LEVELS),bench-$(level)): bench-%: revision-rtl
+	signoff run signoff/$(design_$*).toml --only lock,design,bench -j $(REVISION_BENCH_JOBS) \
+	  --out $(SIGNOFF)/$(design_$*)-bench

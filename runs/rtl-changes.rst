@@ -122,3 +122,26 @@ aligned (commit a9f3849)
 =========================  ==========================================  ==========================
 
 The grade's RTL is frozen at commit a9f3849 (specification, section 16.6).
+
+
+Metal-only revision
+===================
+
+The grade's RTL stays at commit a9f3849 for the base layout. The revision's
+change is the patch ``eco/path_length_reserve.patch``, which ``make
+revision-rtl`` applies to a copy in ``build/revision/rtl``, and the
+revision's design descriptions read the changed file from there. It is
+listed below.
+
+=========================  ==========================================  ==========================
+Change                     Reason                                      Netlist
+=========================  ==========================================  ==========================
+Path-length clamp gives    The output framer reads 0xFFFF in a         Base netlists unchanged.
+65,534 where it gave       path-length field as no data, so the        In the revision only
+65,535, after an exact     revision must never send it                 bit 0 of each path
+65,535 or an overflow      (specification, section 17)                 length changes
+=========================  ==========================================  ==========================
+
+The revision's cases fail on the base RTL at the 116 words where the rule
+acts and pass on the patched RTL, at the partition and at the top, and the
+released cases still pass on the base RTL (run n01).

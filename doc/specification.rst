@@ -1073,3 +1073,191 @@ values that agree whenever both copies present the same operands, which
 includes the real multipliers. The fault targets ask for 6 cycles between
 pairs, and feed the interpolator pairs 3 cycles apart, and both proofs must
 then fail.
+
+17 Metal-only revision
+======================
+
+17.1 Rule
+---------
+
+The eight-multiplier grade of section 16 is the block's production base from
+release 1.2 on. Its first change is a metal-only revision, in which every
+cell of the base keeps its type and place and only wiring changes. The output
+framer reads 0xFFFF in a path-length field as no data, so the revision never
+gives a path length of 65,535. Where section 5.8 gives ``P_k`` = 65,535,
+from a sum of exactly 65,535 or from a sum clamped from above, the revision
+gives 65,534. Each field follows the rule on its own. A path-length field
+takes the values below, from the sum ``(sum over a of Wx[a] * R_k[a] +
+2048) >> 12`` before the clamp.
+
+=========================  ==============  ==============
+Sum before the clamp       Grade           Revision
+=========================  ==============  ==============
+below 0                    0               0
+0 to 65,534                the sum         the sum
+65,535                     65,535          65,534
+above 65,535               65,535          65,534
+=========================  ==============  ==============
+
+Nothing else changes. The ports, the word layout of the partition's result
+and of ``out_data``, the order of results, the latency, the rate, the
+configuration packets and the resets are those of section 16.
+
+17.2 Logic
+----------
+
+The rule belongs to the interpolator's path-length clamp, which lies behind
+the final-sum registers ``final_first`` and ``final_second`` of
+``bicubic_interpolator``. Each holds an 18-bit sum, whose bit 17 is the sign
+and bit 16 an overflow. Only bit 0 of each path length changes. It is
+cleared when bit 16 is set or bits 15 to 1 are all ones, and a negative sum
+still gives 0. That is a 15-input AND and one or two gates more for each path
+length, about 14 gates in a partition. The change reaches the D inputs of bit
+0 and bit 16 of every result entry and of the result port register in
+``result_output``, and it adds no register and no cycle.
+
+The grade's RTL stays at commit a9f3849 for the base. The revision's change
+is the patch ``eco/path_length_reserve.patch``, which ``make revision-rtl``
+applies to a copy of the RTL in ``build/revision/rtl``. The revision's design
+descriptions, ``designs/dfe_partition_m8_metal.json`` and
+``designs/dfe_top_m8_metal.json``, read the changed file from that copy and
+run the locked top bench with ``+cases=tests/cases/revision``. The reference
+model takes the rule as an option, and the case generator writes every case
+of the top bench into ``tests/cases/revision`` with the option on. The
+limits case there also holds lengths of 65,533, 65,534, exactly 65,535 and
+an overflow before the rule, in the first field, the second and both, each
+reaching the partition's port both straight from the interpolator and from a
+waiting result entry. These cases fail on the base RTL at the 116 words where
+the rule acts and pass on the patched RTL, and the released cases still pass
+on the base RTL (run n01).
+
+17.3 Spare cells of the base
+----------------------------
+
+The base carries spare cells in both levels, from which the revision's
+changed logic is built. They are created after global placement, with every
+input tied through a tie cell, every output open and dont_touch set on the
+gates. The kinds are those that ordinary functional and timing fixes need,
+at the library's drive 2 where it has one. The kit update's banned cells are
+never spares. A cluster of every kind is listed below, with the areas of the
+updated kit's Liberty.
+
+===========  ==================  ======  ==========
+Kind         Cell                Inputs  Area (um2)
+===========  ==================  ======  ==========
+Inverter     ``sg13g2_inv_2``    1       7.26
+Buffer       ``sg13g2_buf_2``    1       9.07
+NAND2        ``sg13g2_nand2_2``  2       10.89
+NOR2         ``sg13g2_nor2_2``   2       10.89
+NAND4        ``sg13g2_nand4_1``  4       10.89
+NOR4         ``sg13g2_nor4_2``   4       21.77
+AND2         ``sg13g2_and2_2``   2       10.89
+OR2          ``sg13g2_or2_2``    2       10.89
+XOR2         ``sg13g2_xor2_1``   2       14.52
+MUX2         ``sg13g2_mux2_2``   3       19.96
+Tie cells    3 of 7.26 um2                21.77
+Cluster                          23      148.78
+===========  ==================  ======  ==========
+
+NAND4 and XOR2 have no drive 2 in the kit. The cluster's 23 inputs need three
+tie cells (``sg13g2_tiehi`` or ``sg13g2_tielo``) under the kit's fanout limit
+of 8, so tie cells are budgeted one for every eight inputs. The rarer kinds (NOR4, MUX2 and XOR2) may alternate
+between neighbouring clusters, which makes 149 um2 an upper figure. A few
+flip-flops are added as spares too. The clock tree reaches them, their D
+input is tied and they carry no dont_touch. They lie on no scan chain, the
+one exception to section 14, and the project's scan check counts them apart.
+Gate-level runs, equivalence and coverage see the spares as unloaded logic.
+No spare lies in a macro, a channel, the keep-out or a partition's halo.
+
+The partition's spares must fit within 52% utilization of the grade's
+locked outline, which cannot grow, since 1,470.72 x 1,190.70 um is
+1,751,186 um2 against the locked 1,751,200 um2. The core less the macros is
+1,261,999 um2, so 52% allows 656,239 um2 of standard cells. With the routed
+grade's 649,660 um2 (run g02) the headroom is 6,579 um2, 1.0% of the cell
+area. A cluster within 100 um of every cell would take 48 to 65 clusters,
+7,142 to 9,672 um2, which gives 52.04% to 52.25%. The clusters are therefore
+placed so that every standard cell lies within about 150 um of one. On a
+square grid that is a pitch of 212 um, or 45,000 um2 a cluster, so the
+partition's 1.25 mm2 of placeable area needs 28 clusters, and the regions
+that the SRAMs and the outline cut bring that to about 33. They take about
+4,900 um2, for a planned utilization of 51.9%, and the remaining 1,670 um2
+is kept for the spare flip-flops and for repair.
+
+At the top, clusters lie in each region of the top's own logic, which are
+the west strip, the east column and the reset control in the south band.
+The reset control lies about 1,390 um from both the strip and the column, so
+it has a cluster of its own. The channel's repeater rows lie up to 1,490 um
+from them and are served from the ends of the strip and the column.
+Covering the strip and the column takes about 59 clusters, 8,800 um2, which
+is 1.3% of the top's 671,303 um2 of standard cells (run g15). The spares must
+not raise the top's global-route overflow above the 18 edges of run g15.
+
+The base with spares is signed off as the grade was, under
+``dfe_partition_m8`` and ``dfe_top_m8`` with their locked limits, and its
+layouts replace those of release 1.1. The figures of this section are
+planned ones. The measured count, kinds, area and greatest distance from a
+cell come from the base's layout runs and the project's floorplan check.
+
+17.4 Making the revision
+------------------------
+
+The revision starts from the routed databases of the base and is made in
+the steps below.
+
+1. The patched RTL is synthesized with the grade's synthesis script on the
+   updated kit. That netlist is the revision's reference (``files.synth``),
+   and equivalence is judged against it.
+2. A script compares the reference with the base netlist at the changed
+   registers, rebuilds their changed fan-in cones from the nearest free
+   spares of each function, found by query, and moves the tie connections of
+   the spares that it uses. No cell is added, removed, moved or resized, and
+   the spares keep their names.
+3. Only the changed nets are routed again, on Metal1 to Metal4, with every
+   other wire and via held. A net whose pins change is routed again whole,
+   so before it chooses the edit the script lists, by query, the layers of
+   every net whose pins would change. The clamp lies with the interpolator
+   in the back region, and the result entries and port register lie in the
+   west column, so the bit-0 nets between them run about 580 um and may use
+   Metal5. The edit is therefore made at the clamp's inputs, from spares
+   beside the clamp, and the long nets keep their drivers, pins and wiring.
+   Metal5 and TopMetal1 of the partition stay as they are with their vias,
+   and the revision re-makes at most the Metal1 to Metal4 and Via1 to Via3
+   masks. Where a touched net must carry Metal5, the records name the masks
+   that it needs, and those layers leave the frozen table with that reason.
+4. The changed partition is extracted and timed at every corner in both
+   modes. A miss is repaired with spares only, by the same script.
+5. The top's own cells and wiring are unchanged. Its revision is the base
+   top with the revised partition's GDS merged and its timing views read,
+   and it is timed flat with the revised partition.
+
+17.5 Sign-off of the revision
+-----------------------------
+
+Each level of the revision has its own sign-off configuration,
+``dfe_partition_m8_metal`` and ``dfe_top_m8_metal``, which includes the
+grade's locked limits and has a frozen table. The layouts are built in
+``build/partition_m8_metal`` and ``build/top_m8_metal``. The frozen tables
+are given below.
+
+=============  ===================================  =======================================
+Level          Start                                Kept
+=============  ===================================  =======================================
+Partition      routed DEF of the base               base layers, ports, pins, pin order,
+                                                    outline and clock tree, with Metal5
+                                                    and TopMetal1 held
+Top            final netlist of the base top        ports, netlist and clock tree
+=============  ===================================  =======================================
+
+The top's final DEF is the base top's own file, and sign-off cannot compare
+a start equal to the final layout, so the top's table starts from the base
+top's netlist instead. The project's identity check then shows that the
+top's DEF, pins, outline and macro places are unchanged.
+
+Every target of the grade holds for the base and for the revision. Setup and
+hold slack are at least 0 at every corner and in both modes, IR drop is
+within 2.0% and 1.0%, hold buffers stay under 10% of cell area, partition
+utilization is at most 52% with the spares counted, latency is at most 42
+cycles, throughput at least 94.0 M pairs/s, DRC and LVS are clean, and the
+outlines are those of the grade's locked limits. The revision's records
+state the spares used, the nets routed again, the masks re-made and the
+slack of the changed paths before and after.

@@ -120,6 +120,15 @@ Results leave the partition in the order of their pair beats. From the pair
 beat to ``result_valid``, with ``result_ready`` high, a partition takes at most
 32 cycles, which leaves the top 10 of the 42-cycle bound.
 
+In the metal-only revision of the eight-multiplier grade
+(``dfe_partition_m8_metal`` and ``dfe_top_m8_metal``), neither path-length
+field of a result or of ``out_data`` is ever 0xFFFF, which the output framer
+reads as no data. A length that the specification, section 5.8, gives as
+65,535, from a sum of exactly 65,535 or from a larger sum that it clamps, is
+given as 65,534, and each field follows the rule on its own (specification,
+section 17.1). A negative sum still gives 0, and every other value, the word
+layout and the transfer rules are those of the grade.
+
 5 Grades
 ========
 

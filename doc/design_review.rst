@@ -218,3 +218,99 @@ same severities, and a case that did not hold is marked refuted.
        partitions below the wrapper. Sign-off's gate-level runs through
        the wrappers then passed 18 of 18 at both levels on the grade's
        synthesized and routed netlists (run g22).
+
+4 Spare cells and the metal-only revision
+=========================================
+
+The plan's spare cells in the grade's base and its metal-only revision
+(specification, section 17) were reviewed in the same way, from the
+requirements, the plan, the grade's RTL, sign-off configurations and run
+records, and sign-off's notes and source, by reading only. Its findings are
+listed in the following table, with the same severities. The checks named
+in the last column have not yet run, since no layout of the base with
+spares or of the revision exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan fitted the partition's spares into 0.5% of its cell area.
+       At the grade's locked outline the headroom under 52% is 0.52 x
+       1,261,999 - 649,660 = 6,579 um2, 1.0%. A cluster of every planned
+       kind at drive 2 takes 127 um2, and 149 um2 with the three tie cells
+       that its 23 inputs need at a fanout of 8. With a cluster within
+       100 um of every cell, the 1.25 mm2 of placeable area needs 48 to 65
+       clusters, 7,142 to 9,672 um2, which lifts utilization to 52.04% to
+       52.25%, and the outline cannot grow (1,751,186 of the locked
+       1,751,200 um2).
+     - high
+     - Clusters within about 150 um of every cell, about 33 of them and
+       4,900 um2 (51.9%), with NOR4, MUX2 and XOR2 allowed to alternate
+       between neighbouring clusters, one tie cell budgeted for every eight
+       inputs, and the rest of the headroom kept for repair (specification,
+       section 17.3).
+     - The base partition's utilization at sign-off and the project's
+       floorplan check, which reports the spares' count, kinds, area and
+       greatest distance from a cell (not yet run).
+   * - S2
+     - The top's own cells and wiring do not change in the revision, so
+       its final DEF is the base top's DEF byte for byte. Sign-off's frozen
+       check refuses a start file that is the final layout itself, and a
+       check that cannot run fails, so ``dfe_top_m8_metal`` could never
+       pass.
+     - high
+     - At the top the frozen table starts from the base top's final
+       netlist and keeps ports, netlist and clock tree. The project's
+       identity check shows the top's DEF, pins, outline and macro places
+       unchanged (specification, section 17.5).
+     - The whole sign-off run of ``dfe_top_m8_metal`` and the revision's
+       identity check (not yet run).
+   * - S3
+     - Routing the changed nets on Metal1 to Metal4 does not by itself hold
+       Metal5. The clamp lies with the interpolator in the back region, and
+       the result entries and port register in the west column, so the
+       bit-0 nets between them run about 580 um, where the east-west layers
+       are Metal3 and Metal5. Rebuilding the registers' fan-in cones
+       changes those nets' pins, a net whose pins change is routed again
+       whole, and any Metal5 segment that it had is lost, so the frozen
+       check fails on Metal5.
+     - medium
+     - The ECO script lists, by query, the layers of every net whose pins
+       would change, and makes the edit at the clamp's inputs from spares
+       beside the clamp, so that the long nets keep their drivers and
+       wiring. Where a touched net must carry Metal5, the masks are named
+       and those layers leave the frozen table with the reason
+       (specification, section 17.4).
+     - The frozen check of ``dfe_partition_m8_metal``, with its count of
+       nets routed again, and the record's list of masks re-made (not yet
+       run).
+   * - S4
+     - The plan put the top's spares in the west strip and the east column
+       alone, but the reset control in the south band lies about 1,390 um
+       from both, and the channel's repeater rows up to 1,490 um. Covering
+       the strip and the column alone takes about 59 clusters, 1.3% of the
+       top's standard-cell area, not 1%.
+     - low
+     - A cluster in the reset control's region, the repeaters served from
+       the ends of the strip and the column, and about 1.3% of the top's
+       standard-cell area (specification, section 17.3).
+     - The base top's floorplan check and its global-route overflow, at
+       most the 18 edges of run g15 (not yet run).
+
+The same reading found the following sound. Only bit 0 of each path length
+changes, an exact 65,535 and a clamped overflow both give 65,534, a negative
+sum still gives 0, and each field is handled on its own. Equivalence against
+the reference synthesized from the patched RTL covers every changed register
+cone, in the result entries and the port register alike. The revision's
+cases can be built for both fields and run through the locked benches with
+``+cases=``, which run n01 has since done. Spares pass structure, equivalence
+and gate-level runs and need no entry in the sign-off configurations.
+Sign-off's lock accepts the revision's configuration names when they include
+the grade's locked limits, which run n01 also showed. The changed path has
+setup margin at 118 MHz, though no record gives its slack yet.

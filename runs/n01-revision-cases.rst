@@ -177,9 +177,10 @@ targets run ``revision-rtl`` first.
 
 Both revision benches run in CI's first chain. Alone with 3 threads they
 took 26 s and 23 s, and the case check about 20 s against 19 s before, since
-the generator now writes both folders. That chain
-took 853 s in the last full CI run on this machine, against 1,093 s for the
-grade chain, which sets CI's time. A full CI run was not made for this
+the generator now writes both folders. In a CI run of the release 1.1
+sources on this machine, the first chain's steps took 853 s and the grade
+chain's 1,093 s, which sets CI's time, so the first chain stays about
+4 minutes shorter than the grade chain. A full CI run was not made for this
 record.
 
 7 Not covered here

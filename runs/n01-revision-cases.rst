@@ -80,8 +80,8 @@ Configuration               RTL          Cases       Bench
 ==========================  ===========  ==========  ================================
 
 The last six are ``make bench-partition_m8_metal``, ``make
-bench-top_m8_metal`` and the released bench targets, with lock and design
-passing in each. Every passing run gives 94.41 M pairs/s (67.43 at 6
+bench-top_m8_metal`` and the commands of the released bench targets with
+``-j 3`` added, with lock and design passing in each. Every passing run gives 94.41 M pairs/s (67.43 at 6
 multipliers) and 38 cycles of bench latency. ``make cases-current`` and
 ``make model-test`` passed on the same commit.
 

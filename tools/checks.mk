@@ -33,6 +33,12 @@ STAGE_EQUIVALENCE    = $(realpath $(WORK_HOME))/equivalence_$(EQUIVALENCE_STAGE)
 EQUIVALENCE_REMOVED ?= scan_out
 EQUIVALENCE_HELD    ?= scan_en
 
+# A comparison that expects differences (EQUIVALENCE_DIFFERENT = 1) takes
+# eqcheck's exit 1 too, and EQUIVALENCE_REPORTED raises the number of
+# differing points that its report lists (16 by default).
+EQUIVALENCE_DIFFERENT ?=
+EQUIVALENCE_REPORTED  ?=
+
 # The reference is the synthesized netlist, or another saved database (the
 # routed level, against its ECO)
 EQUIVALENCE_REFERENCE       ?= 1_synth
@@ -62,7 +68,9 @@ stage-equivalence:
 	  echo "constants: {$(subst |, ,$(subst $() ,$(comma) ,$(foreach port,$(EQUIVALENCE_HELD),$(port):|0)))}"; \
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "budget_wall_s: 1800"; \
+	  $(if $(EQUIVALENCE_REPORTED),echo "max_reported_differences: $(EQUIVALENCE_REPORTED)";) \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equivalence.log'"; } > $(STAGE_EQUIVALENCE)/job.yaml
-	cd $(STAGE_EQUIVALENCE) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	cd $(STAGE_EQUIVALENCE) && eqcheck --config job.yaml > run.log 2>&1 \
+	  || { status=$$?; [ -n "$(EQUIVALENCE_DIFFERENT)" ] && [ $$status -eq 1 ]; } || { tail -5 run.log; exit 1; }
 	tail -1 $(STAGE_EQUIVALENCE)/run.log

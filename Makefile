@@ -1014,4 +1014,5 @@ include mk/grade_top.mk
 # ============================================================================
 # Kit update, ECOs, hand-off, multiplier counts and the metal-only revision
 # ============================================================================
-include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/grade_checks.mk mk/revision.mk
+include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/grade_checks.mk mk/revision.mk \
+        mk/metal.mk

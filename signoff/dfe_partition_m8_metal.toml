@@ -106,3 +106,16 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "scan_mode only bypasses the reset synchronizers, which are in the top; the partition port keeps the chip's scan interface uniform"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# A metal-only revision: every cell of the base stays the same cell in the
+# same place, fill included, and only the changed nets are routed again, on
+# Metal1 to Metal4. Metal5 and TopMetal1 carry the long signal nets and the
+# supply straps, and they and their vias keep their masks.
+[frozen]
+start  = "$build/start.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1"]
+reason = "the revision rebuilds bit 0 of both path lengths from spare cells at the clamp's inputs and routes only the nets whose pins changed, below Metal5"

@@ -1,0 +1,469 @@
+# ============================================================================
+# metal_eco.tcl : path-length clamp rebuilt from spare cells
+# ============================================================================
+# Settings come from the environment (METAL_*). The routed base layout is
+# read from its DEF, and the patched layout is written with the wires of
+# every net whose pins changed taken off, for metal_route.tcl.
+
+foreach name {METAL_DEF METAL_LEFS METAL_REGISTERS METAL_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "ERROR metal_eco: $name is not set"
+    exit 1
+  }
+}
+set out $::env(METAL_OUT)
+file mkdir $out
+
+foreach lef $::env(METAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(METAL_DEF)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+# Layers that the revision must leave as they are, with their vias
+set held_layers {Metal5 Via4 TopMetal1 TopVia1}
+
+proc fail {item message} {
+  puts "FAIL  $item $message"
+  exit 1
+}
+
+# ============================================================================
+# Netlist queries
+# ============================================================================
+proc plain_name {object} {
+  string map {\\ ""} [$object getName]
+}
+
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc signal_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    return NULL
+  }
+  return $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Inputs that a net drives, less the scan data pins of the chains
+proc loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The net before any buffers that drive this one
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set output [driver $net]
+    if {$output eq "NULL" || ![string match sg13g2_buf_* [[[$output getInst] getMaster] getName]]} {
+      break
+    }
+    set net [signal_net [[$output getInst] findITerm A]]
+  }
+  return $net
+}
+
+proc other_input {iterm} {
+  set gate [$iterm getInst]
+  foreach pin {A B} {
+    if {$pin ne [[$iterm getMTerm] getName]} {
+      return [$gate findITerm $pin]
+    }
+  }
+}
+
+# Layers and cut layers of a net's routed wire
+proc net_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set layers [dict create]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+          dict set layers [[$box getTechLayer] getName] 1
+        }
+      }
+    } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_RECT]} {
+      dict set layers [[$decoder getLayer] getName] 1
+    }
+  }
+  return [lsort [dict keys $layers]]
+}
+
+proc cell_of {iterm} {
+  [[$iterm getInst] getMaster] getName
+}
+
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}
+}
+
+# Registers reached from a net through combinational cells
+proc registers_fed {net} {
+  set registers [dict create]
+  set seen [dict create]
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach current $front {
+      if {[dict exists $seen [$current getName]]} {
+        continue
+      }
+      dict set seen [$current getName] 1
+      foreach iterm [loads $current] {
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          dict set registers [plain_name $inst] 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [signal_net $output] ne "NULL"} {
+            lappend next [signal_net $output]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $registers]
+}
+
+# ============================================================================
+# Registers that the revision changes
+# ============================================================================
+# The comparison of the reference with the base netlist names them.
+set channel [open $::env(METAL_REGISTERS) r]
+set changed [lsort [split [string trim [read $channel]] \n]]
+close $channel
+puts "metal: [llength $changed] registers differ from the reference"
+
+# ============================================================================
+# Path-length clamp
+# ============================================================================
+# Each bit of a path length leaves the clamp as NOR2(q17, NOR2(q[i], q16))
+# of the final-sum register q, so bit i is set when q16 or q[i] is and q17
+# is not. The revised bit 0 must also be clear when q16 or all of q[15:1]
+# is set, and the inner NOR2 of each bit i > 0 is low in exactly that case:
+#
+#   new bit 0 = NOR2(q17, inner0 | AND(q16 | q[i], i = 1..15))
+#             = NOR2(q17, NAND2(NOT inner0, NAND4 of four NOR4 of inner[15:1]))
+#
+# The clamp's outer NOR2 of bit 0 keeps its output net, which runs to the
+# result entries and the port register, and only its inner input moves.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[is_register $inst]
+      && [regexp {^u_bicubic_interpolator\.final_(first|second)\[(\d+)\]} [plain_name $inst] -> field bit]} {
+    dict set registers $field $bit $inst
+  }
+}
+
+set clamps [dict create]
+set reached {}
+foreach field {first second} {
+  if {![dict exists $registers $field]} {
+    fail clamp "no final-sum register final_$field"
+  }
+  foreach bit {16 17} {
+    set q$bit [signal_net [[dict get $registers $field $bit] findITerm Q]]
+  }
+  set inner [dict create]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set q [signal_net [[dict get $registers $field $bit] findITerm Q]]
+    set gates [loads $q]
+    if {[llength $gates] != 1 || ![string match sg13g2_nor2_* [cell_of [lindex $gates 0]]]
+        || [source_net [signal_net [other_input [lindex $gates 0]]]] ne $q16} {
+      fail clamp "final_$field\[$bit\] does not feed one NOR2 with bit 16"
+    }
+    dict set inner $bit [lindex $gates 0]
+  }
+  set inner_zero [signal_net [[[dict get $inner 0] getInst] findITerm Y]]
+  set outer [loads $inner_zero]
+  if {[llength $outer] != 1 || ![string match sg13g2_nor2_* [cell_of [lindex $outer 0]]]
+      || [source_net [signal_net [other_input [lindex $outer 0]]]] ne $q17} {
+    fail clamp "bit 0 of final_$field has no outer NOR2 with bit 17"
+  }
+  set outer [lindex $outer 0]
+  set output [signal_net [[$outer getInst] findITerm Y]]
+  dict set clamps $field [dict create inner $inner inner_zero $inner_zero outer $outer output $output]
+  set fed [registers_fed $output]
+  lappend reached {*}$fed
+  puts "metal: clamp of final_$field bit 0: [plain_name [$outer getInst]] at [format {(%.1f, %.1f)} {*}[centre [$outer getInst]]], output [plain_name $output] to [llength $fed] registers"
+}
+
+# The changed registers must be exactly those that the two bit-0 outputs
+# reach, or the edit below would not cover the revision.
+foreach register $changed {
+  if {$register ni $reached} {
+    fail registers "$register differs from the reference but no clamp's bit 0 reaches it"
+  }
+}
+foreach register $reached {
+  if {$register ni $changed} {
+    fail registers "$register is fed by a clamp's bit 0 but equals the reference"
+  }
+}
+puts "PASS  registers [llength $changed] changed registers, each fed by a clamp's bit 0 alone"
+
+# ============================================================================
+# Layers of the nets that an edit would route again
+# ============================================================================
+# A net whose pins change is routed again whole. An edit at the clamp's
+# output gives its bit-0 net a new driver, and an edit at the clamp's
+# inputs moves the outer gate's inner input and taps the inner NOR2 of
+# every bit. The edit is made where no such net has a wire or via on a held
+# layer.
+proc list_layers {title nets} {
+  set held {}
+  foreach net $nets {
+    set layers [net_layers $net]
+    set on_held [lmap layer $layers { expr {$layer in $::held_layers ? $layer : [continue]} }]
+    puts [format "metal: %-14s %-40s %s" $title [plain_name $net] [join $layers " "]]
+    if {[llength $on_held]} {
+      lappend held "[plain_name $net] ([join $on_held {, }])"
+    }
+  }
+  return $held
+}
+
+set output_nets {}
+set input_nets {}
+dict for {field clamp} $clamps {
+  lappend output_nets [dict get $clamp output]
+  lappend input_nets [dict get $clamp inner_zero]
+  dict for {bit gate} [dict get $clamp inner] {
+    if {$bit > 0} {
+      lappend input_nets [signal_net [[$gate getInst] findITerm Y]]
+    }
+  }
+}
+set output_held [list_layers "clamp output" $output_nets]
+set input_held  [list_layers "clamp input" $input_nets]
+puts "metal: an edit at the clamp's outputs would route again [llength $output_nets] nets,\
+  [llength $output_held] of them on held layers"
+puts "metal: an edit at the clamp's inputs routes again [llength $input_nets] nets,\
+  [llength $input_held] of them on held layers"
+if {[llength $input_held]} {
+  fail layers "the clamp's inputs carry held layers, whose masks the revision would re-make: [join $input_held {; }]"
+}
+puts "PASS  layers no net that the edit routes again has a wire or via on [join $held_layers {, }]"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# A spare is free while its output is open. Each gate of the new logic
+# takes the nearest free spare of its function to the cells that it joins.
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set outputs [lmap iterm [$inst getITerms] { expr {[[$iterm getMTerm] getIoType] eq "OUTPUT" ? $iterm : [continue]} }]
+  if {[llength $outputs] == 1 && [[lindex $outputs 0] getNet] eq "NULL"} {
+    dict lappend free [regsub {_\d+$} [[$inst getMaster] getName] ""] $inst
+  }
+}
+dict for {function spares} $free {
+  puts "metal: [llength $spares] free spares of $function"
+}
+
+proc midpoint {places} {
+  set x 0.0
+  set y 0.0
+  foreach place $places {
+    set x [expr {$x + [lindex $place 0] / [llength $places]}]
+    set y [expr {$y + [lindex $place 1] / [llength $places]}]
+  }
+  list $x $y
+}
+
+proc nearest_spare {function place} {
+  if {![dict exists $::free $function] || ![llength [dict get $::free $function]]} {
+    fail spares "no free spare of $function is left"
+  }
+  set best ""
+  foreach inst [dict get $::free $function] {
+    lassign [centre $inst] x y
+    set distance [expr {hypot($x - [lindex $place 0], $y - [lindex $place 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set ::free $function [lsearch -all -inline -not -exact [dict get $::free $function] $best]
+  return $best
+}
+
+# ============================================================================
+# Edit
+# ============================================================================
+# A used spare leaves its tie cell on the inputs that it takes, and keeps
+# the tie on an input that the logic leaves free (a NOR4 input held low).
+# The spares carry dont_touch, which is lifted for the reconnection alone.
+set rerouted [dict create]
+set used {}
+
+proc reroute {net} {
+  dict set ::rerouted [$net getName] $net
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    reroute $old
+  }
+  $inst setDoNotTouch 0
+  foreach changed [list $old $net] {
+    if {$changed ne "NULL"} {
+      $changed setDoNotTouch 0
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  reroute $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+proc use_spare {function place field role} {
+  set inst [nearest_spare $function $place]
+  lappend ::used [list $inst $function $field $role]
+  return $inst
+}
+
+dict for {field clamp} $clamps {
+  set inner [dict get $clamp inner]
+  set outer [dict get $clamp outer]
+
+  # Bits 15 to 1 go to four NOR4, each high when all its inner nets are
+  # low. The NOR4 are the four nearest to the clamp, and each inner net
+  # goes to the nearest one with an input left, shortest pairs first.
+  set inner_places [dict create]
+  for {set bit 1} {$bit < 16} {incr bit} {
+    dict set inner_places $bit [centre [[dict get $inner $bit] getInst]]
+  }
+  set groups {}
+  for {set group 0} {$group < 4} {incr group} {
+    lappend groups [use_spare sg13g2_nor4 [midpoint [dict values $inner_places]] $field "bits 15 to 1"]
+  }
+  set pairs {}
+  dict for {bit place} $inner_places {
+    foreach gate $groups {
+      lassign [centre $gate] x y
+      lappend pairs [list [expr {hypot($x - [lindex $place 0], $y - [lindex $place 1])}] $bit $gate]
+    }
+  }
+  set members [dict create]
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance bit gate
+    if {[dict exists $members $bit] || [llength [lsearch -all -index 1 [dict values $members] $gate]] >= 4} {
+      continue
+    }
+    dict set members $bit [list $bit $gate]
+  }
+  foreach gate $groups {
+    set bits [lsort -integer [lmap member [dict values $members] { expr {[lindex $member 1] eq $gate ? [lindex $member 0] : [continue]} }]]
+    foreach bit $bits pin [lrange {A B C D} 0 [llength $bits]-1] {
+      connect $gate $pin [signal_net [[[dict get $inner $bit] getInst] findITerm Y]]
+    }
+    connect $gate Y [new_net reserve_${field}_group[lsearch $groups $gate]]
+    set ::used [lmap entry $::used { expr {[lindex $entry 0] eq $gate ? [lreplace $entry 3 3 "bits [join $bits {, }]"] : $entry} }]
+  }
+
+  # Low when bit 16 or all of bits 15 to 1 are set
+  set keep [use_spare sg13g2_nand4 [midpoint [lmap gate $groups { centre $gate }]] $field "any bit of 15 to 1 clear"]
+  foreach gate $groups pin {A B C D} {
+    connect $keep $pin [signal_net [$gate findITerm Y]]
+  }
+  connect $keep Y [new_net reserve_${field}_keep]
+
+  # Bit 0 or bit 16 set
+  set inner_zero [[dict get $inner 0] getInst]
+  set set_gate [use_spare sg13g2_inv [midpoint [list [centre $inner_zero] [centre [$outer getInst]]]] $field "bit 0 or 16 set"]
+  connect $set_gate A [dict get $clamp inner_zero]
+  connect $set_gate Y [new_net reserve_${field}_set]
+
+  # New inner input of the outer NOR2 of bit 0
+  set clear [use_spare sg13g2_nand2 [midpoint [list [centre $keep] [centre $set_gate] [centre [$outer getInst]]]] \
+    $field "inner input of bit 0"]
+  connect $clear A [signal_net [$set_gate findITerm Y]]
+  connect $clear B [signal_net [$keep findITerm Y]]
+  connect $clear Y [new_net reserve_${field}_inner]
+  connect [$outer getInst] [[$outer getMTerm] getName] [signal_net [$clear findITerm Y]]
+}
+
+# Used spares keep dont_touch, as they had it.
+foreach entry $used {
+  [lindex $entry 0] setDoNotTouch 1
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+set channel [open $out/spares.tsv w]
+puts $channel "spare\tcell\tfield\tfunction\tx_um\ty_um"
+foreach entry $used {
+  lassign $entry inst function field role
+  puts $channel [join [list [$inst getName] [[$inst getMaster] getName] $field $role {*}[lmap value [centre $inst] { format %.2f $value }]] \t]
+  puts [format "metal: spare %-22s %-16s %-6s at (%7.2f, %7.2f)  %s" [$inst getName] [[$inst getMaster] getName] $field {*}[centre $inst] $role]
+}
+close $channel
+
+# The outer NOR2 of each bit 0, through which every changed path runs
+set channel [open $out/clamp.txt w]
+dict for {field clamp} $clamps {
+  puts $channel "$field\t[[[dict get $clamp outer] getInst] getName]"
+}
+close $channel
+
+# Every net whose pins changed loses its wires here, and metal_route.tcl
+# routes it again with every other wire held.
+set channel [open $out/nets.txt w]
+foreach net [dict values $rerouted] {
+  set layers [net_layers $net]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $channel "[$net getName]\t[join $layers { }]"
+}
+close $channel
+puts "metal: [llength $used] spares used, [dict size $rerouted] nets to route again"
+write_def $out/patched.def

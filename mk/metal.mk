@@ -1,0 +1,109 @@
+# ============================================================================
+# metal.mk : metal-only revision of the grade partition
+# ============================================================================
+# The revision starts from the routed base partition (make grade-partition)
+# and rebuilds the changed logic from its spare cells, so that only wiring
+# changes. Its results lie under build/partition_m8_metal.
+METAL_WORK   = build/partition_m8_metal
+METAL_RTL    = $(REVISION_DIR)/rtl
+METAL_START  = $(GRADE_ROUTED_DEF)
+metal_synth  = $(METAL_WORK)/synth/dfe_partition.v
+
+# Layout and timing scripts of the revision run on four threads.
+THREADS_metal = 4
+
+# ============================================================================
+# Reference netlist
+# ============================================================================
+# The patched RTL goes through the grade's own synthesis, on the updated
+# kit, with the copy's sources in place of rtl/. The netlist is the
+# revision's reference for sign-off's equivalence and sizes.
+metal_sources = $(sort $(wildcard $(abspath $(METAL_RTL))/common/*.sv)) \
+                $(sort $(wildcard $(abspath $(METAL_RTL))/partition/*.sv))
+
+.PHONY: partition_m8_metal-synth
+partition_m8_metal-synth: THREADS_partition_m8 = $(THREADS_metal)
+partition_m8_metal-synth: revision-rtl
+	$(call flow,partition_m8,$(abspath $(metal_synth)) WORK_HOME=$(abspath $(METAL_WORK)) \
+	  VERILOG_FILES="$(metal_sources)")
+	grep -q 'final_first' $(metal_synth)
+
+# ============================================================================
+# Changed registers
+# ============================================================================
+# The reference is proved against the routed base, register by register,
+# and every point that differs is listed. The revision may change bits 0
+# and 16 of the result entries and of the port register, and all of them.
+metal_kit_lefs  = $(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(sram_lefs)
+metal_base_db   = $(results_grade)/6_final.odb
+metal_registers = $(METAL_WORK)/registers.txt
+
+# $(call metal_compare,REFERENCE_NETLIST,FOLDER): the comparison of a
+# reference netlist with the base, in FOLDER under the revision's build
+metal_compare = mkdir -p $(METAL_WORK)/$(2) && \
+  METAL_LEFS="$(metal_kit_lefs)" METAL_NETLIST=$(1) METAL_DB=$(METAL_WORK)/$(2)/reference.odb \
+    $(call layout_script,eco/metal_reference.tcl,$(THREADS_metal)) > $(METAL_WORK)/$(2)/reference.log 2>&1 \
+    || { tail -5 $(METAL_WORK)/$(2)/reference.log; exit 1; }; \
+  $(call flow_check,partition_m8,stage-equivalence THREADS_partition_m8=$(THREADS_metal) \
+    WORK_HOME=$(abspath $(METAL_WORK)/$(2)) EQUIVALENCE_STAGE=base EQUIVALENCE_DB=$(abspath $(metal_base_db)) \
+    EQUIVALENCE_REFERENCE=reference EQUIVALENCE_REFERENCE_DB=$(abspath $(METAL_WORK)/$(2))/reference.odb \
+    EQUIVALENCE_REPORTED=1000 EQUIVALENCE_DIFFERENT=1) > $(METAL_WORK)/$(2)/compare.log 2>&1 \
+    || { tail -5 $(METAL_WORK)/$(2)/compare.log; exit 1; }
+
+.PHONY: partition_m8_metal-compare
+partition_m8_metal-compare: partition_m8_metal-synth
+	$(call metal_compare,$(metal_synth),compare)
+	tclsh eco/metal_registers.tcl -report $(METAL_WORK)/compare/equivalence_base/report.json \
+	  -reference $(metal_synth) -out $(metal_registers)
+
+# ============================================================================
+# Revised layout
+# ============================================================================
+# The base's routed DEF is copied first, because sign-off compares the
+# revision with it. The edit rebuilds bit 0 of both path lengths from spare
+# cells, a scratch session routes the changed nets with every other wire
+# held, and their wiring is spliced into the patched DEF. Nothing but these
+# nets' wiring and the spares' connections differs from the base.
+METAL_RESULTS = $(METAL_WORK)/results
+metal_eco_dir = $(METAL_WORK)/eco
+metal_routes  = $(METAL_WORK)/route
+
+.PHONY: partition_m8_metal-layout partition_m8_metal-gds
+partition_m8_metal-layout: partition_m8_metal-compare
+	mkdir -p $(METAL_RESULTS)
+	cp $(METAL_START) $(METAL_WORK)/start.def
+	METAL_DEF=$(METAL_WORK)/start.def METAL_LEFS="$(metal_kit_lefs)" METAL_REGISTERS=$(metal_registers) \
+	  METAL_OUT=$(metal_eco_dir) $(call layout_script,eco/metal_eco.tcl,$(THREADS_metal)) \
+	  > $(METAL_WORK)/eco.log 2>&1 || { tail -20 $(METAL_WORK)/eco.log; exit 1; }
+	grep -E "^(PASS|FAIL)  |^metal:" $(METAL_WORK)/eco.log
+	METAL_DEF=$(metal_eco_dir)/patched.def METAL_NETS=$(metal_eco_dir)/nets.txt METAL_LEFS="$(metal_kit_lefs)" \
+	  METAL_OUT=$(metal_routes) $(call layout_script,eco/metal_route.tcl,$(THREADS_metal)) \
+	  > $(METAL_WORK)/route.log 2>&1 || { tail -20 $(METAL_WORK)/route.log; exit 1; }
+	grep -E "^(PASS|FAIL)  |^metal:" $(METAL_WORK)/route.log
+	tclsh eco/metal_splice.tcl -patched $(metal_eco_dir)/patched.def -routed $(metal_routes)/routed.def \
+	  -nets $(metal_eco_dir)/nets.txt -out $(METAL_RESULTS)/dfe_partition.def
+	METAL_DEF=$(METAL_RESULTS)/dfe_partition.def METAL_LEFS="$(metal_kit_lefs)" METAL_OUT=$(METAL_RESULTS) \
+	  $(call layout_script,eco/metal_finish.tcl,$(THREADS_metal)) > $(METAL_WORK)/finish.log 2>&1 \
+	  || { tail -20 $(METAL_WORK)/finish.log; exit 1; }
+	grep -E "^(PASS|FAIL)  " $(METAL_WORK)/finish.log
+	$(MAKE) --no-print-directory partition_m8_metal-gds
+
+# The GDS is streamed from the spliced DEF as the partition ECO streams its
+# own.
+partition_m8_metal-gds:
+	$(MAKE) --no-print-directory partition-eco-gds ECO_DIR=$(METAL_RESULTS)
+	cp $(METAL_RESULTS)/dfe_partition.gds $(METAL_RESULTS)/6_final.gds
+
+# ============================================================================
+# Views
+# ============================================================================
+# The grade's hand-off recipe writes the final DEF, GDS and netlist and the
+# views of the revision from its database: the LEF, and each corner's
+# parasitics and timing view in a session of its own.
+.PHONY: partition_m8_metal-views partition_m8_metal
+partition_m8_metal-views:
+	$(MAKE) --no-print-directory partition_m8-handoff GRADE_WORK=$(METAL_WORK) results_grade=$(METAL_RESULTS) \
+	  THREADS_partition_m8=$(THREADS_metal)
+
+partition_m8_metal: partition_m8_metal-layout
+	$(MAKE) --no-print-directory partition_m8_metal-views

@@ -174,10 +174,10 @@ puts "metal: [llength $changed] registers differ from the reference"
 # Each bit of a path length leaves the clamp as NOR2(q17, NOR2(q[i], q16))
 # of the final-sum register q, so bit i is set when q16 or q[i] is and q17
 # is not. The revised bit 0 must also be clear when q16 or all of q[15:1]
-# is set, and the inner NOR2 of each bit i > 0 is low in exactly that case:
+# is set:
 #
-#   new bit 0 = NOR2(q17, inner0 | AND(q16 | q[i], i = 1..15))
-#             = NOR2(q17, NAND2(NOT inner0, NAND4 of four NOR4 of inner[15:1]))
+#   new bit 0 = NOR2(q17, inner0 | q16 | AND(q[15:1]))
+#             = NOR2(q17, NAND2(NOT inner0, NOR2(q16, NOR4 of four NAND4 of q[15:1])))
 #
 # The clamp's outer NOR2 of bit 0 keeps its output net, which runs to the
 # result entries and the port register, and only its inner input moves.
@@ -237,13 +237,15 @@ foreach register $reached {
 puts "PASS  registers [llength $changed] changed registers, each fed by a clamp's bit 0 alone"
 
 # ============================================================================
-# Layers of the nets that an edit would route again
+# Layers of the nets whose pins would change
 # ============================================================================
-# A net whose pins change is routed again whole. An edit at the clamp's
-# output gives its bit-0 net a new driver, and an edit at the clamp's
-# inputs moves the outer gate's inner input and taps the inner NOR2 of
-# every bit. The edit is made where no such net has a wire or via on a held
-# layer.
+# A net that loses a pin is routed again whole. An edit at the clamp's
+# output would give its bit-0 net a new driver. The edit at the clamp's
+# inputs moves the outer gate's inner input off the inner NOR2 of bit 0,
+# and taps the register outputs q[16:1]. A tapped net keeps every wire and
+# via and gains a branch on Metal2 to Metal4 from its driver, so its layers
+# are listed but bind nothing. The edit is made where no net that is routed
+# again whole has a wire or via on a held layer.
 proc list_layers {title nets} {
   set held {}
   foreach net $nets {
@@ -258,26 +260,27 @@ proc list_layers {title nets} {
 }
 
 set output_nets {}
-set input_nets {}
+set whole_nets {}
+set tapped_nets {}
 dict for {field clamp} $clamps {
   lappend output_nets [dict get $clamp output]
-  lappend input_nets [dict get $clamp inner_zero]
-  dict for {bit gate} [dict get $clamp inner] {
-    if {$bit > 0} {
-      lappend input_nets [signal_net [[$gate getInst] findITerm Y]]
-    }
+  lappend whole_nets [dict get $clamp inner_zero]
+  for {set bit 1} {$bit <= 16} {incr bit} {
+    lappend tapped_nets [signal_net [[dict get $registers $field $bit] findITerm Q]]
   }
 }
 set output_held [list_layers "clamp output" $output_nets]
-set input_held  [list_layers "clamp input" $input_nets]
-puts "metal: an edit at the clamp's outputs would route again [llength $output_nets] nets,\
+set whole_held  [list_layers "whole" $whole_nets]
+set tapped_held [list_layers "tapped" $tapped_nets]
+puts "metal: an edit at the clamp's outputs would route again [llength $output_nets] nets whole,\
   [llength $output_held] of them on held layers"
-puts "metal: an edit at the clamp's inputs routes again [llength $input_nets] nets,\
-  [llength $input_held] of them on held layers"
-if {[llength $input_held]} {
-  fail layers "the clamp's inputs carry held layers, whose masks the revision would re-make: [join $input_held {; }]"
+puts "metal: the edit at the clamp's inputs routes again [llength $whole_nets] nets whole,\
+  [llength $whole_held] of them on held layers, and taps [llength $tapped_nets] nets,\
+  [llength $tapped_held] of them on held layers"
+if {[llength $whole_held]} {
+  fail layers "the clamp's inner bit-0 nets carry held layers, whose masks the revision would re-make: [join $whole_held {; }]"
 }
-puts "PASS  layers no net that the edit routes again has a wire or via on [join $held_layers {, }]"
+puts "PASS  layers no net that is routed again whole has a wire or via on [join $held_layers {, }]"
 
 # ============================================================================
 # Spare cells
@@ -369,23 +372,39 @@ proc use_spare {function place field role} {
   return $inst
 }
 
+# A tapped net gains pins and keeps its wires.
+set tapped [dict create]
+
+proc tap {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  reroute [$iterm getNet]
+  $inst setDoNotTouch 0
+  [$iterm getNet] setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  dict lappend ::tapped [$net getName] "[$inst getName] $pin"
+}
+
 dict for {field clamp} $clamps {
   set inner [dict get $clamp inner]
   set outer [dict get $clamp outer]
+  set flops [dict get $registers $field]
 
-  # Bits 15 to 1 go to four NOR4, each high when all its inner nets are
-  # low. The NOR4 are the four nearest to the clamp, and each inner net
-  # goes to the nearest one with an input left, shortest pairs first.
-  set inner_places [dict create]
+  # Bits 15 to 1 go to four NAND4, each low when all its bits are set. The
+  # NAND4 are the four nearest to the registers, and each bit goes to the
+  # nearest one with an input left, shortest pairs first. A NAND4 of three
+  # bits takes one of them twice.
+  set places [dict create]
   for {set bit 1} {$bit < 16} {incr bit} {
-    dict set inner_places $bit [centre [[dict get $inner $bit] getInst]]
+    dict set places $bit [centre [dict get $flops $bit]]
   }
   set groups {}
   for {set group 0} {$group < 4} {incr group} {
-    lappend groups [use_spare sg13g2_nor4 [midpoint [dict values $inner_places]] $field "bits 15 to 1"]
+    lappend groups [use_spare sg13g2_nand4 [midpoint [dict values $places]] $field "bits 15 to 1"]
   }
   set pairs {}
-  dict for {bit place} $inner_places {
+  dict for {bit place} $places {
     foreach gate $groups {
       lassign [centre $gate] x y
       lappend pairs [list [expr {hypot($x - [lindex $place 0], $y - [lindex $place 1])}] $bit $gate]
@@ -401,23 +420,30 @@ dict for {field clamp} $clamps {
   }
   foreach gate $groups {
     set bits [lsort -integer [lmap member [dict values $members] { expr {[lindex $member 1] eq $gate ? [lindex $member 0] : [continue]} }]]
-    foreach bit $bits pin [lrange {A B C D} 0 [llength $bits]-1] {
-      connect $gate $pin [signal_net [[[dict get $inner $bit] getInst] findITerm Y]]
+    foreach pin {A B C D} index {0 1 2 3} {
+      set bit [lindex $bits [expr {min($index, [llength $bits] - 1)}]]
+      tap $gate $pin [signal_net [[dict get $flops $bit] findITerm Q]]
     }
     connect $gate Y [new_net reserve_${field}_group[lsearch $groups $gate]]
     set ::used [lmap entry $::used { expr {[lindex $entry 0] eq $gate ? [lreplace $entry 3 3 "bits [join $bits {, }]"] : $entry} }]
   }
 
-  # Low when bit 16 or all of bits 15 to 1 are set
-  set keep [use_spare sg13g2_nand4 [midpoint [lmap gate $groups { centre $gate }]] $field "any bit of 15 to 1 clear"]
+  # All of bits 15 to 1 set
+  set ones [use_spare sg13g2_nor4 [midpoint [lmap gate $groups { centre $gate }]] $field "bits 15 to 1 all set"]
   foreach gate $groups pin {A B C D} {
-    connect $keep $pin [signal_net [$gate findITerm Y]]
+    connect $ones $pin [signal_net [$gate findITerm Y]]
   }
+  connect $ones Y [new_net reserve_${field}_ones]
+
+  # Neither bit 16 nor all of bits 15 to 1 set
+  set keep [use_spare sg13g2_nor2 [midpoint [list [centre $ones] [centre [dict get $flops 16]]]] $field "bit 16 and bits 15 to 1 not all set"]
+  tap $keep A [signal_net [[dict get $flops 16] findITerm Q]]
+  connect $keep B [signal_net [$ones findITerm Y]]
   connect $keep Y [new_net reserve_${field}_keep]
 
   # Bit 0 or bit 16 set
   set inner_zero [[dict get $inner 0] getInst]
-  set set_gate [use_spare sg13g2_inv [midpoint [list [centre $inner_zero] [centre [$outer getInst]]]] $field "bit 0 or 16 set"]
+  set set_gate [use_spare sg13g2_inv [midpoint [list [centre $inner_zero] [centre $keep]]] $field "bit 0 or 16 set"]
   connect $set_gate A [dict get $clamp inner_zero]
   connect $set_gate Y [new_net reserve_${field}_set]
 
@@ -454,16 +480,20 @@ dict for {field clamp} $clamps {
 }
 close $channel
 
-# Every net whose pins changed loses its wires here, and metal_route.tcl
-# routes it again with every other wire held.
+# Every net that lost a pin loses its wires here, and metal_route.tcl routes
+# it again with every other wire held. A tapped net keeps its wires, and
+# metal_route.tcl routes a branch from its driver to the new pins.
 set channel [open $out/nets.txt w]
 foreach net [dict values $rerouted] {
   set layers [net_layers $net]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts $channel "[$net getName]\t[join $layers { }]"
+  puts $channel [join [list [$net getName] whole "" [join $layers " "]] \t]
+}
+dict for {name pins} $tapped {
+  puts $channel [join [list $name branch [join $pins ";"] [join [net_layers [$block findNet $name]] " "]] \t]
 }
 close $channel
-puts "metal: [llength $used] spares used, [dict size $rerouted] nets to route again"
+puts "metal: [llength $used] spares used, [dict size $rerouted] nets routed again whole, [dict size $tapped] nets tapped"
 write_def $out/patched.def

@@ -22,15 +22,22 @@ foreach lef $::env(METAL_LEFS) {
 read_def $::env(METAL_DEF)
 set block [ord::get_db_block]
 
+# Nets routed again whole, and tapped nets with their new pins
 set routed [dict create]
+set branches [dict create]
 set channel [open $::env(METAL_NETS) r]
 foreach line [split [string trim [read $channel]] \n] {
-  set net [$block findNet [lindex [split $line \t] 0]]
+  lassign [split $line \t] name mode pins
+  set net [$block findNet $name]
   if {$net eq "NULL"} {
-    puts "FAIL  nets [lindex [split $line \t] 0] is not in the patched layout"
+    puts "FAIL  nets $name is not in the patched layout"
     exit 1
   }
-  dict set routed [$net getName] $net
+  if {$mode eq "branch"} {
+    dict set branches $name [split $pins ";"]
+  } else {
+    dict set routed $name $net
+  }
 }
 close $channel
 
@@ -38,8 +45,9 @@ close $channel
 # Held wiring
 # ============================================================================
 # Each wire and via keeps its exact shape, taken from the wire's own shape
-# list, and a via keeps its origin.
-proc hold_net {net} {
+# list, and a via keeps its origin. Metal1 and the cuts of Via1 over a box
+# of CLEAR are left out of the scratch session.
+proc hold_net {net {clear {}}} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set special [odb::dbSWire_create $net FIXED]
@@ -52,12 +60,29 @@ proc hold_net {net} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        set frame [$via getBBox]
-        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$frame xMin]}] \
-          [expr {[$shape yMin] - [$frame yMin]}] NONE
+        set layer [$via getBottomLayer]
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+      }
+      set landing [expr {[$layer getName] eq "Metal1" && [overlaps $shape $clear]}]
+      if {[$shape isVia]} {
+        set frame [$via getBBox]
+        set x [expr {[$shape xMin] - [$frame xMin]}]
+        set y [expr {[$shape yMin] - [$frame yMin]}]
+        if {!$landing} {
+          odb::dbSBox_create $special $via $x $y NONE
+          continue
+        }
+        # A via that lands on the pin keeps its Metal2 pad alone, so that the
+        # held wire keeps its shape above Metal1.
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq [$via getTopLayer]} {
+            odb::dbSBox_create $special [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] NONE
+          }
+        }
+      } elseif {!$landing} {
+        odb::dbSBox_create $special $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
     odb::dbWire_destroy $wire
@@ -65,14 +90,57 @@ proc hold_net {net} {
   $net setSpecial
 }
 
+proc overlaps {shape boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 && [$shape yMax] >= $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A tapped net keeps its wires, less their landing on its driver's pin. A
+# branch net takes over the driver and the new pins, so that the router
+# joins them beside the held wires, and metal_splice.tcl adds the branch's
+# wiring to the tapped net.
 set held {}
+set channel [open $out/branches.tsv w]
+set index 0
+dict for {name pins} $branches {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts "FAIL  nets tapped net $name has no driver"
+    exit 1
+  }
+  set box [$driver getBBox]
+  hold_net $net [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  lappend held $net
+  set branch [odb::dbNet_create $block metal_branch_$index]
+  $branch setSigType SIGNAL
+  foreach iterm [concat [list $driver] [lmap pin $pins { [$block findInst [lindex $pin 0]] findITerm [lindex $pin 1] }]] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  dict set routed [$branch getName] $branch
+  puts $channel "$name\t[$branch getName]"
+  incr index
+}
+close $channel
+
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $routed [$net getName]]} {
     hold_net $net
     lappend held $net
   }
 }
-puts "metal: [llength $held] nets held, [dict size $routed] nets to route"
+puts "metal: [llength $held] nets held, [dict size $routed] nets to route, [dict size $branches] of them branches"
 
 # ============================================================================
 # Routing
@@ -111,7 +179,12 @@ dict for {name net} $routed {
   set shape [odb::dbShape]
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getBottomLayer] getUpperLayer] : [$shape getTechLayer]}]
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layer [[$via getBottomLayer] getUpperLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
     if {[$layer getName] ni $allowed} {
       puts "FAIL  route $name has a shape on [$layer getName]"
       exit 1

@@ -3,10 +3,12 @@
 # metal_splice.tcl : routed nets spliced into the patched DEF
 # ============================================================================
 # The patched DEF keeps every held wire as an ordinary net. Each net that
-# the scratch session routed takes that session's statement, which must
-# join exactly the pins that the patched DEF gives it.
+# the scratch session routed again whole takes that session's statement,
+# which must join exactly the pins that the patched DEF gives it. A tapped
+# net keeps its statement and gains the wiring of its branch, whose pins
+# must all be its own.
 
-set options [dict create -patched "" -routed "" -nets "" -out ""]
+set options [dict create -patched "" -routed "" -nets "" -branches "" -out ""]
 foreach {name value} $argv {
   if {![dict exists $options $name]} {
     puts "FAIL  splice unknown option $name"
@@ -14,7 +16,7 @@ foreach {name value} $argv {
   }
   dict set options $name $value
 }
-foreach name {-patched -routed -nets} {
+foreach name {-patched -routed -nets -branches} {
   if {![file readable [dict get $options $name]]} {
     puts "FAIL  splice [dict get $options $name] is missing"
     exit 1
@@ -59,18 +61,22 @@ proc pins {statement} {
 lassign [read_nets [dict get $options -patched]] lines patched
 lassign [read_nets [dict get $options -routed]] routed_lines routed
 
-set channel [open [dict get $options -nets] r]
-set names [lmap line [split [string trim [read $channel]] \n] { lindex [split $line \t] 0 }]
-close $channel
+proc require {table name side} {
+  if {![dict exists $table $name]} {
+    puts "FAIL  splice $name is not in the $side DEF"
+    exit 1
+  }
+}
 
 set replaced [dict create]
-foreach name $names {
-  foreach {side table} [list patched $patched routed $routed] {
-    if {![dict exists $table $name]} {
-      puts "FAIL  splice $name is not in the $side DEF"
-      exit 1
-    }
+set channel [open [dict get $options -nets] r]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] name mode
+  if {$mode ne "whole"} {
+    continue
   }
+  require $patched $name patched
+  require $routed $name routed
   lassign [dict get $patched $name] start end statement
   set new [lindex [dict get $routed $name] 2]
   if {[pins $statement] ne [pins $new]} {
@@ -79,6 +85,32 @@ foreach name $names {
   }
   dict set replaced $start [list $end $new]
 }
+close $channel
+
+# A branch's paths follow the tapped net's own, each starting anew.
+set branched 0
+set channel [open [dict get $options -branches] r]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] name branch
+  require $patched $name patched
+  require $routed $branch routed
+  lassign [dict get $patched $name] start end statement
+  set wiring [lindex [dict get $routed $branch] 2]
+  foreach pin [pins $wiring] {
+    if {$pin ni [pins $statement]} {
+      puts "FAIL  splice branch $branch of $name joins $pin, which is not on $name"
+      exit 1
+    }
+  }
+  if {![regexp {\+ ROUTED (.*);\s*$} $wiring -> paths] || ![regexp {\+ ROUTED } $statement]} {
+    puts "FAIL  splice $name or its branch $branch has no routed wiring"
+    exit 1
+  }
+  set statement [regsub {\s*;\s*$} $statement ""]
+  dict set replaced $start [list $end "$statement\n      NEW [string trimright $paths] ;"]
+  incr branched
+}
+close $channel
 
 set channel [open [dict get $options -out] w]
 set number 0
@@ -95,4 +127,4 @@ while {$number < [llength $lines]} {
   incr number
 }
 close $channel
-puts "metal: [dict size $replaced] routed nets spliced into [dict get $options -out]"
+puts "metal: [expr {[dict size $replaced] - $branched}] routed nets and $branched branches spliced into [dict get $options -out]"

@@ -61,9 +61,10 @@ partition_m8_metal-compare: partition_m8_metal-synth
 # ============================================================================
 # The base's routed DEF is copied first, because sign-off compares the
 # revision with it. The edit rebuilds bit 0 of both path lengths from spare
-# cells, a scratch session routes the changed nets with every other wire
-# held, and their wiring is spliced into the patched DEF. Nothing but these
-# nets' wiring and the spares' connections differs from the base.
+# cells, a scratch session routes the changed nets and the branches of the
+# tapped nets with every other wire held, and their wiring is spliced into
+# the patched DEF. Nothing but these nets' wiring and the spares'
+# connections differs from the base.
 METAL_RESULTS = $(METAL_WORK)/results
 metal_eco_dir = $(METAL_WORK)/eco
 metal_routes  = $(METAL_WORK)/route
@@ -81,7 +82,7 @@ partition_m8_metal-layout: partition_m8_metal-compare
 	  > $(METAL_WORK)/route.log 2>&1 || { tail -20 $(METAL_WORK)/route.log; exit 1; }
 	grep -E "^(PASS|FAIL)  |^metal:" $(METAL_WORK)/route.log
 	tclsh eco/metal_splice.tcl -patched $(metal_eco_dir)/patched.def -routed $(metal_routes)/routed.def \
-	  -nets $(metal_eco_dir)/nets.txt -out $(METAL_RESULTS)/dfe_partition.def
+	  -nets $(metal_eco_dir)/nets.txt -branches $(metal_routes)/branches.tsv -out $(METAL_RESULTS)/dfe_partition.def
 	METAL_DEF=$(METAL_RESULTS)/dfe_partition.def METAL_LEFS="$(metal_kit_lefs)" METAL_OUT=$(METAL_RESULTS) \
 	  $(call layout_script,eco/metal_finish.tcl,$(THREADS_metal)) > $(METAL_WORK)/finish.log 2>&1 \
 	  || { tail -20 $(METAL_WORK)/finish.log; exit 1; }
@@ -107,3 +108,42 @@ partition_m8_metal-views:
 
 partition_m8_metal: partition_m8_metal-layout
 	$(MAKE) --no-print-directory partition_m8_metal-views
+
+# ============================================================================
+# Timing of the changed paths
+# ============================================================================
+# Base and revision are timed alike, each mode at each corner in a session
+# of its own, on the parasitics that their views were written with. The
+# base's figures are the changed paths before the edit.
+METAL_TIMING  = $(METAL_WORK)/timing
+metal_modes   = func shift
+metal_corners = slow typ fast
+metal_sdc_func  = constraints/dfe_partition.sdc
+metal_sdc_shift = constraints/dfe_partition_shift.sdc
+metal_db_base       = $(metal_base_db)
+metal_db_revision   = $(METAL_RESULTS)/6_final.odb
+metal_spef_base     = $(GRADE_VIEWS)/dfe_partition
+metal_spef_revision = $(METAL_WORK)/abstract/dfe_partition
+
+.PHONY: partition_m8_metal-timing
+partition_m8_metal-timing:
+	@mkdir -p $(METAL_TIMING)
+	@failed=0; \
+	for layout in base revision; do \
+	  for mode in $(metal_modes); do \
+	    for corner in $(metal_corners); do \
+	      log=$(METAL_TIMING)/$${layout}_$${mode}_$${corner}.log; \
+	      case $$layout in base) db=$(metal_db_base); spef=$(metal_spef_base);; \
+	                      *) db=$(metal_db_revision); spef=$(metal_spef_revision);; esac; \
+	      sdc=$$([ $$mode = func ] && echo $(metal_sdc_func) || echo $(metal_sdc_shift)); \
+	      case $$corner in slow) libs="$(call kit_libs,$(kit_platform),slow)";; \
+	                       typ) libs="$(call kit_libs,$(kit_platform),typ)";; \
+	                       *) libs="$(call kit_libs,$(kit_platform),fast)";; esac; \
+	      METAL_DB=$$db METAL_LIBS="$$libs" METAL_SPEF=$${spef}_$$corner.spef METAL_SDC=$$sdc \
+	        METAL_CLAMP=$(metal_eco_dir)/clamp.txt METAL_TITLE="$$mode $$corner" \
+	        $(call layout_script,eco/metal_timing.tcl,$(THREADS_metal)) > $$log 2>&1 || failed=1; \
+	      grep -E "^timing:|^FAIL" $$log | sed "s/^/$$layout /"; \
+	    done; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]

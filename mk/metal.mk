@@ -50,11 +50,15 @@ metal_compare = mkdir -p $(METAL_WORK)/$(2) && \
     EQUIVALENCE_REPORTED=1000 EQUIVALENCE_DIFFERENT=1) > $(METAL_WORK)/$(2)/compare.log 2>&1 \
     || { tail -5 $(METAL_WORK)/$(2)/compare.log; exit 1; }
 
-.PHONY: partition_m8_metal-compare
+METAL_REPORT ?= $(METAL_WORK)/compare/equivalence_base/report.json
+
+.PHONY: partition_m8_metal-compare partition_m8_metal-registers
 partition_m8_metal-compare: partition_m8_metal-synth
 	$(call metal_compare,$(metal_synth),compare)
-	tclsh eco/metal_registers.tcl -report $(METAL_WORK)/compare/equivalence_base/report.json \
-	  -reference $(metal_synth) -out $(metal_registers)
+	$(MAKE) --no-print-directory partition_m8_metal-registers
+
+partition_m8_metal-registers:
+	tclsh eco/metal_registers.tcl -report $(METAL_REPORT) -reference $(metal_synth) -out $(metal_registers)
 
 # ============================================================================
 # Revised layout
@@ -69,14 +73,13 @@ METAL_RESULTS = $(METAL_WORK)/results
 metal_eco_dir = $(METAL_WORK)/eco
 metal_routes  = $(METAL_WORK)/route
 
-.PHONY: partition_m8_metal-layout partition_m8_metal-gds
+METAL_EDIT_DEF ?= $(METAL_WORK)/start.def
+
+.PHONY: partition_m8_metal-layout partition_m8_metal-edit partition_m8_metal-gds
 partition_m8_metal-layout: partition_m8_metal-compare
 	mkdir -p $(METAL_RESULTS)
 	cp $(METAL_START) $(METAL_WORK)/start.def
-	METAL_DEF=$(METAL_WORK)/start.def METAL_LEFS="$(metal_kit_lefs)" METAL_REGISTERS=$(metal_registers) \
-	  METAL_OUT=$(metal_eco_dir) $(call layout_script,eco/metal_eco.tcl,$(THREADS_metal)) \
-	  > $(METAL_WORK)/eco.log 2>&1 || { tail -20 $(METAL_WORK)/eco.log; exit 1; }
-	grep -E "^(PASS|FAIL)  |^metal:" $(METAL_WORK)/eco.log
+	$(MAKE) --no-print-directory partition_m8_metal-edit
 	METAL_DEF=$(metal_eco_dir)/patched.def METAL_NETS=$(metal_eco_dir)/nets.txt METAL_LEFS="$(metal_kit_lefs)" \
 	  METAL_OUT=$(metal_routes) $(call layout_script,eco/metal_route.tcl,$(THREADS_metal)) \
 	  > $(METAL_WORK)/route.log 2>&1 || { tail -20 $(METAL_WORK)/route.log; exit 1; }
@@ -88,6 +91,14 @@ partition_m8_metal-layout: partition_m8_metal-compare
 	  || { tail -20 $(METAL_WORK)/finish.log; exit 1; }
 	grep -E "^(PASS|FAIL)  " $(METAL_WORK)/finish.log
 	$(MAKE) --no-print-directory partition_m8_metal-gds
+
+# The edit alone, on the copied start layout
+partition_m8_metal-edit:
+	mkdir -p $(metal_eco_dir)
+	METAL_DEF=$(METAL_EDIT_DEF) METAL_LEFS="$(metal_kit_lefs)" METAL_REGISTERS=$(metal_registers) \
+	  METAL_OUT=$(metal_eco_dir) $(call layout_script,eco/metal_eco.tcl,$(THREADS_metal)) \
+	  > $(metal_eco_dir)/eco.log 2>&1 || { grep -E "^(PASS|FAIL)  " $(metal_eco_dir)/eco.log; tail -5 $(metal_eco_dir)/eco.log; exit 1; }
+	grep -E "^(PASS|FAIL)  |^metal:" $(metal_eco_dir)/eco.log
 
 # The GDS is streamed from the spliced DEF as the partition ECO streams its
 # own.
@@ -147,3 +158,35 @@ partition_m8_metal-timing:
 	  done; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Faults of the revision's own checks
+# ============================================================================
+# A register outside bits 0 and 16, added to a copy of the comparison's
+# report, must fail the changed-register check. A Metal5 wire added to a
+# copy of the start layout on the clamp's inner bit-0 net, which the edit
+# routes again whole, must stop the edit on the layer check.
+METAL_FAULTS = $(FAULTS)/metal
+
+.PHONY: fault-metal_register_outside fault-metal_held_layer
+fault-metal_register_outside:
+	rm -rf $(METAL_FAULTS)/register_outside
+	mkdir -p $(METAL_FAULTS)/register_outside
+	cp $(METAL_REPORT) $(METAL_FAULTS)/register_outside/report.json
+	$(PYTHON) tests/faults/metal_register_outside.py $(METAL_FAULTS)/register_outside/report.json
+	@if $(MAKE) --no-print-directory partition_m8_metal-registers METAL_REPORT=$(METAL_FAULTS)/register_outside/report.json \
+	     metal_registers=$(METAL_FAULTS)/register_outside/registers.txt > $(METAL_FAULTS)/register_outside/check.log 2>&1; then \
+	  echo "metal_register_outside did not fail revised_bits"; exit 1; \
+	fi; \
+	grep -m1 "^FAIL  revised_bits" $(METAL_FAULTS)/register_outside/check.log || { tail -20 $(METAL_FAULTS)/register_outside/check.log; exit 1; }
+
+fault-metal_held_layer:
+	rm -rf $(METAL_FAULTS)/held_layer
+	mkdir -p $(METAL_FAULTS)/held_layer
+	cp $(METAL_WORK)/start.def $(METAL_FAULTS)/held_layer/start.def
+	tclsh tests/faults/metal_held_layer.tcl $(METAL_FAULTS)/held_layer/start.def
+	@if $(MAKE) --no-print-directory partition_m8_metal-edit METAL_EDIT_DEF=$(METAL_FAULTS)/held_layer/start.def \
+	     metal_eco_dir=$(METAL_FAULTS)/held_layer/eco > $(METAL_FAULTS)/held_layer/check.log 2>&1; then \
+	  echo "metal_held_layer did not fail layers"; exit 1; \
+	fi; \
+	grep -m1 "^FAIL  layers" $(METAL_FAULTS)/held_layer/check.log || { tail -20 $(METAL_FAULTS)/held_layer/check.log; exit 1; }

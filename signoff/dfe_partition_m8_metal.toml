@@ -119,3 +119,25 @@ start  = "$build/start.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal5", "Via4", "TopMetal1", "TopVia1"]
 reason = "the revision rebuilds bit 0 of both path lengths from spare cells at the clamp's inputs and routes only the nets whose pins changed, below Metal5"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# A register outside bits 0 and 16 in the comparison's report must fail the
+# changed-register check, and Metal5 on the clamp's inner bit-0 net, which
+# the edit routes again whole, must stop the edit.
+[[fault]]
+name    = "metal_register_outside"
+build   = "python3 tests/faults/metal_register_outside.py build/partition_m8_metal/compare/equivalence_base/report.json"
+command = "make -s partition_m8_metal-registers"
+says    = "FAIL  revised_bits"
+needs   = ["build/partition_m8_metal/compare/equivalence_base/report.json", "build/partition_m8_metal/synth/dfe_partition.v"]
+
+[[fault]]
+name    = "metal_held_layer"
+build   = "tclsh tests/faults/metal_held_layer.tcl build/partition_m8_metal/start.def"
+command = "make -s partition_m8_metal-edit"
+says    = "FAIL  layers"
+needs   = ["build/partition_m8_metal/start.def", "build/partition_m8_metal/registers.txt",
+           "build/kit_update/platform/ihp-sg13g2/lef/sg13g2_tech.lef",
+           "build/kit_update/platform/ihp-sg13g2/lef/sg13g2_stdcell.lef"]

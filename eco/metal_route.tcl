@@ -103,7 +103,9 @@ proc overlaps {shape boxes} {
 # A tapped net keeps its wires, less their landing on its driver's pin. A
 # branch net takes over the driver and the new pins, so that the router
 # joins them beside the held wires, and metal_splice.tcl adds the branch's
-# wiring to the tapped net.
+# wiring to the tapped net. The driver serves as the branch's root because
+# a register's output pin has room for a second access, where the small
+# input pins of the clamp's gates were seen to have none left.
 set held {}
 set channel [open $out/branches.tsv w]
 set index 0

@@ -167,6 +167,7 @@ if {[file size $out/route_drc.rpt] > 0} {
 }
 set allowed {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4}
 set length 0
+set used [dict create]
 dict for {name net} $routed {
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   set wire [$net getWire]
@@ -183,18 +184,38 @@ dict for {name net} $routed {
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
       set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-      set layer [[$via getBottomLayer] getUpperLayer]
+      set layers [list [$via getBottomLayer] [[$via getBottomLayer] getUpperLayer] [$via getTopLayer]]
     } else {
-      set layer [$shape getTechLayer]
+      set layers [list [$shape getTechLayer]]
     }
-    if {[$layer getName] ni $allowed} {
-      puts "FAIL  route $name has a shape on [$layer getName]"
-      exit 1
+    foreach layer $layers {
+      if {[$layer getName] ni $allowed} {
+        puts "FAIL  route $name has a shape on [$layer getName]"
+        exit 1
+      }
+      dict set used [$layer getName] 1
     }
   }
   set length [expr {$length + [$wire getLength] / double([$block getDefUnits])}]
 }
 puts [format "metal: %d nets routed, %.0f um of wire, 0 violations" [dict size $routed] $length]
+
+# The masks that the revision re-makes: the layers of the new wiring and of
+# the wiring taken off the nets routed again whole
+set channel [open $::env(METAL_NETS) r]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] name mode pins layers
+  if {$mode eq "whole"} {
+    foreach layer $layers {
+      dict set used $layer 1
+    }
+  }
+}
+close $channel
+set masks [lmap layer [[[ord::get_db] getTech] getLayers] {
+  expr {[dict exists $used [$layer getName]] ? [$layer getName] : [continue]}
+}]
+puts "metal: masks re-made [join $masks {, }]"
 
 # The held shapes are taken off before writing, since the routed nets are
 # all that is read back, and DEF cannot carry some of the held patches.

@@ -171,13 +171,14 @@ puts "metal: [llength $changed] registers differ from the reference"
 # ============================================================================
 # Path-length clamp
 # ============================================================================
-# Each bit of a path length leaves the clamp as NOR2(q17, NOR2(q[i], q16))
-# of the final-sum register q, so bit i is set when q16 or q[i] is and q17
-# is not. The revised bit 0 must also be clear when q16 or all of q[15:1]
-# is set:
+# Each bit of a path length leaves the clamp as NOR2(q17, inner[i]), with
+# inner[i] = NOR2(q[i], q16) of the final-sum register q, so bit i is set
+# when q16 or q[i] is and q17 is not. The revised bit 0 must also be clear
+# when q16 or all of q[15:1] is set. Two forms serve, and each field takes
+# the one whose spares lie nearer:
 #
-#   new bit 0 = NOR2(q17, inner0 | q16 | AND(q[15:1]))
-#             = NOR2(q17, NAND2(NOT inner0, NOR2(q16, NOR4 of four NAND4 of q[15:1])))
+#   inner taps:    new bit 0 = NOR2(q17, NAND2(NOT inner0, NAND4 of four NOR4 of inner[15:1]))
+#   register taps: new bit 0 = NOR2(q17, NAND2(NOT inner0, NOR2(q16, NOR4 of four NAND4 of q[15:1])))
 #
 # The clamp's outer NOR2 of bit 0 keeps its output net, which runs to the
 # result entries and the port register, and only its inner input moves.
@@ -239,13 +240,13 @@ puts "PASS  registers [llength $changed] changed registers, each fed by a clamp'
 # ============================================================================
 # Layers of the nets whose pins would change
 # ============================================================================
-# A net that loses a pin is routed again whole. An edit at the clamp's
-# output would give its bit-0 net a new driver. The edit at the clamp's
-# inputs moves the outer gate's inner input off the inner NOR2 of bit 0,
-# and taps the register outputs q[16:1]. A tapped net keeps every wire and
-# via and gains a branch on Metal2 to Metal4 from its driver, so its layers
-# are listed but bind nothing. The edit is made where no net that is routed
-# again whole has a wire or via on a held layer.
+# A net that loses a pin is routed again whole, and so is a tapped net of
+# the clamp, whose wires are short. A tapped register output keeps every
+# wire and via and gains a branch on Metal2 to Metal4 from its driver, so
+# its layers are listed but bind nothing. An edit at the clamp's output
+# would give its bit-0 net a new driver. The inner bit-0 net, which both
+# forms route again whole, must have no wire or via on a held layer, and
+# inner taps are made only where no inner net has one.
 proc list_layers {title nets} {
   set held {}
   foreach net $nets {
@@ -259,28 +260,31 @@ proc list_layers {title nets} {
   return $held
 }
 
-set output_nets {}
-set whole_nets {}
-set tapped_nets {}
+set output_held {}
+set inner_zero_held {}
+set forms [dict create]
 dict for {field clamp} $clamps {
-  lappend output_nets [dict get $clamp output]
-  lappend whole_nets [dict get $clamp inner_zero]
-  for {set bit 1} {$bit <= 16} {incr bit} {
-    lappend tapped_nets [signal_net [[dict get $registers $field $bit] findITerm Q]]
+  lappend output_held {*}[list_layers "clamp output" [list [dict get $clamp output]]]
+  lappend inner_zero_held {*}[list_layers "inner bit 0" [list [dict get $clamp inner_zero]]]
+  set inner_nets {}
+  set register_nets {}
+  for {set bit 1} {$bit < 16} {incr bit} {
+    lappend inner_nets [signal_net [[[dict get $clamp inner $bit] getInst] findITerm Y]]
   }
+  for {set bit 1} {$bit <= 16} {incr bit} {
+    lappend register_nets [signal_net [[dict get $registers $field $bit] findITerm Q]]
+  }
+  set inner_held [list_layers "inner" $inner_nets]
+  set register_held [list_layers "register" $register_nets]
+  dict set forms $field [expr {[llength $inner_held] ? {register} : {inner register}}]
+  puts "metal: final_$field: [llength $inner_held] of 15 inner nets and [llength $register_held] of 16\
+    register outputs on held layers"
 }
-set output_held [list_layers "clamp output" $output_nets]
-set whole_held  [list_layers "whole" $whole_nets]
-set tapped_held [list_layers "tapped" $tapped_nets]
-puts "metal: an edit at the clamp's outputs would route again [llength $output_nets] nets whole,\
-  [llength $output_held] of them on held layers"
-puts "metal: the edit at the clamp's inputs routes again [llength $whole_nets] nets whole,\
-  [llength $whole_held] of them on held layers, and taps [llength $tapped_nets] nets,\
-  [llength $tapped_held] of them on held layers"
-if {[llength $whole_held]} {
-  fail layers "the clamp's inner bit-0 nets carry held layers, whose masks the revision would re-make: [join $whole_held {; }]"
+puts "metal: an edit at the clamp's outputs would route again 2 nets whole, [llength $output_held] of them on held layers"
+if {[llength $inner_zero_held]} {
+  fail layers "the clamp's inner bit-0 nets carry held layers, whose masks the revision would re-make: [join $inner_zero_held {; }]"
 }
-puts "PASS  layers no net that is routed again whole has a wire or via on [join $held_layers {, }]"
+puts "PASS  layers no net that the edit routes again whole has a wire or via on [join $held_layers {, }]"
 
 # ============================================================================
 # Spare cells
@@ -372,7 +376,7 @@ proc use_spare {function place field role} {
   return $inst
 }
 
-# A tapped net gains pins and keeps its wires.
+# A tapped register output gains pins and keeps its wires.
 set tapped [dict create]
 
 proc tap {inst pin net} {
@@ -386,74 +390,161 @@ proc tap {inst pin net} {
   dict lappend ::tapped [$net getName] "[$inst getName] $pin"
 }
 
-dict for {field clamp} $clamps {
-  set inner [dict get $clamp inner]
-  set outer [dict get $clamp outer]
-  set flops [dict get $registers $field]
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
 
-  # Bits 15 to 1 go to four NAND4, each low when all its bits are set. The
-  # NAND4 are the four nearest to the registers, and each bit goes to the
-  # nearest one with an input left, shortest pairs first. A NAND4 of three
-  # bits takes one of them twice.
-  set places [dict create]
-  for {set bit 1} {$bit < 16} {incr bit} {
-    dict set places $bit [centre [dict get $flops $bit]]
-  }
-  set groups {}
+# Four gates of one function take bits 15 to 1 of a field at the PLACES
+# given by bit: the four nearest to their middle, each bit to the nearest
+# one with an input left, shortest pairs first. Returns the gates, each
+# with its bits.
+proc group_bits {function places field} {
+  set gates {}
   for {set group 0} {$group < 4} {incr group} {
-    lappend groups [use_spare sg13g2_nand4 [midpoint [dict values $places]] $field "bits 15 to 1"]
+    lappend gates [use_spare $function [midpoint [dict values $places]] $field "bits 15 to 1"]
   }
   set pairs {}
   dict for {bit place} $places {
-    foreach gate $groups {
-      lassign [centre $gate] x y
-      lappend pairs [list [expr {hypot($x - [lindex $place 0], $y - [lindex $place 1])}] $bit $gate]
+    foreach gate $gates {
+      lappend pairs [list [distance [centre $gate] $place] $bit $gate]
     }
   }
   set members [dict create]
   foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair distance bit gate
-    if {[dict exists $members $bit] || [llength [lsearch -all -index 1 [dict values $members] $gate]] >= 4} {
-      continue
+    lassign $pair length bit gate
+    if {![dict exists $members $bit] && [llength [lsearch -all -index 1 [dict values $members] $gate]] < 4} {
+      dict set members $bit [list $bit $gate]
     }
-    dict set members $bit [list $bit $gate]
   }
-  foreach gate $groups {
-    set bits [lsort -integer [lmap member [dict values $members] { expr {[lindex $member 1] eq $gate ? [lindex $member 0] : [continue]} }]]
-    foreach pin {A B C D} index {0 1 2 3} {
-      set bit [lindex $bits [expr {min($index, [llength $bits] - 1)}]]
-      tap $gate $pin [signal_net [[dict get $flops $bit] findITerm Q]]
+  lmap gate $gates {
+    list $gate [lsort -integer [lmap member [dict values $members] { expr {[lindex $member 1] eq $gate ? [lindex $member 0] : [continue]} }]]
+  }
+}
+
+proc role {gate text} {
+  set ::used [lmap entry $::used { expr {[lindex $entry 0] eq $gate ? [lreplace $entry 3 3 $text] : $entry} }]
+}
+
+# Each form picks its spares and returns the Manhattan length of the wires
+# that it adds, or with APPLY set also makes its connections.
+proc inner_taps {field clamp apply} {
+  set inner [dict get $clamp inner]
+  set outer [dict get $clamp outer]
+  set places [dict create]
+  for {set bit 1} {$bit < 16} {incr bit} {
+    dict set places $bit [centre [[dict get $inner $bit] getInst]]
+  }
+  set groups [group_bits sg13g2_nor4 $places $field]
+  set keep [use_spare sg13g2_nand4 [midpoint [lmap group $groups { centre [lindex $group 0] }]] $field "any bit of 15 to 1 clear"]
+  set inner_zero [[dict get $inner 0] getInst]
+  set set_gate [use_spare sg13g2_inv [midpoint [list [centre $inner_zero] [centre $keep]]] $field "bit 0 or 16 set"]
+  set clear [use_spare sg13g2_nand2 [midpoint [list [centre $keep] [centre $set_gate] [centre [$outer getInst]]]] \
+    $field "inner input of bit 0"]
+
+  set length 0
+  foreach group $groups {
+    lassign $group gate bits
+    foreach bit $bits {
+      set length [expr {$length + [distance [centre $gate] [dict get $places $bit]]}]
     }
-    connect $gate Y [new_net reserve_${field}_group[lsearch $groups $gate]]
-    set ::used [lmap entry $::used { expr {[lindex $entry 0] eq $gate ? [lreplace $entry 3 3 "bits [join $bits {, }]"] : $entry} }]
+    set length [expr {$length + [distance [centre $gate] [centre $keep]]}]
+  }
+  set length [expr {$length + [distance [centre $set_gate] [centre $inner_zero]] + [distance [centre $set_gate] [centre $clear]]
+    + [distance [centre $keep] [centre $clear]] + [distance [centre $clear] [centre [$outer getInst]]]}]
+  if {!$apply} {
+    return $length
   }
 
-  # All of bits 15 to 1 set
-  set ones [use_spare sg13g2_nor4 [midpoint [lmap gate $groups { centre $gate }]] $field "bits 15 to 1 all set"]
-  foreach gate $groups pin {A B C D} {
+  foreach group $groups pin {A B C D} index {0 1 2 3} {
+    lassign $group gate bits
+    role $gate "inner bits [join $bits {, }]"
+    foreach bit $bits input [lrange {A B C D} 0 [llength $bits]-1] {
+      connect $gate $input [signal_net [[[dict get $inner $bit] getInst] findITerm Y]]
+    }
+    connect $gate Y [new_net reserve_${field}_group$index]
+    connect $keep $pin [signal_net [$gate findITerm Y]]
+  }
+  connect $keep Y [new_net reserve_${field}_keep]
+  finish_bit_zero $field $clamp $set_gate $clear $keep
+  return $length
+}
+
+proc register_taps {field clamp apply} {
+  set inner [dict get $clamp inner]
+  set outer [dict get $clamp outer]
+  set flops [dict get $::registers $field]
+  set places [dict create]
+  for {set bit 1} {$bit < 16} {incr bit} {
+    dict set places $bit [centre [dict get $flops $bit]]
+  }
+  set groups [group_bits sg13g2_nand4 $places $field]
+  set ones [use_spare sg13g2_nor4 [midpoint [lmap group $groups { centre [lindex $group 0] }]] $field "bits 15 to 1 all set"]
+  set keep [use_spare sg13g2_nor2 [midpoint [list [centre $ones] [centre [dict get $flops 16]]]] $field \
+    "bit 16 and bits 15 to 1 not all set"]
+  set inner_zero [[dict get $inner 0] getInst]
+  set set_gate [use_spare sg13g2_inv [midpoint [list [centre $inner_zero] [centre $keep]]] $field "bit 0 or 16 set"]
+  set clear [use_spare sg13g2_nand2 [midpoint [list [centre $keep] [centre $set_gate] [centre [$outer getInst]]]] \
+    $field "inner input of bit 0"]
+
+  set length 0
+  foreach group $groups {
+    lassign $group gate bits
+    foreach bit $bits {
+      set length [expr {$length + [distance [centre $gate] [dict get $places $bit]]}]
+    }
+    set length [expr {$length + [distance [centre $gate] [centre $ones]]}]
+  }
+  set length [expr {$length + [distance [centre $keep] [centre $ones]] + [distance [centre $keep] [centre [dict get $flops 16]]]
+    + [distance [centre $set_gate] [centre $inner_zero]] + [distance [centre $set_gate] [centre $clear]]
+    + [distance [centre $keep] [centre $clear]] + [distance [centre $clear] [centre [$outer getInst]]]}]
+  if {!$apply} {
+    return $length
+  }
+
+  # A NAND4 of three bits takes one of them twice.
+  foreach group $groups pin {A B C D} index {0 1 2 3} {
+    lassign $group gate bits
+    role $gate "register bits [join $bits {, }]"
+    foreach input {A B C D} position {0 1 2 3} {
+      set bit [lindex $bits [expr {min($position, [llength $bits] - 1)}]]
+      tap $gate $input [signal_net [[dict get $flops $bit] findITerm Q]]
+    }
+    connect $gate Y [new_net reserve_${field}_group$index]
     connect $ones $pin [signal_net [$gate findITerm Y]]
   }
   connect $ones Y [new_net reserve_${field}_ones]
-
-  # Neither bit 16 nor all of bits 15 to 1 set
-  set keep [use_spare sg13g2_nor2 [midpoint [list [centre $ones] [centre [dict get $flops 16]]]] $field "bit 16 and bits 15 to 1 not all set"]
   tap $keep A [signal_net [[dict get $flops 16] findITerm Q]]
   connect $keep B [signal_net [$ones findITerm Y]]
   connect $keep Y [new_net reserve_${field}_keep]
+  finish_bit_zero $field $clamp $set_gate $clear $keep
+  return $length
+}
 
-  # Bit 0 or bit 16 set
-  set inner_zero [[dict get $inner 0] getInst]
-  set set_gate [use_spare sg13g2_inv [midpoint [list [centre $inner_zero] [centre $keep]]] $field "bit 0 or 16 set"]
+# Both forms end alike: NAND2(NOT inner0, KEEP) becomes the outer NOR2's
+# inner input.
+proc finish_bit_zero {field clamp set_gate clear keep} {
   connect $set_gate A [dict get $clamp inner_zero]
   connect $set_gate Y [new_net reserve_${field}_set]
-
-  # New inner input of the outer NOR2 of bit 0
-  set clear [use_spare sg13g2_nand2 [midpoint [list [centre $keep] [centre $set_gate] [centre [$outer getInst]]]] \
-    $field "inner input of bit 0"]
   connect $clear A [signal_net [$set_gate findITerm Y]]
   connect $clear B [signal_net [$keep findITerm Y]]
   connect $clear Y [new_net reserve_${field}_inner]
+  set outer [dict get $clamp outer]
   connect [$outer getInst] [[$outer getMTerm] getName] [signal_net [$clear findITerm Y]]
+}
+
+dict for {field clamp} $clamps {
+  set lengths [dict create]
+  foreach form [dict get $forms $field] {
+    set free_before $free
+    set used_before $used
+    dict set lengths $form [${form}_taps $field $clamp 0]
+    set free $free_before
+    set used $used_before
+    puts [format "metal: final_%-6s %-9s taps would add about %5.0f um of wire" $field $form [dict get $lengths $form]]
+  }
+  set form [lindex [lsort -real -stride 2 -index 1 $lengths] 0]
+  puts "metal: final_$field takes $form taps"
+  ${form}_taps $field $clamp 1
 }
 
 # Used spares keep dont_touch, as they had it.

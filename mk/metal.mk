@@ -190,3 +190,13 @@ fault-metal_held_layer:
 	  echo "metal_held_layer did not fail layers"; exit 1; \
 	fi; \
 	grep -m1 "^FAIL  layers" $(METAL_FAULTS)/held_layer/check.log || { tail -20 $(METAL_FAULTS)/held_layer/check.log; exit 1; }
+
+# Picture of the edit, for the run records
+.PHONY: partition_m8_metal-image
+partition_m8_metal-image:
+	QT_QPA_PLATFORM=offscreen METAL_DEF=$(METAL_RESULTS)/dfe_partition.def METAL_LEFS="$(metal_kit_lefs)" \
+	  METAL_SPARES=$(metal_eco_dir)/spares.tsv METAL_NETS=$(metal_eco_dir)/nets.txt \
+	  METAL_CLAMP_GATES="$$(cut -f2 $(metal_eco_dir)/clamp.txt | tr '\n' ' ')" METAL_IMAGE=$(METAL_WORK)/edit.png \
+	  openroad -no_splash -gui eco/metal_image.tcl > $(METAL_WORK)/image.log 2>&1 \
+	  || { tail -5 $(METAL_WORK)/image.log; exit 1; }
+	test -s $(METAL_WORK)/edit.png

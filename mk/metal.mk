@@ -117,8 +117,11 @@ partition_m8_metal-views:
 	$(MAKE) --no-print-directory partition_m8-handoff GRADE_WORK=$(METAL_WORK) results_grade=$(METAL_RESULTS) \
 	  THREADS_partition_m8=$(THREADS_metal)
 
+# The revision ends with the timing of its changed paths, which stops it on
+# any negative slack.
 partition_m8_metal: partition_m8_metal-layout
 	$(MAKE) --no-print-directory partition_m8_metal-views
+	$(MAKE) --no-print-directory partition_m8_metal-timing
 
 # ============================================================================
 # Timing of the changed paths

@@ -42,6 +42,35 @@ export CORE_AREA = 3.84 3.78 1466.88 1186.92
 export MAX_ROUTING_LAYER = Metal5
 
 # ============================================================================
+# Placement
+# ============================================================================
+# Spare cells for metal-only changes, made after global placement
+# (spare_cells.tcl). Every cluster holds the common kinds at drive 2 where
+# the library has one, and about one in three also the rarer NOR4, XOR2 and
+# MUX2. Every cell has a cluster within 150 um and a full cluster within
+# 250 um, which keeps the spares near 4,900 um2 under the 52% limit: full
+# clusters within 150 um of every cell would take about 6,000 um2, with
+# 6,579 um2 of headroom at the grade's 51.5%.
+export SPARE_CELLS      = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 \
+                          sg13g2_nand4_1 sg13g2_and2_2 sg13g2_or2_2
+export SPARE_RARE_CELLS = sg13g2_nor4_2 sg13g2_xor2_1 sg13g2_mux2_2
+export SPARE_REACH      = 150
+export SPARE_FULL_REACH = 250
+export SPARE_TIE_LOW    = sg13g2_tielo
+export SPARE_TIE_HIGH   = sg13g2_tiehi
+export SPARE_TIE_FANOUT = 8
+export SPARE_FLOP       = sg13g2_dfrbp_1
+export SPARE_FLOPS      = 8
+
+# A change to the path-length clamp behind the interpolator's final sums
+# needs a 15-input AND and a gate or two for each path length: four NAND4
+# into a NOR4, then a NOR2 and an AND2 for the overflow and bit 0, about
+# seven gates. Each path length's registers get a full cluster that holds
+# them, with one more of each for a second change.
+export SPARE_ANCHORS      = u_bicubic_interpolator.final_first* u_bicubic_interpolator.final_second*
+export SPARE_ANCHOR_CELLS = sg13g2_nand4_1 5 sg13g2_nor4_2 2 sg13g2_nor2_2 2 sg13g2_and2_2 2 sg13g2_inv_2 2
+
+# ============================================================================
 # Clock tree and repair
 # ============================================================================
 # No kit-update reserve is kept, since the grade has no ECO. The margins

@@ -17,3 +17,8 @@ foreach region [$block getRegions] {
 set scripts [file dirname [info script]]
 source [file join $scripts port_registers.tcl]
 source [file join $scripts scan_stitch.tcl]
+
+# Spare cells, where the level's settings ask for them
+if {[info exists ::env(SPARE_CELLS)]} {
+  source [file join $scripts spare_cells.tcl]
+}

@@ -178,6 +178,280 @@ proc flow_top_layer {config} {
   return $layer
 }
 
+# Value of a setting that a flow configuration exports, with its
+# continuation lines joined, or empty
+proc flow_setting {config name} {
+  require_files [list $config]
+  set channel [open $config r]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  if {![regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(.*)\$" $text -> value]} {
+    return ""
+  }
+  regsub -all {\s+} [string trim $value] " " value
+  return $value
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spares are named spare_CLUSTER_KIND_N. Every cluster holds each kind of
+# SPARE_CELLS, a full one also each kind of SPARE_RARE_CELLS, and SPARE_FLOPS
+# flops are spread over them. The check reads those settings from the flow
+# configuration and judges kinds, ties, places and reach. Cells inside the
+# box named by channels (a top's partition cluster) are left out of the
+# reach, since the clusters at the channels' ends serve them.
+proc spare_cluster {inst} {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+    return ""
+  }
+  return $cluster
+}
+
+# Port that a net is driven from through repeaters, or empty
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [is_repeater [[$iterm getInst] getMaster]]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input getSigType] in {SIGNAL CLOCK} && [$input getIoType] eq "INPUT"} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc check_spares {config {channels {}}} {
+  set block [ord::get_db_block]
+  set common [flow_setting $config SPARE_CELLS]
+  set rare   [flow_setting $config SPARE_RARE_CELLS]
+
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[spare_cluster $inst] ne ""} {
+      lappend spares $inst
+    }
+  }
+  if {$common eq ""} {
+    if {[llength $spares]} {
+      result spare_cells 0 "[llength $spares] spare cells placed, none set in [file tail $config]: [names $spares]"
+    }
+    return
+  }
+
+  set flop       [flow_setting $config SPARE_FLOP]
+  set flop_count [flow_setting $config SPARE_FLOPS]
+  set ties       [list [flow_setting $config SPARE_TIE_LOW] [flow_setting $config SPARE_TIE_HIGH]]
+  set fanout     [flow_setting $config SPARE_TIE_FANOUT]
+  set reach      [flow_setting $config SPARE_REACH]
+  set full_reach [flow_setting $config SPARE_FULL_REACH]
+  if {$full_reach eq ""} {
+    set full_reach $reach
+  }
+  set banned [flow_setting $config DONT_USE_CELLS]
+  set clock  [flow_setting $config SPARE_CLOCK]
+  if {$clock eq ""} {
+    set clock clk_core
+  }
+
+  # Kinds by cluster
+  set problems {}
+  set kinds {}
+  set contents {}
+  set area 0.0
+  foreach inst $spares {
+    set master [$inst getMaster]
+    set name [$master getName]
+    dict incr kinds $name
+    dict set contents [spare_cluster $inst] $name 1
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {$name in $banned} {
+      lappend problems "[$inst getName] is the banned $name"
+    } elseif {$name ni [concat $common $rare [list $flop] $ties]} {
+      lappend problems "[$inst getName] is $name, of no spare kind"
+    }
+  }
+  set full_clusters {}
+  dict for {cluster names} $contents {
+    set missing [lmap name $common { expr {[dict exists $names $name] ? [continue] : $name} }]
+    if {[llength $missing]} {
+      lappend problems "cluster $cluster lacks [join $missing {, }]"
+    }
+    set rare_missing [lmap name $rare { expr {[dict exists $names $name] ? [continue] : $name} }]
+    if {![llength $missing] && ![llength $rare_missing]} {
+      lappend full_clusters $cluster
+    }
+  }
+  set flops [expr {[dict exists $kinds $flop] ? [dict get $kinds $flop] : 0}]
+  if {$flops != $flop_count} {
+    lappend problems "$flops spare flops, $flop_count set"
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {decap|fill|tap} [$master getName]]} continue
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set listing [lmap name [concat $common $rare [list $flop] $ties] {
+    expr {[dict exists $kinds $name] ? "[regsub {^sg13g2_} $name {}] [dict get $kinds $name]" : [continue]}
+  }]
+  result spare_cells [expr {[dict size $contents] > 0 && ![llength $problems]}] \
+    [expr {[llength $problems] ? "[llength $problems] faults, first: [join [lrange $problems 0 2] {; }]" \
+      : [format "%d cells in %d clusters (%d full), %.0f um2, %.2f%% of the standard cells: %s" [llength $spares] \
+          [dict size $contents] [llength $full_clusters] $area [expr {100.0 * $area / max($cell_area, 1.0)}] [join $listing {, }]]}]
+
+  # Inputs on tie cells of at most the fanout limit, outputs open, flop
+  # clocks on a net that clocks the design's own registers
+  set faults {}
+  set tie_nets 0
+  foreach inst $spares {
+    set name [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        if {$name in $ties} {
+          incr tie_nets
+          set loads [expr {[llength [$net getITerms]] - 1}]
+          if {$net eq "NULL" || $loads > $fanout || [llength [$net getBTerms]]} {
+            lappend faults "$pin drives [expr {$net eq "NULL" ? 0 : $loads}] inputs"
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend faults "$pin is connected to [$net getName]"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        lappend faults "$pin is open"
+        continue
+      }
+      if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[clock_source $net] ne $clock} {
+          lappend faults "$pin is on [$net getName], which the tree does not carry from $clock"
+        }
+        continue
+      }
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && [[[$other getInst] getMaster] getName] in $ties \
+              && [spare_cluster [$other getInst]] ne ""} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        lappend faults "$pin is on [$net getName], not on a spare tie cell"
+      }
+    }
+  }
+  result spare_ties [expr {![llength $faults]}] \
+    [expr {[llength $faults] ? "[llength $faults] faults, first: [join [lrange $faults 0 2] {; }]" \
+      : "every input on one of $tie_nets tie cells of at most $fanout loads, every output open, $flops flops clocked from $clock"}]
+
+  # None in a macro, a placement blockage (halos and keep-outs among them)
+  # or a channel
+  set keep_clear {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend keep_clear [list "macro [$inst getName]" [box_microns [$inst getBBox]]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend keep_clear [list "[expr {[$blockage isSoft] ? "soft" : "hard"}] blockage" [box_microns [$blockage getBBox]]]
+  }
+  if {[llength $channels]} {
+    lappend keep_clear [list channel $channels]
+  }
+  set misplaced {}
+  foreach inst $spares {
+    set box [box_microns [$inst getBBox]]
+    foreach entry $keep_clear {
+      lassign $entry what area_box
+      if {[overlaps $box $area_box]} {
+        lappend misplaced "[$inst getName] in $what"
+        break
+      }
+    }
+  }
+  result spare_places [expr {![llength $misplaced]}] \
+    [expr {[llength $misplaced] ? "[llength $misplaced] spares misplaced, first: [join [lrange $misplaced 0 2] {; }]" \
+      : "none in a macro, a placement blockage[expr {[llength $channels] ? " or a channel" : ""}]"}]
+
+  # Greatest distance from a standard cell to the middle of a cluster and
+  # of a full cluster
+  set sums {}
+  foreach inst $spares {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set cluster [spare_cluster $inst]
+    if {[dict exists $sums $cluster]} {
+      lassign [dict get $sums $cluster] count sum_x sum_y
+    } else {
+      lassign {0 0.0 0.0} count sum_x sum_y
+    }
+    dict set sums $cluster [list [incr count] [expr {$sum_x + ($x0 + $x1) / 2.0}] [expr {$sum_y + ($y0 + $y1) / 2.0}]]
+  }
+  set middles {}
+  set full_middles {}
+  dict for {cluster entry} $sums {
+    lassign $entry count sum_x sum_y
+    set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lappend middles $middle
+    if {$cluster in $full_clusters} {
+      lappend full_middles $middle
+    }
+  }
+  set farthest 0.0
+  set farthest_full 0.0
+  set worst ""
+  set cells 0
+  set channel_cells 0
+  set channel_farthest 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [spare_cluster $inst] ne "" || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[regexp {decap|fill|tap} [$master getName]]} continue
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    set nearest Inf
+    foreach middle $middles {
+      lassign $middle mx my
+      set nearest [expr {min($nearest, hypot($x - $mx, $y - $my))}]
+    }
+    if {[llength $channels] && $x > [lindex $channels 0] && $x < [lindex $channels 2] \
+          && $y > [lindex $channels 1] && $y < [lindex $channels 3]} {
+      incr channel_cells
+      set channel_farthest [expr {max($channel_farthest, $nearest)}]
+      continue
+    }
+    incr cells
+    set nearest_full Inf
+    foreach middle $full_middles {
+      lassign $middle mx my
+      set nearest_full [expr {min($nearest_full, hypot($x - $mx, $y - $my))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set worst [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
+    }
+    set farthest_full [expr {max($farthest_full, $nearest_full)}]
+  }
+  set reached [expr {$cells > 0 && $farthest <= $reach && $farthest_full <= $full_reach}]
+  result spare_reach $reached [format "greatest distance from a cell to a cluster %.1f um (at most %s), to a full cluster %.1f um (at most %s), over %d cells, farthest %s%s" \
+    $farthest $reach $farthest_full $full_reach $cells $worst \
+    [expr {$channel_cells ? [format "; %d channel cells left to the clusters at the channels' ends, greatest distance %.1f um" $channel_cells $channel_farthest] : ""}]]
+}
+
 # ----------------------------------------------------------------------------
 # Registers and scan chains
 # ----------------------------------------------------------------------------
@@ -338,11 +612,17 @@ proc check_chains {chains} {
     }
   }
 
+  # Spare flops stay off the chains and are counted apart.
   set plain {}
   set off_chain {}
   set registers 0
+  set spare_flops {}
   foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
+    if {[spare_cluster $inst] ne ""} {
+      lappend spare_flops $inst
+      continue
+    }
     incr registers
     if {![is_scan_register $inst]} {
       lappend plain $inst
@@ -356,4 +636,10 @@ proc check_chains {chains} {
   result scan_coverage [expr {![llength $off_chain]}] \
     [expr {[llength $off_chain] ? "[llength $off_chain] scan registers on no chain: [names $off_chain]" \
                                 : "every scan register is on a chain"}]
+  if {[llength $spare_flops]} {
+    set chained [lmap inst $spare_flops { expr {[dict exists $on_chain $inst] ? $inst : [continue]} }]
+    result spare_flops [expr {![llength $chained]}] \
+      [expr {[llength $chained] ? "[llength $chained] spare flops on a chain: [names $chained]" \
+        : "[llength $spare_flops] spare flops on no chain, counted apart from the $registers registers above"}]
+  }
 }

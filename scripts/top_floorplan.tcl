@@ -218,6 +218,21 @@ foreach wire $signal_wires {
 result signal_layers [expr {![llength $high_wires]}] "[llength $high_wires] signal wire segments above $top_layer"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The channels lie within the partition cluster's bounding box.
+set cluster_box {}
+if {$found} {
+  set cluster_box [list Inf Inf -Inf -Inf]
+  foreach name [dict keys $partitions] {
+    lassign $box($name) x0 y0 x1 y1
+    lassign $cluster_box cx0 cy0 cx1 cy1
+    set cluster_box [list [expr {min($cx0, $x0)}] [expr {min($cy0, $y0)}] [expr {max($cx1, $x1)}] [expr {max($cy1, $y1)}]]
+  }
+}
+check_spares $::env(CHECK_CONFIG) $cluster_box
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains 0 to 3 run through the top's registers, and chains 4m + 4 to

@@ -61,6 +61,7 @@ export SPARE_TIE_HIGH   = sg13g2_tiehi
 export SPARE_TIE_FANOUT = 8
 export SPARE_FLOP       = sg13g2_dfrbp_1
 export SPARE_FLOPS      = 8
+export SPARE_CLOCK      = clk_core
 
 # A change to the path-length clamp behind the interpolator's final sums
 # needs a 15-input AND and a gate or two for each path length: four NAND4

@@ -475,13 +475,13 @@ foreach centre $centres {
     }
   }
 
-  # Tie cells of at most SPARE_TIE_FANOUT inputs each
-  foreach {master pins} [list $tie_low $low_pins $tie_high $high_pins] {
+  # Tie cells of at most SPARE_TIE_FANOUT inputs each. A net may not share
+  # its cell's name, or netlist readers refuse the cell.
+  foreach {master level pins} [list $tie_low low $low_pins $tie_high high $high_pins] {
     set tie_index 0
     for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
-      set name "spare_${cluster}_[spare_kind $master]_$tie_index"
-      set tie [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set tie [odb::dbInst_create $block $master "spare_${cluster}_[spare_kind $master]_$tie_index"]
+      set net [odb::dbNet_create $block "spare_${cluster}_${level}_$tie_index"]
       foreach iterm [$tie getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {
           $iterm connect $net

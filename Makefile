@@ -401,6 +401,7 @@ CI_DIR = build/ci/steps
 CI_FUNCTION = model-test cases-current bench-partition bench-top mutants-partition mutants-top
 CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place placed-checks-partition_m8 \
               partition_m8-placed-equivalence early-partition_m8 floorplan-partition_m8 \
+              fault-partition_m8_spare_removed fault-partition_m8_spare_banned \
               partition_m8-finish partition_m8-handoff top_m8-synth early-top_m8 \
               mutants-partition_m8 mutants-top_m8 coverage-partition_m8 coverage-top_m8
 CI_LAYOUT   = partition-place placed-checks-partition partition-placed-equivalence early-partition \

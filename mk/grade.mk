@@ -39,6 +39,28 @@ floorplan-partition_m8:
 routed-floorplan-partition_m8:
 	$(MAKE) --no-print-directory floorplan-partition_m8 GRADE_DEF=$(GRADE_ROUTED_DEF) THREADS_partition_m8=2
 
+# A spare gate taken out of its cluster, and a spare of a kind that the kit
+# update bans, must each fail the spare check.
+GRADE_SPARE_FAULTS = partition_m8_spare_removed partition_m8_spare_banned
+
+define grade_spare_fault
+.PHONY: fault-$(1)
+fault-$(1):
+	@mkdir -p $$(FAULTS)
+	cp $$(GRADE_DEF) $$(FAULTS)/$(1).def
+	$$(call flow_check,partition_m8,own-check CHECK_SCRIPT=tests/faults/$(1).tcl CHECK_DEF=$$(FAULTS)/$(1).def) \
+	  > $$(FAULTS)/$(1).edit.log 2>&1 || { tail -5 $$(FAULTS)/$(1).edit.log; exit 1; }
+	@if $$(MAKE) --no-print-directory floorplan-partition_m8 GRADE_DEF=$$(FAULTS)/$(1).def > $$(FAULTS)/$(1).check.log 2>&1; then \
+	  echo "$(1) did not fail the spare check"; exit 1; \
+	fi
+	@grep -m1 '^FAIL  spare_cells' $$(FAULTS)/$(1).check.log || { tail -20 $$(FAULTS)/$(1).check.log; exit 1; }
+endef
+
+$(foreach fault,$(GRADE_SPARE_FAULTS),$(eval $(call grade_spare_fault,$(fault))))
+
+.PHONY: faults-spares-m8
+faults-spares-m8: $(foreach fault,$(GRADE_SPARE_FAULTS),fault-$(fault))
+
 # Every chain of the routed grade netlist shifted through in the simulator
 .PHONY: scan-shift-partition_m8
 scan-shift-partition_m8:

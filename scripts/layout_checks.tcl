@@ -198,9 +198,11 @@ proc flow_setting {config name} {
 # Spares are named spare_CLUSTER_KIND_N. Every cluster holds each kind of
 # SPARE_CELLS, a full one also each kind of SPARE_RARE_CELLS, and SPARE_FLOPS
 # flops are spread over them. The check reads those settings from the flow
-# configuration and judges kinds, ties, places and reach. Cells inside the
-# box named by channels (a top's partition cluster) are left out of the
-# reach, since the clusters at the channels' ends serve them.
+# configuration and judges kinds, ties, places and reach. At a top, no spare
+# may lie in the box named by channels (the partition cluster), and only the
+# cells of its units (hierarchical names) count for the reach. Its repeaters
+# and port buffers, in the channels and along the die's edges, are served
+# from the nearest cluster, at the channels' ends.
 proc spare_cluster {inst} {
   if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
     return ""
@@ -306,7 +308,7 @@ proc check_spares {config {channels {}}} {
     expr {[dict exists $kinds $name] ? "[regsub {^sg13g2_} $name {}] [dict get $kinds $name]" : [continue]}
   }]
   result spare_cells [expr {[dict size $contents] > 0 && ![llength $problems]}] \
-    [expr {[llength $problems] ? "[llength $problems] faults, first: [join [lrange $problems 0 2] {; }]" \
+    [expr {[llength $problems] ? "[llength $problems] found, first: [join [lrange $problems 0 2] {; }]" \
       : [format "%d cells in %d clusters (%d full), %.0f um2, %.2f%% of the standard cells: %s" [llength $spares] \
           [dict size $contents] [llength $full_clusters] $area [expr {100.0 * $area / max($cell_area, 1.0)}] [join $listing {, }]]}]
 
@@ -355,7 +357,7 @@ proc check_spares {config {channels {}}} {
     }
   }
   result spare_ties [expr {![llength $faults]}] \
-    [expr {[llength $faults] ? "[llength $faults] faults, first: [join [lrange $faults 0 2] {; }]" \
+    [expr {[llength $faults] ? "[llength $faults] found, first: [join [lrange $faults 0 2] {; }]" \
       : "every input on one of $tie_nets tie cells of at most $fanout loads, every output open, $flops flops clocked from $clock"}]
 
   # None in a macro, a placement blockage (halos and keep-outs among them)
@@ -428,8 +430,7 @@ proc check_spares {config {channels {}}} {
       lassign $middle mx my
       set nearest [expr {min($nearest, hypot($x - $mx, $y - $my))}]
     }
-    if {[llength $channels] && $x > [lindex $channels 0] && $x < [lindex $channels 2] \
-          && $y > [lindex $channels 1] && $y < [lindex $channels 3]} {
+    if {[llength $channels] && [string first . [$inst getName]] < 0} {
       incr channel_cells
       set channel_farthest [expr {max($channel_farthest, $nearest)}]
       continue
@@ -449,7 +450,7 @@ proc check_spares {config {channels {}}} {
   set reached [expr {$cells > 0 && $farthest <= $reach && $farthest_full <= $full_reach}]
   result spare_reach $reached [format "greatest distance from a cell to a cluster %.1f um (at most %s), to a full cluster %.1f um (at most %s), over %d cells, farthest %s%s" \
     $farthest $reach $farthest_full $full_reach $cells $worst \
-    [expr {$channel_cells ? [format "; %d channel cells left to the clusters at the channels' ends, greatest distance %.1f um" $channel_cells $channel_farthest] : ""}]]
+    [expr {$channel_cells ? [format "; %d repeaters and port buffers of the top left to the nearest cluster, greatest distance %.1f um" $channel_cells $channel_farthest] : ""}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -98,9 +98,10 @@ proc spare_clear {x y half_width half_height keep_clear} {
 # Placed logic
 # ----------------------------------------------------------------------------
 # The standard cells in bins of 15 um, each bin with its count, the mean
-# place of its cells and their bounding box. Cells in a channel between
-# hardened blocks are repeaters of the crossing, served from the clusters at
-# the channel's ends.
+# place of its cells and their bounding box. At a level of hardened blocks
+# only the cells of its units (hierarchical names) count. Its repeaters and
+# port buffers, in the channels and along the die's edges, are served from
+# the nearest cluster, at the channels' ends.
 set bins {}
 set cell_count 0
 foreach inst [$block getInsts] {
@@ -109,8 +110,7 @@ foreach inst [$block getInsts] {
   lassign [spare_box [$inst getBBox]] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2.0}]
   set y [expr {($y0 + $y1) / 2.0}]
-  if {[llength $channels] && $x > [lindex $channels 0] && $x < [lindex $channels 2] \
-        && $y > [lindex $channels 1] && $y < [lindex $channels 3]} continue
+  if {$skip_channels && [string first . [$inst getName]] < 0} continue
   set key [list [expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]]
   if {[dict exists $bins $key]} {
     lassign [dict get $bins $key] count sum_x sum_y bx0 by0 bx1 by1
@@ -373,17 +373,59 @@ foreach index [lreverse $full] {
 # ----------------------------------------------------------------------------
 # Flops
 # ----------------------------------------------------------------------------
-# Spread over the clusters, each the farthest from those already chosen,
-# starting with the first cluster.
+# A spare flop goes only where the clock already has registers, at least
+# eight within 50 um of the cluster, so that the tree keeps its shape. A
+# flop far from the others (in the link clock's corner of a strip, say)
+# turned the top's tree through the channel. The flops are spread over
+# those clusters, each the farthest from those already chosen.
+set clock_bterm [$block findBTerm $clock_port]
+if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} {
+  utl::error FLW 904 "Spare flops need the clock port $clock_port."
+}
+set clock_net [$clock_bterm getNet]
+
+set clock_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set gated NULL
+  foreach output [$inst getITerms] {
+    if {[$output getIoType] eq "OUTPUT" && [[$output getMTerm] getName] eq "GCLK"} {
+      set gated [$output getNet]
+    }
+  }
+  set sinks [expr {$gated eq "NULL" ? [list $iterm] : [$gated getITerms]}]
+  foreach sink $sinks {
+    if {[$sink getIoType] ne "INPUT"} continue
+    lassign [spare_box [[$sink getInst] getBBox]] x0 y0 x1 y1
+    lappend clock_sinks [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+}
+
+set clocked {}
+set index 0
+foreach centre $centres {
+  lassign $centre x y
+  set near 0
+  foreach sink $clock_sinks {
+    lassign $sink sx sy
+    if {abs($sx - $x) <= 50.0 && abs($sy - $y) <= 50.0 && hypot($sx - $x, $sy - $y) <= 50.0} {
+      incr near
+    }
+  }
+  if {$near >= 8} {
+    lappend clocked $index
+  }
+  incr index
+}
+
 set flop_clusters {}
-if {$flop_count > 0 && [llength $centres]} {
-  set flop_clusters [list 0]
-  while {[llength $flop_clusters] < min($flop_count, [llength $centres])} {
+if {$flop_count > 0 && [llength $clocked]} {
+  set flop_clusters [list [lindex $clocked 0]]
+  while {[llength $flop_clusters] < min($flop_count, [llength $clocked])} {
     set best -1
     set best_distance -1
-    set index 0
-    foreach centre $centres {
-      lassign $centre x y
+    foreach index $clocked {
+      lassign [lindex $centres $index] x y
       set nearest Inf
       foreach chosen $flop_clusters {
         lassign [lindex $centres $chosen] cx cy
@@ -393,10 +435,12 @@ if {$flop_count > 0 && [llength $centres]} {
         set best $index
         set best_distance $nearest
       }
-      incr index
     }
     lappend flop_clusters $best
   }
+}
+if {[llength $flop_clusters] < $flop_count} {
+  utl::warn FLW 906 "Only [llength $flop_clusters] of $flop_count spare flops have a cluster among the clock's registers."
 }
 
 # ----------------------------------------------------------------------------
@@ -416,12 +460,6 @@ proc spare_row_orient {y} {
   }
   return R0
 }
-
-set clock_bterm [$block findBTerm $clock_port]
-if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} {
-  utl::error FLW 904 "Spare flops need the clock port $clock_port."
-}
-set clock_net [$clock_bterm getNet]
 
 set totals {}
 set total_area 0.0

@@ -15,4 +15,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-source [file join [file dirname [info script]] top_scan_stitch.tcl]
+set scripts [file dirname [info script]]
+source [file join $scripts top_scan_stitch.tcl]
+
+# Spare cells, where the level's settings ask for them
+if {[info exists ::env(SPARE_CELLS)]} {
+  source [file join $scripts spare_cells.tcl]
+}

@@ -54,6 +54,26 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # ============================================================================
+# Placement
+# ============================================================================
+# Spare cells for metal-only changes, made after global placement
+# (spare_cells.tcl), in full clusters over the strip, the column and the
+# reset control's place in the south band. The channels' repeaters are left
+# to the clusters at the ends of the strip and the column, so none goes into
+# a channel.
+export SPARE_CELLS         = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 \
+                             sg13g2_nand4_1 sg13g2_nor4_2 sg13g2_and2_2 sg13g2_or2_2 \
+                             sg13g2_xor2_1 sg13g2_mux2_2
+export SPARE_REACH         = 150
+export SPARE_TIE_LOW       = sg13g2_tielo
+export SPARE_TIE_HIGH      = sg13g2_tiehi
+export SPARE_TIE_FANOUT    = 8
+export SPARE_FLOP          = sg13g2_dfrbp_1
+export SPARE_FLOPS         = 5
+export SPARE_CLOCK         = clk_core
+export SPARE_SKIP_CHANNELS = 1
+
+# ============================================================================
 # Clock tree and repair
 # ============================================================================
 # No kit-update reserve is kept, since the grade has no ECO. The setup

@@ -450,7 +450,7 @@ proc check_spares {config {channels {}}} {
   set reached [expr {$cells > 0 && $farthest <= $reach && $farthest_full <= $full_reach}]
   result spare_reach $reached [format "greatest distance from a cell to a cluster %.1f um (at most %s), to a full cluster %.1f um (at most %s), over %d cells, farthest %s%s" \
     $farthest $reach $farthest_full $full_reach $cells $worst \
-    [expr {$channel_cells ? [format "; %d repeaters and port buffers of the top left to the nearest cluster, greatest distance %.1f um" $channel_cells $channel_farthest] : ""}]]
+    [expr {$channel_cells ? [format "; %d cells of no unit (repeaters, port, clock and hold buffers) left to the nearest cluster, the farthest %.1f um away" $channel_cells $channel_farthest] : ""}]]
 }
 
 # ----------------------------------------------------------------------------

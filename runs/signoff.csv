@@ -44,6 +44,21 @@ dfe_partition_m8,setup_slack_ns,0.831397
 dfe_partition_m8,synth_cells,37059
 dfe_partition_m8,timed_endpoints,19074
 dfe_partition_m8,wire_length_um,1.68232e+06
+dfe_partition_m8_metal,bench_cycles,19975
+dfe_partition_m8_metal,bench_max_latency_cycles,38
+dfe_partition_m8_metal,bench_mpairs_per_s,94.41
+dfe_partition_m8_metal,cell_area_um2,655376
+dfe_partition_m8_metal,core_area_um2,1.73098e+06
+dfe_partition_m8_metal,die_area_um2,1.75119e+06
+dfe_partition_m8_metal,excepted_endpoints,0
+dfe_partition_m8_metal,exceptions,2
+dfe_partition_m8_metal,hold_slack_ns,0.042714
+dfe_partition_m8_metal,period_ns,8.474
+dfe_partition_m8_metal,power_mw,11.4258
+dfe_partition_m8_metal,setup_slack_ns,0.637964
+dfe_partition_m8_metal,synth_cells,36928
+dfe_partition_m8_metal,timed_endpoints,19074
+dfe_partition_m8_metal,wire_length_um,1.69217e+06
 dfe_top,bench_cycles,22273
 dfe_top,bench_max_latency_cycles,38
 dfe_top,bench_mpairs_per_s,67.43

@@ -394,8 +394,9 @@ fault-feed_points_edited:
 # chain writes the updated kit, runs the grade's benches, takes the grade
 # partition through placement with its checks, placed equivalence and early
 # sign-off check, finishes it for the grade top's synthesis and early check,
-# and ends with the grade's mutants and coverage. The grade's interpolator
-# proofs and their faults (about 7 minutes) end the layout chain, which is
+# builds its metal-only revision with the faults of the revision's own
+# checks (under a minute), and ends with the grade's mutants and coverage.
+# The grade's interpolator proofs and their faults (about 7 minutes) end the layout chain, which is
 # the shortest. A step runs even when one before it failed, and the summary
 # lists every step in order.
 CI_DIR = build/ci/steps
@@ -405,7 +406,8 @@ CI_FUNCTION = model-test cases-current bench-partition bench-top bench-partition
 CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place placed-checks-partition_m8 \
               partition_m8-placed-equivalence early-partition_m8 floorplan-partition_m8 \
               fault-partition_m8_spare_removed fault-partition_m8_spare_banned \
-              partition_m8-finish partition_m8-handoff top_m8-synth early-top_m8 \
+              partition_m8-finish partition_m8-handoff partition_m8_metal fault-metal_register_outside \
+              fault-metal_held_layer top_m8-synth early-top_m8 \
               mutants-partition_m8 mutants-top_m8 coverage-partition_m8 coverage-top_m8
 CI_LAYOUT   = partition-place placed-checks-partition partition-placed-equivalence early-partition \
               floorplan-partition faults partition-finish partition-views top-synth early-top \

@@ -397,17 +397,21 @@ fault-feed_points_edited:
 # chain writes the updated kit, runs the grade's benches, takes the grade
 # partition through placement with its checks, placed equivalence and early
 # sign-off check, finishes it for the grade top's synthesis and early check,
-# and ends with the grade's mutants and coverage. The grade's interpolator
-# proofs, the grade's bus and reset proofs and their faults (about 9
-# minutes) end the layout chain, which is the shortest. A step runs even
-# when one before it failed, and the summary lists every step in order.
+# builds its metal-only revision with the faults of the revision's own
+# checks (under a minute), and ends with the grade's mutants and coverage.
+# The grade's interpolator proofs, the grade's bus and reset proofs and
+# their faults (about 9 minutes) end the layout chain, which is the
+# shortest. A step runs even when one before it failed, and the summary
+# lists every step in order.
 CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top bench-partition_m8_metal bench-top_m8_metal \
               mutants-partition mutants-top
 CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place placed-checks-partition_m8 \
               partition_m8-placed-equivalence early-partition_m8 floorplan-partition_m8 \
-              partition_m8-finish partition_m8-handoff top_m8-synth early-top_m8 \
+              fault-partition_m8_spare_removed fault-partition_m8_spare_banned \
+              partition_m8-finish partition_m8-handoff partition_m8_metal fault-metal_register_outside \
+              fault-metal_held_layer top_m8-synth early-top_m8 \
               mutants-partition_m8 mutants-top_m8 coverage-partition_m8 coverage-top_m8
 CI_LAYOUT   = partition-place placed-checks-partition partition-placed-equivalence early-partition \
               floorplan-partition faults partition-finish partition-views top-synth early-top \
@@ -1023,4 +1027,5 @@ include mk/grade_top.mk
 # ============================================================================
 # Kit update, ECOs, hand-off, multiplier counts and the metal-only revision
 # ============================================================================
-include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/grade_checks.mk mk/revision.mk
+include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/grade_checks.mk mk/revision.mk \
+        mk/metal.mk

@@ -102,13 +102,16 @@ placed-timing:
 # Picture of a stage
 # ----------------------------------------------------------------------------
 # laypnr draws no pictures, so openroad draws one from the stage's DEF.
-IMAGE_STAGE ?= 3_place
+# Marked cells (IMAGE_MARKED, a name pattern) need its graphical mode, which
+# alone highlights, and the picture then takes the name IMAGE_STAGE_marked.
+IMAGE_STAGE  ?= 3_place
+IMAGE_MARKED ?=
 
 .PHONY: layout-image
 layout-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/$(IMAGE_STAGE).def \
-	  IMAGE_FILE=$(REPORTS_DIR)/$(IMAGE_STAGE).png \
-	  openroad -exit -no_splash $(FLOW_SCRIPTS)/layout_image.tcl > $(LOG_DIR)/$(IMAGE_STAGE).image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/$(IMAGE_STAGE).def IMAGE_MARKED='$(IMAGE_MARKED)' \
+	  IMAGE_FILE=$(REPORTS_DIR)/$(IMAGE_STAGE)$(if $(IMAGE_MARKED),_marked).png \
+	  openroad $(if $(IMAGE_MARKED),-gui,-exit) -no_splash $(FLOW_SCRIPTS)/layout_image.tcl > $(LOG_DIR)/$(IMAGE_STAGE).image.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist and the RTL

@@ -212,6 +212,8 @@ def read_cells(paths):
             kind = "inverter" if primitives == ["not"] else "buffer"
         elif "SCD" in inputs and "Q" in outputs:
             kind = "scan_flop"
+        elif "D" in inputs and "CLK" in inputs:
+            kind = "plain_flop"
         cells[name] = {"kind": kind, "inputs": inputs, "outputs": outputs}
     return cells
 
@@ -316,13 +318,13 @@ class Design:
                 net = target.pins[exit_pin][position]
                 where = f"{target.name}/{exit_bit}"
 
-    def flops(self, module, prefix=""):
+    def flops(self, module, prefix="", kind="scan_flop"):
         names = []
         for instance in module.instances:
-            if self.kind(instance) == "scan_flop":
+            if self.kind(instance) == kind:
                 names.append(prefix + instance.name)
             elif self.kind(instance) == "block":
-                names.extend(self.flops(self.modules[instance.cell], f"{prefix}{instance.name}/"))
+                names.extend(self.flops(self.modules[instance.cell], f"{prefix}{instance.name}/", kind))
         return names
 
 
@@ -369,6 +371,7 @@ def main():
         off_chains = sorted(set(design.flops(top)) - on_chains)
         if off_chains:
             raise NetlistError(f"{len(off_chains)} scan flops lie on no chain, such as {off_chains[0]}")
+        plain = design.flops(top, kind="plain_flop")
     except NetlistError as error:
         print(f"SCAN FAIL tracing: {error}")
         return 1
@@ -385,6 +388,9 @@ def main():
     for chain, members, inverted in rows:
         print(f"chain {chain:2d}  length {len(members):5d}  inverted {inverted}  {members[0]} .. {members[-1]}")
     print(f"{len(on_chains)} scan flops of {arguments.top} on {arguments.chains} chains")
+    if plain:
+        spares = sum(1 for name in plain if name.split("/")[-1].startswith("spare_"))
+        print(f"{len(plain)} flops without a scan input outside the chains, {spares} of them spare flops")
     return 0
 
 

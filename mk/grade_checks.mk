@@ -120,6 +120,23 @@ flat-timing-m8: top_m8-corner-parasitics
 	done; \
 	[ $$failed -eq 0 ]
 
+# The spare gates' open outputs are counted apart from the parasitics, so a
+# partition net whose parasitics are cut from the SPEF must still fail it.
+.PHONY: fault-flat_m8_net_unannotated
+fault-flat_m8_net_unannotated: top_m8-corner-parasitics
+	@mkdir -p $(FAULTS)
+	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	  $(GRADE_VIEWS)/dfe_partition_slow.spef > $(FAULTS)/flat_m8_net_unannotated.spef
+	cmp -s $(GRADE_VIEWS)/dfe_partition_slow.spef $(FAULTS)/flat_m8_net_unannotated.spef && { echo "no net was cut"; exit 1; } || true
+	@if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FAULTS)/flat_m8 FLAT_MODES=func FLAT_CORNERS=slow FLAT_LEVEL=top_m8 \
+	     THREADS_top_m8=4 FLAT_PLATFORM=$(abspath $(kit_platform)) \
+	     FLAT_TOP_NETLIST=$(GRADE_TOP_NETLIST) FLAT_TOP_SPEF=$(grade_top_spef)_slow.spef \
+	     FLAT_PARTITION_NETLIST=$(GRADE_NETLIST) FLAT_PARTITION_SPEF=$(FAULTS)/flat_m8_net_unannotated.spef \
+	     > $(FAULTS)/flat_m8_net_unannotated.log 2>&1; then \
+	  echo "flat_m8_net_unannotated did not fail parasitics"; exit 1; \
+	fi
+	@grep -m1 'FAIL  parasitics' $(FAULTS)/flat_m8_net_unannotated.log || { tail -20 $(FAULTS)/flat_m8_net_unannotated.log; exit 1; }
+
 # ============================================================================
 # Frozen outlines
 # ============================================================================

@@ -58,26 +58,30 @@ foreach partition $partitions {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
+# A spare gate's open output drives no net, so it has nothing to annotate
+# and is counted apart. Every other listed driver fails.
 set unannotated 0
+set open_outputs 0
+set first_unannotated ""
 foreach line [split $text \n] {
-  if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
-    incr unannotated $count
+  if {![regexp {^\s+(\S+/\S+)} $line -> pin]} continue
+  set pin_object [get_pins -quiet $pin]
+  if {[llength $pin_object] && ![llength [get_nets -quiet -of_objects $pin_object]]} {
+    incr open_outputs
+    continue
   }
-  if {[regexp {Found (\d+) partially unannotated drivers} $line -> count]} {
-    incr unannotated $count
+  incr unannotated
+  if {$first_unannotated eq ""} {
+    set first_unannotated $pin
   }
 }
 if {![regexp {Found \d+ unannotated drivers} $text]} {
   set unannotated -1
 }
-set first_unannotated [lindex [lmap line [split $text \n] {
-  if {![regexp {^\s+\S+/\S+} $line]} continue
-  string trim $line
-}] 0]
 result parasitics [expr {$unannotated == 0}] \
   [expr {$unannotated < 0 ? "no annotation report" : \
          $unannotated ? "$unannotated drivers unannotated, first: $first_unannotated" \
-                      : "every net of the top and of [llength $partitions] partitions annotated"}]
+                      : "every net of the top and of [llength $partitions] partitions annotated, $open_outputs open outputs"}]
 
 # ----------------------------------------------------------------------------
 # Constraints

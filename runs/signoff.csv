@@ -32,18 +32,18 @@ dfe_partition_eco,wire_length_um,1.85441e+06
 dfe_partition_m8,bench_cycles,19975
 dfe_partition_m8,bench_max_latency_cycles,38
 dfe_partition_m8,bench_mpairs_per_s,94.41
-dfe_partition_m8,cell_area_um2,649660
+dfe_partition_m8,cell_area_um2,655376
 dfe_partition_m8,core_area_um2,1.73098e+06
 dfe_partition_m8,die_area_um2,1.75119e+06
 dfe_partition_m8,excepted_endpoints,0
 dfe_partition_m8,exceptions,2
-dfe_partition_m8,hold_slack_ns,0.088591
+dfe_partition_m8,hold_slack_ns,0.042633
 dfe_partition_m8,period_ns,8.474
-dfe_partition_m8,power_mw,11.0837
-dfe_partition_m8,setup_slack_ns,0.831397
+dfe_partition_m8,power_mw,11.4237
+dfe_partition_m8,setup_slack_ns,0.639109
 dfe_partition_m8,synth_cells,37059
 dfe_partition_m8,timed_endpoints,19074
-dfe_partition_m8,wire_length_um,1.68232e+06
+dfe_partition_m8,wire_length_um,1.68964e+06
 dfe_top,bench_cycles,22273
 dfe_top,bench_max_latency_cycles,38
 dfe_top,bench_mpairs_per_s,67.43

@@ -200,9 +200,10 @@ proc flow_setting {config name} {
 # flops are spread over them. The check reads those settings from the flow
 # configuration and judges kinds, ties, places and reach. At a top, no spare
 # may lie in the box named by channels (the partition cluster), and only the
-# cells of its units (hierarchical names) count for the reach. Its repeaters
-# and port buffers, in the channels and along the die's edges, are served
-# from the nearest cluster, at the channels' ends.
+# cells of its units (hierarchical names) outside that box count for the
+# reach. Its repeaters and port buffers along the die's edges, and every
+# cell in a channel, are served from the nearest cluster, at the channels'
+# ends.
 proc spare_cluster {inst} {
   if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
     return ""
@@ -430,7 +431,8 @@ proc check_spares {config {channels {}}} {
       lassign $middle mx my
       set nearest [expr {min($nearest, hypot($x - $mx, $y - $my))}]
     }
-    if {[llength $channels] && [string first . [$inst getName]] < 0} {
+    if {[llength $channels] && ([string first . [$inst getName]] < 0 || ($x > [lindex $channels 0] && $x < [lindex $channels 2] \
+          && $y > [lindex $channels 1] && $y < [lindex $channels 3]))} {
       incr channel_cells
       set channel_farthest [expr {max($channel_farthest, $nearest)}]
       continue
@@ -450,7 +452,7 @@ proc check_spares {config {channels {}}} {
   set reached [expr {$cells > 0 && $farthest <= $reach && $farthest_full <= $full_reach}]
   result spare_reach $reached [format "greatest distance from a cell to a cluster %.1f um (at most %s), to a full cluster %.1f um (at most %s), over %d cells, farthest %s%s" \
     $farthest $reach $farthest_full $full_reach $cells $worst \
-    [expr {$channel_cells ? [format "; %d cells of no unit (repeaters, port, clock and hold buffers) left to the nearest cluster, the farthest %.1f um away" $channel_cells $channel_farthest] : ""}]]
+    [expr {$channel_cells ? [format "; %d cells in the channels or of no unit (repeaters, port, clock and hold buffers) left to the nearest cluster, the farthest %.1f um away" $channel_cells $channel_farthest] : ""}]]
 }
 
 # ----------------------------------------------------------------------------

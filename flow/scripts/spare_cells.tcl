@@ -52,8 +52,9 @@ set anchors       [spare_setting SPARE_ANCHORS {}]
 set anchor_cells  [spare_setting SPARE_ANCHOR_CELLS {}]
 set skip_channels [spare_setting SPARE_SKIP_CHANNELS 0]
 
+set drift         [spare_setting SPARE_DRIFT 4.0]
+
 set bin        15.0
-set drift      4.0
 set row_width  24.0
 set site_width 0.48
 set row_height 3.78
@@ -99,9 +100,10 @@ proc spare_clear {x y half_width half_height keep_clear} {
 # ----------------------------------------------------------------------------
 # The standard cells in bins of 15 um, each bin with its count, the mean
 # place of its cells and their bounding box. At a level of hardened blocks
-# only the cells of its units (hierarchical names) count. Its repeaters and
-# port buffers, in the channels and along the die's edges, are served from
-# the nearest cluster, at the channels' ends.
+# only the cells of its units (hierarchical names) outside the channels
+# count. Its repeaters and port buffers along the die's edges, and every
+# cell in a channel, are served from the nearest cluster, at the channels'
+# ends.
 set bins {}
 set cell_count 0
 foreach inst [$block getInsts] {
@@ -110,7 +112,8 @@ foreach inst [$block getInsts] {
   lassign [spare_box [$inst getBBox]] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2.0}]
   set y [expr {($y0 + $y1) / 2.0}]
-  if {$skip_channels && [string first . [$inst getName]] < 0} continue
+  if {$skip_channels && ([string first . [$inst getName]] < 0 || ($x > [lindex $channels 0] && $x < [lindex $channels 2] \
+        && $y > [lindex $channels 1] && $y < [lindex $channels 3]))} continue
   set key [list [expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]]
   if {[dict exists $bins $key]} {
     lassign [dict get $bins $key] count sum_x sum_y bx0 by0 bx1 by1
@@ -180,7 +183,8 @@ set half_height [expr {$row_height * ceil(($anchor_width + 20.0) / $row_width) /
 # Anchors come first, at the mean place of the registers that they name.
 # Then, from the bins that hold logic, the centre that brings the most
 # uncovered cells within reach is taken until every cell is covered. The
-# reach is cut by a few microns for legalization.
+# reach is cut by SPARE_DRIFT for the cells that legalization and repair
+# move.
 set covered_reach [expr {$reach - $drift}]
 
 set uncovered {}

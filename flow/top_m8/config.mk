@@ -73,6 +73,11 @@ export SPARE_FLOPS         = 5
 export SPARE_CLOCK         = clk_core
 export SPARE_SKIP_CHANNELS = 1
 
+# The strip's cells move up to 6 um between global placement and the
+# routed layout (the link FIFO's at its east edge), where the partition's
+# move under 4 um, so the top covers its cells within 142 um.
+export SPARE_DRIFT = 8
+
 # ============================================================================
 # Clock tree and repair
 # ============================================================================

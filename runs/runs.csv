@@ -59,3 +59,4 @@ g14-top-grade-overflow,2026-12-23,grt,1.13,0.000,0.10,70,,
 g15-top-grade-local-straps,2026-12-24,final,0.970,0.000,0.063,18,0,671303
 g31-grade-mutants,2026-12-24,rtl,,,,,,
 g41-grade-partition-spares,2026-12-24,final,0.639,0.000,0.043,0,0,655376
+g51-grade-top-spares,2026-12-24,final,0.655,0.000,0.051,10,0,674911

@@ -79,16 +79,16 @@ dfe_top_eco,wire_length_um,2.15482e+06
 dfe_top_m8,bench_cycles,19975
 dfe_top_m8,bench_max_latency_cycles,38
 dfe_top_m8,bench_mpairs_per_s,94.41
-dfe_top_m8,cell_area_um2,671303
+dfe_top_m8,cell_area_um2,674911
 dfe_top_m8,core_area_um2,9.85405e+06
 dfe_top_m8,die_area_um2,9.89866e+06
 dfe_top_m8,excepted_endpoints,590
 dfe_top_m8,exceptions,30
-dfe_top_m8,hold_slack_ns,0.062924
+dfe_top_m8,hold_slack_ns,0.050645
 dfe_top_m8,max_delays_ns,48.474
 dfe_top_m8,period_ns,8.474
-dfe_top_m8,power_mw,57.2315
-dfe_top_m8,setup_slack_ns,0.970428
-dfe_top_m8,synth_cells,23674
+dfe_top_m8,power_mw,58.9149
+dfe_top_m8,setup_slack_ns,0.65516
+dfe_top_m8,synth_cells,23728
 dfe_top_m8,timed_endpoints,29507
-dfe_top_m8,wire_length_um,2.2565e+06
+dfe_top_m8,wire_length_um,2.26195e+06

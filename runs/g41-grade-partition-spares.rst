@@ -14,7 +14,13 @@ cells made after global placement (``flow/scripts/spare_cells.tcl``, called
 from the post-global-place hook where ``SPARE_CELLS`` is set), at commit
 0a3ac1e, 8 threads, on the grade's RTL frozen at a9f3849
 (``make -o kit-update partition_m8-finish partition_m8-handoff``). The
-released partition sets no spare and is unchanged.
+released partition sets no spare and is unchanged. A rebuild from
+commit 1622131 in a folder of its own gave the same placed and final DEF
+and final netlist, byte for byte. The released partition and top were
+built again in this build folder (``make frozen-top``). Their DEF,
+netlists, parasitics, abstract and timing views are byte for byte those
+of run r05, and their GDS files are equal once the record dates are set
+to zero.
 
 2 Spares
 ========

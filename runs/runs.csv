@@ -61,3 +61,5 @@ g31-grade-mutants,2026-12-24,rtl,,,,,,
 f01-survivor-proofs,2026-12-24,rtl,,,,,,
 n01-revision-cases,2026-12-24,rtl,,,,,,
 m03-metal-revision,2026-12-24,final,0.638,0.000,0.043,0,0,655376
+g41-grade-partition-spares,2026-12-24,final,0.639,0.000,0.043,0,0,655376
+g51-grade-top-spares,2026-12-24,final,0.655,0.000,0.051,10,0,674911

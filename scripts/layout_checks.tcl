@@ -313,11 +313,29 @@ proc check_spares {config {channels {}}} {
       : [format "%d cells in %d clusters (%d full), %.0f um2, %.2f%% of the standard cells: %s" [llength $spares] \
           [dict size $contents] [llength $full_clusters] $area [expr {100.0 * $area / max($cell_area, 1.0)}] [join $listing {, }]]}]
 
-  # Inputs on tie cells of at most the fanout limit, outputs open, flop
-  # clocks on a net that clocks the design's own registers
+  # A spare whose output drives a net has been taken into use by a metal
+  # change, so it is counted and listed apart. The unused ones keep their
+  # inputs on tie cells of at most the fanout limit and their outputs open,
+  # and their flops' clocks on a net that the tree carries from the clock.
+  set used {}
+  foreach inst $spares {
+    set name [[$inst getMaster] getName]
+    if {$name in $ties} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT" && $net ne "NULL" \
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend used $inst
+        break
+      }
+    }
+  }
+  result spare_used 1 [expr {[llength $used] ? "[llength $used] spares in use: [names $used [llength $used]]" : "no spare in use"}]
+
   set faults {}
   set tie_nets 0
   foreach inst $spares {
+    if {$inst in $used} continue
     set name [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -359,7 +377,7 @@ proc check_spares {config {channels {}}} {
   }
   result spare_ties [expr {![llength $faults]}] \
     [expr {[llength $faults] ? "[llength $faults] found, first: [join [lrange $faults 0 2] {; }]" \
-      : "every input on one of $tie_nets tie cells of at most $fanout loads, every output open, $flops flops clocked from $clock"}]
+      : "every unused spare's input on one of $tie_nets tie cells of at most $fanout loads, every output open, the flops clocked from $clock"}]
 
   # None in a macro, a placement blockage (halos and keep-outs among them)
   # or a channel

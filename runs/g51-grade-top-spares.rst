@@ -57,8 +57,11 @@ Three builds came before the adopted one.
 
 The adopted build has 47 clusters (15 in the strip, 31 in the column, one
 at the reset control) and 5 flops, 7,292 um2 in all, 1.08% of the top's
-standard-cell area. The plan's estimate was 1.3%. The column's cells fill
-only its upper part, and the cover follows where the cells are.
+standard-cell area, short of the plan's "about 1.3%". The column's cells
+fill only its upper part, and the cover follows where the cells are. A
+shorter reach, which would have given about 59 clusters and 1.3%, was not
+tried, because the release run was due and more cells in the strip would
+load the channel's mouth, where the overflow lies.
 
 3 Figures
 =========

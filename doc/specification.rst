@@ -1231,9 +1231,36 @@ not raise the top's global-route overflow above the 18 edges of run g15.
 
 The base with spares is signed off as the grade was, under
 ``dfe_partition_m8`` and ``dfe_top_m8`` with their locked limits, and its
-layouts replace those of release 1.1. The figures of this section are
-planned ones. The measured count, kinds, area and greatest distance from a
-cell come from the base's layout runs and the project's floorplan check.
+layouts replace those of release 1.1. The figures above are planned ones.
+The base's layouts gave those below, from the project's floorplan check on
+the routed layouts (runs g41 and g51).
+
+=============================  ====================  ====================
+Figure                         Partition             Top
+=============================  ====================  ====================
+Clusters                       38, 14 of every kind  47, all of every kind
+Spare cells, ties included     437                   621
+Spare flip-flops               8                     5
+Area                           4,848 um2             7,292 um2
+Share of standard-cell area    0.74%                 1.08%
+Utilization                    51.9%                 not limited
+Greatest distance to cluster   149.0 um              147.7 um
+Greatest distance to a full    241.9 um              147.7 um
+cluster
+Global-route overflow          0 edges               10 edges
+=============================  ====================  ====================
+
+Full clusters within 150 um of every partition cell would take about
+6,000 um2 and 51.96%, so at the partition only 14 clusters hold the rarer
+kinds, and every cell lies within 250 um of one of them. The two clusters at
+the path-length clamp's final-sum registers hold five NAND4, two NOR4, two
+NOR2, two AND2 and two inverters each, for the rule of section 17.1 and a
+later change. At the top the clusters cover every cell of the top's units
+within 150 um, less 8 um for cells that move after global placement, which
+gives 1.08% of its standard-cell area against the planned 1.3%. The top's
+global route ends with 10 edges over against run g15's 18. Spare flip-flops
+lie only where the clock already has registers, because one in the strip's
+link corner drew the top's clock tree through the channel.
 
 17.4 Making the revision
 ------------------------
@@ -1252,11 +1279,14 @@ the steps below.
 3. Only the changed nets are routed again, on Metal1 to Metal4, with every
    other wire and via held. A net whose pins change is routed again whole,
    so before it chooses the edit the script lists, by query, the layers of
-   every net whose pins would change. The clamp lies with the interpolator
-   in the back region, and the result entries and port register lie in the
-   west column, so the bit-0 nets between them run about 580 um and may use
-   Metal5. The edit is therefore made at the clamp's inputs, from spares
-   beside the clamp, and the long nets keep their drivers, pins and wiring.
+   every net whose pins would change. Synthesis places the clamp's gates
+   with the result output, beside the interpolator for the second length
+   and at the west column's east edge for the first, and the second
+   length's bit-0 net carries Metal5. The edit is therefore made at the
+   clamp's inputs: the output gate of each bit 0 keeps its net and takes a
+   new input built from the spares beside the final-sum registers, which
+   read bits 16 to 1 there. A register output that gains a pin keeps every
+   wire and via and only gains a branch from its driver (run m03).
    Metal5 and TopMetal1 of the partition stay as they are with their vias,
    and the revision re-makes at most the Metal1 to Metal4 and Via1 to Via3
    masks. Where a touched net must carry Metal5, the records name the masks

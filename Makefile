@@ -738,15 +738,16 @@ fault-partition_scan_enable_open:
 # and the handshake ports of both levels must be known at every clock edge
 # after the reset pins rise. The grade runs with MULTIPLIERS=8, and
 # XCHECK_BENCH names the testbench, so that a copy with a planted fault can
-# be run.
-XCHECK_DIR   ?= build/xcheck
-XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
+# be run. XCHECK_DESIGN names the design description whose sources run.
+XCHECK_DIR    ?= build/xcheck
+XCHECK_BENCH  ?= tests/xcheck/xcheck_tb.sv
+XCHECK_DESIGN ?= design.json
 
 .PHONY: xcheck
 xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(XCHECK_DIR)/files.f
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))' > $(XCHECK_DIR)/files.f
 	printf '%s\n' $(KIT_MODELS) $(XCHECK_BENCH) >> $(XCHECK_DIR)/files.f
 	$(call simulate_x,$(XCHECK_DIR)/files.f,xcheck_tb,$(grade_options) +stimulus=tests/cases/workload.stim.hex) \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { grep -E -m 12 'unknown:|XCHECK|error' $(XCHECK_DIR)/xcheck.log; exit 1; }

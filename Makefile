@@ -1016,3 +1016,8 @@ include mk/grade_top.mk
 # Kit update, ECOs, hand-off, multiplier counts and the metal-only revision
 # ============================================================================
 include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/grade_checks.mk mk/revision.mk
+
+# ============================================================================
+# Top level of the metal-only revision
+# ============================================================================
+include mk/metal_top.mk

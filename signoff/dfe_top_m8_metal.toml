@@ -6,7 +6,11 @@ design  = "designs/dfe_top_m8_metal.json"
 name    = "dfe_top_m8_metal"
 
 # The revision is built on the updated kit, and reads the revised
-# partition's views.
+# partition's views. The top keeps the base's cells and wiring (make
+# top_m8_metal): its DEF is the base's own file, its GDS holds the revised
+# partition's, and its synthesized netlist is the base's, because the
+# revision leaves the top's own sources unchanged and the partition is a
+# macro there.
 [vars]
 build     = "build/top_m8_metal"
 partition = "build/partition_m8_metal/abstract"
@@ -15,6 +19,18 @@ partition = "build/partition_m8_metal/abstract"
 synth = "$build/synth/dfe_top.v"
 def   = "$build/final/dfe_top.def"
 gds   = "$build/final/dfe_top.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# The DEF is the base top's own file, which the check would refuse as its
+# own start, so the start is the base top's final netlist. The outline,
+# pins, partition places and the DEF itself are compared with the base by
+# the project's own check (make identity-top_m8_metal).
+[frozen]
+start  = "build/top_m8/final/dfe_top.v"
+keep   = ["ports", "netlist", "clock_tree"]
+reason = "a metal-only revision of the partition; the top's own cells and wiring stay those of the base top"
 
 # ----------------------------------------------------------------------------
 # Updated kit
@@ -91,11 +107,12 @@ input_ns = [0.0, 12.0]
 extra_rules = false
 
 # ----------------------------------------------------------------------------
-# Memories and the grade partition
+# Memories and the revised partition
 # ----------------------------------------------------------------------------
-# The partition's abstract and timing views are written from its routed
-# database on the updated kit, each corner in a session of its own. Its own
-# sign-off run is read for levels.
+# The revised partition's abstract and timing views are written from its
+# routed database on the updated kit, each corner in a session of its own,
+# and its pins equal the base's (make top_m8_metal-pins). Its own sign-off
+# run is read for levels.
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -221,3 +238,12 @@ name    = "xcheck_m8_stage_unreset"
 patch   = "tests/faults/xcheck_m8_stage_unreset.patch"
 command = "make -s xcheck MULTIPLIERS=8"
 says    = "XCHECK FAIL"
+
+# A partition moved by one site in the revised DEF must fail the identity
+# with the base top.
+[[fault]]
+name    = "top_m8_metal_partition_moved"
+build   = "make -s plant-top_eco_partition_moved FROZEN_DEF=build/top_m8_metal/final/dfe_top.def"
+command = "make -s identity-top_m8_metal"
+says    = "FAIL  macro"
+needs   = ["build/top_m8/final/dfe_top.def", "build/top_m8_metal/final/dfe_top.def"]

@@ -508,7 +508,7 @@ frozen-checks-signed: signoff-dfe_top
 eco-checks-signed: signoff-dfe_top_eco
 	$(MAKE) eco-checks
 
-signoff: frozen-checks-signed eco-checks-signed grade-checks-signed
+signoff: frozen-checks-signed eco-checks-signed grade-checks-signed metal-checks-signed
 
 # ----------------------------------------------------------------------------
 # Eight-multiplier grade
@@ -533,7 +533,7 @@ grade-top: grade-partition
 
 signoff-dfe_partition_m8: grade-partition signoff-dfe_top_eco
 signoff-dfe_top_m8: grade-top signoff-dfe_partition_m8
-$(foreach config,$(CONFIGS_GRADE),signoff-$(config)):
+$(foreach config,$(CONFIGS_GRADE) $(CONFIGS_METAL),signoff-$(config)):
 	@mkdir -p build/logs
 	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS_$(subst signoff-,,$@)) --out $(SIGNOFF)/$(subst signoff-,,$@) \
 	  > build/logs/$@.log 2>&1 || { tail -30 build/logs/$@.log; exit 1; }
@@ -541,6 +541,32 @@ $(foreach config,$(CONFIGS_GRADE),signoff-$(config)):
 
 grade-checks-signed: signoff-dfe_top_m8
 	$(MAKE) grade-checks
+
+# ----------------------------------------------------------------------------
+# Metal-only revision of the grade
+# ----------------------------------------------------------------------------
+# The revised partition is made from the routed grade partition by a
+# metal-only ECO, and the revised top is the grade top with the revised
+# partition's GDS and views. Their sign-off runs follow the grade's, the
+# partition's first, and take the same cores, since they run one after the
+# other.
+CONFIGS_METAL = dfe_partition_m8_metal dfe_top_m8_metal
+
+SIGNOFF_JOBS_dfe_partition_m8_metal ?= 12
+SIGNOFF_JOBS_dfe_top_m8_metal       ?= 12
+
+.PHONY: metal-partition metal-top metal-checks-signed
+.PHONY: $(foreach config,$(CONFIGS_METAL),signoff-$(config))
+metal-partition: grade-partition
+	$(MAKE) -o kit-update partition_m8_metal
+metal-top: grade-top metal-partition
+	$(MAKE) -o kit-update top_m8_metal
+
+signoff-dfe_partition_m8_metal: metal-partition signoff-dfe_top_m8
+signoff-dfe_top_m8_metal: metal-top signoff-dfe_partition_m8_metal
+
+metal-checks-signed: signoff-dfe_top_m8_metal
+	$(MAKE) metal-checks
 
 # Own checks of the frozen layouts
 .PHONY: frozen-checks eco-checks release-verdicts
@@ -580,8 +606,9 @@ eco-checks:
 
 # Each configuration against the release bars, where nothing may be open.
 # Every run is made, two at a time, and the verdicts are listed together in
-# the order of CONFIGS, the grade's after the released ones.
-RELEASE_CONFIGS = $(CONFIGS) $(CONFIGS_GRADE)
+# the order of CONFIGS, the grade's and then the revision's after the
+# released ones.
+RELEASE_CONFIGS = $(CONFIGS) $(CONFIGS_GRADE) $(CONFIGS_METAL)
 
 .PHONY: $(foreach config,$(RELEASE_CONFIGS),release-$(config))
 $(foreach config,$(RELEASE_CONFIGS),release-$(config)):

@@ -1,10 +1,11 @@
 # ============================================================================
 # metal_top.mk : top level of the metal-only revision
 # ============================================================================
-# The revised top keeps the base top's cells and wiring. Its DEF and netlist
-# are the base's files, its GDS is streamed from that DEF with the revised
-# partition's GDS, and its timing views are written with the revised
-# partition's. The revised partition comes from build/partition_m8_metal.
+# The revised top keeps the base top's cells and wiring. Its DEF, netlist
+# and database are the base's files, its GDS is streamed from that DEF with
+# the revised partition's GDS, and its timing views are written with the
+# revised partition's. The revised partition comes from
+# build/partition_m8_metal.
 METAL_TOP_BASE      ?= build/top_m8
 METAL_TOP_DIR       ?= build/top_m8_metal
 METAL_PARTITION_DIR ?= build/partition_m8_metal
@@ -15,7 +16,7 @@ METAL_TOP_ABSTRACT   = $(METAL_TOP_DIR)/abstract
 
 # The base top's files and the revised partition's views, by corner
 metal_base_files      = $(foreach file,dfe_top.def dfe_top.v dfe_top.spef dfe_top.gds,$(METAL_TOP_BASE)/final/$(file)) \
-                        $(METAL_TOP_BASE)/synth/dfe_top.v
+                        $(METAL_TOP_BASE)/synth/dfe_top.v $(metal_top_db)
 metal_partition_files = $(foreach file,dfe_partition.lef dfe_partition_slow.lib dfe_partition_typ.lib \
                           dfe_partition_fast.lib dfe_partition_slow.spef dfe_partition_typ.spef \
                           dfe_partition_fast.spef,$(METAL_VIEWS)/$(file)) \
@@ -91,18 +92,14 @@ top_m8_metal-gds:
 	  || { tail -5 $(METAL_TOP_DIR)/gds.log; exit 1; }
 	grep -E 'orphan|ERROR' $(METAL_TOP_DIR)/gds.log
 
-# The database for the views and the hand-off: the base's DEF read with the
-# revised partition's abstract. Each corner's timing view is then written
-# in a session of its own, as the level target top_m8-views writes the
-# base's, from the flow's parasitics of the top's own nets.
-metal_top_db = $(METAL_TOP_DIR)/dfe_top.odb
+# Each corner's timing view is written in a session of its own from the
+# base top's database and the flow's parasitics of the top's own nets, as
+# the level target top_m8-views writes the base's, with the revised
+# partition's Liberty in place of the base's. The database's partition
+# abstract has the revised pins (top_m8_metal-pins).
+metal_top_db = $(METAL_TOP_BASE)/results/ihp-sg13g2/dfe_top/base/6_final.odb
 
 top_m8_metal-views:
-	METAL_LEFS="$(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(METAL_VIEWS)/dfe_partition.lef" \
-	METAL_DEF=$(METAL_TOP_FINAL)/dfe_top.def METAL_DB=$(metal_top_db) \
-	  $(call layout_script,eco/metal_top_database.tcl,4) > $(METAL_TOP_DIR)/database.log 2>&1 \
-	  || { tail -20 $(METAL_TOP_DIR)/database.log; exit 1; }
-	grep '^metal_top_database:' $(METAL_TOP_DIR)/database.log
 	grep -v '^ *set_driving_cell' constraints/dfe_top.sdc > $(METAL_TOP_ABSTRACT)/dfe_top_views.sdc
 	for corner in slow typ fast; do \
 	  mkdir -p $(METAL_TOP_DIR)/views/$$corner; \

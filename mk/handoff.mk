@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off views of the ECO levels and the grade
+# handoff.mk : hand-off views of the ECO levels, grade and revision
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -48,6 +48,20 @@ HANDOFF_M8_TOP_ODB        ?= build/top_m8/results/ihp-sg13g2/dfe_top/base/6_fina
 HANDOFF_M8_TOP_GDS        ?= build/top_m8/final/dfe_top.gds
 HANDOFF_M8_TOP_SPEF       ?= build/top_m8/parasitics/dfe_top_%.spef
 
+# The metal-only revision's partition takes its database, GDS and views
+# from its ECO, the views being those that the revised top reads. The
+# revised top's database is the base top's, and its GDS and corner
+# parasitics are those of make top_m8_metal.
+HANDOFF_METAL_PARTITION_ODB  ?= build/partition_m8_metal/final/dfe_partition.odb
+HANDOFF_METAL_PARTITION_GDS  ?= build/partition_m8_metal/final/dfe_partition.gds
+HANDOFF_METAL_PARTITION_SPEF ?= build/partition_m8_metal/abstract/dfe_partition_%.spef
+HANDOFF_METAL_PARTITION_LEF  ?= build/partition_m8_metal/abstract/dfe_partition.lef
+HANDOFF_METAL_PARTITION_LIB  ?= build/partition_m8_metal/abstract/dfe_partition_%.lib
+
+HANDOFF_METAL_TOP_ODB        ?= build/top_m8/results/ihp-sg13g2/dfe_top/base/6_final.odb
+HANDOFF_METAL_TOP_GDS        ?= build/top_m8_metal/final/dfe_top.gds
+HANDOFF_METAL_TOP_SPEF       ?= build/top_m8_metal/parasitics/dfe_top_%.spef
+
 handoff_sources = $(filter HANDOFF_PARTITION_% HANDOFF_TOP_% HANDOFF_PLATFORM HANDOFF_RULES,$(.VARIABLES))
 handoff_inputs_partition = HANDOFF_PARTITION_ODB HANDOFF_PARTITION_GDS HANDOFF_PARTITION_NETLIST \
                            HANDOFF_PARTITION_LEF HANDOFF_PARTITION_LIB
@@ -57,6 +71,11 @@ handoff_sources_m8          = $(filter HANDOFF_M8_% HANDOFF_PLATFORM HANDOFF_RUL
 handoff_inputs_partition_m8 = HANDOFF_M8_PARTITION_ODB HANDOFF_M8_PARTITION_GDS HANDOFF_M8_PARTITION_LEF \
                               HANDOFF_M8_PARTITION_LIB
 handoff_inputs_top_m8       = HANDOFF_M8_TOP_ODB HANDOFF_M8_TOP_GDS HANDOFF_M8_PARTITION_LIB
+
+handoff_sources_m8_metal          = $(filter HANDOFF_METAL_% HANDOFF_PLATFORM HANDOFF_RULES,$(.VARIABLES))
+handoff_inputs_partition_m8_metal = HANDOFF_METAL_PARTITION_ODB HANDOFF_METAL_PARTITION_GDS HANDOFF_METAL_PARTITION_LEF \
+                                    HANDOFF_METAL_PARTITION_LIB
+handoff_inputs_top_m8_metal       = HANDOFF_METAL_TOP_ODB HANDOFF_METAL_TOP_GDS HANDOFF_METAL_PARTITION_LIB
 
 # ----------------------------------------------------------------------------
 # Corners and libraries
@@ -70,12 +89,16 @@ sram_corner_typ  = typ_1p20V_25C
 sram_corner_fast = fast_1p32V_m55C
 
 # Each hand-off folder holds one level under its module name.
-level_name_partition      = PARTITION
-level_name_top            = TOP
-level_name_partition_m8   = M8_PARTITION
-level_name_top_m8         = M8_TOP
-level_module_partition_m8 = partition
-level_module_top_m8       = top
+level_name_partition            = PARTITION
+level_name_top                  = TOP
+level_name_partition_m8         = M8_PARTITION
+level_name_top_m8               = M8_TOP
+level_name_partition_m8_metal   = METAL_PARTITION
+level_name_top_m8_metal         = METAL_TOP
+level_module_partition_m8       = partition
+level_module_top_m8             = top
+level_module_partition_m8_metal = partition
+level_module_top_m8_metal       = top
 
 # $(call handoff_source,LEVEL,KIND), $(call handoff_design,LEVEL),
 # $(call corner_files,NAME) and the Liberty of a level at one corner,
@@ -88,6 +111,8 @@ handoff_libs_partition    = $(call handoff_cells,$(1),$(HANDOFF_PLATFORM)) $(cal
 handoff_libs_top          = $(call handoff_cells,$(1),$(HANDOFF_TOP_PLATFORM)) $(subst %,$(1),$(HANDOFF_PARTITION_LIB))
 handoff_libs_partition_m8 = $(handoff_libs_partition)
 handoff_libs_top_m8       = $(call handoff_cells,$(1),$(HANDOFF_PLATFORM)) $(subst %,$(1),$(HANDOFF_M8_PARTITION_LIB))
+handoff_libs_partition_m8_metal = $(handoff_libs_partition)
+handoff_libs_top_m8_metal       = $(call handoff_cells,$(1),$(HANDOFF_PLATFORM)) $(subst %,$(1),$(HANDOFF_METAL_PARTITION_LIB))
 
 handoff_logs = $(HANDOFF)/logs
 
@@ -221,11 +246,11 @@ endef
 # ============================================================================
 # The partition copies the abstract and Liberty that the level above was
 # built on, and the top writes its own from its database.
-HANDOFF_LEVELS = partition top partition_m8 top_m8
+HANDOFF_LEVELS = partition top partition_m8 top_m8 partition_m8_metal top_m8_metal
 
-.PHONY: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level) handoff-sdc-check-$(level)) handoff-m8
+.PHONY: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level) handoff-sdc-check-$(level)) handoff-m8 handoff-m8-metal
 
-handoff-partition handoff-partition_m8: handoff-%: $(KIT_UPDATE)/banned_cells.txt
+handoff-partition handoff-partition_m8 handoff-partition_m8_metal: handoff-%: $(KIT_UPDATE)/banned_cells.txt
 	$(call handoff_require,$(handoff_inputs_$*))
 	$(call handoff_start,$*)
 	$(call handoff_copy_views,$*)
@@ -234,7 +259,7 @@ handoff-partition handoff-partition_m8: handoff-%: $(KIT_UPDATE)/banned_cells.tx
 	$(call handoff_sdc_checks,$*)
 	$(call handoff_sdc_timings,$*)
 
-handoff-top handoff-top_m8: handoff-%: $(KIT_UPDATE)/banned_cells.txt
+handoff-top handoff-top_m8 handoff-top_m8_metal: handoff-%: $(KIT_UPDATE)/banned_cells.txt
 	$(call handoff_require,$(handoff_inputs_$*))
 	$(call handoff_start,$*)
 	$(call handoff_parasitics,$*)
@@ -262,7 +287,10 @@ endef
 handoff-m8: handoff-partition_m8 handoff-top_m8
 	$(call handoff_manifest,partition_m8 top_m8,$(handoff_sources_m8),_m8)
 
-handoff: handoff-partition handoff-top handoff-m8
+handoff-m8-metal: handoff-partition_m8_metal handoff-top_m8_metal
+	$(call handoff_manifest,partition_m8_metal top_m8_metal,$(handoff_sources_m8_metal),_m8_metal)
+
+handoff: handoff-partition handoff-top handoff-m8 handoff-m8-metal
 	$(call handoff_manifest,partition top,$(handoff_sources))
 
 # ----------------------------------------------------------------------------

@@ -40,7 +40,7 @@ abstract and Liberty from the views that the top ECO was built on. None of
 the files is kept in the repository. The source of every file is listed in
 ``build/handoff/sources.txt`` and its checksum in ``build/handoff/SHA256SUMS``.
 The same command builds the views of the eight-multiplier grade (section
-12.2).
+12.2) and of its metal-only revision (section 13.3).
 
 ==========================================  ============================================================
 File                                        Content
@@ -574,3 +574,102 @@ The estimates of section 11 hold for the grade as well. Its flat timing
 across the hierarchy found +0.807 ns of setup and +0.047 ns of hold (run
 r05, ``make grade-checks``), against +0.831 ns and +0.089 ns inside the
 partition and +0.970 ns and +0.063 ns at the top in sign-off.
+
+13 Metal-only revision
+======================
+
+13.1 Block
+----------
+
+The metal-only revision of the eight-multiplier grade (sign-off
+configurations ``dfe_partition_m8_metal`` and ``dfe_top_m8_metal``) is
+delivered as the same hard macro ``dfe_top``, with four copies of the
+revised ``dfe_partition``. Its base is the grade's layout with spare cells.
+The revision changes one rule of the output word. A path length that the
+design specification, section 5.8, would give as 65,535, exactly or as a
+clamped overflow, is given as 65,534, because the output framer takes
+0xFFFF in a path-length field as its no-data code. Each of the two path
+lengths of ``out_data`` follows the rule on its own.
+
+Nothing else changes at the ports. Every port, the word layout, the
+latency, the rate, the configuration packets, the modes, the reset
+sequence, the port budgets and the scan chains stand as for the grade in
+section 12, and the output order still equals the input order of the
+pairs. The table below lists what a chip sees of the revision.
+
+===========================================  ==========================  ==========================
+Item                                         Grade                       Revision
+===========================================  ==========================  ==========================
+Path length of 65,535, exact or clamped      65,535                      65,534
+Every other path length                      as computed                 unchanged
+Outline, pins, supply straps, keep-out       section 12                  unchanged, to be measured
+Scan chains                                  section 12.1                unchanged, to be measured
+Timing views                                 section 12.5                to be measured
+===========================================  ==========================  ==========================
+
+The revised partition keeps every cell of the base partition as the same
+cell in the same place. Its change is built from spare cells that the base
+already holds, and only the nets whose pins change are routed again. The
+revised top is the base top with the revised partition merged into its
+GDS. Its DEF is the base top's file byte for byte, so its own cells, wiring,
+pins, supply straps and keep-out are those of the base, and ``make
+identity-top_m8_metal`` compares its outline, rows, pins and partition
+places with the base top's.
+
+13.2 Masks
+----------
+
+A metal-only revision re-makes only the masks of the layers whose shapes
+change. ``make gds-top_m8_metal`` compares the revised GDS with the base's
+by a geometric XOR of each layer, hierarchy kept. It checks that the
+partition inside the revised top is the revised partition's GDS exactly,
+and that every layer on which the revised top differs from the base top is
+one on which the revised partition differs from the base partition. The
+layers are listed below.
+
+==========================================  ============================================
+Layers                                      Revision
+==========================================  ============================================
+Metal1 to Metal4, Via1 to Via3              to be measured
+Metal5, Via4, TopMetal1, TopVia1            to be measured
+TopMetal2, TopVia2 and base layers          to be measured
+==========================================  ============================================
+
+13.3 Hand-off views
+-------------------
+
+``make handoff-m8-metal``, which ``make handoff`` also runs, builds the
+files of section 2 under the same names into
+``build/handoff/partition_m8_metal`` and ``build/handoff/top_m8_metal``.
+The source of every file is listed in ``build/handoff/sources_m8_metal.txt``
+and its checksum in ``build/handoff/SHA256SUMS_m8_metal``. The sources are
+listed below.
+
+===========================================  ===============================================================
+File                                         Source
+===========================================  ===============================================================
+``dfe_partition.gds``, ``.lef``, ``.lib``,   the revised partition in ``build/partition_m8_metal``, with the
+``.spef``                                    views that the revised top reads
+``dfe_top.gds``                              ``build/top_m8_metal/final`` (``make top_m8_metal``), the base
+                                             top's DEF streamed with the revised partition's GDS
+``dfe_top_slow.spef``, ``_typ``, ``_fast``   ``build/top_m8_metal/parasitics``, the extraction of the flat
+                                             timing check
+``dfe_top.lef``, ``dfe_top_*.lib``           written by the hand-off from the base top's routed database,
+                                             with the revised partition's Liberty
+``dfe_partition.v``, ``dfe_top.v``           written by the hand-off from each level's routed database
+``*.sdc``                                    written by the hand-off as in section 2
+===========================================  ===============================================================
+
+The top's abstract and netlist are written from the base top's database,
+so a chip that holds the base's views need change only the GDS and the
+timing models. The hand-off SDC files of the revision are checked as those
+of section 2. Their results are to be measured.
+
+13.4 Timing
+-----------
+
+The revised top is timed flat with the revised partition at the slow and
+fast corners in both modes (``make flat-timing-m8-metal``), as the grade's
+flat check of section 12.6 times the grade. Its figures, and those of the
+sign-off of both revised levels, are to be measured.
+

@@ -52,7 +52,7 @@ HANDOFF_M8_TOP_SPEF       ?= build/top_m8/parasitics/dfe_top_%.spef
 # from its ECO, the views being those that the revised top reads. The
 # revised top's database is the base top's, and its GDS and corner
 # parasitics are those of make top_m8_metal.
-HANDOFF_METAL_PARTITION_ODB  ?= build/partition_m8_metal/final/dfe_partition.odb
+HANDOFF_METAL_PARTITION_ODB  ?= build/partition_m8_metal/results/6_final.odb
 HANDOFF_METAL_PARTITION_GDS  ?= build/partition_m8_metal/final/dfe_partition.gds
 HANDOFF_METAL_PARTITION_SPEF ?= build/partition_m8_metal/abstract/dfe_partition_%.spef
 HANDOFF_METAL_PARTITION_LEF  ?= build/partition_m8_metal/abstract/dfe_partition.lef

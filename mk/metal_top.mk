@@ -176,7 +176,8 @@ metal_xor = timeout 900 strmxor -u -l -n 4 $(4) $(1) $(2) > $(3) 2>&1; \
   grep -q -E '^No differences found|^ +[0-9]+/[0-9]+ +' $(3) || { echo "FAIL  inputs        XOR of $(1) and $(2) gave no result:"; tail -3 $(3); exit 1; }
 
 # GDS layer numbers by name, from the layer map that the stream takes
-metal_layer_names = awk '$$2 ~ /NET/ { print $$3 "/" $$4, $$1 }' $(installed_platform)/sg13g2.map
+metal_layer_names = awk '$$1 !~ /^(\#|NAME$$)/ && $$3 ~ /^[0-9]+$$/ && !seen[$$3 "/" $$4]++ { print $$3 "/" $$4, $$1 }' \
+  $(installed_platform)/sg13g2.map
 metal_layers      = awk '/^ +[0-9]+\/[0-9]+ +/ { print $$1 }' $(1) | sort -u
 
 .PHONY: gds-top_m8_metal fault-top_m8_metal_gds_base fault-top_m8_metal_gds_shape
@@ -188,7 +189,7 @@ gds-top_m8_metal:
 	@$(metal_layer_names) | sort -u > $(METAL_XOR_DIR)/names.txt
 	@for side in partition top; do \
 	  $(call metal_layers,$(METAL_XOR_DIR)/$$side.log) > $(METAL_XOR_DIR)/$$side.layers; \
-	  join $(METAL_XOR_DIR)/$$side.layers $(METAL_XOR_DIR)/names.txt -a 1 | sed 's| | (|; s|$$|)|' | paste -s -d ' ' \
+	  join $(METAL_XOR_DIR)/$$side.layers $(METAL_XOR_DIR)/names.txt -a 1 | sed -E 's|^([^ ]+) (.+)$$|\1 (\2)|' | paste -s -d ' ' \
 	    | sed 's|^$$|no layer|' > $(METAL_XOR_DIR)/$$side.named; \
 	done
 	@failed=0; \
@@ -199,7 +200,7 @@ gds-top_m8_metal:
 	    "on $$($(call metal_layers,$(METAL_XOR_DIR)/merged.log) | wc -l) layers"; failed=1; \
 	fi; \
 	extra=$$(comm -23 $(METAL_XOR_DIR)/top.layers $(METAL_XOR_DIR)/partition.layers \
-	  | join - $(METAL_XOR_DIR)/names.txt -a 1 | sed 's| | (|; s|$$|)|' | paste -s -d ' '); \
+	  | join - $(METAL_XOR_DIR)/names.txt -a 1 | sed -E 's|^([^ ]+) (.+)$$|\1 (\2)|' | paste -s -d ' '); \
 	if [ -z "$$extra" ]; then \
 	  echo "PASS  layers        against the base, the top differs on $$(cat $(METAL_XOR_DIR)/top.named)" \
 	    "and the partition on $$(cat $(METAL_XOR_DIR)/partition.named)"; \

@@ -803,7 +803,8 @@ xcheck:
 # random starts: where the reset net starts low there, it never falls, and the
 # RTL's asynchronous resets do not act on registers whose clocks are gated.
 # The bench, its files and its runs are those of GATESIM_DESIGN, whose grade
-# description runs the top's testbench at 8 through its wrapper.
+# description runs the top's testbench at 8 through its wrapper. A run's log
+# is named by its arguments, with a case folder's slashes as underscores.
 GATESIM_DIR       ?= build/gatesim
 GATESIM_NETLISTS  ?= $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
 GATESIM_DESIGN    ?= design.json
@@ -821,10 +822,11 @@ gatesim-top:
 	printf '%s\n' $(KIT_MODELS) $(GATESIM_NETLISTS) $$($(gatesim_files)) > $(GATESIM_DIR)/files.f
 	@failed=0; \
 	for run in $$($(gatesim_plusargs)); do \
+	  log=$(GATESIM_DIR)/$$(echo $$run | tr / _).log; \
 	  $(call simulate_netlist,$(GATESIM_DIR)/files.f,$$($(gatesim_top)),,$$(echo +$$run | sed 's/,/ +/g')) \
-	    > $(GATESIM_DIR)/$$run.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(GATESIM_DIR)/$$run.log; then echo "PASS  $$run"; \
-	  else echo "FAIL  $$run: $$(grep -m1 -E 'FAIL|Error|error' $(GATESIM_DIR)/$$run.log | cut -c1-200)"; failed=1; fi; \
+	    > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then echo "PASS  $$run"; \
+	  else echo "FAIL  $$run: $$(grep -m1 -E 'FAIL|Error|error' $$log | cut -c1-200)"; failed=1; fi; \
 	done; \
 	[ $$failed -eq 0 ] && echo "GATESIM PASS every run on $(GATESIM_NETLISTS)"
 

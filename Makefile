@@ -521,7 +521,7 @@ frozen-checks-signed: signoff-dfe_top
 eco-checks-signed: signoff-dfe_top_eco
 	$(MAKE) eco-checks
 
-signoff: frozen-checks-signed eco-checks-signed grade-checks-signed
+signoff: frozen-checks-signed eco-checks-signed grade-checks-signed metal-checks-signed
 
 # ----------------------------------------------------------------------------
 # Eight-multiplier grade
@@ -546,7 +546,7 @@ grade-top: grade-partition
 
 signoff-dfe_partition_m8: grade-partition signoff-dfe_top_eco
 signoff-dfe_top_m8: grade-top signoff-dfe_partition_m8
-$(foreach config,$(CONFIGS_GRADE),signoff-$(config)):
+$(foreach config,$(CONFIGS_GRADE) $(CONFIGS_METAL),signoff-$(config)):
 	@mkdir -p build/logs
 	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS_$(subst signoff-,,$@)) --out $(SIGNOFF)/$(subst signoff-,,$@) \
 	  > build/logs/$@.log 2>&1 || { tail -30 build/logs/$@.log; exit 1; }
@@ -554,6 +554,32 @@ $(foreach config,$(CONFIGS_GRADE),signoff-$(config)):
 
 grade-checks-signed: signoff-dfe_top_m8
 	$(MAKE) grade-checks
+
+# ----------------------------------------------------------------------------
+# Metal-only revision of the grade
+# ----------------------------------------------------------------------------
+# The revised partition is made from the routed grade partition by a
+# metal-only ECO, and the revised top is the grade top with the revised
+# partition's GDS and views. Their sign-off runs follow the grade's, the
+# partition's first, and take the same cores, since they run one after the
+# other.
+CONFIGS_METAL = dfe_partition_m8_metal dfe_top_m8_metal
+
+SIGNOFF_JOBS_dfe_partition_m8_metal ?= 12
+SIGNOFF_JOBS_dfe_top_m8_metal       ?= 12
+
+.PHONY: metal-partition metal-top metal-checks-signed
+.PHONY: $(foreach config,$(CONFIGS_METAL),signoff-$(config))
+metal-partition: grade-partition
+	$(MAKE) -o kit-update partition_m8_metal
+metal-top: grade-top metal-partition
+	$(MAKE) -o kit-update top_m8_metal
+
+signoff-dfe_partition_m8_metal: metal-partition signoff-dfe_top_m8
+signoff-dfe_top_m8_metal: metal-top signoff-dfe_partition_m8_metal
+
+metal-checks-signed: signoff-dfe_top_m8_metal
+	$(MAKE) metal-checks
 
 # Own checks of the frozen layouts
 .PHONY: frozen-checks eco-checks release-verdicts
@@ -593,8 +619,9 @@ eco-checks:
 
 # Each configuration against the release bars, where nothing may be open.
 # Every run is made, two at a time, and the verdicts are listed together in
-# the order of CONFIGS, the grade's after the released ones.
-RELEASE_CONFIGS = $(CONFIGS) $(CONFIGS_GRADE)
+# the order of CONFIGS, the grade's and then the revision's after the
+# released ones.
+RELEASE_CONFIGS = $(CONFIGS) $(CONFIGS_GRADE) $(CONFIGS_METAL)
 
 .PHONY: $(foreach config,$(RELEASE_CONFIGS),release-$(config))
 $(foreach config,$(RELEASE_CONFIGS),release-$(config)):
@@ -751,15 +778,16 @@ fault-partition_scan_enable_open:
 # and the handshake ports of both levels must be known at every clock edge
 # after the reset pins rise. The grade runs with MULTIPLIERS=8, and
 # XCHECK_BENCH names the testbench, so that a copy with a planted fault can
-# be run.
-XCHECK_DIR   ?= build/xcheck
-XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
+# be run. XCHECK_DESIGN names the design description whose sources run.
+XCHECK_DIR    ?= build/xcheck
+XCHECK_BENCH  ?= tests/xcheck/xcheck_tb.sv
+XCHECK_DESIGN ?= design.json
 
 .PHONY: xcheck
 xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(XCHECK_DIR)/files.f
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))' > $(XCHECK_DIR)/files.f
 	printf '%s\n' $(KIT_MODELS) $(XCHECK_BENCH) >> $(XCHECK_DIR)/files.f
 	$(call simulate_x,$(XCHECK_DIR)/files.f,xcheck_tb,$(grade_options) +stimulus=tests/cases/workload.stim.hex) \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { grep -E -m 12 'unknown:|XCHECK|error' $(XCHECK_DIR)/xcheck.log; exit 1; }
@@ -775,7 +803,8 @@ xcheck:
 # random starts: where the reset net starts low there, it never falls, and the
 # RTL's asynchronous resets do not act on registers whose clocks are gated.
 # The bench, its files and its runs are those of GATESIM_DESIGN, whose grade
-# description runs the top's testbench at 8 through its wrapper.
+# description runs the top's testbench at 8 through its wrapper. A run's log
+# is named by its arguments, with a case folder's slashes as underscores.
 GATESIM_DIR       ?= build/gatesim
 GATESIM_NETLISTS  ?= $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
 GATESIM_DESIGN    ?= design.json
@@ -793,10 +822,11 @@ gatesim-top:
 	printf '%s\n' $(KIT_MODELS) $(GATESIM_NETLISTS) $$($(gatesim_files)) > $(GATESIM_DIR)/files.f
 	@failed=0; \
 	for run in $$($(gatesim_plusargs)); do \
+	  log=$(GATESIM_DIR)/$$(echo $$run | tr / _).log; \
 	  $(call simulate_netlist,$(GATESIM_DIR)/files.f,$$($(gatesim_top)),,$$(echo +$$run | sed 's/,/ +/g')) \
-	    > $(GATESIM_DIR)/$$run.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(GATESIM_DIR)/$$run.log; then echo "PASS  $$run"; \
-	  else echo "FAIL  $$run: $$(grep -m1 -E 'FAIL|Error|error' $(GATESIM_DIR)/$$run.log | cut -c1-200)"; failed=1; fi; \
+	    > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then echo "PASS  $$run"; \
+	  else echo "FAIL  $$run: $$(grep -m1 -E 'FAIL|Error|error' $$log | cut -c1-200)"; failed=1; fi; \
 	done; \
 	[ $$failed -eq 0 ] && echo "GATESIM PASS every run on $(GATESIM_NETLISTS)"
 
@@ -1029,3 +1059,8 @@ include mk/grade_top.mk
 # ============================================================================
 include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/grade_checks.mk mk/revision.mk \
         mk/metal.mk
+
+# ============================================================================
+# Top level of the metal-only revision
+# ============================================================================
+include mk/metal_top.mk

@@ -107,3 +107,19 @@ dfe_top_m8,setup_slack_ns,0.65516
 dfe_top_m8,synth_cells,23728
 dfe_top_m8,timed_endpoints,29507
 dfe_top_m8,wire_length_um,2.26195e+06
+dfe_top_m8_metal,bench_cycles,19975
+dfe_top_m8_metal,bench_max_latency_cycles,38
+dfe_top_m8_metal,bench_mpairs_per_s,94.41
+dfe_top_m8_metal,cell_area_um2,674911
+dfe_top_m8_metal,core_area_um2,9.85405e+06
+dfe_top_m8_metal,die_area_um2,9.89866e+06
+dfe_top_m8_metal,excepted_endpoints,590
+dfe_top_m8_metal,exceptions,30
+dfe_top_m8_metal,hold_slack_ns,0.050645
+dfe_top_m8_metal,max_delays_ns,48.474
+dfe_top_m8_metal,period_ns,8.474
+dfe_top_m8_metal,power_mw,58.9236
+dfe_top_m8_metal,setup_slack_ns,0.657109
+dfe_top_m8_metal,synth_cells,23728
+dfe_top_m8_metal,timed_endpoints,29507
+dfe_top_m8_metal,wire_length_um,2.26195e+06

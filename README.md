@@ -192,6 +192,44 @@ first is the partition's and the second the top's.
 The pictures of the routed grade are `runs/g02_partition_m8_routed.png`
 and `runs/g15_top_m8_routed.png`, whose layouts run r05 rebuilt unchanged.
 
+## 3a Base with spare cells and metal-only revision (release 1.2, not released)
+
+The eight-multiplier grade is the production base from release 1.2 on.
+Both grade levels now carry spare cells, made after global placement by
+`flow/scripts/spare_cells.tcl` (specification, section 17.3), and the
+first change after the base is a metal-only revision: a path length that
+would be 65,535 is given as 65,534, because the output framer reads 0xFFFF
+as no data (specification, section 17.1; `doc/interface.rst`). The
+revision's RTL change is `eco/path_length_reserve.patch`, applied to a copy
+by `make revision-rtl`; its cases are in `tests/cases/revision` (run n01).
+`make partition_m8_metal` rebuilds the changed logic from 16 spares and
+routes only the changed nets on Metal1 to Metal4, so the revision re-makes
+the Metal1 to Metal4 and Via1 to Via3 masks and keeps Metal5, Via4,
+TopMetal1 and TopVia1 (run m03). `make top_m8_metal` builds the revised
+top from the base top with the revised partition merged (run m11). The base
+replaces release 1.1's grade layouts; tag `v1.1` still builds release 1.1.
+
+Each level was signed off in a whole run of its own on the development
+builds named below. Release 1.2's release run (`make -j 3 signoff` on a
+clean clone, the release bars of all eight configurations and `make
+handoff`) has not been run, and no `v1.2` tag exists.
+
+| Configuration | Layout | Verdict | Setup / hold (ns) | Run |
+|---|---|---|---|---|
+| `dfe_partition_m8` | base partition, 437 spares, 4,848 um2, 51.9% | SIGNOFF PASS, 29 checks | +0.639 / +0.043 | g41 |
+| `dfe_top_m8` | base top, 621 spares, 7,292 um2 (1.08%), overflow 10 edges | SIGNOFF PASS, 31 checks | +0.655 / +0.051 | g51 |
+| `dfe_partition_m8_metal` | revised partition: 0 cells added, removed, resized or moved, 62 nets rerouted | SIGNOFF PASS, 31 checks | +0.638 / +0.043 | m03 |
+| `dfe_top_m8_metal` | revised top, the base top's DEF with the revised partition | SIGNOFF PASS, 32 checks | +0.657 / +0.051 | m11 |
+
+Every level keeps 94.41 M pairs/s and a latency of 38 cycles, IR drop is
+0.043% and 0.139%, and DRC and LVS are clean. The top's spares are 1.08%
+of its standard-cell area against the planned 1.3%, because covering every
+cell of the top's units within 150 um took 47 clusters (run g51). The
+proofs of run f01 now back the reasons of survivors 15 and 32 and part of
+12 (specification, section 16.7). CI passed 56 of 56 steps in 1,088 s on a
+clean clone of eb77a4a with an empty HOME; later commits add the base's
+spare checks, the revised top and the records.
+
 ## 4 Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing its
@@ -296,7 +334,18 @@ Open:
   reset) rest on reading the RTL; no proof or top-level simulation
   measures them. The partition bench catches the first two, but it does
   not count at a release.
-- The grade top's global route ends with 18 gcell edges over the adjusted
+- Release 1.2's release run has not been made: the eight configurations
+  were each signed off on development builds (section 3a), not in one
+  `make -j 3 signoff` from a clean clone, the release bars of the two
+  revision configurations were not run, and `make handoff` was not run
+  with the revised levels. The top's spares are 1.08% of its cells against
+  the planned 1.3%.
+- Found by reading the east merger, not simulated: its 64-entry order FIFO
+  may overflow if `out_ready` stays low through more than about 24 link
+  resets, since each link reset writes an invalidate code that leaves only
+  from the head.
+- The grade top's global route ends with 10 gcell edges on the base with
+  spares (run g51; 18 before them, run g15) over the adjusted
   capacity, each by one track with free tracks, which the detailed router
   clears (0 violations). The packed west stream more than doubles the west
   collector, which crowds the west strip at the channel's mouth, where the

@@ -58,15 +58,20 @@ foreach partition $partitions {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
-# A spare gate's open output drives no net, so it has nothing to annotate
-# and is counted apart. Every other listed driver fails.
+# A spare gate's open output drives no net, and a spare tie cell whose
+# loads a metal-only revision took over drives a net without a load, so
+# neither has anything to annotate and both are counted apart. Every other
+# listed driver fails.
 set unannotated 0
 set open_outputs 0
 set first_unannotated ""
 foreach line [split $text \n] {
   if {![regexp {^\s+(\S+/\S+)} $line -> pin]} continue
   set pin_object [get_pins -quiet $pin]
-  if {[llength $pin_object] && ![llength [get_nets -quiet -of_objects $pin_object]]} {
+  set net [get_nets -quiet -of_objects $pin_object]
+  if {[llength $pin_object] && (![llength $net]
+      || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          && ![llength [get_ports -quiet -of_objects $net]]))} {
     incr open_outputs
     continue
   }

@@ -602,9 +602,10 @@ Item                                         Grade                       Revisio
 ===========================================  ==========================  ==========================
 Path length of 65,535, exact or clamped      65,535                      65,534
 Every other path length                      as computed                 unchanged
-Outline, pins, supply straps, keep-out       section 12                  unchanged, to be measured
-Scan chains                                  section 12.1                unchanged, to be measured
-Timing views                                 section 12.5                to be measured
+Outline, pins, supply straps, keep-out       section 12                  unchanged (run m11)
+Scan chains                                  section 12.1                unchanged (run m11)
+Abstract, netlist, top's own parasitics      section 12.2                unchanged (run m11)
+Timing views                                 section 12.5                rewritten (run m11)
 ===========================================  ==========================  ==========================
 
 The revised partition keeps every cell of the base partition as the same
@@ -614,7 +615,15 @@ revised top is the base top with the revised partition merged into its
 GDS. Its DEF is the base top's file byte for byte, so its own cells, wiring,
 pins, supply straps and keep-out are those of the base, and ``make
 identity-top_m8_metal`` compares its outline, rows, pins and partition
-places with the base top's.
+places with the base top's. In run m11 the DEF equalled the base's byte for
+byte and none of the 136 pins differed. Both levels keep 94.41 M pairs/s
+and a latency of 38 cycles, and every chain of both revised netlists
+shifted with no wrong bit (``make metal-checks``, run m11).
+
+The base layouts of this section are those of runs g41 (partition) and g51
+(top). They are not those of section 12, because the base carries spare
+cells, so a chip that takes the revision takes the pins, supplies and
+clocks of the base's own views.
 
 13.2 Masks
 ----------
@@ -625,15 +634,21 @@ by a geometric XOR of each layer, hierarchy kept. It checks that the
 partition inside the revised top is the revised partition's GDS exactly,
 and that every layer on which the revised top differs from the base top is
 one on which the revised partition differs from the base partition. The
-layers are listed below.
+layers of run m11 are listed below.
 
 ==========================================  ============================================
-Layers                                      Revision
+Layers                                      Revision (run m11)
 ==========================================  ============================================
-Metal1 to Metal4, Via1 to Via3              to be measured
-Metal5, Via4, TopMetal1, TopVia1            to be measured
-TopMetal2, TopVia2 and base layers          to be measured
+Metal2, Metal3, Metal4                      changed, inside the partitions only
+Via1, Via2, Via3                            changed, inside the partitions only
+Metal1                                      unchanged
+Metal5, Via4, TopMetal1, TopVia1            unchanged
+TopMetal2, TopVia2 and base layers          unchanged
 ==========================================  ============================================
+
+The revision therefore needs six new masks. The new wiring's Metal1 shapes
+lie within shapes that the base already holds, so the Metal1 mask stays as
+it is.
 
 13.3 Hand-off views
 -------------------
@@ -662,14 +677,33 @@ File                                         Source
 
 The top's abstract and netlist are written from the base top's database,
 so a chip that holds the base's views need change only the GDS and the
-timing models. The hand-off SDC files of the revision are checked as those
-of section 2. Their results are to be measured.
+timing models. In run m11 the top's abstract, netlist, parasitics and SDC
+files equalled byte for byte those written from the base top in the same
+build, and its timing models differed only in the partitions' arcs. The
+hand-off SDC files of the revision are checked as those of section 2, and
+all 16 checks of run m11 passed. At the slow corner in the functional mode
+the hand-off's own timing session gave +0.528 ns of setup in the partition
+and +0.596 ns in the top.
 
 13.4 Timing
 -----------
 
 The revised top is timed flat with the revised partition at the slow and
 fast corners in both modes (``make flat-timing-m8-metal``), as the grade's
-flat check of section 12.6 times the grade. Its figures, and those of the
-sign-off of both revised levels, are to be measured.
+flat check of section 12.6 times the grade. The table gives its figures
+and those of the sign-off of both revised levels, against the base.
+
+=====================================  ================  ================
+Figure                                 Base              Revision
+=====================================  ================  ================
+Partition setup / hold, sign-off (ns)  +0.639 / +0.043   +0.638 / +0.043
+Top setup / hold, sign-off (ns)        +0.655 / +0.051   +0.657 / +0.051
+Flat setup / hold (ns)                 +0.529 / +0.014   +0.528 / +0.014
+Static drop, partition and top         0.043%, 0.139%    0.043%, 0.139%
+=====================================  ================  ================
+
+The base's sign-off figures are those of runs g41 and g51, and the
+revision's those of runs m03 and m11. The flat figures of both come from
+the build of run m11. The worst flat hold path runs from ``scan_in[1]``
+into the top's east merger and is the same in both.
 

@@ -204,8 +204,9 @@ revision's RTL change is `eco/path_length_reserve.patch`, applied to a copy
 by `make revision-rtl`; its cases are in `tests/cases/revision` (run n01).
 `make partition_m8_metal` rebuilds the changed logic from 16 spares and
 routes only the changed nets on Metal1 to Metal4, so the revision re-makes
-the Metal1 to Metal4 and Via1 to Via3 masks and keeps Metal5, Via4,
-TopMetal1 and TopVia1 (run m03). `make top_m8_metal` builds the revised
+the Metal2 to Metal4 and Via1 to Via3 masks (the new Metal1 shapes lie
+inside shapes the base holds) and keeps Metal1, Metal5, Via4, TopMetal1 and
+TopVia1 (runs m03, m11). `make top_m8_metal` builds the revised
 top from the base top with the revised partition merged (run m11). The base
 replaces release 1.1's grade layouts; tag `v1.1` still builds release 1.1.
 

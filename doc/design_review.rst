@@ -226,9 +226,10 @@ The plan's spare cells in the grade's base and its metal-only revision
 (specification, section 17) were reviewed in the same way, from the
 requirements, the plan, the grade's RTL, sign-off configurations and run
 records, and sign-off's notes and source, by reading only. Its findings are
-listed in the following table, with the same severities. The checks named
-in the last column have not yet run, since no layout of the base with
-spares or of the revision exists yet.
+listed in the following table, with the same severities. The last column
+names the checks that cover each finding and the runs in which they ran.
+The table was written before those runs; each row's figures come from the
+run that it names.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +258,10 @@ spares or of the revision exists yet.
        section 17.3).
      - The base partition's utilization at sign-off and the project's
        floorplan check, which reports the spares' count, kinds, area and
-       greatest distance from a cell (not yet run).
+       greatest distance from a cell. Run g41: 437 spare cells in 38
+       clusters (14 of them full), 4,848 um2, 51.9% utilization, every
+       cell within 149.0 um of a cluster and 241.9 um of a full one,
+       SIGNOFF PASS for ``dfe_partition_m8``.
    * - S2
      - The top's own cells and wiring do not change in the revision, so
        its final DEF is the base top's DEF byte for byte. Sign-off's frozen
@@ -270,7 +274,9 @@ spares or of the revision exists yet.
        identity check shows the top's DEF, pins, outline and macro places
        unchanged (specification, section 17.5).
      - The whole sign-off run of ``dfe_top_m8_metal`` and the revision's
-       identity check (not yet run).
+       identity check. Run m11: SIGNOFF PASS, 32 checks, with the frozen
+       table starting from the base top's final netlist; ``make
+       metal-checks`` passed 14 of 14, the identity check among them.
    * - S3
      - Routing the changed nets on Metal1 to Metal4 does not by itself hold
        Metal5. The clamp lies with the interpolator in the back region, and
@@ -288,8 +294,11 @@ spares or of the revision exists yet.
        and those layers leave the frozen table with the reason
        (specification, section 17.4).
      - The frozen check of ``dfe_partition_m8_metal``, with its count of
-       nets routed again, and the record's list of masks re-made (not yet
-       run).
+       nets routed again, and the record's list of masks re-made. Run m03:
+       the edit was made at the clamp's inputs from 16 spares, 62 nets
+       were routed on Metal1 to Metal4, the frozen check passed with
+       Metal5, Via4, TopMetal1 and TopVia1 held, and the masks re-made are
+       Metal2 to Metal4 and Via1 to Via3 (by XOR in run m11).
    * - S4
      - The plan put the top's spares in the west strip and the east column
        alone, but the reset control in the south band lies about 1,390 um
@@ -301,7 +310,10 @@ spares or of the revision exists yet.
        the ends of the strip and the column, and about 1.3% of the top's
        standard-cell area (specification, section 17.3).
      - The base top's floorplan check and its global-route overflow, at
-       most the 18 edges of run g15 (not yet run).
+       most the 18 edges of run g15. Run g51: 621 spare cells in 47
+       clusters, the reset control's region included, 7,292 um2, 1.08% of
+       the top's standard-cell area, short of the planned 1.3%; 10 edges
+       over at global route; SIGNOFF PASS for ``dfe_top_m8``.
 
 The same reading found the following sound. Only bit 0 of each path length
 changes, an exact 65,535 and a clamped overflow both give 65,534, a negative
@@ -313,4 +325,5 @@ cases can be built for both fields and run through the locked benches with
 and gate-level runs and need no entry in the sign-off configurations.
 Sign-off's lock accepts the revision's configuration names when they include
 the grade's locked limits, which run n01 also showed. The changed path has
-setup margin at 118 MHz, though no record gives its slack yet.
+setup margin at 118 MHz; run m03 records its slack before and after the
+edit.

@@ -97,8 +97,12 @@ on Metal2 to Metal4 in about 3 s, with no violation.
    metal: masks re-made Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
    PASS  antennas no net breaks an antenna rule
 
-The revision re-makes the Metal1 to Metal4 and Via1 to Via3 masks. Metal5,
-Via4, TopMetal1 and TopVia1 are those of the base. The picture
+The script's line above lists the layers on which the new wiring has
+shapes. The masks that the revision re-makes are six: Metal2 to Metal4 and
+Via1 to Via3. The new Metal1 shapes lie within Metal1 shapes that the base
+already holds, so the Metal1 mask does not change; run m11 shows this by an
+XOR of the base and revised GDS. Metal5, Via4, TopMetal1 and TopVia1 are
+those of the base. The picture
 ``runs/m03_partition_m8_metal_edit.png`` shows the spares used (green)
 and the nets routed again whole (yellow) around both clamp clusters.
 

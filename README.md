@@ -330,11 +330,16 @@ Open:
   own bench alone, its mutant score is 83.3% (25 of 30) against 85% (run
   r05). No port of the top can show any of its five survivors
   (specification, section 16.7, run g31). Two are proved equivalent by the
-  project's own proofs, which sign-off does not read, and the reasons for
-  the other three (the lost relaunch, `bus_ready` and `leakage_valid` not
-  reset) rest on reading the RTL; no proof or top-level simulation
-  measures them. The partition bench catches the first two, but it does
-  not count at a release.
+  project's own proofs, which sign-off does not read. The reasons for the
+  other three (the lost relaunch, `bus_ready` and `leakage_valid` not
+  reset) rest on the top-level facts that `make prove-neighbour-beat`,
+  `make prove-reset-quiet` and `make prove-reset-length` prove, and the
+  partition's side of the first on `make prove-no-relaunch` (run f01,
+  specification section 16.7). Not proved: the credit assumption of
+  `prove-no-relaunch` (asserted in every simulation only) and the step by
+  which `leakage_valid`'s one early cycle loads only data registers that
+  the next pair overwrites, which rests on reading the RTL. The partition
+  bench catches the first two, but it does not count at a release.
 - Release 1.2's release run has not been made: the eight configurations
   were each signed off on development builds (section 3a), not in one
   `make -j 3 signoff` from a clean clone, the release bars of the two

@@ -990,6 +990,11 @@ fault-latency_delay:
 	grep -m1 'LATENCY FAIL: pair released' $(LATENCY_DIR)/fault/check.log || { tail -20 $(LATENCY_DIR)/fault/check.log; exit 1; }
 
 # ============================================================================
+# Order FIFO of the east merger under link resets
+# ============================================================================
+include mk/order_fifo.mk
+
+# ============================================================================
 # Benches at another multiplier count
 # ============================================================================
 # Every run of the top's testbench on the RTL in the four-state simulator,

@@ -64,3 +64,4 @@ m03-metal-revision,2026-12-24,final,0.638,0.000,0.043,0,0,655376
 g41-grade-partition-spares,2026-12-24,final,0.639,0.000,0.043,0,0,655376
 g51-grade-top-spares,2026-12-24,final,0.655,0.000,0.051,10,0,674911
 m11-revised-top,2026-12-24,final,0.657,0.000,0.051,10,0,674911
+o01-order-fifo,2026-12-24,rtl,,,,,,

@@ -247,6 +247,14 @@ while the core domain is in reset. SRAM contents survive either reset.
 While shifting scan chains both pins must be held high, because
 ``scan_mode`` lets them reset the registers directly.
 
+The chip must not pulse ``rst_link_n`` more than 23 times while
+``out_ready`` stays low. Each link reset adds an entry to the east merger's
+64-entry release order, behind the results that wait for the output, and
+with the partitions full that order already holds up to 41 entries. A
+further link reset overwrites an entry, and a released pair is then not
+output, against the design specification, section 10.2. The limit holds
+in every grade of the block (run o01, ``make probe-order-fifo``).
+
 8 Port timing
 =============
 
@@ -364,6 +372,11 @@ estimates.
   section 4 follows from it.
 * The slow and fast parasitics are the one extraction scaled by 1.12 and
   0.88, not extractions of their own.
+
+The release order of the east merger overflows after the 23rd link reset
+with ``out_ready`` low (section 7, run o01). The specification sets no such
+limit, so this stands open as a fault of the design, and the chip's own
+limit in section 7 avoids it.
 
 One target of the project's own checks stands open. The utilization of the
 ECO partition reads 58.6% against the specification's 52% (run k10),

@@ -346,10 +346,21 @@ Open:
   revision configurations were not run, and `make handoff` was not run
   with the revised levels. The top's spares are 1.08% of its cells against
   the planned 1.3%.
-- Found by reading the east merger, not simulated: its 64-entry order FIFO
-  may overflow if `out_ready` stays low through more than about 24 link
-  resets, since each link reset writes an invalidate code that leaves only
-  from the head.
+- The east merger's order FIFO overflows under the specification's rules
+  (run o01, `make probe-order-fifo`, a listed miss outside CI). Each link
+  reset writes an invalidate code that leaves only from the FIFO's head,
+  behind results that wait for `out_ready`, and the specification limits
+  neither how long `out_ready` stays low nor how many link resets come in
+  that time. With the partitions full the FIFO holds 38 of its 64 entries
+  on a legal stream (41 in other word orders at 8 multipliers), so the
+  27th link reset (the 24th at the least) writes into the full FIFO, the
+  design's assertion fires, and one released pair fewer is output for each
+  such write, against the specification, section 10.2. It holds at 6 and 8
+  multipliers, in every released level and the revision. The RTL is
+  unchanged; the integration notes (section 7) give the chip at most 23
+  link resets while `out_ready` is low. Removing it needs a rule in the
+  specification or an RTL change that keeps invalidate codes from taking
+  entries without bound.
 - The grade top's global route ends with 10 gcell edges on the base with
   spares (run g51; 18 before them, run g15) over the adjusted
   capacity, each by one track with free tracks, which the detailed router

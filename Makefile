@@ -546,6 +546,10 @@ grade-top: grade-partition
 
 signoff-dfe_partition_m8: grade-partition signoff-dfe_top_eco
 signoff-dfe_top_m8: grade-top signoff-dfe_partition_m8
+# The rule below names the revision's configurations too, and make expands
+# a rule's targets where it reads them, so they are set here.
+CONFIGS_METAL = dfe_partition_m8_metal dfe_top_m8_metal
+
 $(foreach config,$(CONFIGS_GRADE) $(CONFIGS_METAL),signoff-$(config)):
 	@mkdir -p build/logs
 	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS_$(subst signoff-,,$@)) --out $(SIGNOFF)/$(subst signoff-,,$@) \
@@ -563,8 +567,6 @@ grade-checks-signed: signoff-dfe_top_m8
 # partition's GDS and views. Their sign-off runs follow the grade's, the
 # partition's first, and take the same cores, since they run one after the
 # other.
-CONFIGS_METAL = dfe_partition_m8_metal dfe_top_m8_metal
-
 SIGNOFF_JOBS_dfe_partition_m8_metal ?= 12
 SIGNOFF_JOBS_dfe_top_m8_metal       ?= 12
 

@@ -8,7 +8,9 @@ interpolation in a calibration table. The top level, `dfe_top`, holds four
 copies of the hardened partition `dfe_partition`, each with five SRAMs.
 Release 1.0.1 (section 1) runs at 67.4 M pairs/s with six multipliers a
 partition. Release 1.1 (section 3) adds a grade with eight, at
-94.4 M pairs/s, and holds release 1.0.1 unchanged.
+94.4 M pairs/s, and release 1.2 (section 3a) makes that grade the
+production base, with spare cells and a first metal-only revision. Both
+hold release 1.0.1 unchanged.
 
 <img src="runs/r01_top_routed.png" width="480" alt="Routed top: four partitions, the west strip, the east column and the keep-out in the north-east corner">
 
@@ -192,44 +194,64 @@ first is the partition's and the second the top's.
 The pictures of the routed grade are `runs/g02_partition_m8_routed.png`
 and `runs/g15_top_m8_routed.png`, whose layouts run r05 rebuilt unchanged.
 
-## 3a Base with spare cells and metal-only revision (release 1.2, not released)
+## 3a Release 1.2: base with spare cells and metal-only revision
 
-The eight-multiplier grade is the production base from release 1.2 on.
-Both grade levels now carry spare cells, made after global placement by
-`flow/scripts/spare_cells.tcl` (specification, section 17.3), and the
-first change after the base is a metal-only revision: a path length that
-would be 65,535 is given as 65,534, because the output framer reads 0xFFFF
-as no data (specification, section 17.1; `doc/interface.rst`). The
-revision's RTL change is `eco/path_length_reserve.patch`, applied to a copy
-by `make revision-rtl`; its cases are in `tests/cases/revision` (run n01).
-`make partition_m8_metal` rebuilds the changed logic from 16 spares and
-routes only the changed nets on Metal1 to Metal4, so the revision re-makes
-the Metal2 to Metal4 and Via1 to Via3 masks (the new Metal1 shapes lie
-inside shapes the base holds) and keeps Metal1, Metal5, Via4, TopMetal1 and
-TopVia1 (runs m03, m11). `make top_m8_metal` builds the revised
-top from the base top with the revised partition merged (run m11). The base
-replaces release 1.1's grade layouts; tag `v1.1` still builds release 1.1.
+Release 1.2 is built from commit e605147 (tag `v1.2` marks the release's
+last commit; the commits after e605147 hold only records, documents and
+this README). The eight-multiplier grade is the production base from this
+release on. Both grade levels carry spare cells, made after global
+placement by `flow/scripts/spare_cells.tcl` (specification, section 17.3),
+and the first change after the base is a metal-only revision: a path
+length that would be 65,535 is given as 65,534, because the output framer
+reads 0xFFFF as no data (specification, section 17.1; `doc/interface.rst`).
+The revision's RTL change is `eco/path_length_reserve.patch`, applied to a
+copy by `make revision-rtl`, and its cases are in `tests/cases/revision`
+(run n01). `make partition_m8_metal` rebuilds the changed logic from 16
+spares and routes only the changed nets, so the revision re-makes six
+masks, Metal2 to Metal4 and Via1 to Via3 (the new Metal1 shapes lie inside
+shapes the base holds), and keeps Metal1, Metal5, Via4, TopMetal1 and
+TopVia1 (runs m03, m11). `make top_m8_metal` builds the revised top from
+the base top with the revised partition merged (run m11). The base
+replaces release 1.1's grade layouts, and tag `v1.1` still builds release
+1.1.
 
-Each level was signed off in a whole run of its own on the development
-builds named below. Release 1.2's release run (`make -j 3 signoff` on a
-clean clone, the release bars of all eight configurations and `make
-handoff`) has not been run, and no `v1.2` tag exists.
+Run r06 is `make -j 3 signoff` on a clean clone of e605147 placed beside
+the specification's locked limits, with an empty build folder. In 132
+minutes it built all eight levels from the sources and ran the whole
+sign-off command on each, and every run gave SIGNOFF PASS. The figures
+below come from that run, slow corner for setup and fast corner for hold.
 
-| Configuration | Layout | Verdict | Setup / hold (ns) | Run |
+| Configuration | Layout | Sign-off | Setup / hold (ns) | Release bars |
 |---|---|---|---|---|
-| `dfe_partition_m8` | base partition, 437 spares, 4,848 um2, 51.9% | SIGNOFF PASS, 29 checks | +0.639 / +0.043 | g41 |
-| `dfe_top_m8` | base top, 621 spares, 7,292 um2 (1.08%), overflow 10 edges | SIGNOFF PASS, 31 checks | +0.655 / +0.051 | g51 |
-| `dfe_partition_m8_metal` | revised partition: 0 cells added, removed, resized or moved, 62 nets rerouted | SIGNOFF PASS, 31 checks | +0.638 / +0.043 | m03 |
-| `dfe_top_m8_metal` | revised top, the base top's DEF with the revised partition | SIGNOFF PASS, 32 checks | +0.657 / +0.051 | m11 |
+| `dfe_partition` | released partition | SIGNOFF PASS, 31 checks | +0.805 / +0.108 | SIGNOFF PASS |
+| `dfe_top` | released top | SIGNOFF PASS, 32 checks | +1.211 / +0.067 | SIGNOFF PASS |
+| `dfe_partition_eco` | released partition ECO | SIGNOFF PASS, 32 checks | +0.149 / +0.029 | SIGNOFF PASS |
+| `dfe_top_eco` | released top ECO | SIGNOFF PASS, 33 checks | +0.760 / +0.106 | SIGNOFF PASS |
+| `dfe_partition_m8` | base partition, 437 spares, 4,848 um2, 51.9% | SIGNOFF PASS, 30 checks | +0.639 / +0.043 | **SIGNOFF FAIL**: mutants 83.3% against 85% |
+| `dfe_top_m8` | base top, 621 spares, 7,292 um2 (1.08%), overflow 10 edges | SIGNOFF PASS, 32 checks | +0.655 / +0.051 | SIGNOFF PASS |
+| `dfe_partition_m8_metal` | revised partition: 0 cells added, removed, resized or moved, 62 nets rerouted | SIGNOFF PASS, 32 checks | +0.638 / +0.043 | **SIGNOFF FAIL**: mutants 83.3% against 85% |
+| `dfe_top_m8_metal` | revised top, the base top's DEF with the revised partition | SIGNOFF PASS, 33 checks | +0.657 / +0.051 | SIGNOFF PASS |
 
-Every level keeps 94.41 M pairs/s and a latency of 38 cycles, IR drop is
-0.043% and 0.139%, and DRC and LVS are clean. The top's spares are 1.08%
-of its standard-cell area against the planned 1.3%, because covering every
-cell of the top's units within 150 um took 47 clusters (run g51). The
-proofs of run f01 now back the reasons of survivors 15 and 32 and part of
-12 (specification, section 16.7). CI passed 56 of 56 steps in 1,088 s on a
-clean clone of eb77a4a with an empty HOME; later commits add the base's
-spare checks, the revised top and the records.
+Every grade level keeps 94.41 M pairs/s and a latency of 38 cycles, the
+revised levels' drop is 0.175% of VDD over both levels, and DRC and LVS
+are clean. The release bars passed at six configurations. Both grade
+partitions miss the mutant bar with the same five survivors as in release
+1.1 (section 5). The graph's own checks passed on all eight layouts
+(`frozen-checks`, `eco-checks`, `grade-checks` 11 of 11 and
+`metal-checks` 14 of 14), apart from the released partition ECO's
+utilization, which stays open. `make handoff` built the views of the ECO,
+grade and revised levels in 929 s, and all 48 checks of their twelve SDC
+files passed. The released levels rebuilt byte for byte as in release
+1.1 (GDS with their dates zeroed), so release 1.0.1 is unchanged, and the
+grade's levels equal the builds of runs g41, g51, m03 and m11
+(`runs/r06-release-1.2.rst`).
+
+Open in release 1.2: both grade partitions' mutant bar, the top's spares
+at 1.08% of its standard-cell area against the planned 1.3% (covering
+every cell of the top's units within 150 um took 47 clusters, run g51), the
+grade top's 10 overflow edges at global route, the released partition
+ECO's utilization, and the east merger's order FIFO overflow under link
+resets (run o01). Section 5 gives each.
 
 ## 4 Tests
 
@@ -275,11 +297,16 @@ four-state gate-level runs at 8). `make -j 3 signoff` on a clean clone of
 commit 3d70bbe, beside the locked limits, gave SIGNOFF PASS for all six
 configurations and passed every own check but the partition ECO's
 utilization, which it reports as open, in 94 minutes (run r05).
-`make release-verdicts` then runs all six configurations against the
-release bars. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
+`make -j 3 signoff` also builds the base with spare cells and the
+metal-only revision of both grade levels, signs off both revised levels
+after the grade's, and runs their own checks (`make metal-checks`). On a
+clean clone of commit e605147 it gave SIGNOFF PASS for all eight
+configurations in 132 minutes (run r06). `make release-verdicts` then runs
+all eight configurations against the release bars. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
 of both ECO levels in `build/handoff/`, and of both levels of the
 eight-multiplier grade through `make handoff-m8` (`doc/integration.rst`,
-section 12).
+section 12), and of both revised levels through `make handoff-m8-metal`
+(section 13).
 `make bench-grade MULTIPLIERS=8` runs the partition testbench, every run
 of the top testbench and the latency check at another multiplier count,
 which the define `DFE_MULTIPLIERS` selects, and `make multipliers`
@@ -311,6 +338,12 @@ Closed:
   outlines in the locked limits, SIGNOFF PASS at both grade levels and
   every own check passing, the release bars passed by the grade top, and
   the hand-off views of both grade levels (section 3, run r05)
+- release 1.2: spare cells in both grade levels, the metal-only revision
+  of both, SIGNOFF PASS at all eight configurations, every own check
+  passing but the open one below, the release bars passed by both grade
+  tops, and the hand-off views of the revised levels (section 3a, run r06)
+- the proofs of the top-level facts behind the grade partition's
+  survivors 15 and 32 and part of 12 (run f01)
 
 Open:
 
@@ -327,8 +360,8 @@ Open:
   partitions' east pin edges, and at the west edge beside the `in_data`
   pins (run t15). The partition's global route ends with none (u06).
 - The grade partition misses one release bar: counted with the design's
-  own bench alone, its mutant score is 83.3% (25 of 30) against 85% (run
-  r05). No port of the top can show any of its five survivors
+  own bench alone, its mutant score is 83.3% (25 of 30) against 85% (runs
+  r05 and r06), and the revised partition's is the same (run r06). No port of the top can show any of its five survivors
   (specification, section 16.7, run g31). Two are proved equivalent by the
   project's own proofs, which sign-off does not read. The reasons for the
   other three (the lost relaunch, `bus_ready` and `leakage_valid` not
@@ -340,12 +373,11 @@ Open:
   which `leakage_valid`'s one early cycle loads only data registers that
   the next pair overwrites, which rests on reading the RTL. The partition
   bench catches the first two, but it does not count at a release.
-- Release 1.2's release run has not been made: the eight configurations
-  were each signed off on development builds (section 3a), not in one
-  `make -j 3 signoff` from a clean clone, the release bars of the two
-  revision configurations were not run, and `make handoff` was not run
-  with the revised levels. The top's spares are 1.08% of its cells against
-  the planned 1.3%.
+- The top's spares are 1.08% of its standard-cell area against the
+  planned 1.3% (run g51). Covering every cell of the top's units within
+  150 um took 47 clusters. A shorter reach, about 59 clusters, was not
+  tried, since more cells in the west strip would load the channel's
+  mouth, where the global route's overflow lies.
 - The east merger's order FIFO overflows under the specification's rules
   (run o01, `make probe-order-fifo`, a listed miss outside CI). Each link
   reset writes an invalidate code that leaves only from the FIFO's head,

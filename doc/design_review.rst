@@ -60,8 +60,11 @@ reachable corner or a budget that fails, and medium for a wrong figure.
      - One shared, registered crossing bus for partitions 1 and 3 (59), a
        three-beat collector stream (25), the estimate path (16) and sequence
        entries (3), 103 in all. Scan, reset and clock avoid the channel.
-     - The top's global-route congestion over the channel and the floorplan
-       check's count of nets crossing it (not yet run).
+     - The top's global-route congestion over the channel, runs t07 and
+       t12 to t16. Run t15 left 10 gcell edges over the adjusted capacity,
+       beside the east merger at the partitions' east pin edges and at the
+       west edge, and the detailed router cleared them.
+       No check counts the nets that cross the channel.
    * - R4
      - At x = 0.3 the clamped window start moved the point into the wrong
        interval, giving the value at 1.3. Likewise at 62.5 and on the short
@@ -111,7 +114,9 @@ reachable corner or a budget that fails, and medium for a wrong figure.
      - The frozen design keeps 0.2 ns of setup slack on every path and
        0.3 ns on SRAM-output paths, and the kit update is tried on the first
        routed partition to set the final reserve.
-     - Trial kit-update run on the first routed partition (not yet run).
+     - The kit-update ECO of the routed partition, runs k05 to k09. The
+       update cost the partition 0.631 ns of setup at the slow corner and
+       left +0.174 ns (run k09).
    * - R10
      - An asynchronously asserted core reset cleared SRAM address and enable
        registers inside the SRAMs' hold window (up to 1.0 ns), which could
@@ -148,7 +153,8 @@ reachable corner or a budget that fails, and medium for a wrong figure.
      - low
      - The plan gives 0.85 to 1.0 ns, and hold repair into the SRAMs is sized
        from the first clock tree.
-     - First clock-tree run of the partition (not yet run).
+     - First clock-tree run of the partition, run p08, which found about
+       0.95 ns of hold needed at the SRAM inputs at the slow corner.
 
 3 Eight-multiplier grade
 ========================

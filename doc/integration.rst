@@ -396,9 +396,11 @@ The eight-multiplier grade (sign-off configurations ``dfe_top_m8`` and
 1,470.72 x 1,190.70 um. Both levels are built on the updated kit of
 section 10 from synthesis on, with no ECO, so neither netlist has ever held
 a banned cell. The module, port and clock names are those of the block
-above, so a chip takes either grade by its views alone. The grade's layouts
-are those of run g02 (partition) and run g15 (top), which the release run
-of release 1.1 (run r05) rebuilt byte for byte and signed off.
+above, so a chip takes either grade by its views alone. From release 1.2 on,
+the grade's layouts are the base with spare cells of run g41 (partition)
+and run g51 (top), which the release run of release 1.2 (run r06) rebuilt
+byte for byte and signed off. They replace release 1.1's layouts of runs
+g02 and g15, and the figures of this section come from run r06.
 
 Nothing differs from release 1.0.1 at the ports. Every port keeps its name,
 width, direction, clock and edge, the modes, the reset sequence of section
@@ -411,8 +413,8 @@ table below shows.
 Item                                         Release 1.0.1               Grade
 ===========================================  ==========================  ==========================
 Pair interval of a partition                 7 core cycles               5 core cycles
-Throughput, workload run                     67.43 M pairs/s             94.41 M pairs/s (run r05)
-Latency, FIFO read to output register        39 core cycles              38 core cycles (run r05)
+Throughput, workload run                     67.43 M pairs/s             94.41 M pairs/s (run r06)
+Latency, FIFO read to output register        39 core cycles              38 core cycles (run r06)
 Block outline                                3,846.72 x 2,404.20 um      3,979.68 x 2,487.30 um
 Partition outline                            1,400.16 x 1,149.12 um      1,470.72 x 1,190.70 um
 Keep-out                                     769.34 x 601.05 um          795.94 x 621.82 um
@@ -424,7 +426,8 @@ The throughput is measured by the top testbench's workload within a view
 and must be at least 94.0 M pairs/s. The latency is counted by ``make
 latency-check MULTIPLIERS=8`` at the full rate and stays under the bound of
 42 cycles. Each partition's four chains hold 4,243 flip-flops (one chain of
-1,060 and three of 1,061), and the top's four chains 6,816 (run r05).
+1,060 and three of 1,061), and the top's four chains 6,816 (run r06). The
+spare flip-flops (8 in each partition, 5 in the top) are on no chain.
 
 12.2 Hand-off views
 -------------------
@@ -454,8 +457,8 @@ Both levels are extracted once on the updated kit's rules, with every via at
 the technology LEF's resistance, and the slow and fast files carry the
 typical capacitance scaled by 1.12 and 0.88. The flow's own netlists leave
 out the antenna diodes, which the parasitics name, so the hand-off writes
-each netlist from its routed database with the diodes (19 in the partition,
-558 in the top) and without fill and decap cells. Apart from the diodes,
+each netlist from its routed database with the diodes (25 in the partition,
+557 in the top) and without fill and decap cells. Apart from the diodes,
 each equals line for line the flow's netlist in ``build/partition_m8/final``
 or ``build/top_m8/final``, which the grade's own scan shift and gate-level
 runs read. Every netlist then reads its parasitics of all three corners
@@ -463,10 +466,10 @@ without a warning. The top's abstract leaves the keep-out out of its
 obstructions, as section 5 describes.
 
 The hand-off SDC files of the grade are checked as those of section 2.
-In run r05, ``make handoff`` passed all 16 checks of the grade's four SDC
+In run r06, ``make handoff`` passed all 16 checks of the grade's four SDC
 files, and the worst slack of each file at every corner equalled that of
 the project's SDC. At the slow corner in the functional mode it is
-+0.808 ns in the partition and +1.039 ns in the top, in the hand-off's own
++0.530 ns in the partition and +0.595 ns in the top, in the hand-off's own
 timing session, which is not sign-off's. ``make
 fault-handoff_m8_sdc_helper``, ``fault-handoff_m8_sdc_unmatched`` and
 ``fault-handoff_m8_sdc_uncertainty`` plant a helper call, a missing
@@ -477,44 +480,48 @@ SDC, and the checks failed on each in the same build.
 ---------
 
 The tables of sections 12.3 to 12.5 are printed by the command of section 3
-from the grade's hand-off views in ``build/handoff/top_m8``, as run r05
+from the grade's hand-off views in ``build/handoff/top_m8``, as run r06
 wrote them. The pins are listed below, in
 the form of section 3.
 
-=====  ==============  =================================  ======  ======  ====================
-Edge   Port            Bits                               Dir     Layer   Position (um)
-=====  ==============  =================================  ======  ======  ====================
-west   ``clk_link``                                       input   Metal3  1,997.94
-west   ``in_ready``                                       output  Metal3  1,998.78
-west   ``in_valid``                                       input   Metal3  1,999.62
-west   ``in_data``     11:5, 15:14, 25:20, 28:27, 37, 41  input   Metal3  2,000.46 to 2,036.58
-west   ``in_data``     16, 29, 31, 42                     input   Metal3  2,068.50 to 2,086.98
-west   ``in_data``     19:18, 30                          input   Metal3  2,107.14 to 2,120.58
-west   ``in_data``     40:38                              input   Metal3  2,152.50 to 2,157.54
-west   ``in_data``     4:0, 13:12, 17, 26, 36:32, 51:43   input   Metal3  2,178.54 to 2,197.02
-south  ``scan_in``     0, 3                               input   Metal2  50.40 to 51.36
-south  ``scan_in``     7:4, 15:12                         input   Metal2  196.32 to 203.04
-south  ``scan_out``    0, 7:3, 15:12                      output  Metal2  340.32 to 348.96
-south  ``clk_core``                                       input   Metal2  936.48
-south  ``scan_mode``                                      input   Metal2  937.44
-south  ``scan_en``                                        input   Metal2  938.40
-south  ``rst_link_n``                                     input   Metal2  993.12
-south  ``rst_core_n``                                     input   Metal2  994.08
-south  ``scan_out``    2:1, 11:8, 19:16                   output  Metal2  3,081.12 to 3,089.76
-south  ``scan_in``     11:8, 19:16                        input   Metal2  3,177.12 to 3,183.84
-south  ``scan_in``     2:1                                input   Metal2  3,379.68 to 3,380.64
-east   ``out_valid``                                      output  Metal3  1,344.42
-east   ``out_ready``                                      input   Metal3  1,345.26
-east   ``out_data``    31:0                               output  Metal3  1,346.10 to 1,372.14
-=====  ==============  =================================  ======  ======  ====================
+=====  ==============  ===============================================  ======  ======  ====================
+Edge   Port            Bits                                             Dir     Layer   Position (um)
+=====  ==============  ===============================================  ======  ======  ====================
+west   ``clk_link``                                                     input   Metal3  1,997.10
+west   ``in_ready``                                                     output  Metal3  1,997.94
+west   ``in_valid``                                                     input   Metal3  1,998.78
+west   ``in_data``     11, 25:19, 29:28, 33:32, 37, 41:40, 45, 49:48    input   Metal3  1,999.62 to 2,018.10
+west   ``in_data``     44                                               input   Metal3  2,045.82
+west   ``in_data``     39:38, 47, 50                                    input   Metal3  2,075.22 to 2,077.74
+west   ``in_data``     12, 34                                           input   Metal3  2,107.14 to 2,114.70
+west   ``in_data``     10:0, 18:13, 27:26, 31:30, 36:35, 43:42, 46, 51  input   Metal3  2,143.26 to 2,196.18
+south  ``scan_in``     0, 3                                             input   Metal2  50.40 to 51.36
+south  ``scan_in``     7:4, 15:12                                       input   Metal2  196.32 to 203.04
+south  ``scan_out``    0, 7:3, 15:12                                    output  Metal2  340.32 to 348.96
+south  ``clk_core``                                                     input   Metal2  936.48
+south  ``scan_mode``                                                    input   Metal2  937.44
+south  ``scan_en``                                                      input   Metal2  938.40
+south  ``rst_link_n``                                                   input   Metal2  993.12
+south  ``rst_core_n``                                                   input   Metal2  994.08
+south  ``scan_out``    2:1, 11:8, 19:16                                 output  Metal2  3,081.12 to 3,089.76
+south  ``scan_in``     11:8, 19:16                                      input   Metal2  3,177.12 to 3,183.84
+south  ``scan_in``     2:1                                              input   Metal2  3,379.68 to 3,380.64
+east   ``out_valid``                                                    output  Metal3  1,344.42
+east   ``out_ready``                                                    input   Metal3  1,345.26
+east   ``out_data``    31:0                                             output  Metal3  1,346.10 to 1,372.14
+=====  ==============  ===============================================  ======  ======  ====================
 
 The input stream's pins stand beside the link FIFO's region, about 725 um
 above the horizontal channel, where release 1.0.1 has them level with the
 channel. The grade's larger west collector and the pair dealer fill the
 west strip at the channel's mouth (runs g13 and g15). The ``in_data`` bits are
-spread in five groups over 199 um of the edge, so the chip must connect
+spread in five groups over 197 um of the edge, so the chip must connect
 them by name. The south pins keep their order but not their positions, and
 the east pins lie 41 um higher than in release 1.0.1.
+Against release 1.1's grade, the ``in_data`` bits fall into other groups
+and the other west pins lie 0.84 um lower, while the south and east pins
+keep their places, so a chip built on release 1.1's views must route the
+input stream again.
 
 12.4 Supplies and keep-out
 --------------------------
@@ -532,14 +539,14 @@ VSS  TopMetal2  horizontal  11     10          60          1,860.31 to 2,470.31 
 
 Sign-off fed every strap at its west end (x = 7.88 um) and, below the
 keep-out, also at its east end (x = 3,971.80 um), so the chip must join
-every strap at least there. With these feeds run r05 measured the worst
+every strap at least there. With these feeds run r06 measured the worst
 static drop below, against the limits of section 4.
 
 ===================  ======  ======  ======  =============================
 Level                VDD     VSS     Limit   Run and workload power
 ===================  ======  ======  ======  =============================
-Top grid             0.120%  0.116%  1.0%    r05, 57.23 mW
-Partition            0.034%  0.037%  2.0%    r05, 11.08 mW
+Top grid             0.139%  0.123%  1.0%    r06, 58.92 mW
+Partition            0.036%  0.043%  2.0%    r06, 11.42 mW
 ===================  ======  ======  ======  =============================
 
 The keep-out covers 20% of the width by 25% of the height, from
@@ -554,39 +561,79 @@ west side.
 The insertion delays of the grade's timing views are listed below, at an
 input transition of 0.1 ns for a rising edge.
 
+============  ===============================================  ======  ======  ====================
+Edge   Port            Bits                                             Dir     Layer   Position (um)
+=====  ==============  ===============================================  ======  ======  ====================
+west   ``clk_link``                                                     input   Metal3  1,997.10
+west   ``in_ready``                                                     output  Metal3  1,997.94
+west   ``in_valid``                                                     input   Metal3  1,998.78
+west   ``in_data``     11, 25:19, 29:28, 33:32, 37, 41:40, 45, 49:48    input   Metal3  1,999.62 to 2,018.10
+west   ``in_data``     44                                               input   Metal3  2,045.82
+west   ``in_data``     39:38, 47, 50                                    input   Metal3  2,075.22 to 2,077.74
+west   ``in_data``     12, 34                                           input   Metal3  2,107.14 to 2,114.70
+west   ``in_data``     10:0, 18:13, 27:26, 31:30, 36:35, 43:42, 46, 51  input   Metal3  2,143.26 to 2,196.18
+south  ``scan_in``     0, 3                                             input   Metal2  50.40 to 51.36
+south  ``scan_in``     7:4, 15:12                                       input   Metal2  196.32 to 203.04
+south  ``scan_out``    0, 7:3, 15:12                                    output  Metal2  340.32 to 348.96
+south  ``clk_core``                                                     input   Metal2  936.48
+south  ``scan_mode``                                                    input   Metal2  937.44
+south  ``scan_en``                                                      input   Metal2  938.40
+south  ``rst_link_n``                                                   input   Metal2  993.12
+south  ``rst_core_n``                                                   input   Metal2  994.08
+south  ``scan_out``    2:1, 11:8, 19:16                                 output  Metal2  3,081.12 to 3,089.76
+south  ``scan_in``     11:8, 19:16                                      input   Metal2  3,177.12 to 3,183.84
+south  ``scan_in``     2:1                                              input   Metal2  3,379.68 to 3,380.64
+east   ``out_valid``                                                    output  Metal3  1,344.42
+east   ``out_ready``                                                    input   Metal3  1,345.26
+east   ``out_data``    31:0                                             output  Metal3  1,346.10 to 1,372.14
+=====  ==============  ===============================================  ======  ======  ====================
+
+===  =========  ==========  =====  ==========  ==========  ====================  ================
+Net  Layer      Straps      Count  Width (um)  Pitch (um)  Across (um)           Along (um)
+===  =========  ==========  =====  ==========  ==========  ====================  ================
+VDD  TopMetal2  horizontal  31     10          60          15.31 to 1,825.31     2.88 to 3,976.80
+VDD  TopMetal2  horizontal  11     10          60          1,875.31 to 2,485.31  2.88 to 3,181.36
+VSS  TopMetal2  horizontal  31     10          60          0.31 to 1,810.31      2.88 to 3,976.80
+VSS  TopMetal2  horizontal  11     10          60          1,860.31 to 2,470.31  2.88 to 3,181.36
+===  =========  ==========  =====  ==========  ==========  ====================  ================
+
+Clock insertion at 0.1 ns input transition, rising edge:
+
 ============  ======  =============  ===========
 Clock pin     Corner  Earliest (ns)  Latest (ns)
 ============  ======  =============  ===========
-``clk_core``  slow    2.603          3.062
-``clk_core``  typ     1.689          1.952
-``clk_core``  fast    1.155          1.375
-``clk_link``  slow    1.425          1.535
-``clk_link``  typ     0.906          0.986
-``clk_link``  fast    0.614          0.673
+``clk_core``  slow    3.026          3.414
+``clk_core``  typ     1.931          2.173
+``clk_core``  fast    1.300          1.475
+``clk_link``  slow    1.304          1.431
+``clk_link``  typ     0.842          0.915
+``clk_link``  fast    0.573          0.624
 ============  ======  =============  ===========
 
 The mean arrivals at the block's registers that sign-off reported in run
-r05 are listed below. The port budgets of section 8 count from them.
+r06 are listed below. The port budgets of section 8 count from them.
 
 ============  =========  =========  =========
 Clock pin     Slow (ns)  Typ (ns)   Fast (ns)
 ============  =========  =========  =========
-``clk_core``  2.977      1.878      1.256
-``clk_link``  1.470      0.924      0.618
+``clk_core``  3.242      2.045      1.369
+``clk_link``  1.357      0.858      0.574
 ============  =========  =========  =========
 
-The same run reported a clock skew of 0.200 ns between registers and
-0.101 ns between the port registers. At the slow corner the core clock
-arrives 0.66 ns later than in release 1.0.1 (2.977 against 2.316 ns), so a chip that moves from one grade to the
-other must balance its clock tree again.
+The same run reported a clock skew of 0.196 ns between registers and
+0.097 ns between the port registers of ``clk_core`` (functional mode, slow
+corner). At the slow corner the core clock arrives 0.93 ns later than in
+release 1.0.1 (3.242 against 2.316 ns), and 0.27 ns later than in release
+1.1's grade (2.977 ns), so a chip that moves from one layout to another
+must balance its clock tree again.
 
 12.6 Estimates
 --------------
 
 The estimates of section 11 hold for the grade as well. Its flat timing
-across the hierarchy found +0.807 ns of setup and +0.047 ns of hold (run
-r05, ``make grade-checks``), against +0.831 ns and +0.089 ns inside the
-partition and +0.970 ns and +0.063 ns at the top in sign-off.
+across the hierarchy found +0.529 ns of setup and +0.014 ns of hold (run
+r06, ``make grade-checks``), against +0.639 ns and +0.043 ns inside the
+partition and +0.655 ns and +0.051 ns at the top in sign-off.
 
 13 Metal-only revision
 ======================

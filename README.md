@@ -272,7 +272,15 @@ benches, takes the grade partition through placement with its checks,
 placed equivalence and early check, finishes it for the grade top's
 synthesis and early check, and ends with the grade's mutants and coverage.
 The second chain also runs the proofs of the grade partition's survivor
-22 (`make prove-pair-spacing prove-sum-enable`) and their fault runs.
+22 (`make prove-pair-spacing prove-sum-enable`), the proofs of the
+top-level facts behind survivors 12, 15 and 32 (`make
+prove-neighbour-beat prove-reset-quiet prove-reset-length
+prove-no-relaunch`) and their fault runs. The first chain runs the
+revision's benches (`make bench-partition_m8_metal bench-top_m8_metal`),
+and the third checks the grade partition's spare cells and builds the
+revised partition by the metal-only ECO, each with its fault runs.
+`make probe-order-fifo` fails on the design (section 5) and is kept out
+of CI as a listed miss.
 CI ends with a count of the steps that passed and failed. `.ci/run` on a
 clean clone of commit c1a5ab2, which holds every build change of release
 1.0.1, passed all 20 steps of the two chains of that time with an empty
@@ -280,7 +288,9 @@ HOME in 946 s. On a clean clone of commit ad2993f, which holds every build
 change of the grade, it passed all 36 steps with an empty HOME in 961 s,
 while `make signoff` ran on the same machine. On a clean clone of commit
 3d70bbe, the commit of release 1.1, it passed all 40 steps with an empty
-HOME in 1,095 s, while run r05 ran on the same machine.
+HOME in 1,095 s, while run r05 ran on the same machine. On a clean clone
+of commit e0c0af9, which holds every build change of release 1.2, it
+passed all 56 steps with an empty HOME in 963 s.
 
 `make signoff` builds every level to GDS, runs the whole sign-off command on
 each, takes both levels to the updated kit by ECO and runs the command on

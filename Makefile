@@ -1071,3 +1071,8 @@ include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/g
 # Top level of the metal-only revision
 # ============================================================================
 include mk/metal_top.mk
+
+# ============================================================================
+# Revision B of the grade top
+# ============================================================================
+include mk/revision_b.mk

@@ -8,5 +8,5 @@ foreach lef $::env(METAL_LEFS) {
   read_lef $lef
 }
 read_verilog $::env(METAL_NETLIST)
-link_design dfe_partition
+link_design [expr {[info exists ::env(METAL_DESIGN)] ? $::env(METAL_DESIGN) : "dfe_partition"}]
 write_db $::env(METAL_DB)

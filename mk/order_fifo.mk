@@ -9,28 +9,38 @@
 # written while full, when the design's assertion fires, or when a released
 # pair is not output once out_ready rises. The legal stream interleaves the
 # modules, and the reordered one puts the pairs that partitions 0 and 2 can
-# still take before partition 3's blocked pair. PROBE_DEPTH is the bench's
-# limit, which only the fault run lowers.
+# still take before partition 3's blocked pair. The paired stream releases
+# one pair before each of the first 40 link resets. PROBE_DEPTH is the
+# bench's limit, which only the fault run lowers. With PROBE_NETLISTS set,
+# the probe runs on those netlists instead of the RTL under PROBE_SOURCE,
+# at the one multiplier count that they were built for.
 PROBE_DIR         ?= build/probe
 PROBE_SOURCE      ?= .
+PROBE_NETLISTS    ?=
 PROBE_LINK_RESETS ?= 32
 PROBE_DEPTH       ?= 64
 PROBE_GRADES      ?= 6 8
 PROBE_STREAMS     ?= legal reordered
 
+probe_sources = $(if $(PROBE_NETLISTS),printf '%s\n' $(PROBE_NETLISTS), \
+  $(PYTHON) -c 'import json; print("\n".join("$(PROBE_SOURCE)/" + name for name in json.load(open("design.json"))["files"]))')
+probe_defines  = $(if $(PROBE_NETLISTS),PROBE_NETLIST,DFE_MULTIPLIERS=$$grade)
+
 .PHONY: probe-order-fifo
 probe-order-fifo:
 	rm -rf $(PROBE_DIR)/check
 	mkdir -p $(PROBE_DIR)/check
-	$(PYTHON) -c 'import json; print("\n".join("$(PROBE_SOURCE)/" + name for name in json.load(open("design.json"))["files"]))' \
-	  > $(PROBE_DIR)/check/files.f
+	@for netlist in $(PROBE_NETLISTS); do \
+	  test -f $$netlist || { echo "FAIL  $$netlist does not exist"; exit 1; }; \
+	done
+	$(probe_sources) > $(PROBE_DIR)/check/files.f
 	printf '%s\n' $(KIT_MODELS) tb/order_fifo_probe_tb.sv >> $(PROBE_DIR)/check/files.f
 	@failed=0; \
 	for grade in $(PROBE_GRADES); do \
 	  for stream in $(PROBE_STREAMS); do \
 	    log=$(PROBE_DIR)/check/$$stream-$$grade.log; \
 	    if $(call simulate_x,$(PROBE_DIR)/check/files.f,order_fifo_probe_tb, \
-	         $(call simulation_defines,DFE_MULTIPLIERS=$$grade) \
+	         $(call simulation_defines,$(probe_defines)) \
 	         $(call bench_parameters,MULTIPLIERS=$$grade ORDER_DEPTH=$(PROBE_DEPTH)) \
 	         +stream=$$stream +link_resets=$(PROBE_LINK_RESETS)) > $$log 2>&1 \
 	       && [ "$$(grep -v '^$$' $$log | tail -1)" = "PROBE PASS" ]; then \
@@ -38,7 +48,7 @@ probe-order-fifo:
 	    else \
 	      echo "FAIL  $$stream stream, $$grade multipliers, $(PROBE_LINK_RESETS) link resets"; failed=1; \
 	    fi; \
-	    grep -E '^(stalled|order FIFO|FIGURE|PROBE FAIL|[0-9]+ link resets)' $$log | sed 's/^/  /'; \
+	    grep -E '^(stalled|paired|order FIFO|FIGURE|PROBE FAIL|[0-9]+ link resets)' $$log | sed 's/^/  /'; \
 	    grep -c 'assertion failed' $$log | sed 's/^/  design assertions failed: /'; \
 	  done; \
 	done; \

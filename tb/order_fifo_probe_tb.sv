@@ -37,6 +37,12 @@ module order_fifo_probe_tb #(
   localparam int  BLOCKED_WORD    = 39;
   localparam int  EXTRA_PAIRS     = (PAIR_INTERVAL < 7) ? 3 : 1;
 
+  // The paired stream releases one pair before each of its first link
+  // resets. With out_ready low the partitions are full after at most
+  // B - 1 = 40 pairs, so the later link resets come with none.
+  localparam int  PAIRED_PAIRS    = 40;
+  localparam int  RELEASE_LIMIT   = 400;
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -72,6 +78,61 @@ module order_fifo_probe_tb #(
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+
+  // ==========================================================================
+  // Observed state
+  // ==========================================================================
+
+  // A synthesized or routed netlist keeps the names of register outputs
+  // only. The netlist run (PROBE_NETLIST) therefore counts a release by the
+  // result code that the merger captures two cycles later, and a flush by
+  // the dealer's invalidate_pending, which follows core_flush by one cycle.
+  logic [6:0] write_pointer;
+  logic [6:0] read_pointer;
+  logic [2:0] sequence_capture;
+  logic       order_write;
+  logic       release_seen;
+  logic       flush_seen;
+  logic       core_running;
+  logic       skid_valid;
+  logic [1:0] dealer_mode;
+
+  assign order_write = (sequence_capture != 3'd0);
+
+`ifdef PROBE_NETLIST
+  assign write_pointer    = {dut.\u_east_merger.write_pointer[6] , dut.\u_east_merger.write_pointer[5] ,
+                             dut.\u_east_merger.write_pointer[4] , dut.\u_east_merger.write_pointer[3] ,
+                             dut.\u_east_merger.write_pointer[2] , dut.\u_east_merger.write_pointer[1] ,
+                             dut.\u_east_merger.write_pointer[0] };
+  assign read_pointer     = {dut.\u_east_merger.read_pointer[6] , dut.\u_east_merger.read_pointer[5] ,
+                             dut.\u_east_merger.read_pointer[4] , dut.\u_east_merger.read_pointer[3] ,
+                             dut.\u_east_merger.read_pointer[2] , dut.\u_east_merger.read_pointer[1] ,
+                             dut.\u_east_merger.read_pointer[0] };
+  assign sequence_capture = {dut.\u_east_merger.sequence_capture[2] , dut.\u_east_merger.sequence_capture[1] ,
+                             dut.\u_east_merger.sequence_capture[0] };
+  assign release_seen     = order_write && sequence_capture inside {3'd1, 3'd2, 3'd3, 3'd7};
+  assign flush_seen       = dut.\u_pair_dealer.invalidate_pending ;
+  assign core_running     = rst_core_n;
+  assign skid_valid       = dut.\u_output_stage.skid_valid ;
+  assign dealer_mode      = {dut.\u_pair_dealer.mode[1] , dut.\u_pair_dealer.mode[0] };
+`else
+  assign write_pointer    = dut.u_east_merger.write_pointer;
+  assign read_pointer     = dut.u_east_merger.read_pointer;
+  assign sequence_capture = dut.u_east_merger.sequence_capture;
+  assign release_seen     = dut.u_pair_dealer.release_pair;
+  assign flush_seen       = dut.u_reset_control.core_flush;
+  assign core_running     = dut.core_reset_n;
+  assign skid_valid       = dut.u_output_stage.skid_valid;
+  assign dealer_mode      = dut.u_pair_dealer.mode;
+`endif
+
+  // Pair beats taken by the partitions
+  logic [3:0] pair_taken;
+
+  assign pair_taken[0] = dut.u_partition0.bus_valid & dut.u_partition0.bus_ready & (dut.u_partition0.bus_kind == 3'd0);
+  assign pair_taken[1] = dut.u_partition1.bus_valid & dut.u_partition1.bus_ready & (dut.u_partition1.bus_kind == 3'd0);
+  assign pair_taken[2] = dut.u_partition2.bus_valid & dut.u_partition2.bus_ready & (dut.u_partition2.bus_kind == 3'd0);
+  assign pair_taken[3] = dut.u_partition3.bus_valid & dut.u_partition3.bus_ready & (dut.u_partition3.bus_kind == 3'd0);
 
   // ==========================================================================
   // Words
@@ -128,6 +189,7 @@ module order_fifo_probe_tb #(
 
   int core_edge;
   int released;
+  int taken;
   int results;
   int flushes;
   int invalidates;
@@ -140,26 +202,31 @@ module order_fifo_probe_tb #(
 
   always @(posedge clk_core) begin
     core_edge++;
-    if (dut.core_reset_n === 1'b1) begin
-      occupancy = int'(7'(dut.u_east_merger.write_pointer - dut.u_east_merger.read_pointer));
+    if (core_running === 1'b1) begin
+      occupancy = int'(7'(write_pointer - read_pointer));
       if (occupancy > greatest) begin
         greatest = occupancy;
       end
-      if (dut.u_east_merger.order_write === 1'b1 && occupancy >= ORDER_DEPTH) begin
+      if (order_write === 1'b1 && occupancy >= ORDER_DEPTH) begin
         overflows++;
         if (overflows == 1) begin
           overflow_reset = resets_done;
           $display("PROBE FAIL: order FIFO written with %0d of %0d entries taken, code %0d, in link reset %0d (core cycle %0d)",
-                   occupancy, ORDER_DEPTH, dut.u_east_merger.sequence_capture, resets_done, core_edge);
+                   occupancy, ORDER_DEPTH, sequence_capture, resets_done, core_edge);
         end
       end
-      if (dut.u_pair_dealer.release_pair === 1'b1) begin
+      if (release_seen === 1'b1) begin
         released++;
       end
-      if (dut.u_reset_control.core_flush === 1'b1) begin
+      foreach (pair_taken[partition]) begin
+        if (pair_taken[partition] === 1'b1) begin
+          taken++;
+        end
+      end
+      if (flush_seen === 1'b1) begin
         flushes++;
       end
-      if (dut.u_east_merger.order_write === 1'b1 && dut.u_east_merger.sequence_capture === 3'd6) begin
+      if (order_write === 1'b1 && sequence_capture === 3'd6) begin
         invalidates++;
       end
       if (out_valid === 1'b1 && out_ready === 1'b1) begin
@@ -246,33 +313,40 @@ module order_fifo_probe_tb #(
 
   // Entries of the order FIFO by code, from its head
   function automatic string order_contents();
+`ifdef PROBE_NETLIST
+    return "entries not read in a netlist";
+`else
     int counts [8];
     int head;
-    int taken;
+    int taken_entries;
     int depth;
     depth = $size(dut.u_east_merger.order);
-    head  = int'(dut.u_east_merger.read_pointer) % depth;
-    taken = int'(7'(dut.u_east_merger.write_pointer - dut.u_east_merger.read_pointer));
+    head  = int'(read_pointer) % depth;
+    taken_entries = int'(7'(write_pointer - read_pointer));
     foreach (counts[code]) begin
       counts[code] = 0;
     end
-    for (int index = 0; index < taken && index < depth; index++) begin
+    for (int index = 0; index < taken_entries && index < depth; index++) begin
       counts[dut.u_east_merger.order[(head + index) % depth]]++;
     end
     return $sformatf("west %0d, partition 2 %0d, partition 1 %0d, partition 3 %0d, drain %0d, view %0d, invalidate %0d",
                      counts[1], counts[7], counts[2], counts[3], counts[4], counts[5], counts[6]);
+`endif
   endfunction
 
   function automatic void summary();
     $display("order FIFO: greatest occupancy %0d of %0d entries, %0d writes into a full FIFO", greatest, ORDER_DEPTH, overflows);
     $display("FIGURE order_fifo_greatest %0d", greatest);
-    $display("%0d link resets, %0d flushes, %0d invalidate codes written, %0d pairs released, %0d results output",
-             resets_done, flushes, invalidates, released, results);
+    $display("%0d link resets, %0d flushes, %0d invalidate codes written, %0d pairs released, %0d taken by the partitions, %0d results output",
+             resets_done, flushes, invalidates, released, taken, results);
     if (overflows > 0) begin
       $display("PROBE FAIL: the order FIFO overflowed at link reset %0d", overflow_reset);
     end
     else if (results != released) begin
       $display("PROBE FAIL: %0d results output for %0d pairs released", results, released);
+    end
+    else if (taken != released) begin
+      $display("PROBE FAIL: %0d pair beats taken by the partitions for %0d pairs released", taken, released);
     end
     else if (flushes != resets_done) begin
       $display("PROBE FAIL: %0d flushes for %0d link resets", flushes, resets_done);
@@ -284,7 +358,7 @@ module order_fifo_probe_tb #(
   endfunction
 
   // ==========================================================================
-  // Run
+  // Streams
   // ==========================================================================
 
   string stream;
@@ -292,50 +366,10 @@ module order_fifo_probe_tb #(
   int    stalled;
   int    blocked;
 
-  initial begin
-    rst_core_n = 1'b0;
-    rst_link_n = 1'b0;
-    in_valid   = 1'b0;
-    in_data    = '0;
-    out_ready  = 1'b0;
-    scan_en    = 1'b0;
-    scan_mode  = 1'b0;
-    scan_in    = '0;
-
-    core_edge   = 0;
-    released    = 0;
-    results     = 0;
-    flushes     = 0;
-    invalidates = 0;
-    greatest    = 0;
-    overflows   = 0;
-    resets_done = 0;
-    last_output = 0;
-
-    if (!$value$plusargs("stream=%s", stream)) begin
-      stream = "legal";
-    end
-    if (!$value$plusargs("link_resets=%d", link_resets)) begin
-      link_resets = 32;
-    end
-    if (stream != "legal" && stream != "reordered") begin
-      $display("PROBE FAIL: unknown stream %s", stream);
-      $finish;
-    end
-    $display("stream %s, %0d link resets, %0d multipliers, pair interval %0d, order FIFO of %0d entries (%0d in the design)",
-             stream, link_resets, MULTIPLIERS, PAIR_INTERVAL, ORDER_DEPTH, $size(dut.u_east_merger.order));
-
-    // Power-up reset of both pins
-    repeat (RESET_CYCLES) @(posedge clk_link);
-    @(posedge clk_core);
-    #(CORE_PERIOD_NS / 4.0);
-    rst_core_n = 1'b1;
-    next_link_slot();
-    rst_link_n = 1'b1;
-    wait_open();
-
-    // First view with out_ready low throughout: the marker, the pairs that
-    // fill the partitions, a good packet and the rest of the view's start
+  // First view with out_ready low throughout: the marker, the pairs that
+  // fill the partitions, a good packet and the rest of the view's start.
+  // Each link reset is followed by the restart of the stream.
+  task automatic blocked_run();
     add_marker();
     for (int index = 0; index < BLOCKED_WORD; index++) begin
       words.push_back(view_pair(index));
@@ -359,10 +393,9 @@ module order_fifo_probe_tb #(
       stalled = released;
     end
     $display("stalled: %0d pairs released, output register %b, skid register %b, dealer mode %0d",
-             released, dut.u_output_stage.out_valid, dut.u_output_stage.skid_valid, dut.u_pair_dealer.mode);
+             released, out_valid, skid_valid, dealer_mode);
     $display("stalled: order FIFO holds %0d (%s)", occupancy, order_contents());
 
-    // Link resets, each followed by the restart of the stream
     for (int reset = 0; reset < link_resets; reset++) begin
       link_reset();
       wait_open();
@@ -373,6 +406,115 @@ module order_fifo_probe_tb #(
       send_words();
       repeat (64) @(posedge clk_core);
       $display("link reset %0d: order FIFO holds %0d, %0d invalidate codes written", resets_done, occupancy, invalidates);
+    end
+  endtask
+
+  // Partition 3 holds 9 pairs (8 results and one pair at its bus), and the
+  // first two results, of partitions 0 and 1, leave for the output stage,
+  // so the last four pairs go to partitions 0 to 2.
+  function automatic logic [51:0] paired_word(int pair);
+    int module_index;
+    module_index = (pair < 36) ? pair % 4 : (pair - 36) % 3;
+    return pair_word(module_index, 64 * ((pair / 4) % 8) + 63);
+  endfunction
+
+  // One pair in column 63, which is released at once, before each of the
+  // first link resets. A restart marker would hold the dealer in its view
+  // mode behind the waiting results, so none is sent, which makes this no
+  // legal stream either.
+  task automatic paired_run();
+    add_marker();
+    send_words();
+    repeat (STUCK_CYCLES) @(posedge clk_core);
+
+    for (int pair = 0; pair < PAIRED_PAIRS && pair < link_resets; pair++) begin
+      stalled = released;
+      words.push_back(paired_word(pair));
+      send_words();
+      blocked = 0;
+      while (released == stalled && blocked < RELEASE_LIMIT) begin
+        @(posedge clk_core);
+        blocked++;
+      end
+      if (released != stalled + 1) begin
+        $display("PROBE FAIL: pair %0d not released before link reset %0d (%0d pairs released)", pair, resets_done + 1, released);
+        summary();
+      end
+      repeat (16) @(posedge clk_core);
+      link_reset();
+      wait_open();
+      repeat (16) @(posedge clk_core);
+      $display("link reset %0d: order FIFO holds %0d, %0d invalidate codes written", resets_done, occupancy, invalidates);
+    end
+    $display("paired: %0d pairs released, output register %b, skid register %b, dealer mode %0d",
+             released, out_valid, skid_valid, dealer_mode);
+    $display("paired: order FIFO holds %0d (%s)", occupancy, order_contents());
+
+    while (resets_done < link_resets) begin
+      link_reset();
+      wait_open();
+      repeat (64) @(posedge clk_core);
+      $display("link reset %0d: order FIFO holds %0d, %0d invalidate codes written", resets_done, occupancy, invalidates);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    in_valid   = 1'b0;
+    in_data    = '0;
+    out_ready  = 1'b0;
+    scan_en    = 1'b0;
+    scan_mode  = 1'b0;
+    scan_in    = '0;
+
+    core_edge   = 0;
+    released    = 0;
+    taken       = 0;
+    results     = 0;
+    flushes     = 0;
+    invalidates = 0;
+    greatest    = 0;
+    overflows   = 0;
+    resets_done = 0;
+    last_output = 0;
+
+    if (!$value$plusargs("stream=%s", stream)) begin
+      stream = "legal";
+    end
+    if (!$value$plusargs("link_resets=%d", link_resets)) begin
+      link_resets = 32;
+    end
+    if (stream != "legal" && stream != "reordered" && stream != "paired") begin
+      $display("PROBE FAIL: unknown stream %s", stream);
+      $finish;
+    end
+`ifdef PROBE_NETLIST
+    $display("stream %s, %0d link resets, %0d multipliers, pair interval %0d, order FIFO of %0d entries, netlist",
+             stream, link_resets, MULTIPLIERS, PAIR_INTERVAL, ORDER_DEPTH);
+`else
+    $display("stream %s, %0d link resets, %0d multipliers, pair interval %0d, order FIFO of %0d entries (%0d in the design)",
+             stream, link_resets, MULTIPLIERS, PAIR_INTERVAL, ORDER_DEPTH, $size(dut.u_east_merger.order));
+`endif
+
+    // Power-up reset of both pins
+    repeat (RESET_CYCLES) @(posedge clk_link);
+    @(posedge clk_core);
+    #(CORE_PERIOD_NS / 4.0);
+    rst_core_n = 1'b1;
+    next_link_slot();
+    rst_link_n = 1'b1;
+    wait_open();
+
+    if (stream == "paired") begin
+      paired_run();
+    end
+    else begin
+      blocked_run();
     end
 
     // Output opened: every released pair must leave

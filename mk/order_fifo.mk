@@ -74,3 +74,8 @@ fault-order_fifo_depth:
 	for log in $(PROBE_DIR)/order_fifo_depth/check/*.log; do \
 	  grep -m1 'PROBE FAIL: order FIFO written with 48 of 48' $$log || { echo "$$log: no write into a full FIFO"; exit 1; }; \
 	done
+
+# ============================================================================
+# Checks of revision B
+# ============================================================================
+include mk/fold_checks.mk

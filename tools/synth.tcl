@@ -87,6 +87,11 @@ if {$hierarchical || [llength $kept_modules]} {
 } else {
   write_netlist $netlist
 }
+# The kept units one module each, for a revision's reference that takes
+# some units from another run
+if {[info exists ::env(SYNTH_UNITS_NETLIST)] && $::env(SYNTH_UNITS_NETLIST) ne ""} {
+  write_netlist $::env(SYNTH_UNITS_NETLIST)
+}
 write_register_record $reports/registers.tsv
 report_results                     > $reports/synth_results.txt
 report_cell_usage -flat            > $reports/synth_stat.txt

@@ -4,13 +4,18 @@
 # ============================================================================
 # Reads the report of the comparison between the base netlist and the
 # revision's reference, names every register whose next state differs,
-# and holds the list to what the revision may change: bits 0 and 16 of
-# each result entry and of the result port register.
+# and holds the list to what the revision may change.
 
 package require json
 source [file join [file dirname [file normalize [info script]]] .. scripts layout_checks.tcl]
 
-set options [dict create -report "" -reference "" -out ""]
+# Bit 16 carries the first path length and bit 0 the second, in every
+# result entry and in the port register. Revision B names its own registers
+# with -allowed, -expected and -label.
+set options [dict create -report "" -reference "" -out "" \
+  -allowed {^u_result_output\.(g_entry\[\d+\]\.result|result_data)\[(0|16)\]\$} \
+  -expected {u_result_output\.(?:g_entry\[\d+\]\.result|result_data)\[(?:0|16)\]\$\S+} \
+  -label "bits 0 and 16 of the results"]
 foreach {name value} $argv {
   if {![dict exists $options $name]} {
     result inputs 0 "unknown option $name"
@@ -50,21 +55,20 @@ foreach point $failing {
 set changed [lsort -unique $changed]
 
 # ============================================================================
-# Registers of the revised bits
+# Registers that the revision may change
 # ============================================================================
-# Bit 16 carries the first path length and bit 0 the second, in every
-# result entry and in the port register.
-set pattern {^u_result_output\.(g_entry\[\d+\]\.result|result_data)\[(0|16)\]\$}
+set pattern [dict get $options -allowed]
+set label [dict get $options -label]
 set channel [open [dict get $options -reference] r]
-set expected [lsort -unique [regexp -all -inline {u_result_output\.(?:g_entry\[\d+\]\.result|result_data)\[(?:0|16)\]\$\S+} [read $channel]]]
+set expected [lsort -unique [regexp -all -inline [dict get $options -expected] [read $channel]]]
 close $channel
 
 set outside [lmap register $changed { expr {[regexp $pattern $register] ? [continue] : $register} }]
 set missing [lmap register $expected { expr {$register in $changed ? [continue] : $register} }]
 result revised_bits [expr {[llength $outside] == 0}] \
-  [expr {[llength $outside] ? "outside bits 0 and 16 of the results: [join $outside {, }]" : "every changed register holds bit 0 or 16 of a result"}]
+  [expr {[llength $outside] ? "outside $label: [join $outside {, }]" : "every changed register is one of $label"}]
 result every_entry [expr {[llength $expected] > 0 && [llength $missing] == 0}] \
-  [expr {[llength $missing] ? "unchanged: [join $missing {, }]" : "all [llength $expected] registers of bits 0 and 16 differ"}]
+  [expr {[llength $missing] ? "unchanged: [join $missing {, }]" : "all [llength $expected] registers of $label differ"}]
 
 if {[dict get $options -out] ne ""} {
   set channel [open [dict get $options -out] w]

@@ -40,16 +40,31 @@ foreach check {max min} title {setup hold} {
   }
 }
 
+# Each line names a clamp's field and gate, or (revision B) a label and a
+# pin. A pin that the layout does not have is reported as absent where
+# METAL_ABSENT allows it, as the base lacks the revision's new paths.
 set channel [open $::env(METAL_CLAMP) r]
 foreach line [split [string trim [read $channel]] \n] {
   lassign [split $line \t] field gate
+  if {[string first / $gate] < 0} {
+    set pin $gate/Y
+    set label "$field bit 0"
+  } else {
+    set pin $gate
+    set label $field
+  }
+  set absent_allowed [expr {[info exists ::env(METAL_ABSENT)] && $::env(METAL_ABSENT) ne ""}]
+  if {$absent_allowed && ([get_pins -quiet $pin] eq "" || [lindex [worst max -through [get_pins $pin]] 0] eq "")} {
+    puts [format "timing: %-6s %-5s %-14s %8s     %s" $::env(METAL_TITLE) "" $label "no path" $pin]
+    continue
+  }
   foreach check {max min} title {setup hold} {
-    lassign [worst $check -through [get_pins $gate/Y]] slack endpoint
+    lassign [worst $check -through [get_pins $pin]] slack endpoint
     if {$slack eq ""} {
-      puts "FAIL  timing no path through $gate/Y"
+      puts "FAIL  timing no path through $pin"
       exit 1
     }
-    puts [format "timing: %-6s %-5s %-14s %8.3f ns  %s" $::env(METAL_TITLE) $title "$field bit 0" $slack $endpoint]
+    puts [format "timing: %-6s %-5s %-14s %8.3f ns  %s" $::env(METAL_TITLE) $title $label $slack $endpoint]
   }
 }
 close $channel

@@ -32,13 +32,21 @@ revision-b-rtl:
 # Reference netlist
 # ============================================================================
 # The patched top goes through the grade top's own synthesis on the updated
-# kit, with revision A's partition views as the macro. The netlist is the
-# revision's reference for sign-off's equivalence and sizes.
+# kit, with revision A's partition views as the macro. Synthesis draws the
+# cells of every unit anew on any change of the text, and sign-off's
+# equivalence then leaves products of the scatter estimator undecided
+# against the base's layout. The reference therefore takes the dealer, the
+# one unit whose text changed, from that run, and every other unit from a
+# run of the base's text with the same settings, whose flat netlist must be
+# the base's synthesized netlist byte for byte.
 METAL_B_WORK      = build/top_m8_metal_b
 METAL_B_PARTITION = build/partition_m8_metal
 metal_b_synth     = $(METAL_B_WORK)/synth/dfe_top.v
+metal_b_units     = $(METAL_B_WORK)/units
 metal_b_sources   = $(patsubst rtl/%,$(abspath $(REVISION_B_DIR))/rtl/%,rtl/common/dfe_clock_gate.sv rtl/common/dfe_sync.sv \
                       $(sort $(wildcard rtl/top/*.sv)))
+metal_b_views     = PARTITION_VIEWS=$(abspath $(METAL_B_PARTITION))/abstract \
+                    PARTITION_GDS=$(abspath $(METAL_B_PARTITION))/final/dfe_partition.gds
 
 # Layout and timing scripts of revision B run on four threads.
 THREADS_metal_b = 4
@@ -46,8 +54,191 @@ THREADS_metal_b = 4
 .PHONY: top_m8_metal_b-synth
 top_m8_metal_b-synth: THREADS_top_m8 = $(THREADS_metal_b)
 top_m8_metal_b-synth: revision-b-rtl
-	$(call flow,top_m8,$(abspath $(metal_b_synth)) WORK_HOME=$(abspath $(METAL_B_WORK)) \
-	  VERILOG_FILES="$(metal_b_sources)" PARTITION_VIEWS=$(abspath $(METAL_B_PARTITION))/abstract \
-	  PARTITION_GDS=$(abspath $(METAL_B_PARTITION))/final/dfe_partition.gds)
+	rm -rf $(metal_b_units)
+	mkdir -p $(metal_b_units) $(dir $(metal_b_synth))
+	$(call flow,top_m8,$(abspath $(metal_b_units))/base/synth/dfe_top.v WORK_HOME=$(abspath $(metal_b_units))/base \
+	  $(metal_b_views) SYNTH_UNITS_NETLIST=$(abspath $(metal_b_units))/base.v)
+	$(call flow,top_m8,$(abspath $(metal_b_units))/revision/synth/dfe_top.v WORK_HOME=$(abspath $(metal_b_units))/revision \
+	  VERILOG_FILES="$(metal_b_sources)" $(metal_b_views) SYNTH_UNITS_NETLIST=$(abspath $(metal_b_units))/revision.v)
+	@cmp -s $(metal_b_units)/base/synth/dfe_top.v $(results_top_m8)/1_2_yosys.v \
+	  && echo "PASS  units     the base's text with revision A's partition views gives the base's synthesized netlist" \
+	  || { echo "FAIL  units     $(metal_b_units)/base/synth/dfe_top.v differs from $(results_top_m8)/1_2_yosys.v"; exit 1; }
+	$(PYTHON) eco/metal_b_reference.py --base-flat $(results_top_m8)/1_2_yosys.v --base-units $(metal_b_units)/base.v \
+	  --revision-units $(metal_b_units)/revision.v --module pair_dealer --instance u_pair_dealer --out $(metal_b_synth)
 	grep -q 'invalidate_written' $(metal_b_synth)
 
+# ============================================================================
+# Changed registers
+# ============================================================================
+# The reference is proved against the routed base top, register by
+# register, and every point that differs is listed. The new register has no
+# partner in the base, so it is cut into an input port of both sides first
+# (eco/metal_b_cut.tcl).
+metal_b_lefs      = $(metal_kit_lefs) $(METAL_B_PARTITION)/abstract/dfe_partition.lef
+metal_b_base_db   = $(results_top_m8)/6_final.odb
+metal_b_registers = $(METAL_B_WORK)/registers.txt
+metal_b_flag      = u_pair_dealer.invalidate_written$$_DFFE_PN0P_
+metal_b_cut_port  = invalidate_written_q
+METAL_B_REPORT   ?= $(METAL_B_WORK)/compare/equivalence_base/report.json
+
+.PHONY: top_m8_metal_b-compare top_m8_metal_b-registers
+top_m8_metal_b-compare: THREADS_top_m8 = $(THREADS_metal_b)
+top_m8_metal_b-compare:
+	rm -rf $(METAL_B_WORK)/compare
+	mkdir -p $(METAL_B_WORK)/compare
+	METAL_LEFS="$(metal_b_lefs)" METAL_NETLIST=$(metal_b_synth) METAL_DB=$(METAL_B_WORK)/compare/synth.odb \
+	  METAL_DESIGN=dfe_top $(call layout_script,eco/metal_reference.tcl,$(THREADS_metal_b)) \
+	  > $(METAL_B_WORK)/compare/synth.log 2>&1 || { tail -5 $(METAL_B_WORK)/compare/synth.log; exit 1; }
+	CUT_DB=$(METAL_B_WORK)/compare/synth.odb CUT_OUT=$(METAL_B_WORK)/compare/reference.odb CUT_PORT=$(metal_b_cut_port) \
+	  CUT_REGISTER='$(metal_b_flag)' $(call layout_script,eco/metal_b_cut.tcl,$(THREADS_metal_b)) \
+	  > $(METAL_B_WORK)/compare/cut_reference.log 2>&1 || { tail -5 $(METAL_B_WORK)/compare/cut_reference.log; exit 1; }
+	CUT_DB=$(metal_b_base_db) CUT_OUT=$(METAL_B_WORK)/compare/base.odb CUT_PORT=$(metal_b_cut_port) \
+	  $(call layout_script,eco/metal_b_cut.tcl,$(THREADS_metal_b)) \
+	  > $(METAL_B_WORK)/compare/cut_base.log 2>&1 || { tail -5 $(METAL_B_WORK)/compare/cut_base.log; exit 1; }
+	$(call flow_check,top_m8,stage-equivalence \
+	  WORK_HOME=$(abspath $(METAL_B_WORK)/compare) PARTITION_VIEWS=$(abspath $(METAL_B_PARTITION))/abstract \
+	  EQUIVALENCE_STAGE=base EQUIVALENCE_DB=$(abspath $(METAL_B_WORK))/compare/base.odb \
+	  EQUIVALENCE_REFERENCE=reference EQUIVALENCE_REFERENCE_DB=$(abspath $(METAL_B_WORK))/compare/reference.odb \
+	  EQUIVALENCE_REPORTED=1000 EQUIVALENCE_DIFFERENT=1) > $(METAL_B_WORK)/compare/compare.log 2>&1 \
+	  || { tail -5 $(METAL_B_WORK)/compare/compare.log; exit 1; }
+	$(MAKE) --no-print-directory top_m8_metal_b-registers
+
+# The fold may change bits 2 and 1 of the dealer's sequence code, and both.
+top_m8_metal_b-registers:
+	tclsh eco/metal_registers.tcl -report $(METAL_B_REPORT) -reference $(metal_b_synth) -out $(metal_b_registers) \
+	  -allowed '^u_pair_dealer\.east_sequence_code\[(1|2)\]\$$' \
+	  -expected 'u_pair_dealer\.east_sequence_code\[[12]\]\$$\S+' -label "bits 2 and 1 of the dealer's sequence code"
+
+# ============================================================================
+# Revised layout
+# ============================================================================
+# The base top's routed DEF is copied first, because sign-off compares the
+# revision with it. The edit builds the fold from spare cells beside the
+# dealer, a scratch session routes the changed nets and the branches of the
+# tapped nets with every other wire held, and their wiring is spliced into
+# the patched DEF.
+METAL_B_RESULTS  = $(METAL_B_WORK)/results
+METAL_B_FINAL    = $(METAL_B_WORK)/final
+metal_b_eco_dir  = $(METAL_B_WORK)/eco
+metal_b_routes   = $(METAL_B_WORK)/route
+METAL_B_EDIT_DEF ?= $(METAL_B_WORK)/start.def
+
+.PHONY: top_m8_metal_b-layout top_m8_metal_b-edit top_m8_metal_b-gds
+top_m8_metal_b-layout: top_m8_metal_b-compare
+	mkdir -p $(METAL_B_RESULTS) $(METAL_B_FINAL)
+	cp $(METAL_TOP_BASE)/final/dfe_top.def $(METAL_B_WORK)/start.def
+	: > $(METAL_B_WORK)/avoid.txt
+	@for attempt in 1 2 3 4 5 6; do \
+	  $(MAKE) --no-print-directory top_m8_metal_b-edit METAL_AVOID="$$(cat $(METAL_B_WORK)/avoid.txt)" || exit 1; \
+	  if METAL_DEF=$(metal_b_eco_dir)/patched.def METAL_NETS=$(metal_b_eco_dir)/nets.txt METAL_LEFS="$(metal_b_lefs)" \
+	       METAL_OUT=$(metal_b_routes) $(call layout_script,eco/metal_route.tcl,$(THREADS_metal_b)) \
+	       > $(METAL_B_WORK)/route.log 2>&1; then \
+	    break; \
+	  fi; \
+	  shut=$$(grep -oE 'No access point for [^/ ]+/' $(METAL_B_WORK)/route.log | sed -E 's|.* ([^ ]+)/$$|\1|' | sort -u); \
+	  if [ -z "$$shut" ] || [ $$attempt -eq 6 ]; then tail -20 $(METAL_B_WORK)/route.log; exit 1; fi; \
+	  for name in $$shut; do \
+	    if grep -qxF "$$name" $(METAL_B_WORK)/avoid.txt; then echo "FAIL  route $$name is shut in again"; exit 1; fi; \
+	    echo "$$name" >> $(METAL_B_WORK)/avoid.txt; \
+	  done; \
+	  echo "metal: attempt $$attempt, the router found no access to" $$shut; \
+	done
+	grep -E "^(PASS|FAIL)  |^metal:" $(METAL_B_WORK)/route.log
+	tclsh eco/metal_splice.tcl -patched $(metal_b_eco_dir)/patched.def -routed $(metal_b_routes)/routed.def \
+	  -nets $(metal_b_eco_dir)/nets.txt -branches $(metal_b_routes)/branches.tsv -out $(METAL_B_RESULTS)/dfe_top.def
+	METAL_DEF=$(METAL_B_RESULTS)/dfe_top.def METAL_LEFS="$(metal_b_lefs)" METAL_OUT=$(METAL_B_RESULTS) \
+	  $(call layout_script,eco/metal_finish.tcl,$(THREADS_metal_b)) > $(METAL_B_WORK)/finish.log 2>&1 \
+	  || { tail -20 $(METAL_B_WORK)/finish.log; exit 1; }
+	grep -E "^(PASS|FAIL)  " $(METAL_B_WORK)/finish.log
+	cp $(METAL_B_RESULTS)/dfe_top.def $(METAL_B_FINAL)/dfe_top.def
+	cp $(METAL_B_RESULTS)/6_final.v $(METAL_B_FINAL)/dfe_top.v
+	$(MAKE) --no-print-directory top_m8_metal_b-gds
+
+# The edit alone, on the copied start layout
+top_m8_metal_b-edit:
+	mkdir -p $(metal_b_eco_dir)
+	METAL_DEF=$(METAL_B_EDIT_DEF) METAL_LEFS="$(metal_b_lefs)" METAL_REGISTERS=$(metal_b_registers) \
+	  METAL_OUT=$(metal_b_eco_dir) $(call layout_script,eco/metal_b_eco.tcl,$(THREADS_metal_b)) \
+	  > $(metal_b_eco_dir)/eco.log 2>&1 || { grep -E "^(PASS|FAIL)  " $(metal_b_eco_dir)/eco.log; tail -5 $(metal_b_eco_dir)/eco.log; exit 1; }
+	grep -E "^(PASS|FAIL)  |^metal:" $(metal_b_eco_dir)/eco.log
+
+# The GDS is streamed from the revised DEF as the base top's is, with
+# revision A's partition.
+top_m8_metal_b-gds:
+	$(MAKE) --no-print-directory top_m8_metal-gds METAL_TOP_DIR=$(METAL_B_WORK) METAL_TOP_FINAL=$(METAL_B_FINAL)
+
+# ============================================================================
+# Parasitics and views
+# ============================================================================
+# Corner parasitics of the top's own nets are extracted from the revised
+# DEF as the grade top's flat timing extracts them, and each corner's timing
+# view is written from the revised database with its own corner's file, in
+# a session of its own, with revision A's partition views.
+METAL_B_ABSTRACT = $(METAL_B_WORK)/abstract
+metal_b_spef     = $(METAL_B_WORK)/parasitics/dfe_top
+
+.PHONY: top_m8_metal_b top_m8_metal_b-parasitics top_m8_metal_b-views
+top_m8_metal_b-parasitics:
+	$(MAKE) --no-print-directory top_m8-corner-parasitics GRADE_TOP_ROUTED_DEF=$(METAL_B_FINAL)/dfe_top.def \
+	  grade_top_spef=$(metal_b_spef) grade_lef=$(METAL_VIEWS)/dfe_partition.lef
+
+top_m8_metal_b-views:
+	mkdir -p $(METAL_B_ABSTRACT)
+	grep -v '^ *set_driving_cell' constraints/dfe_top.sdc > $(METAL_B_ABSTRACT)/dfe_top_views.sdc
+	for corner in slow typ fast; do \
+	  mkdir -p $(METAL_B_WORK)/views/$$corner; \
+	  ln -sf $(abspath $(METAL_B_RESULTS))/6_final.odb $(METAL_B_WORK)/views/$$corner/6_final.odb; \
+	  ln -sf $(abspath $(metal_b_spef))_$$corner.spef $(METAL_B_WORK)/views/$$corner/6_final.spef; \
+	  lef=$$([ $$corner = slow ] && echo $(METAL_B_ABSTRACT)/dfe_top.lef); \
+	  env DESIGN_NAME=dfe_top VIEW_CORNER=$$corner RESULTS_DIR=$(METAL_B_WORK)/views/$$corner \
+	    VIEW_SDC=$(METAL_B_ABSTRACT)/dfe_top_views.sdc VIEW_DIR=$(METAL_B_ABSTRACT) $${lef:+VIEW_LEF=$$lef} \
+	    SLOW_LIB_FILES="$(call metal_libs,slow)" TYP_LIB_FILES="$(call metal_libs,typ)" \
+	    FAST_LIB_FILES="$(call metal_libs,fast)" \
+	    $(call layout_script,flow/scripts/write_views.tcl,$(THREADS_metal_b)) > $(METAL_B_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(METAL_B_WORK)/views_$$corner.log; exit 1; }; \
+	done
+
+# The revision ends with the timing of its changed paths, which stops it on
+# any negative slack.
+top_m8_metal_b: top_m8_metal_b-layout
+	$(MAKE) --no-print-directory top_m8_metal_b-parasitics
+	$(MAKE) --no-print-directory top_m8_metal_b-views
+	$(MAKE) --no-print-directory top_m8_metal_b-timing
+	ls -l $(METAL_B_FINAL) $(METAL_B_ABSTRACT) $(METAL_B_WORK)/parasitics
+
+# ============================================================================
+# Timing of the changed paths
+# ============================================================================
+# Base and revision are timed alike, each mode at each corner in a session
+# of its own, on their corner parasitics. The base's figures are the
+# changed paths before the edit; the flag's paths are new, and absent there.
+METAL_B_TIMING = $(METAL_B_WORK)/timing
+metal_b_sdc_func  = constraints/dfe_top.sdc
+metal_b_sdc_shift = constraints/dfe_top_shift.sdc
+metal_b_top_libs  = $(call kit_libs,$(kit_platform),$(1)) $(2)/dfe_partition_$(1).lib
+
+.PHONY: top_m8_metal_b-timing
+top_m8_metal_b-timing:
+	@mkdir -p $(METAL_B_TIMING)
+	@failed=0; \
+	for layout in base revision; do \
+	  for mode in func shift; do \
+	    for corner in slow typ fast; do \
+	      log=$(METAL_B_TIMING)/$${layout}_$${mode}_$${corner}.log; \
+	      case $$layout in \
+	        base) db=$(metal_b_base_db); spef=$(METAL_TOP_BASE)/parasitics/dfe_top; views=$(GRADE_VIEWS); absent=1;; \
+	        *) db=$(METAL_B_RESULTS)/6_final.odb; spef=$(metal_b_spef); views=$(METAL_VIEWS); absent=;; \
+	      esac; \
+	      sdc=$$([ $$mode = func ] && echo $(metal_b_sdc_func) || echo $(metal_b_sdc_shift)); \
+	      case $$corner in slow) libs="$(call metal_b_top_libs,slow,VIEWS)";; \
+	                       typ) libs="$(call metal_b_top_libs,typ,VIEWS)";; \
+	                       *) libs="$(call metal_b_top_libs,fast,VIEWS)";; esac; \
+	      libs=$$(echo "$$libs" | sed "s|VIEWS|$$views|"); \
+	      METAL_DB=$$db METAL_LIBS="$$libs" METAL_SPEF=$${spef}_$$corner.spef METAL_SDC=$$sdc METAL_ABSENT=$$absent \
+	        METAL_CLAMP=$(metal_b_eco_dir)/changed.txt METAL_TITLE="$$mode $$corner" \
+	        $(call layout_script,eco/metal_timing.tcl,$(THREADS_metal_b)) > $$log 2>&1 || failed=1; \
+	      grep -E "^timing:|^FAIL" $$log | sed "s/^/$$layout /"; \
+	    done; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -318,6 +318,21 @@ class Design:
                 net = target.pins[exit_pin][position]
                 where = f"{target.name}/{exit_bit}"
 
+    def driving_flops(self, module, prefix=""):
+        """Flops without a scan input whose outputs drive a net."""
+        loads = self.loads_of(module)
+        names = []
+        for instance in module.instances:
+            kind = self.kind(instance)
+            if kind == "plain_flop":
+                outputs = self.cells[instance.cell]["outputs"]
+                nets = [net for pin in outputs for net in instance.pins.get(pin, [])]
+                if any(net in loads or net in module.outputs for net in nets):
+                    names.append(prefix + instance.name)
+            elif kind == "block":
+                names.extend(self.driving_flops(self.modules[instance.cell], f"{prefix}{instance.name}/"))
+        return names
+
     def flops(self, module, prefix="", kind="scan_flop"):
         names = []
         for instance in module.instances:
@@ -372,6 +387,7 @@ def main():
         if off_chains:
             raise NetlistError(f"{len(off_chains)} scan flops lie on no chain, such as {off_chains[0]}")
         plain = design.flops(top, kind="plain_flop")
+        driving = design.driving_flops(top)
     except NetlistError as error:
         print(f"SCAN FAIL tracing: {error}")
         return 1
@@ -390,7 +406,13 @@ def main():
     print(f"{len(on_chains)} scan flops of {arguments.top} on {arguments.chains} chains")
     if plain:
         spares = sum(1 for name in plain if name.split("/")[-1].startswith("spare_"))
-        print(f"{len(plain)} flops without a scan input outside the chains, {spares} of them spare flops")
+        unused = sum(1 for name in plain if name.split("/")[-1].startswith("spare_") and name not in driving)
+        print(f"{len(plain)} flops without a scan input outside the chains, {spares} of them spare flops,"
+              f" {unused} of those unused")
+    # A spare flop that a metal-only revision put to use holds state that no
+    # chain reaches, so each one is named.
+    for name in driving:
+        print(f"flop without a scan input in use: {name}")
     return 0
 
 

@@ -564,7 +564,8 @@ module invalidate_fold_tb #(
     marker("view 4, no reset", 1'b1);
 
     // Link reset during the update of a valid view, which invalidates the
-    // view that the update opens
+    // view that the update opens. A restart marker would close that view
+    // empty, so its pairs follow the link reset without one.
     add_pairs(5, 0, 7);
     send_words();
     flushes_before = flush_in_mode[MODE_VIEW];
@@ -575,6 +576,8 @@ module invalidate_fold_tb #(
     check_update("view 5, no reset, link reset during its update", 1'b1);
     require_flush(flushes_before, MODE_VIEW, "during a view update");
     wait_open();
+    add_pairs(6, 0, 7);
+    send_words();
     marker("view 6, opened by the update that the link reset hit", 1'b0);
 
     add_pairs(7, 0, 7);

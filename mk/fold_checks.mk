@@ -47,16 +47,16 @@ fault-fold_gates_base:
 # ----------------------------------------------------------------------------
 # Faults of the fold
 # ----------------------------------------------------------------------------
-# $(call fold_copy,NAME): revision B's RTL with tests/faults/NAME.patch, in
-# $(FOLD_DIR)/NAME.
-fold_copy = rm -rf $(FOLD_DIR)/$(1) && mkdir -p $(FOLD_DIR)/$(1) && cp -r $(REVISION_B_DIR)/rtl $(FOLD_DIR)/$(1)/ \
-  && patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(FOLD_DIR)/$(1) < tests/faults/$(1).patch
+# $(call fold_copy,NAME,FOLDER): revision B's RTL with tests/faults/NAME.patch,
+# in FOLDER/rtl.
+fold_copy = rm -rf $(2) && mkdir -p $(2) && cp -r $(REVISION_B_DIR)/rtl $(2)/ \
+  && patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(2) < tests/faults/$(1).patch
 
 # A fold of consecutive invalidate codes only must overflow on the paired
 # stream, and hold on the two streams whose link resets release no pair.
 .PHONY: fault-fold_consecutive
 fault-fold_consecutive: revision-b-rtl
-	$(call fold_copy,fold_consecutive)
+	$(call fold_copy,fold_consecutive,$(FOLD_DIR)/fold_consecutive)
 	@if $(MAKE) --no-print-directory probe-order-fifo $(fold_probe) PROBE_SOURCE=$(FOLD_DIR)/fold_consecutive \
 	     PROBE_DIR=$(FOLD_DIR)/fold_consecutive > $(FOLD_DIR)/fold_consecutive/check.log 2>&1; then \
 	  echo "fold_consecutive did not fail the probe"; exit 1; \
@@ -128,7 +128,7 @@ fold-invalidation: revision-b-rtl
 # valid, which the run must find.
 .PHONY: fault-fold_flag_kept
 fault-fold_flag_kept: revision-b-rtl
-	$(call fold_copy,fold_flag_kept)
+	$(call fold_copy,fold_flag_kept,$(FOLD_DIR)/fold_flag_kept)
 	@if $(MAKE) --no-print-directory fold-invalidation FOLD_SOURCE=$(FOLD_DIR)/fold_flag_kept \
 	     FOLD_RUN=$(FOLD_DIR)/fold_flag_kept/run > $(FOLD_DIR)/fold_flag_kept/check.log 2>&1; then \
 	  echo "fold_flag_kept did not fail the invalidation run"; exit 1; \
@@ -173,8 +173,8 @@ fold-bench: revision-b-rtl
 # ============================================================================
 # Mutants of the fold
 # ============================================================================
-# Each mutant of tests/faults/NAME.patch runs through the locked bench, the
-# probe and the invalidation run. A mutant fails the sweep only when it
+# Each mutant of tests/faults/NAME.patch, in $(FOLD_DIR)/mutants/NAME, runs
+# through the locked bench, the probe and the invalidation run. A mutant fails the sweep only when it
 # survives all three and is not in FOLD_EQUIVALENT, whose mutants differ
 # from revision B only between a core reset and the first view code, when
 # the estimator's sums are already invalid.
@@ -186,15 +186,16 @@ FOLD_EQUIVALENT = fold_flag_unreset fold_flag_reset_high
 fold-mutants: revision-b-rtl
 	@survivors=0; \
 	for mutant in $(FOLD_MUTANTS); do \
-	  $(call fold_copy,$$mutant) || exit 1; \
+	  copy=$(FOLD_DIR)/mutants/$$mutant; \
+	  $(call fold_copy,$$mutant,$$copy) || exit 1; \
 	  killed=""; \
-	  $(MAKE) --no-print-directory fold-bench FOLD_SOURCE=$(FOLD_DIR)/$$mutant FOLD_BENCH=$(FOLD_DIR)/$$mutant/bench \
-	    > $(FOLD_DIR)/$$mutant/bench.log 2>&1 || killed="$$killed bench($$(grep -c '^FAIL  ' $(FOLD_DIR)/$$mutant/bench.log) of 9)"; \
-	  $(MAKE) --no-print-directory probe-order-fifo $(fold_probe) PROBE_SOURCE=$(FOLD_DIR)/$$mutant \
-	    PROBE_DIR=$(FOLD_DIR)/$$mutant > $(FOLD_DIR)/$$mutant/probe.log 2>&1 \
-	    || killed="$$killed probe($$(grep '^FAIL  ' $(FOLD_DIR)/$$mutant/probe.log | cut -d' ' -f3 | tr '\n' ' ' | sed 's/ $$//'))"; \
-	  $(MAKE) --no-print-directory fold-invalidation FOLD_SOURCE=$(FOLD_DIR)/$$mutant FOLD_RUN=$(FOLD_DIR)/$$mutant/invalidation \
-	    > $(FOLD_DIR)/$$mutant/invalidation.log 2>&1 || killed="$$killed invalidation"; \
+	  $(MAKE) --no-print-directory fold-bench FOLD_SOURCE=$$copy FOLD_BENCH=$$copy/bench \
+	    > $$copy/bench.log 2>&1 || killed="$$killed bench($$(grep -c '^FAIL  ' $$copy/bench.log) of 9)"; \
+	  $(MAKE) --no-print-directory probe-order-fifo $(fold_probe) PROBE_SOURCE=$$copy \
+	    PROBE_DIR=$$copy > $$copy/probe.log 2>&1 \
+	    || killed="$$killed probe($$(grep '^FAIL  ' $$copy/probe.log | cut -d' ' -f3 | tr '\n' ' ' | sed 's/ $$//'))"; \
+	  $(MAKE) --no-print-directory fold-invalidation FOLD_SOURCE=$$copy FOLD_RUN=$$copy/invalidation \
+	    > $$copy/invalidation.log 2>&1 || killed="$$killed invalidation"; \
 	  if [ -n "$$killed" ]; then \
 	    echo "KILLED      $$mutant:$$killed"; \
 	  elif echo " $(FOLD_EQUIVALENT) " | grep -q " $$mutant "; then \

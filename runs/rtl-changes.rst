@@ -145,3 +145,31 @@ Path-length clamp gives    The output framer reads 0xFFFF in a         Base netl
 The revision's cases fail on the base RTL at the 116 words where the rule
 acts and pass on the patched RTL, at the partition and at the top, and the
 released cases still pass on the base RTL (run n01).
+
+
+Revision B
+==========
+
+Revision B is a second metal-only change of the grade top. Its change is the
+patch ``eco/invalidate_fold.patch`` on the dealer, which ``make
+revision-b-rtl`` applies after revision A's patch to a copy of its own in
+``build/revision_b/rtl``. The grade's RTL and revision A's copy stay as they
+are. It is listed below.
+
+=========================  ==========================================  ==========================
+Change                     Reason                                      Netlist
+=========================  ==========================================  ==========================
+An invalidate code enters  Run o01: with ``out_ready`` low every link  Base netlists unchanged.
+the release order only     reset wrote one invalidate code into the    In revision B one
+when none has entered      east merger's order FIFO, which was         register
+since the last view code   written while full at the 27th link reset   (``invalidate_written``)
+or the core reset          of a legal stream (24th at the least) and   is added, and the D
+(``invalidate_written``    lost one result for each such write,        cones of the dealer's
+in ``pair_dealer``)        against the specification, section 10.2     sequence code change
+=========================  ==========================================  ==========================
+
+On revision B's RTL the order FIFO probe passes with 100 link resets on the
+legal, the reordered and the paired stream, every update's estimates and
+every output word equal the grade RTL's under link resets in views, updates,
+packet writes and around core resets, and the locked top bench passes on
+the revision's cases (run o02).

@@ -466,7 +466,7 @@ module invalidate_fold_tb #(
   // ==========================================================================
 
   int flushes_before;
-  int lead;
+  int reset_end;
 
   initial begin
     rst_core_n  = 1'b0;
@@ -623,10 +623,10 @@ module invalidate_fold_tb #(
     repeat (RESET_CYCLES) next_core_slot();
     rst_core_n = 1'b1;
     @(posedge dut.core_reset_n);
-    lead = core_edge;
+    reset_end = core_edge;
     next_link_slot();
     rst_link_n = 1'b0;
-    $display("link reset pin fell %0d core edges after the core domain left reset", core_edge - lead);
+    $display("link reset pin fell %0d core edges after the core domain left reset", core_edge - reset_end);
     repeat (RESET_CYCLES) next_link_slot();
     rst_link_n = 1'b1;
     wait_open();

@@ -333,3 +333,106 @@ Sign-off's lock accepts the revision's configuration names when they include
 the grade's locked limits, which run n01 also showed. The changed path has
 setup margin at 118 MHz; run m03 records its slack before and after the
 edit.
+
+5 Revision B
+============
+
+Revision B of the grade top, which writes an invalidate code only once
+between view codes as a metal-only change (specification, section 18), was
+reviewed in the same way, from the requirements, the plan, the top's RTL,
+the records of runs o01, m03 and m11 and the spare cells' records, and
+sign-off's notes, by reading only. Its findings are listed in the following
+table, with the same severities. The last column names the check or run
+that covers each finding, and says which of them has not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The RTL change gates the dealer's sequence code, and the reference
+       netlist is synthesized from it. Had the layer listing then sent the
+       edit to the merger's write enable, a link reset with the flag set
+       would load ``east_sequence_code`` = 0 in the reference and 6 in the
+       layout, which the write enable then drops. ``east_sequence_code[2:1]``,
+       the write pointer and the flag would differ, and equivalence, which
+       compares register by register, would fail although the ports agree.
+     - medium
+     - The layers and fanouts of the nets that each place would tap, the
+       nearest spare flip-flop and the placed slack are listed on the base
+       top first. The place is chosen from them, and the RTL change is
+       written for it and synthesized again if the place changes
+       (specification, section 18.4).
+     - The place listing of ``eco/metal_b_place.tcl`` on the routed base
+       top, which chose the dealer's sequence-code choice. Sign-off's
+       equivalence of ``dfe_top_m8_metal_b`` against the patched reference
+       (not yet run).
+   * - B2
+     - Sign-off holds every net to a fanout of 8, and the top's reset and
+       enable nets are buffered to that. Moving the spare flip-flop's
+       RESET_B onto a reset leaf net with 8 loads makes 9, and the
+       electrical check fails. The same holds for any net that the edit
+       taps.
+     - medium
+     - The ECO lists the fanout of every net that it would tap beside its
+       layers, and taps a net with at most 7 loads, or a spare buffer takes
+       the new load (or one existing load and the new one).
+     - The ECO's fanout listing and sign-off's electrical check of
+       ``dfe_top_m8_metal_b`` (not yet run).
+   * - B3
+     - Revision A's copy of the RTL is checked against its own patch.
+       Applying the fold there makes revision A's source check fail and
+       stops its top build, so the release run of nine configurations
+       fails, and two rules that write one folder leave the last one's
+       result.
+     - medium
+     - Revision B has its own copy, ``build/revision_b/rtl``, which
+       ``make revision-b-rtl`` makes from both patches in turn and which
+       only revision B's design description reads (specification,
+       section 18.4).
+     - The release run of all nine configurations from a clean clone
+       (not yet run).
+   * - B4
+     - The scan check counts the flip-flops off the chains as spares by the
+       prefix of their names, so after the edit it would still call every
+       one a spare, while one of them holds the flag.
+     - low
+     - The specification names the flag's instance and gives the reason it
+       is on no chain (``sg13g2_dfrbp_1`` has no scan input, and a
+       metal-only change cannot add one). The scan check reports by name
+       every spare flip-flop whose output drives a net (specification,
+       section 18.5).
+     - The scan check on revision B's routed layout (not yet run).
+   * - B5
+     - Two statements of the plan were too strong. With the release order
+       holding a result R1, two invalidate codes and a result R2, and
+       ``out_ready`` high, the base merges R2 a cycle later than revision B,
+       so the ports are not identical cycle for cycle. With ``out_ready``
+       low the partitions are full after at most B - 1 = 40 pairs, so 100
+       link resets cannot each follow a released pair.
+     - low
+     - The specification claims the same results in the same order with
+       the same estimate validity as the base, never later
+       (section 18.2). The probe releases one pair before each of the first
+       40 link resets and then sends 60 more, which still overflows a fold
+       of consecutive invalidate codes only (section 18.6).
+     - The probe's runs on revision B's RTL and netlist, and the fault run
+       with a fold of consecutive invalidate codes only (not yet run).
+
+The same reading found the following sound. The estimator treats every
+invalidate code between two view codes alike, in the orders [V, I, I] and
+[I, V, I] and with an invalidate code in the last cycle of an update. Drain codes and packet writes neither need nor clear the
+flag. Releases, markers and drains already wait for the invalidate pulse,
+so gating it only turns code 6 into no code. The dealer leaves its view
+mode only after the update ends, so at most one view or drain code and two
+invalidate codes wait, 43 of the 64 entries at most. Link resets back to
+back in the FIFO's reset handshake give one flush, and a core reset clears
+the flag, the release order and the sums together. The locked bench's reset
+case reaches the folded branch. Equivalence matches the new register to
+the spare flip-flop that keeps its own name, and a freed tie cell passes
+the structure checks as it did in revision A.

@@ -253,7 +253,9 @@ The chip must not pulse ``rst_link_n`` more than 23 times while
 with the partitions full that order already holds up to 41 entries. A
 further link reset overwrites an entry, and a released pair is then not
 output, against the design specification, section 10.2. The limit holds
-in every grade of the block (run o01, ``make probe-order-fifo``).
+for both grades in releases 1.0.1 and 1.2 (run o01, ``make
+probe-order-fifo``). Revision B of section 14 needs no limit on link resets
+while ``out_ready`` is low.
 
 8 Port timing
 =============
@@ -373,10 +375,12 @@ estimates.
 * The slow and fast parasitics are the one extraction scaled by 1.12 and
   0.88, not extractions of their own.
 
-The release order of the east merger overflows after the 23rd link reset
+The release order of the east merger can overflow from the 24th link reset
 with ``out_ready`` low (section 7, run o01). The specification sets no such
-limit, so this stands open as a fault of the design, and the chip's own
-limit in section 7 avoids it.
+limit, so this stands open as a fault of the design in releases 1.0.1 and
+1.2, and the chip's own limit in section 7 avoids it. Revision B
+(section 14) is designed to remove the fault, and its probe runs have not
+yet been made.
 
 One target of the project's own checks stands open. The utilization of the
 ECO partition reads 58.6% against the specification's 52% (run k10),
@@ -561,44 +565,6 @@ west side.
 The insertion delays of the grade's timing views are listed below, at an
 input transition of 0.1 ns for a rising edge.
 
-============  ===============================================  ======  ======  ====================
-Edge   Port            Bits                                             Dir     Layer   Position (um)
-=====  ==============  ===============================================  ======  ======  ====================
-west   ``clk_link``                                                     input   Metal3  1,997.10
-west   ``in_ready``                                                     output  Metal3  1,997.94
-west   ``in_valid``                                                     input   Metal3  1,998.78
-west   ``in_data``     11, 25:19, 29:28, 33:32, 37, 41:40, 45, 49:48    input   Metal3  1,999.62 to 2,018.10
-west   ``in_data``     44                                               input   Metal3  2,045.82
-west   ``in_data``     39:38, 47, 50                                    input   Metal3  2,075.22 to 2,077.74
-west   ``in_data``     12, 34                                           input   Metal3  2,107.14 to 2,114.70
-west   ``in_data``     10:0, 18:13, 27:26, 31:30, 36:35, 43:42, 46, 51  input   Metal3  2,143.26 to 2,196.18
-south  ``scan_in``     0, 3                                             input   Metal2  50.40 to 51.36
-south  ``scan_in``     7:4, 15:12                                       input   Metal2  196.32 to 203.04
-south  ``scan_out``    0, 7:3, 15:12                                    output  Metal2  340.32 to 348.96
-south  ``clk_core``                                                     input   Metal2  936.48
-south  ``scan_mode``                                                    input   Metal2  937.44
-south  ``scan_en``                                                      input   Metal2  938.40
-south  ``rst_link_n``                                                   input   Metal2  993.12
-south  ``rst_core_n``                                                   input   Metal2  994.08
-south  ``scan_out``    2:1, 11:8, 19:16                                 output  Metal2  3,081.12 to 3,089.76
-south  ``scan_in``     11:8, 19:16                                      input   Metal2  3,177.12 to 3,183.84
-south  ``scan_in``     2:1                                              input   Metal2  3,379.68 to 3,380.64
-east   ``out_valid``                                                    output  Metal3  1,344.42
-east   ``out_ready``                                                    input   Metal3  1,345.26
-east   ``out_data``    31:0                                             output  Metal3  1,346.10 to 1,372.14
-=====  ==============  ===============================================  ======  ======  ====================
-
-===  =========  ==========  =====  ==========  ==========  ====================  ================
-Net  Layer      Straps      Count  Width (um)  Pitch (um)  Across (um)           Along (um)
-===  =========  ==========  =====  ==========  ==========  ====================  ================
-VDD  TopMetal2  horizontal  31     10          60          15.31 to 1,825.31     2.88 to 3,976.80
-VDD  TopMetal2  horizontal  11     10          60          1,875.31 to 2,485.31  2.88 to 3,181.36
-VSS  TopMetal2  horizontal  31     10          60          0.31 to 1,810.31      2.88 to 3,976.80
-VSS  TopMetal2  horizontal  11     10          60          1,860.31 to 2,470.31  2.88 to 3,181.36
-===  =========  ==========  =====  ==========  ==========  ====================  ================
-
-Clock insertion at 0.1 ns input transition, rising edge:
-
 ============  ======  =============  ===========
 Clock pin     Corner  Earliest (ns)  Latest (ns)
 ============  ======  =============  ===========
@@ -767,3 +733,56 @@ revision's those of runs m03 and m11. The flat figures of both come from
 the build of run m11. The worst flat hold path runs from ``scan_in[1]``
 into the top's east merger and is the same in both.
 
+
+14 Revision B
+=============
+
+14.1 Block
+----------
+
+Revision B of the eight-multiplier grade (sign-off configuration
+``dfe_top_m8_metal_b``) is delivered as the same hard macro ``dfe_top``. It
+removes the fault of section 11, in which a link reset while ``out_ready``
+is low can overwrite the east merger's release order, and it is a
+metal-only change of the base top. The top gains one register and a few
+gates, all of them spare cells that the base already holds in its west
+strip, and only the wiring of the top changes. Its partition is revision A's
+(``dfe_partition_m8_metal``, section 13), unchanged and merged as GDS with
+its views, so the path-length rule of section 13.1 holds as well. The
+design specification, section 18, gives the rule and its logic. Release
+1.3 holds revision B.
+
+14.2 Ports
+----------
+
+Nothing changes at the ports but the results that revision A would lose.
+The table below lists what a chip sees of revision B.
+
+=============================================  ==========================  ==========================
+Item                                           Revision A                  Revision B
+=============================================  ==========================  ==========================
+Link resets while ``out_ready`` is low         at most 23 (section 7)      no limit
+Results of released pairs after more resets    can be lost                 output
+Results, order and estimate validity           as computed                 the same, and a result
+                                                                           can leave a cycle earlier
+                                                                           but never later
+Path length of 65,535, exact or clamped        65,534                      65,534
+Ports, pins, supply straps, keep-out, budgets  section 13                  unchanged
+Scan chains                                    section 13                  unchanged
+=============================================  ==========================  ==========================
+
+The flip-flop that holds the new register was a spare of the base and lies
+on no scan chain, so the chains keep their ports and lengths. The reset
+sequence of section 7 stands, and its limit on link resets no longer
+applies. The unchanged items of the table follow from the metal-only
+change and have not yet been checked on revision B's layout.
+
+14.3 Masks and views
+--------------------
+
+The masks that revision B re-makes are named from a geometric XOR of its
+GDS against the base top's, as in section 13.2. Its hand-off views are built
+as in section 13.3, and the top's netlist, parasitics, timing models and GDS
+change with its wiring, so a chip takes them from revision B's own views.
+Both come from the release run of all nine configurations from a clean
+clone, which has not yet been made.

@@ -521,7 +521,7 @@ frozen-checks-signed: signoff-dfe_top
 eco-checks-signed: signoff-dfe_top_eco
 	$(MAKE) eco-checks
 
-signoff: frozen-checks-signed eco-checks-signed grade-checks-signed metal-checks-signed
+signoff: frozen-checks-signed eco-checks-signed grade-checks-signed metal-checks-signed metal-b-checks-signed
 
 # ----------------------------------------------------------------------------
 # Eight-multiplier grade
@@ -546,11 +546,12 @@ grade-top: grade-partition
 
 signoff-dfe_partition_m8: grade-partition signoff-dfe_top_eco
 signoff-dfe_top_m8: grade-top signoff-dfe_partition_m8
-# The rule below names the revision's configurations too, and make expands
+# The rule below names the revisions' configurations too, and make expands
 # a rule's targets where it reads them, so they are set here.
-CONFIGS_METAL = dfe_partition_m8_metal dfe_top_m8_metal
+CONFIGS_METAL   = dfe_partition_m8_metal dfe_top_m8_metal
+CONFIGS_METAL_B = dfe_top_m8_metal_b
 
-$(foreach config,$(CONFIGS_GRADE) $(CONFIGS_METAL),signoff-$(config)):
+$(foreach config,$(CONFIGS_GRADE) $(CONFIGS_METAL) $(CONFIGS_METAL_B),signoff-$(config)):
 	@mkdir -p build/logs
 	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS_$(subst signoff-,,$@)) --out $(SIGNOFF)/$(subst signoff-,,$@) \
 	  > build/logs/$@.log 2>&1 || { tail -30 build/logs/$@.log; exit 1; }
@@ -582,6 +583,22 @@ signoff-dfe_top_m8_metal: metal-top signoff-dfe_partition_m8_metal
 
 metal-checks-signed: signoff-dfe_top_m8_metal
 	$(MAKE) metal-checks
+
+# ----------------------------------------------------------------------------
+# Revision B of the grade top
+# ----------------------------------------------------------------------------
+# Revision B is made from the routed base top by a metal-only ECO, with
+# revision A's partition. Its sign-off follows revision A's.
+SIGNOFF_JOBS_dfe_top_m8_metal_b ?= 12
+
+.PHONY: metal-b-top metal-b-checks-signed signoff-dfe_top_m8_metal_b
+metal-b-top: metal-top
+	$(MAKE) -o kit-update top_m8_metal_b
+
+signoff-dfe_top_m8_metal_b: metal-b-top signoff-dfe_top_m8_metal
+
+metal-b-checks-signed: signoff-dfe_top_m8_metal_b
+	$(MAKE) metal-b-checks
 
 # Own checks of the frozen layouts
 .PHONY: frozen-checks eco-checks release-verdicts
@@ -621,9 +638,9 @@ eco-checks:
 
 # Each configuration against the release bars, where nothing may be open.
 # Every run is made, two at a time, and the verdicts are listed together in
-# the order of CONFIGS, the grade's and then the revision's after the
+# the order of CONFIGS, the grade's and then the revisions' after the
 # released ones.
-RELEASE_CONFIGS = $(CONFIGS) $(CONFIGS_GRADE) $(CONFIGS_METAL)
+RELEASE_CONFIGS = $(CONFIGS) $(CONFIGS_GRADE) $(CONFIGS_METAL) $(CONFIGS_METAL_B)
 
 .PHONY: $(foreach config,$(RELEASE_CONFIGS),release-$(config))
 $(foreach config,$(RELEASE_CONFIGS),release-$(config)):
@@ -784,6 +801,7 @@ fault-partition_scan_enable_open:
 XCHECK_DIR    ?= build/xcheck
 XCHECK_BENCH  ?= tests/xcheck/xcheck_tb.sv
 XCHECK_DESIGN ?= design.json
+XCHECK_DEFINES ?=
 
 .PHONY: xcheck
 xcheck:
@@ -791,7 +809,8 @@ xcheck:
 	mkdir -p $(XCHECK_DIR)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))' > $(XCHECK_DIR)/files.f
 	printf '%s\n' $(KIT_MODELS) $(XCHECK_BENCH) >> $(XCHECK_DIR)/files.f
-	$(call simulate_x,$(XCHECK_DIR)/files.f,xcheck_tb,$(grade_options) +stimulus=tests/cases/workload.stim.hex) \
+	$(call simulate_x,$(XCHECK_DIR)/files.f,xcheck_tb,$(grade_options) $(call simulation_defines,$(XCHECK_DEFINES)) \
+	  +stimulus=tests/cases/workload.stim.hex) \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { grep -E -m 12 'unknown:|XCHECK|error' $(XCHECK_DIR)/xcheck.log; exit 1; }
 	grep 'words in' $(XCHECK_DIR)/xcheck.log
 	grep '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log

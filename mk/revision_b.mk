@@ -242,3 +242,141 @@ top_m8_metal_b-timing:
 	  done; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Identity with the base top
+# ============================================================================
+# Revision B changes wiring only, so its outline, rows, pins and partition
+# places must be the base top's (the project's identity check).
+METAL_B_DEF ?= $(METAL_B_FINAL)/dfe_top.def
+
+.PHONY: identity-top_m8_metal_b
+identity-top_m8_metal_b:
+	$(MAKE) --no-print-directory eco-identity-top FROZEN_TOP_DEF=$(METAL_TOP_BASE)/final/dfe_top.def ECO_TOP_DEF=$(METAL_B_DEF)
+
+# ============================================================================
+# Merged GDS and masks
+# ============================================================================
+# The partition cell of revision B's GDS must be revision A's partition
+# exactly. Revision A's top holds the same partition, so an XOR of the two
+# tops names the masks that revision B re-makes, none of which may be a
+# held layer.
+METAL_B_GDS     ?= $(METAL_B_FINAL)/dfe_top.gds
+METAL_B_XOR_DIR ?= $(METAL_B_WORK)/xor
+metal_b_held     = Metal5 Via4 TopMetal1 TopVia1 TopMetal2 TopVia2
+
+.PHONY: gds-top_m8_metal_b
+gds-top_m8_metal_b:
+	@mkdir -p $(METAL_B_XOR_DIR)
+	@$(call metal_xor,$(METAL_B_GDS),$(METAL_PARTITION_GDS),$(METAL_B_XOR_DIR)/merged.log,-ta dfe_partition -tb dfe_partition)
+	@$(call metal_xor,$(METAL_TOP_GDS),$(METAL_B_GDS),$(METAL_B_XOR_DIR)/top.log)
+	@$(metal_layer_names) | sort -u > $(METAL_B_XOR_DIR)/names.txt
+	@$(call metal_layers,$(METAL_B_XOR_DIR)/top.log) | join - $(METAL_B_XOR_DIR)/names.txt -a 1 > $(METAL_B_XOR_DIR)/top.named
+	@failed=0; \
+	if grep -q '^No differences found' $(METAL_B_XOR_DIR)/merged.log; then \
+	  echo "PASS  merged        the dfe_partition cell of $(METAL_B_GDS) equals $(METAL_PARTITION_GDS)"; \
+	else \
+	  echo "FAIL  merged        the dfe_partition cell of $(METAL_B_GDS) differs from $(METAL_PARTITION_GDS)"; failed=1; \
+	fi; \
+	masks=$$(sed -E 's|^([^ ]+) (.+)$$|\2 (\1)|' $(METAL_B_XOR_DIR)/top.named | paste -s -d ',' | sed 's/,/, /g'); \
+	held=$$(awk -v held="$(metal_b_held)" 'BEGIN { split(held, names, " ") } { for (i in names) if ($$2 == names[i]) print $$2 }' \
+	  $(METAL_B_XOR_DIR)/top.named | paste -s -d ' '); \
+	if [ -z "$$masks" ]; then \
+	  echo "FAIL  masks         revision B's top equals revision A's top on every layer"; failed=1; \
+	elif [ -n "$$held" ]; then \
+	  echo "FAIL  masks         revision B differs from revision A's top on held layers: $$held"; failed=1; \
+	else \
+	  echo "PASS  masks         against revision A's top, revision B re-makes $$masks"; \
+	fi; \
+	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Own checks of revision B
+# ============================================================================
+# The grade's checks on revision B's layout and netlist, with revision A's
+# partition and revision B's copy of the RTL.
+.PHONY: outline-m8-metal-b routed-floorplan-top_m8_metal_b hold-buffers-top_m8_metal_b ir-split-m8-metal-b
+.PHONY: scan-shift-m8-metal-b xcheck-m8-metal-b xcheck-m8-metal-b-run latency-check-m8-metal-b
+.PHONY: flat-timing-m8-metal-b gatesim-top-m8-metal-b metal-b-checks plant-xcheck_fold_unreset
+
+outline-m8-metal-b:
+	$(MAKE) --no-print-directory outline-m8 GRADE_ROUTED_DEF=$(METAL_FINAL)/dfe_partition.def \
+	  GRADE_TOP_ROUTED_DEF=$(METAL_B_DEF)
+
+routed-floorplan-top_m8_metal_b:
+	$(MAKE) --no-print-directory floorplan-top_m8 TOP_M8_DEF=$(METAL_B_DEF) THREADS_top_m8=2
+
+# The revision adds no cell, so the repairs' counts in the base's stage
+# logs stand.
+hold-buffers-top_m8_metal_b: THREADS_top_m8 = 2
+hold-buffers-top_m8_metal_b:
+	$(call flow_check,top_m8,own-check CHECK_SCRIPT=scripts/hold_buffers.tcl \
+	  CHECK_DEF=$(METAL_B_DEF) CHECK_LOGS="$(logs_top_m8)/[2-6]_*.log")
+
+ir-split-m8-metal-b:
+	$(MAKE) --no-print-directory ir-split IR_PARTITION=$(SIGNOFF)/dfe_partition_m8_metal/ir \
+	  IR_TOP=$(SIGNOFF)/dfe_top_m8_metal_b/ir
+
+# The scan trace names every spare flop that drives a net, and those must be
+# exactly the flops that the edit used.
+scan-shift-m8-metal-b:
+	$(MAKE) --no-print-directory -j1 scan-shift SCAN_DIR=build/scan_m8_metal_b \
+	  SCAN_PARTITION_NETLIST=$(METAL_FINAL)/dfe_partition.v SCAN_TOP_NETLIST=$(METAL_B_FINAL)/dfe_top.v
+	@used=$$(awk -F'\t' '$$2 ~ /^sg13g2_dfrbp/ { print $$1 }' $(metal_b_eco_dir)/spares.tsv | sort | paste -s -d ' '); \
+	named=$$(sed -n 's/^flop without a scan input in use: //p' build/scan_m8_metal_b/top/trace.log | sort | paste -s -d ' '); \
+	if [ -n "$$used" ] && [ "$$used" = "$$named" ]; then \
+	  echo "PASS  spare_flops   the spare flops in use are those of the edit: $$named"; \
+	else \
+	  echo "FAIL  spare_flops   the scan trace names '$$named' where the edit used '$$used'"; exit 1; \
+	fi
+
+# The four-state check samples the fold's flag too (DFE_INVALIDATE_FOLD).
+xcheck-m8-metal-b: revision-b-rtl
+	$(MAKE) --no-print-directory xcheck-m8-metal-b-run
+
+xcheck-m8-metal-b-run:
+	$(MAKE) --no-print-directory xcheck MULTIPLIERS=8 XCHECK_DIR=build/xcheck_m8_metal_b \
+	  XCHECK_DESIGN=designs/dfe_top_m8_metal_b.json XCHECK_DEFINES=DFE_INVALIDATE_FOLD
+
+# The flag without its reset, planted in revision B's copy of the RTL, must
+# fail the four-state check.
+plant-xcheck_fold_unreset:
+	patch -s -p1 --fuzz=0 -d $(REVISION_B_DIR) < tests/faults/xcheck_fold_unreset.patch
+
+latency-check-m8-metal-b: revision-b-rtl
+	$(MAKE) --no-print-directory latency-check MULTIPLIERS=8 LATENCY_DIR=build/latency_m8_metal_b \
+	  LATENCY_SOURCE=$(REVISION_B_DIR)
+
+gatesim-top-m8-metal-b:
+	$(MAKE) --no-print-directory gatesim-top GATESIM_DIR=build/gatesim_m8_metal_b \
+	  GATESIM_DESIGN=designs/dfe_top_m8_metal_b.json \
+	  GATESIM_NETLISTS="$(METAL_B_FINAL)/dfe_top.v $(METAL_FINAL)/dfe_partition.v"
+
+# Revision B's top and revision A's partition, each with its own corner
+# parasitics, one corner at a time on the updated kit's Liberty. Revision
+# A's hierarchy (make flat-timing-m8-metal) gives the figures before.
+flat-timing-m8-metal-b:
+	@failed=0; \
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat_timing_m8_metal_b FLAT_CORNERS=$$corner \
+	    FLAT_LEVEL=top_m8 THREADS_top_m8=4 FLAT_PLATFORM=$(abspath $(kit_platform)) \
+	    FLAT_TOP_NETLIST=$(METAL_B_FINAL)/dfe_top.v FLAT_TOP_SPEF=$(metal_b_spef)_$$corner.spef \
+	    FLAT_PARTITION_NETLIST=$(METAL_FINAL)/dfe_partition.v \
+	    FLAT_PARTITION_SPEF=$(METAL_VIEWS)/dfe_partition_$$corner.spef || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Each check runs alone and to its end, whatever the others gave.
+METAL_B_CHECKS = identity-top_m8_metal_b gds-top_m8_metal_b outline-m8-metal-b routed-floorplan-top_m8_metal_b \
+                 hold-buffers-top_m8_metal_b ir-split-m8-metal-b scan-shift-m8-metal-b xcheck-m8-metal-b \
+                 latency-check-m8-metal-b flat-timing-m8-metal-b gatesim-top-m8-metal-b top_m8_metal_b-timing
+METAL_B_CHECKS_DIR = build/checks_m8_metal_b
+
+metal-b-checks:
+	@mkdir -p $(METAL_B_CHECKS_DIR)
+	@failed=0; \
+	for check in $(METAL_B_CHECKS); do \
+	  if $(MAKE) --no-print-directory -j1 $$check > $(METAL_B_CHECKS_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict  $$check"; grep -E $(grade_check_items) $(METAL_B_CHECKS_DIR)/$$check.log | sed 's/^/    /'; \
+	done; \
+	[ $$failed -eq 0 ]

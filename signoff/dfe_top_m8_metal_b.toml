@@ -244,3 +244,36 @@ build   = "make -s plant-top_eco_partition_moved FROZEN_DEF=build/top_m8_metal_b
 command = "make -s identity-top_m8_metal_b"
 says    = "FAIL  macro"
 needs   = ["build/top_m8/final/dfe_top.def", "build/top_m8_metal_b/final/dfe_top.def"]
+
+# The fold's flag without its reset, planted in revision B's copy of the
+# RTL, must fail the four-state check that samples it.
+[[fault]]
+name    = "xcheck_fold_unreset"
+build   = "make -s plant-xcheck_fold_unreset"
+command = "make -s xcheck-m8-metal-b-run"
+says    = "XCHECK FAIL"
+needs   = ["build/revision_b/rtl/common/dfe_clock_gate.sv",
+           "build/revision_b/rtl/common/dfe_sram_512x32.sv",
+           "build/revision_b/rtl/common/dfe_sram_512x64.sv",
+           "build/revision_b/rtl/common/dfe_sync.sv",
+           "build/revision_b/rtl/partition/bicubic_interpolator.sv",
+           "build/revision_b/rtl/partition/calibration_table.sv",
+           "build/revision_b/rtl/partition/channel_table.sv",
+           "build/revision_b/rtl/partition/crosstalk_filter.sv",
+           "build/revision_b/rtl/partition/dfe_partition.sv",
+           "build/revision_b/rtl/partition/gain_correction.sv",
+           "build/revision_b/rtl/partition/grid_locator.sv",
+           "build/revision_b/rtl/partition/leakage_correction.sv",
+           "build/revision_b/rtl/partition/log_attenuation.sv",
+           "build/revision_b/rtl/partition/partition_input.sv",
+           "build/revision_b/rtl/partition/result_output.sv",
+           "build/revision_b/rtl/partition/scatter_subtraction.sv",
+           "build/revision_b/rtl/top/dfe_top.sv",
+           "build/revision_b/rtl/top/east_merger.sv",
+           "build/revision_b/rtl/top/link_fifo.sv",
+           "build/revision_b/rtl/top/output_stage.sv",
+           "build/revision_b/rtl/top/pair_dealer.sv",
+           "build/revision_b/rtl/top/reset_control.sv",
+           "build/revision_b/rtl/top/scatter_estimator.sv",
+           "build/revision_b/rtl/top/stream_decoder.sv",
+           "build/revision_b/rtl/top/west_collector.sv"]

@@ -128,6 +128,13 @@ module xcheck_tb #(
 
   wire [11:0] dealer_pace = dut.u_pair_dealer.pace;
 
+  // Revision B's invalidate fold adds a flag to the dealer.
+`ifdef DFE_INVALIDATE_FOLD
+  wire dealer_fold = dut.u_pair_dealer.invalidate_written;
+`else
+  wire dealer_fold = 1'b0;
+`endif
+
   // The west stream's registers differ between the two formats, and the
   // other format's registers are left undriven, so each format samples its own.
   wire [WEST_BITS-1:0] west_control;
@@ -244,6 +251,7 @@ module xcheck_tb #(
       if ($isunknown(fifo_control))      report_unknown("core", "fifo read side", 64'(fifo_control), $bits(fifo_control));
       if ($isunknown(dealer_control))    report_unknown("core", "pair_dealer", 64'(dealer_control), $bits(dealer_control));
       if ($isunknown(dealer_pace))       report_unknown("core", "pair_dealer pace", 64'(dealer_pace), $bits(dealer_pace));
+      if ($isunknown(dealer_fold))       report_unknown("core", "pair_dealer fold", 64'(dealer_fold), $bits(dealer_fold));
       if ($isunknown(west_control))      report_unknown("core", "west_collector", 64'(west_control), $bits(west_control));
       if ($isunknown(east_control))      report_unknown("core", "east_merger", 64'(east_control), $bits(east_control));
       if ($isunknown(estimator_control)) report_unknown("core", "scatter_estimator", 64'(estimator_control), $bits(estimator_control));

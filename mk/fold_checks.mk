@@ -148,6 +148,8 @@ FOLD_BENCH ?= $(FOLD_DIR)/bench
 
 fold_design = $(PYTHON) -c 'import json, sys; d = json.load(open("$(FOLD_DESIGN)")); \
   print(*(f.replace("$(REVISION_B_DIR)", sys.argv[1]) for f in d["files"]), *d["bench"]["files"], sep="\n")' $(1)
+fold_copy_design = $(PYTHON) -c 'import json, sys; d = json.load(open("$(FOLD_DESIGN)")); \
+  d["files"] = [f.replace("$(REVISION_B_DIR)", sys.argv[1]) for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' $(1) $(2)
 fold_bench_top = $(PYTHON) -c 'import json; print(json.load(open("$(FOLD_DESIGN)"))["bench"]["top"])'
 fold_plusargs  = $(PYTHON) -c 'import json; print("\n".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("$(FOLD_DESIGN)"))["bench"]["plusargs"]))'
 
@@ -174,13 +176,15 @@ fold-bench: revision-b-rtl
 # Mutants of the fold
 # ============================================================================
 # Each mutant of tests/faults/NAME.patch, in $(FOLD_DIR)/mutants/NAME, runs
-# through the locked bench, the probe and the invalidation run. A mutant fails the sweep only when it
-# survives all three and is not in FOLD_EQUIVALENT, whose mutants differ
-# from revision B only between a core reset and the first view code, when
-# the estimator's sums are already invalid.
+# through the locked bench, the probe, the invalidation run and revision B's
+# four-state check of control after reset, which samples the flag. A mutant
+# fails the sweep only when it survives all four and is not in
+# FOLD_EQUIVALENT, whose mutants differ from revision B only between a core
+# reset and the first view code, when the estimator's sums are already
+# invalid.
 FOLD_MUTANTS    = fold_flag_unset fold_flag_kept fold_flag_unreset fold_flag_reset_high fold_gate_inverted \
                   fold_clear_on_drain fold_set_every_code fold_code_dropped fold_consecutive
-FOLD_EQUIVALENT = fold_flag_unreset fold_flag_reset_high
+FOLD_EQUIVALENT = fold_flag_reset_high
 
 .PHONY: fold-mutants
 fold-mutants: revision-b-rtl
@@ -196,6 +200,9 @@ fold-mutants: revision-b-rtl
 	    || killed="$$killed probe($$(grep '^FAIL  ' $$copy/probe.log | cut -d' ' -f3 | tr '\n' ' ' | sed 's/ $$//'))"; \
 	  $(MAKE) --no-print-directory fold-invalidation FOLD_SOURCE=$$copy FOLD_RUN=$$copy/invalidation \
 	    > $$copy/invalidation.log 2>&1 || killed="$$killed invalidation"; \
+	  $(call fold_copy_design,$$copy,$$copy/design.json); \
+	  $(MAKE) --no-print-directory xcheck MULTIPLIERS=8 XCHECK_DIR=$$copy/xcheck XCHECK_DESIGN=$$copy/design.json \
+	    XCHECK_DEFINES=DFE_INVALIDATE_FOLD > $$copy/xcheck.log 2>&1 || killed="$$killed xcheck"; \
 	  if [ -n "$$killed" ]; then \
 	    echo "KILLED      $$mutant:$$killed"; \
 	  elif echo " $(FOLD_EQUIVALENT) " | grep -q " $$mutant "; then \

@@ -174,17 +174,19 @@ top bench at 8 multipliers on ``tests/cases/revision``:
 
 ``make fold-mutants`` applies each patch below to a copy of revision B's RTL
 and runs the locked bench (its nine runs in the four-state simulator, ``make
-fold-bench``), the probe and the invalidation run. The invalidation run also
+fold-bench``), the probe, the invalidation run and revision B's four-state
+check of control after reset (``make xcheck`` with the settings of
+``xcheck-m8-metal-b``, which samples the flag). The invalidation run also
 fails when a copy writes as many invalidate codes as the grade's RTL, since
-the fold then has not acted. The sweep took 296 s.
+the fold then has not acted. The sweep took 341 s.
 
 =========================  =============================  ==================================
 Mutant (tests/faults/)     Locked bench                   Killed by
 =========================  =============================  ==================================
 fold_flag_unset            passed                         probe, every stream; invalidation
 fold_flag_kept             ``resets`` runs failed         invalidation
-fold_flag_unreset          passed                         equivalent, see below
-fold_flag_reset_high       passed                         equivalent, see below
+fold_flag_unreset          passed                         four-state check
+fold_flag_reset_high       passed                         none, equivalent (see below)
 fold_gate_inverted         ``resets`` runs failed         probe, every stream; invalidation
 fold_clear_on_drain        ``resets`` runs failed         invalidation
 fold_set_every_code        ``resets`` runs failed         invalidation
@@ -201,14 +203,15 @@ fail revision A, whose design description runs the same case folder and
 which keeps the overflow as a listed miss. No case was therefore added to
 ``tests/cases/revision``.
 
-A flag without a reset, or reset to 1, differs from revision B only from a
-core reset to the first view code written. Every invalidate code in that
-span acts on sums that the core reset has already cleared, and the next
-view code clears the flag. The only other difference is a cycle in which
-the merger pops the folded code, which can make a result leave one cycle
-earlier. This rests on reading the RTL and is not proved. In the four-state
-RTL run an unknown flag suppresses the code, because the branch on an
-unknown condition is not taken, so no run shows an unknown there either.
+A flag reset to 1 differs from revision B only from a core reset to the
+first view code written. Every invalidate code in that span acts on sums
+that the core reset has already cleared, and the next view code clears the
+flag. The only other difference is a cycle in which the merger pops the
+folded code, which can make a result leave one cycle earlier. This rests on
+reading the RTL and is not proved. A flag without a reset differs in the
+same span only, and no port shows it: in the four-state RTL an unknown flag
+suppresses the code, because a branch on an unknown condition is not
+taken. Only the four-state check, which samples the flag itself, kills it.
 
 8 Times
 =======
@@ -228,7 +231,7 @@ Target                          Result   Time
 
 Outside CI, ``probe-order-fifo-b-gates`` took 7 to 10 s,
 ``fault-fold_gates_base`` 8.2 s, ``fold-bench`` 21.4 s and ``fold-mutants``
-296 s.
+341 s.
 
 9 Not covered
 =============

@@ -2,8 +2,8 @@
 # metal_image.tcl : picture of the revision's edit
 # ============================================================================
 # Settings come from the environment (METAL_*). The revised layout is drawn
-# around the clamps with the spares used and the nets routed again whole
-# highlighted. A tapped register output is left plain, since its old wiring
+# around the changed registers (the clamps of revision A) with the spares
+# used and the nets routed again whole highlighted. A tapped register output is left plain, since its old wiring
 # would hide the branch. Highlights need the GUI, so the script runs as
 # 'openroad -gui' on an offscreen display and ends the session itself.
 
@@ -18,12 +18,12 @@ set dbu [$block getDefUnits]
 set xs {}
 set ys {}
 set channel [open $::env(METAL_SPARES) r]
-gets $channel
+set header [split [gets $channel] \t]
 while {[gets $channel line] >= 0} {
   set fields [split $line \t]
   gui::highlight_inst [lindex $fields 0] 0
-  lappend xs [lindex $fields 4]
-  lappend ys [lindex $fields 5]
+  lappend xs [lindex $fields [lsearch $header x_um]]
+  lappend ys [lindex $fields [lsearch $header y_um]]
 }
 close $channel
 
@@ -36,8 +36,8 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# The spares and the clamp gates that they serve, with a margin
-foreach gate $::env(METAL_CLAMP_GATES) {
+# The spares and the gates or registers that they serve, with a margin
+foreach gate [split [string trim $::env(METAL_CLAMP_GATES)]] {
   set box [[$block findInst $gate] getBBox]
   lappend xs [expr {[$box xMin] / double($dbu)}]
   lappend ys [expr {[$box yMin] / double($dbu)}]
@@ -46,7 +46,7 @@ set margin 40
 set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
   [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 
-save_image -area $area -resolution 0.25 \
+save_image -area $area -resolution [expr {[info exists ::env(METAL_RESOLUTION)] ? $::env(METAL_RESOLUTION) : 0.25}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \

@@ -11,21 +11,19 @@ REVISION_B_PATCHES = eco/path_length_reserve.patch eco/invalidate_fold.patch
 # Patched RTL
 # ----------------------------------------------------------------------------
 # The patches are applied in turn to a fresh copy, which replaces the last
-# one only when its contents differ.
+# one only when its contents differ. Each call takes a folder of its own,
+# since two makes may build the copy at once.
 .PHONY: revision-b-rtl
 revision-b-rtl:
-	rm -rf $(REVISION_B_DIR)/next
-	mkdir -p $(REVISION_B_DIR)/next
-	cp -r rtl $(REVISION_B_DIR)/next/
+	mkdir -p $(REVISION_B_DIR)
+	@next=$$(mktemp -d $(REVISION_B_DIR)/next.XXXXXX) && cp -r rtl $$next/ && \
 	for patch in $(REVISION_B_PATCHES); do \
-	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(REVISION_B_DIR)/next < $$patch || exit 1; \
-	done
-	if diff -r -q $(REVISION_B_DIR)/next/rtl $(REVISION_B_DIR)/rtl > /dev/null 2>&1; then \
-	  rm -rf $(REVISION_B_DIR)/next; \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$next < $$patch || { rm -rf $$next; exit 1; }; \
+	done; \
+	if diff -r -q $$next/rtl $(REVISION_B_DIR)/rtl > /dev/null 2>&1; then \
+	  rm -rf $$next; \
 	else \
-	  rm -rf $(REVISION_B_DIR)/rtl; \
-	  mv $(REVISION_B_DIR)/next/rtl $(REVISION_B_DIR)/rtl; \
-	  rm -rf $(REVISION_B_DIR)/next; \
+	  rm -rf $(REVISION_B_DIR)/rtl && mv $$next/rtl $(REVISION_B_DIR)/rtl && rm -rf $$next; \
 	fi
 
 # ============================================================================
@@ -380,3 +378,14 @@ metal-b-checks:
 	  echo "$$verdict  $$check"; grep -E $(grade_check_items) $(METAL_B_CHECKS_DIR)/$$check.log | sed 's/^/    /'; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Picture of the edit, for the run records
+.PHONY: top_m8_metal_b-image
+top_m8_metal_b-image:
+	QT_QPA_PLATFORM=offscreen METAL_DEF=$(METAL_B_FINAL)/dfe_top.def METAL_LEFS="$(metal_b_lefs)" \
+	  METAL_SPARES=$(metal_b_eco_dir)/spares.tsv METAL_NETS=$(metal_b_eco_dir)/nets.txt \
+	  METAL_CLAMP_GATES="$$(cut -f2 $(metal_b_eco_dir)/changed.txt | sed 's|/[A-Z]*$$||' | sort -u | paste -s -d " ")" \
+	  METAL_IMAGE=$(METAL_B_WORK)/edit.png METAL_RESOLUTION=0.5 \
+	  openroad -no_splash -gui eco/metal_image.tcl > $(METAL_B_WORK)/image.log 2>&1 \
+	  || { tail -5 $(METAL_B_WORK)/image.log; exit 1; }
+	test -s $(METAL_B_WORK)/edit.png

@@ -66,6 +66,22 @@ top_m8_metal_b-synth: revision-b-rtl
 	grep -q 'invalidate_written' $(metal_b_synth)
 
 # ============================================================================
+# Place of the fold
+# ============================================================================
+# Both candidate places are listed on the routed base top at the slow
+# corner: the nets that each would tap with their layers and loads, the
+# slack through them and the nearest free spares. The listing chose the
+# dealer's sequence code, and the patch was written for it.
+.PHONY: top_m8_metal_b-place
+top_m8_metal_b-place:
+	mkdir -p $(METAL_B_WORK)/place
+	PLACE_DB=$(metal_b_base_db) PLACE_LIBS="$(call kit_libs,$(kit_platform),slow) $(GRADE_VIEWS)/dfe_partition_slow.lib" \
+	  PLACE_SDC=constraints/dfe_top.sdc PLACE_SPEF=$(METAL_TOP_BASE)/parasitics/dfe_top_slow.spef \
+	  $(call layout_script,eco/metal_b_place.tcl,$(THREADS_metal_b)) > $(METAL_B_WORK)/place/place.log 2>&1 \
+	  || { tail -5 $(METAL_B_WORK)/place/place.log; exit 1; }
+	grep -E '^(place|FAIL)' $(METAL_B_WORK)/place/place.log
+
+# ============================================================================
 # Changed registers
 # ============================================================================
 # The reference is proved against the routed base top, register by

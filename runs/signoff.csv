@@ -123,3 +123,19 @@ dfe_top_m8_metal,setup_slack_ns,0.657109
 dfe_top_m8_metal,synth_cells,23728
 dfe_top_m8_metal,timed_endpoints,29507
 dfe_top_m8_metal,wire_length_um,2.26195e+06
+dfe_top_m8_metal_b,bench_cycles,19975
+dfe_top_m8_metal_b,bench_max_latency_cycles,38
+dfe_top_m8_metal_b,bench_mpairs_per_s,94.41
+dfe_top_m8_metal_b,cell_area_um2,674911
+dfe_top_m8_metal_b,core_area_um2,9.85405e+06
+dfe_top_m8_metal_b,die_area_um2,9.89866e+06
+dfe_top_m8_metal_b,excepted_endpoints,590
+dfe_top_m8_metal_b,exceptions,30
+dfe_top_m8_metal_b,hold_slack_ns,0.050671
+dfe_top_m8_metal_b,max_delays_ns,48.474
+dfe_top_m8_metal_b,period_ns,8.474
+dfe_top_m8_metal_b,power_mw,58.9299
+dfe_top_m8_metal_b,setup_slack_ns,0.657109
+dfe_top_m8_metal_b,synth_cells,23738
+dfe_top_m8_metal_b,timed_endpoints,29511
+dfe_top_m8_metal_b,wire_length_um,2.26525e+06

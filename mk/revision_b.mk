@@ -97,7 +97,7 @@ METAL_B_REPORT   ?= $(METAL_B_WORK)/compare/equivalence_base/report.json
 
 .PHONY: top_m8_metal_b-compare top_m8_metal_b-registers
 top_m8_metal_b-compare: THREADS_top_m8 = $(THREADS_metal_b)
-top_m8_metal_b-compare:
+top_m8_metal_b-compare: top_m8_metal_b-synth
 	rm -rf $(METAL_B_WORK)/compare
 	mkdir -p $(METAL_B_WORK)/compare
 	METAL_LEFS="$(metal_b_lefs)" METAL_NETLIST=$(metal_b_synth) METAL_DB=$(METAL_B_WORK)/compare/synth.odb \
@@ -383,7 +383,8 @@ flat-timing-m8-metal-b:
 # Each check runs alone and to its end, whatever the others gave.
 METAL_B_CHECKS = identity-top_m8_metal_b gds-top_m8_metal_b outline-m8-metal-b routed-floorplan-top_m8_metal_b \
                  hold-buffers-top_m8_metal_b ir-split-m8-metal-b scan-shift-m8-metal-b xcheck-m8-metal-b \
-                 latency-check-m8-metal-b flat-timing-m8-metal-b gatesim-top-m8-metal-b top_m8_metal_b-timing
+                 latency-check-m8-metal-b flat-timing-m8-metal-b gatesim-top-m8-metal-b top_m8_metal_b-timing \
+                 probe-order-fifo-b-gates fault-fold_gates_base
 METAL_B_CHECKS_DIR = build/checks_m8_metal_b
 
 metal-b-checks:

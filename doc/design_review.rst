@@ -343,7 +343,7 @@ reviewed in the same way, from the requirements, the plan, the top's RTL,
 the records of runs o01, m03 and m11 and the spare cells' records, and
 sign-off's notes, by reading only. Its findings are listed in the following
 table, with the same severities. The last column names the check or run
-that covers each finding, and says which of them has not yet run.
+that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -368,10 +368,11 @@ that covers each finding, and says which of them has not yet run.
        top first. The place is chosen from them, and the RTL change is
        written for it and synthesized again if the place changes
        (specification, section 18.4).
-     - The place listing of ``eco/metal_b_place.tcl`` on the routed base
-       top, which chose the dealer's sequence-code choice. Sign-off's
-       equivalence of ``dfe_top_m8_metal_b`` against the patched reference
-       (not yet run).
+     - The place listing (``make top_m8_metal_b-place``, run m21), which
+       chose the dealer's sequence-code choice, and sign-off's equivalence
+       of ``dfe_top_m8_metal_b`` against the reference (run m21, passed).
+       A reference synthesized whole left 19 points undecided, so the
+       reference takes only the dealer from the revision's synthesis.
    * - B2
      - Sign-off holds every net to a fanout of 8, and the top's reset and
        enable nets are buffered to that. Moving the spare flip-flop's
@@ -382,8 +383,9 @@ that covers each finding, and says which of them has not yet run.
      - The ECO lists the fanout of every net that it would tap beside its
        layers, and taps a net with at most 7 loads, or a spare buffer takes
        the new load (or one existing load and the new one).
-     - The ECO's fanout listing and sign-off's electrical check of
-       ``dfe_top_m8_metal_b`` (not yet run).
+     - The ECO's fanout listing (the pulse from 4 to 6 loads, the reset
+       leaf from 3 to 4) and sign-off's electrical check of
+       ``dfe_top_m8_metal_b`` (run m21, passed).
    * - B3
      - Revision A's copy of the RTL is checked against its own patch.
        Applying the fold there makes revision A's source check fail and
@@ -396,7 +398,7 @@ that covers each finding, and says which of them has not yet run.
        only revision B's design description reads (specification,
        section 18.4).
      - The release run of all nine configurations from a clean clone
-       (not yet run).
+       (release 1.3).
    * - B4
      - The scan check counts the flip-flops off the chains as spares by the
        prefix of their names, so after the edit it would still call every
@@ -407,7 +409,9 @@ that covers each finding, and says which of them has not yet run.
        metal-only change cannot add one). The scan check reports by name
        every spare flip-flop whose output drives a net (specification,
        section 18.5).
-     - The scan check on revision B's routed layout (not yet run).
+     - The scan check on revision B's routed layout, which names
+       ``spare_34_dfrbp_0`` and must name exactly the flops of the edit
+       (run m21, passed).
    * - B5
      - Two statements of the plan were too strong. With the release order
        holding a result R1, two invalidate codes and a result R2, and
@@ -421,8 +425,9 @@ that covers each finding, and says which of them has not yet run.
        (section 18.2). The probe releases one pair before each of the first
        40 link resets and then sends 60 more, which still overflows a fold
        of consecutive invalidate codes only (section 18.6).
-     - The probe's runs on revision B's RTL and netlist, and the fault run
-       with a fold of consecutive invalidate codes only (not yet run).
+     - The probe's runs on revision B's RTL (run o02) and routed netlist
+       (run m21), and the fault run with a fold of consecutive invalidate
+       codes only, which overflows at link reset 34 (run o02).
 
 The same reading found the following sound. The estimator treats every
 invalidate code between two view codes alike, in the orders [V, I, I] and

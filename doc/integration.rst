@@ -379,8 +379,9 @@ The release order of the east merger can overflow from the 24th link reset
 with ``out_ready`` low (section 7, run o01). The specification sets no such
 limit, so this stands open as a fault of the design in releases 1.0.1 and
 1.2, and the chip's own limit in section 7 avoids it. Revision B
-(section 14) is designed to remove the fault, and its probe runs have not
-yet been made.
+(section 14) removes the fault: the probe passes on its RTL (run o02) and
+its routed netlist (run m21) with 100 link resets on three streams, the
+release order holding at most 42 of its 64 entries on the RTL.
 
 One target of the project's own checks stands open. The utilization of the
 ECO partition reads 58.6% against the specification's 52% (run k10),
@@ -774,15 +775,23 @@ Scan chains                                    section 13                  uncha
 The flip-flop that holds the new register was a spare of the base and lies
 on no scan chain, so the chains keep their ports and lengths. The reset
 sequence of section 7 stands, and its limit on link resets no longer
-applies. The unchanged items of the table follow from the metal-only
-change and have not yet been checked on revision B's layout.
+applies. Run m21 checked the unchanged items on revision B's layout: the
+identity with the base top (outline, rows, 136 pins and the partitions'
+places), the floorplan check, the scan shift of all 24 chains and the
+hand-off SDC's slack.
 
 14.3 Masks and views
 --------------------
 
 The masks that revision B re-makes are named from a geometric XOR of its
-GDS against the base top's, as in section 13.2. Its hand-off views are built
-as in section 13.3, and the top's netlist, parasitics, timing models and GDS
-change with its wiring, so a chip takes them from revision B's own views.
-Both come from the release run of all nine configurations from a clean
-clone, which has not yet been made.
+GDS against revision A's top, which holds the same partition. They are the
+six masks Via1, Metal2, Via2, Metal3, Via3 and Metal4 (run m21). Metal1,
+Metal5, TopMetal1, TopMetal2 and their vias are those of the base. A chip
+that already has revision A's masks changes these six.
+
+Its hand-off views are built as in section 13.3 by ``make handoff``, in
+``build/handoff/top_m8_metal_b``: GDS, LEF, Liberty and SPEF at each
+corner, the netlist and the SDC of both modes. The top's netlist,
+parasitics, timing models and GDS change with its wiring, so a chip takes
+them from revision B's own views. Its partition's views are revision A's,
+in ``build/handoff/partition_m8_metal``.

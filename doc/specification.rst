@@ -1496,20 +1496,49 @@ from its tie to the core reset. Like every spare flip-flop of section 17.3
 it lies on no scan chain, although it now holds state, because
 ``sg13g2_dfrbp_1`` has no scan input and a metal-only change cannot add
 one. The project's scan check reports by name
-every spare flip-flop whose output drives a net.
+every spare flip-flop whose output drives a net, and revision B's own
+check requires that list to be exactly the flip-flops of the edit.
+
+The gates are the nearest free spares of each function to the cells that
+they join, and the flag's RESET_B takes a leaf of the core reset that
+feeds ``east_sequence_code[0]``. The change in run m21 used the spares
+below.
+
+=====================  ================  ================================
+Spare                  Cell              Function
+=====================  ================  ================================
+``spare_34_dfrbp_0``   sg13g2_dfrbp_1    flag ``invalidate_written``
+``spare_30_nand2_0``   sg13g2_nand2_2    pulse and flag both set
+``spare_11_and2_0``    sg13g2_and2_2     bit 2 of the code, gated
+``spare_39_and2_0``    sg13g2_and2_2     bit 1 of the code, gated
+``spare_39_inv_0``     sg13g2_inv_2      bit 1 of the code, inverted
+``spare_14_nand4_0``   sg13g2_nand4_1    next code is not the view code
+``spare_30_and2_0``    sg13g2_and2_2     flag held
+``spare_34_or2_0``     sg13g2_or2_2      flag set or held
+=====================  ================  ================================
 
 Only the changed nets are routed again, on Metal1 to Metal4, with every
 other wire and via held. Metal5, TopMetal1, TopMetal2 and their vias are
 held, and the masks that change are named from a geometric XOR of the base
 and revised GDS. A tapped net must have at most 7 loads, since sign-off
-holds every net to a fanout of 8, or a spare buffer takes the new load. The
-revision's records state the spares used, the nets routed again, the masks
-re-made and the slack of the changed paths before and after.
+holds every net to a fanout of 8, or a spare buffer takes the new load. In
+run m21, 22 nets were routed again (20 whole, and a branch of the
+invalidate pulse, 4 to 6 loads, and of the reset leaf, 3 to 4 loads), and
+revision B re-makes six masks: Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+The setup slack of the gated code bits falls from +3.34 to +2.52 ns at the
+slow corner, and the flag's D input, which the invalidate pulse reaches
+from 920 um away, has +1.32 ns. The record of run m21 gives every mode and
+corner.
 
 Revision B has its own sign-off configuration, ``dfe_top_m8_metal_b``, built
 in ``build/top_m8_metal_b``, which includes the grade top's locked limits.
-Its reference netlist is the patched top synthesized with the grade top's
-synthesis on the updated kit, on revision A's partition views. Its frozen
+Its reference netlist comes from the patched top synthesized with the
+grade top's synthesis on the updated kit, on revision A's partition views.
+Synthesis draws the cells of every unit anew on any change of the text, and
+sign-off's equivalence left products of the scatter estimator undecided
+against the base's layout, so the reference takes the dealer from that run
+and every other unit from the same synthesis of the base's text, which
+gives the base's netlist byte for byte. Its frozen
 table starts from the base top's routed DEF and keeps base layers, ports,
 pins, pin order, outline and clock tree, with the held layers listed. The
 locked top bench runs on revision A's case folder. Every target of the
@@ -1524,7 +1553,7 @@ reordered stream, and on a stream that releases one pair between each of
 the first 40 link resets and then has 60 more. It must still fail on the
 base.
 A fault target that folds only consecutive invalidate codes must fail the
-last stream.
+last stream. Runs o02 and m21 give these runs.
 
 Revision B changes nothing else. The ports, the word layout, the path-length
 rule of section 17.1, the latency bound, the rate, the configuration packets

@@ -65,3 +65,5 @@ g41-grade-partition-spares,2026-12-24,final,0.639,0.000,0.043,0,0,655376
 g51-grade-top-spares,2026-12-24,final,0.655,0.000,0.051,10,0,674911
 m11-revised-top,2026-12-24,final,0.657,0.000,0.051,10,0,674911
 o01-order-fifo,2026-12-24,rtl,,,,,,
+o02-invalidate-fold,2026-12-25,rtl,,,,,,
+m21-revision-b,2026-12-25,final,0.657,0.000,0.051,10,0,674911

@@ -9,16 +9,21 @@ copies of the hardened partition `dfe_partition`, each with five SRAMs.
 Release 1.0.1 (section 1) runs at 67.4 M pairs/s with six multipliers a
 partition. Release 1.1 (section 3) adds a grade with eight, at
 94.4 M pairs/s, and release 1.2 (section 3a) makes that grade the
-production base, with spare cells and a first metal-only revision. Both
-hold release 1.0.1 unchanged.
+production base, with spare cells and a first metal-only revision.
+Revision B (section 3b) is a second metal-only revision of the grade top,
+which keeps the east merger's release order from overflowing under link
+resets. Every release holds release 1.0.1 unchanged.
 
-<img src="runs/r01_top_routed.png" width="480" alt="Routed top: four partitions, the west strip, the east column and the keep-out in the north-east corner">
+<img src="runs/g51_top_m8_spares.png" width="480" alt="Routed base top of the eight-multiplier grade: four partitions, the west strip, the east column and the keep-out in the north-east corner">
 
-The picture shows the routed frozen top, with the four partitions
-as hardened blocks, the west strip beside the input pins, the horizontal
-channel and the east column under the keep-out. The routed partition is in
-`runs/r01_partition_routed.png`. Both pictures come from run r01, whose
-layouts runs r02 to r05 rebuilt unchanged.
+The picture shows the routed production base top, the eight-multiplier
+grade with its spare cells, from run g51, whose layout release run r06
+rebuilt byte for byte. The four partitions are hardened blocks, the west
+strip lies beside the input pins, and the east column lies under the
+keep-out in the north-east corner. Revision B changes only wiring in the
+west strip (`runs/m21_top_m8_metal_b_edit.png`). The released frozen top
+and partition of release 1.0.1 are in `runs/r01_top_routed.png` and
+`runs/r01_partition_routed.png`, from run r01.
 
 ## 1 Release 1.0.1
 
@@ -253,6 +258,46 @@ grade top's 10 overflow edges at global route, the released partition
 ECO's utilization, and the east merger's order FIFO overflow under link
 resets (run o01). Section 5 gives each.
 
+## 3b Revision B of the grade top
+
+Run o01 showed that with `out_ready` low every link reset writes an
+invalidate code into the east merger's 64-entry release order behind the
+waiting results, so the 27th link reset of a legal stream overwrites a
+result's code and a released pair is never output (specification,
+section 18.1). Revision B writes an invalidate code only when none has been
+written since the last view code or the core reset, which holds the
+release order to 43 entries at any number of link resets (section 18.3).
+The RTL change is `eco/invalidate_fold.patch` of the dealer's
+sequence-code choice, applied after revision A's patch to a copy of its
+own by `make revision-b-rtl`. The place was chosen from a listing of both
+candidate places on the routed base top (`make top_m8_metal_b-place`).
+
+Revision B is a metal-only change of the base top, with revision A's
+partition. `make top_m8_metal_b` builds the fold from 8 spares of the west
+strip, with `spare_34_dfrbp_0` as the new flag, routes 22 nets on Metal1
+to Metal4 with every other wire held, and re-makes six masks, Via1, Metal2,
+Via2, Metal3, Via3 and Metal4 (run m21). Its reference netlist takes the
+dealer from the patched top's synthesis and every other unit from the
+base's, because a whole new synthesis draws every unit's cells anew and
+left sign-off's equivalence undecided on 19 points (section 18.5). The
+figures below come from run m21 on the development build, which a clean
+clone rebuilt byte for byte.
+
+| Figure | Revision A (m11) | Revision B (m21) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks |
+| Cells added, removed, resized, moved | 0 | 0 (22 nets rerouted) |
+| Setup / hold slack | +0.657 / +0.051 ns | +0.657 / +0.051 ns |
+| Flat setup / hold | +0.528 / +0.014 ns | +0.528 / +0.014 ns |
+| Gated code bits, setup at the slow corner | +3.34 ns (base) | +2.52 ns |
+| Link resets while `out_ready` is low | at most 23 | no limit |
+
+The order FIFO probe passes on revision B's RTL (run o02) and routed
+netlist (run m21) with 100 link resets on the legal stream, the reordered
+stream and a stream that releases a pair before each of the first 40,
+and a fold of consecutive invalidate codes only fails the last (run o02).
+Revision B's own checks (`make metal-b-checks`) passed all 14.
+
 ## 4 Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing its
@@ -279,8 +324,15 @@ prove-no-relaunch`) and their fault runs. The first chain runs the
 revision's benches (`make bench-partition_m8_metal bench-top_m8_metal`),
 and the third checks the grade partition's spare cells and builds the
 revised partition by the metal-only ECO, each with its fault runs.
-`make probe-order-fifo` fails on the design (section 5) and is kept out
-of CI as a listed miss.
+The first chain also runs revision B's checks (`make probe-order-fifo-b
+fault-fold_consecutive fold-invalidation fault-fold_flag_kept
+bench-top_m8_metal_b xcheck-m8-metal-b`, run o02): the order FIFO probe
+on revision B's RTL with 100 link resets on three streams, the fault run
+with a fold of consecutive invalidate codes only, the run that compares
+the estimates of revision B with the grade's RTL under link resets and its
+fault, the locked top bench on revision B and the four-state check of its
+flag. `make probe-order-fifo` fails on the grade's RTL (section 5) and is
+kept out of CI as a listed miss.
 CI ends with a count of the steps that passed and failed. `.ci/run` on a
 clean clone of commit c1a5ab2, which holds every build change of release
 1.0.1, passed all 20 steps of the two chains of that time with an empty
@@ -315,8 +367,12 @@ configurations in 132 minutes (run r06). `make release-verdicts` then runs
 all eight configurations against the release bars. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC
 of both ECO levels in `build/handoff/`, and of both levels of the
 eight-multiplier grade through `make handoff-m8` (`doc/integration.rst`,
-section 12), and of both revised levels through `make handoff-m8-metal`
-(section 13).
+section 12), of both revised levels through `make handoff-m8-metal`
+(section 13), and of revision B's top through `make handoff-m8-metal-b`
+(section 14).
+`make -j 3 signoff` also builds revision B's top after revision A's
+(`make top_m8_metal_b`), signs it off as `dfe_top_m8_metal_b` and runs its
+own checks (`make metal-b-checks`, run m21).
 `make bench-grade MULTIPLIERS=8` runs the partition testbench, every run
 of the top testbench and the latency check at another multiplier count,
 which the define `DFE_MULTIPLIERS` selects, and `make multipliers`
@@ -398,11 +454,11 @@ Open:
   27th link reset (the 24th at the least) writes into the full FIFO, the
   design's assertion fires, and one released pair fewer is output for each
   such write, against the specification, section 10.2. It holds at 6 and 8
-  multipliers, in every released level and the revision. The RTL is
-  unchanged; the integration notes (section 7) give the chip at most 23
-  link resets while `out_ready` is low. Removing it needs a rule in the
-  specification or an RTL change that keeps invalidate codes from taking
-  entries without bound.
+  multipliers, in releases 1.0.1 and 1.2 and in revision A, whose RTL is
+  unchanged; the integration notes (section 7) give those the chip's limit
+  of 23 link resets while `out_ready` is low. Revision B (section 3b)
+  removes it: the probe passes on its RTL and routed netlist (runs o02 and
+  m21), and the limit does not apply to it.
 - The grade top's global route ends with 10 gcell edges on the base with
   spares (run g51; 18 before them, run g15) over the adjusted
   capacity, each by one track with free tracks, which the detailed router

@@ -333,11 +333,14 @@ ir-split-m8-metal-b:
 
 # The scan trace names every spare flop that drives a net, and those must be
 # exactly the flops that the edit used.
+METAL_B_SPARES ?= $(metal_b_eco_dir)/spares.tsv
+METAL_B_SCAN   ?= build/scan_m8_metal_b
+
 scan-shift-m8-metal-b:
-	$(MAKE) --no-print-directory -j1 scan-shift SCAN_DIR=build/scan_m8_metal_b \
+	$(MAKE) --no-print-directory -j1 scan-shift SCAN_DIR=$(METAL_B_SCAN) \
 	  SCAN_PARTITION_NETLIST=$(METAL_FINAL)/dfe_partition.v SCAN_TOP_NETLIST=$(METAL_B_FINAL)/dfe_top.v
-	@used=$$(awk -F'\t' '$$2 ~ /^sg13g2_dfrbp/ { print $$1 }' $(metal_b_eco_dir)/spares.tsv | sort | paste -s -d ' '); \
-	named=$$(sed -n 's/^flop without a scan input in use: //p' build/scan_m8_metal_b/top/trace.log | sort | paste -s -d ' '); \
+	@used=$$(awk -F'\t' '$$2 ~ /^sg13g2_dfrbp/ { print $$1 }' $(METAL_B_SPARES) | sort | paste -s -d ' '); \
+	named=$$(sed -n 's/^flop without a scan input in use: //p' $(METAL_B_SCAN)/top/trace.log | sort | paste -s -d ' '); \
 	if [ -n "$$used" ] && [ "$$used" = "$$named" ]; then \
 	  echo "PASS  spare_flops   the spare flops in use are those of the edit: $$named"; \
 	else \
@@ -406,3 +409,34 @@ top_m8_metal_b-image:
 	  openroad -no_splash -gui eco/metal_image.tcl > $(METAL_B_WORK)/image.log 2>&1 \
 	  || { tail -5 $(METAL_B_WORK)/image.log; exit 1; }
 	test -s $(METAL_B_WORK)/edit.png
+
+# ============================================================================
+# Faults of revision B's own checks
+# ============================================================================
+# A list of the edit's spares without its flop must fail the spare flops
+# in use, and a square of TopMetal2 added to a copy of revision B's GDS
+# must fail the masks.
+METAL_B_FAULTS = $(FAULTS)/metal_b
+
+.PHONY: fault-metal_b_spare_flop_unlisted fault-metal_b_gds_shape
+fault-metal_b_spare_flop_unlisted:
+	rm -rf $(METAL_B_FAULTS)/spare_flop_unlisted
+	mkdir -p $(METAL_B_FAULTS)/spare_flop_unlisted
+	awk -F'\t' '$$2 !~ /^sg13g2_dfrbp/' $(metal_b_eco_dir)/spares.tsv > $(METAL_B_FAULTS)/spare_flop_unlisted/spares.tsv
+	@if $(MAKE) --no-print-directory scan-shift-m8-metal-b METAL_B_SPARES=$(METAL_B_FAULTS)/spare_flop_unlisted/spares.tsv \
+	     METAL_B_SCAN=$(METAL_B_FAULTS)/spare_flop_unlisted/scan > $(METAL_B_FAULTS)/spare_flop_unlisted/check.log 2>&1; then \
+	  echo "metal_b_spare_flop_unlisted did not fail spare_flops"; exit 1; \
+	fi
+	grep -m1 '^FAIL  spare_flops' $(METAL_B_FAULTS)/spare_flop_unlisted/check.log
+
+fault-metal_b_gds_shape:
+	rm -rf $(METAL_B_FAULTS)/gds_shape
+	mkdir -p $(METAL_B_FAULTS)/gds_shape
+	$(or $(PYTHON_EXE),python3) -c 'import klayout.db as db; layout = db.Layout(); layout.read("$(METAL_B_GDS)"); \
+	  layout.top_cell().shapes(layout.layer(134, 0)).insert(db.Box(0, 0, 10000, 10000)); \
+	  layout.write("$(METAL_B_FAULTS)/gds_shape/dfe_top.gds")'
+	@if $(MAKE) --no-print-directory gds-top_m8_metal_b METAL_B_GDS=$(METAL_B_FAULTS)/gds_shape/dfe_top.gds \
+	     METAL_B_XOR_DIR=$(METAL_B_FAULTS)/gds_shape/xor > $(METAL_B_FAULTS)/gds_shape/check.log 2>&1; then \
+	  echo "metal_b_gds_shape did not fail masks"; exit 1; \
+	fi
+	grep -m1 '^FAIL  masks ' $(METAL_B_FAULTS)/gds_shape/check.log

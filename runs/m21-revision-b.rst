@@ -190,6 +190,15 @@ the flag's reset removed fails it, the sign-off fault
 netlist, and on the base top's netlist as its fault, which fails at link
 resets 27, 24 and 34.
 
+The faults of the spare-flop and mask checks were added after the release
+commit of release 1.3, so its graph does not run them. Run by hand on this
+build, each failed its item:
+
+.. code-block:: text
+
+   FAIL  spare_flops   the scan trace names 'spare_34_dfrbp_0' where the edit used ''
+   FAIL  masks         revision B differs from revision A's top on held layers: TopMetal2
+
 7 Rebuilt from a clean clone
 ============================
 
@@ -202,4 +211,7 @@ byte.
 =========
 
 Sign-off's release bars were not run on this build; the release run gives
-them. The kit's extra DRC rules are off, as in every grade configuration.
+them. No changed path missed its timing, so the repair with spares was not
+needed, and the timing target stops the build on any negative slack
+instead. The kit's extra DRC rules are off, as in every grade
+configuration.

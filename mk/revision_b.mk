@@ -73,10 +73,10 @@ top_m8_metal_b-synth: revision-b-rtl
 # slack through them and the nearest free spares. The listing chose the
 # dealer's sequence code, and the patch was written for it.
 .PHONY: top_m8_metal_b-place
-top_m8_metal_b-place:
+top_m8_metal_b-place: top_m8_metal_b-base-parasitics
 	mkdir -p $(METAL_B_WORK)/place
 	PLACE_DB=$(metal_b_base_db) PLACE_LIBS="$(call kit_libs,$(kit_platform),slow) $(GRADE_VIEWS)/dfe_partition_slow.lib" \
-	  PLACE_SDC=constraints/dfe_top.sdc PLACE_SPEF=$(METAL_TOP_BASE)/parasitics/dfe_top_slow.spef \
+	  PLACE_SDC=constraints/dfe_top.sdc PLACE_SPEF=$(metal_b_base_spef)_slow.spef \
 	  $(call layout_script,eco/metal_b_place.tcl,$(THREADS_metal_b)) > $(METAL_B_WORK)/place/place.log 2>&1 \
 	  || { tail -5 $(METAL_B_WORK)/place/place.log; exit 1; }
 	grep -E '^(place|FAIL)' $(METAL_B_WORK)/place/place.log
@@ -217,6 +217,7 @@ top_m8_metal_b-views:
 top_m8_metal_b: top_m8_metal_b-layout
 	$(MAKE) --no-print-directory top_m8_metal_b-parasitics
 	$(MAKE) --no-print-directory top_m8_metal_b-views
+	$(MAKE) --no-print-directory top_m8_metal_b-base-parasitics
 	$(MAKE) --no-print-directory top_m8_metal_b-timing
 	ls -l $(METAL_B_FINAL) $(METAL_B_ABSTRACT) $(METAL_B_WORK)/parasitics
 
@@ -226,6 +227,15 @@ top_m8_metal_b: top_m8_metal_b-layout
 # Base and revision are timed alike, each mode at each corner in a session
 # of its own, on their corner parasitics. The base's figures are the
 # changed paths before the edit; the flag's paths are new, and absent there.
+# The base's parasitics are extracted into revision B's folder, since the
+# grade's own checks write the base top's copy at the same time.
+metal_b_base_spef = $(METAL_B_WORK)/base_parasitics/dfe_top
+
+.PHONY: top_m8_metal_b-base-parasitics
+top_m8_metal_b-base-parasitics:
+	$(MAKE) --no-print-directory top_m8-corner-parasitics GRADE_TOP_ROUTED_DEF=$(METAL_TOP_BASE)/final/dfe_top.def \
+	  grade_top_spef=$(metal_b_base_spef)
+
 METAL_B_TIMING = $(METAL_B_WORK)/timing
 metal_b_sdc_func  = constraints/dfe_top.sdc
 metal_b_sdc_shift = constraints/dfe_top_shift.sdc
@@ -240,7 +250,7 @@ top_m8_metal_b-timing:
 	    for corner in slow typ fast; do \
 	      log=$(METAL_B_TIMING)/$${layout}_$${mode}_$${corner}.log; \
 	      case $$layout in \
-	        base) db=$(metal_b_base_db); spef=$(METAL_TOP_BASE)/parasitics/dfe_top; views=$(GRADE_VIEWS); absent=1;; \
+	        base) db=$(metal_b_base_db); spef=$(metal_b_base_spef); views=$(GRADE_VIEWS); absent=1;; \
 	        *) db=$(METAL_B_RESULTS)/6_final.odb; spef=$(metal_b_spef); views=$(METAL_VIEWS); absent=;; \
 	      esac; \
 	      sdc=$$([ $$mode = func ] && echo $(metal_b_sdc_func) || echo $(metal_b_sdc_shift)); \

@@ -190,9 +190,10 @@ the flag's reset removed fails it, the sign-off fault
 netlist, and on the base top's netlist as its fault, which fails at link
 resets 27, 24 and 34.
 
-The faults of the spare-flop and mask checks were added after the release
-commit of release 1.3, so its graph does not run them. Run by hand on this
-build, each failed its item:
+The faults of the spare-flop and mask checks are make targets of their
+own (``make fault-metal_b_spare_flop_unlisted fault-metal_b_gds_shape``),
+which the sign-off graph does not run. Run on this build, each failed its
+item:
 
 .. code-block:: text
 
@@ -205,7 +206,12 @@ build, each failed its item:
 A clean clone of commit 90fff4e, with copies of the base and revision A
 builds, ran ``make top_m8_metal_b`` in 57 s and gave the reference,
 DEF, netlist, parasitics, abstract and Liberty of this build byte for
-byte.
+byte. Those copies held the base top's corner parasitics, which a clean
+build writes only later, in the grade's own checks. The first release run
+(from commit 00c9b24) therefore stopped at the base's changed-path timing,
+and revision B now extracts the base's parasitics into its own folder
+(commit f891285). A clean clone of f891285 with the same copies, less the
+base top's parasitics, again gave the same layout and views.
 
 8 Not run
 =========

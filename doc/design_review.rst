@@ -398,7 +398,7 @@ that covers each finding.
        only revision B's design description reads (specification,
        section 18.4).
      - The release run of all nine configurations from a clean clone
-       (release 1.3).
+       (run r07), in which revision A's levels rebuilt byte for byte.
    * - B4
      - The scan check counts the flip-flops off the chains as spares by the
        prefix of their names, so after the edit it would still call every

@@ -794,4 +794,6 @@ Its hand-off views are built as in section 13.3 by ``make handoff``, in
 corner, the netlist and the SDC of both modes. The top's netlist,
 parasitics, timing models and GDS change with its wiring, so a chip takes
 them from revision B's own views. Its partition's views are revision A's,
-in ``build/handoff/partition_m8_metal``.
+in ``build/handoff/partition_m8_metal``. Release run r07 built them, and
+both SDC files of revision B's top time as the source constraints (slow
+setup +0.596 ns, hold +0.284 ns in the functional mode).

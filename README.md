@@ -12,7 +12,8 @@ partition. Release 1.1 (section 3) adds a grade with eight, at
 production base, with spare cells and a first metal-only revision.
 Revision B (section 3b) is a second metal-only revision of the grade top,
 which keeps the east merger's release order from overflowing under link
-resets. Every release holds release 1.0.1 unchanged.
+resets, and release 1.3 (section 3c) holds it. Every release holds
+release 1.0.1 unchanged.
 
 <img src="runs/g51_top_m8_spares.png" width="480" alt="Routed base top of the eight-multiplier grade: four partitions, the west strip, the east column and the keep-out in the north-east corner">
 
@@ -280,8 +281,8 @@ Via2, Metal3, Via3 and Metal4 (run m21). Its reference netlist takes the
 dealer from the patched top's synthesis and every other unit from the
 base's, because a whole new synthesis draws every unit's cells anew and
 left sign-off's equivalence undecided on 19 points (section 18.5). The
-figures below come from run m21 on the development build, which a clean
-clone rebuilt byte for byte.
+figures below come from run m21 on the development build, which release
+run r07 rebuilt byte for byte.
 
 | Figure | Revision A (m11) | Revision B (m21) |
 |---|---|---|
@@ -297,6 +298,52 @@ netlist (run m21) with 100 link resets on the legal stream, the reordered
 stream and a stream that releases a pair before each of the first 40,
 and a fold of consecutive invalidate codes only fails the last (run o02).
 Revision B's own checks (`make metal-b-checks`) passed all 14.
+
+## 3c Release 1.3: revision B
+
+Release 1.3 is built from commit f891285 (tag `v1.3` marks the release's
+last commit; the commits after f891285 hold only records, documents and
+this README). It holds revision B of the grade top (section 3b) with its
+hand-off views, beside every level of release 1.2. Releases 1.0.1 and 1.2
+are unchanged, keep the order FIFO fault with the chip's limit of 23 link
+resets, and their tags still build them.
+
+Run r07 is `make -j 3 signoff` on a clean clone of f891285 placed beside
+the specification's locked limits, with an empty build folder. In 135
+minutes it built all nine levels from the sources and ran the whole
+sign-off command on each, and every run gave SIGNOFF PASS. The figures
+below come from that run, the worst slack over every mode and corner.
+
+| Configuration | Layout | Sign-off | Setup / hold (ns) | Release bars |
+|---|---|---|---|---|
+| `dfe_partition` | released partition | SIGNOFF PASS, 31 checks | +0.805 / +0.108 | SIGNOFF PASS |
+| `dfe_top` | released top | SIGNOFF PASS, 32 checks | +1.211 / +0.067 | SIGNOFF PASS |
+| `dfe_partition_eco` | released partition ECO | SIGNOFF PASS, 32 checks | +0.149 / +0.029 | SIGNOFF PASS |
+| `dfe_top_eco` | released top ECO | SIGNOFF PASS, 33 checks | +0.760 / +0.106 | SIGNOFF PASS |
+| `dfe_partition_m8` | base partition with spares | SIGNOFF PASS, 30 checks | +0.639 / +0.043 | **SIGNOFF FAIL**: mutants 83.3% against 85% |
+| `dfe_top_m8` | base top with spares | SIGNOFF PASS, 32 checks | +0.655 / +0.051 | SIGNOFF PASS |
+| `dfe_partition_m8_metal` | revision A partition | SIGNOFF PASS, 32 checks | +0.638 / +0.043 | **SIGNOFF FAIL**: mutants 83.3% against 85% |
+| `dfe_top_m8_metal` | revision A top | SIGNOFF PASS, 33 checks | +0.657 / +0.051 | SIGNOFF PASS |
+| `dfe_top_m8_metal_b` | revision B top: 0 cells added, removed, resized or moved, 22 nets rerouted, six masks | SIGNOFF PASS, 33 checks | +0.657 / +0.051 | SIGNOFF PASS |
+
+Revision B keeps 94.41 M pairs/s, a latency of 38 cycles, a drop of
+0.139% of VDD at the top, and clean DRC and LVS. The release bars passed at
+seven configurations; both grade partitions miss the mutant bar with the
+same five survivors as in releases 1.1 and 1.2 (section 5). The graph's
+own checks passed on all nine layouts (`grade-checks` 11 of 11,
+`metal-checks` 14 of 14, `metal-b-checks` 14 of 14), apart from the
+released partition ECO's utilization, which stays open. `make handoff`
+built the views of every level, revision B's top included, in 17 minutes,
+and all 56 checks of their fourteen SDC files passed. The released levels'
+112 files and 8 GDS and the grade's base and revision A levels rebuilt byte
+for byte as in release 1.2 (GDS equal by `strmcmp`), and revision B's
+files equal the development build of run m21 (`runs/r07-release-1.3.rst`).
+
+Open in release 1.3: both grade partitions' mutant bar, the top's spares
+at 1.08% of its standard-cell area against the planned 1.3%, the grade
+top's 10 overflow edges at global route, the released partition ECO's
+utilization, and, in releases 1.0.1 and 1.2 and revision A only, the order
+FIFO fault with its limit. Section 5 gives each.
 
 ## 4 Tests
 
@@ -372,7 +419,10 @@ section 12), of both revised levels through `make handoff-m8-metal`
 (section 14).
 `make -j 3 signoff` also builds revision B's top after revision A's
 (`make top_m8_metal_b`), signs it off as `dfe_top_m8_metal_b` and runs its
-own checks (`make metal-b-checks`, run m21).
+own checks (`make metal-b-checks`, run m21). On a clean clone of commit
+f891285 it gave SIGNOFF PASS for all nine configurations in 135 minutes
+(run r07), and `make release-verdicts` runs all nine against the release
+bars.
 `make bench-grade MULTIPLIERS=8` runs the partition testbench, every run
 of the top testbench and the latency check at another multiplier count,
 which the define `DFE_MULTIPLIERS` selects, and `make multipliers`

@@ -460,6 +460,11 @@ Closed:
   tops, and the hand-off views of the revised levels (section 3a, run r06)
 - the proofs of the top-level facts behind the grade partition's
   survivors 15 and 32 and part of 12 (run f01)
+- revision B of the grade top: the order FIFO fault of releases 1.0.1 and
+  1.2 removed by a metal-only change from 8 spares, the probe passing on
+  its RTL and routed netlist, SIGNOFF PASS with its release bars, every own
+  check passing, and its hand-off views (sections 3b and 3c, runs o02, m21
+  and r07)
 
 Open:
 
@@ -477,7 +482,8 @@ Open:
   pins (run t15). The partition's global route ends with none (u06).
 - The grade partition misses one release bar: counted with the design's
   own bench alone, its mutant score is 83.3% (25 of 30) against 85% (runs
-  r05 and r06), and the revised partition's is the same (run r06). No port of the top can show any of its five survivors
+  r05, r06 and r07), and the revised partition's is the same (runs r06
+  and r07). No port of the top can show any of its five survivors
   (specification, section 16.7, run g31). Two are proved equivalent by the
   project's own proofs, which sign-off does not read. The reasons for the
   other three (the lost relaunch, `bus_ready` and `leakage_valid` not
@@ -509,6 +515,17 @@ Open:
   of 23 link resets while `out_ready` is low. Revision B (section 3b)
   removes it: the probe passes on its RTL and routed netlist (runs o02 and
   m21), and the limit does not apply to it.
+- Revision B's fold is covered by the probe, the invalidation run and the
+  four-state check, not by the locked bench alone: of nine hand-made
+  mutants of the fold, the locked top bench kills five, the probe two
+  (the flag never set, and a fold of consecutive codes only), the
+  four-state check one (the flag without reset), and the flag reset to 1
+  is taken as equivalent by reading the RTL, not by proof (run o02). A
+  case in the revision's folder that kills the first two would also fail
+  revision A, which shares the folder and keeps the fault. The probe's
+  paired stream carries no restart marker, so it is not a legal stream.
+  The changed-path timing has no repair step, because no changed path
+  missed (run m21).
 - The grade top's global route ends with 10 gcell edges on the base with
   spares (run g51; 18 before them, run g15) over the adjusted
   capacity, each by one track with free tracks, which the detailed router

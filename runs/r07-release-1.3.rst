@@ -141,7 +141,8 @@ run started again from an empty build folder.
 
 CI ran on a separate clean clone of f891285 while the graph ran, at a
 lower priority, and passed all 62 steps with an empty HOME, in 1,874 s,
-since it shared the machine. An earlier CI run on 00c9b24 was stopped when
+since it shared the machine. After the run it passed all 62 steps again
+on a fresh clean clone of f891285 with an empty HOME in 882 s. An earlier CI run on 00c9b24 was stopped when
 the first attempt's processes were stopped, and its result is not used.
 ``make release-verdicts`` was not run
 as one command, since its runs were made one by one as above. The kit's

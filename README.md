@@ -389,7 +389,9 @@ while `make signoff` ran on the same machine. On a clean clone of commit
 3d70bbe, the commit of release 1.1, it passed all 40 steps with an empty
 HOME in 1,095 s, while run r05 ran on the same machine. On a clean clone
 of commit e0c0af9, which holds every build change of release 1.2, it
-passed all 56 steps with an empty HOME in 963 s.
+passed all 56 steps with an empty HOME in 963 s. On a clean clone of
+commit f891285, the commit of release 1.3, it passed all 62 steps with an
+empty HOME in 882 s, after run r07 had ended.
 
 `make signoff` builds every level to GDS, runs the whole sign-off command on
 each, takes both levels to the updated kit by ECO and runs the command on

@@ -387,8 +387,8 @@ fault-feed_points_edited:
 # Continuous integration
 # ============================================================================
 # Three chains of steps run side by side: the testbench, the metal-only
-# revisions' benches, revision B's order FIFO probe, fold runs and
-# four-state check (about a minute) and the mutants, the partition's layout through
+# revision's benches, the order FIFO probe, the fold's runs and their faults
+# (about a minute) and the mutants, the partition's layout through
 # placement with the checks on it, and the eight-multiplier grade. The
 # revision's benches (about a minute) go in the first chain, which took 14
 # minutes against the grade chain's 18. The partition is then finished for
@@ -407,7 +407,7 @@ fault-feed_points_edited:
 CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top bench-partition_m8_metal bench-top_m8_metal \
-              $(CI_FOLD) xcheck-m8-metal-b mutants-partition mutants-top
+              $(CI_FOLD) mutants-partition mutants-top
 CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place placed-checks-partition_m8 \
               partition_m8-placed-equivalence early-partition_m8 floorplan-partition_m8 \
               fault-partition_m8_spare_removed fault-partition_m8_spare_banned \
@@ -522,7 +522,7 @@ frozen-checks-signed: signoff-dfe_top
 eco-checks-signed: signoff-dfe_top_eco
 	$(MAKE) eco-checks
 
-signoff: frozen-checks-signed eco-checks-signed grade-checks-signed metal-checks-signed metal-b-checks-signed
+signoff: frozen-checks-signed eco-checks-signed grade-checks-signed metal-checks-signed
 
 # ----------------------------------------------------------------------------
 # Eight-multiplier grade
@@ -547,12 +547,11 @@ grade-top: grade-partition
 
 signoff-dfe_partition_m8: grade-partition signoff-dfe_top_eco
 signoff-dfe_top_m8: grade-top signoff-dfe_partition_m8
-# The rule below names the revisions' configurations too, and make expands
+# The rule below names the revision's configurations too, and make expands
 # a rule's targets where it reads them, so they are set here.
-CONFIGS_METAL   = dfe_partition_m8_metal dfe_top_m8_metal
-CONFIGS_METAL_B = dfe_top_m8_metal_b
+CONFIGS_METAL = dfe_partition_m8_metal dfe_top_m8_metal
 
-$(foreach config,$(CONFIGS_GRADE) $(CONFIGS_METAL) $(CONFIGS_METAL_B),signoff-$(config)):
+$(foreach config,$(CONFIGS_GRADE) $(CONFIGS_METAL),signoff-$(config)):
 	@mkdir -p build/logs
 	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS_$(subst signoff-,,$@)) --out $(SIGNOFF)/$(subst signoff-,,$@) \
 	  > build/logs/$@.log 2>&1 || { tail -30 build/logs/$@.log; exit 1; }
@@ -585,28 +584,12 @@ signoff-dfe_top_m8_metal: metal-top signoff-dfe_partition_m8_metal
 metal-checks-signed: signoff-dfe_top_m8_metal
 	$(MAKE) metal-checks
 
-# ----------------------------------------------------------------------------
-# Revision B of the grade top
-# ----------------------------------------------------------------------------
-# Revision B is made from the routed base top by a metal-only ECO, with
-# revision A's partition. Its sign-off follows revision A's.
-SIGNOFF_JOBS_dfe_top_m8_metal_b ?= 12
-
-.PHONY: metal-b-top metal-b-checks-signed signoff-dfe_top_m8_metal_b
-metal-b-top: metal-top
-	$(MAKE) -o kit-update top_m8_metal_b
-
-signoff-dfe_top_m8_metal_b: metal-b-top signoff-dfe_top_m8_metal
-
-metal-b-checks-signed: signoff-dfe_top_m8_metal_b
-	$(MAKE) metal-b-checks
-
 # Own checks of the frozen layouts
 .PHONY: frozen-checks eco-checks release-verdicts
 # Each check runs alone (-j1), as it does from the command line.
 frozen-checks:
 	$(MAKE) -j1 checks PARTITION_DEF=build/partition/final/dfe_partition.def TOP_DEF=build/top/final/dfe_top.def
-	$(MAKE) -j1 routed-checks scan-shift xcheck latency-check flat-timing gatesim-top
+	$(MAKE) -j1 routed-checks scan-shift xcheck latency-check flat-timing gatesim-top probe-order-fifo-gates-top
 
 # The same checks of the ECO layouts, with the identity of each ECO and its
 # frozen layout. The RTL is unchanged, so the latency and the four-state
@@ -635,13 +618,13 @@ eco-checks:
 	[ $$unlisted -eq 0 ]
 	$(MAKE) -j1 scan-shift SCAN_DIR=build/scan_eco SCAN_PARTITION_NETLIST=$(ECO_DIR)/dfe_partition.v \
 	  SCAN_TOP_NETLIST=$(TOP_ECO_DIR)/dfe_top.v
-	$(MAKE) -j1 flat-timing-eco gatesim-top-eco
+	$(MAKE) -j1 flat-timing-eco gatesim-top-eco probe-order-fifo-gates-top_eco
 
 # Each configuration against the release bars, where nothing may be open.
 # Every run is made, two at a time, and the verdicts are listed together in
 # the order of CONFIGS, the grade's and then the revisions' after the
 # released ones.
-RELEASE_CONFIGS = $(CONFIGS) $(CONFIGS_GRADE) $(CONFIGS_METAL) $(CONFIGS_METAL_B)
+RELEASE_CONFIGS = $(CONFIGS) $(CONFIGS_GRADE) $(CONFIGS_METAL)
 
 .PHONY: $(foreach config,$(RELEASE_CONFIGS),release-$(config))
 $(foreach config,$(RELEASE_CONFIGS),release-$(config)):
@@ -1091,8 +1074,3 @@ include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/g
 # Top level of the metal-only revision
 # ============================================================================
 include mk/metal_top.mk
-
-# ============================================================================
-# Revision B of the grade top
-# ============================================================================
-include mk/revision_b.mk

@@ -169,7 +169,7 @@ fault-outline_m8_wide:
 # its verdict with the item lines of its log.
 GRADE_CHECKS = outline-m8 routed-floorplan-partition_m8 routed-floorplan-top_m8 hold-buffers-partition_m8 \
                hold-buffers-top_m8 ir-split-m8 scan-shift-m8 xcheck-m8 latency-check-m8 \
-               flat-timing-m8 gatesim-top-m8
+               flat-timing-m8 gatesim-top-m8 probe-order-fifo-gates-top_m8
 
 grade_check_items = '^ *(PASS|FAIL)  |^ *[A-Z]+ (PASS|FAIL)|^ *FIGURE |^chain +[0-9]+ +length .* compared|^[a-z]+ (slow|fast):$$|^(latency|workload):$$|^[0-9]+ words in'
 

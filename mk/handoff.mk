@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off views of the ECO levels, grade and revisions
+# handoff.mk : hand-off views of the ECO levels, grade and revision
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -62,12 +62,6 @@ HANDOFF_METAL_TOP_ODB        ?= build/top_m8/results/ihp-sg13g2/dfe_top/base/6_f
 HANDOFF_METAL_TOP_GDS        ?= build/top_m8_metal/final/dfe_top.gds
 HANDOFF_METAL_TOP_SPEF       ?= build/top_m8_metal/parasitics/dfe_top_%.spef
 
-# Revision B's top takes its own database, GDS and corner parasitics (make
-# top_m8_metal_b), and revision A's partition Liberty.
-HANDOFF_METAL_B_TOP_ODB      ?= build/top_m8_metal_b/results/6_final.odb
-HANDOFF_METAL_B_TOP_GDS      ?= build/top_m8_metal_b/final/dfe_top.gds
-HANDOFF_METAL_B_TOP_SPEF     ?= build/top_m8_metal_b/parasitics/dfe_top_%.spef
-
 handoff_sources = $(filter HANDOFF_PARTITION_% HANDOFF_TOP_% HANDOFF_PLATFORM HANDOFF_RULES,$(.VARIABLES))
 handoff_inputs_partition = HANDOFF_PARTITION_ODB HANDOFF_PARTITION_GDS HANDOFF_PARTITION_NETLIST \
                            HANDOFF_PARTITION_LEF HANDOFF_PARTITION_LIB
@@ -82,9 +76,6 @@ handoff_sources_m8_metal          = $(filter HANDOFF_METAL_% HANDOFF_PLATFORM HA
 handoff_inputs_partition_m8_metal = HANDOFF_METAL_PARTITION_ODB HANDOFF_METAL_PARTITION_GDS HANDOFF_METAL_PARTITION_LEF \
                                     HANDOFF_METAL_PARTITION_LIB
 handoff_inputs_top_m8_metal       = HANDOFF_METAL_TOP_ODB HANDOFF_METAL_TOP_GDS HANDOFF_METAL_PARTITION_LIB
-
-handoff_sources_m8_metal_b  = $(filter HANDOFF_METAL_B_% HANDOFF_METAL_PARTITION_LIB HANDOFF_PLATFORM HANDOFF_RULES,$(.VARIABLES))
-handoff_inputs_top_m8_metal_b = HANDOFF_METAL_B_TOP_ODB HANDOFF_METAL_B_TOP_GDS HANDOFF_METAL_PARTITION_LIB
 
 # ----------------------------------------------------------------------------
 # Corners and libraries
@@ -104,12 +95,10 @@ level_name_partition_m8         = M8_PARTITION
 level_name_top_m8               = M8_TOP
 level_name_partition_m8_metal   = METAL_PARTITION
 level_name_top_m8_metal         = METAL_TOP
-level_name_top_m8_metal_b       = METAL_B_TOP
 level_module_partition_m8       = partition
 level_module_top_m8             = top
 level_module_partition_m8_metal = partition
 level_module_top_m8_metal       = top
-level_module_top_m8_metal_b     = top
 
 # $(call handoff_source,LEVEL,KIND), $(call handoff_design,LEVEL),
 # $(call corner_files,NAME) and the Liberty of a level at one corner,
@@ -124,7 +113,6 @@ handoff_libs_partition_m8 = $(handoff_libs_partition)
 handoff_libs_top_m8       = $(call handoff_cells,$(1),$(HANDOFF_PLATFORM)) $(subst %,$(1),$(HANDOFF_M8_PARTITION_LIB))
 handoff_libs_partition_m8_metal = $(handoff_libs_partition)
 handoff_libs_top_m8_metal       = $(call handoff_cells,$(1),$(HANDOFF_PLATFORM)) $(subst %,$(1),$(HANDOFF_METAL_PARTITION_LIB))
-handoff_libs_top_m8_metal_b     = $(handoff_libs_top_m8_metal)
 
 handoff_logs = $(HANDOFF)/logs
 
@@ -258,10 +246,9 @@ endef
 # ============================================================================
 # The partition copies the abstract and Liberty that the level above was
 # built on, and the top writes its own from its database.
-HANDOFF_LEVELS = partition top partition_m8 top_m8 partition_m8_metal top_m8_metal top_m8_metal_b
+HANDOFF_LEVELS = partition top partition_m8 top_m8 partition_m8_metal top_m8_metal
 
 .PHONY: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level) handoff-sdc-check-$(level)) handoff-m8 handoff-m8-metal
-.PHONY: handoff-m8-metal-b
 
 handoff-partition handoff-partition_m8 handoff-partition_m8_metal: handoff-%: $(KIT_UPDATE)/banned_cells.txt
 	$(call handoff_require,$(handoff_inputs_$*))
@@ -272,7 +259,7 @@ handoff-partition handoff-partition_m8 handoff-partition_m8_metal: handoff-%: $(
 	$(call handoff_sdc_checks,$*)
 	$(call handoff_sdc_timings,$*)
 
-handoff-top handoff-top_m8 handoff-top_m8_metal handoff-top_m8_metal_b: handoff-%: $(KIT_UPDATE)/banned_cells.txt
+handoff-top handoff-top_m8 handoff-top_m8_metal: handoff-%: $(KIT_UPDATE)/banned_cells.txt
 	$(call handoff_require,$(handoff_inputs_$*))
 	$(call handoff_start,$*)
 	$(call handoff_parasitics,$*)
@@ -303,11 +290,7 @@ handoff-m8: handoff-partition_m8 handoff-top_m8
 handoff-m8-metal: handoff-partition_m8_metal handoff-top_m8_metal
 	$(call handoff_manifest,partition_m8_metal top_m8_metal,$(handoff_sources_m8_metal),_m8_metal)
 
-# Revision B hands off its top alone; its partition is revision A's.
-handoff-m8-metal-b: handoff-top_m8_metal_b
-	$(call handoff_manifest,top_m8_metal_b,$(handoff_sources_m8_metal_b),_m8_metal_b)
-
-handoff: handoff-partition handoff-top handoff-m8 handoff-m8-metal handoff-m8-metal-b
+handoff: handoff-partition handoff-top handoff-m8 handoff-m8-metal
 	$(call handoff_manifest,partition top,$(handoff_sources))
 
 # ----------------------------------------------------------------------------

@@ -300,7 +300,7 @@ flat-timing-m8-metal:
 METAL_CHECKS = identity-top_m8_metal gds-top_m8_metal top_m8_metal-pins outline-m8-metal \
                routed-floorplan-partition_m8_metal routed-floorplan-top_m8_metal hold-buffers-partition_m8_metal \
                hold-buffers-top_m8_metal ir-split-m8-metal scan-shift-m8-metal xcheck-m8-metal \
-               latency-check-m8-metal flat-timing-m8-metal gatesim-top-m8-metal
+               latency-check-m8-metal flat-timing-m8-metal gatesim-top-m8-metal probe-order-fifo-gates-top_m8_metal
 METAL_CHECKS_DIR = build/checks_m8_metal
 
 metal-checks:

@@ -1,6 +1,11 @@
 # ============================================================================
 # revision_b.mk : RTL and reference netlist of revision B
 # ============================================================================
+# The Makefile does not include this file. The invalidate fold now stands in
+# the RTL from which every top is built, so no layout needs revision B's
+# metal-only ECO. The file, eco/metal_b_*, eco/invalidate_fold.patch,
+# designs/dfe_top_m8_metal_b.json and signoff/dfe_top_m8_metal_b.toml run
+# at commit f891285 (tag v1.3), whose RTL lacks the fold.
 # Revision B keeps revision A's change and adds the invalidate fold. Its
 # RTL is a copy of its own under build/revision_b/rtl, so that revision A's
 # copy and checks stay as they are.

@@ -245,6 +245,14 @@ patch   = "tests/faults/xcheck_credits_unreset.patch"
 command = "make -s xcheck"
 says    = "XCHECK FAIL"
 
+# The dealer's fold flag left without a reset must show as unknown in the
+# four-state check, which samples it.
+[[fault]]
+name    = "xcheck_fold_unreset"
+patch   = "tests/faults/xcheck_fold_unreset.patch"
+command = "make -s xcheck"
+says    = "XCHECK FAIL"
+
 # A signal wire across the keep-out of the routed top must fail its check.
 [[fault]]
 name    = "top_keepout_wire"

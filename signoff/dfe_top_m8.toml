@@ -220,3 +220,11 @@ name    = "xcheck_m8_stage_unreset"
 patch   = "tests/faults/xcheck_m8_stage_unreset.patch"
 command = "make -s xcheck MULTIPLIERS=8"
 says    = "XCHECK FAIL"
+
+# The dealer's fold flag left without a reset must show as unknown in the
+# four-state check, which samples it.
+[[fault]]
+name    = "xcheck_fold_unreset"
+patch   = "tests/faults/xcheck_fold_unreset.patch"
+command = "make -s xcheck MULTIPLIERS=8"
+says    = "XCHECK FAIL"

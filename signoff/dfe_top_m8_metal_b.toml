@@ -5,6 +5,9 @@ include = "signoff/dfe_top_m8.limits.toml"
 design  = "designs/dfe_top_m8_metal_b.json"
 name    = "dfe_top_m8_metal_b"
 
+# This configuration runs at commit f891285 (tag v1.3) only, whose RTL lacks
+# the invalidate fold; the build no longer makes revision B.
+#
 # Revision B is a metal-only change of the base top (make top_m8_metal_b),
 # built on the updated kit with revision A's partition. Its reference is the
 # patched top synthesized on revision A's partition views.

@@ -43,6 +43,9 @@ module order_fifo_probe_tb #(
   localparam int  PAIRED_PAIRS    = 40;
   localparam int  RELEASE_LIMIT   = 400;
 
+  localparam int  BURST_PAIRS     = 48;
+  localparam int  BURST_WAIT      = 600;
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -252,9 +255,14 @@ module order_fifo_probe_tb #(
     end
   end
 
+  // +link_phase_ps moves the link clock against the core clock.
   initial begin
+    int link_phase_ps;
     clk_link = 1'b0;
-    #(LINK_PHASE_NS);
+    if (!$value$plusargs("link_phase_ps=%d", link_phase_ps)) begin
+      link_phase_ps = int'(LINK_PHASE_NS * 1000.0);
+    end
+    #(link_phase_ps * 1ps);
     forever begin
       clk_link = 1'b1;
       #(LINK_PERIOD_NS / 2.0);
@@ -362,6 +370,7 @@ module order_fifo_probe_tb #(
   // ==========================================================================
 
   string stream;
+  int    seed;
   int    link_resets;
   int    stalled;
   int    blocked;
@@ -458,6 +467,36 @@ module order_fifo_probe_tb #(
     end
   endtask
 
+  // A view's first 48 pairs fill the partitions and the FIFO, and the link
+  // resets then come back to back: each pin pulse is 8 to 10 link cycles
+  // long, with 0 to 30 core cycles from each rise to the next fall, and no
+  // word between them. +seed draws the pulses.
+  task automatic burst_run();
+    int gap;
+    add_marker();
+    for (int index = 0; index < BURST_PAIRS; index++) begin
+      words.push_back(view_pair(index));
+    end
+    send_words();
+    words.delete();
+    repeat (BURST_WAIT) @(posedge clk_core);
+    $display("stalled: %0d pairs released, order FIFO holds %0d (%s)", released, occupancy, order_contents());
+
+    for (int reset = 0; reset < link_resets; reset++) begin
+      next_link_slot();
+      rst_link_n = 1'b0;
+      resets_done++;
+      repeat (8 + $urandom_range(2)) next_link_slot();
+      rst_link_n = 1'b1;
+      gap = $urandom_range(30);
+      repeat (gap) @(posedge clk_core);
+      #(CORE_PERIOD_NS / 4.0);
+    end
+    wait_open();
+    repeat (64) @(posedge clk_core);
+    $display("burst: %0d link resets, order FIFO holds %0d, %0d invalidate codes written", resets_done, occupancy, invalidates);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -489,7 +528,11 @@ module order_fifo_probe_tb #(
     if (!$value$plusargs("link_resets=%d", link_resets)) begin
       link_resets = 32;
     end
-    if (stream != "legal" && stream != "reordered" && stream != "paired") begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    if (!(stream inside {"legal", "reordered", "paired", "burst"})) begin
       $display("PROBE FAIL: unknown stream %s", stream);
       $finish;
     end
@@ -513,6 +556,9 @@ module order_fifo_probe_tb #(
     if (stream == "paired") begin
       paired_run();
     end
+    else if (stream == "burst") begin
+      burst_run();
+    end
     else begin
       blocked_run();
     end
@@ -522,6 +568,11 @@ module order_fifo_probe_tb #(
     #(CORE_PERIOD_NS / 4.0);
     out_ready = 1'b1;
     last_output = core_edge;
+    if (stream == "burst") begin
+      add_marker();
+      repeat (8) words.push_back(control_word(3'd7, 40'd0));
+      send_words();
+    end
     while (core_edge - last_output < DRAIN_CYCLES) begin
       @(posedge clk_core);
     end

@@ -128,12 +128,7 @@ module xcheck_tb #(
 
   wire [11:0] dealer_pace = dut.u_pair_dealer.pace;
 
-  // Revision B's invalidate fold adds a flag to the dealer.
-`ifdef DFE_INVALIDATE_FOLD
   wire dealer_fold = dut.u_pair_dealer.invalidate_written;
-`else
-  wire dealer_fold = 1'b0;
-`endif
 
   // The west stream's registers differ between the two formats, and the
   // other format's registers are left undriven, so each format samples its own.

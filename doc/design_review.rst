@@ -338,12 +338,16 @@ edit.
 ============
 
 Revision B of the grade top, which writes an invalidate code only once
-between view codes as a metal-only change (specification, section 18), was
-reviewed in the same way, from the requirements, the plan, the top's RTL,
+between view codes as a metal-only change (specification of release 1.3,
+section 18), was reviewed in the same way, from the requirements, the plan, the top's RTL,
 the records of runs o01, m03 and m11 and the spare cells' records, and
 sign-off's notes, by reading only. Its findings are listed in the following
 table, with the same severities. The last column names the check or run
-that covers each finding.
+that covers each finding. The fold now stands in the RTL of every top
+(specification, section 18), so no layout is made by revision B's
+metal-only change. Findings B1 to B4 concern that change and hold for
+revision B as built at commit f891285 (tag ``v1.3``). B5 holds for the RTL,
+where the specification, sections 18.2 and 18.5, gives its fix.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +371,7 @@ that covers each finding.
        nearest spare flip-flop and the placed slack are listed on the base
        top first. The place is chosen from them, and the RTL change is
        written for it and synthesized again if the place changes
-       (specification, section 18.4).
+       (specification of release 1.3, section 18.4).
      - The place listing (``make top_m8_metal_b-place``, run m21), which
        chose the dealer's sequence-code choice, and sign-off's equivalence
        of ``dfe_top_m8_metal_b`` against the reference (run m21, passed).
@@ -395,8 +399,8 @@ that covers each finding.
      - medium
      - Revision B has its own copy, ``build/revision_b/rtl``, which
        ``make revision-b-rtl`` makes from both patches in turn and which
-       only revision B's design description reads (specification,
-       section 18.4).
+       only revision B's design description reads (specification of
+       release 1.3, section 18.4).
      - The release run of all nine configurations from a clean clone
        (run r07), in which revision A's levels rebuilt byte for byte.
    * - B4
@@ -407,8 +411,8 @@ that covers each finding.
      - The specification names the flag's instance and gives the reason it
        is on no chain (``sg13g2_dfrbp_1`` has no scan input, and a
        metal-only change cannot add one). The scan check reports by name
-       every spare flip-flop whose output drives a net (specification,
-       section 18.5).
+       every spare flip-flop whose output drives a net (specification of
+       release 1.3, section 18.5).
      - The scan check on revision B's routed layout, which names
        ``spare_34_dfrbp_0`` and must name exactly the flops of the edit
        (run m21, passed).
@@ -424,7 +428,7 @@ that covers each finding.
        the same estimate validity as the base, never later
        (section 18.2). The probe releases one pair before each of the first
        40 link resets and then sends 60 more, which still overflows a fold
-       of consecutive invalidate codes only (section 18.6).
+       of consecutive invalidate codes only (section 18.5).
      - The probe's runs on revision B's RTL (run o02) and routed netlist
        (run m21), and the fault run with a fold of consecutive invalidate
        codes only, which overflows at link reset 34 (run o02).

@@ -247,16 +247,6 @@ while the core domain is in reset. SRAM contents survive either reset.
 While shifting scan chains both pins must be held high, because
 ``scan_mode`` lets them reset the registers directly.
 
-The chip must not pulse ``rst_link_n`` more than 23 times while
-``out_ready`` stays low. Each link reset adds an entry to the east merger's
-64-entry release order, behind the results that wait for the output, and
-with the partitions full that order already holds up to 41 entries. A
-further link reset overwrites an entry, and a released pair is then not
-output, against the design specification, section 10.2. The limit holds
-for both grades in releases 1.0.1 and 1.2 (run o01, ``make
-probe-order-fifo``). Revision B of section 14 needs no limit on link resets
-while ``out_ready`` is low.
-
 8 Port timing
 =============
 
@@ -374,14 +364,6 @@ estimates.
   section 4 follows from it.
 * The slow and fast parasitics are the one extraction scaled by 1.12 and
   0.88, not extractions of their own.
-
-The release order of the east merger can overflow from the 24th link reset
-with ``out_ready`` low (section 7, run o01). The specification sets no such
-limit, so this stands open as a fault of the design in releases 1.0.1 and
-1.2, and the chip's own limit in section 7 avoids it. Revision B
-(section 14) removes the fault: the probe passes on its RTL (run o02) and
-its routed netlist (run m21) with 100 link resets on three streams, the
-release order holding at most 42 of its 64 entries on the RTL.
 
 One target of the project's own checks stands open. The utilization of the
 ECO partition reads 58.6% against the specification's 52% (run k10),
@@ -733,67 +715,3 @@ The base's sign-off figures are those of runs g41 and g51, and the
 revision's those of runs m03 and m11. The flat figures of both come from
 the build of run m11. The worst flat hold path runs from ``scan_in[1]``
 into the top's east merger and is the same in both.
-
-
-14 Revision B
-=============
-
-14.1 Block
-----------
-
-Revision B of the eight-multiplier grade (sign-off configuration
-``dfe_top_m8_metal_b``) is delivered as the same hard macro ``dfe_top``. It
-removes the fault of section 11, in which a link reset while ``out_ready``
-is low can overwrite the east merger's release order, and it is a
-metal-only change of the base top. The top gains one register and a few
-gates, all of them spare cells that the base already holds in its west
-strip, and only the wiring of the top changes. Its partition is revision A's
-(``dfe_partition_m8_metal``, section 13), unchanged and merged as GDS with
-its views, so the path-length rule of section 13.1 holds as well. The
-design specification, section 18, gives the rule and its logic. Release
-1.3 holds revision B.
-
-14.2 Ports
-----------
-
-Nothing changes at the ports but the results that revision A would lose.
-The table below lists what a chip sees of revision B.
-
-=============================================  ==========================  ==========================
-Item                                           Revision A                  Revision B
-=============================================  ==========================  ==========================
-Link resets while ``out_ready`` is low         at most 23 (section 7)      no limit
-Results of released pairs after more resets    can be lost                 output
-Results, order and estimate validity           as computed                 the same, and a result
-                                                                           can leave a cycle earlier
-                                                                           but never later
-Path length of 65,535, exact or clamped        65,534                      65,534
-Ports, pins, supply straps, keep-out, budgets  section 13                  unchanged
-Scan chains                                    section 13                  unchanged
-=============================================  ==========================  ==========================
-
-The flip-flop that holds the new register was a spare of the base and lies
-on no scan chain, so the chains keep their ports and lengths. The reset
-sequence of section 7 stands, and its limit on link resets no longer
-applies. Run m21 checked the unchanged items on revision B's layout: the
-identity with the base top (outline, rows, 136 pins and the partitions'
-places), the floorplan check, the scan shift of all 24 chains and the
-hand-off SDC's slack.
-
-14.3 Masks and views
---------------------
-
-The masks that revision B re-makes are named from a geometric XOR of its
-GDS against revision A's top, which holds the same partition. They are the
-six masks Via1, Metal2, Via2, Metal3, Via3 and Metal4 (run m21). Metal1,
-Metal5, TopMetal1, TopMetal2 and their vias are those of the base. A chip
-that already has revision A's masks changes these six.
-
-Its hand-off views are built as in section 13.3 by ``make handoff``, in
-``build/handoff/top_m8_metal_b``: GDS, LEF, Liberty and SPEF at each
-corner, the netlist and the SDC of both modes. The top's netlist,
-parasitics, timing models and GDS change with its wiring, so a chip takes
-them from revision B's own views. Its partition's views are revision A's,
-in ``build/handoff/partition_m8_metal``. Release run r07 built them, and
-both SDC files of revision B's top time as the source constraints (slow
-setup +0.596 ns, hold +0.284 ns in the functional mode).

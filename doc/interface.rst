@@ -153,16 +153,8 @@ release holds at both grades.
 6 Link resets while ``out_ready`` is low
 ========================================
 
-In revision B of the eight-multiplier grade top (``dfe_top_m8_metal_b``),
 ``rst_link_n`` may be pulsed low alone any number of times and at any
 spacing while ``out_ready`` is low, and the result of every released pair is
-still output. In every case in which the metal-only revision of section 4
-loses no result, revision B gives the same results in the same order, with
-the same views' estimates marked invalid, and no result later, though one
-can leave a cycle earlier (specification, section 18.2). Its ports, transfer
-rules and path-length rule are those of that revision.
-
-In releases 1.0.1 and 1.2 the 24th link reset while ``out_ready`` stays low
-can already lose a released pair's result, so a chip built on them must not
-pulse ``rst_link_n`` more than 23 times while ``out_ready`` is low
-(Tieke-DFE integration notes, section 7).
+still output in order once ``out_ready`` rises. At 6 and at 8 multipliers
+the east merger's release order then holds at most 43 of its 64 entries
+(specification, section 18).

@@ -520,11 +520,11 @@ Partition result queue           eight results, with credit so that no result
                                  is dropped and no pipeline stage stalls
 ===============================  ==============================================
 
-The RTL of both levels is frozen at commit f5b2b0b, with ``MULTIPLIERS`` = 6,
-a partition latency of 30 core cycles and the outline of section 12.1. The
-layout of both levels is built on that RTL and outline. A later RTL change
-needs a reason from a report, a review finding or a failing test, and each
-one is listed with its reason in the run records' RTL change list.
+The RTL of both levels was frozen at commit f5b2b0b, with ``MULTIPLIERS`` =
+6, a partition latency of 30 core cycles and the outline of section 12.1,
+on which the layouts of both levels are built. A later RTL change needs a
+reason from a report, a review finding or a failing test, and each one is
+listed with its reason in the run records' RTL change list.
 
 11.1 Size
 ---------
@@ -989,11 +989,11 @@ edge 11 or 12 of its 19 tracks. The rails of the strip from 1,160 to
 strip's centre alone (VSS at 85.28 um and VDD at 115.28 um), while the
 strip's six straps run on whole (run g15).
 
-The grade's RTL is frozen at commit a9f3849, with the define
+The grade's RTL was frozen at commit a9f3849, with the define
 ``DFE_MULTIPLIERS`` = 8, on these outlines. The grade's layouts of both
-levels are built on that RTL and these outlines, and ``make outline-m8``
-holds the routed layouts to them. A later RTL change of the grade needs a
-reason from a report, a review finding or a failing test, as in section 11.
+levels are built on these outlines, and ``make outline-m8`` holds the routed
+layouts to them. A later RTL change of the grade needs a reason from a
+report, a review finding or a failing test, as in section 11.
 
 16.7 Partition logic out of the top's reach
 -------------------------------------------
@@ -1153,8 +1153,8 @@ length, about 14 gates in a partition. The change reaches the D inputs of bit
 0 and bit 16 of every result entry and of the result port register in
 ``result_output``, and it adds no register and no cycle.
 
-The grade's RTL stays at commit a9f3849 for the base. The revision's change
-is the patch ``eco/path_length_reserve.patch``, which ``make revision-rtl``
+The base is built from the RTL as it stands. The revision's change is the
+patch ``eco/path_length_reserve.patch``, which ``make revision-rtl``
 applies to a copy of the RTL in ``build/revision/rtl``. The revision's design
 descriptions, ``designs/dfe_partition_m8_metal.json`` and
 ``designs/dfe_top_m8_metal.json``, read the changed file from that copy and
@@ -1329,11 +1329,11 @@ outlines are those of the grade's locked limits. The revision's records
 state the spares used, the nets routed again, the masks re-made and the
 slack of the changed paths before and after.
 
-18 Revision B
-=============
+18 Release order and link resets
+================================
 
-18.1 Fault
-----------
+18.1 Release order
+------------------
 
 The east merger keeps the release order of every result in a FIFO of 64
 three-bit sequence codes, which the dealer writes through its register
@@ -1354,40 +1354,37 @@ Code  Entry
 
 A code leaves only from the head of the FIFO. A result code leaves when its
 result enters the output stage, so it waits for ``out_ready``, and any other
-code leaves as soon as it reaches the head. Each link reset makes the dealer
-write one invalidate code. With ``out_ready`` low and the partitions full,
-up to 38 entries wait on a legal stream before the first link reset (41 in
-any order of words at 8 multipliers), and each link reset adds one more.
-The 27th link reset of a legal stream, and the 24th at the least, then
-writes into the full FIFO. That write replaces the head result's code, and
-the result is never output, against the rule of section 10.2 that released
-pairs finish and are output (run o01, ``make probe-order-fifo``). This
-specification sets no limit on link resets while ``out_ready`` is low, so
-the overflow is a fault of the design. It is present in every level
-released before revision B.
+code leaves as soon as it reaches the head. With ``out_ready`` low and the
+partitions full, up to 38 entries wait on a legal stream (41 in any order of
+words at 8 multipliers). A write into the full FIFO would replace the head
+result's code, and that result would never be output, against the rule of
+section 10.2 that released pairs finish and are output. This specification
+sets no limit on link resets while ``out_ready`` is low, so the FIFO must
+not fill however many link resets arrive. The merger asserts that it is
+never written while full.
 
 18.2 Rule
 ---------
 
-Revision B is a metal-only change of the grade top with spare cells
-(section 17.3). It writes an invalidate code only when none has been
-written since the last view code was written, or since the core reset.
+Each link reset gives the dealer one invalidate pulse. The dealer writes an
+invalidate code only when none has been written since the last view code
+was written, or since the core reset.
 
 An invalidate code acts on the view that is running when the code reaches
 the head. With no view update running, the scatter estimator clears that
 view's valid flag. During an update it sets a pending flag, which makes the
 update end with the flag clear. Both actions give the same state when they
 are repeated, and every invalidate code written between two view codes acts
-on the same view, so a second one has no effect on the estimates.
+on the same view, so a second one would have no effect on the estimates.
 
-At the ports, revision B gives the same results in the same order, with the
-same views' estimates marked invalid, as the base top (which revision A
-also uses) in every case that the base gets right, and no result leaves
-later than in the base. The ports are
-not identical cycle for cycle. An invalidate code at the head takes a cycle
-in which nothing is merged, and revision B has fewer of them. With the FIFO
-holding a result R1, two invalidate codes and a result R2, and ``out_ready``
-high, the base merges R2 one cycle later than revision B.
+Against a dealer that writes a code for every pulse, the ports give the same
+results in the same order, with the same views' estimates marked invalid,
+in every case in which that dealer loses no result, and no result leaves
+later. The ports are not identical cycle for cycle. An invalidate code at
+the head takes a cycle in which nothing is merged, and the fold leaves fewer
+of them. With the FIFO holding a result R1, two invalidate codes and a
+result R2, and ``out_ready`` high, a dealer without the fold merges R2 one
+cycle later.
 
 18.3 Bound on the release order
 -------------------------------
@@ -1397,8 +1394,8 @@ the FIFO, so at most one view or drain code waits. A view code is written
 only after the previous one has left, and one invalidate code at most is
 written between two view codes. At most two invalidate codes therefore
 wait, one ahead of the waiting view code and one behind it. The results
-that wait are bounded by the credits as in the base. The entries that can
-wait with ``out_ready`` low are listed below, for any order of words.
+that wait are bounded by the credits. The entries that can wait with
+``out_ready`` low are listed below, for any order of words.
 
 =================================================  ====  ====
 Entries                                            At 6  At 8
@@ -1407,9 +1404,9 @@ Results in the partitions, 8 result credits each     32    32
 Pairs waiting at the partitions' buses                4     4
 West results past partitions 0 and 2                  2     4
 View or drain code                                    1     1
-Bound B of the base before any link reset            39    41
+Bound B before any link reset                        39    41
 Invalidate codes                                      2     2
-Revision B                                           41    43
+Bound with the fold                                  41    43
 =================================================  ====  ====
 
 The FIFO therefore holds at most B + 2 = 43 of its 64 entries at either
@@ -1426,7 +1423,9 @@ more than the 64 entries.
 18.4 Logic
 ----------
 
-The rule needs one register in the dealer, listed below, and a few gates.
+The rule needs one register in the dealer, listed below, and a few gates
+ahead of ``east_sequence_code[2:1]``, the two bits in which code 6 differs
+from code 0.
 
 =====================================  ==========  ===============================  ==================================
 Register                               Reset       Set                              Cleared
@@ -1438,125 +1437,20 @@ Register                               Reset       Set                          
 
 While the flag is set, the invalidate pulse no longer selects code 6 in the
 dealer's sequence-code choice, which then gives code 0. The pulse itself is
-unchanged, and releases, markers and drains still wait for it, so they
-behave as in the base. Drain codes and packet writes neither set nor clear
-the flag.
+unchanged, and releases, markers and drains still wait for it. Drain codes
+and packet writes neither set nor clear the flag. The flag is a scan flop
+of the top's core chains like the dealer's other registers.
 
-The change lies in the dealer's sequence-code choice in the west strip,
-ahead of the register ``east_sequence_code``. The code's crossing to the
-east column and the merger are unchanged. The other place for the rule is
-the merger's FIFO write enable in the east column. The two places differ at
-``east_sequence_code``, the merger's write pointer and the flag, and
-equivalence compares register by register, so the place was chosen before
-the RTL change was written. The place listing of ``eco/metal_b_place.tcl``
-on the routed base top, at the slow corner, gave the figures below. The
-distances are taken along the axes from the middle of the tapped registers.
+18.5 Verification
+-----------------
 
-===============================  ===============================  ===============================
-Item                             Dealer's sequence-code choice    Merger's write enable
-===============================  ===============================  ===============================
-Nets tapped                      code D inputs, 1 load each       captured code, 8, 2 and 6 loads
-Layers of those nets             Metal1 to Metal3                 Metal1 to Metal4
-Worst setup slack at the taps    3.34 ns                          3.24 ns, at the enables of the
-                                                                  64 entry clock gates
-Nearest free spare flip-flop     525 um                           800 um
-Nearest cluster with the gates   70 um                            135 um
-that the rule needs
-===============================  ===============================  ===============================
-
-At the merger, bit 0 of the captured code already drives 8 loads, the
-kit's fanout limit, so a new load would need a spare buffer, and a new gate
-level would stand in front of the 64 clock-gate enables. The dealer's place
-was therefore chosen. Its invalidate pulse drives 4 loads and carries
-Metal5, so the change taps it with a branch from its driver and keeps its
-wiring. If the place ever changes, the RTL change is written again for the
-new place and synthesized again.
-
-The RTL change is the patch ``eco/invalidate_fold.patch`` of
-``rtl/top/pair_dealer.sv``. ``make revision-b-rtl`` applies
-``eco/path_length_reserve.patch`` and then this patch to a copy of its own
-in ``build/revision_b/rtl``, so revision B holds the rule of section 17 as
-well, and revision A's copy and its checks stay as they are. The grade's RTL
-stays at commit a9f3849.
-
-18.5 Gate-level change
-----------------------
-
-Revision B changes only the top. Its partition is revision A's
-(``dfe_partition_m8_metal``), unchanged and merged as GDS with its views.
-At the top, the change takes one spare flip-flop for the flag and a few
-spare gates of the west strip, which gate the D inputs of
-``east_sequence_code[2:1]``, the two bits in which code 6 differs from
-code 0. No cell is added, removed, moved or resized, and only the tie
-connections of the spares used move.
-
-The flag is the spare flip-flop ``spare_34_dfrbp_0`` (``sg13g2_dfrbp_1``)
-of the west strip. Its clock is already on the tree, and its RESET_B moves
-from its tie to the core reset. Like every spare flip-flop of section 17.3
-it lies on no scan chain, although it now holds state, because
-``sg13g2_dfrbp_1`` has no scan input and a metal-only change cannot add
-one. The project's scan check reports by name
-every spare flip-flop whose output drives a net, and revision B's own
-check requires that list to be exactly the flip-flops of the edit.
-
-The gates are the nearest free spares of each function to the cells that
-they join, and the flag's RESET_B takes a leaf of the core reset that
-feeds ``east_sequence_code[0]``. The change in run m21 used the spares
-below.
-
-=====================  ================  ================================
-Spare                  Cell              Function
-=====================  ================  ================================
-``spare_34_dfrbp_0``   sg13g2_dfrbp_1    flag ``invalidate_written``
-``spare_30_nand2_0``   sg13g2_nand2_2    pulse and flag both set
-``spare_11_and2_0``    sg13g2_and2_2     bit 2 of the code, gated
-``spare_39_and2_0``    sg13g2_and2_2     bit 1 of the code, gated
-``spare_39_inv_0``     sg13g2_inv_2      bit 1 of the code, inverted
-``spare_14_nand4_0``   sg13g2_nand4_1    next code is not the view code
-``spare_30_and2_0``    sg13g2_and2_2     flag held
-``spare_34_or2_0``     sg13g2_or2_2      flag set or held
-=====================  ================  ================================
-
-Only the changed nets are routed again, on Metal1 to Metal4, with every
-other wire and via held. Metal5, TopMetal1, TopMetal2 and their vias are
-held, and the masks that change are named from a geometric XOR of the base
-and revised GDS. A tapped net must have at most 7 loads, since sign-off
-holds every net to a fanout of 8, or a spare buffer takes the new load. In
-run m21, 22 nets were routed again (20 whole, and a branch of the
-invalidate pulse, 4 to 6 loads, and of the reset leaf, 3 to 4 loads), and
-revision B re-makes six masks: Via1, Metal2, Via2, Metal3, Via3 and Metal4.
-The setup slack of the gated code bits falls from +3.34 to +2.52 ns at the
-slow corner, and the flag's D input, which the invalidate pulse reaches
-from 920 um away, has +1.32 ns. The record of run m21 gives every mode and
-corner.
-
-Revision B has its own sign-off configuration, ``dfe_top_m8_metal_b``, built
-in ``build/top_m8_metal_b``, which includes the grade top's locked limits.
-Its reference netlist comes from the patched top synthesized with the
-grade top's synthesis on the updated kit, on revision A's partition views.
-Synthesis draws the cells of every unit anew on any change of the text, and
-sign-off's equivalence left products of the scatter estimator undecided
-against the base's layout, so the reference takes the dealer from that run
-and every other unit from the same synthesis of the base's text, which
-gives the base's netlist byte for byte. Its frozen
-table starts from the base top's routed DEF and keeps base layers, ports,
-pins, pin order, outline and clock tree, with the held layers listed. The
-locked top bench runs on revision A's case folder. Every target of the
-grade holds for revision B as for the base.
-
-18.6 Verification and scope
----------------------------
-
-The probe of section 18.1 must pass on revision B's RTL and on its
-gate-level netlist with at least 100 link resets, on the legal and on the
-reordered stream, and on a stream that releases one pair between each of
-the first 40 link resets and then has 60 more. It must still fail on the
-base.
-A fault target that folds only consecutive invalidate codes must fail the
-last stream. Runs o02 and m21 give these runs.
-
-Revision B changes nothing else. The ports, the word layout, the path-length
-rule of section 17.1, the latency bound, the rate, the configuration packets
-and the resets are those of section 17. Releases 1.0.1 and 1.2 keep the
-fault, with the chip's limit of 23 link resets while ``out_ready`` is low
-(Tieke-DFE integration notes, section 7).
+The order FIFO probe (``make probe-order-fifo``) holds ``out_ready`` low,
+fills the partitions and then pulses ``rst_link_n`` alone 100 times, at 6
+and at 8 multipliers. It runs the legal stream, a stream with the pairs in
+another order, a stream that releases one pair before each of the first 40
+link resets, and a burst of back-to-back pulses of 8 to 10 link cycles with
+0 to 30 core cycles between them and no word, at four clock phases. Each
+case must end with every released pair's result output once ``out_ready``
+rises and with no write into the full FIFO. The probe runs on the RTL and
+on every routed top's netlist. A copy of the RTL without the fold, and one
+that folds only consecutive invalidate codes, must fail it.

@@ -474,11 +474,11 @@ cleared. ``in_ready`` is low from the second ``clk_link`` edge after either pin
 falls until the FIFO reset ends, and the first word offered while ``in_ready``
 is high again is accepted and processed.
 
-Before the core reset reaches the partitions' other registers, every SRAM
-enable is switched off by a register one cycle earlier, so that no SRAM input
-changes inside its hold window while the reset is asserted. SRAM contents
-therefore survive a reset. ``out_valid`` and every partition's ``bus_ready``
-are low while the core domain is in reset.
+The SRAM input registers have no asynchronous reset. The core reset clears
+every SRAM enable at the first core edge after it asserts, so no SRAM input
+changes between clock edges, and an access issued before the reset completes.
+SRAM contents therefore survive a reset. ``out_valid`` and every partition's
+``bus_ready`` are low while the core domain is in reset.
 
 10.3 Modes
 ----------

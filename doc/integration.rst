@@ -239,10 +239,12 @@ Step  Condition
       ``in_ready`` is high.
 4     Later, either pin may be pulsed low alone, again for at least 8 cycles
       of each clock, with both clocks running.
+      Pulses of the two pins may overlap. The block then takes both resets.
 ====  ========================================================================
 
-``in_ready`` is low from the second ``clk_link`` edge after either pin
-falls until the input FIFO leaves its combined reset. ``out_valid`` is low
+``in_ready`` falls just after the second ``clk_link`` edge that samples a
+pin low, so a word offered at that edge is still taken. It stays low until
+the input FIFO leaves its combined reset. ``out_valid`` is low
 while the core domain is in reset. SRAM contents survive either reset.
 While shifting scan chains both pins must be held high, because
 ``scan_mode`` lets them reset the registers directly.
@@ -323,7 +325,8 @@ other, 5 to 19    partition       1,030
 Chains 4m + 4 to 4m + 7 belong to partition m. In shift mode ``scan_en`` and
 ``scan_mode`` are high, both clocks run at 25 MHz and both reset pins are
 held high. ``scan_en`` also opens every clock gate, and ``scan_mode``
-bypasses the reset synchronizers.
+bypasses the reset synchronizers. After shift mode, both reset pins are held
+low together, as at power-up, before normal operation.
 
 10 Kit release
 ==============

@@ -75,7 +75,8 @@ Bits       Width   Field
 =========  ======  ==============================================================
 
 A word with the control flag set is a control word. Its type is coded in
-bits [10:8], and bits [51:12] carry its 40-bit payload.
+bits [10:8], and bits [51:12] carry its 40-bit payload. Bits [7:0] of a
+control word are ignored.
 
 =====  ==================  =====================================================
 Code   Type                Payload
@@ -311,10 +312,13 @@ packet word stands in its W4 position.
 Writes to tables 0 to 2 reach every partition whose mask bit is set. The
 kernel (table 3) is held at the top, and the mask is ignored for it. Payload
 word k of a packet writes address ``start + k`` of tables 1 to 3. Addresses
-wrap within the table: modulo 2,048 for the calibration table and modulo 16
-for the coefficients and the kernel, where an address with no register
-(12 to 15, or 10 to 15) is ignored. The 16-bit registers take data [15:0],
-and ``ox`` and ``oy`` take [19:0].
+wrap within the table: modulo 512 for the channel table's entries, modulo
+2,048 for the calibration table and modulo 16 for the coefficients and the
+kernel, where an address with no register (12 to 15, or 10 to 15) is
+ignored. A packet of tables 0 to 2 reaches every partition in its mask, and
+clears their kept left neighbours, even where every address it writes is
+ignored. The 16-bit registers take data [15:0], and ``ox`` and ``oy`` take
+[19:0].
 
 =====  ============  ===========  =================================================
 Code   Table         Addresses    Data of each payload word
@@ -415,18 +419,21 @@ whatever the input rate. The framer relies on this bound to align view stamps.
 At the ports, a pair's release follows the input transfer of its releasing
 word (W4, or the pair itself in column 63) by at most 4 core cycles when the
 FIFO is otherwise empty, so the latency measured from that input transfer is
-at most 46 core cycles at a low input rate.
+at most 46 core cycles at a low input rate, counted as time, in core periods,
+from the ``clk_link`` edge of the transfer to the ``clk_core`` edge after
+which ``out_valid`` is high.
 
 Each partition accepts one pair a pair interval (section 11), which is
 7 core cycles at ``MULTIPLIERS`` = 6. With the link delivering a legal stream
 at its full rate and ``out_ready`` high, the block sustains 4 pairs an
-interval within a view (67.4 M pairs/s at 118 MHz), which covers 2,048
-channels at 30 kHz. A view then takes 3,584 cycles of pairs plus at most 300
-of update, 3,884 in all, within the 3,933 of a 30 kHz view. At
-``MULTIPLIERS`` = 8 the interval is 5 cycles and the block sustains
-94.4 M pairs/s (section 16). The testbench's workload run must reach this
-rate rounded down to whole M pairs/s, which is 67.0 at 7 cycles a pair and
-94.0 at 5.
+interval within a view that holds no good configuration packet
+(67.4 M pairs/s at 118 MHz), which covers 2,048 channels at 30 kHz. Each good
+packet holds releases for its drain and write (section 6.3). A view then takes
+3,584 cycles of pairs plus at most 300 of update, 3,884 in all, within the
+3,933 of a 30 kHz view. At ``MULTIPLIERS`` = 8 the interval is 5 cycles and
+the block sustains 94.4 M pairs/s (section 16). The testbench's workload run
+must reach this rate rounded down to whole M pairs/s, which is 67.0 at
+7 cycles a pair and 94.0 at 5.
 
 10 Clocks, resets and modes
 ===========================
@@ -436,7 +443,10 @@ rate rounded down to whole M pairs/s, which is 67.0 at 7 cycles a pair and
 
 ``clk_core`` (118 MHz) clocks everything but the link side of the input FIFO.
 ``clk_link`` (96 MHz) clocks the input port and the FIFO's write side. The two
-are asynchronous. In shift mode both run at 25 MHz.
+are asynchronous. In shift mode both run at 25 MHz. The function holds at any
+frequencies up to the rated ones, in any ratio and phase, and the figures of
+section 9 hold at the rated ones. Either clock may stop while both reset pins
+are high.
 
 10.2 Resets
 -----------
@@ -457,12 +467,16 @@ Event                     Result
                           estimates and the partitions' kept left neighbours
                           are kept. The decoder drops any partial packet, and
                           the running view's sums are marked invalid. The
-                          stream restarts with a view marker.
+                          source restarts the stream with a view marker.
+                          Words before it are processed in the running view,
+                          whose sums stay invalid.
 ``rst_core_n`` alone      The FIFO is emptied and the core domain reset,
                           partitions included. Results of pairs in flight are
                           lost. Coefficient and kernel registers and the
                           estimates return to their reset values. SRAM
-                          contents are kept.
+                          contents are kept. A packet write that the reset
+                          interrupts leaves its first entries written, each
+                          entry whole, and the rest unchanged.
 ========================  =====================================================
 
 The FIFO has a combined reset. A request from either pin is synchronized into
@@ -470,9 +484,12 @@ both domains. The link side first forces ``in_ready`` low and the core side
 stops reading, each through a register. Only when each side knows that the
 other has stopped are the pointers of both sides cleared, and each side leaves
 the FIFO reset only after both pins are high again and the other side has
-cleared. ``in_ready`` is low from the second ``clk_link`` edge after either pin
-falls until the FIFO reset ends, and the first word offered while ``in_ready``
-is high again is accepted and processed.
+cleared. ``in_ready`` falls just after the second ``clk_link`` edge that
+samples a pin low, so a word offered at that edge is still taken. A reset
+drops the words that the FIFO still holds, which are the last ones taken and
+can include any word taken up to that edge. ``in_ready`` stays low until the
+FIFO reset ends, and the first word offered while ``in_ready`` is high again
+is accepted and processed.
 
 The SRAM input registers have no asynchronous reset. The core reset clears
 every SRAM enable at the first core edge after it asserts, so no SRAM input
@@ -492,11 +509,12 @@ shift      1            1              scan shift at 25 MHz on both clocks
 
 ``scan_mode`` forces the synchronized resets inactive and lets the reset pins
 control the registers directly, so that shifting never passes through a
-synchronizer. Clock gates take ``scan_en`` as their test enable. Each
-partition has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top
-has four, three in the core domain and one in the link domain, and its ports
-``scan_in[19:0]`` and ``scan_out[19:0]`` carry chains 0 to 3 of the top and
-chains 4m + 4 to 4m + 7 of partition m.
+synchronizer. After shift mode, both reset pins are held low together, as at
+power-up, before normal operation. Clock gates take ``scan_en`` as their test
+enable. Each partition has four scan chains (``scan_in[3:0]``,
+``scan_out[3:0]``). The top has four, three in the core domain and one in the
+link domain, and its ports ``scan_in[19:0]`` and ``scan_out[19:0]`` carry
+chains 0 to 3 of the top and chains 4m + 4 to 4m + 7 of partition m.
 
 11 Implementation parameters
 ============================

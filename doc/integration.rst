@@ -243,8 +243,10 @@ Step  Condition
 ====  ========================================================================
 
 ``in_ready`` falls just after the second ``clk_link`` edge that samples a
-pin low, so a word offered at that edge is still taken. It stays low until
-the input FIFO leaves its combined reset. ``out_valid`` is low
+pin low, so a word offered at that edge is still taken. It is high again at
+most 5 ``clk_core`` cycles plus 5 ``clk_link`` cycles after the later pin
+rises, or 7 ``clk_link`` cycles where that is longer (94.5 ns at the rated
+clocks). ``out_valid`` is low
 while the core domain is in reset. SRAM contents survive either reset.
 While shifting scan chains both pins must be held high, because
 ``scan_mode`` lets them reset the registers directly.

@@ -306,6 +306,12 @@ after the packet therefore sees the new values, and no pair released before it
 does. A pair just before a packet is released with its neighbour absent when a
 packet word stands in its W4 position.
 
+With ``out_ready`` high, the next release follows the read of a good packet's
+CRC word by at most 76 core cycles at either multiplier count, if the next
+pair is ready for release by then. The longest case is a packet of 15 or
+16 words to partitions 1 and 3 whose header directly follows a pair with a
+latency of 42 cycles, with the next pair for partition 3.
+
 6.4 Tables
 ----------
 
@@ -487,9 +493,11 @@ the FIFO reset only after both pins are high again and the other side has
 cleared. ``in_ready`` falls just after the second ``clk_link`` edge that
 samples a pin low, so a word offered at that edge is still taken. A reset
 drops the words that the FIFO still holds, which are the last ones taken and
-can include any word taken up to that edge. ``in_ready`` stays low until the
-FIFO reset ends, and the first word offered while ``in_ready`` is high again
-is accepted and processed.
+can include any word taken up to that edge. ``in_ready`` is high again at
+most 5 ``clk_core`` cycles plus 5 ``clk_link`` cycles after the later pin
+rises, or 7 ``clk_link`` cycles where that is longer (94.5 ns at the rated
+clocks). The first word offered while ``in_ready`` is high again is accepted
+and processed.
 
 The SRAM input registers have no asynchronous reset. The core reset clears
 every SRAM enable at the first core edge after it asserts, so no SRAM input

@@ -70,10 +70,23 @@ reset (fails the four-state check), and the four-state check at 6 and 8
 multipliers, which now samples the flag. The probe on the routed
 six-multiplier top's netlist passed all seven cases in 19 s.
 
+The hand-made mutants of the fold, planted in copies of the RTL (``make
+fold-mutants``, 329 s), were all killed but the one taken as equivalent:
+
+.. code-block:: text
+
+   KILLED      fold_flag_unset: probe(legal reordered paired burst burst burst burst) invalidation
+   KILLED      fold_flag_kept: bench(2 of 9) invalidation
+   KILLED      fold_flag_unreset: xcheck
+   EQUIVALENT  fold_flag_reset_high
+   KILLED      fold_consecutive: probe(paired)
+
+The grade's locked top bench alone kills five of the nine, as in run o02.
+
 4 Not run
 =========
 
-The hand-made mutants of the fold (``make fold-mutants``) were not run
-again on the RTL in this record. The burst stream's pulses were drawn from
-four seeds only, and the probe's paired stream is still not a legal
-stream, since it carries no restart marker.
+The burst stream's pulses were drawn from four seeds only, and the probe's
+paired stream is still not a legal stream, since it carries no restart
+marker. The flag reset to 1 is taken as equivalent by reading the RTL, not
+by proof.

@@ -1000,6 +1000,11 @@ fault-latency_delay:
 include mk/order_fifo.mk
 
 # ============================================================================
+# Latency and rate after a packet in mid-view
+# ============================================================================
+include mk/packet_phase.mk
+
+# ============================================================================
 # Benches at another multiplier count
 # ============================================================================
 # Every run of the top's testbench on the RTL in the four-state simulator,

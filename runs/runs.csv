@@ -68,3 +68,4 @@ o01-order-fifo,2026-12-24,rtl,,,,,,
 o02-invalidate-fold,2026-12-25,rtl,,,,,,
 m21-revision-b,2026-12-25,final,0.657,0.000,0.051,10,0,674911
 r07-release-1.3,2026-12-25,final,0.657,0.000,0.051,10,0,674911
+q01-packet-phase,2026-12-25,rtl,,,,,,

@@ -480,6 +480,11 @@ ci:
 # step keeps its own thread count, so the results do not depend on -j.
 CONFIGS = dfe_partition dfe_top dfe_partition_eco dfe_top_eco
 
+# SIGNOFF_RECORD names the configurations whose main figures a change has
+# moved. Their runs write them into runs/signoff.csv, which is then
+# committed. Each named run must follow the last, since they write one file.
+SIGNOFF_RECORD ?=
+
 # Cores of each run: the frozen partition and the top's ECO run alone,
 # the frozen top and the partition's ECO side by side.
 SIGNOFF_JOBS_dfe_partition     ?= 12
@@ -513,6 +518,7 @@ signoff-dfe_top_eco: eco-top signoff-dfe_top signoff-dfe_partition_eco
 $(foreach config,$(CONFIGS),signoff-$(config)):
 	@mkdir -p build/logs
 	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS_$(subst signoff-,,$@)) --out $(SIGNOFF)/$(subst signoff-,,$@) \
+	  $(if $(filter $(subst signoff-,,$@),$(SIGNOFF_RECORD)),--record) \
 	  > build/logs/$@.log 2>&1 || { tail -30 build/logs/$@.log; exit 1; }
 	tail -1 build/logs/$@.log
 
@@ -554,6 +560,7 @@ CONFIGS_METAL = dfe_partition_m8_metal dfe_top_m8_metal
 $(foreach config,$(CONFIGS_GRADE) $(CONFIGS_METAL),signoff-$(config)):
 	@mkdir -p build/logs
 	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS_$(subst signoff-,,$@)) --out $(SIGNOFF)/$(subst signoff-,,$@) \
+	  $(if $(filter $(subst signoff-,,$@),$(SIGNOFF_RECORD)),--record) \
 	  > build/logs/$@.log 2>&1 || { tail -30 build/logs/$@.log; exit 1; }
 	tail -1 build/logs/$@.log
 

@@ -474,21 +474,20 @@ module bicubic_interpolator #(
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
   // verilator lint_off SYNCASYNCNET
   for (genvar adder = 0; adder < UPPER_SUMS; adder++) begin : g_adder_check
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       !(sum_update[adder] && sum_update[adder + UPPER_SUMS]));
   end
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     weight_valid |-> !(|pair_phase[FIRST_ISSUE+INTERVAL-2:FIRST_ISSUE]));
   // verilator lint_on SYNCASYNCNET
 

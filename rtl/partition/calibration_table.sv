@@ -148,8 +148,17 @@ module calibration_table (
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk_core)
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
+
   // Table writes arrive only while no pair is in flight.
-  assert property (@(posedge clk_core)
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     calibration_write_valid |-> !(window_valid || (|gather_phase)));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -127,18 +127,17 @@ module channel_table (
   // Assertions
   // ==========================================================================
 
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
   // Table writes arrive only while no pair is in flight.
   // verilator lint_off SYNCASYNCNET
   property write_not_during_read;
-    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    @(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       write_valid |-> !access_read;
   endproperty
 

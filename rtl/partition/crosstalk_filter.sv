@@ -315,18 +315,17 @@ module crosstalk_filter (
   // Assertions
   // ==========================================================================
 
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
   // The copies are current whenever a pair loads its operands.
   // verilator lint_off SYNCASYNCNET
   property copies_current;
-    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    @(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       (load_left | load_centre | load_right) |-> (left_top_copy == left_top
                                                    && centre_top_copy == centre_top
                                                    && right_top_copy == right_top
@@ -340,7 +339,7 @@ module crosstalk_filter (
   // The next pair's taps come at least five cycles after this pair's, so they
   // never meet the leakage products on the multipliers.
   property leakage_alone;
-    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    @(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       leakage_select |-> !(load_centre | load_right | multiply_right);
   endproperty
 

@@ -338,17 +338,16 @@ module grid_locator (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
   // The copies are current whenever a pair uses them.
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     (attenuation_valid || stage_valid[1]) |-> (scale_x_copy == scale_x && offset_x_copy == offset_x
                                                && scale_y_copy == scale_y && offset_y_copy == offset_y));
   // verilator lint_on SYNCASYNCNET

@@ -61,18 +61,17 @@ module leakage_correction (
   // Assertions
   // ==========================================================================
 
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
   // The copies are current whenever a pair uses them.
   // verilator lint_off SYNCASYNCNET
   property copies_current;
-    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    @(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       filtered_valid |-> (leakage_coefficient_top == leakage_into_top
                           && leakage_coefficient_bottom == leakage_into_bottom);
   endproperty

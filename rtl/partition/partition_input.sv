@@ -427,18 +427,17 @@ module partition_input #(
     assert (PAIR_INTERVAL >= 5 && PAIR_INTERVAL <= 7);
   end
 
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
   // verilator lint_off SYNCASYNCNET
   for (genvar delay = 1; delay < PAIR_INTERVAL; delay++) begin : g_spacing
     property confirmed_pairs_spaced;
-      @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+      @(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
         confirm |-> !$past(confirm, delay);
     endproperty
 
@@ -446,7 +445,7 @@ module partition_input #(
   end
 
   property credit_in_range;
-    @(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    @(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       credits <= RESULT_CREDITS;
   endproperty
 

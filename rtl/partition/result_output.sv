@@ -196,29 +196,28 @@ module result_output (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
   // The result credits keep at most eight pairs between the back end and the
   // port, so a reservation always finds a free entry.
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     attenuation_valid |-> (4'(reserve_pointer - head_pointer) < 4'(DEPTH)));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     interpolation_valid |-> (complete_pointer != reserve_pointer));
 
   // An offer is never followed by another in the next cycle, and the port
   // holds its result until the transfer has been seen.
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     result_valid |=> !result_valid);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     (port_full && !port_taken) |=> $stable(result_data));
   // verilator lint_on SYNCASYNCNET
 

@@ -129,13 +129,12 @@ module east_merger #(
   logic [1:0] estimate_push;
   logic [1:0] credit_pop;
 
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
   for (genvar queue = 0; queue < 2; queue++) begin : g_east_queue
     logic        direct;
@@ -222,7 +221,7 @@ module east_merger #(
       tail_data <= push_data_word;
     end
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       push |-> !(head_valid[queue] && tail_valid[queue] && !head_pop));
   end
 
@@ -301,7 +300,7 @@ module east_merger #(
     assign west_ready = west_complete[west_read];
     assign west_word  = west_entry[west_read];
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       (stream_valid && west_beat == 2'd0) |-> !west_complete[west_write]);
   end else begin : g_packed
     // The collector packs results back to back in frames of five results in
@@ -431,13 +430,13 @@ module east_merger #(
     // The stream idles within a result only right after a beat that could
     // have started it, a result that did start there found its entry free,
     // and a fresh result needs a free entry too.
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       (!stream_valid && !fresh) |-> $past(last_beat));
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       (stream_valid && !fresh && $past(last_beat)) |-> $past(head_beat));
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       (stream_valid && fresh) |-> !complete[write_entry]);
   end
 
@@ -601,10 +600,10 @@ module east_merger #(
     assert (STREAM_WIDTH == (PACKED_STREAM ? 28 : 23));
   end
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     order_write |-> (7'(write_pointer - read_pointer) < 7'(SEQUENCE_DEPTH)));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     $onehot0({drain_acknowledge, west_estimate_valid, update_done}));
 
 endmodule

@@ -237,17 +237,16 @@ module link_fifo (
   // Checks
   // ==========================================================================
 
-  // Registers start at random values in gate-level runs, so the checks wait
-  // until a reset has cleared the read side. The first link reset is not
-  // late enough, since the link clock can reach it before the core side has
-  // stopped.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until a reset has cleared the read
+  // side again. The first link reset is not late enough, since the link
+  // clock can reach it before the core side has stopped.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (core_clear)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || core_clear);
 
-  assert property (@(posedge clk_core) disable iff (!checks_armed) read_pop |-> head_present);
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || !checks_armed) read_pop |-> head_present);
 
   logic [4:0] write_seen;
   logic [4:0] count;
@@ -255,13 +254,13 @@ module link_fifo (
   assign write_seen = from_gray(write_gray_seen);
   assign count      = write_seen - read_pointer;
 
-  assert property (@(posedge clk_core) disable iff (!checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || !checks_armed)
     !core_stop |-> (count <= 5'(DEPTH)));
 
-  assert property (@(posedge clk_core) disable iff (!checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || !checks_armed)
     !core_stop |-> (head_present == (count != 5'd0)));
 
-  assert property (@(posedge clk_core) disable iff (!checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || !checks_armed)
     !core_stop |-> (fourth_present == (count > 5'd4)));
 
 endmodule

@@ -354,13 +354,12 @@ module pair_dealer #(
   assign west_single[0] = single_valid & single_to[0];
   assign west_single[1] = single_valid & single_to[2];
 
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
   for (genvar queue = 0; queue < 2; queue++) begin : g_west_queue
     logic        pop;
@@ -429,7 +428,7 @@ module pair_dealer #(
       end
     end
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+    assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
       west_single[queue] |-> !(head_valid[queue] && tail_valid[queue] && !pop));
   end
 
@@ -599,13 +598,13 @@ module pair_dealer #(
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     (credit1 <= 2'd2) && (credit3 <= 2'd2));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     east_event |-> (mode != MODE_RUN));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     invalidate_push |-> !(release_pair || marker_issue || drain_start));
 
 endmodule

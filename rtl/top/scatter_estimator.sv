@@ -780,30 +780,29 @@ module scatter_estimator (
   // Checks
   // ==========================================================================
 
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     holder_load |-> ((holder_count == 2'd0) || (holder_count == 2'd1 && emit)));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     (pass_start || (mode == MODE_COLUMNS && $past(mode) == MODE_FINISH)) |-> (store_column == 3'd0));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     report_held |-> (mode == MODE_IDLE || mode == MODE_FINISH));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     !(row_write && rotate));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     !(row_pass_issue && sweep_issue));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed)
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     (row_pass_issue || sweep_issue) |-> !(add_valid && add_index == pass_index));
 
 endmodule

@@ -245,16 +245,17 @@ module stream_decoder (
   // Checks
   // ==========================================================================
 
-  // Registers start at random values in gate-level runs, so the checks wait
-  // for the first core reset.
+  // Registers start at random values in gate-level runs and take any state
+  // in shift mode, so the checks are off until the next core reset.
   bit checks_armed = 1'b0;
 
   always @(posedge clk_core)
-    if (!rst_core_n)
-      checks_armed <= 1'b1;
+    checks_armed <= !scan_en && (checks_armed || !rst_core_n);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed) packet_shift |-> packet_aligned);
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
+    packet_shift |-> packet_aligned);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !checks_armed) accept_packet |-> !packet_valid);
+  assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
+    accept_packet |-> !packet_valid);
 
 endmodule

@@ -144,6 +144,10 @@ bench_parameters = $(foreach parameter,$(1),-G$(parameter))
 # $(call simulation_defines,DEFINES).
 simulation_defines = $(foreach define,$(1),-D$(define))
 
+# Fixed text of the log line that reports a failed assertion, as in
+# "ERROR: rtl/top/link_fifo.sv:258: [ProcAssertFail] concurrent assertion failed"
+simulation_assertion_failed = [ProcAssertFail]
+
 # ----------------------------------------------------------------------------
 # Scripts on a routed database
 # ----------------------------------------------------------------------------

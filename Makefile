@@ -1074,3 +1074,8 @@ include mk/eco.mk mk/top_eco.mk mk/handoff.mk mk/multipliers.mk mk/grade.mk mk/g
 # Top level of the metal-only revision
 # ============================================================================
 include mk/metal_top.mk
+
+# ============================================================================
+# Design checks in scan shift mode
+# ============================================================================
+include mk/shift_mode.mk

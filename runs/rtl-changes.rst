@@ -173,3 +173,34 @@ legal, the reordered and the paired stream, every update's estimates and
 every output word equal the grade RTL's under link resets in views, updates,
 packet writes and around core resets, and the locked top bench passes on
 the revision's cases (run o02).
+
+
+Invalidate fold and checks in shift mode
+========================================
+
+Both changes stand in the RTL itself, so every level built from it takes
+them at 6 and at 8 multipliers. Revision B's patch and copy are no longer
+made. They are listed below.
+
+=========================  ==========================================  ==========================
+Change                     Reason                                      Netlist
+=========================  ==========================================  ==========================
+An invalidate code enters  Runs o01 and o03: with ``out_ready`` low    Top at 6 and 8: one
+the release order only     every link reset wrote one invalidate code  register
+when none has entered      into the east merger's order FIFO, which    (``invalidate_written``)
+since the last view code   was written while full from the 24th link   and the D cones of
+or the core reset          reset, and lost one result for each such    ``east_sequence_code[2:1]``.
+(``invalidate_written``    write, against the specification, section   Partitions unchanged
+in ``pair_dealer``,        10.2
+commit ba93896)
+Every check off while      Run s02: a simulation of the RTL in shift   None: both levels at 6
+``scan_en`` is high and    mode stopped on the link FIFO's and the     and 8 synthesized before
+armed again only at the    partitions' checks, because every register  and after, byte for byte
+next reset (commit         loads its functional input there            equal
+91e6e4d)
+=========================  ==========================================  ==========================
+
+The order FIFO probe passes on the RTL at both multiplier counts with 100
+link resets on four streams and fails on a copy without the fold (run o03),
+and the shift-mode run passes after a shift of 400 cycles and fails on the
+RTL before the second change (run s02).

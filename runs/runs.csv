@@ -71,3 +71,4 @@ r07-release-1.3,2026-12-25,final,0.657,0.000,0.051,10,0,674911
 g52-grade-top-overflow,2026-12-25,final,1.167,0.000,0.055,72,0,685212
 q01-packet-phase,2026-12-25,rtl,,,,,,
 o03-fold-in-rtl,2026-12-25,rtl,,,,,,
+s02-shift-mode-checks,2026-12-25,rtl,,,,,,

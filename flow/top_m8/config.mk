@@ -88,3 +88,11 @@ export SPARE_DRIFT = 8
 # 0.087 ns better than sign-off's (run e03).
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN  = 0.1
+
+# Detailed routing can take an end below that margin (run r08). A margin of
+# 0.15 ns at that repair took 570 hold buffers against 37 and left 523
+# overflow edges on r08's build, so the ends that detailed routing takes
+# below 0.05 ns are repaired on the routed wiring instead.
+export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/top_routed_hold.tcl
+export ROUTED_HOLD_MARGIN    = 0.05
+export ROUTED_HOLD_RULES     = $(PROJECT_DIR)/build/kit_update/openrcx/IHP_rcx_patterns.rules

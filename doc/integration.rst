@@ -34,12 +34,10 @@ m03         metal-only revision of the grade partition             SIGNOFF PASS
             (section 13)
 r06         release run of release 1.2, for the grade              SIGNOFF PASS
             partition's figures that g41 does not give
-m11         revised top on the base top of releases 1.2 and 1.3,   SIGNOFF PASS
-            for the revision's figures that r08 does not give
-r08         release run of release 1.4 from a clean clone: every   SIGNOFF PASS at every level but
-            partition above, the frozen top, the top ECO, the      the revised top, whose sign-off
-            grade's base top and its revision, and the hand-off    was not run (section 13), and
-            views of every level (``make handoff``)                every hand-off check passed
+r08         release run of release 1.4 from a clean clone: every   SIGNOFF PASS at every level, and
+            partition above, the frozen top, the top ECO, the      every hand-off check passed
+            grade's base top and its revision, and the hand-off
+            views of every level (``make handoff``)
 ==========  =====================================================  ===============================
 
 2 Hand-off views
@@ -552,7 +550,7 @@ section 4.
 ===================  ======  ======  ======  =============================
 Level                VDD     VSS     Limit   Run and workload power
 ===================  ======  ======  ======  =============================
-Top grid             0.128%  0.123%  1.0%    r08, 58.89 mW
+Top grid             0.128%  0.123%  1.0%    r08, 58.90 mW
 Partition            0.036%  0.043%  2.0%    r06, 11.42 mW
 ===================  ======  ======  ======  =============================
 
@@ -600,12 +598,12 @@ that moves from one layout to another must balance its clock tree again.
 --------------
 
 The estimates of section 11 hold for the grade as well. Its flat timing
-across the hierarchy found +0.529 ns of setup and -0.000 ns of hold (run
+across the hierarchy found +0.529 ns of setup and +0.090 ns of hold (run
 r08, ``make grade-checks``), against +0.639 ns and +0.043 ns inside the
-partition and +1.229 ns and +0.046 ns at the top in sign-off. The flat
-hold check fails by less than 1 ps at the fast corner in both modes, on the
-path from ``scan_in[0]`` to the scan input of the stream decoder's register
-``buffer[12][28]``, and stands open.
+partition and +1.229 ns and +0.097 ns at the top in sign-off. The grade
+top's ends that detailed routing takes below 0.05 ns of hold are repaired
+on its routed wiring before the fill, so its hand-off views include those
+buffers.
 
 13 Metal-only revision
 ======================
@@ -635,7 +633,7 @@ Item                                         Grade                       Revisio
 Path length of 65,535, exact or clamped      65,535                      65,534
 Every other path length                      as computed                 unchanged
 Outline, pins, supply straps, keep-out       section 12                  unchanged (run r08)
-Scan chains                                  section 12.1                unchanged (run m11)
+Scan chains                                  section 12.1                unchanged (run r08)
 Abstract, netlist, top's own parasitics      section 12.2                unchanged (run r08)
 Timing views                                 section 12.5                rewritten (run r08)
 ===========================================  ==========================  ==========================
@@ -647,14 +645,10 @@ revised top is the base top with the revised partition merged into its
 GDS. Its DEF is the base top's file byte for byte, so its own cells, wiring,
 pins, supply straps and keep-out are those of the base, and ``make
 identity-top_m8_metal`` compares its outline, rows, pins and partition
-places with the base top's. In run r08 the revised top's DEF and netlist
-equalled the base top's byte for byte. Release run r08 did not run the
-revision's own checks (``make metal-checks``) or the sign-off of the
-revised top, so their figures here and in section 13.4 are those of run
-m11, made on the base top of releases 1.2 and 1.3, and were not measured
-on the layout of release 1.4. In run m11 none of the 136 pins differed,
-both levels kept 94.41 M pairs/s and a latency of 38 cycles, and every
-chain of both revised netlists shifted with no wrong bit.
+places with the base top's. In run r08 the revised top's DEF equalled the
+base top's byte for byte, none of the 136 pins differed, both levels kept
+94.41 M pairs/s and a latency of 38 cycles, and every chain of both
+revised netlists shifted with no wrong bit.
 
 The base layouts of this section are those of section 12, the partition of
 run g41 and the top of run r08, so a chip that takes the revision takes the
@@ -669,11 +663,10 @@ by a geometric XOR of each layer, hierarchy kept. It checks that the
 partition inside the revised top is the revised partition's GDS exactly,
 and that every layer on which the revised top differs from the base top is
 one on which the revised partition differs from the base partition. The
-layers of run m11, on the base top of releases 1.2 and 1.3, are listed
-below. Release run r08 did not run this comparison.
+layers of run r08 are listed below.
 
 ==========================================  ============================================
-Layers                                      Revision (run m11)
+Layers                                      Revision (run r08)
 ==========================================  ============================================
 Metal2, Metal3, Metal4                      changed, inside the partitions only
 Via1, Via2, Via3                            changed, inside the partitions only
@@ -733,15 +726,12 @@ and those of the sign-off of both revised levels, against the base.
 Figure                                 Base              Revision
 =====================================  ================  ================
 Partition setup / hold, sign-off (ns)  +0.639 / +0.043   +0.638 / +0.043
-Top setup / hold, sign-off (ns)        +1.229 / +0.046   +0.657 / +0.051
-Flat setup / hold (ns)                 +0.529 / -0.000   +0.528 / +0.014
-Static drop, partition and top         0.043%, 0.128%    0.043%, 0.139%
+Top setup / hold, sign-off (ns)        +1.229 / +0.097   +1.228 / +0.097
+Flat setup / hold (ns)                 +0.529 / +0.090   +0.528 / +0.090
+Static drop, partition and top         0.043%, 0.128%    0.043%, 0.128%
 =====================================  ================  ================
 
 The base's figures are those of runs g41 (partition) and r08 (top), and
-the revision's those of runs m03 (partition) and m11 (top, flat timing and
-drop). The revision's top and flat figures therefore rest on the base top
-of releases 1.2 and 1.3, whose worst flat hold path ran from ``scan_in[1]``
-into the top's east merger. In the base of run r08 the worst flat hold
-path runs from ``scan_in[0]`` into the stream decoder and fails, as
-section 12.6 states.
+the revision's those of runs m03 (partition) and r08 (top, flat timing and
+drop). The worst flat hold path of both runs inside partition 0, from a
+calibration bank's capture register into the interpolator.

@@ -798,9 +798,10 @@ keeps 0.2 ns of setup slack on every path and 0.3 ns on SRAM-output paths at
 the slow corner, and hold repair avoids delay cells wherever buffers serve.
 Applied to the released layouts by ECO, the update cost 0.656 ns of setup at
 the slow corner in the partition, which kept +0.149 ns (run k10). The top kept
-+0.760 ns (run e03), 0.451 ns under the frozen top, of which 0.163 ns comes
-from the ECO partition's views, which carry the LEF's via resistance and the
-corner capacitance where the frozen views do not.
++1.033 ns (run r08), 0.490 ns under the frozen top. On release 1.0.1's top,
+0.163 ns of its 0.451 ns loss came from the ECO partition's views, which
+carry the LEF's via resistance and the corner capacitance where the frozen
+views do not (run e03).
 
 16 Eight-multiplier grade
 =========================
@@ -1259,21 +1260,21 @@ The base with spares is signed off as the grade was, under
 ``dfe_partition_m8`` and ``dfe_top_m8`` with their locked limits, and its
 layouts replace those of release 1.1. The figures above are planned ones.
 The base's layouts gave those below, from the project's floorplan check on
-the routed layouts (runs g41 and g51).
+the routed layouts (runs g41 and r08).
 
 =============================  ====================  ====================
 Figure                         Partition             Top
 =============================  ====================  ====================
-Clusters                       38, 14 of every kind  47, all of every kind
-Spare cells, ties included     437                   621
+Clusters                       38, 14 of every kind  48, all of every kind
+Spare cells, ties included     437                   634
 Spare flip-flops               8                     5
-Area                           4,848 um2             7,292 um2
-Share of standard-cell area    0.74%                 1.08%
+Area                           4,848 um2             7,441 um2
+Share of standard-cell area    0.74%                 1.10%
 Utilization                    51.9%                 not limited
-Greatest distance to cluster   149.0 um              147.7 um
-Greatest distance to a full    241.9 um              147.7 um
+Greatest distance to cluster   149.0 um              145.2 um
+Greatest distance to a full    241.9 um              145.2 um
 cluster
-Global-route overflow          0 edges               10 edges
+Global-route overflow          0 edges               116 edges
 =============================  ====================  ====================
 
 Full clusters within 150 um of every partition cell would take about
@@ -1283,8 +1284,11 @@ the path-length clamp's final-sum registers hold five NAND4, two NOR4, two
 NOR2, two AND2 and two inverters each, for the rule of section 17.1 and a
 later change. At the top the clusters cover every cell of the top's units
 within 150 um, less 8 um for cells that move after global placement, which
-gives 1.08% of its standard-cell area against the planned 1.3%. The top's
-global route ends with 10 edges over against run g15's 18. Spare flip-flops
+gives 1.10% of its standard-cell area against the planned 1.3%. The top's
+global route ends with 116 edges over, against 10 with the same spare
+rules on the RTL before the invalidate fold of section 18 (runs g51 and
+g52), because synthesis maps the top afresh after the fold and the west
+collector's registers then lie apart (run g52). Spare flip-flops
 lie only where the clock already has registers, because one in the strip's
 link corner drew the top's clock tree through the channel.
 

@@ -150,9 +150,9 @@ second. The views of the first pass equalled the development build's
 =========
 
 CI ran on a separate clean clone of 337b299 with an empty HOME, at a lower
-priority while the graph ran, and passed all 65 steps in 2,629 s. It was
-not run again on fe643af, whose change lies in the grade top's flow, which
-CI does not build. ``make release-verdicts`` was not run as one command,
+priority while the graph ran, and passed all 65 steps in 2,629 s. On a
+fresh clean clone of bc3cc3b, which holds fe643af and the records, it
+passed all 65 steps with an empty HOME in 775 s. ``make release-verdicts`` was not run as one command,
 since its runs were made one by one as above. The first pass's grade top,
 its sign-off and its release run are superseded by the second pass and
 not used. The kit's extra DRC rules are off at every level, as in earlier

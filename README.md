@@ -245,7 +245,7 @@ of the steps that passed and failed.
 section 5 and is kept out of CI as a listed miss. On a clean clone of
 commit 337b299 `.ci/run` passed all 65 steps with an empty HOME in 2,629 s,
 while run r08 ran on the same machine, and on a clean clone of commit
-bc3cc3b, which holds every change of release 1.4, in 775 s..
+bc3cc3b, which holds every change of release 1.4, in 775 s.
 
 `make signoff` builds every level from the sources to GDS, runs the whole
 sign-off command on each, and runs the project's own checks on every routed

@@ -235,62 +235,66 @@ module east_merger #(
   // each and gets it back on stream_credit when the entry is merged.
   localparam int WORD_WIDTH = PACKED_STREAM ? 67 : 68;
 
-  logic [1:0]            west_complete;
-  logic [1:0][67:0]      west_entry;
-  logic [1:0]            west_beat;
-  logic                  west_write;
-  logic                  west_read;
   logic                  west_merge;
   logic                  west_ready;
   logic [WORD_WIDTH-1:0] west_word;
 
-  // Entries of the three-beat stream, whose last beat carries 22 bits and a
-  // pad bit
-  for (genvar entry = 0; entry < (PACKED_STREAM ? 0 : 2); entry++) begin : g_west_entry
-    for (genvar field = 0; field < 3; field++) begin : g_field
-      localparam int WIDTH = (field == 2) ? 22 : 23;
-
-      logic             field_clk;
-      logic [WIDTH-1:0] value;
-
-      dfe_clock_gate u_gate (
-        .clk         (clk_core),
-        .enable      (stream_valid & (west_write == 1'(entry)) & (west_beat == 2'(field))),
-        .test_enable (scan_en),
-        .gated_clk   (field_clk)
-      );
-
-      always_ff @(posedge field_clk) begin
-        value <= stream_data[WIDTH-1:0];
-      end
-
-      assign west_entry[entry][23*field +: WIDTH] = value;
-    end
-  end
-
   if (!PACKED_STREAM) begin : g_three_beats
+    // Entries of the three-beat stream, whose last beat carries 22 bits and
+    // a pad bit
+    logic [2:0][67:0] west_entry;
+    logic [2:0]       west_complete;
+    logic [1:0]       west_beat;
+    logic [1:0]       west_write;
+    logic [1:0]       west_read;
+    logic             west_last;
+
+    assign west_last = stream_valid & (west_beat == 2'd2);
+
+    for (genvar entry = 0; entry < 3; entry++) begin : g_west_entry
+      for (genvar field = 0; field < 3; field++) begin : g_field
+        localparam int WIDTH = (field == 2) ? 22 : 23;
+
+        logic             field_clk;
+        logic [WIDTH-1:0] value;
+
+        dfe_clock_gate u_gate (
+          .clk         (clk_core),
+          .enable      (stream_valid & (west_write == 2'(entry)) & (west_beat == 2'(field))),
+          .test_enable (scan_en),
+          .gated_clk   (field_clk)
+        );
+
+        always_ff @(posedge field_clk) begin
+          value <= stream_data[WIDTH-1:0];
+        end
+
+        assign west_entry[entry][23*field +: WIDTH] = value;
+      end
+    end
+
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         west_beat     <= 2'd0;
-        west_write    <= 1'b0;
-        west_read     <= 1'b0;
-        west_complete <= 2'b00;
+        west_write    <= 2'd0;
+        west_read     <= 2'd0;
+        west_complete <= 3'b000;
         stream_credit <= 1'b0;
       end else begin
         stream_credit <= west_merge;
         if (stream_valid) begin
           west_beat <= (west_beat == 2'd2) ? 2'd0 : west_beat + 2'd1;
         end
-        if (stream_valid & (west_beat == 2'd2)) begin
-          west_write <= ~west_write;
+        if (west_last) begin
+          west_write <= (west_write == 2'd2) ? 2'd0 : west_write + 2'd1;
         end
         if (west_merge) begin
-          west_read <= ~west_read;
+          west_read <= (west_read == 2'd2) ? 2'd0 : west_read + 2'd1;
         end
-        for (int entry = 0; entry < 2; entry++) begin
-          if (stream_valid & (west_beat == 2'd2) & (west_write == 1'(entry))) begin
+        for (int entry = 0; entry < 3; entry++) begin
+          if (west_last & (west_write == 2'(entry))) begin
             west_complete[entry] <= 1'b1;
-          end else if (west_merge & (west_read == 1'(entry))) begin
+          end else if (west_merge & (west_read == 2'(entry))) begin
             west_complete[entry] <= 1'b0;
           end
         end
@@ -489,10 +493,57 @@ module east_merger #(
   assign order_head  = order[read_pointer[5:0]];
 
   // ==========================================================================
+  // East results
+  // ==========================================================================
+
+  // Partitions 1 and 3 offer a result in every other cycle only, so each has
+  // an entry here that takes its next result as soon as it is offered. The
+  // result is then at hand when its code reaches the head, and a result that
+  // arrives on its turn goes straight through.
+  logic [1:0]       east_head;
+  logic [1:0]       east_ready;
+  logic [1:0]       east_held;
+  logic [1:0][66:0] east_result;
+  logic [1:0]       partition_merge;
+
+  assign east_head[0] = order_valid & (order_head == SEQUENCE_PARTITION1);
+  assign east_head[1] = order_valid & (order_head == SEQUENCE_PARTITION3);
+
+  for (genvar port = 0; port < 2; port++) begin : g_east_result
+    logic        hold;
+    logic        held_clk;
+    logic [66:0] held_result;
+
+    assign result_ready[port]    = ~east_held[port];
+    assign east_ready[port]      = east_held[port] | result_valid[port];
+    assign partition_merge[port] = east_head[port] & east_ready[port] & push_ready;
+    assign hold                  = result_valid[port] & ~east_held[port] & ~partition_merge[port];
+    assign east_result[port]     = east_held[port] ? held_result : result_data[port];
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        east_held[port] <= 1'b0;
+      end else begin
+        east_held[port] <= hold | (east_held[port] & ~partition_merge[port]);
+      end
+    end
+
+    dfe_clock_gate u_held_gate (
+      .clk         (clk_core),
+      .enable      (hold),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_result <= result_data[port];
+    end
+  end
+
+  // ==========================================================================
   // Merge
   // ==========================================================================
 
-  logic [1:0]  partition_merge;
   logic        drain_acknowledge;
   logic        merge;
   logic [66:0] merged;
@@ -501,9 +552,6 @@ module east_merger #(
 
   assign west_head          = (order_head == SEQUENCE_WEST) | (PACKED_STREAM & (order_head == SEQUENCE_PARTITION2));
   assign west_merge         = order_valid & west_head & west_ready & push_ready;
-  assign result_ready[0]    = order_valid & (order_head == SEQUENCE_PARTITION1) & push_ready;
-  assign result_ready[1]    = order_valid & (order_head == SEQUENCE_PARTITION3) & push_ready;
-  assign partition_merge    = result_valid & result_ready;
   assign drain_acknowledge  = order_valid & (order_head == SEQUENCE_DRAIN);
   assign view_end           = order_valid & (order_head == SEQUENCE_VIEW) & view_ready;
   assign invalidate         = order_valid & (order_head == SEQUENCE_INVALIDATE);
@@ -512,9 +560,9 @@ module east_merger #(
 
   always_comb begin
     if (partition_merge[0]) begin
-      merged = result_data[0];
+      merged = east_result[0];
     end else if (partition_merge[1]) begin
-      merged = result_data[1];
+      merged = east_result[1];
     end else begin
       merged = west_word[66:0];
     end

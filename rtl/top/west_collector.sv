@@ -67,7 +67,7 @@ module west_collector #(
   // ==========================================================================
 
   // Each stream entry in the east merger has a credit here.
-  localparam logic [1:0] CREDITS     = PACKED_STREAM ? 2'd3 : 2'd2;
+  localparam logic [1:0] CREDITS     = 2'd3;
   localparam int         HOLD_WIDTH  = PACKED_STREAM ? 61 : 46;
 
   logic [1:0]            beat;
@@ -97,23 +97,47 @@ module west_collector #(
   if (!PACKED_STREAM) begin : g_beats
     // A result goes out in three beats of 23 bits, {0, partition 2, result}
     // from bit 0 up. The first beat leaves in the cycle after the result is
-    // taken, and the next result may be taken in the cycle of a third beat.
+    // started, and the next result may start in the cycle of a third beat.
+    logic        start_result;
+    logic        staged;
+    logic [67:0] staged_word;
+    logic        stage_load;
+    logic        stage_clk;
+
+    // A partition offers a result only in every other cycle, and the cycle of
+    // a third beat comes once. The next result in release order therefore
+    // waits in the stage register, so that it is at hand for that cycle.
     assign serializer_free = ~stream_valid | (beat == 2'd2);
-    assign result_ready[0] = order_valid & ~order_select & serializer_free & (credit != 2'd0);
-    assign result_ready[1] = order_valid & order_select & serializer_free & (credit != 2'd0);
+    assign start_result    = serializer_free & (credit != 2'd0) & (staged | (order_valid & result_valid[order_select]));
+    assign result_ready[0] = order_valid & ~order_select & (~staged | (serializer_free & (credit != 2'd0)));
+    assign result_ready[1] = order_valid & order_select & (~staged | (serializer_free & (credit != 2'd0)));
     assign take            = |(result_valid & result_ready);
-    assign word            = {1'b0, order_select, result_data[order_select]};
-    assign stream_enable   = take | (stream_valid & (beat != 2'd2));
-    assign hold_enable     = take;
+    assign stage_load      = take & (staged | ~start_result);
+    assign word            = {1'b0, staged ? staged_word : {order_select, result_data[order_select]}};
+    assign stream_enable   = start_result | (stream_valid & (beat != 2'd2));
+    assign hold_enable     = start_result;
+
+    dfe_clock_gate u_stage_gate (
+      .clk         (clk_core),
+      .enable      (stage_load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      staged_word <= {order_select, result_data[order_select]};
+    end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         stream_valid <= 1'b0;
         beat         <= 2'd0;
         credit       <= CREDITS;
+        staged       <= 1'b0;
       end else begin
-        credit <= credit - 2'(take) + 2'(stream_credit);
-        if (take) begin
+        credit <= credit - 2'(start_result) + 2'(stream_credit);
+        staged <= stage_load | (staged & ~start_result);
+        if (start_result) begin
           stream_valid <= 1'b1;
           beat         <= 2'd0;
         end else if (stream_valid) begin
@@ -124,7 +148,7 @@ module west_collector #(
     end
 
     always_ff @(posedge stream_clk) begin
-      if (take) begin
+      if (start_result) begin
         stream_data <= word[22:0];
       end else if (beat == 2'd0) begin
         stream_data <= hold[22:0];

@@ -22,8 +22,8 @@ module xcheck_tb #(
   // The stream format follows the pair interval, as in dfe_top
   localparam int  PAIR_INTERVAL  = (40 + MULTIPLIERS - 1) / MULTIPLIERS;
   localparam bit  PACKED_STREAM  = (PAIR_INTERVAL < 7);
-  localparam int  WEST_BITS      = PACKED_STREAM ? 27 : 16;
-  localparam int  EAST_BITS      = PACKED_STREAM ? 55 : 29;
+  localparam int  WEST_BITS      = PACKED_STREAM ? 27 : 17;
+  localparam int  EAST_BITS      = PACKED_STREAM ? 57 : 38;
 
   logic        clk_core;
   logic        clk_link;
@@ -140,7 +140,8 @@ module xcheck_tb #(
       dut.u_west_collector.write_pointer,
       dut.u_west_collector.read_pointer,
       dut.u_west_collector.beat,
-      dut.u_west_collector.credit
+      dut.u_west_collector.credit,
+      dut.u_west_collector.g_beats.staged
     };
 
     assign east_control = {
@@ -154,7 +155,11 @@ module xcheck_tb #(
       dut.u_east_merger.pending3,
       dut.u_east_merger.read_pointer,
       dut.u_east_merger.write_pointer,
-      dut.u_east_merger.west_complete,
+      dut.u_east_merger.east_held,
+      dut.u_east_merger.g_three_beats.west_complete,
+      dut.u_east_merger.g_three_beats.west_beat,
+      dut.u_east_merger.g_three_beats.west_write,
+      dut.u_east_merger.g_three_beats.west_read,
       dut.u_east_merger.stream_credit
     };
   end else begin : g_packed
@@ -187,6 +192,7 @@ module xcheck_tb #(
       dut.u_east_merger.g_packed.write_beat,
       dut.u_east_merger.g_packed.left,
       dut.u_east_merger.g_packed.slot,
+      dut.u_east_merger.east_held,
       dut.u_east_merger.stream_credit
     };
   end

@@ -408,7 +408,7 @@ fault-feed_points_edited:
 CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top bench-partition_m8_metal bench-top_m8_metal \
-              $(CI_FOLD) shift-mode fault-shift_output_bit mutants-partition mutants-top
+              $(CI_FOLD) shift-mode fault-shift_output_bit fault-stream_credit_extra mutants-partition mutants-top
 CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place placed-checks-partition_m8 \
               partition_m8-placed-equivalence early-partition_m8 floorplan-partition_m8 \
               fault-partition_m8_spare_removed fault-partition_m8_spare_banned \
@@ -1092,3 +1092,8 @@ include mk/metal_top.mk
 # Design checks in scan shift mode
 # ============================================================================
 include mk/shift_mode.mk
+
+# ============================================================================
+# Credits of the west stream
+# ============================================================================
+include mk/west_stream.mk

@@ -72,6 +72,7 @@ module west_collector #(
 
   logic [1:0]            beat;
   logic [1:0]            credit;
+  logic                  start_result;
   logic                  serializer_free;
   logic [68:0]           word;
   logic [HOLD_WIDTH-1:0] hold;
@@ -98,7 +99,6 @@ module west_collector #(
     // A result goes out in three beats of 23 bits, {0, partition 2, result}
     // from bit 0 up. The first beat leaves in the cycle after the result is
     // started, and the next result may start in the cycle of a third beat.
-    logic        start_result;
     logic        staged;
     logic [67:0] staged_word;
     logic        stage_load;
@@ -177,7 +177,6 @@ module west_collector #(
     logic        restart;
     logic        last_beat;
     logic        serializer_open;
-    logic        start_result;
     logic [2:0]  start_slot;
     logic [4:0]  start;
     logic [66:0] result;
@@ -285,7 +284,8 @@ module west_collector #(
   assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
     sequence_valid |-> (6'(write_pointer - read_pointer) < 6'(SEQUENCE_DEPTH)));
 
+  // A credit comes back only for a result that took one.
   assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || rst_core_n !== 1'b1 || !checks_armed)
-    credit <= CREDITS);
+    stream_credit |-> (credit != CREDITS || start_result));
 
 endmodule

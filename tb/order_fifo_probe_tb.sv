@@ -28,19 +28,20 @@ module order_fifo_probe_tb #(
   localparam int  OPEN_LIMIT      = 2000;
   localparam int  MAX_CORE_CYCLES = 200000;
 
-  // The legal stream stops at partition 3's tenth pair (pair 39 of the
-  // view), which finds partition 3 full. The reordered stream puts the
-  // pairs that partitions 0 and 2 can still take before it. Past those
-  // partitions the west stream holds 2 results at 7 cycles a pair and 4
-  // below (3 entries and the collector's stage register), and the legal
-  // stream already uses one of them.
-  localparam int  BLOCKED_WORD    = 39;
-  localparam int  EXTRA_PAIRS     = (PAIR_INTERVAL < 7) ? 3 : 1;
+  // The legal stream stops at partition 3's eleventh pair (pair 43 of the
+  // view), which finds partition 3 full with 8 results, one in the merger's
+  // entry and one pair at its bus. The reordered stream puts the pair that
+  // partitions 0 and 2 can still take before it. Past those partitions the
+  // west stream holds 4 results (3 entries and the collector's stage
+  // register), and the legal stream already uses three of them.
+  localparam int  BLOCKED_WORD    = 43;
+  localparam int  EXTRA_PAIRS     = 1;
 
   // The paired stream releases one pair before each of its first link
   // resets. With out_ready low the partitions are full after at most
-  // B - 1 = 40 pairs, so the later link resets come with none.
-  localparam int  PAIRED_PAIRS    = 40;
+  // 44 pairs (B - 1 = 42 results in the order and 2 in the output stage),
+  // so the later link resets come with none.
+  localparam int  PAIRED_PAIRS    = 44;
   localparam int  RELEASE_LIMIT   = 400;
 
   localparam int  BURST_PAIRS     = 48;
@@ -418,12 +419,13 @@ module order_fifo_probe_tb #(
     end
   endtask
 
-  // Partition 3 holds 9 pairs (8 results and one pair at its bus), and the
-  // first two results, of partitions 0 and 1, leave for the output stage,
-  // so the last four pairs go to partitions 0 to 2.
+  // Partition 3 holds 10 pairs (8 results, one in the merger's entry and
+  // one pair at its bus), and the first two results, of partitions 0 and 1,
+  // leave for the output stage, so the last four pairs go to partitions 0,
+  // 1, 2 and 0.
   function automatic logic [51:0] paired_word(int pair);
     int module_index;
-    module_index = (pair < 36) ? pair % 4 : (pair - 36) % 3;
+    module_index = (pair < 40) ? pair % 4 : (pair - 40) % 3;
     return pair_word(module_index, 64 * ((pair / 4) % 8) + 63);
   endfunction
 

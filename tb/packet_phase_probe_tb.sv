@@ -1,5 +1,5 @@
 // ============================================================================
-// packet_phase_probe_tb.sv : latency and rate after a good packet
+// packet_phase_probe_tb.sv : latency and rate after packets and stalls
 // ============================================================================
 
 module packet_phase_probe_tb #(
@@ -15,12 +15,13 @@ module packet_phase_probe_tb #(
 
   localparam real CORE_PERIOD_NS  = 8.474;
   localparam real LINK_PERIOD_NS  = 10.416;
-  localparam real LINK_PHASE_NS   = 1.414;
+  localparam real LINK_START_NS   = 1.414;
+  localparam int  LINK_PHASES     = 8;
   localparam int  PAIR_INTERVAL   = (40 + MULTIPLIERS - 1) / MULTIPLIERS;
   localparam int  RESET_CYCLES    = 16;
   localparam int  VIEW_PAIRS      = 2048;
   localparam int  LEAST_AFTER     = 1200;
-  localparam int  MAX_CORE_CYCLES = 20000;
+  localparam int  CASE_CYCLES     = 16000;
 
   // ==========================================================================
   // Bounds
@@ -28,14 +29,19 @@ module packet_phase_probe_tb #(
 
   // Latency counts from the release, the cycle in which the dealer reads the
   // pair from the FIFO, to the first cycle of its result in the output
-  // register. With out_ready high throughout, no result waits at the output,
-  // so every result is held to the bound.
+  // register.
   localparam int  RELEASE_BOUND   = 42;
 
-  // A good packet holds releases only for its drain and its write, so the
-  // pairs after it must keep the workload's rate: 4 pairs a pair interval at
-  // 118 MHz, rounded down to whole M pairs/s (67.0 at 7 cycles a pair, 94.0
-  // at 5). The rate runs from the first release after the packet to the last.
+  // The bound holds with no earlier result waiting at the output, so the
+  // first pairs released after a stall are not held to it. They can wait
+  // behind the results that the stall held, at most 43 (specification,
+  // section 18.3), and behind each other while the west stream, which has
+  // little spare rate, drains them. The release order's 64 entries cover both.
+  localparam int  SETTLE_PAIRS    = 64;
+
+  // The pairs after a packet or a stall must keep the workload's rate: 4 pairs
+  // a pair interval at 118 MHz, rounded down to whole M pairs/s (67.0 at
+  // 7 cycles a pair, 94.0 at 5).
   localparam real CORE_MHZ        = 118.0;
   localparam real RATE_BOUND      = $floor(4.0 * CORE_MHZ / PAIR_INTERVAL) / CORE_MHZ;
 
@@ -121,78 +127,169 @@ module packet_phase_probe_tb #(
   endtask
 
   // ==========================================================================
+  // Case plan
+  // ==========================================================================
+
+  string family;
+  bit    packet_family;
+  int    pairs_first;
+  int    pairs_last;
+  int    length_first;
+  int    length_last;
+  int    start_first;
+  int    start_last;
+  int    phase_offset;
+  int    release_bound;
+  int    settle_pairs;
+
+  // Case under way
+  int    pairs_before;
+  int    stall_length;
+  int    stall_start;
+  int    link_phase;
+  int    cases_run;
+  int    cases_failed;
+
+  // The link phase, in eighths of a core period, follows a fixed rule, so
+  // that neighbouring pair counts, stall lengths and stall starts each see
+  // all eight phases.
+  function automatic int phase_of_case(int pairs, int length, int start);
+    return (3 * pairs + 5 * length + 3 * start + phase_offset) % LINK_PHASES;
+  endfunction
+
+  // ==========================================================================
   // Monitors
   // ==========================================================================
 
-  int pairs_before;
-  int pairs_after;
   int core_edge;
+  int case_edge;
+  bit case_open;
+  bit watchdog;
+
   int released;
-  int results;
+  int released_after;
+  int order_errors;
   int loaded;
+  int results;
   int unmatched;
+  int leftover;
   int packets_written;
-  int write_edge;
-  int last_before;
+  int first_load;
   int first_after;
   int last_after;
+  int first_output;
+  int last_output;
   int greatest;
-  int greatest_result;
+  int greatest_after;
   int over_bound;
-  int first_over;
-  int release_bound;
-  int release_edge [$];
 
-  // A release sampled at edge n is the FIFO read of cycle n. A load sampled
-  // at edge m puts the result in the output register from cycle m + 1.
+  // Each release waits here for its result, with its cycle, whether it
+  // follows the packet or the stall, and whether the bound holds for it.
+  int release_edge [$];
+  bit release_after [$];
+  bit release_judged [$];
+
+  // Cycle n is the cycle that ends at core edge n. A release sampled at edge n
+  // is the FIFO read of cycle n, a load sampled at edge m puts the result in
+  // the output register from cycle m + 1, and out_ready set after edge n is
+  // sampled at edge n + 1.
+  function automatic bit stalled(int cycle);
+    return !packet_family && first_load > 0
+        && cycle >= first_load + stall_start && cycle < first_load + stall_start + stall_length;
+  endfunction
+
+  function automatic bit after_perturbation(int cycle);
+    if (packet_family) begin
+      return released >= pairs_before;
+    end
+    return first_load > 0 && cycle >= first_load + stall_start + stall_length;
+  endfunction
+
+  // Every result of a packet case is held to the bound, since out_ready never
+  // falls.
+  function automatic bit held_to_bound(bit after);
+    return packet_family || (after && released_after >= settle_pairs);
+  endfunction
+
   always @(posedge clk_core) begin
-    int latency;
+    int          latency;
+    bit          after;
+    bit          judged;
+    logic [51:0] expected;
     core_edge++;
-    if (dut.core_reset_n === 1'b1) begin
-      if (dut.u_pair_dealer.packet_done === 1'b1) begin
-        packets_written++;
-        write_edge = core_edge;
-      end
+    if (case_open && dut.core_reset_n === 1'b1) begin
+      case_edge++;
+
+      // Releases, in the order of the view
       if (dut.u_pair_dealer.release_pair === 1'b1) begin
-        release_edge.push_back(core_edge);
-        if (released < pairs_before) begin
-          last_before = core_edge;
+        expected = view_pair(released);
+        if (dut.u_pair_dealer.head_word[11:0] !== expected[11:0]) begin
+          order_errors++;
         end
-        else begin
-          if (released == pairs_before) begin
+        after  = after_perturbation(core_edge);
+        judged = held_to_bound(after);
+        if (after) begin
+          if (released_after == 0) begin
             first_after = core_edge;
           end
           last_after = core_edge;
+          released_after++;
         end
+        release_edge.push_back(core_edge);
+        release_after.push_back(after);
+        release_judged.push_back(judged);
         released++;
       end
+
+      // Loads of the output register, matched in release order
       if (dut.u_output_stage.out_load === 1'b1) begin
         if (release_edge.size() == 0) begin
           unmatched++;
         end
         else begin
-          latency = core_edge + 1 - release_edge.pop_front();
-          if (latency > greatest) begin
-            greatest        = latency;
-            greatest_result = loaded;
+          if (loaded == 0) begin
+            first_load = core_edge + 1;
           end
-          if (latency > release_bound) begin
-            if (over_bound == 0) begin
-              first_over = loaded;
+          latency = core_edge + 1 - release_edge.pop_front();
+          after   = release_after.pop_front();
+          judged  = release_judged.pop_front();
+          if (after) begin
+            if (first_output == 0) begin
+              first_output = core_edge;
             end
-            over_bound++;
+            last_output = core_edge;
+            if (latency > greatest_after) begin
+              greatest_after = latency;
+            end
+          end
+          if (judged) begin
+            if (latency > greatest) begin
+              greatest = latency;
+            end
+            if (latency > release_bound) begin
+              over_bound++;
+            end
           end
           loaded++;
         end
       end
+
       if (out_valid === 1'b1 && out_ready === 1'b1) begin
         results++;
       end
+      if (dut.u_pair_dealer.packet_done === 1'b1) begin
+        packets_written++;
+      end
+      if (case_edge > CASE_CYCLES) begin
+        watchdog = 1'b1;
+      end
     end
-    if (core_edge > MAX_CORE_CYCLES) begin
-      $display("PROBE FAIL: watchdog after %0d core cycles", core_edge);
-      summary();
-    end
+  end
+
+  // The output stays ready but for the stall of a stall case.
+  always @(posedge clk_core) begin
+    #(CORE_PERIOD_NS / 4.0);
+    out_ready = !stalled(core_edge + 1);
   end
 
   // ==========================================================================
@@ -207,16 +304,41 @@ module packet_phase_probe_tb #(
     end
   end
 
+  // The link clock can be held low between views, so that its next rising
+  // edge falls at a chosen time after a core edge. A longer low phase is
+  // harmless while no word is sent.
+  realtime link_align_time;
+  bit      link_align;
+
   initial begin
-    clk_link = 1'b0;
-    #(LINK_PHASE_NS);
+    clk_link   = 1'b0;
+    link_align = 1'b0;
+    #(LINK_START_NS);
     forever begin
+      if (link_align) begin
+        if (link_align_time > $realtime) begin
+          #(link_align_time - $realtime);
+        end
+        link_align = 1'b0;
+      end
       clk_link = 1'b1;
       #(LINK_PERIOD_NS / 2.0);
       clk_link = 1'b0;
       #(LINK_PERIOD_NS / 2.0);
     end
   end
+
+  // Core edges fall at half a period and then every period.
+  task automatic align_link(int phase);
+    realtime edge_time;
+    edge_time = CORE_PERIOD_NS / 2.0
+              + CORE_PERIOD_NS * $ceil(($realtime + 2.0 * LINK_PERIOD_NS) / CORE_PERIOD_NS);
+    link_align_time = edge_time + CORE_PERIOD_NS * (phase + 0.5) / LINK_PHASES;
+    link_align      = 1'b1;
+    while (link_align) begin
+      @(posedge clk_core);
+    end
+  endtask
 
   // Inputs change a quarter period after an edge.
   task automatic next_link_slot();
@@ -228,7 +350,8 @@ module packet_phase_probe_tb #(
   // full rate. A word is offered only while in_ready is high, so that it is
   // taken at the next edge and no offer is ever withdrawn.
   task automatic send_words();
-    while (words.size() > 0) begin
+    next_link_slot();
+    while (words.size() > 0 && !watchdog) begin
       if (in_ready === 1'b1) begin
         in_valid = 1'b1;
         in_data  = words.pop_front();
@@ -239,64 +362,107 @@ module packet_phase_probe_tb #(
       next_link_slot();
     end
     in_valid = 1'b0;
+    words.delete();
   endtask
 
   // ==========================================================================
-  // Summary
+  // Cases
   // ==========================================================================
 
-  // Every failed check is reported, and the last line is the verdict.
-  function automatic void summary();
-    real rate;
-    int  released_after;
-    int  failed;
-    released_after = released - pairs_before;
-    rate = (released_after > 1 && last_after > first_after)
-         ? real'(released_after - 1) / real'(last_after - first_after) : 0.0;
-    $display("%0d pairs released, %0d of them after the packet, %0d results output, %0d of 1 good packet written",
-             released, released_after, results, packets_written);
-    if (pairs_before > 0) begin
-      $display("packet: last release before it in core cycle %0d, write in %0d, first release after it in %0d",
-               last_before, write_edge, first_after);
+  task automatic clear_case();
+    leftover        = release_edge.size();
+    released        = 0;
+    released_after  = 0;
+    order_errors    = 0;
+    loaded          = 0;
+    results         = 0;
+    unmatched       = 0;
+    packets_written = 0;
+    first_load      = 0;
+    first_after     = 0;
+    last_after      = 0;
+    first_output    = 0;
+    last_output     = 0;
+    greatest        = 0;
+    greatest_after  = 0;
+    over_bound      = 0;
+    case_edge       = 0;
+    watchdog        = 1'b0;
+    release_edge.delete();
+    release_after.delete();
+    release_judged.delete();
+  endtask
+
+  // A view marker, the view's pairs and, in a packet case, the packet after
+  // the first pairs_before of them. The view's last four pairs are in
+  // column 63, so each is released without a word behind it.
+  task automatic run_case();
+    link_phase = phase_of_case(pairs_before, stall_length, stall_start);
+    align_link(link_phase);
+    clear_case();
+    case_open = 1'b1;
+    words.push_back(control_word(3'd0, 40'd0));
+    for (int index = 0; index < VIEW_PAIRS; index++) begin
+      if (packet_family && index == pairs_before) begin
+        add_packet();
+      end
+      words.push_back(view_pair(index));
     end
-    else begin
-      $display("packet: write in core cycle %0d, first release in %0d", write_edge, first_after);
+    send_words();
+    while (results < VIEW_PAIRS && !watchdog) begin
+      @(posedge clk_core);
     end
-    $display("latency from the release: greatest %0d cycles (result %0d), %0d results over %0d cycles",
-             greatest, greatest_result, over_bound, release_bound);
-    if (over_bound > 0) begin
-      $display("latency from the release: first result over the bound is result %0d", first_over);
+    repeat (PAIR_INTERVAL * 8) @(posedge clk_core);
+    case_open = 1'b0;
+    judge_case();
+  endtask
+
+  // One line a case: its verdict, its figures and the checks it missed
+  task automatic judge_case();
+    real   rate;
+    real   output_rate;
+    string misses;
+    string name;
+    string latency;
+    rate        = (released_after > 1 && last_after > first_after)
+                ? real'(released_after - 1) / real'(last_after - first_after) : 0.0;
+    output_rate = (released_after > 1 && last_output > first_output)
+                ? real'(released_after - 1) / real'(last_output - first_output) : 0.0;
+    misses = "";
+    if (watchdog) begin
+      misses = {misses, " watchdog"};
     end
-    $display("rate after the packet: %0.3f pairs a core cycle, %0.1f M pairs/s, bound %0.3f",
-             rate, rate * CORE_MHZ, RATE_BOUND);
-    $display("FIGURE packet_phase_latency %0d", greatest);
-    $display("FIGURE packet_phase_pairs_per_cycle %0.3f", rate);
-    failed = 0;
-    if (packets_written != 1) begin
-      $display("PROBE FAIL: %0d good packets written, 1 sent", packets_written);
-      failed++;
+    if (leftover != 0 || released != VIEW_PAIRS || order_errors != 0 || loaded != VIEW_PAIRS
+        || results != VIEW_PAIRS || unmatched != 0) begin
+      misses = {misses, " count"};
     end
-    if (released != VIEW_PAIRS || results != released || unmatched != 0) begin
-      $display("PROBE FAIL: %0d pairs sent, %0d released, %0d results output, %0d loaded with no pair released",
-               VIEW_PAIRS, released, results, unmatched);
-      failed++;
+    if (packets_written != (packet_family ? 1 : 0)) begin
+      misses = {misses, " packet"};
     end
     if (greatest > release_bound) begin
-      $display("PROBE FAIL: greatest latency %0d cycles, bound %0d", greatest, release_bound);
-      failed++;
+      misses = {misses, " latency"};
     end
-    if (rate < RATE_BOUND) begin
-      $display("PROBE FAIL: %0.3f pairs a cycle after the packet, bound %0.3f", rate, RATE_BOUND);
-      failed++;
+    if (released_after < LEAST_AFTER || rate < RATE_BOUND) begin
+      misses = {misses, " rate"};
     end
-    if (failed == 0) begin
-      $display("PROBE PASS");
+    if (packet_family) begin
+      $sformat(name, "packet m%0d pairs %0d", MULTIPLIERS, pairs_before);
+      $sformat(latency, "latency %0d (%0d over %0d)", greatest, over_bound, release_bound);
     end
     else begin
-      $display("PROBE FAIL: %0d of 4 checks failed", failed);
+      $sformat(name, "stall m%0d length %0d start %0d", MULTIPLIERS, stall_length, stall_start);
+      $sformat(latency, "latency %0d (%0d over %0d, %0d with the first %0d releases)",
+               greatest, over_bound, release_bound, greatest_after, settle_pairs);
     end
-    $finish;
-  endfunction
+    $display("CASE %s  %s: link phase %0d, %s, release rate %0.3f, output rate %0.3f, %0d released (%0d after), %0d output, %0d packets written%s%s",
+             (misses == "") ? "PASS" : "FAIL", name, link_phase, latency, rate, output_rate,
+             released, released_after, results, packets_written,
+             (misses == "") ? "" : ", missed:", misses);
+    cases_run++;
+    if (misses != "") begin
+      cases_failed++;
+    end
+  endtask
 
   // ==========================================================================
   // Run
@@ -311,39 +477,52 @@ module packet_phase_probe_tb #(
     scan_en    = 1'b0;
     scan_mode  = 1'b0;
     scan_in    = '0;
+    core_edge  = 0;
+    case_open  = 1'b0;
+    cases_run  = 0;
+    cases_failed = 0;
+    stall_length = 0;
+    stall_start  = 0;
+    pairs_before = 0;
+    clear_case();
 
-    core_edge       = 0;
-    released        = 0;
-    results         = 0;
-    loaded          = 0;
-    unmatched       = 0;
-    packets_written = 0;
-    write_edge      = 0;
-    last_before     = 0;
-    first_after     = 0;
-    last_after      = 0;
-    greatest        = 0;
-    greatest_result = 0;
-    over_bound      = 0;
-    first_over      = 0;
+    if (!$value$plusargs("family=%s", family)) begin
+      family = "packet";
+    end
+    packet_family = (family == "packet");
+    if (!$value$plusargs("pairs_first=%d", pairs_first)) pairs_first = 0;
+    if (!$value$plusargs("pairs_last=%d", pairs_last)) pairs_last = pairs_first;
+    if (!$value$plusargs("length_first=%d", length_first)) length_first = 1;
+    if (!$value$plusargs("length_last=%d", length_last)) length_last = length_first;
+    if (!$value$plusargs("start_first=%d", start_first)) start_first = 0;
+    if (!$value$plusargs("start_last=%d", start_last)) start_last = start_first;
+    if (!$value$plusargs("phase_offset=%d", phase_offset)) phase_offset = 0;
+    if (!$value$plusargs("release_bound=%d", release_bound)) release_bound = RELEASE_BOUND;
+    if (!$value$plusargs("settle_pairs=%d", settle_pairs)) settle_pairs = SETTLE_PAIRS;
 
-    if (!$value$plusargs("pairs_before=%d", pairs_before)) begin
-      pairs_before = 0;
+    if (family != "packet" && family != "stall") begin
+      $display("PROBE FAIL: unknown case family %s", family);
+      $finish;
     end
-    if (!$value$plusargs("release_bound=%d", release_bound)) begin
-      release_bound = RELEASE_BOUND;
-    end
-    pairs_after = VIEW_PAIRS - pairs_before;
-    if (pairs_before < 0 || pairs_after < LEAST_AFTER) begin
-      $display("PROBE FAIL: %0d pairs before the packet leave fewer than %0d after it", pairs_before, LEAST_AFTER);
+    if (pairs_first < 0 || VIEW_PAIRS - pairs_last < LEAST_AFTER || length_first < 1 || start_first < 0
+        || phase_offset < 0 || settle_pairs < 0) begin
+      $display("PROBE FAIL: case range out of bounds");
       $finish;
     end
     if (dut.MULTIPLIERS != MULTIPLIERS) begin
       $display("PROBE FAIL: the design has %0d multipliers and the bench %0d", dut.MULTIPLIERS, MULTIPLIERS);
       $finish;
     end
-    $display("packet after %0d of the view's pairs and before %0d, %0d multipliers, pair interval %0d, latency bound %0d, rate bound %0.3f",
-             pairs_before, pairs_after, MULTIPLIERS, PAIR_INTERVAL, release_bound, RATE_BOUND);
+    if (packet_family) begin
+      $display("PROBE packet cases at %0d multipliers: packet after %0d to %0d pairs, latency bound %0d, rate bound %0.3f",
+               MULTIPLIERS, pairs_first, pairs_last, release_bound, RATE_BOUND);
+    end
+    else begin
+      $display("PROBE stall cases at %0d multipliers: stalls of %0d to %0d cycles from cycle %0d to %0d of the first result, latency bound %0d after %0d releases, rate bound %0.3f",
+               MULTIPLIERS, length_first, length_last, start_first, start_last, release_bound, settle_pairs, RATE_BOUND);
+    end
+    $display("PROBE link phase: (3 pairs + 5 length + 3 start + %0d) mod 8, the first link edge of a view falling (phase + 0.5) / 8 core periods after a core edge",
+             phase_offset);
 
     // Power-up reset of both pins
     repeat (RESET_CYCLES) @(posedge clk_link);
@@ -356,23 +535,26 @@ module packet_phase_probe_tb #(
       next_link_slot();
     end
 
-    // View marker, pairs, packet and the rest of the view. The view's last
-    // four pairs are in column 63, so each is released without a word behind it.
-    words.push_back(control_word(3'd0, 40'd0));
-    for (int index = 0; index < pairs_before; index++) begin
-      words.push_back(view_pair(index));
+    // One view a case. A view marker's update waits for every earlier result,
+    // so each view starts with the pipeline empty.
+    if (packet_family) begin
+      for (int pairs = pairs_first; pairs <= pairs_last && !watchdog; pairs++) begin
+        pairs_before = pairs;
+        run_case();
+      end
     end
-    add_packet();
-    for (int index = pairs_before; index < VIEW_PAIRS; index++) begin
-      words.push_back(view_pair(index));
+    else begin
+      for (int length = length_first; length <= length_last && !watchdog; length++) begin
+        for (int start = start_first; start <= start_last && !watchdog; start++) begin
+          stall_length = length;
+          stall_start  = start;
+          run_case();
+        end
+      end
     end
-    send_words();
 
-    while (results < VIEW_PAIRS) begin
-      @(posedge clk_core);
-    end
-    repeat (PAIR_INTERVAL * 8) @(posedge clk_core);
-    summary();
+    $display("PROBE END: %0d cases, %0d failed%s", cases_run, cases_failed, watchdog ? ", stopped by the watchdog" : "");
+    $finish;
   end
 
 endmodule

@@ -1,48 +1,116 @@
 # ============================================================================
-# packet_phase.mk : latency and rate after a packet in mid-view
+# packet_phase.mk : latency and rate after packets and output stalls
 # ============================================================================
-# The probe sends one legal view at the link's full rate with out_ready
-# high: a view marker, P pairs, a good one-word coefficient packet to
-# partition 0 and the rest of the view's 2,048 pairs. A case fails when a
-# result takes more than PACKET_PHASE_BOUND cycles from its pair's release to
-# the output register, or when the pairs after the packet are released below
-# the workload's rate. Each P of PACKET_PHASE_PAIRS runs at each grade, so
-# that the first pair after the packet goes to each partition in turn.
+# The probe sends legal views at the link's full rate, one view a case, and
+# judges each view on its own. A packet case puts a good one-word coefficient
+# packet after the view's first P pairs (PACKET_PHASE_PAIRS, first and last
+# P). A stall case holds out_ready low for L core cycles (PACKET_PHASE_LENGTHS)
+# from cycle s of the view's first result (PACKET_PHASE_STARTS_6 and _8). A
+# case fails when a result takes more than PACKET_PHASE_BOUND cycles from its
+# pair's release to the output register, when the releases after the packet
+# or the stall fall below the workload's rate, or when a pair is not released
+# and output exactly once, or a packet not written exactly once.
+#
+# The drain before a packet write empties the pipeline, so P matters through
+# the partition of the next pair (P mod 4) and the slot of the next west
+# result in the packed stream's frame of five (P mod 10 at two west results
+# in four pairs). Those repeat every 20 pairs, and 0 to 40 runs each residue
+# twice, with different link phases. After a stall the state repeats with
+# the dealer's pace (7 or 5 cycles), the ports' alternate offers (2) and the
+# west stream's beats (3 a result at 6, a frame of 12 at 8), which gives
+# starts 0 to 41 at 6 and 0 to 59 at 8.
+#
+# Each grade's stall lengths are split into groups of PACKET_PHASE_SPLIT, and
+# the groups run as separate simulations, PACKET_PHASE_JOBS at a time, each
+# on one thread and within PACKET_PHASE_TIMEOUT seconds.
 # PACKET_PHASE_SOURCE names the folder that holds the RTL, so that a copy
 # with a planted fault can be run.
-PACKET_PHASE_DIR    ?= build/packet_phase
-PACKET_PHASE_SOURCE ?= .
-PACKET_PHASE_GRADES ?= 6 8
-PACKET_PHASE_PAIRS  ?= 0 1 2 3 4 5 6 7
-PACKET_PHASE_BOUND  ?= 42
+PACKET_PHASE_DIR      ?= build/packet_phase
+PACKET_PHASE_SOURCE   ?= .
+PACKET_PHASE_GRADES   ?= 6 8
+PACKET_PHASE_PAIRS    ?= 0 40
+PACKET_PHASE_LENGTHS  ?= 1 30
+PACKET_PHASE_STARTS_6 ?= 0 41
+PACKET_PHASE_STARTS_8 ?= 0 59
+PACKET_PHASE_OFFSET   ?= 0
+PACKET_PHASE_BOUND    ?= 42
+PACKET_PHASE_SPLIT    ?= 2
+PACKET_PHASE_JOBS     ?= 8
+PACKET_PHASE_TIMEOUT  ?= 900
 
+packet_phase_run = $(PACKET_PHASE_DIR)/check
+
+# ----------------------------------------------------------------------------
+# Case groups
+# ----------------------------------------------------------------------------
+# $(call packet_phase_group,NAME,GRADE,PLUSARGS,CASES): one simulation, with
+# its log, its exit status and the count of cases that it must report
+define packet_phase_group
+packet_phase_groups += $(1)
+packet_phase_plan   += $(1):$(strip $(4))
+
+$(packet_phase_run)/$(1).log:
+	@timeout $(PACKET_PHASE_TIMEOUT) $(call simulate_x,$(packet_phase_run)/files.f,packet_phase_probe_tb, \
+	  $(call simulation_defines,DFE_MULTIPLIERS=$(2)) $(call bench_parameters,MULTIPLIERS=$(2)) \
+	  +release_bound=$(PACKET_PHASE_BOUND) +phase_offset=$(PACKET_PHASE_OFFSET) $(3)) > $$@ 2>&1; \
+	echo $$$$? > $(packet_phase_run)/$(1).status
+endef
+
+packet_phase_groups :=
+packet_phase_plan   :=
+
+# Stall groups of a grade, as NAME:CASES:FIRST:LAST words for the lengths
+# from FIRST to LAST: $(call packet_phase_stall_groups,GRADE)
+packet_phase_stall_groups = $(shell \
+  first=$(word 1,$(PACKET_PHASE_LENGTHS)); final=$(word 2,$(PACKET_PHASE_LENGTHS)); \
+  starts=$$(( $(word 2,$(PACKET_PHASE_STARTS_$(1))) - $(word 1,$(PACKET_PHASE_STARTS_$(1))) + 1 )); \
+  while [ $$first -le $$final ]; do \
+    last=$$(( first + $(PACKET_PHASE_SPLIT) - 1 )); [ $$last -le $$final ] || last=$$final; \
+    echo m$(1)-stall-$$first:$$(( (last - first + 1) * starts )):$$first:$$last; \
+    first=$$(( last + 1 )); \
+  done)
+
+packet_phase_field = $(word $(1),$(subst :, ,$(2)))
+
+# The stall groups come first, since they are the longest.
+$(foreach grade,$(PACKET_PHASE_GRADES), \
+  $(foreach group,$(call packet_phase_stall_groups,$(grade)), \
+    $(eval $(call packet_phase_group,$(call packet_phase_field,1,$(group)),$(grade), \
+      +family=stall +length_first=$(call packet_phase_field,3,$(group)) +length_last=$(call packet_phase_field,4,$(group)) \
+      +start_first=$(word 1,$(PACKET_PHASE_STARTS_$(grade))) +start_last=$(word 2,$(PACKET_PHASE_STARTS_$(grade))), \
+      $(call packet_phase_field,2,$(group))))))
+
+$(foreach grade,$(PACKET_PHASE_GRADES), \
+  $(eval $(call packet_phase_group,m$(grade)-packet,$(grade), \
+    +family=packet +pairs_first=$(word 1,$(PACKET_PHASE_PAIRS)) +pairs_last=$(word 2,$(PACKET_PHASE_PAIRS)), \
+    $(shell echo $$(( $(word 2,$(PACKET_PHASE_PAIRS)) - $(word 1,$(PACKET_PHASE_PAIRS)) + 1 ))))))
+
+.PHONY: packet-phase-groups
+packet-phase-groups: $(addprefix $(packet_phase_run)/,$(addsuffix .log,$(packet_phase_groups)))
+
+# ----------------------------------------------------------------------------
+# Probe
+# ----------------------------------------------------------------------------
 .PHONY: probe-packet-phase
 probe-packet-phase:
-	rm -rf $(PACKET_PHASE_DIR)/check
-	mkdir -p $(PACKET_PHASE_DIR)/check
+	rm -rf $(packet_phase_run)
+	mkdir -p $(packet_phase_run)
 	$(PYTHON) -c 'import json; print("\n".join("$(PACKET_PHASE_SOURCE)/" + name for name in json.load(open("design.json"))["files"]))' \
-	  > $(PACKET_PHASE_DIR)/check/files.f
-	printf '%s\n' $(KIT_MODELS) tb/packet_phase_probe_tb.sv >> $(PACKET_PHASE_DIR)/check/files.f
-	@failed=0; \
-	for grade in $(PACKET_PHASE_GRADES); do \
-	  for pairs in $(PACKET_PHASE_PAIRS); do \
-	    log=$(PACKET_PHASE_DIR)/check/pairs$$pairs-$$grade.log; \
-	    if $(call simulate_x,$(PACKET_PHASE_DIR)/check/files.f,packet_phase_probe_tb, \
-	         $(call simulation_defines,DFE_MULTIPLIERS=$$grade) \
-	         $(call bench_parameters,MULTIPLIERS=$$grade) \
-	         +pairs_before=$$pairs +release_bound=$(PACKET_PHASE_BOUND)) > $$log 2>&1 \
-	       && [ "$$(grep -v '^$$' $$log | tail -1)" = "PROBE PASS" ]; then \
-	      verdict=PASS; \
-	    else \
-	      verdict=FAIL; failed=1; \
-	    fi; \
-	    echo "$$verdict  packet after $$pairs of the view's pairs, $$grade multipliers:" \
-	      "greatest latency $$(sed -n 's/^FIGURE packet_phase_latency //p' $$log) cycles," \
-	      "$$(sed -n 's/^FIGURE packet_phase_pairs_per_cycle //p' $$log) pairs a cycle after the packet"; \
-	    grep -E '^PROBE FAIL: |assertion failed|error' $$log | grep -v ' of 4 checks failed$$' | head -4 | sed 's/^/  /'; \
-	  done; \
-	done; \
-	[ $$failed -eq 0 ]
+	  > $(packet_phase_run)/files.f
+	printf '%s\n' $(KIT_MODELS) tb/packet_phase_probe_tb.sv >> $(packet_phase_run)/files.f
+	printf '%s\n' $(subst :, ,$(packet_phase_plan)) | paste -d ' ' - - > $(packet_phase_run)/plan
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(PACKET_PHASE_JOBS) packet-phase-groups SIMULATION_THREADS=1; \
+	echo "$(words $(packet_phase_groups)) simulations, $(PACKET_PHASE_JOBS) at a time, in $$(( $$(date +%s) - start )) s"
+	@$(PYTHON) scripts/packet_phase_summary.py --failure-text '$(simulation_assertion_failed)' $(packet_phase_run)
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Both fault runs take a subset of the cases: the packet after 0 to 7 pairs,
+# and stalls of 1 to 4 cycles from cycle 0 to 9 of the first result.
+packet_phase_subset = PACKET_PHASE_PAIRS="0 7" PACKET_PHASE_LENGTHS="1 4" PACKET_PHASE_SPLIT=4 \
+  PACKET_PHASE_STARTS_6="0 9" PACKET_PHASE_STARTS_8="0 9"
 
 # With the latency bound at 37 cycles, below the 38 that every case takes,
 # every case must fail by the bench's latency check.
@@ -51,16 +119,11 @@ fault-packet_phase_bound:
 	rm -rf $(PACKET_PHASE_DIR)/packet_phase_bound
 	mkdir -p $(PACKET_PHASE_DIR)/packet_phase_bound
 	@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/packet_phase_bound \
-	     PACKET_PHASE_BOUND=37 > $(PACKET_PHASE_DIR)/packet_phase_bound/check.log 2>&1; then \
+	     $(packet_phase_subset) PACKET_PHASE_BOUND=37 > $(PACKET_PHASE_DIR)/packet_phase_bound/check.log 2>&1; then \
 	  echo "packet_phase_bound did not fail the probe"; exit 1; \
 	fi; \
-	if grep -q '^PASS  ' $(PACKET_PHASE_DIR)/packet_phase_bound/check.log; then \
-	  grep '^PASS  ' $(PACKET_PHASE_DIR)/packet_phase_bound/check.log; exit 1; \
-	fi; \
-	for log in $(PACKET_PHASE_DIR)/packet_phase_bound/check/*.log; do \
-	  line=$$(grep -m1 'PROBE FAIL: greatest latency [0-9]* cycles, bound 37$$' $$log) || { echo "$$log: no latency failure"; exit 1; }; \
-	  echo "$$(basename $$log .log): $$line"; \
-	done
+	$(PYTHON) scripts/packet_phase_summary.py --expect latency --failure-text '$(simulation_assertion_failed)' \
+	  $(PACKET_PHASE_DIR)/packet_phase_bound/check
 
 # A dealer that releases to each partition one cycle later than its pair
 # interval must fail every case by the bench's rate check.
@@ -71,13 +134,14 @@ fault-dealer_pace_long:
 	cp -r rtl $(PACKET_PHASE_DIR)/dealer_pace_long/
 	patch -s -p1 -d $(PACKET_PHASE_DIR)/dealer_pace_long < tests/faults/dealer_pace_long.patch
 	@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/dealer_pace_long \
-	     PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/dealer_pace_long > $(PACKET_PHASE_DIR)/dealer_pace_long/check.log 2>&1; then \
+	     $(packet_phase_subset) PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/dealer_pace_long \
+	     > $(PACKET_PHASE_DIR)/dealer_pace_long/check.log 2>&1; then \
 	  echo "dealer_pace_long did not fail the probe"; exit 1; \
 	fi; \
-	if grep -q '^PASS  ' $(PACKET_PHASE_DIR)/dealer_pace_long/check.log; then \
-	  grep '^PASS  ' $(PACKET_PHASE_DIR)/dealer_pace_long/check.log; exit 1; \
-	fi; \
-	for log in $(PACKET_PHASE_DIR)/dealer_pace_long/check/*.log; do \
-	  line=$$(grep -m1 'PROBE FAIL: [0-9.]* pairs a cycle after the packet' $$log) || { echo "$$log: no rate failure"; exit 1; }; \
-	  echo "$$(basename $$log .log): $$line"; \
-	done
+	$(PYTHON) scripts/packet_phase_summary.py --expect rate --failure-text '$(simulation_assertion_failed)' \
+	  $(PACKET_PHASE_DIR)/dealer_pace_long/check
+
+# ============================================================================
+# Steps for CI
+# ============================================================================
+CI_PACKET_PHASE = probe-packet-phase fault-packet_phase_bound fault-dealer_pace_long

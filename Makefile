@@ -388,8 +388,9 @@ fault-feed_points_edited:
 # ============================================================================
 # Three chains of steps run side by side: the testbench, the metal-only
 # revision's benches, the order FIFO probe, the fold's runs and their faults
-# (about a minute), the shift-mode run and its fault (under half a minute)
-# and the mutants, the partition's layout through
+# (about a minute), the shift-mode run and its fault (under half a minute),
+# the packet phase probe and its faults (about 5 minutes, 8 simulations at a
+# time) and the mutants, the partition's layout through
 # placement with the checks on it, and the eight-multiplier grade. The
 # revision's benches (about a minute) go in the first chain, which took 14
 # minutes against the grade chain's 18. The partition is then finished for
@@ -408,7 +409,7 @@ fault-feed_points_edited:
 CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top bench-partition_m8_metal bench-top_m8_metal \
-              $(CI_FOLD) shift-mode fault-shift_output_bit mutants-partition mutants-top
+              $(CI_FOLD) shift-mode fault-shift_output_bit $(CI_PACKET_PHASE) mutants-partition mutants-top
 CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place placed-checks-partition_m8 \
               partition_m8-placed-equivalence early-partition_m8 floorplan-partition_m8 \
               fault-partition_m8_spare_removed fault-partition_m8_spare_banned \
@@ -1008,7 +1009,7 @@ fault-latency_delay:
 include mk/order_fifo.mk
 
 # ============================================================================
-# Latency and rate after a packet in mid-view
+# Latency and rate after a packet or an output stall
 # ============================================================================
 include mk/packet_phase.mk
 

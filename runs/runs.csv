@@ -70,6 +70,7 @@ m21-revision-b,2026-12-25,final,0.657,0.000,0.051,10,0,674911
 r07-release-1.3,2026-12-25,final,0.657,0.000,0.051,10,0,674911
 g52-grade-top-overflow,2026-12-25,final,1.167,0.000,0.055,72,0,685212
 q01-packet-phase,2026-12-25,rtl,,,,,,
+q02-packet-phase-stalls,2026-12-25,rtl,,,,,,
 o03-fold-in-rtl,2026-12-25,rtl,,,,,,
 s02-shift-mode-checks,2026-12-25,rtl,,,,,,
 r08-release-1.4,2026-12-25,final,1.229,0.000,0.097,116,0,678555

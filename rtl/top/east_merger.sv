@@ -235,66 +235,62 @@ module east_merger #(
   // each and gets it back on stream_credit when the entry is merged.
   localparam int WORD_WIDTH = PACKED_STREAM ? 67 : 68;
 
+  logic [1:0]            west_complete;
+  logic [1:0][67:0]      west_entry;
+  logic [1:0]            west_beat;
+  logic                  west_write;
+  logic                  west_read;
   logic                  west_merge;
   logic                  west_ready;
   logic [WORD_WIDTH-1:0] west_word;
 
-  if (!PACKED_STREAM) begin : g_three_beats
-    // Entries of the three-beat stream, whose last beat carries 22 bits and
-    // a pad bit
-    logic [2:0][67:0] west_entry;
-    logic [2:0]       west_complete;
-    logic [1:0]       west_beat;
-    logic [1:0]       west_write;
-    logic [1:0]       west_read;
-    logic             west_last;
+  // Entries of the three-beat stream, whose last beat carries 22 bits and a
+  // pad bit
+  for (genvar entry = 0; entry < (PACKED_STREAM ? 0 : 2); entry++) begin : g_west_entry
+    for (genvar field = 0; field < 3; field++) begin : g_field
+      localparam int WIDTH = (field == 2) ? 22 : 23;
 
-    assign west_last = stream_valid & (west_beat == 2'd2);
+      logic             field_clk;
+      logic [WIDTH-1:0] value;
 
-    for (genvar entry = 0; entry < 3; entry++) begin : g_west_entry
-      for (genvar field = 0; field < 3; field++) begin : g_field
-        localparam int WIDTH = (field == 2) ? 22 : 23;
+      dfe_clock_gate u_gate (
+        .clk         (clk_core),
+        .enable      (stream_valid & (west_write == 1'(entry)) & (west_beat == 2'(field))),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk)
+      );
 
-        logic             field_clk;
-        logic [WIDTH-1:0] value;
-
-        dfe_clock_gate u_gate (
-          .clk         (clk_core),
-          .enable      (stream_valid & (west_write == 2'(entry)) & (west_beat == 2'(field))),
-          .test_enable (scan_en),
-          .gated_clk   (field_clk)
-        );
-
-        always_ff @(posedge field_clk) begin
-          value <= stream_data[WIDTH-1:0];
-        end
-
-        assign west_entry[entry][23*field +: WIDTH] = value;
+      always_ff @(posedge field_clk) begin
+        value <= stream_data[WIDTH-1:0];
       end
-    end
 
+      assign west_entry[entry][23*field +: WIDTH] = value;
+    end
+  end
+
+  if (!PACKED_STREAM) begin : g_three_beats
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         west_beat     <= 2'd0;
-        west_write    <= 2'd0;
-        west_read     <= 2'd0;
-        west_complete <= 3'b000;
+        west_write    <= 1'b0;
+        west_read     <= 1'b0;
+        west_complete <= 2'b00;
         stream_credit <= 1'b0;
       end else begin
         stream_credit <= west_merge;
         if (stream_valid) begin
           west_beat <= (west_beat == 2'd2) ? 2'd0 : west_beat + 2'd1;
         end
-        if (west_last) begin
-          west_write <= (west_write == 2'd2) ? 2'd0 : west_write + 2'd1;
+        if (stream_valid & (west_beat == 2'd2)) begin
+          west_write <= ~west_write;
         end
         if (west_merge) begin
-          west_read <= (west_read == 2'd2) ? 2'd0 : west_read + 2'd1;
+          west_read <= ~west_read;
         end
-        for (int entry = 0; entry < 3; entry++) begin
-          if (west_last & (west_write == 2'(entry))) begin
+        for (int entry = 0; entry < 2; entry++) begin
+          if (stream_valid & (west_beat == 2'd2) & (west_write == 1'(entry))) begin
             west_complete[entry] <= 1'b1;
-          end else if (west_merge & (west_read == 2'(entry))) begin
+          end else if (west_merge & (west_read == 1'(entry))) begin
             west_complete[entry] <= 1'b0;
           end
         end
@@ -517,7 +513,7 @@ module east_merger #(
     assign result_ready[port]    = ~east_held[port];
     assign east_ready[port]      = east_held[port] | result_valid[port];
     assign partition_merge[port] = east_head[port] & east_ready[port] & push_ready;
-    assign hold                  = result_valid[port] & ~east_held[port] & ~partition_merge[port];
+    assign hold                  = result_valid[port] & result_ready[port] & ~partition_merge[port];
     assign east_result[port]     = east_held[port] ? held_result : result_data[port];
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin

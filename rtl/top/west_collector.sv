@@ -67,7 +67,7 @@ module west_collector #(
   // ==========================================================================
 
   // Each stream entry in the east merger has a credit here.
-  localparam logic [1:0] CREDITS     = 2'd3;
+  localparam logic [1:0] CREDITS     = PACKED_STREAM ? 2'd3 : 2'd2;
   localparam int         HOLD_WIDTH  = PACKED_STREAM ? 61 : 46;
 
   logic [1:0]            beat;

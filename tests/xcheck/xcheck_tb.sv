@@ -23,7 +23,7 @@ module xcheck_tb #(
   localparam int  PAIR_INTERVAL  = (40 + MULTIPLIERS - 1) / MULTIPLIERS;
   localparam bit  PACKED_STREAM  = (PAIR_INTERVAL < 7);
   localparam int  WEST_BITS      = PACKED_STREAM ? 27 : 17;
-  localparam int  EAST_BITS      = PACKED_STREAM ? 57 : 38;
+  localparam int  EAST_BITS      = PACKED_STREAM ? 57 : 31;
 
   logic        clk_core;
   logic        clk_link;
@@ -156,10 +156,7 @@ module xcheck_tb #(
       dut.u_east_merger.read_pointer,
       dut.u_east_merger.write_pointer,
       dut.u_east_merger.east_held,
-      dut.u_east_merger.g_three_beats.west_complete,
-      dut.u_east_merger.g_three_beats.west_beat,
-      dut.u_east_merger.g_three_beats.west_write,
-      dut.u_east_merger.g_three_beats.west_read,
+      dut.u_east_merger.west_complete,
       dut.u_east_merger.stream_credit
     };
   end else begin : g_packed

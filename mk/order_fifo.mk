@@ -9,7 +9,7 @@
 # once out_ready rises. The legal stream interleaves the modules, and the
 # reordered one puts the pairs that partitions 0 and 2 can still take before
 # partition 3's blocked pair. The paired stream releases one pair before each
-# of the first 44 link resets, so that codes other than invalidate codes lie
+# of the first 43 or 44 link resets, so that codes other than invalidate codes lie
 # between them. The burst stream fills the partitions and the FIFO with a
 # view's first 48 pairs and then pulses the link reset pin back to back, with
 # no word between the pulses, and reopens the output with a view marker and

@@ -30,18 +30,20 @@ module order_fifo_probe_tb #(
 
   // The legal stream stops at partition 3's eleventh pair (pair 43 of the
   // view), which finds partition 3 full with 8 results, one in the merger's
-  // entry and one pair at its bus. The reordered stream puts the pair that
+  // entry and one pair at its bus. The reordered stream puts the pairs that
   // partitions 0 and 2 can still take before it. Past those partitions the
-  // west stream holds 4 results (3 entries and the collector's stage
-  // register), and the legal stream already uses three of them.
+  // west stream holds 3 results at 7 cycles a pair (2 entries and the
+  // collector's stage register) and 4 below (3 entries), and the legal
+  // stream leaves room for one more only below 7 cycles.
   localparam int  BLOCKED_WORD    = 43;
-  localparam int  EXTRA_PAIRS     = 1;
+  localparam int  EXTRA_PAIRS     = (PAIR_INTERVAL < 7) ? 1 : 0;
 
   // The paired stream releases one pair before each of its first link
   // resets. With out_ready low the partitions are full after at most
-  // 44 pairs (B - 1 = 42 results in the order and 2 in the output stage),
-  // so the later link resets come with none.
-  localparam int  PAIRED_PAIRS    = 44;
+  // B + 1 pairs (B - 1 results in the order and 2 in the output stage, with
+  // B = 42 at 7 cycles a pair and 43 below), so the later link resets come
+  // with none.
+  localparam int  PAIRED_PAIRS    = (PAIR_INTERVAL < 7) ? 44 : 43;
   localparam int  RELEASE_LIMIT   = 400;
 
   localparam int  BURST_PAIRS     = 48;
@@ -421,8 +423,8 @@ module order_fifo_probe_tb #(
 
   // Partition 3 holds 10 pairs (8 results, one in the merger's entry and
   // one pair at its bus), and the first two results, of partitions 0 and 1,
-  // leave for the output stage, so the last four pairs go to partitions 0,
-  // 1, 2 and 0.
+  // leave for the output stage, so the pairs after the fortieth go to
+  // partitions 0, 1, 2 and, below 7 cycles a pair, 0 again.
   function automatic logic [51:0] paired_word(int pair);
     int module_index;
     module_index = (pair < 40) ? pair % 4 : (pair - 40) % 3;

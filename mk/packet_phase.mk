@@ -7,9 +7,12 @@
 # P). A stall case holds out_ready low for L core cycles (PACKET_PHASE_LENGTHS)
 # from cycle s of the view's first result (PACKET_PHASE_STARTS_6 and _8). A
 # case fails when a result takes more than PACKET_PHASE_BOUND cycles from its
-# pair's release to the output register, when the releases after the packet
-# or the stall fall below the workload's rate, or when a pair is not released
-# and output exactly once, or a packet not written exactly once.
+# pair's release to the output register (after a stall, more than the bound
+# of the wait that the stall leaves, which falls to PACKET_PHASE_BOUND within
+# 180 or 300 cycles of the rise of out_ready), when the releases or the
+# results after the packet or the stall fall below the workload's rate, or
+# when a pair is not released and output exactly once, or a packet not
+# written exactly once.
 #
 # The drain before a packet write empties the pipeline, so P matters through
 # the partition of the next pair (P mod 4) and the slot of the next west
@@ -28,6 +31,7 @@
 PACKET_PHASE_DIR      ?= build/packet_phase
 PACKET_PHASE_SOURCE   ?= .
 PACKET_PHASE_GRADES   ?= 6 8
+PACKET_PHASE_FAMILIES ?= packet stall
 PACKET_PHASE_PAIRS    ?= 0 40
 PACKET_PHASE_LENGTHS  ?= 1 30
 PACKET_PHASE_STARTS_6 ?= 0 41
@@ -73,14 +77,14 @@ packet_phase_stall_groups = $(shell \
 packet_phase_field = $(word $(1),$(subst :, ,$(2)))
 
 # The stall groups come first, since they are the longest.
-$(foreach grade,$(PACKET_PHASE_GRADES), \
+$(foreach grade,$(if $(filter stall,$(PACKET_PHASE_FAMILIES)),$(PACKET_PHASE_GRADES)), \
   $(foreach group,$(call packet_phase_stall_groups,$(grade)), \
     $(eval $(call packet_phase_group,$(call packet_phase_field,1,$(group)),$(grade), \
       +family=stall +length_first=$(call packet_phase_field,3,$(group)) +length_last=$(call packet_phase_field,4,$(group)) \
       +start_first=$(word 1,$(PACKET_PHASE_STARTS_$(grade))) +start_last=$(word 2,$(PACKET_PHASE_STARTS_$(grade))), \
       $(call packet_phase_field,2,$(group))))))
 
-$(foreach grade,$(PACKET_PHASE_GRADES), \
+$(foreach grade,$(if $(filter packet,$(PACKET_PHASE_FAMILIES)),$(PACKET_PHASE_GRADES)), \
   $(eval $(call packet_phase_group,m$(grade)-packet,$(grade), \
     +family=packet +pairs_first=$(word 1,$(PACKET_PHASE_PAIRS)) +pairs_last=$(word 2,$(PACKET_PHASE_PAIRS)), \
     $(shell echo $$(( $(word 2,$(PACKET_PHASE_PAIRS)) - $(word 1,$(PACKET_PHASE_PAIRS)) + 1 ))))))
@@ -112,14 +116,14 @@ probe-packet-phase:
 packet_phase_subset = PACKET_PHASE_PAIRS="0 7" PACKET_PHASE_LENGTHS="1 4" PACKET_PHASE_SPLIT=4 \
   PACKET_PHASE_STARTS_6="0 9" PACKET_PHASE_STARTS_8="0 9"
 
-# With the latency bound at 37 cycles, below the 38 that every case takes,
+# With the latency bound at 36 cycles, below the 37 that every case takes,
 # every case must fail by the bench's latency check.
 .PHONY: fault-packet_phase_bound
 fault-packet_phase_bound:
 	rm -rf $(PACKET_PHASE_DIR)/packet_phase_bound
 	mkdir -p $(PACKET_PHASE_DIR)/packet_phase_bound
 	@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/packet_phase_bound \
-	     $(packet_phase_subset) PACKET_PHASE_BOUND=37 > $(PACKET_PHASE_DIR)/packet_phase_bound/check.log 2>&1; then \
+	     $(packet_phase_subset) PACKET_PHASE_BOUND=36 > $(PACKET_PHASE_DIR)/packet_phase_bound/check.log 2>&1; then \
 	  echo "packet_phase_bound did not fail the probe"; exit 1; \
 	fi; \
 	$(PYTHON) scripts/packet_phase_summary.py --expect latency --failure-text '$(simulation_assertion_failed)' \
@@ -141,7 +145,44 @@ fault-dealer_pace_long:
 	$(PYTHON) scripts/packet_phase_summary.py --expect rate --failure-text '$(simulation_assertion_failed)' \
 	  $(PACKET_PHASE_DIR)/dealer_pace_long/check
 
+# A three-beat collector that never uses its stage register must fail, at
+# 6 multipliers, every stall of 27 to 30 cycles from cycle 0 to 9 of the
+# first result by the latency check.
+.PHONY: fault-west_stage_unused
+fault-west_stage_unused:
+	rm -rf $(PACKET_PHASE_DIR)/west_stage_unused
+	mkdir -p $(PACKET_PHASE_DIR)/west_stage_unused
+	cp -r rtl $(PACKET_PHASE_DIR)/west_stage_unused/
+	patch -s -p1 -d $(PACKET_PHASE_DIR)/west_stage_unused < tests/faults/west_stage_unused.patch
+	@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/west_stage_unused \
+	     PACKET_PHASE_GRADES=6 PACKET_PHASE_FAMILIES=stall PACKET_PHASE_LENGTHS="27 30" PACKET_PHASE_SPLIT=4 \
+	     PACKET_PHASE_STARTS_6="0 9" PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/west_stage_unused \
+	     > $(PACKET_PHASE_DIR)/west_stage_unused/check.log 2>&1; then \
+	  echo "west_stage_unused did not fail the probe"; exit 1; \
+	fi; \
+	$(PYTHON) scripts/packet_phase_summary.py --expect latency --failure-text '$(simulation_assertion_failed)' \
+	  $(PACKET_PHASE_DIR)/west_stage_unused/check
+
+# A merger that takes a result of partition 1 or 3 only on its turn must
+# fail, at 8 multipliers, the packet after one pair and every stall of 5 to
+# 8 cycles from cycle 0 to 9 of the first result by the latency check.
+.PHONY: fault-merger_in_turn
+fault-merger_in_turn:
+	rm -rf $(PACKET_PHASE_DIR)/merger_in_turn
+	mkdir -p $(PACKET_PHASE_DIR)/merger_in_turn
+	cp -r rtl $(PACKET_PHASE_DIR)/merger_in_turn/
+	patch -s -p1 -d $(PACKET_PHASE_DIR)/merger_in_turn < tests/faults/merger_in_turn.patch
+	@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/merger_in_turn \
+	     PACKET_PHASE_GRADES=8 PACKET_PHASE_PAIRS="1 1" PACKET_PHASE_LENGTHS="5 8" PACKET_PHASE_SPLIT=4 \
+	     PACKET_PHASE_STARTS_8="0 9" PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/merger_in_turn \
+	     > $(PACKET_PHASE_DIR)/merger_in_turn/check.log 2>&1; then \
+	  echo "merger_in_turn did not fail the probe"; exit 1; \
+	fi; \
+	$(PYTHON) scripts/packet_phase_summary.py --expect latency --failure-text '$(simulation_assertion_failed)' \
+	  $(PACKET_PHASE_DIR)/merger_in_turn/check
+
 # ============================================================================
 # Steps for CI
 # ============================================================================
-CI_PACKET_PHASE = probe-packet-phase fault-packet_phase_bound fault-dealer_pace_long
+CI_PACKET_PHASE = probe-packet-phase fault-packet_phase_bound fault-dealer_pace_long fault-merger_in_turn \
+                  fault-west_stage_unused

@@ -20,7 +20,7 @@ import sys
 
 CASE = re.compile(
     r"^CASE (PASS|FAIL)  (packet|stall) m(\d+) (.*?): link phase (\d+), "
-    r"latency (\d+) \((\d+) over (\d+)(?:, (\d+) with the first (\d+) releases)?\), "
+    r"latency (\d+) \((\d+) over (?:(\d+)|the drain bound, (\d+) from (\d+) cycles after the rise)\), "
     r"release rate ([0-9.]+), output rate ([0-9.]+), (\d+) released \((\d+) after\), "
     r"(\d+) output, (\d+) packets written(?:, missed: (.*))?$"
 )

@@ -32,16 +32,23 @@ module packet_phase_probe_tb #(
   // register.
   localparam int  RELEASE_BOUND   = 42;
 
-  // The bound holds with no earlier result waiting at the output, so the
-  // first pairs released after a stall are not held to it. They can wait
-  // behind the results that the stall held, at most 43 (specification,
-  // section 18.3), and behind each other while the west stream, which has
-  // little spare rate, drains them. The release order's 64 entries cover both.
-  localparam int  SETTLE_PAIRS    = 64;
+  // The bound holds with no earlier result waiting at the output. A pair
+  // released x cycles after out_ready rises at the end of a stall waits
+  // behind at most 45 results, which leave at 4 every F cycles while they
+  // wait (6 at 7 cycles a pair, 4.8 at 5), so it is held to
+  // 45 F / 4 - x (1 - F / T), or to the bound where that is larger
+  // (specification, section 9.1). From DRAIN_CYCLES after the rise that is
+  // the bound itself.
+  localparam real WAITING_FRAME   = (PAIR_INTERVAL < 7) ? 4.8 : 6.0;
+  localparam real DRAIN_START     = 45.0 * WAITING_FRAME / 4.0;
+  localparam real DRAIN_SLOPE     = 1.0 - WAITING_FRAME / PAIR_INTERVAL;
 
   // The pairs after a packet or a stall must keep the workload's rate: 4 pairs
   // a pair interval at 118 MHz, rounded down to whole M pairs/s (67.0 at
-  // 7 cycles a pair, 94.0 at 5).
+  // 7 cycles a pair, 94.0 at 5). Their results must leave at that rate, and
+  // so must their releases, counted after a stall from DRAIN_CYCLES after
+  // the rise, since the first releases then wait for the partitions' result
+  // credits once.
   localparam real CORE_MHZ        = 118.0;
   localparam real RATE_BOUND      = $floor(4.0 * CORE_MHZ / PAIR_INTERVAL) / CORE_MHZ;
 
@@ -140,7 +147,7 @@ module packet_phase_probe_tb #(
   int    start_last;
   int    phase_offset;
   int    release_bound;
-  int    settle_pairs;
+  int    drain_cycles;
 
   // Case under way
   int    pairs_before;
@@ -177,17 +184,22 @@ module packet_phase_probe_tb #(
   int first_load;
   int first_after;
   int last_after;
+  int released_settled;
+  int first_settled;
+  int last_settled;
   int first_output;
   int last_output;
   int greatest;
-  int greatest_after;
+  int greatest_late;
   int over_bound;
 
   // Each release waits here for its result, with its cycle, whether it
-  // follows the packet or the stall, and whether the bound holds for it.
-  int release_edge [$];
-  bit release_after [$];
-  bit release_judged [$];
+  // follows the packet or the stall, its bound, and whether it comes
+  // DRAIN_CYCLES or more after the rise of out_ready.
+  int  release_edge [$];
+  bit  release_after [$];
+  real release_limit [$];
+  bit  release_late [$];
 
   // Cycle n is the cycle that ends at core edge n. A release sampled at edge n
   // is the FIFO read of cycle n, a load sampled at edge m puts the result in
@@ -206,15 +218,22 @@ module packet_phase_probe_tb #(
   endfunction
 
   // Every result of a packet case is held to the bound, since out_ready never
-  // falls.
-  function automatic bit held_to_bound(bit after);
-    return packet_family || (after && released_after >= settle_pairs);
+  // falls. After a stall, the bound of a pair follows its release's distance
+  // from the rise of out_ready.
+  function automatic real bound_of_release(int cycle);
+    real drain;
+    if (packet_family) begin
+      return real'(release_bound);
+    end
+    drain = DRAIN_START - DRAIN_SLOPE * real'(cycle - (first_load + stall_start + stall_length));
+    return (drain > real'(release_bound)) ? drain : real'(release_bound);
   endfunction
 
   always @(posedge clk_core) begin
     int          latency;
     bit          after;
-    bit          judged;
+    real         limit;
+    bit          late;
     logic [51:0] expected;
     core_edge++;
     if (case_open && dut.core_reset_n === 1'b1) begin
@@ -227,17 +246,26 @@ module packet_phase_probe_tb #(
           order_errors++;
         end
         after  = after_perturbation(core_edge);
-        judged = held_to_bound(after);
+        limit  = bound_of_release(core_edge);
+        late   = packet_family || (core_edge >= first_load + stall_start + stall_length + drain_cycles);
         if (after) begin
           if (released_after == 0) begin
             first_after = core_edge;
           end
           last_after = core_edge;
           released_after++;
+          if (late) begin
+            if (released_settled == 0) begin
+              first_settled = core_edge;
+            end
+            last_settled = core_edge;
+            released_settled++;
+          end
         end
         release_edge.push_back(core_edge);
         release_after.push_back(after);
-        release_judged.push_back(judged);
+        release_limit.push_back(limit);
+        release_late.push_back(late);
         released++;
       end
 
@@ -252,22 +280,23 @@ module packet_phase_probe_tb #(
           end
           latency = core_edge + 1 - release_edge.pop_front();
           after   = release_after.pop_front();
-          judged  = release_judged.pop_front();
+          limit   = release_limit.pop_front();
+          late    = release_late.pop_front();
           if (after) begin
             if (first_output == 0) begin
               first_output = core_edge;
             end
             last_output = core_edge;
-            if (latency > greatest_after) begin
-              greatest_after = latency;
-            end
           end
-          if (judged) begin
+          if (after || packet_family) begin
             if (latency > greatest) begin
               greatest = latency;
             end
-            if (latency > release_bound) begin
+            if (real'(latency) > limit) begin
               over_bound++;
+            end
+            if (late && latency > greatest_late) begin
+              greatest_late = latency;
             end
           end
           loaded++;
@@ -381,16 +410,20 @@ module packet_phase_probe_tb #(
     first_load      = 0;
     first_after     = 0;
     last_after      = 0;
+    released_settled = 0;
+    first_settled   = 0;
+    last_settled    = 0;
     first_output    = 0;
     last_output     = 0;
     greatest        = 0;
-    greatest_after  = 0;
+    greatest_late   = 0;
     over_bound      = 0;
     case_edge       = 0;
     watchdog        = 1'b0;
     release_edge.delete();
     release_after.delete();
-    release_judged.delete();
+    release_limit.delete();
+    release_late.delete();
   endtask
 
   // A view marker, the view's pairs and, in a packet case, the packet after
@@ -424,8 +457,8 @@ module packet_phase_probe_tb #(
     string misses;
     string name;
     string latency;
-    rate        = (released_after > 1 && last_after > first_after)
-                ? real'(released_after - 1) / real'(last_after - first_after) : 0.0;
+    rate        = (released_settled > 1 && last_settled > first_settled)
+                ? real'(released_settled - 1) / real'(last_settled - first_settled) : 0.0;
     output_rate = (released_after > 1 && last_output > first_output)
                 ? real'(released_after - 1) / real'(last_output - first_output) : 0.0;
     misses = "";
@@ -439,10 +472,10 @@ module packet_phase_probe_tb #(
     if (packets_written != (packet_family ? 1 : 0)) begin
       misses = {misses, " packet"};
     end
-    if (greatest > release_bound) begin
+    if (over_bound > 0) begin
       misses = {misses, " latency"};
     end
-    if (released_after < LEAST_AFTER || rate < RATE_BOUND) begin
+    if (released_settled < LEAST_AFTER || rate < RATE_BOUND || output_rate < RATE_BOUND) begin
       misses = {misses, " rate"};
     end
     if (packet_family) begin
@@ -451,8 +484,8 @@ module packet_phase_probe_tb #(
     end
     else begin
       $sformat(name, "stall m%0d length %0d start %0d", MULTIPLIERS, stall_length, stall_start);
-      $sformat(latency, "latency %0d (%0d over %0d, %0d with the first %0d releases)",
-               greatest, over_bound, release_bound, greatest_after, settle_pairs);
+      $sformat(latency, "latency %0d (%0d over the drain bound, %0d from %0d cycles after the rise)",
+               greatest, over_bound, greatest_late, drain_cycles);
     end
     $display("CASE %s  %s: link phase %0d, %s, release rate %0.3f, output rate %0.3f, %0d released (%0d after), %0d output, %0d packets written%s%s",
              (misses == "") ? "PASS" : "FAIL", name, link_phase, latency, rate, output_rate,
@@ -498,14 +531,14 @@ module packet_phase_probe_tb #(
     if (!$value$plusargs("start_last=%d", start_last)) start_last = start_first;
     if (!$value$plusargs("phase_offset=%d", phase_offset)) phase_offset = 0;
     if (!$value$plusargs("release_bound=%d", release_bound)) release_bound = RELEASE_BOUND;
-    if (!$value$plusargs("settle_pairs=%d", settle_pairs)) settle_pairs = SETTLE_PAIRS;
+    drain_cycles = int'($ceil((DRAIN_START - real'(release_bound)) / DRAIN_SLOPE));
 
     if (family != "packet" && family != "stall") begin
       $display("PROBE FAIL: unknown case family %s", family);
       $finish;
     end
     if (pairs_first < 0 || VIEW_PAIRS - pairs_last < LEAST_AFTER || length_first < 1 || start_first < 0
-        || phase_offset < 0 || settle_pairs < 0) begin
+        || phase_offset < 0) begin
       $display("PROBE FAIL: case range out of bounds");
       $finish;
     end
@@ -518,8 +551,9 @@ module packet_phase_probe_tb #(
                MULTIPLIERS, pairs_first, pairs_last, release_bound, RATE_BOUND);
     end
     else begin
-      $display("PROBE stall cases at %0d multipliers: stalls of %0d to %0d cycles from cycle %0d to %0d of the first result, latency bound %0d after %0d releases, rate bound %0.3f",
-               MULTIPLIERS, length_first, length_last, start_first, start_last, release_bound, settle_pairs, RATE_BOUND);
+      $display("PROBE stall cases at %0d multipliers: stalls of %0d to %0d cycles from cycle %0d to %0d of the first result, latency bound %0.1f - %0.3f x cycles after the rise, at least %0d and %0d from %0d cycles on, rate bound %0.3f",
+               MULTIPLIERS, length_first, length_last, start_first, start_last, DRAIN_START, DRAIN_SLOPE,
+               release_bound, release_bound, drain_cycles, RATE_BOUND);
     end
     $display("PROBE link phase: (3 pairs + 5 length + 3 start + %0d) mod 8, the first link edge of a view falling (phase + 0.5) / 8 core periods after a core edge",
              phase_offset);

@@ -10,9 +10,10 @@
 # pair's release to the output register (after a stall, more than the bound
 # of the wait that the stall leaves, which falls to PACKET_PHASE_BOUND within
 # 180 or 300 cycles of the rise of out_ready), when the releases or the
-# results after the packet or the stall fall below the workload's rate, or
-# when a pair is not released and output exactly once, or a packet not
-# written exactly once.
+# results after the packet or the stall fall below the workload's rate, when
+# the first release after a packet follows the read of its CRC word by more
+# than PACKET_PHASE_HOLD cycles, or when a pair is not released and output
+# exactly once, or a packet not written exactly once.
 #
 # The drain before a packet write empties the pipeline, so P matters through
 # the partition of the next pair (P mod 4) and the slot of the next west
@@ -38,6 +39,7 @@ PACKET_PHASE_STARTS_6 ?= 0 41
 PACKET_PHASE_STARTS_8 ?= 0 59
 PACKET_PHASE_OFFSET   ?= 0
 PACKET_PHASE_BOUND    ?= 42
+PACKET_PHASE_HOLD     ?= 76
 PACKET_PHASE_SPLIT    ?= 2
 PACKET_PHASE_JOBS     ?= 8
 PACKET_PHASE_TIMEOUT  ?= 900
@@ -56,7 +58,7 @@ packet_phase_plan   += $(1):$(strip $(4))
 $(packet_phase_run)/$(1).log:
 	@timeout $(PACKET_PHASE_TIMEOUT) $(call simulate_x,$(packet_phase_run)/files.f,packet_phase_probe_tb, \
 	  $(call simulation_defines,DFE_MULTIPLIERS=$(2)) $(call bench_parameters,MULTIPLIERS=$(2)) \
-	  +release_bound=$(PACKET_PHASE_BOUND) +phase_offset=$(PACKET_PHASE_OFFSET) $(3)) > $$@ 2>&1; \
+	  +release_bound=$(PACKET_PHASE_BOUND) +hold_bound=$(PACKET_PHASE_HOLD) +phase_offset=$(PACKET_PHASE_OFFSET) $(3)) > $$@ 2>&1; \
 	echo $$$$? > $(packet_phase_run)/$(1).status
 endef
 

@@ -22,7 +22,7 @@ CASE = re.compile(
     r"^CASE (PASS|FAIL)  (packet|stall) m(\d+) (.*?): link phase (\d+), "
     r"latency (\d+) \((\d+) over (?:(\d+)|the drain bound, (\d+) from (\d+) cycles after the rise)\), "
     r"release rate ([0-9.]+), output rate ([0-9.]+), (\d+) released \((\d+) after\), "
-    r"(\d+) output, (\d+) packets written(?:, missed: (.*))?$"
+    r"(\d+) output, (\d+) packets written, hold (\d+)(?:, missed: (.*))?$"
 )
 END = re.compile(r"^PROBE END: (\d+) cases, (\d+) failed")
 
@@ -90,7 +90,8 @@ for name, planned in plan:
             "latency": int(fields[5]),
             "release_rate": float(fields[10]),
             "output_rate": float(fields[11]),
-            "misses": (fields[16] or "").split(),
+            "hold": int(fields[16]),
+            "misses": (fields[17] or "").split(),
         })
 
     if not ended:
@@ -127,7 +128,8 @@ for grade, family in groups:
     print(f"{grade} multipliers, {family} cases: {len(chosen)} run, {failed} failed, "
           f"worst latency {max(case['latency'] for case in chosen)} cycles, "
           f"lowest release rate {min(case['release_rate'] for case in chosen):.3f}, "
-          f"lowest output rate {min(case['output_rate'] for case in chosen):.3f} pairs a cycle")
+          f"lowest output rate {min(case['output_rate'] for case in chosen):.3f} pairs a cycle"
+          + (f", longest packet hold {max(case['hold'] for case in chosen)} cycles" if family == "packet" else ""))
 
 planned = sum(int(count) for _, count in plan)
 failed = sum(not case["passed"] for case in cases)

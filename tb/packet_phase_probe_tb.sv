@@ -32,6 +32,10 @@ module packet_phase_probe_tb #(
   // register.
   localparam int  RELEASE_BOUND   = 42;
 
+  // With out_ready high, the next release follows the read of a good
+  // packet's CRC word by at most 76 cycles (specification, section 6.3).
+  localparam int  HOLD_BOUND      = 76;
+
   // The bound holds with no earlier result waiting at the output. A pair
   // released x cycles after out_ready rises at the end of a stall waits
   // behind at most 45 results, which leave at 4 every F cycles while they
@@ -181,6 +185,8 @@ module packet_phase_probe_tb #(
   int unmatched;
   int leftover;
   int packets_written;
+  int crc_edge;
+  int hold_bound;
   int first_load;
   int first_after;
   int last_after;
@@ -309,6 +315,9 @@ module packet_phase_probe_tb #(
       if (dut.u_pair_dealer.packet_done === 1'b1) begin
         packets_written++;
       end
+      if (dut.u_stream_decoder.accept_packet === 1'b1) begin
+        crc_edge = core_edge;
+      end
       if (case_edge > CASE_CYCLES) begin
         watchdog = 1'b1;
       end
@@ -407,6 +416,7 @@ module packet_phase_probe_tb #(
     results         = 0;
     unmatched       = 0;
     packets_written = 0;
+    crc_edge        = 0;
     first_load      = 0;
     first_after     = 0;
     last_after      = 0;
@@ -469,6 +479,9 @@ module packet_phase_probe_tb #(
         || results != VIEW_PAIRS || unmatched != 0) begin
       misses = {misses, " count"};
     end
+    if (packet_family && (crc_edge == 0 || first_after - crc_edge > hold_bound)) begin
+      misses = {misses, " hold"};
+    end
     if (packets_written != (packet_family ? 1 : 0)) begin
       misses = {misses, " packet"};
     end
@@ -487,9 +500,10 @@ module packet_phase_probe_tb #(
       $sformat(latency, "latency %0d (%0d over the drain bound, %0d from %0d cycles after the rise)",
                greatest, over_bound, greatest_late, drain_cycles);
     end
-    $display("CASE %s  %s: link phase %0d, %s, release rate %0.3f, output rate %0.3f, %0d released (%0d after), %0d output, %0d packets written%s%s",
+    $display("CASE %s  %s: link phase %0d, %s, release rate %0.3f, output rate %0.3f, %0d released (%0d after), %0d output, %0d packets written, hold %0d%s%s",
              (misses == "") ? "PASS" : "FAIL", name, link_phase, latency, rate, output_rate,
              released, released_after, results, packets_written,
+             packet_family ? first_after - crc_edge : 0,
              (misses == "") ? "" : ", missed:", misses);
     cases_run++;
     if (misses != "") begin
@@ -531,6 +545,7 @@ module packet_phase_probe_tb #(
     if (!$value$plusargs("start_last=%d", start_last)) start_last = start_first;
     if (!$value$plusargs("phase_offset=%d", phase_offset)) phase_offset = 0;
     if (!$value$plusargs("release_bound=%d", release_bound)) release_bound = RELEASE_BOUND;
+    if (!$value$plusargs("hold_bound=%d", hold_bound)) hold_bound = HOLD_BOUND;
     drain_cycles = int'($ceil((DRAIN_START - real'(release_bound)) / DRAIN_SLOPE));
 
     if (family != "packet" && family != "stall") begin

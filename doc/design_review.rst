@@ -445,3 +445,104 @@ the flag, the release order and the sums together. The locked bench's reset
 case reaches the folded branch. Equivalence matches the new register to
 the spare flip-flop that keeps its own name, and a freed tie cell passes
 the structure checks as it did in revision A.
+
+6 Results ahead of their turn in the merger
+===========================================
+
+The change that lets the east merger take the next result of partition 1
+and of partition 3 ahead of its turn, and gives the three-beat west
+collector a stage register (specification, section 9.1), was reviewed from
+the RTL of both tops and partitions and the specification's sections 2, 4,
+6.3, 8, 9, 16 and 18, by reading and arithmetic and with short simulations
+of the RTL on a scoreboard bench of the reviewer's own, which checked the
+order, data and scatter-report partition of every merge. The review read
+the first version of the change, which also gave the top at 6 multipliers a
+third west credit and entry. That credit was taken out afterwards, and the
+two credits kept at 6 rest on the arithmetic of section 16.4 and on the
+packet phase probe, not on this review. The findings are listed in the
+following table, with the severities of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The specification and the interface description no longer held:
+       the credits at 6 multipliers, the claim that the top at 6 reduces to
+       release 1.0.1's logic, the stage register and latencies of sections
+       16.3 to 16.5, and the release order's bound of section 18.3, where
+       the east entries and the west stage add up to 43 entries before link
+       resets, not 39 and 41.
+     - medium
+     - Sections 9.1, 16.1 to 16.5, 18.1, 18.3 and 18.5 of the
+       specification and sections 5 and 6 of the interface description
+       were written again, with the bound at 42 and 43 entries (44 and 45
+       with the fold).
+     - The order FIFO probe's occupancy figures (run q02) and the
+       documents of this release.
+   * - W2
+     - No check of the project failed on the RTL before the change at
+       6 multipliers, and none held ``out_ready`` low at the full rate: a
+       stall of 25 cycles from core cycle 702 left the rest of the view at
+       0.500 pairs a cycle with 69 cycles of latency.
+     - medium
+     - The packet phase probe runs stalls of 1 to 30 cycles from every
+       cycle of the view's first frames at both grades, and is a step of
+       CI.
+     - ``make probe-packet-phase``: 2,354 of 3,142 cases fail on the RTL
+       of release 1.4, none after the change, and the faults
+       ``fault-merger_in_turn`` and ``fault-west_stage_unused`` fail it
+       (run q02).
+   * - W3
+     - The west collector's check ``credit <= CREDITS`` can never fail
+       with three credits in a 2-bit count, so a spurious credit that wraps
+       the count to 0 and stops the stream goes unseen. This holds at
+       8 multipliers since release 1.1.
+     - low
+     - The collector asserts that a credit comes back only while one is
+       out or in the cycle in which a result takes one.
+     - ``make fault-stream_credit_extra``, a credit line that stays high,
+       fails the assertion at both grades (in CI).
+   * - W4
+     - The order FIFO probe's streams were sized for 9 pairs in each east
+       partition and no longer reached the new bound: the legal, reordered
+       and paired streams stopped at 39, 40 and 38 entries of 43.
+     - low
+     - The legal stream stops at pair 43, the reordered stream adds one
+       west pair at 8 multipliers and none at 6, and the paired stream
+       releases 43 and 44 pairs.
+     - ``make probe-order-fifo``: greatest occupancy 43 and 44 of the
+       bounds of 44 and 45 (run q02).
+   * - W5
+     - The change adds about 570 cells to the top at 6 multipliers with the
+       third credit, beyond the 19,800 planned, and both tops need new
+       layouts.
+     - low
+     - The third credit was taken out, and both tops were synthesized and
+       laid out again.
+     - The sizes and layouts of release run r09.
+
+The same reading found the following sound. The merger counts a result as
+taken exactly when the partition sees the transfer a cycle later, a result
+offered while its entry is full is offered again two cycles later, and the
+entry always holds that partition's oldest unmerged result. The stage
+register keeps the partition 2 flag of the result it holds. No result was
+lost, doubled, reordered or given wrong data or a wrong report partition in
+the reviewer's packet, stall, stress, long-stall, core-reset and link-reset
+runs at both grades. The west order FIFO holds at most 18 of its 32
+entries, the partitions' result queues are unchanged because their credits
+count up to the transfer that they see, and every drain, view and
+invalidate code still waits behind every held result. A core reset clears
+the entries with the partitions, and the new registers follow the
+project's reset, clock-gate and scan rules. Without contention no result
+can leave later than before. No new path crosses the die, and
+``result_ready`` of partitions 1 and 3 now comes from a flip-flop and an
+inverter, whose short hold path into the partition's capture register was
+named as one to watch at layout. Not checked by the review: synthesis,
+layout, timing, equivalence, gate-level runs, coverage and mutants, and the
+update window of section 8.

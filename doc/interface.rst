@@ -144,17 +144,19 @@ Results on ``out_data``               4 in 7 core cycles      4 in 5 core cycles
 Results from each partition           one in 7 cycles         one in 5 cycles
 ====================================  ======================  ======================
 
-At 8 multipliers the top raises ``result_ready`` of partition 0 or 2 for the
-next result of the two in release order whenever the collector's stage
-register is free or empties in that cycle, so it no longer waits for the west
-stream to finish the previous result. The latency bound of 42 cycles from the
-release holds at both grades.
+At both grades the top raises ``result_ready`` of partition 0 or 2 for the
+next result of the two in release order whenever the west collector's stage
+register is free or empties in that cycle, and ``result_ready`` of partition
+1 or 3 whenever that partition's entry in the east merger is free. The
+latency bound of 42 cycles from the release holds at both grades, and the
+rates above also hold after a good packet and after a stall of
+``out_ready`` (specification, section 9.1).
 
 6 Link resets while ``out_ready`` is low
 ========================================
 
 ``rst_link_n`` may be pulsed low alone any number of times and at any
 spacing while ``out_ready`` is low, and the result of every released pair is
-still output in order once ``out_ready`` rises. At 6 and at 8 multipliers
-the east merger's release order then holds at most 43 of its 64 entries
+still output in order once ``out_ready`` rises. The east merger's release
+order then holds at most 44 of its 64 entries at 6 multipliers and 45 at 8
 (specification, section 18).

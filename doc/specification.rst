@@ -439,7 +439,48 @@ packet holds releases for its drain and write (section 6.3). A view then takes
 3,933 of a 30 kHz view. At ``MULTIPLIERS`` = 8 the interval is 5 cycles and
 the block sustains 94.4 M pairs/s (section 16). The testbench's workload run
 must reach this rate rounded down to whole M pairs/s, which is 67.0 at
-7 cycles a pair and 94.0 at 5.
+7 cycles a pair and 94.0 at 5. The same rate holds over the rest of a view
+after a good packet, whatever number of the view's pairs stands before it, and
+after a stall of ``out_ready``, counted from the first release after the
+packet's write or after ``out_ready`` rises.
+
+9.1 Results waiting for the merger
+----------------------------------
+
+The east merger takes results in release order, at most one a cycle, and
+after a stall of ``out_ready`` or a packet's drain results wait for it in any
+phase against that order. While they wait it must carry more than 4 results a
+pair interval, so that the wait drains instead of holding the releases to
+the merger's rate for the rest of the view. Two of its inputs cannot offer a
+result in every cycle. A partition offers its result in every other cycle
+only (Tieke-DFE interface, section 2), and the west stream brings one result
+of partition 0 or 2 every 3 cycles at 6 multipliers and 5 in 12 cycles at 8.
+The merger therefore takes the next result of partition 1 and of partition 3
+into an entry of its own as soon as it is offered, and the west collector
+takes the next result of partition 0 or 2 into its stage register, so that
+every result is at hand when its code reaches the head. A result that
+arrives on its turn goes straight through, so the latency without
+contention is unchanged. The rates with results waiting are listed below.
+
+=====================================  ======================  ======================
+Figure                                 6 multipliers           8 multipliers
+=====================================  ======================  ======================
+Limit with results waiting             west stream, one        west stream, 5 results
+                                       result in 3 cycles      in 12 cycles
+Cycles for 4 results, F                6                       4.8
+Pair interval, T                       7                       5
+=====================================  ======================  ======================
+
+After ``out_ready`` rises, pairs released while the results that waited are
+still leaving wait behind them, so the 42-cycle bound does not apply to them.
+At most 44 released pairs have no result output at the rise (section 18.3,
+and two results in the output stage). A pair released x cycles after the
+rise has at most 45 + 4x / T results to leave before or with it, and they
+leave at 4 every F cycles, so its latency is at most 45 F / 4 - x (1 - F / T)
+cycles, or 42 where that is larger. That is 67.5 - x / 7 cycles at
+6 multipliers and 54 - x / 25 at 8, and the 42-cycle bound holds again for
+every pair released 180 cycles (6 multipliers) or 300 cycles (8) or more
+after the rise.
 
 10 Clocks, resets and modes
 ===========================
@@ -559,6 +600,10 @@ The requirements' original estimate was 18,000 cells a partition and 10,000
 at the top. The synthesized RTL has 32,313 cells a partition and 19,800 at
 the top, counted without the SRAMs and the partitions, and these figures are
 the planned size. Nothing is padded or cut to come nearer the estimate.
+The top of the current RTL, with the invalidate fold (section 18) and the
+merger's entries and stage register (section 9.1), synthesizes to 20,196
+cells at 6 multipliers and 24,198 at 8 (release run r09), against 19,765
+and 23,956 without the entries and the stage register (run r08).
 
 The cells, registers, clock gates, XOR and XNOR cells and area of each unit
 are given below, with areas from the slow-corner Liberty. Cells that
@@ -837,9 +882,10 @@ West stream signals in the channel     25                      30
 =====================================  ======================  ======================
 
 The packed stream is used whenever the pair interval is below 7 cycles. At
-6 multipliers every grade-dependent unit reduces to its logic of release
-1.0.1, and both levels synthesized at 6 give netlists equal byte for byte to
-those of release 1.0.1 (run b02).
+6 multipliers the partition synthesizes to the netlist of release 1.0.1 (run
+b02). The top at 6 multipliers differs from release 1.0.1 by the invalidate
+fold of section 18, the merger's east entries of section 9.1, and the
+three-beat collector's stage register (section 16.3).
 
 16.2 Rate through the block
 ---------------------------
@@ -861,9 +907,11 @@ Bus credits of partitions 1 and 3      two credits a pair        both back 5 cyc
                                                                  release
 Crossing bus of partitions 1 and 3     0.8 beats a cycle         one beat a cycle                  25%
 Result ports of partitions 0 and 2     0.2 results a cycle each  one offer in 2 cycles             150%
+Result ports of partitions 1 and 3     0.2 results a cycle each  one offer in 2 cycles             150%
 West stream                            0.4 results a cycle       0.417 (5 results in 12 beats)     4.2%
 West credits                           0.4 results a cycle       0.48 (3 credits, 6.2 cycles)      21%
 East merger                            0.8 results a cycle       one merge a cycle                 25%
+East merger, results waiting           0.8 results a cycle       0.833 (west stream)               4.2%
 Output stage                           0.8 results a cycle       one result a cycle                25%
 =====================================  ========================  ================================  ==========
 
@@ -928,7 +976,9 @@ A partition offers its result in every other cycle only (Tieke-DFE interface,
 section 2), while the beat that can start the next result comes once. The
 collector therefore takes the next result in release order into a stage
 register as soon as it is offered, and starts it from there when the beat
-comes.
+comes. The three-beat collector at 6 multipliers has the same stage
+register, holding the partition 2 flag with the result, for the cycle of a
+third beat, in which the next result can start.
 
 16.4 Credits and entries
 ------------------------
@@ -945,15 +995,23 @@ result and the result's place in the frame, and the result is aligned when it
 is merged. The east partitions keep their two bus credits each and the
 partitions their eight result credits.
 
+At 6 multipliers a result started in cycle T sends its beats in T+1 to T+3,
+is merged in T+4 at the earliest, and its credit is used again from T+6, so
+one credit serves one result in 6 cycles. The two credits of that top carry
+one result in 3 cycles, what the stream itself carries, and the stage
+register has the next result at hand when a credit comes back. With results
+waiting the stream therefore carries a result every 3 cycles, 4 results in
+6 cycles with those of partitions 1 and 3 (section 9.1).
+
 16.5 Latency
 ------------
 
 The grade keeps the 42-cycle bound of section 9. A west result takes 4 or 5
 cycles from its start to its merge, against 4 at 6 multipliers, and at the
 full rate it can wait a few cycles in the stage register for the beat that
-starts it. The latency check at 8 multipliers measured at most 37 cycles from
-the release at a low rate (124 results) and 38 at the full rate (4,608
-results), against 38 and 39 at 6 multipliers (run b02).
+starts it. The latency check at 8 multipliers measured at most 36 cycles from
+the release at a low rate (124 results) and 37 at the full rate (4,608
+results), against 37 and 37 at 6 multipliers (run q02).
 
 16.6 Size, floorplan and RTL freeze
 -----------------------------------
@@ -1385,8 +1443,9 @@ Code  Entry
 A code leaves only from the head of the FIFO. A result code leaves when its
 result enters the output stage, so it waits for ``out_ready``, and any other
 code leaves as soon as it reaches the head. With ``out_ready`` low and the
-partitions full, up to 38 entries wait on a legal stream (41 in any order of
-words at 8 multipliers). A write into the full FIFO would replace the head
+partitions full, up to 42 entries wait at 6 multipliers and 43 at 8, in any
+order of words (section 18.3).
+A write into the full FIFO would replace the head
 result's code, and that result would never be output, against the rule of
 section 10.2 that released pairs finish and are output. This specification
 sets no limit on link resets while ``out_ready`` is low, so the FIFO must
@@ -1432,22 +1491,26 @@ Entries                                            At 6  At 8
 =================================================  ====  ====
 Results in the partitions, 8 result credits each     32    32
 Pairs waiting at the partitions' buses                4     4
-West results past partitions 0 and 2                  2     4
+West results past partitions 0 and 2                  3     4
+Results of partitions 1 and 3 in the merger's         2     2
+entries
 View or drain code                                    1     1
-Bound B before any link reset                        39    41
+Bound B before any link reset                        42    43
 Invalidate codes                                      2     2
-Bound with the fold                                  41    43
+Bound with the fold                                  44    45
 =================================================  ====  ====
 
-The FIFO therefore holds at most B + 2 = 43 of its 64 entries at either
-multiplier count, whatever the number or spacing of link resets.
+The FIFO therefore holds at most B + 2 entries, 44 of its 64 at
+6 multipliers and 45 at 8, whatever the number or spacing of link resets.
 
 Folding only consecutive invalidate codes would not be enough. If one pair
 is released between two link resets, its result code separates their
 invalidate codes, and every link reset still takes an entry. With
-``out_ready`` low the partitions are full after at most B - 1 = 40 pairs at
-8 multipliers. Forty link resets, each after one released pair, then write
-40 invalidate codes among the waiting result codes, which together need
+``out_ready`` low the partitions are full after at most B + 1 pairs (43 at
+6 multipliers and 44 at 8), the B - 1 results whose codes wait and two
+results in the output stage.
+Forty link resets, each after one released pair, then write 40 invalidate
+codes among the waiting result codes, which together need
 more than the 64 entries.
 
 18.4 Logic
@@ -1477,8 +1540,8 @@ of the top's core chains like the dealer's other registers.
 The order FIFO probe (``make probe-order-fifo``) holds ``out_ready`` low,
 fills the partitions and then pulses ``rst_link_n`` alone 100 times, at 6
 and at 8 multipliers. It runs the legal stream, a stream with the pairs in
-another order, a stream that releases one pair before each of the first 40
-link resets, and a burst of back-to-back pulses of 8 to 10 link cycles with
+another order, a stream that releases one pair before each of the first 43
+(6 multipliers) or 44 (8) link resets, and a burst of back-to-back pulses of 8 to 10 link cycles with
 0 to 30 core cycles between them and no word, at four clock phases. Each
 case must end with every released pair's result output once ``out_ready``
 rises and with no write into the full FIFO. The probe runs on the RTL and

@@ -1,35 +1,24 @@
 .. ===========================================================================
-.. q02-packet-phase-stalls.rst : latency and rate after packets and stalls
+.. q02-packet-phase-stalls.rst : the merger after packets and output stalls
 .. ===========================================================================
 
 ==================================================
-q02 Latency and rate after packets and stalls
+q02 The merger after packets and output stalls
 ==================================================
 
 1 Fault
 =======
 
-The east merger takes results in release order and loses every cycle in
-which the head result is not offered at its port (run q01, section 3). The
-probe of run q01 ran a packet after 0 to 7 pairs only, so it showed the
-slow state at 8 multipliers after an odd count of pairs and nothing at 6.
-The probe now also holds ``out_ready`` low, and on the RTL as it stands it
-finds a slow state at both multiplier counts.
-
-* At 8 multipliers every packet after an odd count of pairs, and every stall
-  of 5 cycles or more, leaves the block at 0.669 to 0.672 pairs a cycle for
-  the rest of the view, with 49 cycles from the release to the output
-  register against the specification's 42 (section 9). Stalls of 3 and
-  4 cycles do the same at 18 and 30 of the 60 starts, and stalls of 1 and
-  2 cycles never.
-* At 6 multipliers stalls of 5 cycles or more fail at 6 to 33 of the
-  42 starts, in one of two states that last to the end of the view. In
-  558 cases the release rate falls to 0.499 to 0.503 pairs a cycle and a
-  pair takes 69 cycles. In 168 cases, all with stalls of 5 to 22 cycles,
-  the rate stays at 0.571 but about one result in eight (241 to 245 of a
-  view) takes 43 cycles. No packet case fails at 6.
-
-The RTL was not changed.
+The east merger takes results in release order, at most one a cycle, and
+asked for the result of partition 1 or 3 only while that partition's code
+stood at the head of its order. A partition offers its result in every
+other cycle only, so once results waited behind the merger an east port
+could miss its turn once a frame. At 6 multipliers the three-beat west
+collector took a result only in a cycle in which it could start it, so a
+west result that was offered in the wrong cycle waited one more. In both
+cases the merger fell below 4 results a pair interval, the dealer's result
+credits held the releases to the merger's rate, and the state lasted to the
+end of the view (run q01 for the packet case at 8 multipliers).
 
 2 Probe
 =======
@@ -38,8 +27,7 @@ The RTL was not changed.
 ``dfe_top`` in the four-state simulator at 6 and 8 multipliers. Each case is
 one legal view at the link's full rate, a view marker and 2,048 pairs, and
 the next view is sent only when every result of the last one is out, so
-each view starts with the pipeline empty after its marker's update. The
-cases are listed below.
+each view starts with the pipeline empty after its marker's update.
 
 ==============  ==============================================  ==========================
 Family          Perturbation                                    Cases a grade
@@ -56,155 +44,117 @@ A stall's start s counts from the first cycle of the view's first result in
 the output register. The state there repeats with the dealer's pace (7 or
 5 cycles), the ports' alternate offers (2 cycles) and the west stream's
 beats (3 a result at 6, a frame of 12 at 8), which gives 42 and 60 cycles.
-The failing starts repeat every 14 cycles at 6 and every 30 at 8, within
-those spans.
+The link phase of each case is (3 P + 5 L + 3 s) mod 8 eighths of a core
+period. Moving every case by four eighths changed no verdict or figure on
+the RTL of release 1.4, since the FIFO stays full after each update.
 
 A case is judged on the following.
 
 * Latency from ``u_pair_dealer.release_pair`` to the first cycle of the
-  result in the output register, matched in release order, at most
-  42 cycles. In a packet case every result of the view is held to it, since
-  ``out_ready`` never falls. In a stall case the results of pairs released
-  from the first cycle with ``out_ready`` high again are held to it, except
-  the first 64 of them (section 5).
-* Release rate over the pairs released after the packet's write or after
-  the stall, to the view's last release, at least 0.568 pairs a cycle at 6
-  and 0.797 at 8. The output rate of the same pairs' results is printed but
-  not judged.
+  result in the output register, matched in release order. Every result of
+  a packet case is held to 42 cycles. After a stall, a pair released x
+  cycles after ``out_ready`` rises is held to 67.5 - x / 7 cycles at
+  6 multipliers and 54 - x / 25 at 8, or to 42 where that is larger, which
+  is 42 from 179 and 300 cycles after the rise (specification, section 9.1).
+* The rate of the results after the packet or the stall, and of the
+  releases, at least 0.568 pairs a cycle at 6 and 0.797 at 8. After a stall
+  the releases count from the same 179 or 300 cycles, since the first
+  releases then wait once for the partitions' result credits.
+* The first release after a packet at most 76 cycles after the read of its
+  CRC word (specification, section 6.3).
 * Every pair released once, in the view's order, and output once, and one
   good packet written in a packet case, none in a stall case.
 
-The link clock is held low between views, so that the view's first link
-edge falls (phase + 0.5) / 8 of a core period after a core edge, with
-phase = (3 P + 5 L + 3 s) mod 8. The stall lengths run in groups of two, one
-simulation a group, 32 simulations in all, 8 at a time on one thread each.
+The stall lengths run in groups of two, one simulation a group, 32
+simulations in all, 8 at a time on one thread each, in 153 to 198 s.
 
-3 Results
-=========
+Judging the pairs released right after a stall against 42 cycles would
+fail any merger with these credits. A copy of release 1.4's RTL whose
+result ports offered in every cycle, a stand-in for a merger that loses no
+cycle that was not kept, took up to 56 cycles at 6 and 44 at 8 for such
+pairs, and 660 and 72 of its stall cases would have failed.
 
-The run on the RTL as it stands gave the figures below. The worst latency
-is that of the results held to the bound.
+3 Before and after
+==================
 
-======  =======  =====  ======  =============  ===================  ==================
-Grade   Family   Cases  Failed  Worst latency  Lowest release rate  Lowest output rate
-======  =======  =====  ======  =============  ===================  ==================
-6       packet   41     0       39             0.571                0.571
-6       stall    1,260  726     69             0.499                0.500
-8       packet   41     20      49             0.670                0.666
-8       stall    1,800  1,608   49             0.669                0.668
-======  =======  =====  ======  =============  ===================  ==================
+The same probe ran on the RTL of release 1.4 (``git archive v1.4 rtl``,
+``PACKET_PHASE_SOURCE``) and on the mended RTL of commit 798150b.
 
-The failed cases by stall length are listed next, out of 42 starts at 6 and
-60 at 8.
+======  =======  =====  ==============  ==============  ==================  ==================
+Grade   Family   Cases  Failed, 1.4     Failed, now     Worst latency,      Lowest release
+                                                        1.4 / now           rate, 1.4 / now
+======  =======  =====  ==============  ==============  ==================  ==================
+6       packet   41     0               0               39 / 37             0.571 / 0.571
+6       stall    1,260  726             0               72 / 57             0.500 / 0.571
+8       packet   41     20              0               49 / 37             0.670 / 0.800
+8       stall    1,800  1,608           0               49 / 49             0.667 / 0.800
+======  =======  =====  ==============  ==============  ==================  ==================
 
-=============  ============  ============
-Stall length   6, failed     8, failed
-=============  ============  ============
-1 to 2         0             0
-3              0             18
-4              0             30
-5              6             60
-6              18            60
-7              24            60
-8              30            60
-9 to 21        33            60
-22             27            60
-23 to 30       24            60
-=============  ============  ============
-
-At 8 multipliers all 20 packet cases with odd P fail and all 21 with even P
-pass, as in run q01. Lines of the probe's output read as follows.
+On release 1.4 every packet after an odd count of pairs and every stall of
+5 cycles or more at 8 multipliers left the block at 0.667 to 0.672 pairs a
+cycle with 49 cycles of latency, and at 6 multipliers stalls of 5 cycles or
+more left it at 0.500 with 69 to 72 cycles, or at 0.571 with one result in
+eight at 43 cycles, at 6 to 33 of the 42 starts. With the mend the worst
+latency after a stall, 57 and 49 cycles, falls in the drain, and every
+result released from 179 or 300 cycles after the rise took at most
+37 cycles. The longest packet hold was 38 cycles at both grades.
 
 .. code-block:: text
 
-   CASE FAIL  packet m8 pairs 1: link phase 3, latency 49 (2021 over 42), release rate 0.670, output rate 0.666, 2048 released (2047 after), 2048 output, 1 packets written, missed: latency rate
-   CASE FAIL  stall m8 length 3 start 2: link phase 5, latency 49 (1951 over 42, 49 with the first 64 releases), release rate 0.671, output rate 0.668, 2048 released (2015 after), 2048 output, 0 packets written, missed: latency rate
-   CASE FAIL  stall m6 length 10 start 1: link phase 5, latency 69 (1956 over 42, 69 with the first 64 releases), release rate 0.502, output rate 0.500, 2048 released (2020 after), 2048 output, 0 packets written, missed: latency rate
-   CASE FAIL  stall m6 length 5 start 2: link phase 7, latency 43 (245 over 42, 43 with the first 64 releases), release rate 0.572, output rate 0.571, 2048 released (2023 after), 2048 output, 0 packets written, missed: latency
-   32 simulations, 8 at a time, in 198 s
-   8 multipliers, stall cases: 1800 run, 1608 failed, worst latency 49 cycles, lowest release rate 0.669, lowest output rate 0.668 pairs a cycle
-   FAIL  3142 of 3142 cases run, 2354 failed, 0 simulation faults
+   6 multipliers, stall cases: 1260 run, 0 failed, worst latency 57 cycles, lowest release rate 0.571, lowest output rate 0.571 pairs a cycle
+   8 multipliers, packet cases: 41 run, 0 failed, worst latency 37 cycles, lowest release rate 0.800, lowest output rate 0.799 pairs a cycle, longest packet hold 38 cycles
+   8 multipliers, stall cases: 1800 run, 0 failed, worst latency 49 cycles, lowest release rate 0.800, lowest output rate 0.800 pairs a cycle
+   PASS  3142 of 3142 cases run, 0 failed, 0 simulation faults
 
-The simulations took 198 s, and the whole target 3 minutes 19 seconds,
-with other work on the machine (load average 10 to 22 on 15 cores). Two
-earlier runs of the same cases at load averages of about 30 and 36 took
-264 and 326 s.
+4 Mend
+======
 
-4 Link phase
+The merger now has one entry for each of partitions 1 and 3, which takes
+the partition's next result whenever it is offered, and ``result_ready`` of
+those partitions is the entry's empty flag. The three-beat collector at
+6 multipliers keeps the next result in release order in a stage register,
+as the packed collector at 8 already did (commits 4dafd1b and 908b2f1).
+A first version gave the top at 6 multipliers a third west credit and
+entry as well. With two credits and the stage register every case passed,
+with 57 cycles in the worst drain against 54 with three, so the third was
+taken out: two credits carry one result in 3 cycles, what the three-beat
+stream carries.
+
+With the entries held outside the partitions, the release order's bound
+rises to 42 and 43 entries before link resets (44 and 45 with two
+invalidate codes), and the order FIFO probe's streams were refilled to it
+(commit ebb4600, greatest occupancy 43 and 44). The latency check gave
+37 cycles at both grades at the full rate (38 and 39 before).
+
+5 Fault runs
 ============
 
-The same run with every case's link phase moved by four eighths of a core
-period (``PACKET_PHASE_OFFSET=4``) gave the same verdict, latency and release
-rate in all 3,142 cases. The FIFO stays full after each marker's update,
-because the link delivers 0.81 words a core cycle against at most
-0.80 released, and the stall's start is counted from the view's first
-result, so the link phase does not move the stall within the release
-pattern. A stall started at a fixed core cycle, as in run q01, lands at a
-place in that pattern that depends on when the view started.
+Each fault run takes a subset and requires every case of it to fail by the
+named check.
 
-5 Results after a stall
-=======================
+==============================  =============================================  ============================
+Target                          Fault                                          Result
+==============================  =============================================  ============================
+``fault-packet_phase_bound``    latency bound at 36, below the 37 of every     96 of 96 fail by latency
+                                case
+``fault-dealer_pace_long``      pace one cycle longer                          96 of 96 fail by rate
+``fault-merger_in_turn``        east results taken only on their turn          41 of 41 at 8 fail by latency
+``fault-west_stage_unused``     three-beat collector without its stage         40 of 40 at 6 fail by latency
+==============================  =============================================  ============================
 
-The latency bound holds with no earlier result waiting at the output
-(specification, section 9), and after a stall the results that it held
-wait. At the stall's end up to 43 results can wait (specification,
-section 18.3), and pairs released behind them drain through the west
-stream, whose spare rate is small (1/21 of a result a cycle at 6). The
-first 64 pairs released after a stall, the depth of the release order, are
-therefore not held to the bound. Their greatest latency is printed.
+All four are steps of CI with the probe. The packet hold was seen to fail
+once outside CI: with ``PACKET_PHASE_HOLD=37`` 17 of the 82 packet cases
+fail by it. ``make fault-stream_credit_extra`` shows the west collector's
+new credit assertion failing at both grades on a merger whose credit line
+stays high.
 
-A copy of the RTL whose result ports offer in every cycle, and take a
-transfer in the cycle of its handshake, stands in for a merger that loses
-no cycle. It is not a design change, since
-``result_ready`` is captured beside its pin, and the copy was not kept. The
-probe passed all 3,142 cases on it, with the figures below.
+6 Not covered
+=============
 
-======  =======  =============  ===============================  ===================
-Grade   Family   Worst latency  With the first 64, greatest      Lowest release rate
-======  =======  =============  ===============================  ===================
-6       packet   37             --                               0.571
-6       stall    37             56                               0.571
-8       packet   37             --                               0.800
-8       stall    37             44                               0.798
-======  =======  =============  ===============================  ===================
-
-Held to the bound from the first release after the stall, 660 stall cases
-at 6 and 72 at 8 of that copy would fail. In runs of stalls of 10, 20 and
-30 cycles from each of the first 42 starts on the same copy, no result
-over the bound came later than that of the 42nd release after the stall.
-
-6 Fault runs
-============
-
-Both fault runs take 96 cases: the packet after 0 to 7 pairs, and stalls of
-1 to 4 cycles from cycle 0 to 9, at both grades. ``make
-fault-packet_phase_bound`` runs them with the bound at 37 cycles, and every
-case must fail by latency. ``make fault-dealer_pace_long`` runs them on a
-copy with tests/faults/dealer_pace_long.patch, and every case must fail by
-rate. Both did, in about 20 s each.
-
-.. code-block:: text
-
-   CASE FAIL  packet m6 pairs 0: link phase 0, latency 39 (1024 over 37), release rate 0.572, output rate 0.571, 2048 released (2048 after), 2048 output, 1 packets written, missed: latency
-   PASS  96 of 96 cases run, 96 failed, 0 not failed by latency, 0 simulation faults
-   CASE FAIL  stall m8 length 1 start 0: link phase 5, latency 37 (0 over 42, 37 with the first 64 releases), release rate 0.667, output rate 0.667, 2048 released (2023 after), 2048 output, 0 packets written, missed: rate
-   PASS  96 of 96 cases run, 96 failed, 0 not failed by rate, 0 simulation faults
-
-A run of 128 cases with the simulations' time limit at 8 s failed with
-"timed out", "no end line" and the count of cases reported (15 and 19 of
-60) for each of the two simulations that the limit cut.
-
-7 Outcome
-=========
-
-The fault stands. The probe and both fault runs are steps of CI and fail
-it until the merger keeps up after a packet and after a stall. The RTL was
-not changed.
-
-Not covered: the count and packet checks were not seen to fail, since no
-input that breaks them was run; stalls longer than 30 cycles or starting
-after the view's first frames, and more than one stall or packet in a view;
-packets of more words or to other partitions; the netlists; and the result
-data. The stand-in of section 5 leaves 0.001 of margin on the release rate
-at 8 multipliers, so a merger that recovers more slowly after a stall can
-fail the rate check.
+The count and packet checks were not seen to fail, since no input that
+breaks them was run. Stalls longer than 30 cycles or starting after the
+view's first frames, more than one stall or packet in a view, packets of
+more words or to other partitions, the netlists and the result data were
+not run. The drain bound rests on the merger's rate while results wait,
+4 results in 6 cycles at 6 multipliers and in 4.8 at 8, which is argued
+from the stream's rate and measured only through these cases.

@@ -204,3 +204,26 @@ The order FIFO probe passes on the RTL at both multiplier counts with 100
 link resets on four streams and fails on a copy without the fold (run o03),
 and the shift-mode run passes after a shift of 400 cycles and fails on the
 RTL before the second change (run s02).
+
+Merger results ahead of their turn
+==================================
+
+The change stands in the RTL of both tops. It is listed below.
+
+=========================  ==========================================  ==========================
+Change                     Reason                                      Netlist
+=========================  ==========================================  ==========================
+An entry for each of       Runs q01 and q02: after a packet that       Top at 6 and 8: two
+partitions 1 and 3 in the  followed an odd number of a view's pairs,   67-bit entries with their
+east merger takes its next or after a stall of ``out_ready``, the      flags, two clock gates
+result as soon as it is    merger lost a cycle on each east port in    and the result multiplexer;
+offered, and the           every frame (8 multipliers) or each west    at 6 also a 68-bit stage
+three-beat west collector  result waited a cycle (6) for the rest of   register, its flag and
+keeps the next result in   the view, against the 42-cycle bound and    clock gate. Partitions
+a stage register (commits  the rate of the specification, sections 9   unchanged
+4dafd1b and 908b2f1)       and 16.2
+=========================  ==========================================  ==========================
+
+The packet phase probe fails 2,354 of its 3,142 cases on the RTL of release
+1.4 and passes all of them on the mended RTL at both multiplier counts
+(run q02).

@@ -990,7 +990,7 @@ latency-check:
 	done; \
 	[ $$failed -eq 0 ]
 
-# Four cycles planted before the output register must fail the check, while
+# Six cycles planted before the output register must fail the check, while
 # the testbench's port bound of 46 cycles still passes.
 .PHONY: fault-latency_delay
 fault-latency_delay:

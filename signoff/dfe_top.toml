@@ -229,7 +229,7 @@ says    = "FAIL  inputs "
 needs   = ["build/top/final/dfe_top.v", "build/top/final/dfe_top.spef",
            "build/partition/final/dfe_partition.v", "build/partition/final/dfe_partition.spef"]
 
-# Four cycles planted before the output register break the 42-cycle bound from
+# Six cycles planted before the output register break the 42-cycle bound from
 # the FIFO read, which the testbench's port bound of 46 cycles does not see.
 [[fault]]
 name    = "latency_delay"

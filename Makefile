@@ -410,7 +410,7 @@ CI_DIR = build/ci/steps
 
 CI_FUNCTION = model-test cases-current bench-partition bench-top bench-partition_m8_metal bench-top_m8_metal \
               $(CI_FOLD) shift-mode fault-shift_output_bit fault-stream_credit_extra $(CI_PACKET_PHASE) \
-              mutants-partition mutants-top
+              latency-uncontended fault-west_start_late mutants-partition mutants-top
 CI_GRADE    = kit-update bench-partition_m8 bench-top_m8 partition_m8-place placed-checks-partition_m8 \
               partition_m8-placed-equivalence early-partition_m8 floorplan-partition_m8 \
               fault-partition_m8_spare_removed fault-partition_m8_spare_banned \
@@ -1003,6 +1003,40 @@ fault-latency_delay:
 	  echo "latency_delay did not fail the latency check"; exit 1; \
 	fi; \
 	grep -m1 'LATENCY FAIL: pair released' $(LATENCY_DIR)/fault/check.log || { tail -20 $(LATENCY_DIR)/fault/check.log; exit 1; }
+
+# Without contention the latency case at a low rate takes 37 cycles at
+# 6 multipliers and 36 at 8 (specification, section 16.5). Holding it to
+# those figures fails any cycle added on the pair path, such as a result
+# that waits in a stage register with the stream free.
+UNCONTENDED_BOUND_6 = 37
+UNCONTENDED_BOUND_8 = 36
+
+.PHONY: latency-uncontended fault-west_start_late
+latency-uncontended:
+	@failed=0; \
+	for grade in 6 8; do \
+	  bound=$$( [ $$grade = 6 ] && echo $(UNCONTENDED_BOUND_6) || echo $(UNCONTENDED_BOUND_8) ); \
+	  echo "$$grade multipliers, bound $$bound cycles:"; \
+	  $(MAKE) --no-print-directory latency-check LATENCY_CASES=latency MULTIPLIERS=$$grade RELEASE_BOUND=$$bound \
+	    LATENCY_DIR=$(LATENCY_DIR)/uncontended$$grade || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# A result of partition 0 that always waits a cycle in the collector's stage
+# register must fail the check at both multiplier counts.
+fault-west_start_late:
+	rm -rf $(LATENCY_DIR)/west_start_late
+	mkdir -p $(LATENCY_DIR)/west_start_late
+	cp -r rtl $(LATENCY_DIR)/west_start_late/
+	patch -s -p1 -d $(LATENCY_DIR)/west_start_late < tests/faults/west_start_late.patch
+	@if $(MAKE) --no-print-directory latency-uncontended LATENCY_SOURCE=$(LATENCY_DIR)/west_start_late \
+	     LATENCY_DIR=$(LATENCY_DIR)/west_start_late > $(LATENCY_DIR)/west_start_late/check.log 2>&1; then \
+	  echo "west_start_late did not fail the check"; exit 1; \
+	fi; \
+	for grade in 6 8; do \
+	  grep -m1 'LATENCY FAIL: pair released' $(LATENCY_DIR)/west_start_late/uncontended$$grade/check/latency.log \
+	    || { echo "no latency failure at $$grade multipliers"; exit 1; }; \
+	done
 
 # ============================================================================
 # Order FIFO of the east merger under link resets

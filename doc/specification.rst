@@ -1011,7 +1011,11 @@ cycles from its start to its merge, against 4 at 6 multipliers, and at the
 full rate it can wait a few cycles in the stage register for the beat that
 starts it. The latency check at 8 multipliers measured at most 36 cycles from
 the release at a low rate (124 results) and 37 at the full rate (4,608
-results), against 37 and 37 at 6 multipliers (run q02).
+results), against 37 and 37 at 6 multipliers (run q02). ``make
+latency-uncontended`` holds the low-rate case to 37 cycles at 6 multipliers
+and 36 at 8, so that a cycle added anywhere on the pair path without
+contention, such as a result that waits in the stage register while the
+stream is free, fails it.
 
 16.6 Size, floorplan and RTL freeze
 -----------------------------------

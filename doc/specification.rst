@@ -1448,13 +1448,12 @@ A code leaves only from the head of the FIFO. A result code leaves when its
 result enters the output stage, so it waits for ``out_ready``, and any other
 code leaves as soon as it reaches the head. With ``out_ready`` low and the
 partitions full, up to 42 entries wait at 6 multipliers and 43 at 8, in any
-order of words (section 18.3).
-A write into the full FIFO would replace the head
-result's code, and that result would never be output, against the rule of
+order of words (section 18.3). A write into the full FIFO would replace the
+head result's code, and that result would never be output, against the rule of
 section 10.2 that released pairs finish and are output. This specification
-sets no limit on link resets while ``out_ready`` is low, so the FIFO must
-not fill however many link resets arrive. The merger asserts that it is
-never written while full.
+sets no limit on link resets while ``out_ready`` is low, so the FIFO must not
+fill however many link resets arrive. The merger asserts that it is never
+written while full.
 
 18.2 Rule
 ---------
@@ -1507,15 +1506,14 @@ Bound with the fold                                  44    45
 The FIFO therefore holds at most B + 2 entries, 44 of its 64 at
 6 multipliers and 45 at 8, whatever the number or spacing of link resets.
 
-Folding only consecutive invalidate codes would not be enough. If one pair
-is released between two link resets, its result code separates their
-invalidate codes, and every link reset still takes an entry. With
-``out_ready`` low the partitions are full after at most B + 1 pairs (43 at
-6 multipliers and 44 at 8), the B - 1 results whose codes wait and two
-results in the output stage.
+Folding only consecutive invalidate codes would not be enough. If one pair is
+released between two link resets, its result code separates their invalidate
+codes, and every link reset still takes an entry. With ``out_ready`` low the
+partitions are full after at most B + 1 pairs (43 at 6 multipliers and 44 at
+8), the B - 1 results whose codes wait and two results in the output stage.
 Forty link resets, each after one released pair, then write 40 invalidate
-codes among the waiting result codes, which together need
-more than the 64 entries.
+codes among the waiting result codes, which together need more than the 64
+entries.
 
 18.4 Logic
 ----------
@@ -1542,12 +1540,12 @@ of the top's core chains like the dealer's other registers.
 -----------------
 
 The order FIFO probe (``make probe-order-fifo``) holds ``out_ready`` low,
-fills the partitions and then pulses ``rst_link_n`` alone 100 times, at 6
-and at 8 multipliers. It runs the legal stream, a stream with the pairs in
-another order, a stream that releases one pair before each of the first 43
-(6 multipliers) or 44 (8) link resets, and a burst of back-to-back pulses of 8 to 10 link cycles with
-0 to 30 core cycles between them and no word, at four clock phases. Each
-case must end with every released pair's result output once ``out_ready``
-rises and with no write into the full FIFO. The probe runs on the RTL and
-on every routed top's netlist. A copy of the RTL without the fold, and one
-that folds only consecutive invalidate codes, must fail it.
+fills the partitions and then pulses ``rst_link_n`` alone 100 times, at 6 and
+at 8 multipliers. It runs the legal stream, a stream with the pairs in another
+order, a stream that releases one pair before each of the first 43 (6
+multipliers) or 44 (8) link resets, and a burst of back-to-back pulses of 8 to
+10 link cycles with 0 to 30 core cycles between them and no word, at four
+clock phases. Each case must end with every released pair's result output once
+``out_ready`` rises and with no write into the full FIFO. The probe runs on
+the RTL and on every routed top's netlist. A copy of the RTL without the fold,
+and one that folds only consecutive invalidate codes, must fail it.

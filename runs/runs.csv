@@ -74,3 +74,4 @@ q02-packet-phase-stalls,2026-12-25,rtl,,,,,,
 o03-fold-in-rtl,2026-12-25,rtl,,,,,,
 s02-shift-mode-checks,2026-12-25,rtl,,,,,,
 r08-release-1.4,2026-12-25,final,1.229,0.000,0.097,116,0,678555
+r09-release-1.5,2026-12-25,final,1.184,0.000,0.060,30,0,689516

@@ -16,11 +16,14 @@ The top routes signals on Metal1 to TopMetal1 and owns TopMetal2 over its
 whole area. The views are those of the kit-update ECO of both levels, built
 on the late kit release of section 10.
 
-Every figure in these notes names the run that made it. The runs are listed
-below. The partitions of every level are those of release 1.3, and release
-run r08 rebuilt them byte for byte. The tops hold the pair dealer's
-invalidate fold in their RTL, so every top is a new layout of release 1.4,
-built in run r08.
+Every figure in these notes names the run that made it. The partitions of
+every level are those of release 1.3, and release runs r08 and r09 rebuilt
+them unchanged, every view byte for byte and every GDS shape for shape.
+Every top is a new layout of release 1.5, built in run r09. In this release
+the east merger takes the next result of partitions 1 and 3 ahead of its
+turn and the six-multiplier west collector has a stage register (design
+specification, section 9.1). No port, pin, mode, reset rule or port budget
+differs from release 1.4. The runs are listed below.
 
 ==========  =====================================================  ===============================
 Run         Layout or views                                        Sign-off
@@ -34,7 +37,9 @@ m03         metal-only revision of the grade partition             SIGNOFF PASS
             (section 13)
 r06         release run of release 1.2, for the grade              SIGNOFF PASS
             partition's figures that g41 does not give
-r08         release run of release 1.4 from a clean clone: every   SIGNOFF PASS at every level, and
+r08         release run of release 1.4, for the grade top of       SIGNOFF PASS at every level
+            release 1.4 that sections 12.3 and 12.5 compare with
+r09         release run of release 1.5 from a clean clone: every   SIGNOFF PASS at every level, and
             partition above, the frozen top, the top ECO, the      every hand-off check passed
             grade's base top and its revision, and the hand-off
             views of every level (``make handoff``)
@@ -75,7 +80,7 @@ three corners together. ``make handoff`` fails where a hand-off SDC sources
 a file or names the helper, where it does not read back in OpenSTA on its
 netlist and slow Liberty without a warning, or where it does not give the
 same worst setup and hold slack at every corner, and the same unchecked
-endpoints, as the project's SDC. In run r08 all four hand-off SDC files
+endpoints, as the project's SDC. In run r09 all four hand-off SDC files
 passed these checks.
 
 The parasitics of both levels are extracted from the ECO databases on the
@@ -83,7 +88,7 @@ updated kit's rules. The extraction is made once, and the slow and fast
 files carry its capacitance scaled by 1.12 and 0.88. ``make handoff``
 copies them, the partition's from the views that the top ECO was built on,
 and extracts them itself only where a corner is missing. The top netlist
-holds the 558 antenna diodes of the layout, and in run r08 each netlist
+holds the 695 antenna diodes of the layout, and in run r09 each netlist
 read its SPEF without a warning.
 
 3 Pins
@@ -92,7 +97,7 @@ read its SPEF without a warning.
 Every signal pin lies on the die edge. The input stream is on the west
 edge, the output stream on the east edge, and clocks, resets and scan on
 the south edge. The tables of sections 3, 4 and 6 are generated from the
-hand-off views of run r08 by the command below, and are given here as it
+hand-off views of run r09 by the command below, and are given here as it
 prints them.
 
 .. code-block:: text
@@ -102,9 +107,9 @@ prints them.
      build/handoff/top/dfe_top_fast.lib
 
 The pin table below comes from the abstract. The ECO keeps every pin in
-place, and the frozen abstract of run r08
-(``build/top/abstract/dfe_top.lef``) gives the same table. Positions are the pin centres along the edge, from
-the south-west corner.
+place, and the frozen abstract of run r09 (``build/top/abstract/dfe_top.lef``)
+gives the same table. Positions are the pin centres along the edge, from the
+south-west corner.
 
 =====  ==============  ================  ======  ======  ====================
 Edge   Port            Bits              Dir     Layer   Position (um)
@@ -138,7 +143,7 @@ of every port is given in the interface description, section 1.
 
 The block's supply pins are its TopMetal2 straps, which run east-west over
 the die. The generated table below lists them from the same abstract, and
-the routed database of the top ECO of run r08 (``build/top_eco/dfe_top.def``)
+the routed database of the top ECO of run r09 (``build/top_eco/dfe_top.def``)
 holds the same straps.
 
 ===  =========  ==========  =====  ==========  ==========  ====================  ================
@@ -152,7 +157,7 @@ VSS  TopMetal2  horizontal  10     10          60          1,818.73 to 2,368.73 
 
 The straps in the keep-out's rows end 2 um short of its west side. Under
 them the top has vertical TopMetal1 straps of 2 um, VDD and VSS in turn
-every 30 um, outside the partitions and below the keep-out (run r08). They
+every 30 um, outside the partitions and below the keep-out (run r09). They
 lie inside the abstract's obstruction and are not pins.
 
 TopMetal2 is the kit's top metal, so the chip's grid must join the straps
@@ -170,8 +175,8 @@ static drop that sign-off measured on each rail with these feeds.
 ===================  ======  ======  ======  =============================
 Level                VDD     VSS     Limit   Run and workload power
 ===================  ======  ======  ======  =============================
-Top grid             0.107%  0.101%  1.0%    r08, 51.24 mW
-Top grid after ECO   0.117%  0.110%  1.0%    r08, 55.42 mW
+Top grid             0.107%  0.101%  1.0%    r09, 51.70 mW
+Top grid after ECO   0.117%  0.110%  1.0%    r09, 55.89 mW
 Partition            0.049%  0.051%  2.0%    u06, 10.19 mW
 Partition after ECO  0.053%  0.053%  2.0%    k10, 11.12 mW
 ===================  ======  ======  ======  =============================
@@ -184,7 +189,7 @@ from (3,077.38, 1,803.15) um to the die corner, is reserved for the chip's
 process monitor and its sense lines to the pad ring. The block's placement
 and routing blockages start on the placement grid just outside it, at
 x = 3,077.28 um and y = 1,803.06 um. The block places no cell there and
-routes no wire there on any layer. In run r08 the floorplan check found
+routes no wire there on any layer. In run r09 the floorplan check found
 nothing placed and no signal wire inside it, in the frozen top and in the
 top ECO. The hand-off abstract leaves it out of the obstructions on Metal1
 to TopMetal2, so the chip may place and route its own objects there. The
@@ -200,35 +205,35 @@ each other. In scan shift both run at 25 MHz (40 ns).
 
 The insertion delay from each clock pin to the block's registers is given
 by the timing models as their clock tree paths. The generated table below
-comes from the hand-off timing views of run r08, written from the layout of
+comes from the hand-off timing views of run r09, written from the layout of
 its top ECO on the updated kit, at an input transition of 0.1 ns. It gives
 the earliest and latest register of each clock for a rising edge.
 
 ============  ======  =============  ===========
 Clock pin     Corner  Earliest (ns)  Latest (ns)
 ============  ======  =============  ===========
-``clk_core``  slow    2.091          2.420
-``clk_core``  typ     1.348          1.530
-``clk_core``  fast    0.919          1.049
-``clk_link``  slow    1.000          1.088
-``clk_link``  typ     0.649          0.719
-``clk_link``  fast    0.444          0.509
+``clk_core``  slow    2.684          3.063
+``clk_core``  typ     1.699          1.911
+``clk_core``  fast    1.143          1.275
+``clk_link``  slow    1.272          1.343
+``clk_link``  typ     0.828          0.879
+``clk_link``  fast    0.554          0.605
 ============  ======  =============  ===========
 
 The port budgets of section 8 count from the mean arrival at the block's
 registers, which sign-off takes with the constraints' input driver and
 derates. The mean arrivals that sign-off reported on the top ECO of run
-r08 are listed below.
+r09 are listed below.
 
 ============  =========  =========  =========
 Clock pin     Slow (ns)  Typ (ns)   Fast (ns)
 ============  =========  =========  =========
-``clk_core``  2.214      1.420      0.971
-``clk_link``  1.101      0.708      0.481
+``clk_core``  2.836      1.779      1.183
+``clk_link``  1.336      0.846      0.563
 ============  =========  =========  =========
 
-The same run reported a clock skew of 0.237 ns between registers and
-0.167 ns between the port registers. The chip's clock tree must balance its
+The same run reported a clock skew of 0.162 ns between registers and
+0.068 ns between the port registers. The chip's clock tree must balance its
 own registers that talk to the block against these arrivals.
 
 7 Resets
@@ -310,15 +315,15 @@ and every flip-flop lies on exactly one of them. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and no chain inverts. The lengths below
 were traced in the routed netlists of the frozen top and the top ECO by
 ``make scan-shift`` (in ``make frozen-checks`` and ``make eco-checks`` of
-run r08), and both give the same chains. Both runs also shifted every chain
+run r09), and both give the same chains. Both runs also shifted every chain
 with no wrong bit.
 
 ================  ==============  ======
 Chains            Domain          Length
 ================  ==============  ======
-0                 top, core       1,215
-1                 top, core       2,242
-2                 top, core       2,243
+0                 top, core       1,284
+1                 top, core       2,310
+2                 top, core       2,311
 3                 top, link       867
 4, 8, 12, 16      partition       1,029
 other, 5 to 19    partition       1,030
@@ -350,8 +355,8 @@ TopMetal1, TopMetal2, vias, SRAM views      unchanged
 ==========================================  =====================================
 
 Both hand-off netlists hold no banned cell. The ECOs replaced 9,121 banned
-instances in the partition (k09) and 4,779 in the top (r08). The frozen
-layouts (u06, r08) were built and signed off on the kit as released, and
+instances in the partition (k09) and 4,860 in the top (r09). The frozen
+layouts (u06, r09) were built and signed off on the kit as released, and
 their netlists still hold those cells.
 
 11 Estimates and open items
@@ -362,11 +367,11 @@ estimates.
 
 * The top's timing, its Liberty views and the clock table of section 6 time
   each partition by the partition's Liberty model. The project's flat
-  timing across the hierarchy (run r08) checks them. On the frozen levels
+  timing across the hierarchy (run r09) checks them. On the frozen levels
   it found the worst setup path inside a partition at +0.828 ns and the
-  worst hold at +0.043 ns (fast), against +1.523 ns and +0.034 ns in the
+  worst hold at +0.062 ns (fast), against +1.254 ns and +0.049 ns in the
   top's sign-off. On the ECO levels it found +0.051 ns of setup inside
-  partition 3 and +0.033 ns of hold, against +1.033 ns and +0.121 ns in the
+  partition 1 and +0.033 ns of hold, against +0.787 ns and +0.122 ns in the
   sign-off of the top ECO. Sign-off of k10 reads +0.149 ns and +0.029 ns
   inside the partition. The flat check takes the router's extraction, which
   reads 2 to 6% more capacitance than sign-off's and up to 0.13 ns less
@@ -400,26 +405,26 @@ section 10 from synthesis on, with no ECO, so neither netlist has ever held
 a banned cell. The module, port and clock names are those of the block
 above, so a chip takes either grade by its views alone. The grade's layouts
 are the base with spare cells. The partition is that of run g41, which
-release runs r06 and r08 rebuilt byte for byte and signed off, and its
+release runs r06, r08 and r09 rebuilt unchanged and signed off, and its
 figures in this section come from run r06. The top is a new layout of
-release 1.4, with the pair dealer's invalidate fold in its RTL, built with
-its spare cells and signed off in release run r08, and its figures come
-from run r08. It replaces the top of run g51 that releases 1.2 and 1.3
-hold.
+release 1.5, built with its spare cells and signed off in release run r09,
+and its figures come from run r09. It replaces the tops of run g51
+(releases 1.2 and 1.3) and run r08 (release 1.4).
 
-Nothing differs from release 1.0.1 at the ports. Every port keeps its name,
-width, direction, clock and edge, the modes, the reset sequence of section
-7, the port budgets of section 8 and the 20 chains' ports of section 9
-stand as given there, and the output order still equals the input order of
-the pairs. Only the rate, the layout and the chain lengths change, as the
-table below shows.
+Nothing differs from the six-multiplier block of sections 1 to 11 at the
+ports. Every port keeps its name, width, direction, clock and edge, the
+modes, the reset sequence of section 7, the port budgets of section 8 and
+the 20 chains' ports of section 9 stand as given there, and the output
+order still equals the input order of the pairs. Only the rate, the layout
+and the chain lengths change, as the table below shows.
 
 ===========================================  ==========================  ==========================
-Item                                         Release 1.0.1               Grade
+Item                                         Six multipliers             Grade
 ===========================================  ==========================  ==========================
 Pair interval of a partition                 7 core cycles               5 core cycles
-Throughput, workload run                     67.43 M pairs/s             94.41 M pairs/s (run r08)
-Latency, FIFO read to output register        39 core cycles              38 core cycles (run r08)
+Throughput, workload run                     67.42 M pairs/s (run r09)   94.40 M pairs/s (run r09)
+Latency, FIFO read to output register        37 core cycles (run r09)    37 core cycles (run r09)
+Latency, input transfer to output register   38 core cycles (run r09)    38 core cycles (run r09)
 Block outline                                3,846.72 x 2,404.20 um      3,979.68 x 2,487.30 um
 Partition outline                            1,400.16 x 1,149.12 um      1,470.72 x 1,190.70 um
 Keep-out                                     769.34 x 601.05 um          795.94 x 621.82 um
@@ -428,11 +433,14 @@ Kit                                          updated by ECO              updated
 ===========================================  ==========================  ==========================
 
 The throughput is measured by the top testbench's workload within a view
-and must be at least 94.0 M pairs/s. The latency is counted by ``make
-latency-check MULTIPLIERS=8`` at the full rate and stays under the bound of
-42 cycles. Each partition's four chains hold 4,243 flip-flops (one chain of
-1,060 and three of 1,061), and the top's four chains 6,817 (run r08). The
-spare flip-flops (8 in each partition, 5 in the top) are on no chain.
+and must be at least 94.0 M pairs/s. The latency from the FIFO read is
+counted by ``make latency-check MULTIPLIERS=8`` at the full rate and stays
+under the bound of 42 cycles. At a low input rate it is 36 cycles (run r09).
+The latency from the input transfer of the releasing word is measured by
+the top testbench against the bound of the design specification, section 9.
+Each partition's four chains hold 4,243 flip-flops (one chain of 1,060 and
+three of 1,061), and the top's four chains 6,953 (run r09). The spare
+flip-flops (8 in each partition, 5 in the top) are on no chain.
 
 12.2 Hand-off views
 -------------------
@@ -463,7 +471,7 @@ the technology LEF's resistance, and the slow and fast files carry the
 typical capacitance scaled by 1.12 and 0.88. The flow's own netlists leave
 out the antenna diodes, which the parasitics name, so the hand-off writes
 each netlist from its routed database with the diodes (25 in the partition,
-559 in the top) and without fill and decap cells. Apart from the diodes,
+666 in the top) and without fill and decap cells. Apart from the diodes,
 each equals line for line the flow's netlist in ``build/partition_m8/final``
 or ``build/top_m8/final``, which the grade's own scan shift and gate-level
 runs read. Every netlist then reads its parasitics of all three corners
@@ -471,10 +479,10 @@ without a warning. The top's abstract leaves the keep-out out of its
 obstructions, as section 5 describes.
 
 The hand-off SDC files of the grade are checked as those of section 2.
-In run r08, ``make handoff`` passed all 16 checks of the grade's four SDC
+In run r09, ``make handoff`` passed all 16 checks of the grade's four SDC
 files, and the worst slack of each file at every corner equalled that of
 the project's SDC. At the slow corner in the functional mode it is
-+0.530 ns in the partition and +1.196 ns in the top, in the hand-off's own
++0.530 ns in the partition and +1.121 ns in the top, in the hand-off's own
 timing session, which is not sign-off's. ``make
 fault-handoff_m8_sdc_helper``, ``fault-handoff_m8_sdc_unmatched`` and
 ``fault-handoff_m8_sdc_uncertainty`` plant a helper call, a missing
@@ -485,47 +493,50 @@ SDC, and the checks failed on each in the build of run r06.
 ---------
 
 The tables of sections 12.3 to 12.5 are printed by the command of section 3
-from the grade's hand-off views in ``build/handoff/top_m8``, as run r08
-wrote them. The pins are listed below, in
-the form of section 3.
+from the grade's hand-off views in ``build/handoff/top_m8``, as run r09
+wrote them. The pins are listed below, in the form of section 3.
 
-=====  ==============  =====================================  ======  ======  ====================
-Edge   Port            Bits                                   Dir     Layer   Position (um)
-=====  ==============  =====================================  ======  ======  ====================
-west   ``clk_link``                                           input   Metal3  1,996.26
-west   ``in_ready``                                           output  Metal3  1,997.10
-west   ``in_valid``                                           input   Metal3  1,997.94
-west   ``in_data``     20, 23, 26, 35:28, 37, 50:40           input   Metal3  1,998.78 to 2,086.14
-west   ``in_data``     19:0, 22:21, 25:24, 27, 36, 39:38, 51  input   Metal3  2,121.42 to 2,195.34
-south  ``scan_in``     0, 3                                   input   Metal2  50.40 to 51.36
-south  ``scan_in``     7:4, 15:12                             input   Metal2  196.32 to 203.04
-south  ``scan_out``    0, 7:3, 15:12                          output  Metal2  340.32 to 348.96
-south  ``clk_core``                                           input   Metal2  936.48
-south  ``scan_mode``                                          input   Metal2  937.44
-south  ``scan_en``                                            input   Metal2  938.40
-south  ``rst_link_n``                                         input   Metal2  993.12
-south  ``rst_core_n``                                         input   Metal2  994.08
-south  ``scan_out``    2:1, 11:8, 19:16                       output  Metal2  3,081.12 to 3,089.76
-south  ``scan_in``     11:8, 19:16                            input   Metal2  3,177.12 to 3,183.84
-south  ``scan_in``     2:1                                    input   Metal2  3,379.68 to 3,380.64
-east   ``out_data``    31:0                                   output  Metal3  1,173.06 to 1,220.10
-east   ``out_valid``                                          output  Metal3  1,204.98
-east   ``out_ready``                                          input   Metal3  1,206.66
-=====  ==============  =====================================  ======  ======  ====================
+=====  ==============  =============================================================  ======  ======  ====================
+Edge   Port            Bits                                                           Dir     Layer   Position (um)
+=====  ==============  =============================================================  ======  ======  ====================
+west   ``clk_link``                                                                   input   Metal3  1,997.10
+west   ``in_ready``                                                                   output  Metal3  1,997.94
+west   ``in_valid``                                                                   input   Metal3  1,998.78
+west   ``in_data``     5:4, 15:13, 23:22, 29, 42, 47:44, 51:49                        input   Metal3  1,999.62 to 2,012.22
+west   ``in_data``     21, 26, 30                                                     input   Metal3  2,035.74 to 2,037.42
+west   ``in_data``     28, 38, 48                                                     input   Metal3  2,076.90 to 2,079.42
+west   ``in_data``     11, 17, 19, 34                                                 input   Metal3  2,105.46 to 2,128.98
+west   ``in_data``     3:0, 10:6, 12, 16, 18, 20, 25:24, 27, 33:31, 37:35, 41:39, 43  input   Metal3  2,149.14 to 2,196.18
+south  ``scan_in``     0, 3                                                           input   Metal2  50.40 to 51.36
+south  ``scan_in``     7:4, 15:12                                                     input   Metal2  196.32 to 203.04
+south  ``scan_out``    0, 7:3, 15:12                                                  output  Metal2  340.32 to 348.96
+south  ``clk_core``                                                                   input   Metal2  936.48
+south  ``scan_mode``                                                                  input   Metal2  937.44
+south  ``scan_en``                                                                    input   Metal2  938.40
+south  ``rst_link_n``                                                                 input   Metal2  993.12
+south  ``rst_core_n``                                                                 input   Metal2  994.08
+south  ``scan_out``    2:1, 11:8, 19:16                                               output  Metal2  3,081.12 to 3,089.76
+south  ``scan_in``     11:8, 19:16                                                    input   Metal2  3,177.12 to 3,183.84
+south  ``scan_in``     2:1                                                            input   Metal2  3,379.68 to 3,380.64
+east   ``out_data``    31:0                                                           output  Metal3  1,173.06 to 1,201.62
+east   ``out_ready``                                                                  input   Metal3  1,209.18
+east   ``out_valid``                                                                  output  Metal3  1,210.02
+=====  ==============  =============================================================  ======  ======  ====================
 
 The input stream's pins stand beside the link FIFO's region, about 725 um
 above the horizontal channel, where the six-multiplier block of section 3
 has them level with the channel. The grade's larger west collector and the
 pair dealer fill the west strip at the channel's mouth (runs g13 and g15).
-The ``in_data`` bits are spread in two groups over 197 um of the edge, so
+The ``in_data`` bits are spread in five groups over 197 um of the edge, so
 the chip must connect them by name. The south pins keep their order but
-not their positions, and the east pins lie 97 to 132 um lower than in the
-six-multiplier block, with ``out_valid`` and ``out_ready`` among the
-``out_data`` bits. Against the grade of releases 1.2 and 1.3, the
+not their positions, and the east pins lie 93 to 157 um lower than in the
+six-multiplier block, pin by pin, with ``out_ready`` and ``out_valid`` above
+the ``out_data`` bits. Against the grade of release 1.4 (run r08), the
 ``in_data`` bits fall into other groups, the other west pins lie 0.84 um
-lower and the east pins 139 to 173 um lower, while the south pins keep
-their places, so a chip built on those views must route both streams
-again.
+higher and the east pins move by up to 44 um, while the south pins keep
+their places. Against releases 1.2 and 1.3 the ``in_data`` bits also fall
+into other groups and the east pins lie at least 134 um lower. A chip built
+on the views of an earlier release must therefore route both streams again.
 
 12.4 Supplies and keep-out
 --------------------------
@@ -543,14 +554,14 @@ VSS  TopMetal2  horizontal  11     10          60          1,860.31 to 2,470.31 
 
 Sign-off fed every strap at its west end (x = 7.88 um) and, below the
 keep-out, also at its east end (x = 3,971.80 um), so the chip must join
-every strap at least there. With these feeds runs r08 (top) and r06
+every strap at least there. With these feeds runs r09 (top) and r06
 (partition) measured the worst static drop below, against the limits of
 section 4.
 
 ===================  ======  ======  ======  =============================
 Level                VDD     VSS     Limit   Run and workload power
 ===================  ======  ======  ======  =============================
-Top grid             0.128%  0.123%  1.0%    r08, 58.90 mW
+Top grid             0.123%  0.131%  1.0%    r09, 58.80 mW
 Partition            0.036%  0.043%  2.0%    r06, 11.42 mW
 ===================  ======  ======  ======  =============================
 
@@ -569,28 +580,29 @@ input transition of 0.1 ns for a rising edge.
 ============  ======  =============  ===========
 Clock pin     Corner  Earliest (ns)  Latest (ns)
 ============  ======  =============  ===========
-``clk_core``  slow    2.580          3.004
-``clk_core``  typ     1.653          1.881
-``clk_core``  fast    1.127          1.274
-``clk_link``  slow    1.580          1.667
-``clk_link``  typ     1.003          1.067
-``clk_link``  fast    0.669          0.722
+``clk_core``  slow    2.182          2.684
+``clk_core``  typ     1.415          1.723
+``clk_core``  fast    0.984          1.171
+``clk_link``  slow    1.355          1.440
+``clk_link``  typ     0.879          0.949
+``clk_link``  fast    0.599          0.670
 ============  ======  =============  ===========
 
 The mean arrivals at the block's registers that sign-off reported in run
-r08 are listed below. The port budgets of section 8 count from them.
+r09 are listed below. The port budgets of section 8 count from them.
 
 ============  =========  =========  =========
 Clock pin     Slow (ns)  Typ (ns)   Fast (ns)
 ============  =========  =========  =========
-``clk_core``  2.774      1.757      1.192
-``clk_link``  1.687      1.056      0.693
+``clk_core``  2.386      1.544      1.072
+``clk_link``  1.357      0.876      0.607
 ============  =========  =========  =========
 
-The same run reported a clock skew of 0.187 ns between registers and
-0.105 ns between the port registers of ``clk_core`` (functional mode, slow
-corner). At the slow corner the core clock arrives 0.56 ns later than in
-the six-multiplier block of section 6 (2.774 against 2.214 ns), and 0.47 ns
+The same run reported a clock skew of 0.246 ns between registers and
+0.148 ns between the port registers of ``clk_core`` (scan shift mode, slow
+corner). At the slow corner the core clock arrives 0.45 ns earlier than in
+the six-multiplier block of section 6 (2.386 against 2.836 ns), 0.39 ns
+earlier than in the grade of release 1.4 (2.774 ns, run r08) and 0.86 ns
 earlier than in the grade of releases 1.2 and 1.3 (3.242 ns), so a chip
 that moves from one layout to another must balance its clock tree again.
 
@@ -598,12 +610,13 @@ that moves from one layout to another must balance its clock tree again.
 --------------
 
 The estimates of section 11 hold for the grade as well. Its flat timing
-across the hierarchy found +0.529 ns of setup and +0.090 ns of hold (run
-r08, ``make grade-checks``), against +0.639 ns and +0.043 ns inside the
-partition and +1.229 ns and +0.097 ns at the top in sign-off. The grade
-top's ends that detailed routing takes below 0.05 ns of hold are repaired
-on its routed wiring before the fill, so its hand-off views include those
-buffers.
+across the hierarchy found +0.529 ns of setup and +0.015 ns of hold (run
+r09, ``make grade-checks``), against +0.639 ns and +0.043 ns inside the
+partition and +1.184 ns and +0.060 ns at the top in sign-off. The worst
+flat hold path runs from ``scan_in[2]`` into a scan input of the scatter
+estimator at the fast corner. The grade top's ends that detailed routing
+takes below 0.05 ns of hold are repaired on its routed wiring before the
+fill. The layout of run r09 needed no such repair.
 
 13 Metal-only revision
 ======================
@@ -632,10 +645,10 @@ Item                                         Grade                       Revisio
 ===========================================  ==========================  ==========================
 Path length of 65,535, exact or clamped      65,535                      65,534
 Every other path length                      as computed                 unchanged
-Outline, pins, supply straps, keep-out       section 12                  unchanged (run r08)
-Scan chains                                  section 12.1                unchanged (run r08)
-Abstract, netlist, top's own parasitics      section 12.2                unchanged (run r08)
-Timing views                                 section 12.5                rewritten (run r08)
+Outline, pins, supply straps, keep-out       section 12                  unchanged (run r09)
+Scan chains                                  section 12.1                unchanged (run r09)
+Abstract, netlist, top's own parasitics      section 12.2                unchanged (run r09)
+Timing views                                 section 12.5                rewritten (run r09)
 ===========================================  ==========================  ==========================
 
 The revised partition keeps every cell of the base partition as the same
@@ -645,13 +658,13 @@ revised top is the base top with the revised partition merged into its
 GDS. Its DEF is the base top's file byte for byte, so its own cells, wiring,
 pins, supply straps and keep-out are those of the base, and ``make
 identity-top_m8_metal`` compares its outline, rows, pins and partition
-places with the base top's. In run r08 the revised top's DEF equalled the
+places with the base top's. In run r09 the revised top's DEF equalled the
 base top's byte for byte, none of the 136 pins differed, both levels kept
-94.41 M pairs/s and a latency of 38 cycles, and every chain of both
-revised netlists shifted with no wrong bit.
+94.40 M pairs/s and a latency of 37 cycles at the full rate, and every
+chain of both revised netlists shifted with no wrong bit.
 
 The base layouts of this section are those of section 12, the partition of
-run g41 and the top of run r08, so a chip that takes the revision takes the
+run g41 and the top of run r09, so a chip that takes the revision takes the
 pins and supplies of section 12 and the revision's own timing views.
 
 13.2 Masks
@@ -663,10 +676,10 @@ by a geometric XOR of each layer, hierarchy kept. It checks that the
 partition inside the revised top is the revised partition's GDS exactly,
 and that every layer on which the revised top differs from the base top is
 one on which the revised partition differs from the base partition. The
-layers of run r08 are listed below.
+layers of run r09 are listed below.
 
 ==========================================  ============================================
-Layers                                      Revision (run r08)
+Layers                                      Revision (run r09)
 ==========================================  ============================================
 Metal2, Metal3, Metal4                      changed, inside the partitions only
 Via1, Via2, Via3                            changed, inside the partitions only
@@ -706,13 +719,15 @@ File                                         Source
 
 The top's abstract and netlist are written from the base top's database,
 so a chip that holds the base's views need change only the GDS and the
-timing models. In run r08 the top's abstract, netlist, parasitics and SDC
+timing models. In run r09 the top's abstract, netlist, parasitics and SDC
 files equalled byte for byte those written from the base top in the same
-build, and its timing models differed only in the partitions' arcs. The
-hand-off SDC files of the revision are checked as those of section 2, and
-all 16 checks of run r08 passed. At the slow corner in the functional mode
-the hand-off's own timing session gave +0.528 ns of setup in the partition
-and +1.196 ns in the top.
+build. Its timing models differed only where the partitions' views enter
+them, in the arcs of the partitions' scan ports (chains 4 to 19) and in the
+pulse width, period and clock tree paths of ``clk_core``. The hand-off SDC
+files of the revision are checked as those of section 2, and all 16 checks
+of run r09 passed. At the slow corner in the functional mode the hand-off's
+own timing session gave +0.528 ns of setup in the partition and +1.123 ns
+in the top.
 
 13.4 Timing
 -----------
@@ -726,12 +741,11 @@ and those of the sign-off of both revised levels, against the base.
 Figure                                 Base              Revision
 =====================================  ================  ================
 Partition setup / hold, sign-off (ns)  +0.639 / +0.043   +0.638 / +0.043
-Top setup / hold, sign-off (ns)        +1.229 / +0.097   +1.228 / +0.097
-Flat setup / hold (ns)                 +0.529 / +0.090   +0.528 / +0.090
-Static drop, partition and top         0.043%, 0.128%    0.043%, 0.128%
+Top setup / hold, sign-off (ns)        +1.184 / +0.060   +1.186 / +0.060
+Flat setup / hold (ns)                 +0.529 / +0.015   +0.528 / +0.015
+Static drop, partition and top         0.043%, 0.131%    0.043%, 0.131%
 =====================================  ================  ================
 
-The base's figures are those of runs g41 (partition) and r08 (top), and
-the revision's those of runs m03 (partition) and r08 (top, flat timing and
-drop). The worst flat hold path of both runs inside partition 0, from a
-calibration bank's capture register into the interpolator.
+The base's figures are those of runs g41 (partition) and r09 (top), and
+the revision's those of runs m03 (partition) and r09 (top, flat timing and
+drop). The worst flat hold path of both is the one of section 12.6.

@@ -342,13 +342,18 @@ Open:
   and the probe runs on the RTL only. The 76-cycle bound on a packet's hold
   of releases (section 6.3) is measured only for the probe's one-word
   packet (38 cycles) and rests on its derivation for the longest packets.
+- The grade top's flat hold is +0.015 ns, on a scan-shift path at the fast
+  corner (`scan_in[2]` to a scatter sum's scan input). The repair of hold
+  after detailed routing read 0.055 ns there with its own extraction, above
+  its margin of 0.05 ns, so it added nothing; the two extractions differ by
+  about 0.04 ns on that end (run r09).
 - The review of the merger's change (design review, section 6) read a
   first version with three west credits at 6 multipliers; the two credits
   kept rest on the arithmetic of the specification, section 16.4, and on
   the probe, not on that review.
 - The grade partitions miss one release bar: counted with the design's own
   bench alone, their mutant score is 83.3% (25 of 30) against 85% (runs
-  r05 to r08). No port of the top can show any of the five survivors
+  r05 to r09). No port of the top can show any of the five survivors
   (specification, section 16.7, run g31). Two are proved equivalent by the
   project's own proofs, which sign-off does not read. The reasons for the
   other three (the lost relaunch, `bus_ready` and `leakage_valid` not
@@ -375,9 +380,9 @@ Open:
   (run r08). Revision A keeps the base top's wiring, so it has the same
   figure. The earlier attempts on this congestion are in runs g13 to g15.
 - The six-multiplier top's global route ends with 12 gcell edges over the
-  adjusted capacity (11 in run r08 and 10 in run t15 on earlier RTL, 12 in
-  run r09), each by one track and each with free tracks, which the
-  detailed router clears. Five
+  adjusted capacity (run r09; 11 in run r08 and 10 in run t15 on earlier
+  RTL), each by one track and each with free tracks, which the detailed
+  router clears. Five
   attempts (t12 to t16) cut it from 2,312 edges; the rest lies at the west
   edge beside the `in_data` pins and beside the east merger at the
   partitions' east pin edges.

@@ -29,6 +29,11 @@ TOP_EARLY     ?= $(or $(wildcard $(TOP_DEF)),build/top/synth/dfe_top.v)
 .PHONY: placed-checks-partition floorplan-partition floorplan-top
 .PHONY: ci signoff handoff clean
 
+# $(call fault_copy,NAME,FOLDER): the RTL with tests/faults/NAME.patch, in
+# FOLDER/rtl, for a check that must fail on it
+fault_copy = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/ \
+  && patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(2) < tests/faults/$(1).patch
+
 # ============================================================================
 # Reference model and test cases
 # ============================================================================
@@ -994,10 +999,7 @@ latency-check:
 # the testbench's port bound of 46 cycles still passes.
 .PHONY: fault-latency_delay
 fault-latency_delay:
-	rm -rf $(LATENCY_DIR)/fault
-	mkdir -p $(LATENCY_DIR)/fault
-	cp -r rtl $(LATENCY_DIR)/fault/
-	patch -s -p1 -d $(LATENCY_DIR)/fault < tests/faults/latency_delay.patch
+	$(call fault_copy,latency_delay,$(LATENCY_DIR)/fault)
 	@if $(MAKE) --no-print-directory latency-check LATENCY_SOURCE=$(LATENCY_DIR)/fault \
 	     LATENCY_DIR=$(LATENCY_DIR)/fault > $(LATENCY_DIR)/fault/check.log 2>&1; then \
 	  echo "latency_delay did not fail the latency check"; exit 1; \
@@ -1025,10 +1027,7 @@ latency-uncontended:
 # A result of partition 0 that always waits a cycle in the collector's stage
 # register must fail the check at both multiplier counts.
 fault-west_start_late:
-	rm -rf $(LATENCY_DIR)/west_start_late
-	mkdir -p $(LATENCY_DIR)/west_start_late
-	cp -r rtl $(LATENCY_DIR)/west_start_late/
-	patch -s -p1 -d $(LATENCY_DIR)/west_start_late < tests/faults/west_start_late.patch
+	$(call fault_copy,west_start_late,$(LATENCY_DIR)/west_start_late)
 	@if $(MAKE) --no-print-directory latency-uncontended LATENCY_SOURCE=$(LATENCY_DIR)/west_start_late \
 	     LATENCY_DIR=$(LATENCY_DIR)/west_start_late > $(LATENCY_DIR)/west_start_late/check.log 2>&1; then \
 	  echo "west_start_late did not fail the check"; exit 1; \

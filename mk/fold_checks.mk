@@ -9,16 +9,11 @@ FOLD_DIR = build/fold
 # The probe's defaults (mk/order_fifo.mk) run the RTL at 6 and 8 multipliers
 # with 100 link resets on the legal, reordered and paired streams.
 
-# $(call fold_copy,NAME,FOLDER): the RTL with tests/faults/NAME.patch, in
-# FOLDER/rtl
-fold_copy = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/ \
-  && patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(2) < tests/faults/$(1).patch
-
 # The dealer without its fold must write into the full order FIFO on every
 # stream at both multiplier counts.
 .PHONY: fault-fold_removed
 fault-fold_removed:
-	$(call fold_copy,fold_removed,$(FOLD_DIR)/fold_removed)
+	$(call fault_copy,fold_removed,$(FOLD_DIR)/fold_removed)
 	@if $(MAKE) --no-print-directory probe-order-fifo PROBE_SOURCE=$(FOLD_DIR)/fold_removed \
 	     PROBE_DIR=$(FOLD_DIR)/fold_removed > $(FOLD_DIR)/fold_removed/check.log 2>&1; then \
 	  echo "fold_removed did not fail the probe"; exit 1; \
@@ -34,7 +29,7 @@ fault-fold_removed:
 # stream, and hold on the two streams whose link resets release no pair.
 .PHONY: fault-fold_consecutive
 fault-fold_consecutive:
-	$(call fold_copy,fold_consecutive,$(FOLD_DIR)/fold_consecutive)
+	$(call fault_copy,fold_consecutive,$(FOLD_DIR)/fold_consecutive)
 	@if $(MAKE) --no-print-directory probe-order-fifo PROBE_GRADES=8 PROBE_SOURCE=$(FOLD_DIR)/fold_consecutive \
 	     PROBE_DIR=$(FOLD_DIR)/fold_consecutive > $(FOLD_DIR)/fold_consecutive/check.log 2>&1; then \
 	  echo "fold_consecutive did not fail the probe"; exit 1; \
@@ -67,7 +62,7 @@ fold_files = $(PYTHON) -c 'import json, sys; print("\n".join(sys.argv[1] + "/" +
 
 .PHONY: fold-invalidation
 fold-invalidation:
-	$(call fold_copy,fold_removed,$(FOLD_BASE))
+	$(call fault_copy,fold_removed,$(FOLD_BASE))
 	rm -rf $(FOLD_RUN)
 	mkdir -p $(FOLD_RUN)
 	@failed=0; \
@@ -106,7 +101,7 @@ fold-invalidation:
 # valid, which the run must find.
 .PHONY: fault-fold_flag_kept
 fault-fold_flag_kept:
-	$(call fold_copy,fold_flag_kept,$(FOLD_DIR)/fold_flag_kept)
+	$(call fault_copy,fold_flag_kept,$(FOLD_DIR)/fold_flag_kept)
 	@if $(MAKE) --no-print-directory fold-invalidation FOLD_SOURCE=$(FOLD_DIR)/fold_flag_kept \
 	     FOLD_RUN=$(FOLD_DIR)/fold_flag_kept/run > $(FOLD_DIR)/fold_flag_kept/check.log 2>&1; then \
 	  echo "fold_flag_kept did not fail the invalidation run"; exit 1; \
@@ -121,7 +116,7 @@ fault-fold_flag_kept:
 # The flag without its reset must fail the four-state check, which samples it.
 .PHONY: fault-xcheck_fold_unreset
 fault-xcheck_fold_unreset:
-	$(call fold_copy,xcheck_fold_unreset,$(FOLD_DIR)/xcheck_fold_unreset)
+	$(call fault_copy,xcheck_fold_unreset,$(FOLD_DIR)/xcheck_fold_unreset)
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' \
 	  $(FOLD_DIR)/xcheck_fold_unreset
@@ -179,7 +174,7 @@ fold-mutants:
 	@survivors=0; \
 	for mutant in $(FOLD_MUTANTS); do \
 	  copy=$(FOLD_DIR)/mutants/$$mutant; \
-	  $(call fold_copy,$$mutant,$$copy) || exit 1; \
+	  $(call fault_copy,$$mutant,$$copy) || exit 1; \
 	  $(call fold_copy_design,$$copy); \
 	  killed=""; \
 	  $(MAKE) --no-print-directory fold-bench FOLD_SOURCE=$$copy FOLD_BENCH=$$copy/bench \

@@ -113,75 +113,55 @@ probe-packet-phase:
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
-# Both fault runs take a subset of the cases: the packet after 0 to 7 pairs,
-# and stalls of 1 to 4 cycles from cycle 0 to 9 of the first result.
+# The first two fault runs take a subset of the cases: the packet after 0 to
+# 7 pairs, and stalls of 1 to 4 cycles from cycle 0 to 9 of the first result.
 packet_phase_subset = PACKET_PHASE_PAIRS="0 7" PACKET_PHASE_LENGTHS="1 4" PACKET_PHASE_SPLIT=4 \
   PACKET_PHASE_STARTS_6="0 9" PACKET_PHASE_STARTS_8="0 9"
 
+# $(call packet_phase_fault,NAME,CHECK,SETTINGS): the probe with SETTINGS,
+# in the folder NAME, must fail, and every case must fail by CHECK
+define packet_phase_fault
+@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/$(1) $(3) \
+     > $(PACKET_PHASE_DIR)/$(1)/check.log 2>&1; then \
+  echo "$(1) did not fail the probe"; exit 1; \
+fi; \
+$(PYTHON) scripts/packet_phase_summary.py --expect $(2) --failure-text '$(simulation_assertion_failed)' \
+  $(PACKET_PHASE_DIR)/$(1)/check
+endef
+
+.PHONY: fault-packet_phase_bound fault-dealer_pace_long fault-west_stage_unused fault-merger_in_turn
+
 # With the latency bound at 36 cycles, below the 37 that every case takes,
 # every case must fail by the bench's latency check.
-.PHONY: fault-packet_phase_bound
 fault-packet_phase_bound:
 	rm -rf $(PACKET_PHASE_DIR)/packet_phase_bound
 	mkdir -p $(PACKET_PHASE_DIR)/packet_phase_bound
-	@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/packet_phase_bound \
-	     $(packet_phase_subset) PACKET_PHASE_BOUND=36 > $(PACKET_PHASE_DIR)/packet_phase_bound/check.log 2>&1; then \
-	  echo "packet_phase_bound did not fail the probe"; exit 1; \
-	fi; \
-	$(PYTHON) scripts/packet_phase_summary.py --expect latency --failure-text '$(simulation_assertion_failed)' \
-	  $(PACKET_PHASE_DIR)/packet_phase_bound/check
+	$(call packet_phase_fault,packet_phase_bound,latency,$(packet_phase_subset) PACKET_PHASE_BOUND=36)
 
 # A dealer that releases to each partition one cycle later than its pair
 # interval must fail every case by the bench's rate check.
-.PHONY: fault-dealer_pace_long
 fault-dealer_pace_long:
-	rm -rf $(PACKET_PHASE_DIR)/dealer_pace_long
-	mkdir -p $(PACKET_PHASE_DIR)/dealer_pace_long
-	cp -r rtl $(PACKET_PHASE_DIR)/dealer_pace_long/
-	patch -s -p1 -d $(PACKET_PHASE_DIR)/dealer_pace_long < tests/faults/dealer_pace_long.patch
-	@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/dealer_pace_long \
-	     $(packet_phase_subset) PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/dealer_pace_long \
-	     > $(PACKET_PHASE_DIR)/dealer_pace_long/check.log 2>&1; then \
-	  echo "dealer_pace_long did not fail the probe"; exit 1; \
-	fi; \
-	$(PYTHON) scripts/packet_phase_summary.py --expect rate --failure-text '$(simulation_assertion_failed)' \
-	  $(PACKET_PHASE_DIR)/dealer_pace_long/check
+	$(call fault_copy,dealer_pace_long,$(PACKET_PHASE_DIR)/dealer_pace_long)
+	$(call packet_phase_fault,dealer_pace_long,rate,$(packet_phase_subset) \
+	  PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/dealer_pace_long)
 
 # A three-beat collector that never uses its stage register must fail, at
 # 6 multipliers, every stall of 27 to 30 cycles from cycle 0 to 9 of the
 # first result by the latency check.
-.PHONY: fault-west_stage_unused
 fault-west_stage_unused:
-	rm -rf $(PACKET_PHASE_DIR)/west_stage_unused
-	mkdir -p $(PACKET_PHASE_DIR)/west_stage_unused
-	cp -r rtl $(PACKET_PHASE_DIR)/west_stage_unused/
-	patch -s -p1 -d $(PACKET_PHASE_DIR)/west_stage_unused < tests/faults/west_stage_unused.patch
-	@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/west_stage_unused \
-	     PACKET_PHASE_GRADES=6 PACKET_PHASE_FAMILIES=stall PACKET_PHASE_LENGTHS="27 30" PACKET_PHASE_SPLIT=4 \
-	     PACKET_PHASE_STARTS_6="0 9" PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/west_stage_unused \
-	     > $(PACKET_PHASE_DIR)/west_stage_unused/check.log 2>&1; then \
-	  echo "west_stage_unused did not fail the probe"; exit 1; \
-	fi; \
-	$(PYTHON) scripts/packet_phase_summary.py --expect latency --failure-text '$(simulation_assertion_failed)' \
-	  $(PACKET_PHASE_DIR)/west_stage_unused/check
+	$(call fault_copy,west_stage_unused,$(PACKET_PHASE_DIR)/west_stage_unused)
+	$(call packet_phase_fault,west_stage_unused,latency,PACKET_PHASE_GRADES=6 PACKET_PHASE_FAMILIES=stall \
+	  PACKET_PHASE_LENGTHS="27 30" PACKET_PHASE_SPLIT=4 PACKET_PHASE_STARTS_6="0 9" \
+	  PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/west_stage_unused)
 
 # A merger that takes a result of partition 1 or 3 only on its turn must
 # fail, at 8 multipliers, the packet after one pair and every stall of 5 to
 # 8 cycles from cycle 0 to 9 of the first result by the latency check.
-.PHONY: fault-merger_in_turn
 fault-merger_in_turn:
-	rm -rf $(PACKET_PHASE_DIR)/merger_in_turn
-	mkdir -p $(PACKET_PHASE_DIR)/merger_in_turn
-	cp -r rtl $(PACKET_PHASE_DIR)/merger_in_turn/
-	patch -s -p1 -d $(PACKET_PHASE_DIR)/merger_in_turn < tests/faults/merger_in_turn.patch
-	@if $(MAKE) --no-print-directory probe-packet-phase PACKET_PHASE_DIR=$(PACKET_PHASE_DIR)/merger_in_turn \
-	     PACKET_PHASE_GRADES=8 PACKET_PHASE_PAIRS="1 1" PACKET_PHASE_LENGTHS="5 8" PACKET_PHASE_SPLIT=4 \
-	     PACKET_PHASE_STARTS_8="0 9" PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/merger_in_turn \
-	     > $(PACKET_PHASE_DIR)/merger_in_turn/check.log 2>&1; then \
-	  echo "merger_in_turn did not fail the probe"; exit 1; \
-	fi; \
-	$(PYTHON) scripts/packet_phase_summary.py --expect latency --failure-text '$(simulation_assertion_failed)' \
-	  $(PACKET_PHASE_DIR)/merger_in_turn/check
+	$(call fault_copy,merger_in_turn,$(PACKET_PHASE_DIR)/merger_in_turn)
+	$(call packet_phase_fault,merger_in_turn,latency,PACKET_PHASE_GRADES=8 PACKET_PHASE_PAIRS="1 1" \
+	  PACKET_PHASE_LENGTHS="5 8" PACKET_PHASE_SPLIT=4 PACKET_PHASE_STARTS_8="0 9" \
+	  PACKET_PHASE_SOURCE=$(PACKET_PHASE_DIR)/merger_in_turn)
 
 # ============================================================================
 # Steps for CI

@@ -8,10 +8,7 @@ WEST_STREAM_DIR ?= build/west_stream
 
 .PHONY: fault-stream_credit_extra
 fault-stream_credit_extra:
-	rm -rf $(WEST_STREAM_DIR)/stream_credit_extra
-	mkdir -p $(WEST_STREAM_DIR)/stream_credit_extra
-	cp -r rtl $(WEST_STREAM_DIR)/stream_credit_extra/
-	patch -s -p1 -d $(WEST_STREAM_DIR)/stream_credit_extra < tests/faults/stream_credit_extra.patch
+	$(call fault_copy,stream_credit_extra,$(WEST_STREAM_DIR)/stream_credit_extra)
 	@for grade in 6 8; do \
 	  dir=$(WEST_STREAM_DIR)/stream_credit_extra/check$$grade; \
 	  $(MAKE) --no-print-directory latency-check LATENCY_CASES=latency MULTIPLIERS=$$grade \

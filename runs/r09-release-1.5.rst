@@ -156,7 +156,9 @@ checks).
 ``make release-verdicts`` was not run as one command; each configuration's
 release run was made after its plain run, two or three at a time. CI ran on
 a separate clean clone of ab0c266 with an empty HOME, at a lower priority
-while the release runs went on, and passed all 73 steps in 1,602 s. The
+while the release runs went on, and passed all 73 steps in 1,602 s, and on
+a clean clone of 2bb1638, which holds every source and test of the release,
+in 872 s with the machine otherwise idle. The
 packet phase probe runs on the RTL only, not on the routed netlists. The
 first pass's sign-off of the six-multiplier top, and the first sign-off runs
 of the two partitions whose GDS files were merged again, are superseded and

@@ -276,11 +276,10 @@ of the steps that passed and failed.
   by the metal-only ECO with the faults of the revision's own checks, and
   ends with the grade's mutants and coverage.
 
-On a clean clone of commit ab0c266, which holds every source and test of
-release 1.5, `.ci/run` passed all 73 steps with an empty HOME in 1,602 s, at
-a lower priority while the release bars of run r09 ran on the same machine.
-The packet phase probe took 498 s of it there, against 153 to 198 s in the
-runs of record q02.
+On a clean clone of commit 2bb1638, which holds every source and test of
+release 1.5, `.ci/run` passed all 73 steps with an empty HOME in 872 s. An
+earlier clean clone, of commit ab0c266, passed all 73 in 1,602 s at a lower
+priority while the release bars of run r09 ran on the same machine.
 
 `make signoff` builds every level from the sources to GDS, runs the whole
 sign-off command on each, and runs the project's own checks on every routed
